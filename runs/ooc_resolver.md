@@ -1,0 +1,93 @@
+# Resolver out of context
+
+One `fib_resolver` with one `fib_ecmp_pair_tables` (harness `tests/unit/resolver/fib_resolver_ooc.sv`,
+port B of the pair tables brought out) on the LFE5U-85F-7, CABGA554, with the FPGA macro wrappers
+of `rtl/fpga`. The target is `clk` at 67 MHz, a third above the 50 MHz core clock, and `clk2x` at
+134 MHz. Run by `make ooc-resolver`, which runs these commands and then the same pair with
+`-G ALL_FIELDS=1` on `read_slang`, which fixes the field select to all five fields:
+
+```
+yosys -q -p "read_slang rtl/common/fib_pkg.sv rtl/fpga/fib_fpga_pkg.sv rtl/fpga/fib_ebr_block.sv \
+  rtl/fpga/fib_mem_2r1w.sv rtl/fpga/fib_mem_1r1w.sv rtl/fpga/fib_ecp5_cells.sv \
+  rtl/asic/fib_ecmp_pair_tables.sv rtl/asic/fib_resolver.sv tests/unit/resolver/fib_resolver_ooc.sv \
+  --top fib_resolver_ooc; synth_ecp5 -top fib_resolver_ooc -json build/resolver/ooc/resolver.json; \
+  tee -q -o build/resolver/ooc/stat.txt stat"
+nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --seed 1 \
+  --pre-pack tests/unit/resolver/fib_resolver_ooc_clocks.py --json build/resolver/ooc/resolver.json \
+  --report build/resolver/ooc/report.json -l build/resolver/ooc/pnr.log
+```
+
+Tools: Yosys 0.69 (`synth_ecp5` with its default ABC9 mapping), nextpnr-0.11.1.
+
+## Result
+
+```
+Info:           DP16KD:      10/    208     4%
+Info:       MULT18X18D:       2/    156     1%
+Info:       TRELLIS_FF:    5839/  83640     6%
+Info:     TRELLIS_COMB:    2559/  83640     3%
+Info: Max frequency for clock 'clk2x': 191.72 MHz (PASS at 134.01 MHz)
+Info: Max frequency for clock   'clk': 93.81 MHz (PASS at 67.00 MHz)
+```
+
+The worst `clk` path starts at `hash_stage[74]` (`h2`), goes through the second `MULT18X18D`
+(3.50 ns), the comparison with the start of `m1`'s interval and the add of `w1`, and ends at
+`x2_75`, 10.66 ns in all, 4.3 ns inside the 67 MHz period. Synthesis gave 1,749 LUT4 and 314 CCU2C.
+
+| Run | LUT4 | CCU2C | Logic cells | Flip-flops | DP16KD | `clk` Fmax | Cells, all fields fixed |
+|---|---|---|---|---|---|---|---|
+| 1. first RTL, inferred stand-in macros | 2,539 | 500 | not recorded | 6,485 | 19 | 87.0 MHz | not run |
+| 2. first RTL, wrappers | 1,808 | 500 | 3,210 | 6,134 | 10 | 98.1 MHz | not run |
+| 3. live mask and ring search reworked, skip moved into cycle 74 | 1,887 | 314 | 2,697 | 5,722 | 10 | 98.8 MHz | 2,827 |
+| 4. as 3, wrappers with the revised half select | 2,092 | 314 | 2,902 | 5,755 | 10 | 97.2 MHz | 2,601 |
+| 5. row 2 start from the registered row | 2,024 | 314 | 2,834 | 5,839 | 10 | 99.7 MHz | 3,287 |
+| 6. one-hot fine search (final) | 1,749 | 314 | 2,559 | 5,839 | 10 | 93.8 MHz | 2,431 |
+
+Run 1 used an inferred stand-in for the macros, because the wrappers had not landed, and counts
+both read ports of every 2R1W memory as separate block copies. Its figures are not comparable.
+
+## Cause and fix
+
+The first RTL masked the live bits at or above `member_count` with 64 comparisons against a
+constant, and Yosys mapped each to a carry chain (383 cells). A shift of an all-ones word by
+`member_count` does the same in 107. The ring search used a 64-bit subtract for its mask and two
+64-bit priority encoders (about 540 cells). It now searches by groups of eight: the tail of the
+group that holds `s`, the first later group with a live member, else the first live member
+(about 220 cells, and the intermediate 64-bit register is gone). The skip past `m1`'s interval
+moved into the multiplier cycle (74) and the second coarse search to cycle 75, so the group entry
+and live mask are carried one stage less.
+
+Runs 3 to 5 showed that the mapping of the same logic moved by several hundred cells from run to
+run (runs 3 and 4 differ only in the wrapper). Each time one deep cone, the fine search (compare,
+count, then two 8-way selects) or the second coarse search with its row-start select, was
+duplicated for depth: the fine search of run 5's all-fields netlist took about 1,000 cells. The
+row start of search 2 is now selected from the registered row in cycle 76 (98 more flip-flops),
+and the fine searches pick the first sum above the position as a one-hot word and select with it,
+which is exact for well-formed rows. The field-select difference then came to 128 cells, close to
+the 140 LUT4 that the cycle-67 XOR and mix take when synthesized alone (a scratch run not kept in
+the repository: 308 LUT4 with the select bits, 168 without).
+
+## Flip-flops against the plan
+
+The plan budgets 2,000 flip-flops per resolver. The resolver itself takes 4,380, and the wrappers
+1,459 more, of which the pair tables' 923 are shared by two resolvers.
+
+| Carried state | Flip-flops |
+|---|---|
+| group entry and live mask, cycles 68 to 76 | 1,551 |
+| seq, tag and source, cycles 68 to 83 | 1,072 |
+| search and selection | 705 |
+| hash, cycles 68 to 83 | 512 |
+| walk state and valid, cycles 65 to 83 | 404 |
+| result register | 136 |
+
+The payload and hash alone need 1,584, because the payload enters at cycle 67 and leaves at 84.
+Four resolvers and two pair tables come to about 21,500 flip-flops against 8,000 in the plan.
+
+## Not checked
+
+Only seed 1 was run, and the LUT figure moves by a few hundred cells with unrelated changes, as
+the table shows. Hold time was not reported. `clk` and `clk2x` are independent inputs in this
+run, so nextpnr reported the paths between them (worst 3.5 ns, from a read-address register of
+the fine-row wrapper to its block) without a clock relation. In the design both clocks come from
+one PLL. The harness ports are not timed.
