@@ -1,0 +1,240 @@
+Clocks and resets
+=================
+
+One PLL makes the internal clocks from the 25 MHz board oscillator. Each PHY receive
+clock and the USB bridge clock come in on their own clock pins and form their own
+domains. Every domain has its own reset, asserted asynchronously and released on an
+edge of the domain's clock, and ``fib_clock_reset`` (``rtl/host``) makes all of them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Constraint
+     - Logic
+   * - ``clk_osc``
+     - oscillator on pad A2 (``ULC_GPLL1T_IN``)
+     - 25 MHz
+     - ``FREQUENCY PORT``
+     - PLL reference only
+   * - ``clk_core``
+     - PLL ``CLKOP``, VCO 500 MHz / 10
+     - 50 MHz
+     - ``FREQUENCY NET``
+     - lookup core, register bus, update manager, bridge core side
+   * - ``clk_core2x``
+     - PLL ``CLKOS2``, / 5
+     - 100 MHz
+     - ``FREQUENCY NET``
+     - read ports of the 2R1W wrappers, hit counters
+   * - ``clk_tx``
+     - PLL ``CLKOS``, / 4
+     - 125 MHz
+     - ``FREQUENCY NET``
+     - RGMII transmit, egress queues
+   * - ``clk_sdram``
+     - PLL ``CLKOS3``, / 5
+     - 100 MHz
+     - ``FREQUENCY NET``
+     - SDRAM controller
+   * - ``clk_rx0`` to ``clk_rx3``
+     - ``rgmii_rxc[3:0]`` on ``PCLKT6_0``, ``PCLKT6_1``, ``PCLKT7_0``, ``PCLKT7_1``
+     - 125 MHz
+     - ``FREQUENCY PORT``
+     - receive MAC and header extract of each port
+   * - ``clk_usb``
+     - ``usb_clkout`` on ``PCLKT0_1``
+     - 60 MHz
+     - ``FREQUENCY PORT``
+     - USB FIFO interface, command framing
+
+The constraints are generated into ``constraints/fib_top.lpf`` from the pin plan (see
+``pins.rst``). The four PLL outputs have the same coarse phase, so ``clk_core`` and
+``clk_core2x`` rise together and nextpnr times every path between them as related
+clocks. The upd_phase signal is a clock enable on ``clk_core`` that toggles every core
+cycle and is 0 in the first cycle after the core reset, so the update manager runs on
+every second core edge without a divided clock.
+
+Crossings in the host unit
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - host commands (kind, address, data)
+     - ``clk_usb``
+     - ``clk_core``
+     - ``fib_async_fifo``, 16 entries
+   * - read data and unknown-opcode replies
+     - ``clk_core``
+     - ``clk_usb``
+     - ``fib_async_fifo``, 16 entries
+   * - bus master running
+     - ``clk_core``
+     - ``clk_usb``
+     - two-flop synchronizer
+   * - PLL lock for ``STATUS``
+     - PLL
+     - ``clk_core``
+     - two-flop synchronizer
+   * - reset requests, lock, receive clock present
+     - ``clk_core`` and pins
+     - every domain
+     - asynchronous assertion, two-flop release in the domain
+
+Resets
+------
+
+The board reset pin and the PLL lock reach every domain. A write to ``RESET``
+(``0x001C``) adds one domain at a time. Each bit holds its domain's reset for 16 core
+cycles (320 ns), from a flop in ``clk_core`` that only the board reset clears, so a core
+reset cannot cut its own pulse short. The domain then leaves reset on the second edge
+of its own clock, which gives every domain at least 19 edges in reset (the USB domain at
+60 MHz). In the host testbench a core reset through ``RESET`` lasts 18 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released on
+     - Asserted by
+     - Holds
+   * - ``rst_board_n``
+     - ``clk_core``
+     - board reset, PLL unlocked
+     - soft-reset hold, LEDs, PHY resets (``phy_reset_n``)
+   * - ``rst_core_n``
+     - ``clk_core``
+     - board reset, PLL unlocked, ``RESET[0]``
+     - lookup core, update phase, register blocks, decoder, bus master, test sources,
+       and the ``clk_core2x`` logic
+   * - ``rst_tx_n``
+     - ``clk_tx``
+     - board reset, PLL unlocked, ``RESET[1]``
+     - transmit side of the ports
+   * - ``rst_sdram_n``
+     - ``clk_sdram``
+     - board reset, PLL unlocked, ``RESET[2]``
+     - SDRAM controller
+   * - ``rst_usb_n``
+     - ``clk_usb``
+     - board reset, PLL unlocked, ``RESET[3]``
+     - USB FIFO interface, framing, write side of the command FIFO, read side of the
+       reply FIFO
+   * - ``rst_usb_core_n``
+     - ``clk_core``
+     - board reset, PLL unlocked, ``RESET[3]``
+     - read side of the command FIFO, write side of the reply FIFO
+   * - ``rst_rx_n[p]``
+     - ``clk_rx[p]``
+     - board reset, PLL unlocked, ``RESET[4+p]``, receive clock ``p`` not present
+     - receive side of port ``p``
+
+``clk_core2x`` has no reset of its own. Its logic takes ``rst_core_n``, which changes
+on a core edge, and each core edge is also a ``clk_core2x`` edge. A reset of
+``clk_core2x`` alone would return zero words from the node memories, and a zero word is
+a valid codeword, so none is provided.
+
+A receive domain is held in reset whenever its port reports the clock missing
+(``rx_clock_present``, from the port's clock monitor in ``clk_core``), and it leaves
+reset on its own clock once the clock is reported present again. The presence flags
+are themselves reset with the core, so a core reset also holds the receive domains
+until the monitors report the clocks again.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the effects on the host unit. The other units describe their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - Core (``RESET[0]``)
+     - ``CONTROL`` returns to ``0xF``, ``SCRATCH`` and the cycle counter to 0, and the
+       update phase restarts at 0. The command and reply FIFOs keep their contents, so
+       no command is lost. The ``RESET`` write is taken only after every earlier read
+       has been answered, and its request leaves in the cycle of the write, so no later
+       command is taken before the reset asserts. The bridge stops reading the USB
+       FIFO within three ``clk_usb`` edges of the assertion (bytes read before that wait
+       in the command FIFO), and resumes once the bus master runs again. The bus master
+       takes its first command in the second core cycle after the release.
+   * - USB (``RESET[3]``)
+     - The USB interface, the framing and both FIFOs are cleared. A partly received
+       command, commands not yet taken by the register bus and replies not yet sent
+       are discarded. The core keeps running. The host must collect its replies before
+       writing ``RESET[3]`` and send nothing more until the reset is over (1 µs is
+       ample). No read is in flight when the reset asserts, because the ``RESET`` write
+       waits for every earlier read.
+   * - Board reset or PLL unlock
+     - Every domain is reset, the PHYs are held in reset, and the host starts again
+       from an empty bridge.
+
+While a reset is asserted the logic behind it accepts nothing: the bridge drives no
+FIFO strobe during its own reset, takes no byte from the FIFO while the core is in
+reset, and the decoder and register blocks see no request.
+
+USB FIFO interface timing
+-------------------------
+
+The bridge samples and drives every FIFO pin with I/O registers on ``clk_usb``. A byte
+written to the FIFO is known to be taken only one cycle after its strobe, so reply
+bytes go out every second cycle and a refused byte is sent again. Up to three bytes
+can still arrive after the bridge decides to stop reading, so reading stops while the
+four-entry command skid holds more than one command.
+
+nextpnr does not check I/O timing, so the budget below rests on assumed figures
+(marked A). The FT232H figures are taken from the FT232H datasheet, section on the
+FT245 synchronous FIFO interface mode, and the ECP5 figures are estimates for speed
+grade 7 that have not been checked against a routed design with the I/O registers in
+place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Term
+     - Value
+   * - all
+     - ``CLKOUT`` period
+     - 16.67 ns
+   * - bridge to FT232H
+     - FT232H setup of ``RD#``, ``WR#``, ``OE#`` and data (A)
+     - 8.0 ns
+   * - bridge to FT232H
+     - board delay, each way (A)
+     - 0.5 ns
+   * - bridge to FT232H
+     - clock pad to I/O register through the global network (A)
+     - 3.5 ns
+   * - bridge to FT232H
+     - I/O register to pad (A)
+     - 4.0 ns
+   * - bridge to FT232H
+     - margin: 16.67 - 8.0 - 0.5 - 0.5 - 3.5 - 4.0
+     - 0.2 ns
+   * - FT232H to bridge
+     - FT232H clock to ``RXF#``, ``TXE#`` and data, 1.0 to 7.15 ns (A)
+     - 7.15 ns
+   * - FT232H to bridge
+     - setup margin: 16.67 + 0.5 + 3.5 - 7.15 - 0.5 - 1.0 (pad to register, A)
+     - 12.0 ns
+   * - FT232H to bridge
+     - hold margin: 1.0 + 0.5 + 1.0 - 0.5 - 3.5
+     - -1.5 ns
+
+Note that the input hold margin is negative with these figures. The data can change at
+the input register before the delayed clock reaches it, which would take each byte one
+cycle early. The input I/O cells must therefore add an input delay of at least 2 ns,
+which the setup margin easily covers, and the output margin must be confirmed on the
+board.
