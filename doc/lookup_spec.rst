@@ -1,0 +1,528 @@
+Lookup specification
+====================
+
+The forwarding-lookup subsystem contains four identical lookup pipes that share one
+table image. Each pipe accepts one key per core cycle, walks a tree-bitmap trie over the
+destination address to find the longest matching route, and resolves the route's ECMP
+group to one member by a weighted search over stored prefix sums. The member's slot
+selects the egress port. Every key leaves its pipe exactly L = 84 core cycles after it
+entered, whatever its family, its depth in the trie, its ECC events and the table
+updates around it.
+
+This document is the behavioural specification of the lookup. The reference model
+(``model/fib_model_pkg.sv``) implements it bit for bit, and the RTL is checked against
+the model. The register interface and the pins are specified in ``interface.rst``.
+
+Key record
+----------
+
+Header extraction, replay and the key generator all produce the same 48-byte key
+record (``fib_pkg::key_t``). Byte 0 is bits 383:376 of the record and every field is
+big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Contents
+   * - 0 to 15
+     - ``dst``
+     - Destination address. An IPv4 address occupies bytes 0 to 3 and the rest is zero.
+   * - 16 to 31
+     - ``src``
+     - Source address, placed like ``dst``.
+   * - 32
+     - ``proto``
+     - IP protocol (IPv6 next header).
+   * - 33 to 34
+     - ``sport``
+     - TCP or UDP source port, zero for other protocols.
+   * - 35 to 36
+     - ``dport``
+     - TCP or UDP destination port, zero for other protocols.
+   * - 37
+     - flags
+     - Bit 7 ``ipv6``, bits 6:4 ``source`` (0 to 3 port, 4 replay, 5 generator), bits 3:0 zero.
+   * - 38 to 39
+     - ``length``
+     - Frame length in bytes for port keys, zero otherwise.
+   * - 40 to 43
+     - ``seq``
+     - Sequence number, counted per source.
+   * - 44 to 47
+     - ``tag``
+     - Returned unchanged with the result. The generator writes the core cycle counter here.
+
+The trie walk uses the upper 64 bits of ``dst`` (``d = dst[127:64]``) for both
+families, so an IPv4 key walks its 32 address bits followed by zeros.
+
+Hash
+----
+
+The hash is linear over GF(2), so the partial hash of each field can be computed once
+at the pipe input and combined later under the group's field selection. The input
+stage computes one 32-bit fold per field. ``D0`` to ``D3`` are the 32-bit words of
+``dst`` from the most significant, and ``S0`` to ``S3`` those of ``src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field select bit
+     - Field
+     - Fold
+   * - 0
+     - ``dst``
+     - ``D0 ^ rotl(D1, 8) ^ rotl(D2, 16) ^ rotl(D3, 24)``
+   * - 1
+     - ``src``
+     - ``rotl(S0, 4) ^ rotl(S1, 12) ^ rotl(S2, 20) ^ rotl(S3, 28)``
+   * - 2
+     - ``proto``
+     - ``{8'h00, proto, 16'h0000}``
+   * - 3
+     - ``sport``
+     - ``{sport, 16'h0000}``
+   * - 4
+     - ``dport``
+     - ``{16'h0000, dport}``
+
+The resolver forms ``h = mix(F)``, where ``F`` is the XOR of the folds whose bit is set
+in the group's field select, and ``mix`` applies the xorshift32 step
+(``x ^= x << 13; x ^= x >> 17; x ^= x << 5``) twice. A group whose field select is zero
+hashes every flow to zero. Three values are taken from ``h``:
+
+* ``h1 = h[31:16]``
+* ``h2 = h[15:0]``
+* ``h3 = h[31:16] ^ h[15:0]``
+
+Trie
+----
+
+The trie is a tree bitmap with stride 4. Level ``k`` (1 to 16) consumes the chunk
+``c_k = d[63 - 4(k-1) -: 4]``. IPv4 walks levels 1 to 8 and IPv6 walks levels 1 to 16.
+
+Node word
+~~~~~~~~~
+
+A node is a 72-bit word of 64 data bits and 8 check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 71:64
+     - check
+     - Hsiao SECDED check bits over bits 63:0.
+   * - 63:48
+     - ``ext_bitmap``
+     - Bit ``c`` marks the child for chunk value ``c``. At the last level of the family it marks the full-length prefix instead.
+   * - 47:33
+     - ``int_bitmap``
+     - Prefixes ending inside the node.
+   * - 32:21
+     - ``result_base``
+     - Index of the node's first result in the result array.
+   * - 20:11
+     - ``child_base``
+     - Index of the node's first child in the next level's memory.
+   * - 10:0
+     - reserved
+     - Written as zero.
+
+The internal bitmap of a level-``k`` node holds the prefix lengths ``4(k-1) + j`` for
+``j`` = 0 to 3. The prefix of length ``4(k-1) + j`` whose bits inside the chunk are the
+top ``j`` bits ``p`` of ``c_k`` is bit ``2^j - 1 + p``. Bit 0 is the node's own prefix,
+bits 1 and 2 the one-bit extensions, bits 3 to 6 the two-bit and bits 7 to 14 the
+three-bit extensions. The children of a node are stored contiguously from
+``child_base`` in external-bitmap order, and its results contiguously from
+``result_base``, internal ones first in bit order.
+
+Walk
+~~~~
+
+The two roots (IPv4 and IPv6) are held in registers, one set per epoch, as 64-bit node
+data without check bits. Levels 2 to 16 are node memories. At each level the walk does
+the following.
+
+1. The longest set internal bit that matches the chunk, if any, becomes the best match.
+   Its result index is ``result_base + popcount(int_bitmap below that bit)``.
+2. Below the last level of the family, if ``ext_bitmap[c_k]`` is set, the walk continues
+   at index ``child_base + popcount(ext_bitmap[c_k - 1:0])`` of level ``k + 1``.
+   Otherwise the walk ends.
+3. At the last level of the family (level 8 for IPv4, level 16 for IPv6), a set
+   ``ext_bitmap[c_k]`` is the full-length prefix (/32 or /64). It becomes the best
+   match, with result index ``result_base + popcount(int_bitmap) +
+   popcount(ext_bitmap[c_k - 1:0])``, and the walk ends.
+
+A walk that ends early, and an IPv4 walk at levels 9 to 16, passes the remaining levels
+without reading them. Node index bits above a level's depth are ignored, and result
+indices are taken modulo 4,096.
+
+When the walk ends, the result array is read at the best match. A result word names an
+ECMP group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 17:9
+     - reserved
+     - Written as zero.
+   * - 8
+     - ``valid``
+     - The word names a group.
+   * - 7:0
+     - ``group``
+     - ECMP group, 0 to 255.
+
+A walk with no best match, or whose result word is not valid, drops with reason
+"no route".
+
+SECDED
+~~~~~~
+
+The node code is a Hsiao (72,64) code. The column of data bit ``i`` is the ``i``-th of
+the 56 bytes of weight three in ascending order, followed by the first eight bytes of
+weight five in ascending order. The column of check bit ``j`` is ``1 << j``. The
+syndrome is the stored check byte XOR the check byte computed over the stored data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - Clean word.
+   * - equal to a data column
+     - That data bit is flipped back. Counted as corrected.
+   * - one bit set
+     - Check-bit error, data used as stored. Counted as corrected.
+   * - any other value
+     - Uncorrectable. Counted, with the level, pair and address recorded.
+
+Only levels that the walk reads are checked. A corrected error sets the result's
+``ecc_corrected`` flag and the walk goes on with the corrected data. An uncorrectable
+error anywhere in the walk makes the lookup a drop with reason "ECC", whatever else
+happens to it. The latency does not change. Note that the all-zero word is a valid
+codeword.
+
+Memories and capacity
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe pair has its own copy of the node memories and the result array, and the
+update manager writes both copies in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Words
+   * - Level 2
+     - 512
+   * - Levels 3 to 8
+     - 1,024 each
+   * - Levels 9 to 16
+     - 512 each
+   * - Result array
+     - 4,096
+
+The route capacity for the stated route mix is given in the capacity section below,
+from the reference builder.
+
+ECMP resolution
+---------------
+
+The ECMP tables are double-buffered. The bank is the top address bit, and a lookup reads
+the bank named by its epoch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Words
+     - Placement
+     - Address
+   * - Group table
+     - 2 x 256 x 144 bits
+     - per pipe pair
+     - ``{bank, group}``
+   * - Live table
+     - 2 x 256 x 72 bits
+     - per pipe pair
+     - ``{bank, group}``
+   * - Fine-row table
+     - 2 x 256 x 108 bits
+     - per resolver
+     - ``{bank, row}``
+   * - Member-port table
+     - 2 x 2,048 x 2 bits
+     - per resolver
+     - ``{bank, slot}``
+
+Group entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - ``base_row``
+     - First fine row of the group.
+   * - 14:8
+     - ``member_count``
+     - Members ``n``, 0 to 64. Zero makes every lookup of the group drop with reason "group down".
+   * - 28:15
+     - ``total_weight``
+     - ``W``, the sum of the member weights, at most 16,320.
+   * - 29 + 14i +: 14
+     - ``row_end[i]``
+     - Cumulative weight at the end of row ``i``, for ``i`` = 0 to 6. Rows that do not exist hold ``W``.
+   * - 131:127
+     - ``field_select``
+     - Fields that feed the hash.
+   * - 143:132
+     - reserved
+     - Written as zero.
+
+Member ``m`` of a group is at position ``m mod 8`` of fine row ``base_row + m / 8`` and
+has slot ``8 base_row + m``. A fine row holds eight 11-bit local prefix sums
+(``local_sum[j]`` at bits ``11j +: 11``), the cumulative weight within the row at the end
+of member ``j``. Positions past the group's last member hold ``0x7FF``. The live word
+holds the 64-bit live mask of the group in bits 63:0. Weights are 1 to 255.
+
+Search
+~~~~~~
+
+A search maps a position ``x`` in ``[0, W)`` to a member.
+
+1. The row ``r`` is the count of ``row_end[i] <= x`` for ``i`` = 0 to 6, and
+   ``row_start`` is ``row_end[r-1]``, or zero for row 0.
+2. The fine row ``base_row + r`` is read, and ``p = x - row_start``.
+3. The position ``j`` is the count of ``local_sum[i] <= p`` for ``i`` = 0 to 7.
+4. The member is ``8r + j``. Its interval starts at
+   ``row_start + local_sum[j-1]`` (``row_start`` for ``j`` = 0) and its weight is the
+   difference of its local sums.
+
+Selection
+~~~~~~~~~
+
+1. ``x1 = (h1 × W) >> 16`` and ``m1 = search(x1)``. If ``m1`` is live it is chosen.
+2. Only for ``n >= 2``: ``W2 = W - w1`` and ``x2' = (h2 × W2) >> 16``. The position
+   ``x2`` is ``x2'`` below the start of ``m1``'s interval and ``x2' + w1`` from there on,
+   so ``m2 = search(x2)`` is never ``m1``. If ``m2`` is live it is chosen.
+3. ``s = (h3 × n) >> 16``. The first live member at index ``(s + i) mod n`` for
+   ``i = 0, 1, ...`` is chosen.
+4. With no live member the lookup drops with reason "group down".
+
+Live bits at or above ``n`` are ignored. The chosen member's slot selects the egress
+port from the member-port table.
+
+Each flow has a fixed order of preference (``m1``, ``m2``, then the ring from ``s``)
+that depends only on its hash and the group. A member that goes down therefore moves
+only the flows that were on it, and when it comes back exactly those flows return.
+Step 2 samples without replacement, so with one member down its flows spread over the
+survivors exactly in proportion to their weights, within the hash's quantization.
+With two or more members down, the flows whose first two choices are both down take
+the ring, which ignores weights. Their share for a given down set is reported by the
+model in ``runs/member_shares.md``.
+
+Drop reasons
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Reason
+     - Precedence
+   * - 0
+     - forwarded
+     -
+   * - 1
+     - no route
+     - 2
+   * - 2
+     - ECC
+     - 1 (highest)
+   * - 3
+     - group down
+     - 3
+
+Latency
+-------
+
+The lookup latency is L = 84 core cycles. A key presented on a pipe input in cycle 0
+gives its result on the core output in cycle 84. The pipe never stalls, and an empty
+slot travels as a bubble. Table updates never change the latency because they use the
+free write ports of the memories and do not hold keys.
+
+All memories have a read latency of two core cycles from the edge that samples the
+address. An address presented in cycle ``c`` is sampled at the end of cycle ``c`` and its
+word is visible in cycle ``c + 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Key on the pipe input. The key takes the epoch active in this cycle.
+   * - 1
+     - Input register. Level-1 step from the root of the key's epoch and family. Level-2 address sampled. Folds written to the key delay line.
+   * - 4k - 7
+     - Level-``k`` address sampled, for ``k`` = 2 to 16 (cycles 1, 5, ..., 57).
+   * - 4k - 4
+     - Level-``k`` word visible and SECDED decode.
+   * - 4k - 3
+     - Tree-bitmap step, next address sampled.
+   * - 61
+     - Result-array address sampled.
+   * - 64
+     - Result word visible. Group-table and live-table addresses sampled.
+   * - 67
+     - Group entry, live mask and delay-line payload visible. Hash formed.
+   * - 68
+     - ``x1`` and ``s`` formed.
+   * - 69
+     - Coarse search of ``x1``. First fine-row address sampled.
+   * - 72
+     - First fine row visible. Fine search gives ``m1``, its interval start and weight.
+   * - 73
+     - ``m1``, its weight ``w1``, its interval start and ``W2 = W - w1``.
+   * - 74
+     - ``x2' = (h2 × W2) >> 16``, then ``x2`` past ``m1``'s interval.
+   * - 75
+     - Coarse search of ``x2``. Second fine-row address sampled.
+   * - 78
+     - Second fine row visible. Fine search gives ``m2``.
+   * - 80
+     - Selection. Member-port address sampled.
+   * - 83
+     - Port visible. Result register loaded.
+   * - 84
+     - Result visible on the core output.
+
+The walk state (remaining destination bits, node index, best match, epoch, flags and an
+8-bit stamp of the cycle counter) travels in pipeline registers. The folds, the sequence
+number, the tag and the source travel in a block-RAM delay line per pipe pair and are
+read back at a fixed offset. The latency monitor compares the stamp with the cycle
+counter at the output, so it measures the real pipeline.
+
+Memory macros
+-------------
+
+The lookup core uses two macro types, both with the read latency above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Ports
+   * - 1R1W
+     - ``rd_en``, ``rd_addr``, ``rd_data``, ``wr_en``, ``wr_addr``, ``wr_data``
+   * - 2R1W
+     - ``rd_en_a``, ``rd_addr_a``, ``rd_data_a``, ``rd_en_b``, ``rd_addr_b``, ``rd_data_b``, ``wr_en``, ``wr_addr``, ``wr_data``
+
+When a read and a write to the same address are sampled at the same core edge, the read
+returns the word as it was before the write. A read sampled at any later edge returns
+the new word. The FPGA wrappers keep this rule physically, as described in
+``fpga_wrappers.rst``.
+
+Table update and commit
+-----------------------
+
+The update manager runs on the update clock, the core clock divided by two. In the
+FPGA the divider is a phase enable (``upd_phase``) on ``clk_core``, and the manager's
+table writes are taken only in core cycles with ``upd_phase`` asserted. The manager
+applies at most one staged command per update cycle.
+
+Host writes arrive over the register bus into a 16-entry staging FIFO, which holds the
+bus while it is full. Each command is applied in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``NODE``
+     - The word is written to the given level and index in both pairs, with check bits computed by the manager and XORed with the ECC injection registers.
+   * - ``RESULT``
+     - The word is written to the result array in both pairs.
+   * - ``ROOT``
+     - The root of the given family is written into the shadow root set.
+   * - ``GROUP``, ``FINE_ROW``, ``MEMBER_PORT``
+     - The word is written to the mirror and to the shadow bank, and its dirty bit is set.
+   * - ``MEMBER_STATE``
+     - The member's live bit is set or cleared in the bank or banks named (active, shadow or both).
+   * - ``COMMIT``
+     - The epoch flips and the commit window opens.
+
+Trie nodes are not double-buffered. New nodes go to free slots, and a commit switches
+the roots. The driver must not reuse a node or result slot until the commit that
+released it reports done.
+
+Commit
+~~~~~~
+
+1. The manager flips the epoch for all four pipes at one core-cycle boundary. Keys
+   presented up to the flip cycle finish on the old image.
+2. The manager takes nothing from the staging FIFO until the commit reports done.
+3. After L core cycles no key reads the old bank. The manager then copies back into
+   the old bank and root set, which become the shadow:
+
+   * every dirty mirror word,
+   * the active root set, so that a root written before an earlier commit is never
+     brought back by a later one,
+   * the 256 live words of the active bank, into the old bank's live table and the
+     manager's own copy, so that a later commit does not bring back an older mask.
+
+4. The dirty bits are cleared and the commit count in ``MGR_STATUS`` is incremented,
+   which reports the commit done.
+
+The copy-back visits every address of each table in parallel and writes only the dirty
+words, so the commit window has a fixed length. Its length is stated in
+``commit_protocol.rst``.
+
+Member state
+~~~~~~~~~~~~
+
+A member-state command names the group, the member, the new state and the bank whose
+member numbering it uses. "Active" means the bank that is active when the command is
+applied. It is a read-modify-write of the manager's copy of the live masks, and the new
+word goes to that bank's live table in both pairs. It never sets a dirty bit. The
+pipeline and its bypass are specified in ``commit_protocol.rst``.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect of its reset alone
+   * - core (with core2x)
+     - Pipes emptied, epoch 0, roots cleared so that every lookup misses, manager idle with the staging FIFO empty, counters cleared. Memory contents are kept. The register bus and the core side of every port crossing refuse transfers until the reset ends.
+   * - tx
+     - Egress queues, pairing and transmit MACs flushed. Results that arrive meanwhile are dropped and counted.
+   * - sdram
+     - Controller restarts its initialization. Capture and replay requests are refused and counted.
+   * - usb
+     - Bridge framing cleared. A command in progress is lost, and the host must resynchronize.
+   * - rx ``p``
+     - The port's receive MAC and header extraction are held, its core-side FIFO is flushed and refuses keys, and the other ports and the core keep running.
+
+Capacity
+--------
+
+The route capacity is computed by the reference builder for a stated route mix and is
+recorded here once the builder's figures are final.
