@@ -1,0 +1,34 @@
+module fib_io_inout #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  inout  wire  [WIDTH-1:0] pad,
+  input  logic [WIDTH-1:0] d,
+  input  logic             oe,
+  output logic [WIDTH-1:0] q
+);
+
+  // Output and input flip-flops sit in the iologic, which shares one
+  // set/reset between them, so neither has a reset. nextpnr cannot pack the
+  // tristate register, so it stays in the fabric, holds the inverted enable
+  // to avoid a lut in front of the buffer, and releases the pad in reset.
+  logic [WIDTH-1:0] out_word;
+  logic [WIDTH-1:0] release_pad;
+
+  (* syn_useioff *)
+  always_ff @(posedge clk) out_word <= d;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) release_pad <= '1;
+    else release_pad <= {WIDTH{~oe}};
+  end
+
+  (* syn_useioff *)
+  always_ff @(posedge clk) q <= pad;
+
+  for (genvar i = 0; i < WIDTH; i++) begin : bits
+    assign pad[i] = release_pad[i] ? 1'bz : out_word[i];
+  end
+
+endmodule
