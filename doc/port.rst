@@ -1,0 +1,470 @@
+Ports
+=====
+
+Each of the four gigabit RGMII ports receives frames on its PHY's 125 MHz receive
+clock, keeps each frame in a 4 KB ingress buffer while its header goes to the lookup
+core as a key record, and forwards the frame to the egress queue of the port that the
+lookup chooses. The receive side runs on the port's ``clk_rx``, the key and result
+crossings meet the core on ``clk_core``, and the copy into the egress queues and
+every transmit MAC run on the shared 125 MHz ``clk_tx``. ``fib_port`` is one port
+with its own egress queue and transmit MAC. ``fib_ports`` holds the four ports and
+the copy bus between them, and is the unit top for integration.
+
+Frame path
+----------
+
+The PHY's internal delays centre the clock on the data in both directions. Receive
+data is captured by ``fib_ddr_input`` on both edges of ``clk_rx``, the rising edge
+giving the low nibble and RX_DV and the falling edge the high nibble and
+RX_DV ^ RX_ER. The receive MAC accepts any number of ``0x55`` bytes followed by the
+``0xD5`` SFD, then takes one byte per cycle until RX_DV falls. It runs the CRC-32
+over every byte, the FCS included, and expects the residue ``0xDEBB20E3``.
+
+While the frame arrives it is written into the ingress buffer, two bytes to a 16-bit
+word, starting on a word boundary. The header is parsed from the same byte stream:
+the destination and source MAC addresses, one optional 802.1Q tag, the EtherType,
+then an IPv4 header of any length or the fixed IPv6 header, then four bytes of TCP or
+UDP ports. Address bytes are written straight into their place in the key, so an
+IPv4 address lands in the top 32 bits of its 128-bit field with zeros below. When
+the frame ends the port applies the checks below in this order, and one cycle later
+either commits the buffer words and sends the key, or rewinds the buffer to the start
+of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, first match wins
+     - Counter
+   * - RX_ER during the frame, or length below 64 or above 1,518 bytes (1,522 with one VLAN tag)
+     - ``RX_ERRORS``
+   * - FCS residue wrong
+     - ``RX_FCS_ERRORS``
+   * - EtherType neither IPv4 nor IPv6, IPv4 version not 4 or IHL below 5, IPv6 version not 6
+     - ``RX_NON_IP``
+   * - ingress buffer filled during the frame, key FIFO or status FIFO full
+     - ``RX_OVERFLOW``
+   * - none of the above, key and frame status sent
+     - ``RX_FRAMES``
+
+A byte other than ``0x55`` before the SFD, RX_ER in the preamble, or RX_DV falling
+before the SFD also counts in ``RX_ERRORS``, and the rest of that frame is ignored.
+Lengths count from the destination address to the end of the FCS.
+
+The key record (``fib_pkg::key_t``) carries the port number as ``source``, the frame
+length, a 32-bit ``seq`` that counts accepted frames of the port, and a zero ``tag``.
+``proto`` is the IPv4 protocol or the IPv6 next header. The ports are filled only
+for TCP and UDP, only when an IPv4 fragment offset is zero, and only when all four
+port bytes precede the FCS. IPv6 extension headers are not followed, so a packet
+with one has the extension's code as ``proto`` and zero ports.
+
+At the frame decision a frame status with ``seq``, buffer start and length is pushed
+towards the transmit side, and the key towards the core. On the core side the key is
+offered to pipe ``p`` as ``port_valid``/``port_key`` in the cycle after it leaves the
+FIFO, and the pipe always takes it. Results whose ``source`` names the port return
+through a second FIFO to ``clk_tx``.
+
+Pairing and egress
+------------------
+
+The reader of each port holds the heads of its status and result FIFOs in registers
+and compares their ``seq`` in serial-number order, so the sequence may wrap. Equal
+numbers pair. If the two differ the older one is dropped and ``PAIR_DROPS`` counts it,
+so a lost result costs only its own frame. A paired result with a nonzero reason
+drops the frame and counts ``LOOKUP_DROPS``. Otherwise the reader asks the egress
+queue of the result's port for room for the whole frame, ``ceil(length / 2) + 1``
+words with the length word that leads it. If the queue has no room the frame is
+dropped and ``TX_ADMIT_DROPS`` of the egress port counts it, which is how
+oversubscription appears. If it has room the frame is copied 16 bits per ``clk_tx``
+cycle and committed to the queue only after its last word, so a copy that stops early
+leaves nothing behind. Every ingress buffer region is released in frame order as its
+frame is copied or dropped.
+
+Each egress queue serves one copy at a time. Requests from the four readers are
+granted round robin, one whole frame per grant, starting after the last reader
+served. A reader therefore waits for at most three other copies of at most 763 cycles,
+about 18.3 us, in which its port can receive another 2.3 KB. That fits beside the
+frame it holds (up to 1,522 bytes) in the 4 KB ingress buffer. A reader that waits
+also holds back later frames of its own port for other queues.
+
+The transmit MAC starts a frame only once it is committed whole, sends seven
+``0x55`` bytes, the SFD and the frame with its own FCS, unmodified, and leaves a gap
+of exactly 12 byte times before the next preamble. The header and first word of the
+next frame are fetched during the gap, so back-to-back frames leave at line rate.
+TXC is forwarded by ``fib_ddr_output`` with the data, high in the first half of each
+cycle.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Reason
+   * - Ingress buffer, egress queue
+     - 2,048 x 16 bits, two blocks each
+     - 4 KB holds two frames of 1,522 bytes, or 64 frames of 64 bytes
+   * - Key FIFO, rx to core
+     - 16 x 340 bits, LUT RAM
+     - drained at one key per core cycle, far above the 1.49 Mpps line rate
+   * - Status FIFO, rx to tx
+     - 32 x 55 bits, LUT RAM
+     - 27 minimum frames arrive during the longest wait for a grant
+   * - Result FIFO, core to tx
+     - 64 x 37 bits, LUT RAM
+     - every result in flight has its status still queued, so it cannot fill
+       before the status FIFO refuses frames
+
+The buffers use the block output register, because a block's clock-to-out without it
+is 5.0 ns at speed grade 7. Their reads therefore take two cycles.
+
+Receive clock loss
+------------------
+
+A four-bit counter runs on ``clk_rx`` without any reset, so that it keeps counting
+while the receive domain is held. Its top bit toggles every 64 ns. ``clk_core``
+counts the toggles, after a two-flop synchronizer, in windows of 25 cycles (500 ns).
+A window with 6 to 10 toggles, where 7 or 8 are expected, means the clock is present.
+A clock stopped at any time fails the window after the one it stopped in, which is
+detected at most about 700 ns after the last edge. A 25 MHz or 2.5 MHz receive clock
+of a slower link fails every window as well, so only 1000 Mb/s links are taken.
+
+The clock is clean after 2,000 passing windows in a row, 1 ms. While it is not
+clean the receive domain is held in reset, asynchronously, and released through a
+two-flop reset synchronizer on ``clk_rx``. A failing window clears the count at once.
+``CLK_LOSS`` counts the windows that fail after a passing one, and
+``PORT_STATUS[0]`` shows the last window's verdict.
+
+Port control and flush
+----------------------
+
+A small controller on ``clk_core`` decides when the port runs. Any of a clock that is
+not clean, a reset of the receive or transmit domain, a core reset, or the port
+enable input low takes it out of service through the same sequence.
+
+1. The core stops taking keys and drops results of the port, counting them in
+   ``RESULT_DROPS``. The transmit side is asked to flush. A reader that is already
+   copying finishes that frame first, then empties its pairing registers, releases
+   its buffer pointer and reports back.
+2. Only then is the receive side asked to flush, which clears the write pointers of
+   the key and status FIFOs and of the ingress buffer. Read sides are flushed before
+   write sides so that no reader ever sees a write pointer move back while it still
+   takes entries. For the same reason the write side of every port FIFO has no reset
+   and is cleared only by this step.
+3. The controller waits until every result owed for a key it handed over has arrived.
+   It counts keys out and results back, and because a result that never returns would
+   hold the port down, 1,023 core cycles without a key (20.5 us, far beyond the
+   84-cycle lookup latency) also count as drained.
+4. Both requests drop. Each side becomes ready only after it has seen a full request,
+   so a reset of either domain, however short, keeps the port out until the
+   controller has flushed it. The port runs again once both sides report ready.
+
+The receive MAC waits for RX_DV low after every flush, so it never starts inside a
+frame. With no result owed the sequence takes about 270 ns. ``PORT_STATUS[1]`` and
+the ``port_up`` output show that the port runs.
+
+Resets
+------
+
+Every domain reset is asserted asynchronously and released synchronously to its own
+clock. ``rst_rx_n`` may be released at any time, because the port synchronizes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the ports
+   * - ``rst_rx_n[p]`` alone
+     - Receive MAC, header parser and buffer writer of port ``p`` reset, and its
+       ``RX_*`` counters and ``seq`` cleared. The port goes through the flush above.
+       Frames in its ingress buffer, keys not yet taken and frames already received
+       are lost, results still owed are dropped and counted. A frame that starts in
+       the first cycle after the reset is ignored whole. The other ports and the core
+       are not touched.
+   * - ``rst_tx_n`` alone
+     - Egress queues, transmit MACs, readers and the ``TX_FRAMES``,
+       ``TX_ADMIT_DROPS``, ``PAIR_DROPS`` and ``LOOKUP_DROPS`` counters of all four
+       ports reset. A frame on the wire is cut short, and the link partner sees a
+       runt or an FCS error. Every port then flushes as above, losing the frames in
+       its ingress buffer. The transmit pins stay idle until frames received after
+       the flush reach the queues.
+   * - ``rst_core_n`` alone
+     - Port controllers, clock monitors, the core sides of the key and result FIFOs,
+       the register blocks, ``CLK_LOSS`` and ``RESULT_DROPS`` reset. Because the
+       monitors restart, each receive domain is held until its clock has been clean
+       for 1 ms again. Receive and transmit counters keep their values. The register
+       bus is not ready while the reset is asserted, and a request in the first
+       cycle after it is taken one cycle later.
+   * - clock loss of port ``p``
+     - Receive domain held in reset while the clock is not clean, otherwise as
+       ``rst_rx_n[p]``, except that the ``RX_*`` counters and ``seq`` are kept.
+       ``CLK_LOSS`` counts the loss.
+
+Registers
+---------
+
+Each port has a block of read-only registers at ``0x0400 + 0x40 * p``. Writes are
+taken and ignored, and offsets not listed read zero. Counters are 32 bits, wrap, and
+live in the domain named. The core reads them through a copy that the counting
+domain refreshes about every 100 ns, so a read can lag a count by that much. While
+the receive clock is absent the copy keeps the last value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain, cleared by
+     - Contents
+   * - ``0x00``
+     - ``RX_FRAMES``
+     - rx, ``rst_rx_n``
+     - Frames accepted, whose key was sent
+   * - ``0x04``
+     - ``RX_FCS_ERRORS``
+     - rx, ``rst_rx_n``
+     - Frames with a wrong FCS
+   * - ``0x08``
+     - ``RX_NON_IP``
+     - rx, ``rst_rx_n``
+     - Frames that are not IPv4 or IPv6
+   * - ``0x0C``
+     - ``RX_OVERFLOW``
+     - rx, ``rst_rx_n``
+     - Frames dropped for lack of buffer or FIFO room
+   * - ``0x10``
+     - ``TX_FRAMES``
+     - tx, ``rst_tx_n``
+     - Frames sent by this port
+   * - ``0x14``
+     - ``TX_ADMIT_DROPS``
+     - tx, ``rst_tx_n``
+     - Frames refused by this port's egress queue
+   * - ``0x18``
+     - ``PAIR_DROPS``
+     - tx, ``rst_tx_n``
+     - Statuses or results of this port dropped on a ``seq`` mismatch
+   * - ``0x1C``
+     - ``LOOKUP_DROPS``
+     - tx, ``rst_tx_n``
+     - Frames of this port whose result has a nonzero reason
+   * - ``0x20``
+     - ``CLK_LOSS``
+     - core, ``rst_core_n``
+     - Receive clock losses
+   * - ``0x24``
+     - ``PORT_STATUS``
+     - core, ``rst_core_n``
+     - [0] receive clock present, [1] port enabled and running
+   * - ``0x28``
+     - ``RX_ERRORS``
+     - rx, ``rst_rx_n``
+     - Framing errors: preamble, RX_ER, length
+   * - ``0x2C``
+     - ``RESULT_DROPS``
+     - core, ``rst_core_n``
+     - Results of this port dropped on the core side while the port was flushed
+
+Unit top
+--------
+
+``fib_ports`` has the following ports. The parameter ``CLEAN_WINDOWS`` (2,000) sets
+the clean-clock time in 500 ns windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction, width
+     - Clock
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     -
+     - Core clock and its reset
+   * - ``clk_tx``, ``rst_tx_n``
+     - in
+     -
+     - Shared 125 MHz transmit clock and its reset
+   * - ``rst_rx_n``
+     - in, 4
+     - any
+     - Receive reset of each port
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd``
+     - in, 4, 4, 4 x 4
+     - own
+     - Receive pins of each port, RXC is that port's ``clk_rx``
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``
+     - out, 4, 4, 4 x 4
+     - ``clk_tx``
+     - Transmit pins of each port
+   * - ``port_valid``, ``port_key``
+     - out, 4, 4 x ``key_t``
+     - ``clk_core``
+     - Key for pipe ``p``, always taken
+   * - ``res_valid``, ``res``
+     - in, 4, 4 x ``result_t``
+     - ``clk_core``
+     - Result of pipe ``p``; only results whose source is port ``p`` are used
+   * - ``port_enable``
+     - in, 4
+     - ``clk_core``
+     - ``CONTROL[3:0]``
+   * - ``rx_clock_present``, ``port_up``
+     - out, 4
+     - ``clk_core``
+     - ``STATUS[3:0]`` and ``STATUS[7:4]``
+   * - ``bus_valid``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - in
+     - ``clk_core``
+     - Register requests for ``0x0400`` to ``0x04FF``
+   * - ``bus_ready``, ``bus_rvalid``, ``bus_rdata``
+     - out
+     - ``clk_core``
+     - One read response per read, the cycle after the request is taken
+
+Clock crossings
+---------------
+
+Every path between ``clk_rx``, ``clk_core`` and ``clk_tx`` is one of the crossings
+below. Every crossing leaves a flip-flop. Each gray pointer moves by one step per
+source cycle. Multi-bit data is only sampled after a synchronized pointer or toggle
+shows it was written at least one destination cycle earlier, which holds while every
+routed crossing path is shorter than the 8 ns ``clk_rx`` and ``clk_tx`` period. Where
+a synchronizer has a synchronous clear, a LUT merges the clear, which belongs to the
+destination domain, in front of the first stage. The routed delays of one port are
+recorded in ``runs/ooc_port.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - key record, 340 bits
+     - rx
+     - core
+     - LUT RAM FIFO, 5-bit gray pointers through two-flop synchronizers both ways
+   * - frame status, 55 bits
+     - rx
+     - tx
+     - LUT RAM FIFO, 6-bit gray pointers
+   * - lookup result, 37 bits
+     - core
+     - tx
+     - LUT RAM FIFO, 7-bit gray pointers
+   * - ingress buffer words
+     - rx
+     - tx
+     - dual-clock block RAM, read only for frames whose status has crossed
+   * - ingress release pointer, 12 bits
+     - tx
+     - rx
+     - gray code through a two-flop synchronizer, walked one word per cycle
+   * - receive counters, 160 bits
+     - rx
+     - core
+     - toggle handshake, data held stable while the core samples it
+   * - transmit counters, 128 bits
+     - tx
+     - core
+     - toggle handshake, as above
+   * - receive clock toggle
+     - rx
+     - core
+     - two-flop synchronizer, edges counted
+   * - receive hold (clock not clean)
+     - core
+     - rx
+     - asynchronous reset, released by a two-flop reset synchronizer
+   * - ``rst_rx_n``
+     - outside
+     - rx
+     - asynchronous reset, released by two-flop reset synchronizers
+   * - flush requests
+     - core
+     - rx, tx
+     - two-flop synchronizers, levels held for a full handshake
+   * - flush acknowledge and ready
+     - rx, tx
+     - core
+     - two-flop synchronizers, registered levels
+   * - RXD, RX_CTL
+     - pins
+     - rx
+     - ``fib_ddr_input``, source synchronous with the PHY's delay
+   * - TXD, TX_CTL, TXC
+     - tx
+     - pins
+     - ``fib_ddr_output``
+
+The copy bus between the readers and the egress queues, and the queues and transmit
+MACs themselves, run on ``clk_tx`` alone.
+
+Verification
+------------
+
+``make test-port`` builds the testbench in ``tests/unit/port`` with Verilator and
+runs it. Four PHY models drive frames on receive clocks 100 ppm fast, 100 ppm slow,
+50 ppm fast and 50 ppm slow against a nominal ``clk_tx``, with the data centred on
+both edges, and receive the transmit pins 2 ns after each TXC edge. A lookup stub
+answers every key 84 core cycles later, with the egress port and the drop taken from
+one byte of the destination address, and can lose a result. Every key is compared
+with the key the testbench derives from the frame it built, and every transmitted
+frame with the frame that was sent, byte for byte, including its port and its order
+among the frames of its ingress port. The run passes through these phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Traffic and checks
+   * - mixed
+     - 70 slots on all ports: IPv4 and IPv6 with TCP, UDP and ICMP, IPv4 options and
+       fragments, VLAN tags, 64 to 1,522 bytes, bad FCS, non-IP, runts, long frames,
+       RX_ER in the frame and in the preamble, bad preamble, lookup drops, lost and
+       duplicated results. Every counter exact, every frame delivered.
+   * - oversubscribed
+     - All four ports send back to back to port 0. Admission drops counted, every
+       accepted frame either sent or counted, port 0 at line rate with a 12-byte gap.
+   * - stalled
+     - Results of port 3 held back 4,000 core cycles, so that the ingress buffer and
+       then the status FIFO fill. Refused frames counted, every accepted frame sent.
+   * - unplug
+     - Port 2's clock stops 64 bytes into a frame while the previous frame's result
+       is still owed. Loss seen within 1 us, other ports keep forwarding, the port
+       returns 1 ms after the clock does, and no later frame is mispaired.
+   * - rx reset
+     - Port 1 reset mid-frame, a frame starting in the first cycle after the reset.
+   * - tx reset
+     - Reset mid-traffic, pins idle after it, counters restarted.
+   * - core reset
+     - Reset mid-traffic, a register read in the first cycle after it, ports held for
+       1 ms, receive counters kept.
+   * - disable, registers
+     - Port enable low and high again, unmapped offsets, ignored writes.
+
+``make test-port-queue`` drives one egress queue directly: a copy abandoned before
+its commit, a frame refused for lack of room and admitted once room is made, and four
+readers served in turn. ``make test-port-x`` runs a short four-state simulation in Icarus and checks that no
+control output or transmit pin is unknown after reset. ``make test-port-plant`` runs
+both benches with a planted fault each (a misrouted result, a corrupted frame, a lost
+result, a check started before reset) and passes only if every one of them fails.
+``make lint-port`` runs Verilator's ``-Wall`` lint, ``make coverage-port`` reports
+the lines of ``rtl/port`` that the testbench reaches, and ``make ooc-port`` places and
+routes one port out of context.
+
+Limitations
+-----------
+
+* Only 1000 Mb/s links are supported.
+* A reader waiting for a busy egress queue holds back its port's later frames for
+  other queues.
+* A frame accepted while the port is being flushed is counted in ``RX_FRAMES`` and
+  then lost without another count.
+* When the transmit flush starts in the very cycle that a grant arrives, that copy
+  is abandoned rather than finished, cleanly, and its frame is lost.
+* The out-of-context run times the receive and transmit logic but not the DDR cells,
+  whose timing belongs to the pin budget of the top level.

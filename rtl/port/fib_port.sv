@@ -1,0 +1,388 @@
+module fib_port
+  import fib_pkg::key_t;
+  import fib_pkg::result_t;
+  import fib_port_pkg::*;
+#(
+  parameter int PORT          = 0,
+  parameter int CLEAN_WINDOWS = 2000
+) (
+  input  logic               clk_core,
+  input  logic               rst_core_n,
+  input  logic               clk_tx,
+  input  logic               rst_tx_n,
+  input  logic               rst_rx_n,
+
+  input  logic               rgmii_rxc,
+  input  logic               rgmii_rx_ctl,
+  input  logic [3:0]         rgmii_rxd,
+  output logic               rgmii_txc,
+  output logic               rgmii_tx_ctl,
+  output logic [3:0]         rgmii_txd,
+
+  output logic               port_valid,
+  output key_t               port_key,
+  input  logic               res_valid,
+  input  result_t            res,
+
+  output copy_source_t       copy_out,
+  input  logic [3:0]         copy_grant,
+  input  logic [3:0]         copy_admit,
+  input  copy_source_t [3:0] copy_in,
+  output logic [3:0]         queue_grant,
+  output logic               queue_admit,
+
+  input  logic               port_enable,
+  output logic               rx_clock_present,
+  output logic               port_up,
+
+  input  logic               bus_valid,
+  input  logic               bus_write,
+  input  logic [15:0]        bus_addr,
+  input  logic [31:0]        bus_wdata,
+  output logic               bus_ready,
+  output logic               bus_rvalid,
+  output logic [31:0]        bus_rdata
+);
+
+  logic clk_rx;
+  assign clk_rx = rgmii_rxc;
+
+  // clock monitor and port control, core domain
+  logic clean, lost, rx_request, tx_request, clear_writes, running;
+  logic rx_acknowledge, rx_ready, tx_ready, tx_flush, tx_side_acknowledge, tx_flushed;
+  logic result_seen, result_written, result_full;
+  logic [31:0] clk_loss, result_drops;
+
+  fib_port_clock_monitor #(.CLEAN_WINDOWS(CLEAN_WINDOWS)) monitor (
+    .rx_clk  (clk_rx),
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .present (rx_clock_present),
+    .clean   (clean),
+    .lost    (lost)
+  );
+
+  fib_port_control control (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .port_enable    (port_enable),
+    .clean          (clean),
+    .lost           (lost),
+    .rx_acknowledge (rx_acknowledge),
+    .rx_ready       (rx_ready),
+    .tx_acknowledge (tx_flushed),
+    .tx_ready       (tx_ready),
+    .rx_request     (rx_request),
+    .tx_request     (tx_request),
+    .clear_writes   (clear_writes),
+    .key_taken      (port_valid),
+    .result_seen    (result_seen),
+    .result_written (result_written),
+    .running        (running),
+    .clk_loss       (clk_loss),
+    .result_drops   (result_drops)
+  );
+
+  assign port_up = running;
+
+  // receive domain resets, the hold comes from the core while the clock is not clean
+  logic hold_n, rx_reset_n, rx_count_reset_n, rx_flush;
+
+  assign hold_n = rst_rx_n && clean;
+
+  fib_port_reset_sync rx_reset_sync (
+    .clk           (clk_rx),
+    .reset_n_async (hold_n),
+    .reset_n       (rx_reset_n)
+  );
+
+  fib_port_reset_sync rx_count_reset_sync (
+    .clk           (clk_rx),
+    .reset_n_async (rst_rx_n),
+    .reset_n       (rx_count_reset_n)
+  );
+
+  fib_port_flush_target rx_side (
+    .clk         (clk_rx),
+    .reset_n     (rx_reset_n),
+    .request     (rx_request),
+    .acknowledge (rx_acknowledge),
+    .ready       (rx_ready)
+  );
+
+  assign rx_flush = !rx_ready;
+
+  // receive mac and header extraction
+  logic       frame_start, byte_valid, frame_end, frame_crc_ok, frame_rx_error, start_error;
+  logic [7:0] byte_data;
+
+  fib_rgmii_rx mac_rx (
+    .clk            (clk_rx),
+    .reset_n        (rx_reset_n),
+    .flush          (rx_flush),
+    .rgmii_rx_ctl   (rgmii_rx_ctl),
+    .rgmii_rxd      (rgmii_rxd),
+    .frame_start    (frame_start),
+    .byte_valid     (byte_valid),
+    .byte_data      (byte_data),
+    .frame_end      (frame_end),
+    .frame_crc_ok   (frame_crc_ok),
+    .frame_rx_error (frame_rx_error),
+    .start_error    (start_error)
+  );
+
+  logic                     buffer_write, buffer_read;
+  logic [ADDRESS_WIDTH-1:0] buffer_write_address, buffer_read_address;
+  logic [15:0]              buffer_write_data, buffer_read_data;
+  logic [POINTER_WIDTH-1:0] release_gray;
+  logic                     key_write, key_full, status_write, status_full;
+  port_key_t                key_write_data;
+  frame_status_t            status_write_data;
+  logic [31:0]              rx_frames, rx_fcs_errors, rx_non_ip, rx_overflow, rx_errors;
+
+  fib_port_rx receive (
+    .clk            (clk_rx),
+    .reset_n        (rx_reset_n),
+    .flush          (rx_flush),
+    .count_reset_n  (rx_count_reset_n),
+    .frame_start    (frame_start),
+    .byte_valid     (byte_valid),
+    .byte_data      (byte_data),
+    .frame_end      (frame_end),
+    .frame_crc_ok   (frame_crc_ok),
+    .frame_rx_error (frame_rx_error),
+    .start_error    (start_error),
+    .buffer_write   (buffer_write),
+    .buffer_address (buffer_write_address),
+    .buffer_data    (buffer_write_data),
+    .release_gray   (release_gray),
+    .key_write      (key_write),
+    .key_data       (key_write_data),
+    .key_full       (key_full),
+    .status_write   (status_write),
+    .status_data    (status_write_data),
+    .status_full    (status_full),
+    .rx_frames      (rx_frames),
+    .rx_fcs_errors  (rx_fcs_errors),
+    .rx_non_ip      (rx_non_ip),
+    .rx_overflow    (rx_overflow),
+    .rx_errors      (rx_errors)
+  );
+
+  fib_port_ram ingress_buffer (
+    .write_clk     (clk_rx),
+    .write_enable  (buffer_write),
+    .write_address (buffer_write_address),
+    .write_data    (buffer_write_data),
+    .read_clk      (clk_tx),
+    .read_enable   (buffer_read),
+    .read_address  (buffer_read_address),
+    .read_data     (buffer_read_data)
+  );
+
+  // speed bridge, receive domain to core
+  logic      key_empty, key_pop;
+  port_key_t key_read_data;
+
+  assign key_pop = running && !key_empty;
+
+  fib_port_fifo #(.WIDTH($bits(port_key_t)), .DEPTH_WIDTH(4)) key_fifo (
+    .write_clk     (clk_rx),
+    .write_flush   (rx_acknowledge),
+    .write_enable  (key_write),
+    .write_data    (key_write_data),
+    .write_full    (key_full),
+    .read_clk      (clk_core),
+    .read_reset_n  (rst_core_n),
+    .read_flush    (!running),
+    .read_enable   (key_pop),
+    .read_data     (key_read_data),
+    .read_empty    (key_empty)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      port_valid <= 1'b0;
+      port_key   <= '0;
+    end else begin
+      port_valid <= key_pop;
+      if (key_pop) begin
+        port_key        <= '0;
+        port_key.dst    <= key_read_data.dst;
+        port_key.src    <= key_read_data.src;
+        port_key.proto  <= key_read_data.proto;
+        port_key.sport  <= key_read_data.sport;
+        port_key.dport  <= key_read_data.dport;
+        port_key.ipv6   <= key_read_data.ipv6;
+        port_key.source <= 3'(PORT);
+        port_key.length <= 16'(key_read_data.length);
+        port_key.seq    <= key_read_data.seq;
+      end
+    end
+
+  // results of this port's keys, core to transmit domain
+  logic         result_empty, result_pop;
+  port_result_t result_write_data, result_read_data;
+
+  assign result_seen       = res_valid && res.source == 3'(PORT);
+  assign result_written    = result_seen && running && !result_full;
+  assign result_write_data = {res.seq, res.reason, res.port};
+
+  logic unused_result;
+  assign unused_result = ^{res.tag, res.ipv6, res.epoch, res.stamp, res.ecc_corrected,
+                           res.group, res.member, res.slot, res.hash};
+
+  fib_port_fifo #(.WIDTH($bits(port_result_t)), .DEPTH_WIDTH(6)) result_fifo (
+    .write_clk     (clk_core),
+    .write_flush   (clear_writes),
+    .write_enable  (result_written),
+    .write_data    (result_write_data),
+    .write_full    (result_full),
+    .read_clk      (clk_tx),
+    .read_reset_n  (rst_tx_n),
+    .read_flush    (tx_flush),
+    .read_enable   (result_pop),
+    .read_data     (result_read_data),
+    .read_empty    (result_empty)
+  );
+
+  // frame statuses, receive to transmit domain
+  logic          status_empty, status_pop;
+  frame_status_t status_read_data;
+
+  fib_port_fifo #(.WIDTH($bits(frame_status_t)), .DEPTH_WIDTH(5)) status_fifo (
+    .write_clk     (clk_rx),
+    .write_flush   (rx_acknowledge),
+    .write_enable  (status_write),
+    .write_data    (status_write_data),
+    .write_full    (status_full),
+    .read_clk      (clk_tx),
+    .read_reset_n  (rst_tx_n),
+    .read_flush    (tx_flush),
+    .read_enable   (status_pop),
+    .read_data     (status_read_data),
+    .read_empty    (status_empty)
+  );
+
+  // transmit side of this ingress port
+  fib_port_flush_target tx_side (
+    .clk         (clk_tx),
+    .reset_n     (rst_tx_n),
+    .request     (tx_request),
+    .acknowledge (tx_side_acknowledge),
+    .ready       (tx_ready)
+  );
+
+  assign tx_flush = !tx_ready;
+
+  // the core sees the transmit side flushed only once the reader has stopped
+  logic [31:0] pair_drops, lookup_drops;
+  logic        reader_flushed;
+
+  always_ff @(posedge clk_tx or negedge rst_tx_n)
+    if (!rst_tx_n)
+      tx_flushed <= 1'b0;
+    else
+      tx_flushed <= tx_side_acknowledge && reader_flushed;
+
+  fib_port_reader reader (
+    .clk            (clk_tx),
+    .reset_n        (rst_tx_n),
+    .flush          (tx_flush),
+    .flushed        (reader_flushed),
+    .status_empty   (status_empty),
+    .status_data    (status_read_data),
+    .status_pop     (status_pop),
+    .result_empty   (result_empty),
+    .result_data    (result_read_data),
+    .result_pop     (result_pop),
+    .buffer_read    (buffer_read),
+    .buffer_address (buffer_read_address),
+    .buffer_data    (buffer_read_data),
+    .release_gray   (release_gray),
+    .copy           (copy_out),
+    .copy_grant     (copy_grant),
+    .copy_admit     (copy_admit),
+    .pair_drops     (pair_drops),
+    .lookup_drops   (lookup_drops)
+  );
+
+  // egress queue and transmit mac of this port
+  logic                     queue_read;
+  logic [ADDRESS_WIDTH-1:0] queue_address;
+  logic [15:0]              queue_data;
+  logic [POINTER_WIDTH-1:0] queue_read_pointer, queue_committed;
+  logic [31:0]              tx_frames, tx_admit_drops;
+
+  fib_egress_queue #(.PORT(PORT)) queue (
+    .clk          (clk_tx),
+    .reset_n      (rst_tx_n),
+    .sources      (copy_in),
+    .grant        (queue_grant),
+    .admit        (queue_admit),
+    .read_enable  (queue_read),
+    .read_address (queue_address),
+    .read_data    (queue_data),
+    .read_pointer (queue_read_pointer),
+    .committed    (queue_committed),
+    .admit_drops  (tx_admit_drops)
+  );
+
+  fib_rgmii_tx mac_tx (
+    .clk          (clk_tx),
+    .reset_n      (rst_tx_n),
+    .read_enable  (queue_read),
+    .read_address (queue_address),
+    .read_data    (queue_data),
+    .committed    (queue_committed),
+    .read_pointer (queue_read_pointer),
+    .rgmii_txc    (rgmii_txc),
+    .rgmii_tx_ctl (rgmii_tx_ctl),
+    .rgmii_txd    (rgmii_txd),
+    .tx_frames    (tx_frames)
+  );
+
+  // counters read from the core domain
+  logic [159:0] rx_counts;
+  logic [127:0] tx_counts;
+
+  fib_port_snapshot #(.WIDTH(160)) rx_snapshot (
+    .source_clk       (clk_rx),
+    .source_data      ({rx_frames, rx_fcs_errors, rx_non_ip, rx_overflow, rx_errors}),
+    .destination_clk  (clk_core),
+    .destination_data (rx_counts)
+  );
+
+  fib_port_snapshot #(.WIDTH(128)) tx_snapshot (
+    .source_clk       (clk_tx),
+    .source_data      ({tx_frames, tx_admit_drops, pair_drops, lookup_drops}),
+    .destination_clk  (clk_core),
+    .destination_data (tx_counts)
+  );
+
+  fib_port_registers registers (
+    .clk              (clk_core),
+    .rst_n            (rst_core_n),
+    .bus_valid        (bus_valid),
+    .bus_write        (bus_write),
+    .bus_addr         (bus_addr),
+    .bus_wdata        (bus_wdata),
+    .bus_ready        (bus_ready),
+    .bus_rvalid       (bus_rvalid),
+    .bus_rdata        (bus_rdata),
+    .rx_frames        (rx_counts[159:128]),
+    .rx_fcs_errors    (rx_counts[127:96]),
+    .rx_non_ip        (rx_counts[95:64]),
+    .rx_overflow      (rx_counts[63:32]),
+    .rx_errors        (rx_counts[31:0]),
+    .tx_frames        (tx_counts[127:96]),
+    .tx_admit_drops   (tx_counts[95:64]),
+    .pair_drops       (tx_counts[63:32]),
+    .lookup_drops     (tx_counts[31:0]),
+    .clk_loss         (clk_loss),
+    .result_drops     (result_drops),
+    .rx_clock_present (rx_clock_present),
+    .enabled          (port_up)
+  );
+
+endmodule
