@@ -1,0 +1,1 @@
+s/best = (int'(node.result_base) + \$countones(node.int_bitmap)$/best = (int'(node.result_base)/

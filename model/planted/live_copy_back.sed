@@ -1,0 +1,1 @@
+s/bank\[shadow\].live = bank\[epoch\].live;//
