@@ -6,8 +6,9 @@ module fib_io_in #(
   output logic [WIDTH-1:0] q
 );
 
-  // syn_useioff puts the flip-flop into the pad's iologic
-  (* syn_useioff *)
+  // syn_useioff puts the flip-flop into the pad's iologic. keep stops yosys
+  // merging it with an equal fabric register, which would leave it in the fabric
+  (* syn_useioff, keep *)
   always_ff @(posedge clk) q <= pad;
 
 endmodule

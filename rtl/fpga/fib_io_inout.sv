@@ -16,7 +16,7 @@ module fib_io_inout #(
   logic [WIDTH-1:0] out_word;
   logic [WIDTH-1:0] release_pad;
 
-  (* syn_useioff *)
+  (* syn_useioff, keep *)
   always_ff @(posedge clk) out_word <= d;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,7 +24,7 @@ module fib_io_inout #(
     else release_pad <= {WIDTH{~oe}};
   end
 
-  (* syn_useioff *)
+  (* syn_useioff, keep *)
   always_ff @(posedge clk) q <= pad;
 
   for (genvar i = 0; i < WIDTH; i++) begin : bits

@@ -8,8 +8,10 @@ module fib_io_out #(
   output logic [WIDTH-1:0] pad
 );
 
-  // syn_useioff puts the flip-flop into the pad's iologic
-  (* syn_useioff *)
+  // syn_useioff puts the flip-flop into the pad's iologic. keep stops yosys
+  // merging it with an equal fabric register, which would leave it in the fabric.
+  // a fabric copy of the same register needs keep as well
+  (* syn_useioff, keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) pad <= RESET_VALUE;
     else pad <= d;

@@ -65,12 +65,15 @@ module fib_usb_fifo_port
     .pad   ({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n})
   );
 
-  // strobes on the pins now, and as the bridge sampled them at the last edge
+  // strobes on the pins now, and as the bridge sampled them at the last edge.
+  // keep stops yosys merging the pin copies into the iologic registers, which
+  // then could not be packed into the pads
   logic rd_n_pin;
   logic wr_n_pin;
   logic rd_n_sampled;
   logic wr_n_sampled;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rd_n_pin     <= 1'b1;
