@@ -302,6 +302,13 @@ Key generator, latency monitor and hit counters
 The generator's key sequence is defined in ``lookup_spec.rst`` so that a testbench can
 predict every key.
 
+Ports
+~~~~~
+
+Each port has a block of read-only counters and status at ``0x0400 + 0x40 p``, listed
+in ``port.rst`` with the domain that keeps each counter. Counters are 32 bits and wrap.
+A read returns a copy that the counting domain refreshes about every 100 ns.
+
 Meeting points
 --------------
 
@@ -321,6 +328,6 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Two member-state writes to one group in consecutive update cycles
      - Both take effect in staging order. The second sees the word written by the first through the manager's bypass.
    * - Counter read and increments of the same slot
-     - Specified with the hit counters in ``test_unit.rst``.
+     - The count includes every forwarded result visible two or more cycles before the ``HIT_SLOT`` write and none visible after ``HIT_STATUS[0]`` is set. Results in between may or may not be counted, independently for the two pipe pairs. The mechanism is described in ``test_unit.rst``.
    * - Host SDRAM access and capture or replay
      - Specified with the SDRAM controller.

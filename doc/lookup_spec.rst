@@ -355,6 +355,10 @@ Drop reasons
      - group down
      - 3
 
+A dropped lookup still leaves the pipe in its own cycle. For reasons "ECC" and "no
+route" the result's group, hash, member, slot and port are zero. For "group down" the
+group and the hash are valid and the rest is zero.
+
 Latency
 -------
 
@@ -452,7 +456,7 @@ bus while it is full. Each command is applied in order.
    * - Command
      - Effect
    * - ``NODE``
-     - The word is written to the given level and index in both pairs, with check bits computed by the manager and XORed with the ECC injection registers.
+     - The word is written to the given level and index in both pairs, with check bits computed by the manager and XORed with the ECC injection registers as they were when the command was staged.
    * - ``RESULT``
      - The word is written to the result array in both pairs.
    * - ``ROOT``
@@ -486,9 +490,12 @@ Commit
 4. The dirty bits are cleared and the commit count in ``MGR_STATUS`` is incremented,
    which reports the commit done.
 
-The copy-back visits every address of each table in parallel and writes only the dirty
-words, so the commit window has a fixed length. Its length is stated in
-``commit_protocol.rst``.
+The copy-back uses the one table write bus, one word per update cycle. It visits every
+address of the mirror in a fixed order of 2,816 slots and writes the dirty words, the
+root set and the live words, so the commit window has a fixed length of 5,720 core
+cycles from the flip to the report of done. With the staging FIFO empty, the epoch flips
+10 core cycles after the ``COMMIT`` write reaches the manager. The slot order and the
+derivation are in ``commit_protocol.rst``.
 
 Member state
 ~~~~~~~~~~~~
@@ -498,6 +505,11 @@ member numbering it uses. "Active" means the bank that is active when the comman
 applied. It is a read-modify-write of the manager's copy of the live masks, and the new
 word goes to that bank's live table in both pairs. It never sets a dirty bit. The
 pipeline and its bypass are specified in ``commit_protocol.rst``.
+
+A state write that names only the active bank is undone by the next commit, because
+the copy-back makes the old bank a copy of the newly active one. A driver that takes a
+member down writes both banks when the member has the same number in both, and
+otherwise writes each bank with that bank's number.
 
 Resets
 ------
@@ -511,7 +523,7 @@ synchronously. No port accepts a transfer while the logic behind it is in reset.
    * - Domain
      - Effect of its reset alone
    * - core (with core2x)
-     - Pipes emptied, epoch 0, roots cleared so that every lookup misses, manager idle with the staging FIFO empty, counters cleared. Memory contents are kept. The register bus and the core side of every port crossing refuse transfers until the reset ends.
+     - Pipes emptied, epoch 0, roots cleared so that every lookup misses, staging FIFO emptied, counters cleared. After the release the manager clears every table, its mirror and its live copies (all members down) in 40,960 core cycles, with ``MGR_STATUS[1]`` set. Commands staged meanwhile wait. The register bus and the core side of every port crossing refuse transfers until the reset ends.
    * - tx
      - Egress queues, pairing and transmit MACs flushed. Results that arrive meanwhile are dropped and counted.
    * - sdram
@@ -524,5 +536,37 @@ synchronously. No port accepts a transfer while the logic behind it is in reset.
 Capacity
 --------
 
-The route capacity is computed by the reference builder for a stated route mix and is
-recorded here once the builder's figures are final.
+The node memories, not the result array, limit the route count. A prefix of length
+``4(k-1)`` is the own prefix of a level-``k`` node, so every distinct /24 needs its own
+level-7 node and the trie holds at most 1,024 of them, however they are spread. In the
+same way IPv4 /32 routes are limited by level 8 (1,024 nodes) and IPv6 /48 and /64 routes
+by the 512-word levels 13 and above.
+
+The reference builder (``route_capacity``) finds the largest prefix of one seeded route
+sequence that fits. The route mix is IPv4 under 10.0.0.0/8 with 56% /24, 10% /32 and
+4% /16, and IPv6 under 2001:db8::/32 with 24% /64 and 6% /48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mix
+     - Routes that fit (seeds 1, 2, 3)
+     - Level that fills first
+   * - Stated mix
+     - 1,532, 1,549, 1,548
+     - level 7 (1,024 nodes)
+   * - IPv4 /24 only
+     - 1,024
+     - level 7
+   * - IPv4 /32 only
+     - 1,024, 1,024, 1,025
+     - level 8
+   * - IPv6 /64 only
+     - 512
+     - levels 13 and 14
+   * - IPv6 /48 only
+     - 512
+     - level 13
+
+These figures come from ``make model-capacity``. A route set that does not fit makes the
+builder stop with an error that names the level and its capacity.

@@ -3,9 +3,9 @@ module fib_top
   import fib_host_pkg::*;
 #(
   // units not yet in the build are tied off below with their outputs inactive
-  parameter bit CORE_PRESENT    = 1'b0,
-  parameter bit PORTS_PRESENT   = 1'b0,
-  parameter bit TEST_PRESENT    = 1'b0,
+  parameter bit CORE_PRESENT    = 1'b1,
+  parameter bit PORTS_PRESENT   = 1'b1,
+  parameter bit TEST_PRESENT    = 1'b1,
   parameter bit CAPTURE_PRESENT = 1'b0
 ) (
   input  logic        clk_osc,
@@ -243,7 +243,7 @@ module fib_top
     fib_key_generator key_generator (
       .clk         (clk_core),
       .rst_n       (rst_core_n),
-      .cycle_count (cycle_count),
+      .cycle_count (cycle_count[31:0]),
       .gen_valid   (gen_valid),
       .gen_key     (gen_key),
       .gen_ready   (gen_ready),

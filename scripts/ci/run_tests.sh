@@ -1,0 +1,45 @@
+#!/bin/sh
+# runs every test target in parallel, each into its own log, and sums their
+# closing lines; a target without a closing line counts as failed
+set -u
+
+build=${BUILD:-build}/ci
+jobs=${CI_JOBS:-6}
+mkdir -p "$build"
+rm -f "$build"/*.log "$build"/*.status
+
+for target in "$@"; do
+  echo "$target"
+done | xargs -P "$jobs" -I{} sh -c '
+  start=$(date +%s)
+  make --no-print-directory {} > '"$build"'/{}.log 2>&1
+  echo "$? $(( $(date +%s) - start ))" > '"$build"'/{}.status
+'
+
+passed=0
+failed=0
+bad=0
+for target in "$@"; do
+  read -r code seconds < "$build/$target.status"
+  line=$(grep -E '^([A-Za-z-]+: )?[0-9]+ passed, [0-9]+ failed' "$build/$target.log" | tail -1)
+  if [ -z "$line" ]; then
+    echo "FAIL $target: no closing line (exit $code, ${seconds} s)"
+    tail -20 "$build/$target.log"
+    bad=$((bad + 1))
+    continue
+  fi
+  target_passed=$(echo "$line" | sed -E 's/^([A-Za-z-]+: )?([0-9]+) passed.*/\2/')
+  target_failed=$(echo "$line" | sed -E 's/^([A-Za-z-]+: )?[0-9]+ passed, ([0-9]+) failed.*/\2/')
+  passed=$((passed + target_passed))
+  failed=$((failed + target_failed))
+  if [ "$code" -ne 0 ] || [ "$target_failed" -ne 0 ]; then
+    echo "FAIL $target: $line (exit $code, ${seconds} s)"
+    grep -E 'FAIL|%Error|[Ee]rror:' "$build/$target.log" | head -20
+    bad=$((bad + 1))
+  else
+    echo "pass $target: $line (${seconds} s)"
+  fi
+done
+
+echo "$passed passed, $((failed + bad)) failed"
+[ "$bad" -eq 0 ] && [ "$failed" -eq 0 ]
