@@ -6,7 +6,7 @@ module fib_top
   parameter bit CORE_PRESENT    = 1'b1,
   parameter bit PORTS_PRESENT   = 1'b1,
   parameter bit TEST_PRESENT    = 1'b1,
-  parameter bit CAPTURE_PRESENT = 1'b0
+  parameter bit CAPTURE_PRESENT = 1'b1
 ) (
   input  logic        clk_osc,
   input  logic        reset_n,
@@ -84,7 +84,7 @@ module fib_top
   logic [TARGETS-1:1]       target_rvalid;
   logic [TARGETS-1:1][31:0] target_rdata;
 
-  fib_host #(.PRESENT(PRESENT)) host (
+  fib_host #(.PRESENT(PRESENT), .SDRAM_PHASE(fib_sdram_pkg::CLOCK_PHASE)) host (
     .clk_osc          (clk_osc),
     .reset_n          (reset_n),
     .usb_clkout       (usb_clkout),
@@ -295,15 +295,15 @@ module fib_top
     end
   end
 
-  // capture, replay and sdram, not yet built. The controller takes the result
-  // streams, drives the replay stream, answers on TARGET_CAPTURE and runs on
-  // clk_sdram with rst_sdram_n.
+  // capture, replay and sdram
   if (CAPTURE_PRESENT) begin : capture
-    fib_capture_replay capture_replay (
+    fib_sdram_subsystem capture_replay (
       .clk          (clk_core),
       .rst_n        (rst_core_n),
       .clk_sdram    (clk_sdram),
       .rst_sdram_n  (rst_sdram_n),
+      .clk_core2x   (clk_core2x),
+      .cycle_count  (cycle_count[31:0]),
       .res_valid    (res_valid),
       .res          (res),
       .replay_valid (replay_valid),

@@ -1,0 +1,571 @@
+Capture, replay and SDRAM controller
+====================================
+
+The unit keeps the result records of the four ports in a ring in SDRAM, plays
+host-loaded keys from SDRAM into the pipes at a set rate and stores their
+results, and gives the host a window onto the SDRAM through the register bus.
+Its core side runs on ``clk_core`` with the core reset. The controller runs on
+``clk_sdram``, a 100 MHz PLL output that lags ``clk_core2x`` by 153 degrees,
+and the SDRAM clock pin carries ``clk_core2x``. The two sides meet through
+gray-pointer FIFOs from ``rtl/fpga``. ``fib_sdram_subsystem`` is the unit top.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - ``clk_core`` and the core reset
+   * - ``clk_sdram``, ``rst_sdram_n``
+     - in
+     -
+     - controller clock and the sdram domain reset
+   * - ``clk_core2x``
+     - in
+     -
+     - forwarded to ``sdram_clk``
+   * - ``cycle_count[31:0]``
+     - in
+     - ``clk``
+     - low half of the system cycle counter, written into capture records
+   * - ``res_valid[3:0]``, ``res[3:0]``
+     - in
+     - ``clk``
+     - results of the four pipes (``fib_pkg::result_t``)
+   * - ``replay_valid``, ``replay_key``, ``replay_ready``
+     - out, out, in
+     - ``clk``
+     - replay keys to the test-source merge, taken when valid and ready
+   * - ``bus_*``
+     - slave
+     - ``clk``
+     - register bus, ``0x0300`` to ``0x03FF``
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_addr[12:0]``, ``sdram_dqm[3:0]``
+     - out
+     - ``clk_sdram``
+     - SDRAM clock, command, address and byte masks
+   * - ``sdram_dq[31:0]``
+     - inout
+     - ``clk_sdram``
+     - SDRAM data
+
+Every SDRAM pin except the clock is registered in its I/O cell (``fib_io_out``,
+``fib_io_inout``). The clock leaves through ``fib_ddr_output`` on
+``clk_core2x`` with a 1 on the rising half and a 0 on the falling half.
+
+SDRAM layout
+------------
+
+The device is 16M x 32 in four banks of 8,192 rows of 512 columns. Every access
+is one burst of four words, a 16-byte unit, and the unit number selects the
+bank with its two lowest bits, so that consecutive units fall in consecutive
+banks. A word address (``SDR_ADDR``) is the unit number followed by the word
+within the burst.
+
+.. list-table:: Word address bits
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - [23:11]
+     - row
+   * - [10:4]
+     - column [8:2]
+   * - [3:2]
+     - bank
+   * - [1:0]
+     - column [1:0], word within the burst
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Word addresses
+     - Contents
+   * - Capture ring
+     - ``0x000000`` to ``0x1FFFFF``
+     - ``0x000000`` to ``0x7FFFFF``
+     - record i in unit i, 2,097,152 records (32 MB)
+   * - Replay keys
+     - ``0x200000`` to ``0x37FFFF``
+     - ``0x800000`` to ``0xDFFFFF``
+     - key k in units ``0x200000 + 3k`` to ``+ 2``, 524,288 keys (24 MB)
+   * - Replay results
+     - ``0x380000`` to ``0x3FFFFF``
+     - ``0xE00000`` to ``0xFFFFFF``
+     - result of key k in unit ``0x380000 + k`` (8 MB)
+
+Words are big-endian. Byte 0 of a record or key is bits 31:24 of its first
+word, so the host writes a key as its 12 words in order, word j holding bytes
+4j to 4j+3 of the ``fib_pkg::key_t`` record.
+
+.. list-table:: Capture and replay result record, 16 bytes
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:96]
+     - ``seq`` of the key
+   * - [95:64]
+     - ``cycle_count`` in the cycle the result arrived
+   * - [63:32]
+     - ``hash``
+   * - [31:24]
+     - ``group``
+   * - [23:18]
+     - ``member``
+   * - [17:16]
+     - ``port``
+   * - [15:13]
+     - ``source``
+   * - [12]
+     - ``ipv6``
+   * - [11:9]
+     - ``reason``
+   * - [8]
+     - ``epoch``
+   * - [7]
+     - ``ecc_corrected``
+   * - [6:0]
+     - zero
+
+Capture
+-------
+
+While ``CAP_CONTROL.enable`` is set, every result with source 0 to 3 is
+captured. Each pipe has one holding register, and one record a cycle goes from
+them into a 64-entry queue to the controller. A pipe whose next result is
+arriving is served first, the others in turn, so four results in one cycle and
+a replay result on the next cycle are all kept. The record is given the next
+ring slot (``CAP_WRPTR``) as it enters the queue, and the ring wraps after
+2,097,152 records. A result that finds its pipe's holding register still full,
+or that arrives while the controller is in reset or initializing, is counted in
+``CAP_OVERFLOW`` and nothing else happens to it. Results with source 5
+(generator) are never captured.
+
+Replay
+------
+
+The host loads keys into the key region, writes ``RPL_COUNT`` and sets
+``RPL_CONTROL.start``. The controller then reads keys 0 to ``RPL_COUNT - 1`` in
+order, three bursts a key, into a 64-entry FIFO to the core side, and never
+fetches a key that the FIFO could not take. The core side offers one key at a
+time on ``replay_valid`` at least ``RPL_RATE`` core cycles after the previous
+one was taken (reset value 20, which is 2.5 M keys/s). The key leaves as stored
+except that ``source`` becomes 4 (replay) and ``tag`` becomes the key index, so
+that its result (source 4) is written to result unit ``0x380000 + tag``. The run
+ends when all keys are taken, and ``RPL_STATUS`` shows results still in the
+pipes until the last one has come back. ``RPL_STATUS.rate
+missed`` is set when a key was due but not yet fetched, which means the SDRAM
+did not keep up. A start while a run is active, or while the controller is not
+ready, is ignored and sets ``RPL_STATUS.refused``. A run can only be cut short by
+a reset.
+
+Host access window
+------------------
+
+The host reads or writes one 32-bit word at ``SDR_ADDR`` by writing 1 (read) or
+2 (write) to ``SDR_CMD``. ``SDR_ADDR`` then steps to the next word. The access is
+done when ``SDR_STATUS.busy`` clears, after which ``SDR_RDATA`` holds the word
+read. A command while busy, or while the controller is not ready, is ignored and
+sets ``SDR_STATUS.refused``, which the next accepted command clears. A write
+masks the other three words of its burst with ``DQM``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0300``
+     - ``CAP_CONTROL``
+     - RW
+     - 0
+     - [0] enable. Writing [1] = 1 clears ``CAP_WRPTR``, ``CAP_COUNT`` and ``CAP_OVERFLOW`` (reads 0).
+   * - ``0x0304``
+     - ``CAP_WRPTR``
+     - RO
+     - 0
+     - [20:0] ring slot of the next record
+   * - ``0x0308``
+     - ``CAP_COUNT``
+     - RO
+     - 0
+     - records taken into the queue since the clear, wraps at 2^32
+   * - ``0x030C``
+     - ``CAP_OVERFLOW``
+     - RO
+     - 0
+     - records lost since the clear
+   * - ``0x0310``
+     - ``RPL_COUNT``
+     - RW
+     - 0
+     - [19:0] keys in a run, values above 524,288 taken as 524,288
+   * - ``0x0314``
+     - ``RPL_RATE``
+     - RW
+     - 20
+     - [15:0] least core cycles from one key to the next, 0 and 1 for no spacing (the reader gives at most one key every three cycles)
+   * - ``0x0318``
+     - ``RPL_DONE``
+     - RO
+     - 0
+     - [19:0] keys taken by the pipes in the current or last run
+   * - ``0x031C``
+     - ``RPL_STATUS``
+     - RO
+     - 0
+     - [0] running, [1] results outstanding, [2] rate missed, [3] last start refused
+   * - ``0x0320``
+     - ``RPL_CONTROL``
+     - WO
+     -
+     - [0] start
+   * - ``0x0324``
+     - ``RPL_LOST``
+     - RO
+     - 0
+     - replay results lost since the last start
+   * - ``0x0330``
+     - ``SDR_ADDR``
+     - RW
+     - 0
+     - [23:0] word address, steps by one with each accepted command
+   * - ``0x0334``
+     - ``SDR_WDATA``
+     - RW
+     - 0
+     - data of the next write
+   * - ``0x0338``
+     - ``SDR_RDATA``
+     - RO
+     - 0
+     - data of the last read
+   * - ``0x033C``
+     - ``SDR_CMD`` (write), ``SDR_STATUS`` (read)
+     - RW
+     - 0
+     - write [1:0] 1 read, 2 write. Read [0] busy, [1] controller ready, [2] last command refused.
+
+Every register answers in the cycle after the request, and the bus is always
+ready. Other addresses in the window read as zero.
+
+Controller
+----------
+
+After its reset the controller holds ``CKE`` low. It then raises ``CKE``, waits
+100 us with no command, precharges all banks, gives eight refreshes and loads
+the mode register (burst of four, sequential, CAS latency 3, burst writes).
+``SDR_STATUS.ready`` follows two core cycles after the controller is ready.
+
+Every access is a slot of four ``clk_sdram`` cycles: ACTIVE, a cycle without a
+command, READ or WRITE with auto precharge two cycles after the ACTIVE, and a
+free cycle. The four data beats follow the command (write) or CAS latency
+later (read), so back-to-back slots keep the data pins busy. A bank is used
+again at the earliest 9 cycles after its ACTIVE for a write and 8 for a read,
+and slots on consecutive units fall in different banks, so a stream of units
+never waits for a bank. A WRITE follows a READ by at least 9 cycles, five
+more than back-to-back slots allow, which the pin budget below sets. Refreshes come every 700 cycles
+(7.0 us), and a refresh waits for the slot in progress and for every bank to
+close.
+
+The next slot is chosen one cycle ahead, in this order:
+
+1. the second and third burst of a key already begun,
+2. a host access that has waited 64 cycles,
+3. the oldest queued capture or replay result,
+4. a new key, when the key FIFO has room for all of it,
+5. a host access.
+
+.. list-table:: Timing figures, all assumed for a -7 part (IS42S32160 family) at 100 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Device (A)
+     - Controller
+   * - CAS latency
+     - 3 (tAC 5.4 ns, tOH 2.5 ns)
+     - 3
+   * - tRCD, tRP
+     - 20 ns
+     - 2 cycles
+   * - tRAS (min)
+     - 42 ns
+     - 6 (read) and 7 (write) cycles to the start of auto precharge
+   * - tRC
+     - 63 ns
+     - 7 cycles
+   * - tRRD
+     - 14 ns
+     - 4 cycles (slot)
+   * - tWR
+     - 14 ns
+     - 2 cycles
+   * - tRFC
+     - 63 ns
+     - 7 cycles
+   * - tMRD
+     - 2 clocks
+     - 2 cycles
+   * - refresh
+     - 8,192 in 64 ms (7.8 us each)
+     - one each 7.0 us, every row within 57.3 ms
+   * - power-up wait
+     - 100 us
+     - 10,000 cycles
+
+The figures are those of the datasheet class named above and have not been
+checked against a chosen part, so each is marked (A) and the controller's
+counts are parameters in ``fib_sdram_pkg``.
+
+Bandwidth
+---------
+
+The peak is 400 MB/s. At the full rates the demand per microsecond is 5.95
+record writes, 2.5 result writes and 7.5 key bursts, 15.95 slots or 64 of the
+100 cycles. At most 2.5 read-to-write turnarounds cost 12.5 cycles and the
+refresh about 2.3, so about 79 cycles of each 100 are taken and 255 MB/s is
+carried.
+The requirement's 280 MB/s at 70% efficiency therefore holds with this access
+pattern.
+
+.. list-table:: Measured in the unit testbench, capture and replay together (``make test-sdram``)
+   :header-rows: 1
+
+   * - Flow
+     - Rate
+     - Bandwidth
+   * - Capture, four ports at 64-byte frames
+     - 5.956 M records/s
+     - 95.3 MB/s
+   * - Replay keys, ``RPL_RATE`` 20
+     - 2.480 M keys/s
+     - 119.0 MB/s
+   * - Replay results
+     - 2.480 M/s
+     - 39.7 MB/s
+   * - SDRAM, data bursts
+     - 65.3% of cycles carry data
+     - 261.3 MB/s
+
+The window is 390 us long and ends with no record lost. Host accesses made
+during it took 29 core cycles on average and 66 at most, from the ``SDR_CMD``
+write to ``busy`` clearing. Replay falls short of
+2.5 M/s by 0.8% because a key that meets a port key in its pipe waits a cycle,
+and ``RPL_RATE`` counts from the key actually taken. With ``RPL_RATE`` 4 and
+capture at full rate, replay saturates at 3.32 M keys/s, 314 MB/s in all, with
+the data pins busy 78.5% of the time.
+
+Pin timing
+----------
+
+The controller and the I/O registers run on ``clk_sdram``, which lags the SDRAM
+clock (``clk_core2x`` forwarded) by the phase p. A command leaves its I/O
+register at a ``clk_sdram`` edge and is sampled at the SDRAM clock edge after
+it. Read data output after SDRAM edge k is sampled at the ``clk_sdram`` edge
+that follows edge k+1, so read beat 0 reaches the controller CL + 3 cycles
+after the READ leaves the controller. nextpnr does not check I/O timing, so the
+budget rests on the assumed figures below.
+
+.. list-table:: Assumed figures (A)
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - clock to pad through an I/O register or the ODDR, global clock included
+     - 3.0 to 5.5 ns (A)
+   * - board trace, each way
+     - 0.3 to 0.7 ns (A)
+   * - input register at the pad, setup and hold
+     - 1.0 ns and 1.5 ns (A)
+   * - fabric output-enable register to pad
+     - 2.0 to 7.0 ns (A)
+   * - SDRAM tIS, tIH
+     - 1.5 ns, 0.8 ns (A)
+   * - SDRAM tAC, tOH, tHZ, tLZ at CAS latency 3
+     - 5.4, 2.5, 5.4, 1.0 ns (A)
+   * - skew between ``CLKOS2`` and ``CLKOS3``
+     - 0.2 ns (A)
+
+With T = 10 ns, a clock path Tc and a command path Td each of 3.3 to 6.2 ns, and
+read data valid at the FPGA pad from ``Tc + tAC + board`` after one SDRAM edge
+to ``T + Tc + tOH + board`` after it:
+
+.. list-table:: Margins at p = 4.25 ns (153 degrees)
+   :header-rows: 1
+
+   * - Path
+     - Margin
+     - Value
+   * - command setup
+     - T + Tc(min) - p - Td(max) - tIS
+     - 1.35 ns
+   * - command hold
+     - p + Td(min) - Tc(max) - tIH
+     - 0.55 ns
+   * - read setup
+     - T + p - setup - (Tc(max) + tAC + board(max))
+     - 0.95 ns
+   * - read hold
+     - T + Tc(min) + tOH + board(min) - T - p - hold
+     - 0.35 ns
+
+Each margin is positive for p from 3.7 to 4.6 ns. The PLL moves ``clk_sdram`` in
+steps of 9 degrees (0.25 ns), and 153 degrees is the step nearest the middle of
+that range. The 0.2 ns skew between the two PLL outputs leaves 0.15 ns at worst.
+``fib_sdram_pkg::CLOCK_PHASE`` holds the value, and ``fib_host`` must be given it
+as ``SDRAM_PHASE``. In simulation the unit stops with an error if ``clk_sdram``
+is not that far behind ``clk_core2x``.
+
+The data pins are driven from the cycle before a write's first beat, because
+an output enable from a fabric register at its slowest reaches the pad 0.15 ns
+too late for beat 0. After a READ the SDRAM releases the pins at most 12.3 ns
+after the edge that ends its last beat (``Tc + tHZ + board``), and the
+controller holds the next WRITE 9 cycles after the READ, which leaves 3.95 ns
+with the early enable. The pins are
+released a cycle after the last write beat, 23 ns before a following read can
+drive them.
+
+Meeting points
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host access and capture or replay results
+     - A host access waits until every record and result taken into the queue
+       before the cycle of its ``SDR_CMD`` write has been written, so a host read
+       after reading ``CAP_WRPTR`` sees every record below it. Results taken
+       later may be written before or after it.
+   * - Host write to the key region and a replay run
+     - The order is free for keys that the run has not yet fetched. Keys must
+       be loaded while no run is active. Host writes before a start are always
+       in SDRAM before the first fetch, because the start follows them through
+       the same command FIFO.
+   * - Host access, queued writes and replay key fetches
+     - A host access goes last until it has waited 64 cycles, and then goes
+       ahead of queued writes and new keys. Only the rest of a key already
+       begun goes before it.
+   * - Two host accesses
+     - Done in order, one at a time.
+   * - Capture ring full
+     - The ring wraps and overwrites the oldest records. ``CAP_COUNT`` tells
+       how many were written.
+
+Resets
+------
+
+The sdram side is reset with the core: a copy of the core reset, synchronized
+to ``clk_sdram`` on assertion as well as release, resets the controller, the
+far ends of the FIFOs and the pin registers, so the pins only change just after
+a ``clk_sdram`` edge. ``rst_sdram_n`` asks the controller to stop rather than
+resetting it.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - sdram (``RESET[2]``)
+     - Within two ``clk_sdram`` cycles the controller starts no new slot. It
+       finishes the access in progress, lets every bank close, then lowers
+       ``CKE`` and releases the data pins. When the reset ends it initializes
+       again with the 100 us wait, which the refresh margin covers (every row
+       is refreshed within 57.3 ms, so a stop of up to 6.7 ms keeps the
+       contents). Records, results, keys and host commands already in the
+       FIFOs are kept and go on afterwards. From the assertion until the
+       controller is ready again, results are refused and counted in
+       ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held back and host
+       commands and starts are refused. Registers keep their values.
+   * - core (``RESET[0]``)
+     - Every register, counter and FIFO of the unit is cleared, a replay run or
+       host access in progress is dropped, and the controller is reset and
+       initializes again. A write burst cut by this reset is lost with the rest
+       of the capture state. The first bus access after the reset sees the
+       reset values.
+   * - Board reset or PLL unlock
+     - As a core reset.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Method
+   * - records and results
+     - ``clk``
+     - ``clk_sdram``
+     - ``fib_async_fifo``, 64 x 143, block RAM
+   * - host commands and replay starts
+     - ``clk``
+     - ``clk_sdram``
+     - ``fib_async_fifo``, 4 x 69
+   * - host replies
+     - ``clk_sdram``
+     - ``clk``
+     - ``fib_async_fifo``, 4 x 32
+   * - replay key bursts
+     - ``clk_sdram``
+     - ``clk``
+     - ``fib_async_fifo``, 64 x 128, block RAM
+   * - count of key bursts taken
+     - ``clk``
+     - ``clk_sdram``
+     - 11-bit gray count from a register, two-flop synchronizer
+   * - controller ready
+     - ``clk_sdram``
+     - ``clk``
+     - two-flop synchronizer
+   * - ``rst_sdram_n``, core reset
+     - reset control
+     - ``clk_sdram``
+     - two-flop synchronizers
+
+The routed delays of the crossings are in the out-of-context run record
+(``runs/ooc_sdram.md``).
+
+Verification
+------------
+
+``make test-sdram`` runs the unit testbench (``tests/unit/sdram``, Verilator)
+against an SDRAM model that checks every timing figure above, the
+initialization order, the refresh interval, the setup and hold of every
+sampled input and contention on the data pins, and that leaves read data
+valid only in its window less the FPGA's setup and hold. Pin delays are set
+per run. The bench boots the unit, checks the host window, runs capture at
+the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 400 us,
+resets the sdram domain twice (mid-traffic, then during the power-up wait) and
+the core once in mid-traffic, with an access in the first cycle after the
+first and the last, runs a replay too fast for the SDRAM to see ``rate missed``,
+and checks every record, key and result. It passes 32 of 32 checks and runs
+398 of the 403 lines of ``rtl/sdram`` (``make coverage-sdram``). The lines not
+run are an sdram reset inside the refresh and mode steps of initialization,
+and the unreachable default state. ``make test-sdram-corners`` repeats it at the four extreme delay
+combinations of the budget (4 of 4 pass), ``make test-sdram-x`` is a short
+four-state run in Icarus (5 of 5 pass), and ``make test-sdram-plant`` shows that
+six planted faults each fail a check (6 of 6). ``make test-sdram-pack`` packs the
+unit against the pins of the constraints and checks that every pin register is
+in its I/O cell (10 of 10). ``make ooc-sdram`` times the unit out of context.
+
+The pin budget is checked in simulation only at its assumed figures. The
+refresh interval is checked over the 1 ms run, not over 64 ms.

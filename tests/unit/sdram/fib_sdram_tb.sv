@@ -1,0 +1,958 @@
+module fib_sdram_tb
+  import fib_pkg::*;
+  import fib_sdram_pkg::*;
+#(
+  parameter int INIT_WAIT        = INIT_CYCLES,
+  parameter int REFRESH_INTERVAL = REFRESH_CYCLES
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime SDRAM_PERIOD = 10.0;
+  localparam realtime CORE_PERIOD  = 20.0;
+  localparam int      LATENCY      = LOOKUP_LATENCY;
+
+  // pin delays in ns: forwarded clock and commands from the fpga clock edge
+  // to the device, read data from the device to the fpga pads
+  realtime clock_delay   = 4.75;
+  realtime command_delay = 4.75;
+  realtime input_delay   = 0.5;
+  string   corner        = "nominal";
+  int      keys          = 1000;
+  int      plant         = 0;
+  int      seed          = 1;
+
+  // clocks: clk_core and clk_core2x rise together, clk_sdram follows by the
+  // budget's phase
+  logic clk_core    = 1'b0;
+  logic clk_core2x  = 1'b0;
+  logic clk_sdram   = 1'b0;
+  logic rst_core_n  = 1'b0;
+  logic rst_sdram_n = 1'b0;
+
+  initial forever begin
+    #(SDRAM_PERIOD / 2) clk_core2x = 1'b1;
+    #(SDRAM_PERIOD / 2) clk_core2x = 1'b0;
+  end
+
+  initial begin
+    #(SDRAM_PERIOD / 2 + SDRAM_PERIOD * CLOCK_PHASE / 360.0);
+    forever begin
+      clk_sdram = 1'b1;
+      #(SDRAM_PERIOD / 2) clk_sdram = 1'b0;
+      #(SDRAM_PERIOD / 2);
+    end
+  end
+
+  initial begin
+    #(SDRAM_PERIOD / 2);
+    forever begin
+      clk_core = 1'b1;
+      #(CORE_PERIOD / 2) clk_core = 1'b0;
+      #(CORE_PERIOD / 2);
+    end
+  end
+
+  // unit under test
+  logic [31:0]   cycle_count = '0;
+  logic [3:0]    res_valid = '0;
+  result_t [3:0] res = '0;
+  logic          replay_valid;
+  key_t          replay_key;
+  logic          replay_ready;
+  logic          bus_valid = 1'b0;
+  logic          bus_write = 1'b0;
+  logic [15:0]   bus_addr = '0;
+  logic [31:0]   bus_wdata = '0;
+  logic          bus_ready;
+  logic          bus_rvalid;
+  logic [31:0]   bus_rdata;
+  wire           sdram_clk;
+  wire           sdram_cke;
+  wire           sdram_cs_n;
+  wire           sdram_ras_n;
+  wire           sdram_cas_n;
+  wire           sdram_we_n;
+  wire  [1:0]    sdram_ba;
+  wire  [12:0]   sdram_addr;
+  wire  [31:0]   sdram_dq;
+  wire  [3:0]    sdram_dqm;
+
+  fib_sdram_subsystem #(
+    .INIT_WAIT        (INIT_WAIT),
+    .REFRESH_INTERVAL (REFRESH_INTERVAL)
+  ) dut (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .clk_sdram    (clk_sdram),
+    .rst_sdram_n  (rst_sdram_n),
+    .clk_core2x   (clk_core2x),
+    .cycle_count  (cycle_count),
+    .res_valid    (res_valid),
+    .res          (res),
+    .replay_valid (replay_valid),
+    .replay_key   (replay_key),
+    .replay_ready (replay_ready),
+    .bus_valid    (bus_valid),
+    .bus_write    (bus_write),
+    .bus_addr     (bus_addr),
+    .bus_wdata    (bus_wdata),
+    .bus_ready    (bus_ready),
+    .bus_rvalid   (bus_rvalid),
+    .bus_rdata    (bus_rdata),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_cs_n   (sdram_cs_n),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_addr   (sdram_addr),
+    .sdram_dq     (sdram_dq),
+    .sdram_dqm    (sdram_dqm)
+  );
+
+  // board: every pin delayed as a transport delay
+  logic        device_clk = 1'b0;
+  logic [18:0] device_command = '1;
+  logic        device_cke = 1'b0;
+  logic [3:0]  device_dqm = '1;
+  logic [31:0] device_dq_in = '0;
+  logic        device_dq_driven = 1'b0;
+  logic [31:0] device_dq_out;
+  logic        device_dq_drive;
+  logic [31:0] pad_dq = '0;
+  logic        pad_drive = 1'b0;
+  logic [18:0] pin_command;
+  logic [31:0] fpga_dq;
+  logic        fpga_drive;
+
+  assign pin_command = {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr};
+  assign fpga_dq     = dut.data_pins.out_word;
+  assign fpga_drive  = !dut.data_pins.release_pad[0];
+  assign sdram_dq    = pad_drive ? pad_dq : 32'bz;
+
+  task automatic delay_clock(input logic value);
+    #(clock_delay) device_clk = value;
+  endtask
+
+  task automatic delay_command(input logic [18:0] value, input logic cke, input logic [3:0] dqm);
+    #(command_delay);
+    device_command = value;
+    device_cke     = cke;
+    device_dqm     = dqm;
+  endtask
+
+  task automatic delay_write(input logic [31:0] value, input logic drive);
+    #(command_delay);
+    device_dq_in     = value;
+    device_dq_driven = drive;
+  endtask
+
+  task automatic delay_read(input logic [31:0] value, input logic drive);
+    #(input_delay);
+    pad_dq    = value;
+    pad_drive = drive;
+  endtask
+
+  always begin
+    @(sdram_clk);
+    fork delay_clock(sdram_clk); join_none
+  end
+
+  always begin
+    @(pin_command or sdram_cke or sdram_dqm);
+    fork delay_command(pin_command, sdram_cke, sdram_dqm); join_none
+  end
+
+  always begin
+    @(fpga_dq or fpga_drive);
+    fork delay_write(fpga_dq, fpga_drive); join_none
+  end
+
+  always begin
+    @(device_dq_out or device_dq_drive);
+    fork delay_read(device_dq_out, device_dq_drive); join_none
+  end
+
+  sdram_device device (
+    .clk          (device_clk),
+    .cke          (device_cke),
+    .cs_n         (device_command[18]),
+    .ras_n        (device_command[17]),
+    .cas_n        (device_command[16]),
+    .we_n         (device_command[15]),
+    .ba           (device_command[14:13]),
+    .addr         (device_command[12:0]),
+    .dqm          (device_dqm),
+    .dq_in        (device_dq_in),
+    .dq_in_driven (device_dq_driven),
+    .dq_out       (device_dq_out),
+    .dq_drive     (device_dq_drive)
+  );
+
+  // the fpga end of the data pins is never driven from both sides
+  int contention = 0;
+
+  always @(posedge clk_sdram or negedge clk_sdram)
+    if (pad_drive && fpga_drive) contention++;
+
+  // checks
+  int    passed = 0;
+  int    failed = 0;
+  string failures [$];
+
+  function automatic void check(string name, bit condition, string message);
+    if (condition) begin
+      passed++;
+      $display("pass  %-18s %s", name, message);
+    end else begin
+      failed++;
+      failures.push_back(name);
+      $display("FAIL  %-18s %s", name, message);
+    end
+  endfunction
+
+  // register bus, driven and sampled between core edges
+  task automatic reg_write(input logic [7:0] offset, input logic [31:0] data);
+    @(negedge clk_core);
+    bus_valid = 1'b1;
+    bus_write = 1'b1;
+    bus_addr  = {8'h03, offset};
+    bus_wdata = data;
+    @(negedge clk_core);
+    bus_valid = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] offset, output logic [31:0] data);
+    @(negedge clk_core);
+    bus_valid = 1'b1;
+    bus_write = 1'b0;
+    bus_addr  = {8'h03, offset};
+    @(negedge clk_core);
+    bus_valid = 1'b0;
+    if (!bus_rvalid) $fatal(1, "no read response");
+    data = bus_rdata;
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // host access through the window, returns the core cycles it took
+  task automatic host_access(input bit write, input logic [23:0] word, input logic [31:0] data,
+                             output logic [31:0] value, output int cycles, output bit refused);
+    logic [31:0] status;
+    int          start;
+    reg_write(REG_SDR_ADDR, 32'(word));
+    if (write) reg_write(REG_SDR_WDATA, data);
+    start = int'(cycle_count);
+    reg_write(REG_SDR_CMD, write ? 32'd2 : 32'd1);
+    reg_read(REG_SDR_CMD, status);
+    refused = status[2];
+    while (status[0]) reg_read(REG_SDR_CMD, status);
+    cycles = int'(cycle_count) - start;
+    value = '0;
+    if (!write) reg_read(REG_SDR_RDATA, value);
+  endtask
+
+  task automatic wait_ready(input realtime limit);
+    logic [31:0] status;
+    realtime     start;
+    start = $realtime;
+    status = '0;
+    while (!status[1] && $realtime - start < limit) begin
+      wait_core(50);
+      reg_read(REG_SDR_CMD, status);
+    end
+  endtask
+
+  // traffic: port keys on every pipe at the line rate of minimum frames, and
+  // replay keys into free pipe slots as the test-source merge does
+  bit      traffic_on = 1'b0;
+  int      stagger = 0;
+  int      port_seq [4];
+  longint  port_due [4];
+  longint  port_phase [4];
+  bit      port_now [4];
+  int      replay_pipe = 0;
+  int      core_cycle = 0;
+  int      offered_capture = 0;
+  int      offered_replay = 0;
+  bit      capture_on = 1'b0;
+
+  typedef struct {
+    int      due;
+    result_t result;
+  } flight_t;
+
+  flight_t in_flight [4][$];
+  logic [RECORD_BITS-1:0] expected_record [longint];
+  key_t    replay_keys [$];
+  int      replay_seen = 0;
+  int      replay_spacing_min = 1 << 30;
+  int      replay_last = -1;
+  int      replay_key_errors = 0;
+  string   replay_key_error = "";
+  int      rate_setting = 20;
+
+  function automatic longint record_key(logic [2:0] source, logic [31:0] seq);
+    return (longint'(source) << 32) | longint'(seq);
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] make_record(result_t result, logic [31:0] cycle);
+    return {result.seq, cycle, result.hash, result.group, result.member, result.port, result.source,
+            result.ipv6, result.reason, result.epoch, result.ecc_corrected, 7'b0};
+  endfunction
+
+  function automatic result_t replay_result(key_t key);
+    result_t result;
+    result        = '0;
+    result.seq    = key.seq;
+    result.tag    = key.tag;
+    result.source = SRC_REPLAY;
+    result.ipv6   = key.ipv6;
+    result.hash   = key.dst[127:96] ^ key.src[127:96];
+    result.group  = key.dst[103:96];
+    result.member = key.sport[5:0];
+    result.port   = key.dport[1:0];
+    result.reason = REASON_NONE;
+    result.stamp  = cycle_count[7:0];
+    return result;
+  endfunction
+
+  always_comb begin
+    for (int pipe = 0; pipe < 4; pipe++) port_now[pipe] = traffic_on && port_due[pipe] == longint'(core_cycle);
+    replay_ready = !port_now[replay_pipe];
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      for (int pipe = 0; pipe < 4; pipe++) in_flight[pipe].delete();
+      replay_pipe <= 0;
+      res_valid   <= '0;
+    end else begin
+      // port keys enter
+      for (int pipe = 0; pipe < 4; pipe++)
+        if (port_now[pipe]) begin
+          flight_t entry;
+          entry.due                  = core_cycle + LATENCY;
+          entry.result               = '0;
+          entry.result.seq           = port_seq[pipe];
+          entry.result.source        = 3'(pipe);
+          entry.result.ipv6          = 1'($urandom);
+          entry.result.epoch         = 1'($urandom);
+          entry.result.stamp         = 8'(core_cycle);
+          entry.result.reason        = 3'($urandom_range(0, 3));
+          entry.result.ecc_corrected = 1'($urandom);
+          entry.result.group         = 8'($urandom);
+          entry.result.member        = 6'($urandom);
+          entry.result.slot          = 11'($urandom);
+          entry.result.port          = 2'($urandom);
+          entry.result.hash          = $urandom;
+          in_flight[pipe].push_back(entry);
+          port_seq[pipe]++;
+          // 64-byte frames every 33.6 core cycles
+          port_phase[pipe] += 3;
+          port_due[pipe]   += 33 + (port_phase[pipe] >= 5 ? 1 : 0);
+          if (port_phase[pipe] >= 5) port_phase[pipe] -= 5;
+        end
+
+      // replay keys enter
+      if (replay_valid && replay_ready) begin
+        flight_t entry;
+        int      index;
+        index = int'(replay_key.tag);
+        if (index >= replay_keys.size()) begin
+          replay_key_errors++;
+          if (replay_key_error == "") replay_key_error = $sformatf("key index %0d out of range", index);
+        end else begin
+          key_t want;
+          want        = replay_keys[index];
+          want.source = SRC_REPLAY;
+          want.tag    = 32'(index);
+          if (replay_key !== want || index != replay_seen) begin
+            replay_key_errors++;
+            if (replay_key_error == "")
+              replay_key_error = $sformatf("key %0d (expected %0d) differs from the stored key", index, replay_seen);
+          end
+        end
+        if (replay_last >= 0 && core_cycle - replay_last < replay_spacing_min)
+          replay_spacing_min = core_cycle - replay_last;
+        replay_last = core_cycle;
+        replay_seen++;
+        entry.due    = core_cycle + LATENCY;
+        entry.result = replay_result(replay_key);
+        in_flight[replay_pipe].push_back(entry);
+        replay_pipe <= (replay_pipe + 1) % 4;
+      end
+
+      // results leave
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        res_valid[pipe] <= 1'b0;
+        if (in_flight[pipe].size() > 0 && in_flight[pipe][0].due == core_cycle + 1) begin
+          flight_t entry;
+          entry = in_flight[pipe].pop_front();
+          res_valid[pipe] <= 1'b1;
+          res[pipe]       <= entry.result;
+          if (entry.result.source == SRC_REPLAY) begin
+            offered_replay++;
+          end else if (capture_on) begin
+            offered_capture++;
+            expected_record[record_key(entry.result.source, entry.result.seq)] = make_record(entry.result, cycle_count + 1);
+          end
+        end
+      end
+    end
+    core_cycle  <= core_cycle + 1;
+    cycle_count <= cycle_count + 1;
+  end
+
+  task automatic start_ports();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      port_due[pipe]   = longint'(core_cycle + 4 + stagger * pipe * 7);
+      port_phase[pipe] = 0;
+    end
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_ports();
+    traffic_on = 1'b0;
+    wait_core(LATENCY + 8);
+  endtask
+
+  // keys loaded straight into the device
+  function automatic key_t random_key(int index);
+    key_t key;
+    key          = '0;
+    key.ipv6     = 1'($urandom);
+    key.dst      = key.ipv6 ? {$urandom, $urandom, 64'h0} : {$urandom, 96'h0};
+    key.src      = key.ipv6 ? {$urandom, $urandom, 64'h0} : {$urandom, 96'h0};
+    key.proto    = $urandom_range(0, 1) ? 8'd6 : 8'd17;
+    key.sport    = 16'($urandom);
+    key.dport    = 16'($urandom);
+    key.source   = 3'($urandom);
+    key.seq      = 32'(index) ^ 32'h5A000000;
+    key.tag      = $urandom;
+    return key;
+  endfunction
+
+  function automatic void load_keys(int count);
+    replay_keys.delete();
+    for (int index = 0; index < count; index++) begin
+      key_t key;
+      key = random_key(index);
+      replay_keys.push_back(key);
+      for (int word = 0; word < 12; word++)
+        device.backdoor_write({KEY_BASE + UNIT_BITS'(3 * index + word / 4), 2'(word % 4)}, key[383 - 32*word -: 32]);
+    end
+  endfunction
+
+  function automatic logic [RECORD_BITS-1:0] stored_unit(logic [UNIT_BITS-1:0] unit);
+    logic [RECORD_BITS-1:0] value;
+    for (int beat = 0; beat < 4; beat++) value[127 - 32*beat -: 32] = device.backdoor_read({unit, 2'(beat)});
+    return value;
+  endfunction
+
+  localparam logic [RECORD_BITS-1:0] UNTOUCHED = {4{32'hC0FFEE00}};
+
+  function automatic void mark_results(int count);
+    for (int index = 0; index < count; index++)
+      for (int beat = 0; beat < 4; beat++)
+        device.backdoor_write({RESULT_BASE + UNIT_BITS'(index), 2'(beat)}, 32'hC0FFEE00);
+  endfunction
+
+  // every counted record is in the ring, correct and once; returns the
+  // number found
+  function automatic int check_ring(int count, output string message);
+    int   found = 0;
+    int   wrong = 0;
+    bit   seen [longint];
+    message = "";
+    for (int index = 0; index < count; index++) begin
+      logic [RECORD_BITS-1:0] value;
+      longint                 key;
+      value = stored_unit(CAPTURE_BASE + UNIT_BITS'(index));
+      key   = record_key(value[15:13], value[127:96]);
+      if (!expected_record.exists(key) || expected_record[key] != value || seen.exists(key)) begin
+        wrong++;
+        if (message == "") message = $sformatf("record %0d reads %h", index, value);
+      end else begin
+        seen[key] = 1'b1;
+        found++;
+      end
+    end
+    if (message == "") message = $sformatf("%0d records in the ring, all correct", found);
+    return wrong;
+  endfunction
+
+  // replay results: written ones are correct, the rest untouched
+  function automatic void check_results(int count, output int written, output int wrong, output string message);
+    written = 0;
+    wrong   = 0;
+    message = "";
+    for (int index = 0; index < count; index++) begin
+      logic [RECORD_BITS-1:0] value;
+      logic [RECORD_BITS-1:0] want;
+      key_t                   key;
+      value    = stored_unit(RESULT_BASE + UNIT_BITS'(index));
+      key      = replay_keys[index];
+      key.tag  = 32'(index);
+      want     = make_record(replay_result(key), value[95:64]);
+      if (value == UNTOUCHED) continue;
+      if (value[127:96] == want[127:96] && value[63:0] == want[63:0]) begin
+        written++;
+      end else begin
+        wrong++;
+        if (message == "") message = $sformatf("result %0d reads %h, expected %h", index, value, want);
+      end
+    end
+  endfunction
+
+  // reset pulses as the clock and reset control makes them: asserted at any
+  // time, held 16 core cycles, released on the domain's own edge
+  task automatic pulse_sdram_reset();
+    #($urandom_range(0, 9999) / 1000.0);
+    rst_sdram_n = 1'b0;
+    wait_core(16);
+    @(posedge clk_sdram);
+    @(posedge clk_sdram);
+    rst_sdram_n <= 1'b1;
+  endtask
+
+  task automatic pulse_core_reset();
+    #($urandom_range(0, 9999) / 1000.0);
+    rst_core_n = 1'b0;
+    wait_core(16);
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+  endtask
+
+  // bandwidth over one window
+  typedef struct {
+    realtime time_ns;
+    int      reads;
+    int      writes;
+    int      records;
+    int      keys;
+    int      results;
+  } sample_t;
+
+  function automatic sample_t take_sample(int records);
+    sample_t sample;
+    sample.time_ns = $realtime;
+    sample.reads   = device.read_bursts;
+    sample.writes  = device.write_bursts;
+    sample.records = records;
+    sample.keys    = replay_seen;
+    sample.results = offered_replay;
+    return sample;
+  endfunction
+
+  // phases
+  task automatic boot_phase();
+    logic [31:0] value;
+    #(100.0);
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    @(posedge clk_sdram);
+    rst_sdram_n <= 1'b1;
+    wait_core(4);
+    reg_read(REG_RPL_RATE, value);
+    check("reset_values", value == 32'd20, $sformatf("RPL_RATE reads %0d after reset", value));
+    reg_read(REG_SDR_CMD, value);
+    check("reset_values", value[1:0] == 2'b00, $sformatf("SDR_STATUS reads %h while the sdram initializes", value));
+    wait_ready(150us);
+    reg_read(REG_SDR_CMD, value);
+    check("init", value[1], $sformatf("controller ready after %0.1f us", $realtime / 1000.0));
+  endtask
+
+  task automatic host_phase();
+    logic [31:0] value;
+    logic [31:0] words [8];
+    int          cycles;
+    bit          refused;
+    int          errors = 0;
+    logic [23:0] base = 24'hDFF000;
+
+    // single words written and read back, one beat of a burst each
+    for (int word = 0; word < 8; word++) begin
+      words[word] = $urandom;
+      host_access(1'b1, base + 24'(word), words[word], value, cycles, refused);
+      if (refused) errors++;
+    end
+    for (int word = 0; word < 8; word++) begin
+      host_access(1'b0, base + 24'(word), '0, value, cycles, refused);
+      if (value != words[word] || device.backdoor_read(base + 24'(word)) != words[word] || refused) errors++;
+    end
+    check("host_access", errors == 0, $sformatf("8 words written and read back, %0d errors", errors));
+
+    // address steps on after each access
+    reg_write(REG_SDR_ADDR, 32'(base));
+    reg_write(REG_SDR_CMD, 32'd1);
+    wait_core(100);
+    reg_read(REG_SDR_ADDR, value);
+    check("host_access", value == 32'(base) + 1, $sformatf("SDR_ADDR steps to %h after a read", value));
+
+    // a command while busy is refused
+    reg_write(REG_SDR_CMD, 32'd1);
+    reg_write(REG_SDR_CMD, 32'd1);
+    reg_read(REG_SDR_CMD, value);
+    check("host_access", value[2] == 1'b1, $sformatf("second command while busy refused, status %h", value));
+    wait_core(100);
+
+    // keys written through the window arrive as stored records
+    begin
+      key_t key;
+      int   mismatches = 0;
+      key = random_key(7);
+      for (int word = 0; word < 12; word++)
+        host_access(1'b1, {KEY_BASE + UNIT_BITS'(word / 4) + 22'h17FFF0, 2'(word % 4)}, key[383 - 32*word -: 32],
+                    value, cycles, refused);
+      for (int word = 0; word < 12; word++)
+        if (device.backdoor_read({KEY_BASE + UNIT_BITS'(word / 4) + 22'h17FFF0, 2'(word % 4)}) != key[383 - 32*word -: 32])
+          mismatches++;
+      check("host_access", mismatches == 0, $sformatf("one key written word by word, %0d words differ", mismatches));
+    end
+  endtask
+
+  task automatic traffic_phase();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] overflow;
+    logic [31:0] lost;
+    sample_t     first;
+    sample_t     last;
+    int          host_cycles_max = 0;
+    int          host_cycles_sum = 0;
+    int          host_errors = 0;
+    int          host_count = 0;
+    int          barrier_errors = 0;
+    string       message;
+    int          wrong;
+    int          written;
+    realtime     window;
+    real         records_rate;
+    real         keys_rate;
+
+    load_keys(keys);
+    mark_results(keys);
+    expected_record.delete();
+    offered_capture = 0;
+    offered_replay  = 0;
+    replay_seen     = 0;
+    replay_last     = -1;
+
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    reg_write(REG_RPL_RATE, 32'(rate_setting));
+    reg_write(REG_RPL_COUNT, 32'(keys));
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    wait_core(400);
+    reg_read(REG_CAP_COUNT, value);
+    first = take_sample(int'(value));
+
+    // host accesses under load, and a read of the newest record as a barrier
+    while (replay_seen < keys - 20) begin
+      logic [31:0] data;
+      logic [31:0] read_back;
+      int          cycles;
+      bit          refused;
+      logic [23:0] word;
+      word = 24'hDFE000 + 24'(host_count % 256);
+      data = $urandom;
+      host_access(1'b1, word, data, read_back, cycles, refused);
+      if (cycles > host_cycles_max) host_cycles_max = cycles;
+      host_cycles_sum += cycles;
+      host_access(1'b0, word, '0, read_back, cycles, refused);
+      if (cycles > host_cycles_max) host_cycles_max = cycles;
+      host_cycles_sum += cycles;
+      if (read_back != data || refused) host_errors++;
+      host_count += 2;
+
+      reg_read(REG_CAP_WRPTR, value);
+      if (value != 0) begin
+        logic [23:0] newest;
+        newest = {CAPTURE_BASE + UNIT_BITS'(value - 1), 2'd0};
+        host_access(1'b0, newest, '0, read_back, cycles, refused);
+        if (read_back != device.backdoor_read(newest) || read_back == 32'h0) barrier_errors++;
+      end
+      wait_core(200);
+    end
+    reg_read(REG_CAP_COUNT, value);
+    last = take_sample(int'(value));
+
+    while (replay_seen < keys) wait_core(10);
+    stop_ports();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    wait_core(100);
+
+    // a host read orders itself after every record taken before it
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+
+    reg_read(REG_CAP_COUNT, count);
+    reg_read(REG_CAP_OVERFLOW, overflow);
+    reg_read(REG_RPL_LOST, lost);
+    check("capture", overflow == 0 && count == 32'(offered_capture),
+          $sformatf("%0d records offered, CAP_COUNT %0d, CAP_OVERFLOW %0d", offered_capture, count, overflow));
+    wrong = check_ring(int'(count), message);
+    check("capture", wrong == 0, message);
+    reg_read(REG_CAP_WRPTR, value);
+    check("capture", value == count, $sformatf("CAP_WRPTR %0d", value));
+
+    check("replay_keys", replay_key_errors == 0 && replay_seen == keys,
+          replay_key_errors == 0 ? $sformatf("%0d keys offered in order with index tags", replay_seen) : replay_key_error);
+    check("replay_rate", replay_spacing_min >= rate_setting,
+          $sformatf("smallest key spacing %0d core cycles, RPL_RATE %0d", replay_spacing_min, rate_setting));
+    reg_read(REG_RPL_DONE, value);
+    check("replay_keys", value == 32'(keys), $sformatf("RPL_DONE %0d", value));
+    reg_read(REG_RPL_STATUS, value);
+    check("replay_keys", value[2:0] == 3'b000, $sformatf("RPL_STATUS %h at the end, rate never missed", value));
+    check_results(keys, written, wrong, message);
+    check("replay_results", lost == 0 && written == keys && wrong == 0,
+          wrong != 0 ? message : $sformatf("%0d results in their slots, RPL_LOST %0d", written, lost));
+
+    check("host_under_load", host_errors == 0,
+          $sformatf("%0d accesses, %0d errors, mean %0.1f and worst %0d core cycles each", host_count, host_errors,
+                    real'(host_cycles_sum) / host_count, host_cycles_max));
+    check("host_ordering", barrier_errors == 0,
+          $sformatf("newest record read through the window %0d times, %0d stale", host_count / 2, barrier_errors));
+
+    // achieved rates over the window with every flow running
+    window       = last.time_ns - first.time_ns;
+    records_rate = real'(last.records - first.records) / window * 1.0e3;
+    keys_rate    = real'(last.keys - first.keys) / window * 1.0e3;
+    $display("bandwidth window %0.1f us: capture %0.3f Mrecords/s %0.1f MB/s, replay keys %0.3f M/s %0.1f MB/s, results %0.1f MB/s",
+             window / 1000.0, records_rate, records_rate * 16, keys_rate, keys_rate * 48,
+             real'(last.results - first.results) / window * 1.0e3 * 16);
+    $display("bandwidth sdram %0.1f MB/s of 400, %0d bursts of 16 bytes, data bus busy %0.1f%%",
+             real'((last.reads - first.reads) + (last.writes - first.writes)) * 16 / window * 1.0e3,
+             (last.reads - first.reads) + (last.writes - first.writes),
+             real'((last.reads - first.reads) + (last.writes - first.writes)) * 4 * SDRAM_PERIOD / window * 100);
+    check("bandwidth", records_rate >= 5.9 && keys_rate >= 2.45,
+          $sformatf("capture %0.2f M/s (5.95 needed), replay %0.3f M/s (2.5 set)", records_rate, keys_rate));
+  endtask
+
+  task automatic reset_sdram_phase();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] overflow;
+    logic [31:0] lost;
+    int          written;
+    int          wrong;
+    int          init_before;
+    string       message;
+    int          replay_keys_count;
+
+    replay_keys_count = keys / 2 < 600 ? 600 : keys / 2;
+    load_keys(replay_keys_count);
+    mark_results(replay_keys_count);
+    expected_record.delete();
+    offered_capture = 0;
+    offered_replay  = 0;
+    replay_seen     = 0;
+    replay_last     = -1;
+    init_before     = device.initializations;
+
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    reg_write(REG_RPL_COUNT, 32'(replay_keys_count));
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    wait_core(2500);
+
+    pulse_sdram_reset();
+
+    // first core cycle after the release: a command is refused
+    @(posedge clk_core);
+    reg_write(REG_SDR_CMD, 32'd1);
+    reg_read(REG_SDR_CMD, value);
+    check("first_access", value[2] == 1'b1 && value[0] == 1'b0,
+          $sformatf("SDR_CMD right after the sdram reset refused, status %h", value));
+
+    // a second reset during the power-up wait starts the initialization over
+    wait_core(1500);
+    pulse_sdram_reset();
+    wait_ready(150us);
+    begin
+      logic [31:0] read_back;
+      int          cycles;
+      bit          refused;
+      host_access(1'b1, 24'hDFF100, 32'h600DCAFE, read_back, cycles, refused);
+      host_access(1'b0, 24'hDFF100, '0, read_back, cycles, refused);
+      check("first_access", read_back == 32'h600DCAFE && !refused,
+            $sformatf("first access once ready reads %h", read_back));
+    end
+
+    while (replay_seen < replay_keys_count) wait_core(10);
+    stop_ports();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+
+    reg_read(REG_CAP_COUNT, count);
+    reg_read(REG_CAP_OVERFLOW, overflow);
+    reg_read(REG_RPL_LOST, lost);
+    check("reset_sdram", device.initializations == init_before + 1,
+          $sformatf("controller initialized once after two resets, %0d initializations", device.initializations));
+    check("reset_sdram", count + overflow == 32'(offered_capture) && overflow != 0,
+          $sformatf("%0d records offered, %0d written and %0d refused during the restart", offered_capture, count,
+                    overflow));
+    wrong = check_ring(int'(count), message);
+    check("reset_sdram", wrong == 0, message);
+    check_results(replay_keys_count, written, wrong, message);
+    check("reset_sdram", wrong == 0 && written + int'(lost) == replay_keys_count && replay_key_errors == 0,
+          wrong != 0 ? message : $sformatf("replay finished after the restart, %0d results written, %0d counted lost",
+                                           written, lost));
+  endtask
+
+  // keys due faster than the sdram can fetch them raise rate missed
+  task automatic rate_limit_phase();
+    logic [31:0] value;
+    int          written;
+    int          wrong;
+    string       message;
+    load_keys(400);
+    mark_results(400);
+    replay_seen = 0;
+    replay_last = -1;
+    reg_write(REG_RPL_RATE, 32'd2);
+    reg_write(REG_RPL_COUNT, 32'd400);
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    while (replay_seen < 400) wait_core(10);
+    wait_core(LATENCY + 20);
+    reg_read(REG_RPL_STATUS, value);
+    check("rate_missed", value[2:0] == 3'b100, $sformatf("RPL_STATUS %h after a run at RPL_RATE 2", value));
+    check_results(400, written, wrong, message);
+    check("rate_missed", written == 400 && wrong == 0 && replay_key_errors == 0,
+          wrong != 0 ? message : $sformatf("%0d results written", written));
+    reg_write(REG_RPL_RATE, 32'd20);
+  endtask
+
+  task automatic reset_core_phase();
+    logic [31:0] value;
+    logic [31:0] count;
+    string       message;
+    int          wrong;
+    int          init_before;
+
+    init_before = device.initializations;
+    expected_record.delete();
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    reg_write(REG_RPL_RATE, 32'd33);
+    capture_on = 1'b1;
+    start_ports();
+    wait_core(1500);
+
+    fork
+      pulse_core_reset();
+    join_none
+    @(negedge rst_core_n);
+    traffic_on = 1'b0;
+    capture_on = 1'b0;
+    @(posedge rst_core_n);
+
+    // first core cycle after the release: registers at their reset values
+    reg_read(REG_RPL_RATE, value);
+    check("reset_core", value == 32'd20, $sformatf("RPL_RATE reads %0d in the first cycle after the core reset", value));
+    reg_read(REG_CAP_COUNT, value);
+    check("reset_core", value == 32'd0, $sformatf("CAP_COUNT reads %0d after the core reset", value));
+
+    wait_ready(150us);
+    check("reset_core", device.initializations == init_before + 1,
+          $sformatf("controller initialized again, %0d initializations", device.initializations));
+
+    // capture works again from slot 0
+    expected_record.delete();
+    offered_capture = 0;
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    wait_core(2000);
+    stop_ports();
+    capture_on = 1'b0;
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+    reg_read(REG_CAP_COUNT, count);
+    wrong = check_ring(int'(count), message);
+    check("reset_core", count == 32'(offered_capture) && wrong == 0,
+          $sformatf("%0d records after the reset, %s", count, message));
+  endtask
+
+  initial begin
+    void'($value$plusargs("keys=%d", keys));
+    void'($value$plusargs("plant=%d", plant));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stagger=%d", stagger));
+    void'($value$plusargs("rate=%d", rate_setting));
+    if ($value$plusargs("corner=%s", corner)) begin
+      case (corner)
+        "command_setup": begin clock_delay = 3.3; command_delay = 6.2; input_delay = 0.5; end
+        "command_hold":  begin clock_delay = 6.2; command_delay = 3.3; input_delay = 0.5; end
+        "read_setup":    begin clock_delay = 6.2; command_delay = 6.2; input_delay = 0.7; end
+        "read_hold":     begin clock_delay = 3.3; command_delay = 3.3; input_delay = 0.3; end
+        "nominal": ;
+        default: $fatal(1, "unknown corner %s", corner);
+      endcase
+    end
+    void'($urandom(seed));
+
+    // planted faults, each must fail a check
+    case (plant)
+      1: device.window_shift = 3.0;
+      2: command_delay = command_delay + 5.0;
+      default: ;
+    endcase
+    $display("corner %s: clock %0.2f ns, commands %0.2f ns, read data %0.2f ns; %0d keys, seed %0d, plant %0d",
+             corner, clock_delay, command_delay, input_delay, keys, seed, plant);
+
+    boot_phase();
+    host_phase();
+    traffic_phase();
+    reset_sdram_phase();
+    rate_limit_phase();
+    reset_core_phase();
+
+    check("protocol", device.errors == 0,
+          device.errors == 0 ? $sformatf("%0d activates, %0d read and %0d write bursts, %0d refreshes, longest refresh gap %0.0f ns",
+                                         device.activates, device.read_bursts, device.write_bursts, device.refreshes,
+                                         device.refresh_gap_max)
+                             : $sformatf("%0d violations, first: %s", device.errors, device.first_error));
+    check("contention", contention == 0, $sformatf("%0d clock edges with both ends driving the data pins", contention));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "failed: %p", failures);
+    $finish;
+  end
+
+  // plant 3: one capture record corrupted in the device after it is written
+  initial if ($test$plusargs("plant=3")) begin
+    wait (device.write_bursts > 200);
+    #1000;
+    device.backdoor_write({CAPTURE_BASE + 22'd5, 2'd2}, device.backdoor_read({CAPTURE_BASE + 22'd5, 2'd2}) ^ 32'h10);
+  end
+
+  initial begin
+    #(100ms);
+    $display("0 passed, 1 failed");
+    $fatal(1, "time limit");
+  end
+
+endmodule

@@ -1,0 +1,121 @@
+# Capture, replay and SDRAM controller out of context
+
+`fib_sdram_subsystem` on the LFE5U-85F-7, CABGA554, with the FIFOs and synchronizers of `rtl/fpga`.
+The targets are a third above the design clocks: `clk_sdram` and `clk_core2x` at 133.3 MHz (7.5 ns)
+and `clk` at 66.7 MHz (15 ns), in `tests/unit/sdram/fib_sdram_ooc.sdc`. The I/O registers and the
+clock ODDR need pads, which an out-of-context run does not have, so `make ooc-sdram` replaces
+`fib_io_out`, `fib_io_inout` and `fib_ddr_output` with fabric flip-flops (generated into
+`build/sdram/stand_in` from `mk/sdram.mk`), and the data pins read back their own output. The run
+therefore times the fabric side of every pin register and nothing beyond it. The same target also
+places the controller alone against 133.3 MHz. Commands, for seeds 1 to 4:
+
+```
+make ooc-sdram SDRAM_OOC_SEED=<seed>
+# which runs
+yosys -q -p "read_slang -D SYNTHESIS <rtl and stand-ins> --top fib_sdram_subsystem; synth_ecp5 -top fib_sdram_subsystem -json ..."
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed <seed> \
+  --json build/sdram/ooc/fib_sdram_subsystem.json --sdc tests/unit/sdram/fib_sdram_ooc.sdc ...
+```
+
+Tools: Yosys 0.69 (`synth_ecp5`, default ABC9 mapping), nextpnr-0.11.1.
+
+## Result
+
+```
+seed 1: 'clk': 104.73 MHz (PASS at 66.67 MHz)  'clk_sdram': 140.35 MHz (PASS at 133.33 MHz)
+seed 2: 'clk': 102.28 MHz (PASS at 66.67 MHz)  'clk_sdram': 145.26 MHz (PASS at 133.33 MHz)
+seed 3: 'clk': 102.57 MHz (PASS at 66.67 MHz)  'clk_sdram': 141.76 MHz (PASS at 133.33 MHz)
+seed 4: 'clk': 106.92 MHz (PASS at 66.67 MHz)  'clk_sdram': 148.21 MHz (PASS at 133.33 MHz)
+controller alone, seeds 1 to 4: 178.60, 176.18, 176.37, 173.88 MHz (PASS at 133.33 MHz)
+Info:              DP16KD:       8/    208     3%
+Info:          TRELLIS_FF:    2278/  83640     2%
+Info:        TRELLIS_COMB:    2503/  83640     2%
+Info:        TRELLIS_RAMW:      26/  10455     0%
+```
+
+Every seed meets both clocks with at least 0.38 ns to spare. On every seed the worst `clk_sdram`
+path is the queue's block RAM output, which `fib_async_fifo` reads without the block's output
+register (4.85 ns clock-to-out), routed straight into the slot register (6.75 to 7.12 ns, no
+logic). The worst `clk` path (9.35 to 9.78 ns, mostly carry chain) ends at the write data of the
+command FIFO.
+
+## Cause and fix
+
+The first netlist reached 78.4 MHz on `clk_sdram`. Its worst path started at the queue's block RAM
+output, which has a 4.85 ns clock-to-out without its output register, and went through the choice
+of the next slot into the activate and its fan-out. The choice is now made a cycle ahead into
+registers, from a registered copy of the queue head, and the queue is popped at the activate with
+the record held in a slot register, so slots still come every four cycles. The priority became a
+one-hot select with registered keys-left and host-age flags.
+
+The same report showed the key credit count entering its synchronizer from combinational logic,
+the gray code of a binary counter. Such a bus can glitch through values that are not one step
+apart, so the count is now kept in gray code in a register. The simulation could not have shown it.
+
+Around 120 MHz the worst path carried the names of the queue FIFO's nets and looked like the
+library FIFO's read side, which cannot be changed here. Its cells showed a gray-to-binary chain, a
+subtract and a compare in one cycle, which is the controller's key credit check. It now takes three
+register stages, which is safe because a key can start only three slots after the last unit it
+reserves. The gray-to-binary conversion is written as one parity per bit, which maps as a tree. The
+queue pop, the command FIFO pop and the replies now leave from flip-flops a cycle after their event.
+
+| Run | Change | `clk_sdram`, seed 1 | Other seeds | `clk`, seed 1 |
+|---|---|---|---|---|
+| 1 | first RTL, real I/O wrappers | pack fails: flip-flop with `syn_useioff` has no IOLOGIC | | |
+| 2 | first RTL, stand-in I/O cells | 78.43 MHz | | 77.29 MHz |
+| 3 | slot choice registered, queue popped at the activate (a stale queue head, which the bench found next) | 124.58 MHz | | 101.24 MHz |
+| 4 | one-hot choice, registered flags | 122.34 MHz | | 92.70 MHz |
+| 5 | queue popped from a register | 117.45 MHz | 121.43, 125.17, 123.11 | |
+| 6 | queues of 512 cut to 64 entries | 123.84 MHz | 117.00, 126.10, 120.18 | 94.02 MHz |
+| 7 | credit check over three registers | 127.18 MHz | 125.66, 134.75, 132.26 | 98.55 MHz |
+| 8 | command pop and replies from registers | 142.86 MHz | 131.30, 139.82, 134.10 | 104.14 MHz |
+| 9 | gray-to-binary as one parity per bit | 143.80 MHz | 133.60, 145.94, 135.78 | 103.75 MHz |
+| 10 | reset value for the write beat register, which Yosys had built with an asynchronous load | 117.72 MHz | 132.93, 126.50, 131.22 | 96.32 MHz |
+| 11 | read or write strobe as a register delay of the activate (final) | 140.35 MHz | 145.26, 141.76, 148.21 | 104.73 MHz |
+
+Run 10 failed on every seed. Its paths ran from the slot state through the decode of the
+read-or-write cycle into the data mask and the host completion, 8 levels with long routes, and
+run 9 had passed on the same logic only by placement. The strobe is now a two-flop delay of the
+activate, since the access always follows it by `T_RCD` cycles, and run 11 passes on every seed.
+
+Runs 5 and 6 were aimed at the library FIFO before the path was traced to the credit check. The
+smaller queues stay, because 64 entries cover every stall that the controller can cause and keep
+both FIFOs at four block RAMs each with shorter pointers. The target's own check was seen to fail
+with a 5 ns clock in the SDC (`make ooc-sdram SDRAM_OOC_SEED=9 SDRAM_OOC_SDC=...`, exit status 2).
+
+## Crossings
+
+nextpnr reports the paths between `clk` and `clk_sdram` as cross-domain delays. They are the gray
+pointers and counts into their first synchronizer stages.
+
+| Seed | `clk` to `clk_sdram` | `clk_sdram` to `clk` |
+|---|---|---|
+| 1 | 1.10 ns | 1.31 ns |
+| 2 | 1.11 ns | 1.31 ns |
+| 3 | 1.31 ns | 1.30 ns |
+| 4 | 1.30 ns | 1.16 ns |
+
+## Against the plan
+
+The plan gives this unit 3,200 LUTs, 2,000 flip-flops and 8 block RAMs (the requirements say 12).
+The netlist takes 2,503 logic cells, 8 block RAMs and 26 distributed RAM write ports, within the plan,
+and 2,278 flip-flops, 14% over it. The largest carried state is the four holding registers of the
+result intake (about 570), the first two bursts of the key being assembled (256), the write slot
+and its beats (224) and the read return (128). No multiplier is used.
+
+## Pin registers
+
+`make test-sdram-pack` synthesizes the unit with the real I/O wrappers and packs it alone against
+the SDRAM pins of `constraints/fib_top.lpf` (`nextpnr-ecp5 --pack-only --lpf-allow-unconstrained`,
+the unit's other ports left to float). Every command, address and mask output and every data input
+and output is registered in its IOLOGIC, and `sdram_clk` leaves through an ODDRX1F
+(`pass  sdram_dq: 32 of 32 pins with input and output registers in the I/O cell`, 10 of 10 checks).
+The output enable of the data pins stays in the fabric, as the wrapper intends and the budget
+assumes. The same check on the stand-in netlist of the timing run fails 10 of 10.
+
+## Not checked
+
+Hold time was not reported. The pads, the I/O registers in their I/O cells and the clock ODDR were
+not in the timing run, so the pin timing rests on the budget in `doc/sdram.rst`, whose figures are
+assumed. `clk_core2x` drives only the stand-in of the clock ODDR, which has no timed path. The unit
+was placed alone, without the block RAM columns and congestion of the full design.
