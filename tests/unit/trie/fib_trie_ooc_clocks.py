@@ -1,0 +1,2 @@
+ctx.addClock("clk", 67)
+ctx.addClock("clk2x", 134)
