@@ -199,14 +199,18 @@ syndrome is the stored check byte XOR the check byte computed over the stored da
    * - zero
      - Clean word.
    * - equal to a data column
-     - That data bit is flipped back. Counted as corrected.
+     - That data bit is flipped back. Corrected.
    * - one bit set
-     - Check-bit error, data used as stored. Counted as corrected.
+     - Check-bit error, data used as stored. Corrected.
    * - any other value
-     - Uncorrectable. Counted, with the level, pair and address recorded.
+     - Uncorrectable.
 
 Only levels that the walk reads are checked. A corrected error sets the result's
 ``ecc_corrected`` flag and the walk goes on with the corrected data. An uncorrectable
+word is used as stored. The counters count lookups, not words: a lookup with any
+uncorrectable word counts once in ``ECC_UNCORRECTABLE`` and records its last
+uncorrectable read in ``ECC_LAST``, and a lookup with corrected words only counts once
+in ``ECC_CORRECTED``. An uncorrectable
 error anywhere in the walk makes the lookup a drop with reason "ECC", whatever else
 happens to it. The latency does not change. Note that the all-zero word is a valid
 codeword.
