@@ -12,6 +12,7 @@ lint: lint-resolver
 CI_TEST_TARGETS += test-resolver
 
 $(RESOLVER_BUILD)/sim/Vtb_resolver: $(RESOLVER_PKG) $(RESOLVER_MACROS) $(RESOLVER_RTL) $(RESOLVER_TB)
+	mkdir -p $(RESOLVER_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal --Mdir $(RESOLVER_BUILD)/sim --top-module tb_resolver \
 	  $(RESOLVER_PKG) $(RESOLVER_MACROS) $(RESOLVER_RTL) $(RESOLVER_TB) > $(RESOLVER_BUILD)/sim.log
 

@@ -8,12 +8,17 @@ jobs=${CI_JOBS:-6}
 mkdir -p "$build"
 rm -f "$build"/*.log "$build"/*.status
 
+# targets of one unit share its build folder, so they run one after another
 for target in "$@"; do
-  echo "$target"
-done | xargs -P "$jobs" -I{} sh -c '
-  start=$(date +%s)
-  make --no-print-directory {} > '"$build"'/{}.log 2>&1
-  echo "$? $(( $(date +%s) - start ))" > '"$build"'/{}.status
+  unit=$(echo "$target" | cut -d- -f2)
+  echo "$unit $target"
+done | awk '{ jobs[$1] = jobs[$1] " " $2 } END { for (unit in jobs) print jobs[unit] }' \
+  | xargs -P "$jobs" -I{} sh -c '
+  for target in {}; do
+    start=$(date +%s)
+    make --no-print-directory $target > '"$build"'/$target.log 2>&1
+    echo "$? $(( $(date +%s) - start ))" > '"$build"'/$target.status
+  done
 '
 
 passed=0
