@@ -193,48 +193,7 @@ bytes go out every second cycle and a refused byte is sent again. Up to three by
 can still arrive after the bridge decides to stop reading, so reading stops while the
 four-entry command skid holds more than one command.
 
-nextpnr does not check I/O timing, so the budget below rests on assumed figures
-(marked A). The FT232H figures are taken from the FT232H datasheet, section on the
-FT245 synchronous FIFO interface mode, and the ECP5 figures are estimates for speed
-grade 7 that have not been checked against a routed design with the I/O registers in
-place.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Term
-     - Value
-   * - all
-     - ``CLKOUT`` period
-     - 16.67 ns
-   * - bridge to FT232H
-     - FT232H setup of ``RD#``, ``WR#``, ``OE#`` and data (A)
-     - 8.0 ns
-   * - bridge to FT232H
-     - board delay, each way (A)
-     - 0.5 ns
-   * - bridge to FT232H
-     - clock pad to I/O register through the global network (A)
-     - 3.5 ns
-   * - bridge to FT232H
-     - I/O register to pad (A)
-     - 4.0 ns
-   * - bridge to FT232H
-     - margin: 16.67 - 8.0 - 0.5 - 0.5 - 3.5 - 4.0
-     - 0.2 ns
-   * - FT232H to bridge
-     - FT232H clock to ``RXF#``, ``TXE#`` and data, 1.0 to 7.15 ns (A)
-     - 7.15 ns
-   * - FT232H to bridge
-     - setup margin: 16.67 + 0.5 + 3.5 - 7.15 - 0.5 - 1.0 (pad to register, A)
-     - 12.0 ns
-   * - FT232H to bridge
-     - hold margin: 1.0 + 0.5 + 1.0 - 0.5 - 3.5
-     - -1.5 ns
-
-Note that the input hold margin is negative with these figures. The data can change at
-the input register before the delayed clock reaches it, which would take each byte one
-cycle early. The input I/O cells must therefore add an input delay of at least 2 ns,
-which the setup margin easily covers, and the output margin must be confirmed on the
-board.
+nextpnr does not check I/O timing. The pin timing of the bridge is budgeted in
+``io_timing.rst``, where the input registers take the maximum fixed input delay to
+meet the FT232H's hold window, and the data bus is driven one cycle before the first
+write strobe.

@@ -26,6 +26,7 @@ module fib_usb_fifo_port
     IDLE,
     RX_OPEN,
     RX,
+    TX_OPEN,
     TX_WRITE,
     TX_WAIT
   } state_t;
@@ -43,7 +44,12 @@ module fib_usb_fifo_port
   logic       wr_n_next;
   logic       oe_n_next;
 
-  fib_io_inout #(.WIDTH(8)) data_pins (
+  // the chip's outputs can change 1 ns after its clock edge, sooner than that
+  // edge reaches the input registers through the clock network, so the
+  // inputs take the longest fixed delay of the iologic
+  localparam int INPUT_DELAY_TAPS = 127;
+
+  fib_io_inout #(.WIDTH(8), .DELAY_TAPS(INPUT_DELAY_TAPS)) data_pins (
     .clk   (clk),
     .rst_n (rst_n),
     .pad   (usb_data),
@@ -52,7 +58,7 @@ module fib_usb_fifo_port
     .q     (data_in)
   );
 
-  fib_io_in #(.WIDTH(2)) flag_pins (
+  fib_io_in #(.WIDTH(2), .DELAY_TAPS(INPUT_DELAY_TAPS)) flag_pins (
     .clk (clk),
     .pad ({usb_rxf_n, usb_txe_n}),
     .q   ({rxf_n, txe_n})
@@ -205,7 +211,7 @@ module fib_usb_fifo_port
     case (state)
       IDLE:
         if (tx_want && (!rx_want || !last_tx))
-          state_next = TX_WRITE;
+          state_next = TX_OPEN;
         else if (rx_want)
           state_next = RX_OPEN;
       RX_OPEN:
@@ -213,6 +219,8 @@ module fib_usb_fifo_port
       RX:
         if (!rx_want || tx_want)
           state_next = IDLE;
+      TX_OPEN:
+        state_next = TX_WRITE;
       TX_WRITE:
         state_next = TX_WAIT;
       TX_WAIT:
@@ -226,7 +234,9 @@ module fib_usb_fifo_port
   end
 
   // a written byte is only known to be taken one cycle after its strobe, so
-  // bytes go out every second cycle and a refused byte is sent again
+  // bytes go out every second cycle and a refused byte is sent again. the bus
+  // is driven a cycle before the first strobe, because the enable comes from
+  // a fabric register and would reach the pins too late for the chip's setup
   always_comb begin
     rd_n_next  = 1'b1;
     wr_n_next  = 1'b1;
@@ -239,6 +249,8 @@ module fib_usb_fifo_port
         oe_n_next = 1'b0;
         rd_n_next = !rx_want;
       end
+      TX_OPEN:
+        drive_next = 1'b1;
       TX_WRITE: begin
         drive_next = 1'b1;
         wr_n_next  = 1'b0;
@@ -257,7 +269,7 @@ module fib_usb_fifo_port
       tx_left  <= '0;
     end else begin
       state <= state_next;
-      if (state == IDLE && state_next == TX_WRITE)
+      if (state == IDLE && state_next == TX_OPEN)
         last_tx <= 1'b1;
       else if (state_next == RX_OPEN)
         last_tx <= 1'b0;

@@ -1,0 +1,349 @@
+External interface timing
+=========================
+
+Every data, strobe and clock pin of the USB bridge, the four RGMII ports and
+the SDRAM is registered in its I/O cell, so each external path runs from a
+register in the pad's IOLOGIC through the pad buffer and the board to the other
+device, or back. These registers are clocked through the primary clock
+network, by the other device's clock for the bridge and the receive ports and
+by PLL outputs for the transmit ports and the SDRAM. The PHY resets,
+interrupts and management pins and the LEDs are static or slow and have no
+budget.
+
+nextpnr checks none of these paths. It times no I/O cell against its pins, and
+its primary clock network has no delay. The budgets below therefore add up the
+cell figures of the Trellis timing database for speed grade 7
+(``/usr/local/share/trellis/database/ECP5/timing/speed_7``), the figures of the
+external devices and of the board, and the figures that neither tool gives.
+Every assumed figure is marked (A). The figures and the margin of every path
+are kept in ``tests/cases/io/budgets.json``, from which ``make test-io``
+recomputes the margins given here.
+
+Method
+------
+
+FPGA figures have a fast and a slow value, the first and last of the three
+values that the database gives. A margin is worked out at the fast and at the
+slow corner, with every FPGA figure at that corner, and the smaller result is
+the margin. Within a corner a path that should arrive late is taken 5% longer
+and one that should arrive early 5% shorter, for on-chip variation between the
+two paths. Setup and hold times are not scaled. Figures of the other devices
+and of the board are taken at whichever end of their range is worse. All times
+are in nanoseconds.
+
+.. list-table:: FPGA figures
+   :header-rows: 1
+
+   * - Figure
+     - Fast
+     - Slow
+     - Source
+   * - LVCMOS33 input buffer, pad to IOLOGIC
+     - 0.956
+     - 1.055
+     - database, ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI
+   * - LVCMOS33 output buffer
+     - 1.903
+     - 2.433
+     - database, PADDO to PAD
+   * - LVCMOS33 output enable to pad
+     - 2.158
+     - 2.783
+     - database, PADDT to PAD
+   * - LVCMOS25 input buffer
+     - 0.857
+     - 0.940
+     - database, ``PIO:IOTYPE=LVCMOS25`` PAD to PADDI
+   * - input register setup, hold
+     - 0.378, 0.285
+     - 0.378, 0.285
+     - database, ``IOLOGIC:MODE=IREG``
+   * - output register clock to output
+     - 1.109
+     - 1.109
+     - database, ``IOLOGIC:MODE=OREG``
+   * - IDDRX1F setup, hold
+     - 0.353, 0.215
+     - 0.353, 0.215
+     - database, rising edge; the falling edge is taken to need the same (A)
+   * - ODDRX1F clock to output
+     - 0.861
+     - 0.865
+     - database
+   * - fabric flip-flop clock to output
+     - 0.379
+     - 0.460
+     - database, ``SLOGICB``
+   * - primary clock network, from the clock input buffer or PLL output to an I/O register (A)
+     - 1.0
+     - 2.2
+     - neither tool has a figure
+   * - DELAYG step (A)
+     - 0.020
+     - 0.030
+     - 25 ps nominal
+   * - fabric route from a register to a pad's tristate input (A)
+     - 0.3
+     - 3.5
+     - covers a placement estimate of the full design, 3.72 ns from a
+       ``clk_usb`` register to the pins with the flip-flop
+   * - PLL phase step of ``CLKOS3``
+     - 0.25
+     - 0.25
+     - an eighth of the 2 ns VCO cycle of ``fib_pll``
+
+The database's buffer figures are taken to hold for the default drive and slew
+rate, which the LPF leaves in place (A).
+
+USB FIFO bridge
+---------------
+
+The FT232H drives ``CLKOUT`` at 60 MHz (16.667 ns) into ``usb_clkout`` on
+``PCLKT0_1``. It launches ``RXF#``, ``TXE#`` and read data on a rising edge
+and samples ``RD#``, ``WR#``, ``OE#`` and write data on a rising edge. The
+bridge registers every pin in its IOLOGIC on ``clk_usb``, so each path is
+launched at edge n and captured at edge n+1. ``SIWU#`` is held high.
+
+.. list-table:: Bridge and board figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - ``CLKOUT`` to ``RXF#``, ``TXE#`` and read data (A)
+     - 1.0 to 7.15
+     - FT232H Single Channel Hi-Speed USB to Multipurpose UART/FIFO IC datasheet,
+       FT245 synchronous FIFO interface mode timing
+   * - ``RD#``, ``WR#``, ``OE#`` and write data setup, hold (A)
+     - 8.0, 0
+     - as above
+   * - ``OE#`` low to data driven (A)
+     - 0 to 7.15
+     - as above, OE# to read data, taken to start at the ``OE#`` edge
+   * - ``OE#`` high to data released (A)
+     - up to 7.15
+     - not given by the datasheet, taken equal to OE# to read data
+   * - board trace, any signal (A)
+     - 0.1 to 0.5
+     -
+
+.. list-table:: USB margins
+   :header-rows: 1
+
+   * - Path
+     - Launch, capture
+     - Fast
+     - Slow
+   * - ``RXF#``, ``TXE#``, data in, setup
+     - FT232H edge n, IOLOGIC edge n+1
+     - 6.93
+     - 6.72
+   * - ``RXF#``, ``TXE#``, data in, hold
+     - FT232H edge n+1, IOLOGIC edge n+1
+     - 1.58
+     - 1.52
+   * - ``RD#``, ``WR#``, ``OE#``, data out, setup
+     - IOLOGIC edge n, FT232H edge n+1
+     - 2.45
+     - 0.53
+   * - ``RD#``, ``WR#``, ``OE#``, data out, hold
+     - IOLOGIC edge n, FT232H edge n
+     - 4.92
+     - 6.66
+   * - first write byte, bus enable to the FT232H's setup
+     - fabric edge n, FT232H edge n+2
+     - 19.30
+     - 13.84
+   * - bridge releases the bus before the FT232H drives it
+     - release at edge n, ``OE#`` low at edge n+1
+     - 16.15
+     - 12.43
+   * - FT232H releases the bus before the bridge drives it
+     - ``OE#`` high at edge n, drive at edge n+1
+     - 7.45
+     - 10.48
+
+The clock reaches the input registers 2.0 to 3.9 ns after ``CLKOUT`` leaves
+the FT232H, through the board, the input buffer and the clock network, while
+the FT232H may change its outputs 1.0 ns after that edge. A register without
+a delay would take the new value, with a hold margin of -2.10 ns. Every input
+therefore passes the IOLOGIC's fixed delay (``DELAYG``) set to its longest, 127
+taps (``INPUT_DELAY_TAPS`` of ``fib_usb_fifo_port``), which adds 2.4 to 4.0 ns.
+The setup margin covers the delay even at 50 ps a tap.
+
+The bus enable of the data pins comes from a fabric register, because nextpnr
+cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). Its
+path to the pins, with the fabric route and the slower output-enable buffer,
+left -2.83 ns for the FT232H's 8 ns setup when the bus was enabled in the cycle
+of the ``WR#`` strobe. The bridge now drives the bus one cycle ahead of the
+first strobe after each turnaround (state ``TX_OPEN``), so that path has two
+cycles. Later bytes change with ``WR#`` through the output registers. The
+output setup of 0.53 ns is the thinnest USB margin and rests on the assumed
+clock network.
+
+RGMII receive
+-------------
+
+Each PHY delays its 125 MHz receive clock by its internal delay, so ``RXC``
+reaches its ``PCLKT`` pin 1.5 to 2.0 ns after the data changes. ``IDDRX1F``
+captures ``RXD`` and ``RX_CTL`` on both edges of ``clk_rx``. The clock
+network then adds 1.0 to 2.2 ns more, which would put the sampling edge
+at or past the next data change. ``fib_ddr_input`` delays each data bit by 61
+taps (``DELAY_TAPS``) to bring the edge back into the middle of the window.
+
+.. list-table:: PHY and board figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - shorter half of the clock (A)
+     - 3.6 (45% of 8 ns)
+     - Reduced Gigabit Media Independent Interface (RGMII) version 2.0,
+       Timing Specifics, Duty_G
+   * - data against clock at the PHY's output before its delay, TskewT (A)
+     - -0.5 to 0.5
+     - RGMII version 2.0, Timing Specifics
+   * - PHY receive clock delay (A)
+     - 1.5 to 2.0
+     - typical PHY
+   * - board mismatch between ``RXC`` and its data (A)
+     - -0.1 to 0.1
+     -
+
+.. list-table:: RGMII receive margins, rising and falling edge alike
+   :header-rows: 1
+
+   * - Check
+     - Launch, capture
+     - Fast
+     - Slow
+   * - setup
+     - PHY edge n, IDDRX1F edge n
+     - 0.13
+     - 0.62
+   * - hold
+     - PHY edge n+1, IDDRX1F edge n
+     - 0.81
+     - 0.12
+
+Without the delay the hold margin is -1.62 ns. On these figures every tap
+moves 0.02 to 0.03 ns from setup to hold, and counts from 57 to 67 leave both
+positive. The window rests on the assumed clock network and tap step, so
+the count must be confirmed on the board.
+
+RGMII transmit
+--------------
+
+``TXC`` leaves through ``fib_ddr_output`` with a 1 on the rising half and a 0
+on the falling half of ``clk_tx``, beside ``TXD`` and ``TX_CTL`` on the same
+clock, so clock and data leave the pins edge aligned. The database shows both
+paths through the same cells (ODDRX1F 0.861 to 0.865, LVCMOS25 output buffer
+1.841 to 1.844), so only the skew between the pins remains. Data launched by ``clk_tx`` edge n is sampled by the PHY on the same ``TXC``
+edge after the PHY's internal delay. The PHY then sees the data as a receiver
+without delay would after a board delay of that size, which RGMII version 2.0
+allows from 1.0 to 2.6 ns (TskewR, Timing Specifics).
+
+.. list-table:: RGMII transmit figures and margins
+   :header-rows: 1
+
+   * - Term
+     - Value
+   * - ``TXC`` against ``TXD`` and ``TX_CTL`` at the FPGA pins (A)
+     - -0.3 to 0.3
+   * - board mismatch (A)
+     - -0.1 to 0.1
+   * - PHY transmit clock delay (A)
+     - 1.5 to 2.0
+   * - margin to TskewR 1.0 (clock delayed least)
+     - 0.10
+   * - margin to TskewR 2.6 (clock delayed most)
+     - 0.20
+
+SDRAM
+-----
+
+The SDRAM pin rules, the clock phase and a budget on the controller's own
+figures are given in ``sdram.rst``. The SDRAM clock pin carries ``clk_core2x``
+through an ODDRX1F, and commands, address, masks and write data leave output
+registers on ``clk_sdram``, which ``fib_pll`` sets 17 phase steps (4.25 ns,
+153 degrees from ``fib_sdram_pkg::CLOCK_PHASE``) later. A command is sampled
+at the SDRAM clock edge after the ``clk_sdram`` edge that launched it. Read
+data launched by SDRAM edge k is captured by input registers at the
+``clk_sdram`` edge that follows edge k+1. The two PLL outputs are skewed by up
+to 0.2 ns (A). The SDRAM figures of ``sdram.rst`` are used (A): tIS 1.5, tIH
+0.8, tAC 5.4 and tOH 2.5 ns, board 0.3 to 0.7 ns.
+
+.. list-table:: SDRAM margins at 4.25 ns
+   :header-rows: 1
+
+   * - Path
+     - Launch, capture
+     - Database figures, fast
+     - Database figures, slow
+     - ``sdram.rst`` figures
+   * - command setup
+     - ``clk_sdram`` edge n, SDRAM edge n+1
+     - 3.01
+     - 2.84
+     - 1.15
+   * - command hold
+     - ``clk_sdram`` edge n, SDRAM edge n
+     - 2.71
+     - 2.53
+     - 0.35
+   * - read setup
+     - SDRAM edge k, ``clk_sdram`` edge after k+1
+     - 2.87
+     - 2.08
+     - 0.75
+   * - read hold
+     - SDRAM edge k+1, ``clk_sdram`` edge after k+1
+     - 1.80
+     - 2.28
+     - 0.15
+
+The right column is the budget of ``sdram.rst`` with the PLL skew taken off
+every margin. Its lumped figures (3.0 to 5.5 ns from clock to pad for both the
+SDRAM clock and the commands) let the two paths move apart over the whole
+range, whereas with the database figures both pass through the same network
+and buffers at one corner, so the database margins are wider. Both keep the
+phase inside the window.
+
+Checks
+------
+
+``make test-io`` runs ``scripts/io/check_budgets.py`` on
+``tests/cases/io/budgets.json``. The check reads every database figure from the
+database and every tap count and the SDRAM phase from the RTL, and stops when
+one differs from the table, when a figure lacks its source or assumed flag, or
+when a figure is unused. It then works out each margin at both corners and
+fails on a negative one. ``tests/cases/io/negative_margin.json``, the bridge's
+input hold without the delay, must fail with -2.10 ns.
+
+The same target builds ``tests/cases/io/io_harness.sv``, the bridge and the
+four RGMII receivers on the top level's pins, packs it with nextpnr and runs
+``scripts/io/check_packing.py``. That check confirms that the ten bridge inputs
+sit in input registers with 127 taps, the eleven bridge outputs in output
+registers, and the twenty RGMII data inputs in IDDRX1F cells with 61 taps.
+``tests/cases/io/packing_mismatch.json``, which expects 59 taps, must fail.
+``make io-top-check`` runs the same pin check on the whole design as
+synthesized for the flow, outside CI.
+
+Open points
+-----------
+
+* The clock network, the tap step and the fabric route to the tristate inputs
+  are assumed, and the RGMII receive, RGMII transmit and USB output margins,
+  all 0.53 ns or less, depend on them or on the PHY figures. The receive delay
+  count and the USB output timing must be confirmed on the board.
+* The tristate enables of the USB and SDRAM data pins stay in the fabric, so
+  their route is placement dependent and is not timed by nextpnr against the
+  pins.
+* The device figures are those of the datasheets named and have not been
+  checked against the parts on a board, and the board figures are assumed.
+* The input delays are not modelled in simulation.
+* The SDRAM pins are not in the harness. ``make test-sdram-pack`` packs that
+  unit alone and checks that every SDRAM pin register sits in its I/O cell,
+  and its packed netlist has ``DQ`` in input and output registers without a
+  delay and the clock in an ODDRX1F, as the budget assumes.
