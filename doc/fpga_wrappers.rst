@@ -348,6 +348,48 @@ rising edges, raises ``locked`` after 16 oscillator edges and then starts all
 four clocks at once, clk_sdram delayed by its phase. It runs free after that
 and does not follow later drift of ``clk_osc``.
 
+Delay line
+----------
+
+``fib_delay_line #(WIDTH, DELAY)`` holds a word for a fixed number of core
+cycles. The word on ``in`` in cycle ``c`` is on ``out`` in cycle ``c + DELAY``.
+It is written every cycle and has neither enable nor reset. The FPGA build is a
+circular buffer of 16 words (DELAY up to 16) or 32 words (DELAY 17 to 32) in
+distributed RAM, written at a free-running pointer and read DELAY words behind
+it. ``synth_ecp5`` maps it to one ``TRELLIS_DPR16X4`` per four bits and per 16
+words, and its only flip-flops are the pointer. The read is asynchronous, so
+``out`` is combinational from the pointer register through the RAM, and the
+consumer registers it. The pointer has a power-up value of zero instead of a
+reset, so a four-state simulation shows known words after DELAY cycles.
+``fib_delay_line_model`` in ``rtl/asic/lib`` is the ASIC model, a shift
+register with the same ports.
+
+.. list-table:: fib_delay_line #(WIDTH, DELAY), fib_delay_line_model #(WIDTH, DELAY)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk
+     - in
+     - 1
+     - clk_core
+   * - in
+     - in
+     - WIDTH
+     - word written at the end of the cycle
+   * - out
+     - out
+     - WIDTH
+     - word of DELAY cycles earlier, 1 <= DELAY <= 32
+
+``make test-delay-line`` compares the FPGA build and the model with a
+reference queue under Verilator and Icarus at nine widths and delays, among
+them 1, 16, 17 and 32, and checks the cell counts of ``synth_ecp5`` at four
+sizes. ``make test-delay-line-planted`` moves the read one word early and must
+fail.
+
 I/O cells
 ---------
 

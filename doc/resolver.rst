@@ -31,6 +31,54 @@ In cycle 80 the reason and the member are chosen, and the member's slot addresse
 member-port table. The slot of a searched member is the fine-row address followed by the
 position in the row, which equals ``8 base_row + m`` modulo 2,048.
 
+Values that only wait are held in delay lines (``fib_delay_line``, distributed RAM in the
+FPGA build) rather than in pipeline registers. Each line is written in the cycle that the
+value appears and read in the cycle that needs it, and a value read in two cycles has two
+lines. Only the hash, the total weight and the member count are registered in cycle 68,
+because the multiplier and the ring product start there, and only the row-end sums are
+registered again for the row starts in cycles 70 and 76. The walk's hit, ECC error and
+epoch bits stay in registers to cycle 80.
+
+.. list-table:: Delay lines
+   :header-rows: 1
+
+   * - Line
+     - Written
+     - Read
+     - Contents
+   * - ``coarse_line``
+     - 67
+     - 69
+     - row-end sums, ``base_row``
+   * - ``live_line``
+     - 67
+     - 70
+     - live mask cut to ``n``
+   * - ``weight_line``
+     - 67
+     - 73
+     - ``W``, ``base_row``
+   * - ``second_line``
+     - 67
+     - 75
+     - row-end sums, ``base_row``, ``n >= 2``, live mask
+   * - ``payload_line``
+     - 67
+     - 83
+     - ``seq``, ``tag``, ``source``, epoch, ``ipv6``, ``stamp``, ``ecc_corrected``, group
+   * - ``hash_low_line``
+     - 68
+     - 73
+     - ``h2``, registered again for the multiplier in cycle 74
+   * - ``hash_line``
+     - 68
+     - 83
+     - ``h``
+   * - ``choice_line``
+     - 74
+     - 80
+     - ``m1`` and the ring member with their slots and live bits
+
 .. list-table:: Stages as built
    :header-rows: 1
 
@@ -183,7 +231,8 @@ is down and ``n >= 2``, and the member-port table only for a forwarded lookup. I
 case the reason already masks the stale word.
 
 Only the valid pipeline and the result register are reset. The result register loads
-only with a valid result, so ``res`` holds its reset value until the first result. In
+only with a valid result, so ``res`` holds its reset value until the first result. The
+delay lines are not reset, but a valid result reads only words that its own lookup wrote. In
 simulation an assertion checks that ``pay_valid`` equals ``walk_valid`` of three cycles
 earlier.
 
@@ -200,29 +249,31 @@ and routed by ``nextpnr-ecp5 --out-of-context`` with ``clk`` at 67 MHz and ``clk
    * - Figure
      - Value
    * - Logic cells (``TRELLIS_COMB``)
-     - 2,559 (1,749 LUT4 and 314 CCU2C before packing)
+     - 3,236 (1,616 LUT4, 314 CCU2C and 135 ``TRELLIS_DPR16X4`` before packing)
    * - Flip-flops
-     - 5,839, of which 4,380 in the resolver and 1,459 in the macro wrappers
+     - 2,538, of which 1,052 in the resolver and 1,486 in the macro wrappers
+   * - Distributed RAM
+     - 135 ``TRELLIS_DPR16X4`` in eight delay lines
    * - Block RAMs
      - 10 (group table 4, live table 2, fine-row table 3, member-port table 1)
    * - Multipliers
      - 2 ``MULT18X18D``
    * - Fmax
-     - ``clk`` 93.8 MHz, ``clk2x`` 191.7 MHz
+     - ``clk`` 84.5 MHz, ``clk2x`` 248.9 MHz
 
-The worst ``clk`` path runs from ``h2`` through multiplier block 2 and the interval
-skip into ``x2`` (10.7 ns, 3.5 ns of it in the multiplier).
+The worst ``clk`` path starts at the pointer of ``coarse_line`` and runs through its read
+address, the RAM, the first coarse search and the add of ``base_row`` into the fine-row
+address (11.8 ns). About 2.8 ns of it is the read of the line, which the registered
+group entry did not have.
 
-Most flip-flops carry state to cycle 83 because the payload and the hash arrive at cycle
-67 and leave at cycle 84. The payload takes 67 bits x 16 stages (1,072) and the hash
-32 x 16 (512). The group entry and live mask that the second search needs take 1,551,
-about 185 bits over cycles 68 to 75 and the row-end sums once more in cycle 76. The walk
-state takes 404, the result register 136, and the search and selection registers 705.
+Of the 1,052 resolver flip-flops, 136 are the result register, 32 the pointers of the
+eight lines and 196 the row-end sums of cycles 70 and 76. The lines cost 725 logic
+cells against the registered design (2,511 with the same tools), mostly the 135 RAMs, which
+are packed as four logic cells each with a write-port cell beside them.
 
-The field selection costs about 130 logic cells, 5% of the resolver. With the field
-select fixed to all five fields the same run used 2,431 cells against 2,559, and the
-cycle-67 XOR and mix synthesized alone take 308 LUT4 with the select bits and 168
-without.
+The field selection costs under 5% of the resolver. With the field select fixed to all
+five fields the same run used 3,187 cells against 3,236, and the cycle-67 XOR and mix
+synthesized alone take 308 LUT4 with the select bits and 168 without.
 
 Verification
 ------------

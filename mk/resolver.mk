@@ -1,7 +1,7 @@
 RESOLVER_BUILD  := $(BUILD)/resolver
 RESOLVER_PKG    := rtl/common/fib_pkg.sv
 RESOLVER_RTL    := rtl/asic/fib_ecmp_pair_tables.sv rtl/asic/fib_resolver.sv
-RESOLVER_MACROS := rtl/fpga/fib_fpga_pkg.sv rtl/fpga/fib_ebr_block.sv rtl/fpga/fib_mem_2r1w.sv rtl/fpga/fib_mem_1r1w.sv
+RESOLVER_MACROS := rtl/fpga/fib_fpga_pkg.sv rtl/fpga/fib_ebr_block.sv rtl/fpga/fib_mem_2r1w.sv rtl/fpga/fib_mem_1r1w.sv rtl/fpga/fib_delay_line.sv
 RESOLVER_TB     := tests/unit/resolver/tb_resolver.sv
 RESOLVER_SEED   ?= 1
 

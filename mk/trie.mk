@@ -4,7 +4,7 @@ TRIE_RTL    := rtl/asic/fib_secded_decoder.sv rtl/asic/fib_trie_step.sv rtl/asic
   rtl/asic/fib_node_bank.sv rtl/asic/fib_key_delay.sv
 TRIE_CORE   := rtl/asic/fib_manager_pkg.sv rtl/asic/fib_manager_staging.sv rtl/asic/fib_manager_ecc.sv \
   rtl/asic/fib_update_manager.sv rtl/asic/fib_resolver.sv rtl/asic/fib_ecmp_pair_tables.sv \
-  rtl/asic/fib_lookup_core.sv
+  rtl/asic/fib_lookup_core.sv rtl/fpga/fib_delay_line.sv
 TRIE_MODELS := rtl/asic/lib/fib_sram_2r1w_model.sv rtl/asic/lib/fib_sram_1r1w_model.sv tests/unit/trie/fib_mem_models.sv
 TRIE_FPGA   := rtl/fpga/fib_fpga_pkg.sv rtl/fpga/fib_ebr_block.sv rtl/fpga/fib_mem_2r1w.sv rtl/fpga/fib_mem_1r1w.sv
 TRIE_BENCH  := tests/unit/trie/trie_pipe_test.sv

@@ -39,28 +39,42 @@ module fib_resolver
 );
 
   typedef struct packed {
-    logic       hit;
-    logic       ecc_error;
+    logic hit;
+    logic ecc_error;
+    logic epoch;
+  } walk_t;
+
+  typedef struct packed {
     logic       ecc_corrected;
-    logic       epoch;
     logic       ipv6;
     logic [7:0] stamp;
     logic [7:0] group;
-  } walk_t;
+  } walk_data_t;
 
   typedef struct packed {
     logic [31:0] seq;
     logic [31:0] tag;
     logic [2:0]  source;
+    logic        epoch;
+    walk_data_t  walk;
   } payload_t;
+
+  typedef struct packed {
+    logic [6:0][13:0] row_end;
+    logic [7:0]       base_row;
+  } coarse_t;
+
+  typedef struct packed {
+    logic [13:0] total_weight;
+    logic [7:0]  base_row;
+  } weight_t;
 
   typedef struct packed {
     logic             multiple;
     logic [7:0]       base_row;
-    logic [13:0]      total_weight;
     logic [6:0][13:0] row_end;
     logic [63:0]      live;
-  } entry_t;
+  } second_t;
 
   typedef struct packed {
     logic        live;
@@ -141,12 +155,11 @@ module fib_resolver
     return sum;
   endfunction
 
-  // stages indexed by the cycle in which they are visible
-  logic      valid_stage [65:83];
-  walk_t     walk_stage [65:83];
-  payload_t  payload_stage [68:83];
-  logic [31:0] hash_stage [68:83];
-  entry_t    entry_stage [68:76];
+  // stages indexed by the cycle in which they are visible, values that only
+  // wait are held in delay lines instead
+  logic       valid_stage [65:83];
+  walk_t      walk_stage [65:80];
+  walk_data_t walk_data_stage [65:67];
 
   assign group_rd_en   = walk_valid & walk_hit & ~walk_ecc_error;
   assign group_rd_addr = {walk_epoch, walk_group};
@@ -160,9 +173,11 @@ module fib_resolver
     end
 
   always_ff @(posedge clk) begin
-    walk_stage[65] <= '{hit: walk_hit, ecc_error: walk_ecc_error, ecc_corrected: walk_ecc_corrected,
-                        epoch: walk_epoch, ipv6: walk_ipv6, stamp: walk_stamp, group: walk_group};
-    for (int c = 66; c <= 83; c++) walk_stage[c] <= walk_stage[c-1];
+    walk_stage[65]      <= '{hit: walk_hit, ecc_error: walk_ecc_error, epoch: walk_epoch};
+    walk_data_stage[65] <= '{ecc_corrected: walk_ecc_corrected, ipv6: walk_ipv6, stamp: walk_stamp,
+                             group: walk_group};
+    for (int c = 66; c <= 80; c++) walk_stage[c] <= walk_stage[c-1];
+    for (int c = 66; c <= 67; c++) walk_data_stage[c] <= walk_data_stage[c-1];
   end
 
   // cycle 67: field select and hash
@@ -182,20 +197,70 @@ module fib_resolver
 
   assign live_67 = live_rd_data[63:0] & ~({64{1'b1}} << group_67.member_count);
 
-  logic [6:0] count_68;
+  logic [31:0] hash_68;
+  logic [13:0] total_weight_68;
+  logic [6:0]  count_68;
 
   always_ff @(posedge clk) begin
-    hash_stage[68]    <= hash_mix(key_67);
-    payload_stage[68] <= '{seq: pay_seq, tag: pay_tag, source: pay_source};
-    entry_stage[68]   <= '{multiple: group_67.member_count >= 7'd2, base_row: group_67.base_row,
-                           total_weight: group_67.total_weight, row_end: group_67.row_end, live: live_67};
-    count_68          <= group_67.member_count;
-    for (int c = 69; c <= 83; c++) begin
-      hash_stage[c]    <= hash_stage[c-1];
-      payload_stage[c] <= payload_stage[c-1];
-    end
-    for (int c = 69; c <= 76; c++) entry_stage[c] <= entry_stage[c-1];
+    hash_68         <= hash_mix(key_67);
+    total_weight_68 <= group_67.total_weight;
+    count_68        <= group_67.member_count;
   end
+
+  // waiting group entry fields, each line read in the cycle that needs it
+  coarse_t     coarse_69;
+  logic [63:0] live_70;
+  weight_t     weight_73;
+  second_t     second_75;
+
+  fib_delay_line #(.WIDTH($bits(coarse_t)), .DELAY(2)) coarse_line (
+    .clk (clk),
+    .in  (coarse_t'{row_end: group_67.row_end, base_row: group_67.base_row}),
+    .out (coarse_69)
+  );
+
+  fib_delay_line #(.WIDTH(64), .DELAY(3)) live_line (
+    .clk (clk),
+    .in  (live_67),
+    .out (live_70)
+  );
+
+  fib_delay_line #(.WIDTH($bits(weight_t)), .DELAY(6)) weight_line (
+    .clk (clk),
+    .in  (weight_t'{total_weight: group_67.total_weight, base_row: group_67.base_row}),
+    .out (weight_73)
+  );
+
+  fib_delay_line #(.WIDTH($bits(second_t)), .DELAY(8)) second_line (
+    .clk (clk),
+    .in  (second_t'{multiple: group_67.member_count >= 7'd2, base_row: group_67.base_row,
+                    row_end: group_67.row_end, live: live_67}),
+    .out (second_75)
+  );
+
+  // payload and hash to the result register
+  payload_t    payload_83;
+  logic [31:0] hash_83;
+  logic [15:0] hash_low_73;
+
+  fib_delay_line #(.WIDTH($bits(payload_t)), .DELAY(16)) payload_line (
+    .clk (clk),
+    .in  (payload_t'{seq: pay_seq, tag: pay_tag, source: pay_source, epoch: walk_stage[67].epoch,
+                     walk: walk_data_stage[67]}),
+    .out (payload_83)
+  );
+
+  fib_delay_line #(.WIDTH(32), .DELAY(15)) hash_line (
+    .clk (clk),
+    .in  (hash_68),
+    .out (hash_83)
+  );
+
+  fib_delay_line #(.WIDTH(16), .DELAY(5)) hash_low_line (
+    .clk (clk),
+    .in  (hash_68[15:0]),
+    .out (hash_low_73)
+  );
 
   // cycle 68: scale h1 by the total weight, start the ring product
   logic [15:0] ring_hash_68;
@@ -205,8 +270,8 @@ module fib_resolver
   logic [13:0] x1_69;
   logic [22:0] ring_low_69, ring_high_69;
 
-  assign ring_hash_68 = hash_stage[68][31:16] ^ hash_stage[68][15:0];
-  assign product1_68  = hash_stage[68][31:16] * entry_stage[68].total_weight;
+  assign ring_hash_68 = hash_68[31:16] ^ hash_68[15:0];
+  assign product1_68  = hash_68[31:16] * total_weight_68;
 
   always_ff @(posedge clk) begin
     x1_69        <= product1_68[29:16];
@@ -225,9 +290,10 @@ module fib_resolver
   logic [13:0] x1_70;
   logic [2:0]  row1_70;
   logic [7:0]  row_a_70;
+  logic [6:0][13:0] row_end_70;
 
-  assign row1_69  = coarse_count(entry_stage[69].row_end, x1_69);
-  assign row_a_69 = entry_stage[69].base_row + 8'(row1_69);
+  assign row1_69  = coarse_count(coarse_69.row_end, x1_69);
+  assign row_a_69 = coarse_69.base_row + 8'(row1_69);
   assign fine_rd_en_a = valid_stage[69] & walk_stage[69].hit & ~walk_stage[69].ecc_error;
 
   always_ff @(posedge clk) begin
@@ -235,6 +301,7 @@ module fib_resolver
     x1_70         <= x1_69;
     row1_70       <= row1_69;
     row_a_70      <= row_a_69;
+    row_end_70    <= coarse_69.row_end;
   end
 
   // cycle 70: row start and live bits of row 1, ring search
@@ -244,9 +311,9 @@ module fib_resolver
   logic [6:0]  ring_71;
 
   always_ff @(posedge clk) begin
-    row_start1_71 <= (row1_70 == 3'd0) ? 14'd0 : entry_stage[70].row_end[row1_70 - 3'd1];
-    row_live1_71  <= entry_stage[70].live[{row1_70, 3'b000} +: 8];
-    ring_71       <= ring_search(entry_stage[70].live, ring_start_70);
+    row_start1_71 <= (row1_70 == 3'd0) ? 14'd0 : row_end_70[row1_70 - 3'd1];
+    row_live1_71  <= live_70[{row1_70, 3'b000} +: 8];
+    ring_71       <= ring_search(live_70, ring_start_70);
     x1_71         <= x1_70;
     row1_71       <= row1_70;
     row_a_71      <= row_a_70;
@@ -305,24 +372,29 @@ module fib_resolver
   // cycle 73: member 1, interval to skip, remaining weight
   logic [10:0] weight1_73;
   logic [13:0] weight1_74, start1_74, remaining_74;
-  choice_t     first_stage [74:80];
-  choice_t     ring_stage [74:80];
+  logic [15:0] hash_low_74;
+  choice_t     first_74, ring_74, first_80, ring_80;
+  logic        first_live_75;
 
   assign weight1_73 = high1_73 - low1_73;
 
   always_ff @(posedge clk) begin
-    weight1_74     <= 14'(weight1_73);
-    start1_74      <= row_start1_73 + 14'(low1_73);
-    remaining_74   <= entry_stage[73].total_weight - 14'(weight1_73);
-    first_stage[74] <= '{live: row_live1_73[column1_73], member: {row1_73, column1_73},
-                         slot: {row_a_73, column1_73}};
-    ring_stage[74]  <= '{live: ring_live_73, member: ring_member_73,
-                         slot: {entry_stage[73].base_row, 3'b000} + 11'(ring_member_73)};
-    for (int c = 75; c <= 80; c++) begin
-      first_stage[c] <= first_stage[c-1];
-      ring_stage[c]  <= ring_stage[c-1];
-    end
+    weight1_74    <= 14'(weight1_73);
+    start1_74     <= row_start1_73 + 14'(low1_73);
+    remaining_74  <= weight_73.total_weight - 14'(weight1_73);
+    hash_low_74   <= hash_low_73;
+    first_74      <= '{live: row_live1_73[column1_73], member: {row1_73, column1_73},
+                       slot: {row_a_73, column1_73}};
+    ring_74       <= '{live: ring_live_73, member: ring_member_73,
+                       slot: {weight_73.base_row, 3'b000} + 11'(ring_member_73)};
+    first_live_75 <= first_74.live;
   end
+
+  fib_delay_line #(.WIDTH(2 * $bits(choice_t)), .DELAY(6)) choice_line (
+    .clk (clk),
+    .in  ({first_74, ring_74}),
+    .out ({first_80, ring_80})
+  );
 
   // cycle 74: scale h2 by the remaining weight, skip the interval of member 1
   // verilator lint_off UNUSEDSIGNAL
@@ -330,7 +402,7 @@ module fib_resolver
   // verilator lint_on UNUSEDSIGNAL
   logic [13:0] x2_scaled_74, x2_75;
 
-  assign product2_74  = hash_stage[74][15:0] * remaining_74;
+  assign product2_74  = hash_low_74 * remaining_74;
   assign x2_scaled_74 = product2_74[29:16];
 
   always_ff @(posedge clk)
@@ -341,15 +413,17 @@ module fib_resolver
   logic [7:0]  row_b_75, row_b_76, row_live2_76;
   logic        fine_rd_en_b, multiple_76;
   logic [13:0] x2_76;
+  logic [6:0][13:0] row_end_76;
 
-  assign row2_75  = coarse_count(entry_stage[75].row_end, x2_75);
-  assign row_b_75 = entry_stage[75].base_row + 8'(row2_75);
+  assign row2_75  = coarse_count(second_75.row_end, x2_75);
+  assign row_b_75 = second_75.base_row + 8'(row2_75);
   assign fine_rd_en_b = valid_stage[75] & walk_stage[75].hit & ~walk_stage[75].ecc_error
-                      & ~first_stage[75].live & entry_stage[75].multiple;
+                      & ~first_live_75 & second_75.multiple;
 
   always_ff @(posedge clk) begin
-    row_live2_76 <= entry_stage[75].live[{row2_75, 3'b000} +: 8];
-    multiple_76  <= entry_stage[75].multiple;
+    row_live2_76 <= second_75.live[{row2_75, 3'b000} +: 8];
+    multiple_76  <= second_75.multiple;
+    row_end_76   <= second_75.row_end;
     x2_76        <= x2_75;
     row2_76      <= row2_75;
     row_b_76     <= row_b_75;
@@ -361,7 +435,7 @@ module fib_resolver
   logic [7:0]  row_b_77, row_b_78, row_live2_77, row_live2_78;
   logic        multiple_77, multiple_78;
 
-  assign row_start2_76 = (row2_76 == 3'd0) ? 14'd0 : entry_stage[76].row_end[row2_76 - 3'd1];
+  assign row_start2_76 = (row2_76 == 3'd0) ? 14'd0 : row_end_76[row2_76 - 3'd1];
 
   always_ff @(posedge clk) begin
     position2_77 <= x2_76 - row_start2_76;
@@ -398,16 +472,16 @@ module fib_resolver
   logic [1:0] port_83;
 
   always_comb begin
-    decision_80 = '{reason: REASON_NONE, member: first_stage[80].member, slot: first_stage[80].slot};
+    decision_80 = '{reason: REASON_NONE, member: first_80.member, slot: first_80.slot};
     if (walk_stage[80].ecc_error)
       decision_80.reason = REASON_ECC;
     else if (!walk_stage[80].hit)
       decision_80.reason = REASON_NO_ROUTE;
-    else if (!first_stage[80].live) begin
+    else if (!first_80.live) begin
       if (multiple_80 && second_80.live)
         decision_80 = '{reason: REASON_NONE, member: second_80.member, slot: second_80.slot};
-      else if (ring_stage[80].live)
-        decision_80 = '{reason: REASON_NONE, member: ring_stage[80].member, slot: ring_stage[80].slot};
+      else if (ring_80.live)
+        decision_80 = '{reason: REASON_NONE, member: ring_80.member, slot: ring_80.slot};
       else
         decision_80.reason = REASON_GROUP_DOWN;
     end
@@ -433,14 +507,14 @@ module fib_resolver
     end else begin
       res_valid <= valid_stage[83];
       if (valid_stage[83])
-        res <= '{seq: payload_stage[83].seq, tag: payload_stage[83].tag, source: payload_stage[83].source,
-                 ipv6: walk_stage[83].ipv6, epoch: walk_stage[83].epoch, stamp: walk_stage[83].stamp,
-                 reason: decision_stage[83].reason, ecc_corrected: walk_stage[83].ecc_corrected,
-                 group: group_read_83 ? walk_stage[83].group : 8'd0,
+        res <= '{seq: payload_83.seq, tag: payload_83.tag, source: payload_83.source,
+                 ipv6: payload_83.walk.ipv6, epoch: payload_83.epoch, stamp: payload_83.walk.stamp,
+                 reason: decision_stage[83].reason, ecc_corrected: payload_83.walk.ecc_corrected,
+                 group: group_read_83 ? payload_83.walk.group : 8'd0,
                  member: forwarded_83 ? decision_stage[83].member : 6'd0,
                  slot: forwarded_83 ? decision_stage[83].slot : 11'd0,
                  port: forwarded_83 ? port_83 : 2'd0,
-                 hash: group_read_83 ? hash_stage[83] : 32'd0};
+                 hash: group_read_83 ? hash_83 : 32'd0};
     end
 
   // own tables

@@ -91,3 +91,42 @@ the table shows. Hold time was not reported. `clk` and `clk2x` are independent i
 run, so nextpnr reported the paths between them (worst 3.5 ns, from a read-address register of
 the fine-row wrapper to its block) without a clock relation. In the design both clocks come from
 one PLL. The harness ports are not timed.
+
+## Delay lines
+
+The whole design did not place: it used 70,380 of the 83,640 flip-flops, and nextpnr
+stopped with "Unable to find legal placement for all cells, design is probably at
+utilisation limit". The resolver carried the group entry, the payload and the hash in
+pipeline registers from cycle 67 to the cycle that read them, about 4,350 flip-flops each.
+
+Each group-entry field is now carried only to its last reader, and every value that only
+waits goes through a `fib_delay_line` (distributed RAM, written every cycle and read at a
+fixed offset). Eight lines hold the row-end sums for the two coarse searches, the live
+mask, the total weight, the payload with the walk fields, the hash, `h2`, and the two
+candidate members from cycle 74 to 80. The boundary cycles are unchanged, and
+`make test-resolver` (21 passed) and `make test-trie` (32 passed) pass as before.
+
+Both rows were run with `make ooc-resolver` on seed 1 with the same tools, row 7 on the
+committed RTL in a separate folder.
+
+```
+Info:       TRELLIS_FF:    2538/  83640     3%
+Info:     TRELLIS_COMB:    3236/  83640     3%
+Info:     TRELLIS_RAMW:     135/  10455     1%
+Info: Max frequency for clock 'clk2x': 248.88 MHz (PASS at 134.01 MHz)
+Info: Max frequency for clock   'clk': 84.52 MHz (PASS at 67.00 MHz)
+```
+
+| Run | LUT4 | CCU2C | DPR16X4 | Logic cells | Flip-flops (resolver) | DP16KD | `clk` Fmax | Cells, all fields fixed |
+|---|---|---|---|---|---|---|---|---|
+| 7. as 6, rerun | 1,701 | 314 | 0 | 2,511 | 5,839 (4,354) | 10 | 99.1 MHz | not run |
+| 8. delay lines | 1,616 | 314 | 135 | 3,236 | 2,538 (1,052) | 10 | 84.5 MHz | 3,187 |
+
+The resolver's flip-flops are counted from the names in the netlist, with the result
+register and the line pointers and without the macro wrappers (1,486). The worst `clk`
+path now starts at the pointer of the line that feeds the first coarse search and runs
+through its read address and RAM (2.8 ns) into the coarse search and the fine-row address,
+11.8 ns in all. Fmax fell from 99.1 to 84.5 MHz, still above the 67 MHz target.
+
+Not checked: the whole design was not placed again here, so whether it now places is open.
+Only seed 1 was run.
