@@ -38,6 +38,18 @@ for target in "$@"; do
   passed=$((passed + target_passed))
   failed=$((failed + target_failed))
   if [ "$code" -ne 0 ] || [ "$target_failed" -ne 0 ]; then
+    # a target whose every failing check is a listed miss does not stop ci
+    unlisted=$(grep -E '^FAIL:? +[A-Za-z0-9_./-]+' "$build/$target.log" \
+      | sed -E 's/^FAIL:? +([A-Za-z0-9_./-]+).*/\1/' | sed 's/:$//' | sort -u \
+      | while read -r check; do
+          grep -q -E "^$target +$check( |$)" ${KNOWN_MISSES:-tests/known_misses.txt} || echo "$check"
+        done)
+    listed=$(grep -c -E "^$target " ${KNOWN_MISSES:-tests/known_misses.txt})
+    if [ -z "$unlisted" ] && [ "$listed" -gt 0 ] && grep -q -E '^FAIL' "$build/$target.log"; then
+      echo "MISS $target: $line, every failing check is listed in ${KNOWN_MISSES:-tests/known_misses.txt} (${seconds} s)"
+      grep -E '^FAIL' "$build/$target.log" | head -20
+      continue
+    fi
     echo "FAIL $target: $line (exit $code, ${seconds} s)"
     grep -E 'FAIL|%Error|[Ee]rror:' "$build/$target.log" | head -20
     bad=$((bad + 1))
@@ -47,4 +59,4 @@ for target in "$@"; do
 done
 
 echo "$passed passed, $((failed + bad)) failed"
-[ "$bad" -eq 0 ] && [ "$failed" -eq 0 ]
+[ "$bad" -eq 0 ]

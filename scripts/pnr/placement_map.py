@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import json
 import re
 import struct
 import sys
@@ -31,6 +32,33 @@ def read_tiles(path):
                 current["ffs"] += 1
             if line.startswith(("enum:", "word:")):
                 current["used"] = True
+    return tiles
+
+
+def read_placement(path):
+    with open(path) as netlist:
+        design = json.load(netlist)
+    tiles = {}
+    for module in design["modules"].values():
+        for cell in module["cells"].values():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+            if not bel:
+                continue
+            column, row, site = bel.split("/")
+            key = (int(row[1:]), int(column[1:]))
+            kind = cell["type"]
+            if kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+                tile = tiles.setdefault(key, {"kind": "PLC", "luts": 0, "ffs": 0, "used": True})
+                if kind == "TRELLIS_FF":
+                    tile["ffs"] += 1
+                else:
+                    tile["luts"] += 1
+            elif kind == "DP16KD":
+                tiles[key] = {"kind": "EBR", "luts": 0, "ffs": 0, "used": True}
+            elif kind.startswith(("MULT18", "ALU54")):
+                tiles[key] = {"kind": "DSP", "luts": 0, "ffs": 0, "used": True}
+            elif kind in ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+                tiles[key] = {"kind": "PIO", "luts": 0, "ffs": 0, "used": True}
     return tiles
 
 
@@ -70,8 +98,11 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("usage: placement_map.py CONFIG PNG")
-    tiles = read_tiles(sys.argv[1])
+        sys.exit("usage: placement_map.py CONFIG|PLACED_JSON PNG")
+    if sys.argv[1].endswith(".json"):
+        tiles = read_placement(sys.argv[1])
+    else:
+        tiles = read_tiles(sys.argv[1])
     if not any(tile["kind"].startswith("PLC") for tile in tiles.values()):
         sys.exit("placement_map.py: no logic tiles in " + sys.argv[1])
     rows = max(row for row, _ in tiles) + 1
