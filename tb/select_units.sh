@@ -1,12 +1,6 @@
 #!/usr/bin/env bash
 set -u
 
-# select_units.sh [--candidates] OUT VERILATOR-COMMAND... with TB_SOURCES and
-# TB_EXTRA in the environment. Writes OUT/units.txt (the options of the
-# largest unit set that elaborates, or "none") and OUT/reasons.txt (each unit
-# left out, and why). With --candidates every unit with sources is taken
-# without trying to elaborate it, into OUT/candidates.txt and
-# OUT/candidate_reasons.txt.
 quick=0
 if [ "$1" = --candidates ]; then
   quick=1

@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+from fractions import Fraction
+
+RELATED_CHECK = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "ooc", "check_crossings.py")
+DATA_PORTS = ("DI", "M", "CE")
+
+
+class CheckError(Exception):
+    pass
+
+
+def load_json(path, what):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {what} {path}: {error}")
+
+
+def clock_name(text, aliases):
+    """Clock of a nextpnr event or net name, in the names of the inventory."""
+    if text in ("<async>", "$async$"):
+        return "async"
+    name = text.split()[-1]
+    name = name[len("$glbnet$"):] if name.startswith("$glbnet$") else name
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
+    return aliases.get(name, name)
+
+
+def bounds(kind, origin, destination, periods):
+    """Largest routed delay of each bit, and largest skew across a bus, in ns."""
+    if destination not in periods:
+        raise CheckError(f"no period for {destination}")
+    target = periods[destination]
+    if kind == "gray pointer":
+        return target, min(target, periods.get(origin, target))
+    if kind in ("level", "fifo storage", "handshake", "reset synchronizer"):
+        return target, None
+    return None, None
+
+
+class Timings:
+    """Arrival times per sink pin from the detailed net timings of a nextpnr report."""
+
+    def __init__(self, report, aliases):
+        self.sinks = collections.defaultdict(list)
+        self.cells = set()
+        for net in report["detailed_net_timings"]:
+            launch = clock_name(net.get("event", ""), aliases)
+            for endpoint in net["endpoints"]:
+                low, high = endpoint["delay"]
+                self.cells.add(endpoint["cell"])
+                self.sinks[(endpoint["cell"], endpoint["port"])].append(
+                    (launch, clock_name(endpoint["event"], aliases), low, high, net["driver"]))
+
+    def arrival(self, cell, ports, sources):
+        """Earliest and latest arrival at a register, and whether they are the crossing's own."""
+        entries = [entry for port in ports for entry in self.sinks.get((cell, port), [])]
+        if not entries:
+            return None
+        direct = [entry for entry in entries if entry[4] in sources]
+        if direct and len(direct) == len(entries):
+            return min(entry[2] for entry in direct), max(entry[3] for entry in direct), True
+        return min(entry[2] for entry in entries), max(entry[3] for entry in entries), False
+
+
+def pair_worst(report, aliases):
+    """Worst routed path per pair of clocks from the cross-domain paths of a report."""
+    worst = {}
+    for path in report.get("critical_paths", []):
+        origin = clock_name(path["from"], aliases)
+        destination = clock_name(path["to"], aliases)
+        if origin == destination:
+            continue
+        delay = sum(segment["delay"] for segment in path["path"] if segment["type"] != "setup")
+        worst[(origin, destination)] = max(worst.get((origin, destination), 0.0), delay)
+    return worst
+
+
+def related_check(arguments, report_path):
+    """Setup and hold of every clk_core and clk_core2x endpoint, by the check of the gating run."""
+    missing = [what for what, path in (("routed netlist", arguments.netlist), ("clock delays", arguments.clocks))
+               if not path or not os.path.exists(path)]
+    if missing:
+        return None, f"not checked: no {' and no '.join(missing)}"
+    command = [sys.executable, RELATED_CHECK, "--report", report_path, "--netlist", arguments.netlist,
+               "--clocks", arguments.clocks, "--clock", "clk_core=20", "--clock", "clk_core2x=10",
+               "--uncertainty", str(arguments.uncertainty), "--min-paths", "1"]
+    if arguments.mid_capture:
+        command += ["--mid-capture", arguments.mid_capture]
+    if arguments.mid_launch:
+        command += ["--mid-launch", arguments.mid_launch]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
+    lines = result.stdout.strip().splitlines()
+    return result.returncode == 0, "\n".join(lines) if lines else result.stderr.strip()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="routed delay of every crossing against the bound of its kind")
+    parser.add_argument("--inventory", required=True, help="json of find_crossings.py for the netlist that was routed")
+    parser.add_argument("--report", required=True, help="nextpnr --report file")
+    parser.add_argument("--netlist", help="nextpnr --write file, for the related clocks")
+    parser.add_argument("--clocks", help="clock insertion delays from scripts/ooc/clock_sinks.py")
+    parser.add_argument("--period", action="append", required=True, metavar="CLOCK=NS", help="clock period")
+    parser.add_argument("--alias", action="append", default=[], metavar="NET=CLOCK", help="clock name of a pin")
+    parser.add_argument("--uncertainty", type=float, default=0.5, help="assumed skew between the pll outputs, ns")
+    parser.add_argument("--mid-capture", help="passed to the related-clock check")
+    parser.add_argument("--mid-launch", help="passed to the related-clock check")
+    parser.add_argument("--results", help="json file for the figures")
+    parser.add_argument("--run", default="", help="name of the run, for the results")
+    arguments = parser.parse_args()
+
+    try:
+        periods = {}
+        for item in arguments.period:
+            name, _, value = item.partition("=")
+            periods[name] = float(Fraction(value))
+        aliases = dict(item.split("=", 1) for item in arguments.alias)
+        inventory = load_json(arguments.inventory, "inventory")
+        report = load_json(arguments.report, "report")
+        detailed = "detailed_net_timings" in report
+        timings = Timings(report, aliases) if detailed else None
+        worst = pair_worst(report, aliases)
+        if not detailed and not worst:
+            raise CheckError("report has neither detailed net timings nor cross-domain paths")
+
+        results = []
+        for group in inventory["groups"]:
+            kind, origin, destination = group["kind"], group["from"], group["to"]
+            result = {"from": origin, "to": destination, "kind": kind, "name": group["name"],
+                      "source": group.get("source", ""), "bits": len(group["crossings"]),
+                      "delay": None, "skew": None, "exact": None, "bound": None, "skew_bound": None,
+                      "status": "fail", "note": ""}
+            results.append(result)
+            if kind == "related clocks":
+                result["status"] = "related"
+                untimed = [crossing["capture"] for crossing in group["crossings"]
+                           if detailed and crossing["capture"].split("/")[0] not in timings.cells]
+                if untimed:
+                    raise CheckError(f"no routed timing for {untimed[0]}, so the related-clock check would miss it")
+                continue
+            limit, skew_limit = bounds(kind, origin, destination, periods)
+            result["bound"] = limit
+            result["skew_bound"] = skew_limit
+            routed = [crossing for crossing in group["crossings"] if "/" not in crossing["capture"]]
+            if not routed:
+                result["status"] = "pass" if kind == "fifo storage" else "fail"
+                result["note"] = "inside the block RAM, no routed path"
+                continue
+            if detailed:
+                lows, highs, exact = [], [], True
+                for crossing in routed:
+                    ports = ("LSR",) if crossing["reset"] else DATA_PORTS
+                    sources = {source["cell"] for source in crossing["sources"]}
+                    found = timings.arrival(crossing["capture"], ports, sources)
+                    if found is None:
+                        raise CheckError(f"no routed timing for {crossing['capture']} ({'/'.join(ports)})")
+                    lows.append(found[0])
+                    highs.append(found[1])
+                    exact = exact and found[2]
+                result["delay"] = max(highs)
+                result["skew"] = max(highs) - min(lows) if len(highs) > 1 else 0.0
+                result["exact"] = exact
+            else:
+                if (origin, destination) not in worst:
+                    raise CheckError(f"report has no path from {origin} to {destination}")
+                result["delay"] = worst[(origin, destination)]
+                result["skew"] = result["delay"] if len(routed) > 1 else 0.0
+                result["exact"] = False
+            if limit is None:
+                result["status"] = "fail"
+                result["note"] = "unsynchronized, no rule applies"
+                continue
+            over = result["delay"] > limit or (skew_limit is not None and result["skew"] > skew_limit)
+            result["status"] = "fail" if over else "pass"
+            if over:
+                result["note"] = "over the bound"
+
+        related = [result for result in results if result["status"] == "related"]
+        related_ok, related_text = (True, "no related-clock crossings")
+        if related:
+            if detailed:
+                related_ok, related_text = related_check(arguments, arguments.report)
+            else:
+                related_ok, related_text = None, "not checked: report has no detailed net timings"
+            for result in related:
+                result["status"] = "pass" if related_ok else "fail"
+                result["note"] = ("setup and hold by scripts/ooc/check_crossings.py" if related_ok is not None
+                                  else "related clocks not checked")
+    except CheckError as error:
+        print(f"routed crossing check failed: {error}")
+        return 1
+
+    for result in results:
+        mark = "ok  " if result["status"] == "pass" else "FAIL"
+        if result["delay"] is None:
+            figure = result["note"]
+        elif result["bound"] is None:
+            figure = f"{'delay' if result['exact'] else 'at most'} {result['delay']:.2f} ns, {result['note']}"
+        else:
+            figure = (f"{'delay' if result['exact'] else 'at most'} {result['delay']:.2f} ns, bound {result['bound']:.2f} ns"
+                      + (f", skew {result['skew']:.2f} ns, bound {result['skew_bound']:.2f} ns"
+                         if result["kind"] == "gray pointer" else ""))
+        print(f"{mark} {result['from']:>10} -> {result['to']:<10} {result['kind']:<19} {result['bits']:5d}  "
+              f"{result['name']}: {figure}")
+    if related:
+        print("related clocks (clk_core, clk_core2x):")
+        for line in related_text.splitlines():
+            print(f"  {line}")
+    if arguments.results:
+        with open(arguments.results, "w") as handle:
+            json.dump({"run": arguments.run, "detailed": detailed, "groups": results,
+                       "related": related_text}, handle, indent=1)
+
+    failed = [result for result in results if result["status"] != "pass"]
+    source = "detailed net timings" if detailed else "worst cross-domain path per clock pair"
+    print(f"routed crossings {'failed' if failed else 'passed'}: {len(results)} groups from the {source}, "
+          f"{len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,78 @@
+# Top-level testbench
+
+`fib_tb` drives `fib_top` through its pins only and checks what comes out
+against the reference model (`model/fib_model_pkg.sv`). The board around the
+design is modelled as follows.
+
+| Model | File | Behaviour |
+|---|---|---|
+| Oscillator and reset pin | `fib_tb.sv` | 25 MHz, 37 ppm fast, and the board reset pin |
+| USB bridge chip | `usb_host_model.sv` | FT232H synchronous FIFO with `CLKOUT` at 60 MHz, 35 ppm slow. Outputs change 5 ns after the clock, and `RXF#` and `TXE#` are withdrawn on 10% of edges. Replies are matched to requests in order. |
+| PHY, one per port | `rgmii_phy_model.sv` | Receive clock with its own offset (60, -80, 95 and -20 ppm) that drifts in a random walk within 100 ppm. RGMII with the PHY's internal delay in both directions. The clock stops on request. Transmitted frames are rebuilt and their preamble, FCS and gap checked. |
+| SDRAM | `sdram_model.sv` | 16M x 32 SDR with command and timing checks (assumed figures of a -6 part), used once the controller is built. Until then the pins are checked at their tied-off values. |
+
+The testbench observes two things besides the pins. The key and result
+streams of `fib_top` (`port_valid`, `test_valid`, `res_valid` and their
+records) are read at every core edge, so that every lookup is checked for its
+result and its latency. `core_probe.sv` is bound into `fib_lookup_core` when
+the core is built and reports live-table writes and group reads, which finds
+the lookups that read a live word at the edge of its write.
+
+## Prediction
+
+Every result is compared with `fib_lookup` on the model image of its epoch.
+Table commands are applied to the model (`fib_device`) as they are staged. A
+command that can change what lookups of the active epoch see is staged inside
+a change window: the results of lookups that entered during the window may
+show the image before the change, after it, or any state between its commands,
+and nothing else. A lookup that read the live word at the edge of its write
+must show the word before the write. A live word written during a window must
+equal one of the masks the model went through.
+
+| Quantity | Predicted |
+|---|---|
+| Result of every lookup (reason, group, member, slot, port, hash, flags, carried fields) | exactly, or one of the states of a change window |
+| Latency | exactly 84 core cycles, in order |
+| Key of every port frame | exactly, from the frame's headers |
+| Egress port and content of every frame | exactly: the port of its result, bytes unchanged, order kept per ingress and egress |
+| Admit drops with paced traffic | zero, because a frame is sent only while every egress queue it may reach is estimated to hold less than 2,048 bytes |
+| Admit drops at 4 x line rate to one port | delivered plus dropped equals forwarded, dropped bytes at least the offered bytes less the port's capacity over the sending time less 5,638 bytes (queue and one frame); the port's busy fraction is reported |
+| Generator keys and hit counts | exactly, from the specified key sequence and the model |
+| ECC counters and `ECC_LAST` | exactly, from the walks of the lookups that crossed the corrupted node |
+
+A reset or an unplug makes the frames inside the affected part free to be
+lost, but never changed, duplicated, reordered or sent to another port. Frames
+sent once the part is back must all arrive.
+
+## Units not yet built
+
+`fib_top` ties off absent units with `CORE_PRESENT`, `PORTS_PRESENT`,
+`TEST_PRESENT` and `CAPTURE_PRESENT`. `select_units.sh` takes every unit with
+sources and, if that set does not elaborate, tries each unit alone and keeps
+those that do. A unit left out stays off the search path, so none of its files
+is read. Every check in `checks.txt` names the units it needs, and one whose
+units are missing is reported as a failure with the reason. `TB_EXTRA` can name
+stand-in cells for development; every check of such a run fails.
+
+## Targets
+
+| Target | Run | In CI |
+|---|---|---|
+| `make test-tb` | CI length (40 frames per port in the traffic phase, 20,000 generator cycles, about 12 ms simulated) and the four-state run | yes |
+| `make test-tb-full` | 400 frames per port in the traffic phase, 200,000 generator cycles | no |
+| `make test-tb-planted` | the faults of `plants.txt` planted one at a time, each must fail its check | no |
+| `make coverage-tb` | full length with `--coverage-line`, line coverage of `rtl/` against the 90% target | no |
+
+`TB_SEED` sets the seed. Each target ends with `N passed, N failed` and exits
+non-zero on any failure. The runs pass `+latency_fault_ok`, which stops the
+latency monitor from ending the simulation at the wrong latencies that the
+`LAT_EXPECT` check makes on purpose; the testbench checks every latency itself.
+
+The four-state run (`fib_tb_x.sv`, Icarus) watches every control output for
+unknown values from 2 us after the core reset is released, for 20 us.
+
+For debugging, `+phases=a,b` runs only the named phases after the table load,
+`+usb_trace`, `+sdram_trace` and `+live_trace` print the host bytes, the SDRAM
+commands and the live-table writes of the storm group, and
+`+sdram_reset_delay=N` moves the SDRAM reset by N ns. The fixed routes and
+group plans are in `tests/cases/top_tables`.
