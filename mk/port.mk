@@ -79,6 +79,7 @@ PORT_TB  := tests/unit/port/port_tb_pkg.sv tests/unit/port/rgmii_phy_model.sv te
 PORT_SIM := $(PORT_BUILD)/sim/Vfib_ports_tb
 
 $(PORT_SIM): $(PORT_CELLS) $(PORT_RTL) $(PORT_TB) rtl/port/fib_port.vlt
+	mkdir -p $(PORT_BUILD)/sim
 	verilator --binary --timing --no-sched-zero-delay -O2 -j 8 --timescale 1ps/1ps --top-module fib_ports_tb \
 	  --Mdir $(PORT_BUILD)/sim rtl/port/fib_port.vlt $(PORT_CELLS) $(PORT_RTL) $(PORT_TB)
 
@@ -95,6 +96,7 @@ test: test-port-queue
 CI_TEST_TARGETS += test-port-queue
 
 $(PORT_BUILD)/queue/Vfib_egress_queue_tb: $(PORT_RTL) tests/unit/port/fib_egress_queue_tb.sv
+	mkdir -p $(PORT_BUILD)/queue
 	verilator --binary --timing -O1 --timescale 1ps/1ps --top-module fib_egress_queue_tb \
 	  --Mdir $(PORT_BUILD)/queue rtl/common/fib_pkg.sv rtl/port/fib_port_pkg.sv rtl/port/fib_port_ram.sv \
 	  rtl/port/fib_egress_queue.sv tests/unit/port/fib_egress_queue_tb.sv
