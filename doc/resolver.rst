@@ -32,7 +32,7 @@ member-port table. The slot of a searched member is the fine-row address followe
 position in the row, which equals ``8 base_row + m`` modulo 2,048.
 
 Values that only wait are held in delay lines (``fib_delay_line``, distributed RAM in the
-FPGA build) rather than in pipeline registers. Each line is written in the cycle that the
+FPGA build for four cycles or more, flip-flops for fewer) rather than in pipeline registers. Each line is written in the cycle that the
 value appears and read in the cycle that needs it, and a value read in two cycles has two
 lines. Only the hash, the total weight and the member count are registered in cycle 68,
 because the multiplier and the ring product start there, and only the row-end sums are

@@ -14,26 +14,40 @@ module fib_delay_line #(
     $error("fib_delay_line: DELAY %0d outside 1 to 32", DELAY);
   end
 
-  // circular buffer in distributed ram, written every cycle and read DELAY
-  // entries behind the write, so a DELAY equal to DEPTH reads the word that
-  // the next edge overwrites
-  logic [ADDRESS_WIDTH-1:0] pointer;
-  logic [ADDRESS_WIDTH-1:0] read_address;
+  // A line of three words or fewer is cheaper in flip-flops. Each 16 x 4
+  // distributed ram takes six LUT sites, and the device runs short of LUT
+  // sites well before flip-flops.
+  if (DELAY <= 3) begin : registers
+    logic [DELAY-1:0][WIDTH-1:0] stage;
 
-  // power-up value instead of a reset, so that a four-state simulation
-  // leaves the unknown words behind after DELAY cycles
-  initial pointer = '0;
+    always_ff @(posedge clk) begin
+      stage[0] <= in;
+      for (int i = 1; i < DELAY; i++) stage[i] <= stage[i - 1];
+    end
 
-  (* ram_style = "distributed" *)
-  logic [WIDTH-1:0] storage [DEPTH];
+    assign out = stage[DELAY - 1];
+  end else begin : distributed
+    logic [ADDRESS_WIDTH-1:0] pointer;
+    logic [ADDRESS_WIDTH-1:0] read_address;
 
-  assign read_address = pointer - ADDRESS_WIDTH'(DELAY);
+    // circular buffer written every cycle and read DELAY entries behind the
+    // write, so a DELAY equal to DEPTH reads the word that the next edge
+    // overwrites. The pointer has a power-up value instead of a reset, so
+    // that a four-state simulation leaves the unknown words behind after
+    // DELAY cycles.
+    initial pointer = '0;
 
-  always_ff @(posedge clk) begin
-    pointer <= pointer + 1'b1;
-    storage[pointer] <= in;
+    (* ram_style = "distributed" *)
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    assign read_address = pointer - ADDRESS_WIDTH'(DELAY);
+
+    always_ff @(posedge clk) begin
+      pointer <= pointer + 1'b1;
+      storage[pointer] <= in;
+    end
+
+    assign out = storage[read_address];
   end
-
-  assign out = storage[read_address];
 
 endmodule

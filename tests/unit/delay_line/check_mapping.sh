@@ -7,7 +7,7 @@ build=$1
 source=$2
 mkdir -p "$build"
 
-for size in 86:16 64:3 22:17 33:32; do
+for size in 86:16 64:3 22:17 33:32 7:4; do
   width=${size%:*}
   delay=${size#*:}
   name=mapping_${width}_${delay}
@@ -19,8 +19,10 @@ for size in 86:16 64:3 22:17 33:32; do
     continue
   fi
 
-  # one ram of 16 words per 4 bits and depth, flip-flops only in the pointer
-  if [ "$delay" -le 16 ]; then banks=1; pointer=4; else banks=2; pointer=5; fi
+  # one ram of 16 words per 4 bits and depth, flip-flops only in the
+  # pointer; three words or fewer in flip-flops alone
+  if [ "$delay" -le 3 ]; then banks=0; pointer=$(( width * delay ));
+  elif [ "$delay" -le 16 ]; then banks=1; pointer=4; else banks=2; pointer=5; fi
   expected_rams=$(( banks * ((width + 3) / 4) ))
   rams=$(awk '$2 == "TRELLIS_DPR16X4" {print $1}' "$stat")
   flops=$(awk '$2 == "TRELLIS_FF" {print $1}' "$stat")
@@ -28,7 +30,7 @@ for size in 86:16 64:3 22:17 33:32; do
   blocks=$(awk '$2 ~ /^(DP16KD|PDPW16KD)$/ {print $1}' "$stat")
 
   if [ "${rams:-0}" = "$expected_rams" ] && [ "${flops:-0}" = "$pointer" ] && [ -z "$blocks" ] && [ -z "$others" ]; then
-    echo "PASS $name ($rams TRELLIS_DPR16X4, $flops TRELLIS_FF)"
+    echo "PASS $name (${rams:-0} TRELLIS_DPR16X4, $flops TRELLIS_FF)"
   else
     echo "FAIL $name (${rams:-0} TRELLIS_DPR16X4 against $expected_rams, ${flops:-0} TRELLIS_FF against $pointer, block rams ${blocks:-0}, other cells: ${others:-none})"
   fi
