@@ -267,9 +267,11 @@ ready. Other addresses in the window read as zero.
 Controller
 ----------
 
-After its reset the controller holds ``CKE`` low. It then raises ``CKE``, waits
-100 us with no command, precharges all banks, gives eight refreshes and loads
-the mode register (burst of four, sequential, CAS latency 3, burst writes).
+The controller holds ``CKE`` low while it is in reset. In the first cycle after
+the reset it raises ``CKE``, waits 10,100 cycles with no command, precharges all
+banks, gives eight refreshes and loads the mode register (burst of four,
+sequential, CAS latency 3, burst writes). The wait is 1% longer than the
+device's 100 us, so that it is still met with a fast oscillator.
 ``SDR_STATUS.ready`` follows two core cycles after the controller is ready.
 
 Every access is a slot of four ``clk_sdram`` cycles: ACTIVE, a cycle without a
@@ -285,11 +287,12 @@ close.
 
 The next slot is chosen one cycle ahead, in this order:
 
-1. the second and third burst of a key already begun,
-2. a host access that has waited 64 cycles,
-3. the oldest queued capture or replay result,
-4. a new key, when the key FIFO has room for all of it,
-5. a host access.
+1. a queue write cut short by an sdram reset (see Resets),
+2. the second and third burst of a key already begun,
+3. a host access that has waited 64 cycles,
+4. the oldest queued capture or replay result,
+5. a new key, when the key FIFO has room for all of it,
+6. a host access.
 
 .. list-table:: Timing figures, all assumed for a -7 part (IS42S32160 family) at 100 MHz
    :header-rows: 1
@@ -326,7 +329,7 @@ The next slot is chosen one cycle ahead, in this order:
      - one each 7.0 us, every row within 57.3 ms
    * - power-up wait
      - 100 us
-     - 10,000 cycles
+     - 10,100 cycles
 
 The figures are those of the datasheet class named above and have not been
 checked against a chosen part, so each is marked (A) and the controller's
@@ -350,7 +353,7 @@ pattern.
      - Rate
      - Bandwidth
    * - Capture, four ports at 64-byte frames
-     - 5.956 M records/s
+     - 5.953 M records/s
      - 95.3 MB/s
    * - Replay keys, ``RPL_RATE`` 20
      - 2.480 M keys/s
@@ -363,12 +366,14 @@ pattern.
      - 261.3 MB/s
 
 The window is 390 us long and ends with no record lost. Host accesses made
-during it took 29 core cycles on average and 66 at most, from the ``SDR_CMD``
-write to ``busy`` clearing. Replay falls short of
+during it took 28.6 core cycles on average and 62 at most, from the ``SDR_CMD``
+write to ``busy`` clearing. A host write counts as done once its last beat is in
+the I/O register. Replay falls short of
 2.5 M/s by 0.8% because a key that meets a port key in its pipe waits a cycle,
 and ``RPL_RATE`` counts from the key actually taken. With ``RPL_RATE`` 4 and
-capture at full rate, replay saturates at 3.32 M keys/s, 314 MB/s in all, with
-the data pins busy 78.5% of the time.
+capture at full rate, replay saturates at 3.34 M keys/s, 315.5 MB/s in all,
+with the data pins busy 78.9% of the time (``+rate=4``, where the bench's
+``rate missed`` check fails as intended).
 
 Pin timing
 ----------
@@ -474,8 +479,36 @@ Resets
 The sdram side is reset with the core: a copy of the core reset, synchronized
 to ``clk_sdram`` on assertion as well as release, resets the controller, the
 far ends of the FIFOs and the pin registers, so the pins only change just after
-a ``clk_sdram`` edge. ``rst_sdram_n`` asks the controller to stop rather than
-resetting it.
+a ``clk_sdram`` edge.
+
+``rst_sdram_n`` comes from the reset control already released on a
+``clk_sdram`` edge, and it is used without a further synchronizer. Its
+assertion resets the command side of the controller at once: the
+initialization state, the refresh counter, the slot in progress, the write
+beats and the read return. The ``CS_N`` pin register is reset by it too, so
+the command on the pins becomes INHIBIT in the same instant and no command
+follows until the next initialization. The other pins change at the next
+``clk_sdram`` edge, when ``CKE`` falls, ``DQM`` goes high and the data pins are
+released. Note that the assertion is not timed to the SDRAM clock. Because
+only ``CS_N`` moves, and only towards INHIBIT, the SDRAM takes either the
+command that the controller had already decided or INHIBIT, and either is
+legal. An ACTIVE, READ or REFRESH that is taken leaves at most a bank open or a
+burst running, which the PRECHARGE ALL of the initialization ends. A WRITE
+that is taken has its remaining beats masked.
+
+The queues, the record of taken work and the register side are not reset by
+``rst_sdram_n``, so nothing taken is lost:
+
+* A popped capture or replay result waits in a two-entry buffer until its last
+  beat is in the I/O register, seven cycles after its ACTIVE. Writes still
+  waiting when the reset comes are made again before any other slot once the
+  controller is ready, so the same data may be written twice.
+* A host access leaves the command FIFO only when its reply is in the reply
+  FIFO (read) or its last beat is in the I/O register (write), so one cut by
+  the reset is made again and ``SDR_STATUS.busy`` stays set until then.
+* A replay key unit counts as fetched only when its burst is in the key FIFO.
+  Reads cut by the reset are dropped, and the fetch goes on from the first
+  unit not in the FIFO, so keys stay whole and in order.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -483,16 +516,17 @@ resetting it.
    * - Reset
      - Effect
    * - sdram (``RESET[2]``)
-     - Within two ``clk_sdram`` cycles the controller starts no new slot. It
-       finishes the access in progress, lets every bank close, then lowers
-       ``CKE`` and releases the data pins. When the reset ends it initializes
-       again with the 100 us wait, which the refresh margin covers (every row
-       is refreshed within 57.3 ms, so a stop of up to 6.7 ms keeps the
-       contents). Records, results, keys and host commands already in the
-       FIFOs are kept and go on afterwards. From the assertion until the
-       controller is ready again, results are refused and counted in
-       ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held back and host
-       commands and starts are refused. Registers keep their values.
+     - At the assertion the command side is reset as above, ``CKE`` falls at
+       the next edge and ``SDR_STATUS.ready`` clears two core cycles later.
+       When the reset ends the controller initializes again, and the 101 us
+       wait is covered by the refresh margin (every row is refreshed within
+       57.3 ms, so a stop of up to 6.7 ms keeps the contents). Records,
+       results, keys and host commands already taken are kept and go on
+       afterwards, with the cut writes first. From two core cycles after the
+       assertion until the controller is ready again, results are refused and
+       counted in ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held back
+       and host commands and starts are refused. The first core cycle after
+       the reset ends is no exception. Registers keep their values.
    * - core (``RESET[0]``)
      - Every register, counter and FIFO of the unit is cleared, a replay run or
        host access in progress is dropped, and the controller is reset and
@@ -536,10 +570,14 @@ Clock crossings
      - ``clk_sdram``
      - ``clk``
      - two-flop synchronizer
-   * - ``rst_sdram_n``, core reset
+   * - core reset
      - reset control
      - ``clk_sdram``
-     - two-flop synchronizers
+     - two-flop synchronizer
+   * - ``rst_sdram_n``
+     - reset control
+     - ``clk_sdram``
+     - released on a ``clk_sdram`` edge by the reset control, used directly
 
 The routed delays of the crossings are in the out-of-context run record
 (``runs/ooc_sdram.md``).
@@ -551,21 +589,53 @@ Verification
 against an SDRAM model that checks every timing figure above, the
 initialization order, the refresh interval, the setup and hold of every
 sampled input and contention on the data pins, and that leaves read data
-valid only in its window less the FPGA's setup and hold. Pin delays are set
+valid only in its window less the FPGA's setup and hold. A lone rise of
+``CS_N`` inside the setup and hold window is counted as a race rather than
+failed, since the device takes either side of it (see Resets), and a write beat
+with every ``DQM`` bit high may find the data pins released. Pin delays are set
 per run. The bench boots the unit, checks the host window, runs capture at
 the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 400 us,
-resets the sdram domain twice (mid-traffic, then during the power-up wait) and
-the core once in mid-traffic, with an access in the first cycle after the
-first and the last, runs a replay too fast for the SDRAM to see ``rate missed``,
-and checks every record, key and result. It passes 32 of 32 checks and runs
-398 of the 403 lines of ``rtl/sdram`` (``make coverage-sdram``). The lines not
-run are an sdram reset inside the refresh and mode steps of initialization,
-and the unreachable default state. ``make test-sdram-corners`` repeats it at the four extreme delay
-combinations of the budget (4 of 4 pass), ``make test-sdram-x`` is a short
-four-state run in Icarus (5 of 5 pass), and ``make test-sdram-plant`` shows that
-six planted faults each fail a check (6 of 6). ``make test-sdram-pack`` packs the
-unit against the pins of the constraints and checks that every pin register is
-in its I/O cell (10 of 10). ``make ooc-sdram`` times the unit out of context.
+resets the sdram domain twice (mid-traffic, then during the power-up wait),
+runs a replay too fast for the SDRAM to see ``rate missed``, resets the sdram
+domain ten times with the unit idle and eight times under traffic, and resets
+the core once in mid-traffic, and it checks every record, key and result.
+
+The sdram resets of the sweeps are asserted on a core edge, as the reset
+control asserts them, at distances from 5 cycles before to 4 cycles after the
+wrap of the refresh counter. Those under traffic come while a host access, two
+queue writes or a key fetch are under way. In the current run they cut 5 queue
+writes, 4 host accesses and 4 key units, and the 5 writes are made again. A
+monitor samples the pins 4 ns after each SDRAM clock edge, as the top-level
+SDRAM model does. From an sdram reset on it fails any command other than NOP or
+INHIBIT with ``CKE`` high until 100 us after ``CKE`` is next seen high, and any
+initialization other than PRECHARGE ALL, eight refreshes and the mode word. In the first core cycle after each idle reset a port result, a
+replay result and an ``SDR_CMD`` write arrive, and all three must be refused
+and the two results counted. Once ready, the first host access, record and
+replay result must reach the SDRAM.
+
+.. list-table:: Unit testbench at ``+keys=1000``
+   :header-rows: 1
+
+   * - Run
+     - Checks passed
+     - Restart rule
+   * - controller that stopped through a synchronizer and finished its slot
+     - 39 of 43
+     - 18 commands after the resets, in the idle sweep a REFRESH 10 or 30 ns after four of them (the fourth failed check counts cut work, which that controller does not record)
+   * - controller reset at once, cut work made again
+     - 43 of 43
+     - none (19 resets, 6 ``CS_N`` races at the model)
+
+``make coverage-sdram`` runs 455 of the 456 lines of ``rtl/sdram``, all but the
+unreachable default state. ``make test-sdram-corners`` repeats the bench at the
+four extreme delay combinations of the budget (4 of 4 pass), ``make
+test-sdram-x`` is a short four-state run in Icarus (5 of 5 pass), and ``make
+test-sdram-plant`` shows that seven planted faults each fail a check (7 of 7).
+``make test-sdram-pack`` packs the unit against the pins of the constraints and
+checks that every pin register is in its I/O cell (10 of 10). ``make
+ooc-sdram`` times the unit out of context.
 
 The pin budget is checked in simulation only at its assumed figures. The
-refresh interval is checked over the 1 ms run, not over 64 ms.
+refresh interval is checked over the 4 ms run, not over 64 ms. Whether a real
+device resolves a ``CS_N`` edge inside its setup and hold window to one side
+cannot be shown in simulation.

@@ -6,7 +6,7 @@ SDRAM_RTL   := rtl/common/fib_pkg.sv rtl/sdram/fib_sdram_pkg.sv $(SDRAM_CELLS) \
                $(filter-out rtl/sdram/fib_sdram_pkg.sv,$(sort $(wildcard rtl/sdram/*.sv)))
 SDRAM_TOPS  := fib_sdram_subsystem fib_sdram_controller fib_capture_intake fib_replay_reader fib_sdram_registers
 SDRAM_TB    := tests/unit/sdram/sdram_device.sv tests/unit/sdram/fib_sdram_tb.sv
-SDRAM_SIM   := verilator --binary --timing -O2 -j 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+SDRAM_SIM   := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                --top-module fib_sdram_tb
 
 # lint, each module of the unit as its own top
@@ -68,7 +68,7 @@ test-sdram-x: $(SDRAM_X)
 # each planted fault must make a bench fail: 1 read window 3 ns late,
 # 2 commands 5 ns late at the device, 3 a capture record corrupted in the
 # device, 4 refresh every 8.0 us, 5 a 50 us power-up wait, 6 unknown values
-# checked before reset
+# checked before reset, 7 the sdram reset not reaching the unit
 $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 	@mkdir -p $(@D)
 	$(SDRAM_SIM) -GREFRESH_INTERVAL=800 --Mdir $(@D) $(SDRAM_RTL) $(SDRAM_TB) > $(@D)/build.log 2>&1 \
@@ -81,7 +81,7 @@ $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 
 test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb \
                   $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb $(SDRAM_X)
-	@for plant in 1 2 3 4 5 6; do \
+	@for plant in 1 2 3 4 5 6 7; do \
 	  case $$plant in \
 	    4) run="$(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb +keys=300";; \
 	    5) run="$(SDRAM_BUILD)/plant_init/Vfib_sdram_tb +keys=300";; \

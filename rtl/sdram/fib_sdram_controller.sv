@@ -6,7 +6,7 @@ module fib_sdram_controller
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   run,
+  input  logic                   rst_command_n,
   output logic                   ready,
 
   input  logic                   queue_empty,
@@ -42,14 +42,14 @@ module fib_sdram_controller
     POWER_UP,
     INIT_REFRESH,
     LOAD_MODE,
-    RUN,
-    DRAIN
+    RUN
   } state_t;
 
   typedef enum logic [1:0] {
     SOURCE_QUEUE,
     SOURCE_KEY,
-    SOURCE_HOST
+    SOURCE_HOST,
+    SOURCE_RETRY
   } source_t;
 
   typedef struct packed {
@@ -79,13 +79,14 @@ module fib_sdram_controller
 
   // slot in progress, activate at s and read or write at s + T_RCD
   logic [T_RCD-1:0]       rw_stage;
-  logic                   slot_open;
   logic [1:0]             slot_wait;
   logic                   slot_write;
   source_t                slot_source;
   logic [1:0]             slot_bank;
   logic [6:0]             slot_column;
   logic [1:0]             slot_beat;
+  logic                   slot_entry;
+  logic [UNIT_BITS-1:0]   slot_unit;
   logic [3:0][3:0]        act_wait;
   logic [3:0]             write_wait;
 
@@ -94,6 +95,8 @@ module fib_sdram_controller
   logic                   beat_active;
   logic [95:0]            beat_data;
   logic [3:0]             beat_mask;
+  logic                   beat_host;
+  logic                   last_beat;
   token_t [RETURN_STAGES-1:0] return_pipe;
   logic [95:0]            key_shift;
   logic [31:0]            host_word;
@@ -104,15 +107,33 @@ module fib_sdram_controller
   logic [AGE_BITS-1:0]    host_age;
   logic                   host_old;
   logic                   host_busy;
+  logic [20:0]            fetch_total;
   logic [20:0]            fetch_left;
   logic [20:0]            fetch_issued;
+  logic [20:0]            fetch_done;
   logic [1:0]             fetch_phase;
+  logic [1:0]             done_phase;
   logic [COUNT_BITS-1:0]  key_reserved;
+  logic [COUNT_BITS-1:0]  key_written;
   logic [COUNT_BITS-1:0]  key_taken;
   logic [COUNT_BITS-1:0]  key_level;
   logic                   credit_ok;
 
+  // queue writes not yet sure to be in the sdram, oldest at pending_head
+  logic [1:0][STORED_BITS-1:0] pending_record;
+  logic [1:0][UNIT_BITS-1:0]   pending_unit;
+  logic                   pending_head;
+  logic [1:0]             pending_count;
+  logic                   pending_push;
+  logic                   retry_next;
+  logic [1:0]             retry_left;
+  logic [1:0]             write_sure;
+  logic                   write_sure_host;
+  logic                   host_write_sure;
+  logic                   queue_write_sure;
+
   // candidates for the next slot, chosen a cycle ahead of the activate
+  logic                   pick_retry;
   logic                   pick_key;
   logic                   pick_host;
   logic                   pick_queue;
@@ -123,6 +144,7 @@ module fib_sdram_controller
   source_t                next_source;
   logic [UNIT_BITS-1:0]   next_unit;
   logic [RECORD_BITS-1:0] slot_data;
+  logic [RECORD_BITS-1:0] write_record;
   logic                   key_active;
   logic                   key_continue;
   logic                   key_start;
@@ -136,6 +158,11 @@ module fib_sdram_controller
   logic [1:0]             next_bank;
   logic                   bank_idle;
   logic                   activate;
+  logic                   activated;
+  source_t                activated_source;
+  logic                   key_issued;
+  logic                   host_issued;
+  logic                   retry_issued;
   logic                   access;
   logic                   refresh;
   logic                   write_next;
@@ -153,16 +180,19 @@ module fib_sdram_controller
   assign queue_ready  = head_valid;
   assign bank_idle    = act_wait == '0;
 
-  // priority: a key already begun, a host access that has waited, capture and
-  // replay results, a new key, then the host
-  assign pick_key   = key_continue || (!host_aged && !queue_ready && key_start);
-  assign pick_host  = !key_continue && (host_aged || (!queue_ready && !key_start && host_ready));
-  assign pick_queue = !key_continue && !host_aged && queue_ready;
+  // priority: queue writes cut by an sdram reset, a key already begun, a host
+  // access that has waited, capture and replay results, a new key, then the host
+  assign pick_retry = retry_left != '0;
+  assign pick_key   = !pick_retry && (key_continue || (!host_aged && !queue_ready && key_start));
+  assign pick_host  = !pick_retry && !key_continue && (host_aged || (!queue_ready && !key_start && host_ready));
+  assign pick_queue = !pick_retry && !key_continue && !host_aged && queue_ready;
 
-  assign choice_valid  = pick_key || pick_host || pick_queue;
-  assign choice_write  = pick_queue || (pick_host && command.kind == REQUEST_WRITE);
-  assign choice_source = source_t'(pick_queue ? SOURCE_QUEUE : pick_host ? SOURCE_HOST : SOURCE_KEY);
-  assign choice_unit   = ({UNIT_BITS{pick_key}} & (KEY_BASE | UNIT_BITS'(fetch_issued)))
+  assign choice_valid  = pick_retry || pick_key || pick_host || pick_queue;
+  assign choice_write  = pick_retry || pick_queue || (pick_host && command.kind == REQUEST_WRITE);
+  assign choice_source = source_t'(pick_retry ? SOURCE_RETRY : pick_queue ? SOURCE_QUEUE
+                                   : pick_host ? SOURCE_HOST : SOURCE_KEY);
+  assign choice_unit   = ({UNIT_BITS{pick_retry}} & pending_unit[retry_next])
+                         | ({UNIT_BITS{pick_key}} & (KEY_BASE | UNIT_BITS'(fetch_issued)))
                          | ({UNIT_BITS{pick_host}} & command.address[WORD_BITS-1:2])
                          | ({UNIT_BITS{pick_queue}} & head_unit);
 
@@ -171,8 +201,9 @@ module fib_sdram_controller
   // valid, and it is dropped for the cycle after each activate. The queue is
   // popped from a flip-flop in the cycle after its activate, and its head is
   // a registered copy of the fifo output, so the old head can be chosen once
-  // more in that cycle. That choice is never used, because the next activate
-  // comes SLOT_CYCLES after this one.
+  // more in that cycle. The rest of the slot bookkeeping lags the activate by
+  // a cycle as well. Such a stale choice is never used, because the next
+  // activate comes SLOT_CYCLES after this one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid   <= 1'b0;
@@ -196,7 +227,6 @@ module fib_sdram_controller
   // one command a cycle: the open slot's access, a refresh, then an activate
   // The read or write of a slot is a plain delay of its activate, and the
   // next activate waits for slot_wait, which outlasts it.
-  assign slot_open = rw_stage != '0;
   assign access    = rw_stage[T_RCD-1];
   assign refresh   = state == RUN && refresh_owed != '0 && slot_wait == 2'd0 && bank_idle;
   assign activate  = state == RUN && refresh_owed == '0 && slot_wait == 2'd0 && next_valid
@@ -211,7 +241,7 @@ module fib_sdram_controller
   logic host_done;
   logic start;
 
-  assign host_done = (access && slot_source == SOURCE_HOST && slot_write)
+  assign host_done = host_write_sure
                      || (return_pipe[RETURN_STAGES-1].valid && return_pipe[RETURN_STAGES-1].host);
   assign start     = !command_empty && !command_read && command.kind == REQUEST_START;
 
@@ -231,8 +261,8 @@ module fib_sdram_controller
     reply_data <= return_pipe[RETURN_STAGES-1].beat == 2'd3 ? dq_in : host_word;
 
   // command and data registers ahead of the i/o cells
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_command_n) begin
+    if (!rst_command_n) begin
       state          <= HOLD;
       wait_count     <= '0;
       refreshes_left <= '0;
@@ -256,12 +286,14 @@ module fib_sdram_controller
       slot_bank      <= '0;
       slot_column    <= '0;
       slot_beat      <= '0;
+      slot_entry     <= 1'b0;
       act_wait       <= '0;
       write_wait     <= '0;
       beat_index     <= '0;
       beat_active    <= 1'b0;
       beat_data      <= '0;
       beat_mask      <= '0;
+      beat_host      <= 1'b0;
     end else begin
       cs_n  <= 1'b1;
       ras_n <= 1'b1;
@@ -278,14 +310,15 @@ module fib_sdram_controller
       if (access && slot_write) begin
         beat_active <= 1'b1;
         beat_index  <= 2'd1;
+        beat_host   <= slot_source == SOURCE_HOST;
         if (slot_source == SOURCE_HOST) begin
           dq_out    <= host_data;
           beat_data <= {3{host_data}};
           dqm       <= slot_beat == 2'd0 ? 4'h0 : 4'hF;
           for (int beat = 0; beat < 4; beat++) beat_mask[beat] <= slot_beat == 2'(beat);
         end else begin
-          dq_out    <= slot_data[127:96];
-          beat_data <= slot_data[95:0];
+          dq_out    <= write_record[127:96];
+          beat_data <= write_record[95:0];
           dqm       <= 4'h0;
           beat_mask <= 4'hF;
         end
@@ -296,25 +329,20 @@ module fib_sdram_controller
         beat_index <= beat_index + 1'b1;
         if (beat_index == 2'd3) beat_active <= 1'b0;
       end else begin
-        dqm <= (state == RUN || state == DRAIN) ? 4'h0 : 4'hF;
+        dqm <= state == RUN ? 4'h0 : 4'hF;
       end
 
       // initialization
       case (state)
+        // CKE stays low through the reset and rises in the first cycle after it
         HOLD: begin
-          cke <= 1'b0;
-          dqm <= 4'hF;
-          if (run) begin
-            state      <= POWER_UP;
-            cke        <= 1'b1;
-            wait_count <= WAIT_BITS'(INIT_WAIT - 1);
-          end
+          state      <= POWER_UP;
+          cke        <= 1'b1;
+          wait_count <= WAIT_BITS'(INIT_WAIT - 1);
         end
 
         POWER_UP: begin
-          if (!run) begin
-            state <= HOLD;
-          end else if (wait_count != '0) begin
+          if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
             {cs_n, ras_n, cas_n, we_n} <= 4'b0010;
@@ -326,9 +354,7 @@ module fib_sdram_controller
         end
 
         INIT_REFRESH: begin
-          if (!run) begin
-            state <= HOLD;
-          end else if (wait_count != '0) begin
+          if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
           end else if (refreshes_left != '0) begin
             {cs_n, ras_n, cas_n, we_n} <= 4'b0001;
@@ -344,9 +370,7 @@ module fib_sdram_controller
         end
 
         LOAD_MODE: begin
-          if (!run) begin
-            state <= HOLD;
-          end else if (wait_count != '0) begin
+          if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
             state         <= RUN;
@@ -357,22 +381,7 @@ module fib_sdram_controller
           end
         end
 
-        RUN: begin
-          if (!run) begin
-            state <= DRAIN;
-            ready <= 1'b0;
-          end
-        end
-
-        // the access in progress finishes and every bank closes before the
-        // pins return to their reset state
-        DRAIN: begin
-          if (!slot_open && !beat_active && !dq_oe && bank_idle && return_pipe == '0) begin
-            state <= HOLD;
-            cke   <= 1'b0;
-            dqm   <= 4'hF;
-          end
-        end
+        RUN: ;
 
         default: state <= HOLD;
       endcase
@@ -404,6 +413,7 @@ module fib_sdram_controller
         slot_bank   <= next_bank;
         slot_column <= next_unit[8:2];
         slot_beat   <= command.address[1:0];
+        slot_entry  <= retry_next;
         act_wait[next_bank] <= next_write ? 4'(WRITE_RECOVERY - 1) : 4'(READ_RECOVERY - 1);
       end
 
@@ -421,8 +431,8 @@ module fib_sdram_controller
 
   // read return, beat b of a burst is on dq_in while its token is at stage
   // RETURN_DELAY - 1 + b
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_command_n) begin
+    if (!rst_command_n) begin
       return_pipe <= '0;
     end else begin
       return_pipe <= {return_pipe[RETURN_STAGES-2:0], token_t'(0)};
@@ -434,9 +444,80 @@ module fib_sdram_controller
     end
   end
 
+  // A write is sure to be in the sdram once its last beat is in the i/o
+  // register, because an sdram reset forces only CS_N and the data pins keep
+  // that beat for the edge that takes it. The write sure flag is cleared by
+  // the same reset, so a write cut short is never counted.
+  assign last_beat = beat_active && beat_index == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_command_n)
+    if (!rst_command_n) begin
+      write_sure      <= '0;
+      write_sure_host <= 1'b0;
+    end else begin
+      write_sure      <= {write_sure[0], last_beat};
+      if (last_beat) write_sure_host <= beat_host;
+    end
+
+  assign host_write_sure  = write_sure[1] && write_sure_host;
+  assign queue_write_sure = write_sure[1] && !write_sure_host;
+
+  // The bookkeeping of a slot is done a cycle after its activate, to keep
+  // the activate's fan-out short. That is soon enough, because the choice for
+  // the next activate is made three cycles later. An sdram reset clears the
+  // flags, so a slot cut at its activate is not counted.
+  always_ff @(posedge clk or negedge rst_command_n)
+    if (!rst_command_n) begin
+      activated        <= 1'b0;
+      activated_source <= SOURCE_QUEUE;
+    end else begin
+      activated        <= activate;
+      activated_source <= next_source;
+    end
+
+  assign key_issued   = activated && activated_source == SOURCE_KEY;
+  assign host_issued  = activated && activated_source == SOURCE_HOST;
+  assign retry_issued = activated && activated_source == SOURCE_RETRY;
+
   // the queue record is copied as it is popped
   always_ff @(posedge clk)
     if (queue_read) slot_data <= queue_record;
+
+  always_ff @(posedge clk)
+    if (activate && next_source == SOURCE_QUEUE) slot_unit <= next_unit;
+
+  assign write_record = slot_source == SOURCE_RETRY ? {pending_record[slot_entry], 7'b0000000} : slot_data;
+
+  // Every popped record waits here until its write is sure. After an sdram
+  // reset the controller writes the waiting ones again before anything else,
+  // so a record cut short is not lost. At most two wait, because a write is
+  // sure seven cycles after its activate and slots are four cycles apart.
+  always_ff @(posedge clk)
+    if (pending_push) begin
+      pending_record[pending_head + pending_count[0]] <= slot_data[RECORD_BITS-1 -: STORED_BITS];
+      pending_unit[pending_head + pending_count[0]]   <= slot_unit;
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pending_push  <= 1'b0;
+      pending_head  <= 1'b0;
+      pending_count <= '0;
+      retry_next    <= 1'b0;
+      retry_left    <= '0;
+    end else begin
+      pending_push  <= queue_read;
+      pending_count <= pending_count + 2'(pending_push) - 2'(queue_write_sure);
+      if (queue_write_sure) pending_head <= !pending_head;
+
+      if (state != RUN) begin
+        retry_next <= pending_head;
+        retry_left <= pending_count;
+      end else if (retry_issued) begin
+        retry_next <= !retry_next;
+        retry_left <= retry_left - 1'b1;
+      end
+    end
 
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < BURST - 1; beat++)
@@ -450,6 +531,22 @@ module fib_sdram_controller
   assign key_write   = return_pipe[RETURN_STAGES-1].valid && !return_pipe[RETURN_STAGES-1].host;
   assign key_data    = {key_shift, dq_in};
 
+  // a host access cut by an sdram reset stays at the head of the command
+  // fifo and is made again
+  always_ff @(posedge clk or negedge rst_command_n)
+    if (!rst_command_n)
+      host_busy <= 1'b0;
+    else if (host_issued)
+      host_busy <= 1'b1;
+    else if (command_read)
+      host_busy <= 1'b0;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (pending_push && pending_count == 2'd2 && !queue_write_sure)
+      $error("%m: a third queue write is waiting to be sure");
+`endif
+
   // host accesses wait for every queue entry written before them
   logic [COUNT_BITS-1:0] barrier_distance;
 
@@ -462,11 +559,14 @@ module fib_sdram_controller
       host_age     <= '0;
       host_old     <= 1'b0;
       key_active   <= 1'b0;
-      host_busy    <= 1'b0;
+      fetch_total  <= '0;
       fetch_left   <= '0;
       fetch_issued <= '0;
+      fetch_done   <= '0;
       fetch_phase  <= '0;
+      done_phase   <= '0;
       key_reserved <= '0;
+      key_written  <= '0;
       key_taken    <= '0;
       key_level    <= '0;
       credit_ok    <= 1'b0;
@@ -478,7 +578,7 @@ module fib_sdram_controller
       else if (!barrier_distance[COUNT_BITS-1])
         barrier_met <= 1'b1;
 
-      if (!host_ready || (activate && next_source == SOURCE_HOST)) begin
+      if (!host_ready || host_issued) begin
         host_age <= '0;
         host_old <= 1'b0;
       end else if (host_age != AGE_BITS'(HOST_AGE)) begin
@@ -486,23 +586,36 @@ module fib_sdram_controller
         host_old <= host_age == AGE_BITS'(HOST_AGE - 1);
       end
 
-      if (activate && next_source == SOURCE_HOST)
-        host_busy <= 1'b1;
-      else if (command_read)
-        host_busy <= 1'b0;
-
-      // replay fetch, three units a key, only into room already in the fifo
+      // Replay fetch, three units a key, only into room already in the fifo.
+      // Reads cut by an sdram reset never reach the fifo, so while the
+      // controller is not running the fetch goes back to the units written.
       if (start) begin
+        fetch_total  <= {command.data[19:0], 1'b0} + 21'(command.data[19:0]);
         fetch_left   <= {command.data[19:0], 1'b0} + 21'(command.data[19:0]);
         key_active   <= command.data[19:0] != '0;
         fetch_issued <= '0;
+        fetch_done   <= '0;
         fetch_phase  <= '0;
-      end else if (activate && next_source == SOURCE_KEY) begin
-        fetch_issued <= fetch_issued + 1'b1;
-        fetch_left   <= fetch_left - 1'b1;
-        key_active   <= fetch_left != 21'd1;
-        fetch_phase  <= fetch_phase == 2'd2 ? 2'd0 : fetch_phase + 1'b1;
-        key_reserved <= key_reserved + 1'b1;
+        done_phase   <= '0;
+      end else if (state != RUN) begin
+        fetch_left   <= fetch_total - fetch_done;
+        key_active   <= fetch_total != fetch_done;
+        fetch_issued <= fetch_done;
+        fetch_phase  <= done_phase;
+        key_reserved <= key_written;
+      end else begin
+        if (key_issued) begin
+          fetch_issued <= fetch_issued + 1'b1;
+          fetch_left   <= fetch_left - 1'b1;
+          key_active   <= fetch_left != 21'd1;
+          fetch_phase  <= fetch_phase == 2'd2 ? 2'd0 : fetch_phase + 1'b1;
+          key_reserved <= key_reserved + 1'b1;
+        end
+        if (key_write) begin
+          fetch_done  <= fetch_done + 1'b1;
+          done_phase  <= done_phase == 2'd2 ? 2'd0 : done_phase + 1'b1;
+          key_written <= key_written + 1'b1;
+        end
       end
 
       // The level lags by two cycles. A late count of taken units only makes

@@ -15,7 +15,7 @@ package fib_sdram_pkg;
   localparam int T_RFC           = 7;
   localparam int T_WR            = 2;
   localparam int T_MRD           = 2;
-  localparam int INIT_CYCLES     = 10_000;
+  localparam int INIT_CYCLES     = 10_100;
   localparam int INIT_REFRESHES  = 8;
   localparam int REFRESH_CYCLES  = 700;
 

@@ -44,12 +44,13 @@ module fib_sdram_subsystem
   // The sdram side is reset with the core, so that both ends of every
   // crossing restart together. Its copy of the core reset is synchronized on
   // assertion as well as release, so the sdram pins change only just after a
-  // clk_sdram edge, even in a reset. It reaches the far ends of the crossings
+  // clk_sdram edge in a core reset. It reaches the far ends of the crossings
   // no later than their pointers do.
-  // rst_sdram_n only asks the controller to stop: it finishes the access in
-  // progress, holds, and initializes again, and nothing taken is lost.
+  // rst_sdram_n resets the command side of the controller and the CS_N pin at
+  // once. The fifos and the record of unfinished work are kept, so nothing
+  // taken is lost.
   logic link_n;
-  logic run;
+  logic command_n;
   logic ready;
   logic accepting;
 
@@ -60,12 +61,7 @@ module fib_sdram_subsystem
     .data_out (link_n)
   );
 
-  fib_synchronizer run_sync (
-    .clk      (clk_sdram),
-    .rst_n    (link_n),
-    .data_in  (rst_sdram_n),
-    .data_out (run)
-  );
+  assign command_n = link_n && rst_sdram_n;
 
   fib_synchronizer ready_sync (
     .clk      (clk),
@@ -285,7 +281,7 @@ module fib_sdram_subsystem
   ) controller (
     .clk           (clk_sdram),
     .rst_n         (link_n),
-    .run           (run),
+    .rst_command_n (command_n),
     .ready         (ready),
     .queue_empty   (queue_empty),
     .queue_data    (queue_out),
@@ -319,11 +315,21 @@ module fib_sdram_subsystem
     .pad   (sdram_cke)
   );
 
-  fib_io_out #(.WIDTH(4), .RESET_VALUE(4'hF)) command_pins (
+  // An sdram reset turns the command on the pins into INHIBIT at once, not at
+  // a clock edge. The sdram then takes either that command, which the
+  // controller had already decided, or INHIBIT, since no other pin moves.
+  fib_io_out #(.WIDTH(1), .RESET_VALUE(1'b1)) select_pin (
+    .clk   (clk_sdram),
+    .rst_n (command_n),
+    .d     (cs_n),
+    .pad   (sdram_cs_n)
+  );
+
+  fib_io_out #(.WIDTH(3), .RESET_VALUE(3'h7)) command_pins (
     .clk   (clk_sdram),
     .rst_n (link_n),
-    .d     ({cs_n, ras_n, cas_n, we_n}),
-    .pad   ({sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n})
+    .d     ({ras_n, cas_n, we_n}),
+    .pad   ({sdram_ras_n, sdram_cas_n, sdram_we_n})
   );
 
   fib_io_out #(.WIDTH(15), .RESET_VALUE(15'h0)) address_pins (

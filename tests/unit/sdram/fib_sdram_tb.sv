@@ -86,7 +86,7 @@ module fib_sdram_tb
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .clk_sdram    (clk_sdram),
-    .rst_sdram_n  (rst_sdram_n),
+    .rst_sdram_n  (rst_sdram_n || plant == 7),
     .clk_core2x   (clk_core2x),
     .cycle_count  (cycle_count),
     .res_valid    (res_valid),
@@ -197,6 +197,73 @@ module fib_sdram_tb
 
   always @(posedge clk_sdram or negedge clk_sdram)
     if (pad_drive && fpga_drive) contention++;
+
+  // The restart rule at the pins, sampled 4 ns after each SDRAM clock edge
+  // as the top-level model does. From an sdram reset on, CKE high carries
+  // nothing but NOP or INHIBIT until a whole initialization, whose power-up
+  // wait counts from the first sample with CKE high.
+  bit      restart_open = 1'b0;
+  bit      restart_cke = 1'b0;
+  realtime restart_rise = 0.0;
+  bit      restart_precharged = 1'b0;
+  int      restart_refreshes = 0;
+  int      restarts_begun = 0;
+  int      restarts_done = 0;
+  int      restart_errors = 0;
+  string   restart_failures [$];
+
+  // a reset during an initialization begins no second one
+  function automatic void restart_begin();
+    if (!restart_open) restarts_begun++;
+    restart_open       = 1'b1;
+    restart_cke        = 1'b0;
+    restart_precharged = 1'b0;
+    restart_refreshes  = 0;
+  endfunction
+
+  function automatic void restart_fail(string text);
+    restart_failures.push_back($sformatf("%s at %0.3f us", text, $realtime / 1000.0));
+    $display("- restart rule: %s", restart_failures[$]);
+    restart_errors++;
+  endfunction
+
+  function automatic string restart_summary(int errors_before);
+    return $sformatf("%0d commands broke the restart rule, first: %s", restart_errors - errors_before,
+                     restart_failures[errors_before]);
+  endfunction
+
+  always @(posedge sdram_clk) begin
+    logic [2:0] command;
+    #4.0;
+    if (!sdram_cke) begin
+      restart_cke = 1'b0;
+    end else if (!restart_cke) begin
+      restart_cke  = 1'b1;
+      restart_rise = $realtime;
+    end
+    command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
+    if (restart_open && sdram_cke && !sdram_cs_n && command != 3'b111) begin
+      if ($realtime - restart_rise < 100us)
+        restart_fail($sformatf("command %b %0.3f us after CKE was seen high, before the power-up wait", command,
+                               ($realtime - restart_rise) / 1000.0));
+      else
+        case (command)
+          3'b010: if (sdram_addr[10]) restart_precharged = 1'b1;
+                  else restart_fail("PRECHARGE of one bank in the initialization");
+          3'b001: if (restart_precharged) restart_refreshes++;
+                  else restart_fail("REFRESH before PRECHARGE ALL in the initialization");
+          3'b000: begin
+            if (!restart_precharged || restart_refreshes != INIT_REFRESHES || sdram_ba != 2'b00
+                || sdram_addr != {6'b000000, 3'(CAS_LATENCY), 1'b0, 3'b010})
+              restart_fail($sformatf("LOAD MODE %h after %0d refreshes, precharged %b", sdram_addr, restart_refreshes,
+                                     restart_precharged));
+            restart_open = 1'b0;
+            restarts_done++;
+          end
+          default: restart_fail($sformatf("command %b before the mode register load", command));
+        endcase
+    end
+  end
 
   // checks
   int    passed = 0;
@@ -515,6 +582,7 @@ module fib_sdram_tb
   task automatic pulse_sdram_reset();
     #($urandom_range(0, 9999) / 1000.0);
     rst_sdram_n = 1'b0;
+    restart_begin();
     wait_core(16);
     @(posedge clk_sdram);
     @(posedge clk_sdram);
@@ -819,6 +887,262 @@ module fib_sdram_tb
                                            written, lost));
   endtask
 
+  // Sdram resets asserted on a core edge, as the clock and reset control
+  // asserts them, at a sweep of distances from the refresh counter's wrap.
+  // The refresh is owed in the cycle after the wrap and issued in the next.
+  localparam int RESETS_IDLE    = 10;
+  localparam int RESETS_TRAFFIC = 8;
+
+  task automatic wait_refresh_distance(int lead);
+    int target;
+    target = ((REFRESH_INTERVAL - 1 - lead) % REFRESH_INTERVAL + REFRESH_INTERVAL) % REFRESH_INTERVAL;
+    while (!dut.ready) @(posedge clk_sdram);
+    do @(posedge clk_sdram); while (dut.controller.refresh_count != 10'(target));
+  endtask
+
+  // work in flight when a reset comes: queue writes not yet sure, a host
+  // access, key units fetched but not in the fifo
+  int cut_writes = 0;
+  int cut_host   = 0;
+  int cut_units  = 0;
+  int rewrites   = 0;
+
+  always @(posedge clk_sdram) if (dut.controller.retry_issued) rewrites++;
+
+  task automatic assert_sdram_reset_on_core_edge();
+    @(posedge clk_core);
+    cut_writes += int'(dut.controller.pending_count) + int'(dut.controller.pending_push) + int'(dut.controller.queue_read);
+    cut_host   += int'(dut.controller.host_busy);
+    cut_units  += int'(dut.controller.fetch_issued - dut.controller.fetch_done);
+    rst_sdram_n = 1'b0;
+    restart_begin();
+  endtask
+
+  // one result into the unit in the core cycle after the next core edge
+  function automatic void inject_result(int pipe, logic [2:0] source, logic [31:0] seq, logic [31:0] tag);
+    flight_t entry;
+    entry.due           = core_cycle + 1;
+    entry.result        = '0;
+    entry.result.seq    = seq;
+    entry.result.tag    = tag;
+    entry.result.source = source;
+    entry.result.hash   = seq ^ 32'hA5A5A5A5;
+    entry.result.group  = 8'(seq);
+    in_flight[pipe].push_back(entry);
+  endfunction
+
+  task automatic reset_refresh_phase();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] wrptr;
+    int          refused_first = 0;
+    int          counted_first = 0;
+    int          first_access_errors = 0;
+    int          first_record_errors = 0;
+    int          begun_before;
+    int          done_before;
+    int          errors_before;
+
+    begun_before  = restarts_begun;
+    done_before   = restarts_done;
+    errors_before = restart_errors;
+    expected_record.delete();
+    offered_capture = 0;
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+
+    for (int index = 0; index < RESETS_IDLE; index++) begin
+      int          lead;
+      logic [31:0] read_back;
+      int          cycles;
+      bit          refused;
+      lead = index - 4;
+      reg_read(REG_CAP_COUNT, count_before);
+      reg_read(REG_CAP_OVERFLOW, overflow_before);
+      reg_read(REG_RPL_LOST, lost_before);
+      wait_refresh_distance(lead);
+      assert_sdram_reset_on_core_edge();
+      $display("- sdram reset at %0.3f us, %0d cycles before the refresh counter wraps (negative for after)",
+               $realtime / 1000.0, lead);
+      wait_core(15);
+
+      // a port result, a replay result and a host command in the first core
+      // cycle after the release
+      @(negedge clk_core);
+      inject_result(index % 4, 3'(index % 4), 32'hFEED0000 + 32'(index), '0);
+      inject_result((index + 1) % 4, SRC_REPLAY, 32'hBEEF0000 + 32'(index), 32'(1000 + index));
+      @(posedge clk_core);
+      @(posedge clk_sdram);
+      rst_sdram_n <= 1'b1;
+      reg_write(REG_SDR_CMD, 32'd1);
+      reg_read(REG_SDR_CMD, value);
+      if (value[2:0] == 3'b100) refused_first++;
+      wait_core(4);
+      reg_read(REG_CAP_COUNT, count_after);
+      reg_read(REG_CAP_OVERFLOW, overflow_after);
+      reg_read(REG_RPL_LOST, lost_after);
+      if (count_after == count_before && overflow_after == overflow_before + 1 && lost_after == lost_before + 1)
+        counted_first++;
+
+      // the first results and host access once the controller is ready
+      while (!dut.accepting) @(posedge clk_core);
+      @(negedge clk_core);
+      reg_read(REG_CAP_WRPTR, wrptr);
+      inject_result(index % 4, 3'(index % 4), 32'hCAFE0000 + 32'(index), '0);
+      inject_result((index + 1) % 4, SRC_REPLAY, 32'hD00D0000 + 32'(index), 32'(2000 + index));
+      host_access(1'b1, 24'hDFF200 + 24'(index), 32'h5EED0000 + 32'(index), read_back, cycles, refused);
+      host_access(1'b0, 24'hDFF200 + 24'(index), '0, read_back, cycles, refused);
+      if (read_back != 32'h5EED0000 + 32'(index) || refused) first_access_errors++;
+      if (stored_unit(CAPTURE_BASE + UNIT_BITS'(wrptr))[127:96] != 32'hCAFE0000 + 32'(index)
+          || stored_unit(RESULT_BASE + UNIT_BITS'(2000 + index))[127:96] != 32'hD00D0000 + 32'(index)
+          || stored_unit(RESULT_BASE + UNIT_BITS'(1000 + index))[127:96] == 32'hBEEF0000 + 32'(index))
+        first_record_errors++;
+    end
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+
+    check("reset_refresh", restart_errors == errors_before,
+          restart_errors == errors_before ? $sformatf("%0d resets from %0d cycles before to 4 cycles after the refresh counter wraps, only NOP or INHIBIT until each initialization", RESETS_IDLE, RESETS_IDLE - 5)
+                                          : restart_summary(errors_before));
+    check("reset_refresh", restarts_done - done_before == RESETS_IDLE && restarts_begun - begun_before == RESETS_IDLE,
+          $sformatf("%0d of %0d resets followed by a whole initialization", restarts_done - done_before, RESETS_IDLE));
+    check("first_cycle", refused_first == RESETS_IDLE && counted_first == RESETS_IDLE,
+          $sformatf("in the first core cycle after %0d resets, %0d host commands refused, %0d result pairs refused and counted",
+                    RESETS_IDLE, refused_first, counted_first));
+    check("first_ready", first_access_errors == 0 && first_record_errors == 0,
+          $sformatf("first host access, record and replay result once ready, %0d and %0d wrong of %0d", first_access_errors,
+                    first_record_errors, RESETS_IDLE));
+  endtask
+
+  // resets in mid-traffic, each cutting a host access
+  task automatic reset_traffic_phase();
+    logic [31:0] count;
+    logic [31:0] overflow;
+    logic [31:0] lost;
+    int          written;
+    int          wrong;
+    int          host_errors = 0;
+    int          begun_before;
+    int          done_before;
+    int          errors_before;
+    string       message;
+    int          replay_keys_count = 1500;
+
+    begun_before  = restarts_begun;
+    done_before   = restarts_done;
+    errors_before = restart_errors;
+    cut_writes    = 0;
+    cut_host      = 0;
+    cut_units     = 0;
+    rewrites      = 0;
+    load_keys(replay_keys_count);
+    mark_results(replay_keys_count);
+    expected_record.delete();
+    offered_capture = 0;
+    offered_replay  = 0;
+    replay_seen     = 0;
+    replay_last     = -1;
+    replay_key_errors = 0;
+
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    reg_write(REG_RPL_RATE, 32'd20);
+    reg_write(REG_RPL_COUNT, 32'(replay_keys_count));
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    wait_core(300);
+
+    for (int index = 0; index < RESETS_TRAFFIC; index++) begin
+      logic [31:0] status;
+      logic [31:0] read_back;
+      logic [23:0] word;
+      logic [31:0] data;
+      int          cycles;
+      bit          refused;
+      word = 24'hDFF400 + 24'(index);
+      data = $urandom;
+
+      // a write cut by the reset, or a read of a word written before
+      if (index % 2 == 0) begin
+        reg_write(REG_SDR_ADDR, 32'(word));
+        reg_write(REG_SDR_WDATA, data);
+      end else begin
+        word = 24'hDFF400 + 24'(index - 1);
+        host_access(1'b1, word, data, read_back, cycles, refused);
+        reg_write(REG_SDR_ADDR, 32'(word));
+      end
+      // the reset comes while the access is in its slot, or while it waits
+      // and a record write or a key fetch is under way
+      wait_refresh_distance(index * 2 - 4);
+      reg_write(REG_SDR_CMD, index % 2 == 0 ? 32'd2 : 32'd1);
+      begin
+        realtime start;
+        start = $realtime;
+        while ($realtime - start < 5us
+               && (index % 4 < 2 ? !dut.controller.host_busy
+                   : index % 4 == 2 ? dut.controller.pending_count != 2'd2
+                   : dut.controller.fetch_issued == dut.controller.fetch_done))
+          @(posedge clk_sdram);
+      end
+      assert_sdram_reset_on_core_edge();
+      wait_core(16);
+      @(posedge clk_sdram);
+      rst_sdram_n <= 1'b1;
+
+      // the access taken before the reset completes, and the word is read
+      // back once the controller is ready
+      status = 32'h1;
+      while (status[0]) reg_read(REG_SDR_CMD, status);
+      wait_ready(150us);
+      if (index % 2 == 0) begin
+        host_access(1'b0, word, '0, read_back, cycles, refused);
+      end else begin
+        reg_read(REG_SDR_RDATA, read_back);
+        refused = status[2];
+      end
+      if (read_back != data || refused || device.backdoor_read(word) != data) host_errors++;
+      wait_core(200 + 37 * index);
+    end
+
+    while (replay_seen < replay_keys_count) wait_core(10);
+    stop_ports();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+
+    reg_read(REG_CAP_COUNT, count);
+    reg_read(REG_CAP_OVERFLOW, overflow);
+    reg_read(REG_RPL_LOST, lost);
+    check("reset_traffic", restart_errors == errors_before && restarts_done - done_before == RESETS_TRAFFIC,
+          restart_errors == errors_before ? $sformatf("%0d resets under traffic, %0d whole initializations after them",
+                                                      RESETS_TRAFFIC, restarts_done - done_before)
+                                          : restart_summary(errors_before));
+    check("reset_traffic", host_errors == 0,
+          $sformatf("%0d host accesses taken just before a reset, %0d wrong after it", RESETS_TRAFFIC, host_errors));
+    check("reset_traffic", cut_writes != 0 && cut_host != 0 && cut_units != 0 && rewrites == cut_writes,
+          $sformatf("in flight at the resets: %0d queue writes (%0d written again), %0d host accesses, %0d key units",
+                    cut_writes, rewrites, cut_host, cut_units));
+    check("reset_traffic", count + overflow == 32'(offered_capture),
+          $sformatf("%0d records offered, %0d written and %0d refused", offered_capture, count, overflow));
+    wrong = check_ring(int'(count), message);
+    check("reset_traffic", wrong == 0, message);
+    check_results(replay_keys_count, written, wrong, message);
+    check("reset_traffic", wrong == 0 && written + int'(lost) == replay_keys_count && replay_key_errors == 0
+                           && replay_seen == replay_keys_count,
+          wrong != 0 ? message : replay_key_errors != 0 ? replay_key_error
+                   : $sformatf("%0d keys in order, %0d results written, %0d counted lost", replay_seen, written, lost));
+  endtask
+
   // keys due faster than the sdram can fetch them raise rate missed
   task automatic rate_limit_phase();
     logic [31:0] value;
@@ -928,6 +1252,8 @@ module fib_sdram_tb
     traffic_phase();
     reset_sdram_phase();
     rate_limit_phase();
+    reset_refresh_phase();
+    reset_traffic_phase();
     reset_core_phase();
 
     check("protocol", device.errors == 0,
@@ -936,6 +1262,10 @@ module fib_sdram_tb
                                          device.refresh_gap_max)
                              : $sformatf("%0d violations, first: %s", device.errors, device.first_error));
     check("contention", contention == 0, $sformatf("%0d clock edges with both ends driving the data pins", contention));
+    check("restart", restart_errors == 0 && restarts_done == restarts_begun,
+          restart_errors == 0 ? $sformatf("%0d sdram resets, each followed by only NOP or INHIBIT and a whole initialization (%0d CS_N races at the device)",
+                                          restarts_begun, device.select_races)
+                              : restart_summary(0));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "failed: %p", failures);

@@ -115,10 +115,21 @@ module sdram_device (
   endfunction
 
   // setup and hold of every sampled input
+  // A lone rise of CS_N is the controller's reset forcing INHIBIT, which is
+  // not timed to the clock. The device then sees either the command before it
+  // or INHIBIT, both legal, so the race is counted rather than failed.
+  int          select_races = 0;
+  bit          select_only = 1'b0;
+  logic [23:0] previous_inputs = '1;
+
   always begin
     @(cke or cs_n or ras_n or cas_n or we_n or ba or addr or dqm);
-    if ($realtime - last_edge < T_IH - EPSILON && last_edge >= 0 && cke_high)
-      fail($sformatf("command hold %0.3f ns after the edge", $realtime - last_edge));
+    select_only = cs_n && !previous_inputs[23] && {cke, ras_n, cas_n, we_n, ba, addr, dqm} == previous_inputs[22:0];
+    previous_inputs = {cs_n, cke, ras_n, cas_n, we_n, ba, addr, dqm};
+    if ($realtime - last_edge < T_IH - EPSILON && last_edge >= 0 && cke_high) begin
+      if (select_only) select_races++;
+      else fail($sformatf("command hold %0.3f ns after the edge", $realtime - last_edge));
+    end
     input_change = $realtime;
   end
 
@@ -173,8 +184,10 @@ module sdram_device (
     if (last_edge >= 0) period = now - last_edge;
     last_edge = now;
 
-    if (now - input_change < T_IS - EPSILON && cke_high)
-      fail($sformatf("command setup %0.3f ns before the edge", now - input_change));
+    if (now - input_change < T_IS - EPSILON && cke_high) begin
+      if (select_only) select_races++;
+      else fail($sformatf("command setup %0.3f ns before the edge", now - input_change));
+    end
 
     // power-down and restart: every rise of cke begins a new initialization
     if (cke && !cke_high) begin
@@ -186,13 +199,15 @@ module sdram_device (
     end
     cke_high = cke;
 
-    // write beats after the first
+    // write beats after the first, a fully masked beat may find the pins released
     if (write_left > 0) begin
       logic [31:0] word;
       int          where;
-      if (now - dq_change < T_IS - EPSILON) fail("write data setup");
-      if (!dq_in_driven) fail("write beat with the data pins released");
-      dq_hold_until = now + T_IH;
+      if (dqm != 4'hF) begin
+        if (now - dq_change < T_IS - EPSILON) fail("write data setup");
+        if (!dq_in_driven) fail("write beat with the data pins released");
+        dq_hold_until = now + T_IH;
+      end
       where = location(write_bank, row[write_bank], write_column);
       word  = peek(write_bank, row[write_bank], write_column);
       for (int lane = 0; lane < 4; lane++)

@@ -119,3 +119,22 @@ Hold time was not reported. The pads, the I/O registers in their I/O cells and t
 not in the timing run, so the pin timing rests on the budget in `doc/sdram.rst`, whose figures are
 assumed. `clk_core2x` drives only the stand-in of the clock ODDR, which has no timed path. The unit
 was placed alone, without the block RAM columns and congestion of the full design.
+
+## After the sdram-domain reset fix
+
+The controller now takes `rst_sdram_n` directly: its command side, the refresh counter and the
+`CS_N` pin register are reset at once, and work cut short by the reset is redone afterwards
+(`doc/sdram.rst`, Resets). The slot bookkeeping moved one cycle after the ACTIVE to keep the
+margin. `make ooc-sdram SDRAM_OOC_SEED=1` to `=4`, targets `clk` 66.67, `clk_sdram` 133.33 MHz:
+
+| Seed | `clk_sdram` | `clk` | Controller alone |
+|---|---|---|---|
+| 1 | 145.03 MHz | 100.95 MHz | 169.95 MHz |
+| 2 | 143.84 MHz | 100.47 MHz | 179.12 MHz |
+| 3 | 144.53 MHz | 99.22 MHz | 173.19 MHz |
+| 4 | 138.56 MHz | 106.80 MHz | 170.15 MHz |
+
+Seed 1 takes 2,865 logic cells (was 2,503) and 2,652 flip-flops (was 2,278), with 8 block RAMs.
+`make test-sdram` passes 43 of 43, among them ten idle resets around the refresh-counter wrap and
+eight resets under capture, replay and host traffic, with a pin monitor that allows nothing but
+NOP or INHIBIT until the power-up wait ends. The controller of the previous commit fails 4 of them.
