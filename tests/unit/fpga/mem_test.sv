@@ -24,7 +24,7 @@ module mem_test;
     end
   end
 
-  localparam int CHECKS = 9;
+  localparam int CHECKS = 10;
 
   logic [CHECKS-1:0] done;
   int                errors [CHECKS];
@@ -38,6 +38,7 @@ module mem_test;
   mem_1r1w_check #(.DEPTH(4096), .WIDTH(2),   .NAME("1r1w_4096x2"))   member     (.clk, .done(done[6]), .errors(errors[6]));
   mem_1r1w_check #(.DEPTH(4096), .WIDTH(18),  .NAME("1r1w_4096x18"))  sliced     (.clk, .done(done[7]), .errors(errors[7]));
   mem_1r1w_check #(.DEPTH(512),  .WIDTH(72),  .NAME("1r1w_512x72"))   wide       (.clk, .done(done[8]), .errors(errors[8]));
+  mem_1r1w_check #(.DEPTH(8192), .WIDTH(9),   .NAME("1r1w_8192x9"))   deep       (.clk, .done(done[9]), .errors(errors[9]));
 
   initial begin
     wait (&done);
