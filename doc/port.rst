@@ -60,8 +60,9 @@ with one has the extension's code as ``proto`` and zero ports.
 At the frame decision a frame status with ``seq``, buffer start and length is pushed
 towards the transmit side, and the key towards the core. On the core side the key is
 offered to pipe ``p`` as ``port_valid``/``port_key`` in the cycle after it leaves the
-FIFO, and the pipe always takes it. Results whose ``source`` names the port return
-through a second FIFO to ``clk_tx``.
+FIFO, and the pipe always takes it. ``port_key`` is defined only while ``port_valid``
+is high. Results whose ``source`` names the port return through a second FIFO to
+``clk_tx``.
 
 Pairing and egress
 ------------------
@@ -106,18 +107,86 @@ Sizes
      - 2,048 x 16 bits, two blocks each
      - 4 KB holds two frames of 1,522 bytes, or 64 frames of 64 bytes
    * - Key FIFO, rx to core
-     - 16 x 340 bits, LUT RAM
-     - drained at one key per core cycle, far above the 1.49 Mpps line rate
+     - 17 keys of 340 bits, one block
+     - drained 2.4 times faster than minimum frames arrive
    * - Status FIFO, rx to tx
-     - 32 x 55 bits, LUT RAM
+     - 33 statuses of 55 bits, one block
      - 27 minimum frames arrive during the longest wait for a grant
    * - Result FIFO, core to tx
-     - 64 x 37 bits, LUT RAM
+     - 64 results of 36 bits, one block
      - every result in flight has its status still queued, so it cannot fill
        before the status FIFO refuses frames
 
-The buffers use the block output register, because a block's clock-to-out without it
-is 5.0 ns at speed grade 7. Their reads therefore take two cycles.
+The buffers and FIFOs use the block output register, because a block's clock-to-out
+without it is 5.0 ns at speed grade 7. Their reads therefore take two cycles.
+
+Clock-crossing FIFOs
+--------------------
+
+The key, status and result FIFOs (``fib_port_fifo``) keep their entries in one
+512 x 36 block each, through the ``fib_ebr_block`` wrapper. An entry wider than 36
+bits is cut into 36-bit words, word 0 holding the lowest bits, and occupies a slot of a
+power-of-two number of words. The block address is the slot number above the word
+number. The pointers count entries and cross in Gray code through two-flop
+synchronizers.
+
+A request is taken in one write cycle. Word 0 is registered for the block at once,
+and the rest of the entry is held in flip-flops and selected one word per cycle.
+The block writes on the falling edge of the write clock, half a cycle after each word
+is registered. The write pointer moves in the cycle after the last word is written,
+and the full flag stays set until then.
+
+The read side fetches the head entry ahead of ``read_enable``. Its words are read on
+consecutive cycles and arrive two cycles later from the block's output register. A
+one-word entry is presented straight from that register, and its slot is released
+when it is taken. Longer entries are collected into flip-flops and their slot is
+released once the last word is in, so the key and status FIFOs hold one entry more
+than they have slots. A collected entry stays on ``read_data`` for three cycles after
+it is taken. ``port_key`` is wired to the key FIFO's output for that reason, with
+``port_valid`` registered one cycle after the pop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Entry
+     - Words, slot
+     - Slots
+     - Entries held
+     - Request spacing
+     - Entry spacing on read
+   * - Key
+     - 340 bits
+     - 10, 16
+     - 16
+     - 17
+     - 11 ``clk_rx`` cycles
+     - 14 ``clk_core`` cycles
+   * - Status
+     - 55 bits
+     - 2, 2
+     - 32
+     - 33
+     - 3 ``clk_rx`` cycles
+     - 6 ``clk_tx`` cycles
+   * - Result
+     - 36 bits
+     - 1, 1
+     - 64
+     - 64
+     - 1 ``clk_core`` cycle
+     - 4 ``clk_tx`` cycles
+
+A minimum frame with its preamble and the 12-byte gap takes 84 receive cycles
+(672 ns, 33.6 core cycles) and gives one key and one status. The key FIFO can hand a
+key to the core every 14 core cycles (280 ns), 2.4 times as often as keys can arrive,
+and takes a request every 11 receive cycles. The status and result FIFOs are read at least
+ten times faster than frames arrive.
+
+A lookup result is stored as its ``seq`` and four more bits. Bit 3 is set when the
+reason is nonzero and bits 2 to 0 then hold the reason, otherwise bits 1 and 0 hold
+the egress port. A dropped frame needs no egress port, so the reader receives
+meaningless port bits with every nonzero reason.
 
 Receive clock loss
 ------------------
@@ -302,7 +371,7 @@ the clean-clock time in 500 ns windows.
    * - ``port_valid``, ``port_key``
      - out, 4, 4 x ``key_t``
      - ``clk_core``
-     - Key for pipe ``p``, always taken
+     - Key for pipe ``p``, always taken, defined only with ``port_valid``
    * - ``res_valid``, ``res``
      - in, 4, 4 x ``result_t``
      - ``clk_core``
@@ -346,15 +415,16 @@ recorded in ``runs/ooc_port.md``.
    * - key record, 340 bits
      - rx
      - core
-     - LUT RAM FIFO, 5-bit gray pointers through two-flop synchronizers both ways
+     - block RAM FIFO of ten 36-bit words per key, 5-bit gray pointers through
+       two-flop synchronizers both ways
    * - frame status, 55 bits
      - rx
      - tx
-     - LUT RAM FIFO, 6-bit gray pointers
-   * - lookup result, 37 bits
+     - block RAM FIFO of two words per status, 6-bit gray pointers
+   * - lookup result, 36 bits
      - core
      - tx
-     - LUT RAM FIFO, 7-bit gray pointers
+     - block RAM FIFO, 7-bit gray pointers
    * - ingress buffer words
      - rx
      - tx
@@ -448,10 +518,16 @@ among the frames of its ingress port. The run passes through these phases.
 
 ``make test-port-queue`` drives one egress queue directly: a copy abandoned before
 its commit, a frame refused for lack of room and admitted once room is made, and four
-readers served in turn. ``make test-port-x`` runs a short four-state simulation in Icarus and checks that no
-control output or transmit pin is unknown after reset. ``make test-port-plant`` runs
-both benches with a planted fault each (a misrouted result, a corrupted frame, a lost
-result, a check started before reset) and passes only if every one of them fails.
+readers served in turn. ``make test-port-fifo`` drives the three FIFO configurations
+on their own clocks and checks the entries held and the spacings in the table above
+exactly, order and contents at random rates on both sides, flushes in the port's order
+in mid-traffic, in mid-entry and with a read-side reset, and that a collected entry
+holds for three cycles after it is taken. ``make test-port-x`` runs a short four-state
+simulation in Icarus and checks that no control output or transmit pin is unknown
+after reset. It also runs the FIFO bench in Icarus, where no flag and no presented
+entry may be unknown once both sides are out of reset. ``make test-port-plant`` runs the benches with a planted fault each (a
+misrouted result, a corrupted frame, a lost result, a check started before reset, FIFO
+words collected a cycle early) and passes only if every one of them fails.
 ``make lint-port`` runs Verilator's ``-Wall`` lint, ``make coverage-port`` reports
 the lines of ``rtl/port`` that the testbench reaches, and ``make ooc-port`` places and
 routes one port out of context.

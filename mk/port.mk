@@ -1,6 +1,7 @@
 PORT_BUILD := $(BUILD)/port
 
-PORT_RTL := rtl/common/fib_pkg.sv rtl/port/fib_port_pkg.sv \
+# the port fifos keep their words in the block wrapper of rtl/fpga
+PORT_RTL := rtl/common/fib_pkg.sv rtl/fpga/fib_fpga_pkg.sv rtl/port/fib_port_pkg.sv rtl/fpga/fib_ebr_block.sv \
             $(filter-out rtl/port/fib_port_pkg.sv,$(sort $(wildcard rtl/port/*.sv)))
 
 # ddr i/o wrappers from rtl/fpga, or stand-ins with the same ports where a
@@ -72,15 +73,18 @@ $(PORT_BUILD)/stand_in/fib_ddr_output.sv: mk/port.mk | $(PORT_BUILD)/stand_in
 lint: lint-port
 
 lint-port: $(PORT_CELLS)
-	verilator --lint-only -Wall --top-module fib_ports rtl/port/fib_port.vlt $(PORT_CELLS) $(PORT_RTL)
+	verilator --lint-only -Wall --top-module fib_ports rtl/fpga/fib_fpga.vlt rtl/port/fib_port.vlt $(PORT_CELLS) $(PORT_RTL)
 
 # unit testbench
 PORT_TB  := tests/unit/port/port_tb_pkg.sv tests/unit/port/rgmii_phy_model.sv tests/unit/port/fib_ports_tb.sv
 PORT_SIM := $(PORT_BUILD)/sim/Vfib_ports_tb
 
+# compile jobs of the verilator builds
+PORT_JOBS ?= 8
+
 $(PORT_SIM): $(PORT_CELLS) $(PORT_RTL) $(PORT_TB) rtl/port/fib_port.vlt
 	mkdir -p $(PORT_BUILD)/sim
-	verilator --binary --timing --no-sched-zero-delay -O2 -j 8 --timescale 1ps/1ps --top-module fib_ports_tb \
+	verilator --binary --timing --no-sched-zero-delay -O2 -j $(PORT_JOBS) --timescale 1ps/1ps --top-module fib_ports_tb \
 	  --Mdir $(PORT_BUILD)/sim rtl/port/fib_port.vlt $(PORT_CELLS) $(PORT_RTL) $(PORT_TB)
 
 .PHONY: test-port
@@ -104,6 +108,22 @@ $(PORT_BUILD)/queue/Vfib_egress_queue_tb: $(PORT_RTL) tests/unit/port/fib_egress
 test-port-queue: $(PORT_BUILD)/queue/Vfib_egress_queue_tb
 	$<
 
+# port fifos alone: capacity, spacing, random rates, flushes
+.PHONY: test-port-fifo
+test: test-port-fifo
+CI_TEST_TARGETS += test-port-fifo
+
+PORT_FIFO_RTL := rtl/common/fib_pkg.sv rtl/fpga/fib_fpga_pkg.sv rtl/fpga/fib_ebr_block.sv \
+                 rtl/port/fib_port_sync.sv rtl/port/fib_port_fifo.sv
+
+$(PORT_BUILD)/fifo/Vfib_port_fifo_tb: $(PORT_FIFO_RTL) tests/unit/port/fib_port_fifo_tb.sv
+	mkdir -p $(PORT_BUILD)/fifo
+	verilator --binary --timing -O1 -j $(PORT_JOBS) --timescale 1ps/1ps --top-module fib_port_fifo_tb \
+	  --Mdir $(PORT_BUILD)/fifo $(PORT_FIFO_RTL) tests/unit/port/fib_port_fifo_tb.sv
+
+test-port-fifo: $(PORT_BUILD)/fifo/Vfib_port_fifo_tb
+	$<
+
 # short four-state run
 .PHONY: test-port-x
 test: test-port-x
@@ -111,21 +131,42 @@ CI_TEST_TARGETS += test-port-x
 
 $(PORT_BUILD)/x/fib_ports_x_tb.vvp: $(PORT_CELLS) $(PORT_RTL) tests/unit/port/fib_ports_x_tb.sv
 	mkdir -p $(@D)
+	rm -f $@
 	iverilog -g2012 -o $@ -s fib_ports_x_tb $(PORT_CELLS) $(PORT_RTL) tests/unit/port/fib_ports_x_tb.sv \
-	  2>&1 | { grep -v 'sorry: constant selects' || true; }
+	  > $(@D)/iverilog.log 2>&1; status=$$?; grep -v 'sorry: constant selects' $(@D)/iverilog.log; exit $$status
 
-test-port-x: $(PORT_BUILD)/x/fib_ports_x_tb.vvp
-	vvp -N $<
+$(PORT_BUILD)/x/fib_port_fifo_tb.vvp: $(PORT_FIFO_RTL) tests/unit/port/fib_port_fifo_tb.sv
+	mkdir -p $(@D)
+	rm -f $@
+	iverilog -g2012 -o $@ -s fib_port_fifo_tb $(PORT_FIFO_RTL) tests/unit/port/fib_port_fifo_tb.sv
+
+test-port-x: $(PORT_BUILD)/x/fib_ports_x_tb.vvp $(PORT_BUILD)/x/fib_port_fifo_tb.vvp
+	vvp -N $(PORT_BUILD)/x/fib_ports_x_tb.vvp
+	vvp -N $(PORT_BUILD)/x/fib_port_fifo_tb.vvp
 
 # each planted fault must make a bench fail: 1 misrouted result, 2 corrupted frame,
-# 3 lost result, 4 unknown values checked before reset
+# 3 lost result, 4 unknown values checked before reset, 5 fifo words collected a
+# cycle early
 .PHONY: test-port-plant
 test: test-port-plant
 CI_TEST_TARGETS += test-port-plant
 
-test-port-plant: $(PORT_SIM) $(PORT_BUILD)/x/fib_ports_x_tb.vvp
-	@for plant in 1 2 3 4; do \
+PORT_PLANT_FIFO := $(PORT_BUILD)/plant_fifo
+
+$(PORT_PLANT_FIFO)/fib_port_fifo.sv: rtl/port/fib_port_fifo.sv
+	mkdir -p $(@D)
+	sed 's/landing <= started;/landing <= start;/' $< > $@
+	grep -q 'landing <= start;' $@ || { rm -f $@; false; }
+
+$(PORT_PLANT_FIFO)/Vfib_port_fifo_tb: $(PORT_PLANT_FIFO)/fib_port_fifo.sv $(PORT_FIFO_RTL) tests/unit/port/fib_port_fifo_tb.sv
+	verilator --binary --timing -O1 -j $(PORT_JOBS) --timescale 1ps/1ps --top-module fib_port_fifo_tb \
+	  --Mdir $(PORT_PLANT_FIFO) $(filter-out rtl/port/fib_port_fifo.sv,$(PORT_FIFO_RTL)) $< \
+	  tests/unit/port/fib_port_fifo_tb.sv
+
+test-port-plant: $(PORT_SIM) $(PORT_BUILD)/x/fib_ports_x_tb.vvp $(PORT_PLANT_FIFO)/Vfib_port_fifo_tb
+	@for plant in 1 2 3 4 5; do \
 	  if [ $$plant = 4 ]; then run="vvp -N $(PORT_BUILD)/x/fib_ports_x_tb.vvp +early"; \
+	  elif [ $$plant = 5 ]; then run="$(PORT_PLANT_FIFO)/Vfib_port_fifo_tb"; \
 	  else run="$(PORT_SIM) +plant=$$plant"; fi; \
 	  if $$run > $(PORT_BUILD)/plant_$$plant.log 2>&1; then \
 	    echo "FAIL  plant $$plant not caught"; failed=$$((failed + 1)); \
@@ -160,7 +201,7 @@ ooc-port: $(PORT_OOC)/fib_port.json rtl/port/fib_port_ooc.sdc
 .PHONY: coverage-port
 
 coverage-port: $(PORT_CELLS) $(PORT_RTL) $(PORT_TB)
-	verilator --binary --timing --no-sched-zero-delay --coverage-line -O2 -j 8 --timescale 1ps/1ps \
+	verilator --binary --timing --no-sched-zero-delay --coverage-line -O2 -j $(PORT_JOBS) --timescale 1ps/1ps \
 	  --top-module fib_ports_tb --Mdir $(PORT_BUILD)/coverage rtl/port/fib_port.vlt \
 	  $(PORT_CELLS) $(PORT_RTL) $(PORT_TB)
 	cd $(PORT_BUILD)/coverage && ./Vfib_ports_tb > run.log

@@ -200,49 +200,56 @@ module fib_port
     .read_empty    (key_empty)
   );
 
+  // the key is read straight from the fifo's output stage, which holds a
+  // popped entry for three cycles, so it is still there while port_valid is high
   always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+    if (!rst_core_n)
       port_valid <= 1'b0;
-      port_key   <= '0;
-    end else begin
+    else
       port_valid <= key_pop;
-      if (key_pop) begin
-        port_key        <= '0;
-        port_key.dst    <= key_read_data.dst;
-        port_key.src    <= key_read_data.src;
-        port_key.proto  <= key_read_data.proto;
-        port_key.sport  <= key_read_data.sport;
-        port_key.dport  <= key_read_data.dport;
-        port_key.ipv6   <= key_read_data.ipv6;
-        port_key.source <= 3'(PORT);
-        port_key.length <= 16'(key_read_data.length);
-        port_key.seq    <= key_read_data.seq;
-      end
-    end
+
+  always_comb begin
+    port_key        = '0;
+    port_key.dst    = key_read_data.dst;
+    port_key.src    = key_read_data.src;
+    port_key.proto  = key_read_data.proto;
+    port_key.sport  = key_read_data.sport;
+    port_key.dport  = key_read_data.dport;
+    port_key.ipv6   = key_read_data.ipv6;
+    port_key.source = 3'(PORT);
+    port_key.length = 16'(key_read_data.length);
+    port_key.seq    = key_read_data.seq;
+  end
 
   // results of this port's keys, core to transmit domain
   logic         result_empty, result_pop;
-  port_result_t result_write_data, result_read_data;
+  logic [35:0]  result_write_word, result_read_word;
+  port_result_t result_read_data;
 
-  assign result_seen       = res_valid && res.source == 3'(PORT);
-  assign result_written    = result_seen && running && !result_full;
-  assign result_write_data = {res.seq, res.reason, res.port};
+  assign result_seen    = res_valid && res.source == 3'(PORT);
+  assign result_written = result_seen && running && !result_full;
+
+  // a dropped frame needs no egress port, so a nonzero reason takes the
+  // port's place and a result fits one 36-bit word
+  assign result_write_word = {res.seq, res.reason != '0, res.reason != '0 ? res.reason : {1'b0, res.port}};
+  assign result_read_data  = {result_read_word[35:4], result_read_word[3] ? result_read_word[2:0] : 3'b000,
+                              result_read_word[1:0]};
 
   logic unused_result;
   assign unused_result = ^{res.tag, res.ipv6, res.epoch, res.stamp, res.ecc_corrected,
                            res.group, res.member, res.slot, res.hash};
 
-  fib_port_fifo #(.WIDTH($bits(port_result_t)), .DEPTH_WIDTH(6)) result_fifo (
+  fib_port_fifo #(.WIDTH(36), .DEPTH_WIDTH(6)) result_fifo (
     .write_clk     (clk_core),
     .write_flush   (clear_writes),
     .write_enable  (result_written),
-    .write_data    (result_write_data),
+    .write_data    (result_write_word),
     .write_full    (result_full),
     .read_clk      (clk_tx),
     .read_reset_n  (rst_tx_n),
     .read_flush    (tx_flush),
     .read_enable   (result_pop),
-    .read_data     (result_read_data),
+    .read_data     (result_read_word),
     .read_empty    (result_empty)
   );
 

@@ -102,3 +102,62 @@ before the run.
   max-delay constraint between unrelated clocks. The figures above are read from the
   report.
 * The DDR cells and the RGMII pin timing are not part of this run.
+
+## Clock-crossing FIFOs in block RAM
+
+The key, status and result FIFOs held their entries in distributed RAM, 153
+TRELLIS_DPR16X4 cells per port (85 for the 340-bit key FIFO, 40 for the result FIFO,
+28 for the status FIFO), and each cell occupies LUT sites for its RAM and its write
+port. `fib_port_fifo` now keeps each FIFO in one 512 x 36 block through
+`fib_ebr_block`, with wide entries cut into 36-bit words (ten per key, two per
+status). The result record was cut from 37 to 36 bits by storing the reason in place
+of the egress port when it is nonzero, because a dropped frame needs no port. The
+design and its rates are in the port specification, section Clock-crossing FIFOs.
+
+Both runs used the same commands as above on seed 1, the before run on the previous
+`fib_port_fifo.sv` and `fib_port.sv`. It reproduced the final row of the table above
+exactly, so the earlier seeds 2 to 4 stand as the before figures.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (yosys) | 1,648 | 1,785 |
+| CCU2C (yosys) | 414 | 414 |
+| PFUMX, L6MUX21 (yosys) | 238, 30 | 161, 24 |
+| TRELLIS_DPR16X4 (yosys) | 153 | 0 |
+| TRELLIS_FF (yosys) | 2,449 | 2,870 |
+| DP16KD (yosys) | 4 | 7 |
+| TRELLIS_COMB (nextpnr) | 3,620 | 2,839 |
+| TRELLIS_RAMW (nextpnr) | 153 | 0 |
+
+The port saves 781 COMB cells, 22% of its own, for 421 flip-flops and three blocks.
+The flip-flops are the held key and status words on the write side and the collected
+entries on the read side. The collected key drives `port_key` directly, which removed
+the old 340-bit key register. Four ports save about 3,100 COMB cells and take 12 more
+blocks. A version that shifted the held key out instead of selecting its words was
+smaller alone (392 against 429 LUT4) but larger inside the port (1,864 LUT4 and 3,002
+flip-flops), so it was dropped.
+
+| Seed | clk_rx | clk_tx | clk_core |
+|---|---|---|---|
+| 1 | 176.12 MHz | 185.01 MHz | 200.44 MHz |
+| 2 | 182.45 MHz | 178.51 MHz | 178.83 MHz |
+| 3 | 168.86 MHz | 182.05 MHz | 201.61 MHz |
+| 4 | 190.88 MHz | 189.07 MHz | 177.49 MHz |
+
+All clocks pass on seeds 1 to 4. The worst paths are the header parser's byte
+selects on `clk_rx` (seed 3: 5.92 ns, 4.11 ns of it routing), the reader's pairing and
+the transmit MAC on `clk_tx`, and the result FIFO's full flag on `clk_core`. The
+shifted-key version failed `clk_tx` on seed 4 at 164.28 MHz, on the transmit MAC's
+queue read enable, which this change does not touch.
+
+The block wrapper writes on the falling edge of the write clock, so the staged words
+have half a period to reach the block. nextpnr times these pins against the falling
+edge (`--detailed-timing-report`, seed 1), and their routing is at most 1.85 ns into the
+key FIFO and 2.04 ns into the status FIFO on `clk_rx`, and 2.05 ns into the result
+FIFO on `clk_core`. None of them is the critical path, which bounds each at
+2.84 ns on `clk_rx`, inside the 3.0 ns half period at 167 MHz.
+
+The crossing paths stay between 1.39 ns and 2.19 ns on all four seeds. Hold was again
+not checked. The structural crossing check (`scripts/cdc/find_crossings.py`) was run on
+a netlist of `fib_ports` alone and classifies the three blocks of each port as FIFO
+storage with gray pointers both ways. The check of the whole design was not run.
