@@ -3,12 +3,12 @@ Clock crossings
 
 Nine clocks drive registers (see ``clocks_resets.rst``). Every path from a
 register, memory or asynchronous input of one clock to a register of another is
-a crossing, and each crossing must be of one of the six kinds below. ``make
-test-cdc`` finds every crossing in the synthesized netlist and fails on any other
-path. ``make cdc-routed`` compares the routed delay of each crossing with the bound
-of its kind. nextpnr does not do this itself, because it takes the four PLL
-outputs, the receive clocks and the USB clock as unrelated and only reports the
-largest delay between each pair.
+a crossing, and each crossing must be of one of the six kinds below or be waived
+as quasi-static. ``make test-cdc`` finds every crossing in the synthesized netlist
+and fails on any other path. ``make cdc-routed`` compares the routed delay of each
+crossing with the bound of its kind. nextpnr does not do this itself, because it
+takes the four PLL outputs, the receive clocks and the USB clock as unrelated and
+only reports the largest delay between each pair.
 
 Kinds
 -----
@@ -26,7 +26,9 @@ Kinds
      - source register to first stage at most one destination period
    * - gray pointer
      - Two or more levels from one source vector into one synchronizer, where
-       the vector is named as a gray code in the RTL
+       the vector is named as a gray code in the RTL, or where each of its
+       registers loads ``b[i] ^ b[i+1]`` (the last one ``b[n-1]``) of one
+       vector ``b`` of other registers while its clear is inactive
      - each bit as a level, and the skew between the bits at most the shorter of
        the source and destination periods
    * - FIFO storage
@@ -50,6 +52,10 @@ Kinds
        ``fib_hit_pair``
      - setup and hold at the edges of the 2R1W schedule, less 0.5 ns of
        assumed skew between the two clock trees
+   * - quasi-static
+     - A path of no other kind that a waiver names, with the rule that makes it
+       safe and the reason the rule holds (see Waivers)
+     - source register to destination register at most one destination period
 
 A level, the words of a FIFO and the words of a handshake are all sampled at least
 one destination cycle after the first synchronizer stage could have seen the
@@ -70,16 +76,14 @@ of ``runs/gating_run.md``, applied to the whole design.
 Crossings
 ---------
 
-The table lists every crossing of the tree at commit 87c5ca2, from
-``build/cdc/flow/inventory.json``. A port row stands for the four ports, with
-``clk_rx`` the port's receive clock, and its routed figure is the worst of the
-four. A register count of a FIFO row counts the destination registers that read
-the memory. The periods are 20 ns (``clk_core``), 10 ns (``clk_core2x``,
-``clk_sdram``), 8 ns (``clk_tx``, ``clk_rx``) and 16.67 ns (``clk_usb``). Routed
-figures are the largest arrival at the first destination register, clock to
-output included, from the run described under Routed check. A figure marked
-"at most" is an upper bound, because the path shares its last LUT with a path of
-the destination clock.
+The tables list every crossing of the tree at commit f285255 with the two fixes
+under Findings, from ``build/cdc/flow/inventory.json``. A port row stands for the
+four ports, with ``clk_rx`` the port's receive clock. A register count of a FIFO
+row counts the destination registers that read the memory. The bound is the
+routed limit of the kind, from the periods 20 ns (``clk_core``), 10 ns
+(``clk_core2x``, ``clk_sdram``), 8 ns (``clk_tx``, ``clk_rx``) and 16.67 ns
+(``clk_usb``). No crossing is waived. Routed figures are not yet recorded (see
+Routed check).
 
 .. list-table:: Host bridge, register bus, clocks and resets
    :header-rows: 1
@@ -90,77 +94,60 @@ the destination clock.
      - Kind
      - RTL
      - Bound
-     - Routed
    * - ``clk_usb``
      - ``clk_core``
      - host commands (50)
      - FIFO storage
      - ``host.bridge.command_fifo`` (``fib_async_fifo``)
      - 20 ns
-     - ROUTED
    * - ``clk_usb``
      - ``clk_core``
      - command write pointer (5)
      - gray pointer
      - ``command_fifo.write_pointer_sync``
      - 20 ns, skew 16.67 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_usb``
      - command read pointer (5)
      - gray pointer
      - ``command_fifo.read_pointer_sync``
      - 16.67 ns, skew 16.67 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_usb``
      - replies (33)
      - FIFO storage
      - ``host.bridge.reply_fifo`` (``fib_async_fifo``)
      - 16.67 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_usb``
      - reply write pointer (5)
      - gray pointer
      - ``reply_fifo.write_pointer_sync``
      - 16.67 ns, skew 16.67 ns
-     - ROUTED
    * - ``clk_usb``
      - ``clk_core``
      - reply read pointer (5)
      - gray pointer
      - ``reply_fifo.read_pointer_sync``
      - 20 ns, skew 16.67 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_usb``
      - bus master running (1)
      - level
      - ``host.bridge.core_state`` (``fib_bit_sync``)
      - 16.67 ns
-     - ROUTED
    * - PLL lock
      - ``clk_core``
      - lock for ``STATUS`` (1)
      - level
      - ``host.system.lock_sync`` (``fib_bit_sync``)
      - 20 ns
-     - ROUTED
    * - PLL lock, ``reset_n``, ``clk_core``
      - every domain
      - domain reset requests (34)
      - reset synchronizer
      - ``host.clock_reset.*_sync`` (``fib_reset_sync``)
      - one period of the domain
-     - ROUTED
-   * - PLL lock
-     - ``clk_core``
-     - ``led[0]`` (1)
-     - unsynchronized
-     - ``fib_top``, board lights
-     - none
-     - ROUTED
 
 .. list-table:: Capture, replay and SDRAM controller
    :header-rows: 1
@@ -171,112 +158,96 @@ the destination clock.
      - Kind
      - RTL
      - Bound
-     - Routed
    * - ``clk_core``
      - ``clk_sdram``
      - host commands and replay starts (69)
      - FIFO storage
      - ``capture.capture_replay.commands`` (``fib_async_fifo``)
      - 10 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - command write pointer (3)
      - gray pointer
      - ``commands.write_pointer_sync``
      - 10 ns, skew 10 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - command read pointer (3)
      - gray pointer
      - ``commands.read_pointer_sync``
      - 20 ns, skew 10 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - host replies (32)
      - FIFO storage
      - ``capture.capture_replay.replies`` (``fib_async_fifo``)
      - 20 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - reply write pointer (3)
      - gray pointer
      - ``replies.write_pointer_sync``
      - 20 ns, skew 10 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - reply read pointer (3)
      - gray pointer
      - ``replies.read_pointer_sync``
      - 10 ns, skew 10 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - records and results (4 blocks)
      - FIFO storage
      - ``capture.capture_replay.queue`` (``fib_async_fifo``, block RAM)
      - in the block
-     - none
    * - ``clk_core``
      - ``clk_sdram``
      - record write pointer (7)
      - gray pointer
      - ``queue.write_pointer_sync``
      - 10 ns, skew 10 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - record read pointer (7)
      - gray pointer
      - ``queue.read_pointer_sync``
      - 20 ns, skew 10 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - replay key bursts (4 blocks)
      - FIFO storage
      - ``capture.capture_replay.keys`` (``fib_async_fifo``, block RAM)
      - in the block
-     - none
    * - ``clk_sdram``
      - ``clk_core``
      - key write pointer (7)
      - gray pointer
      - ``keys.write_pointer_sync``
      - 20 ns, skew 10 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - key read pointer (7)
      - gray pointer
      - ``keys.read_pointer_sync``
      - 10 ns, skew 10 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - key bursts taken (11)
      - gray pointer
      - ``capture.capture_replay.key_taken_sync``
      - 10 ns, skew 10 ns
-     - ROUTED
    * - ``clk_sdram``
      - ``clk_core``
      - controller ready (1)
      - level
      - ``capture.capture_replay.ready_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_sdram``
      - core reset as a level (1)
      - level
      - ``capture.capture_replay.link_sync``
      - 10 ns
-     - ROUTED
 
 .. list-table:: Ports, each row for ports 0 to 3
    :header-rows: 1
@@ -287,168 +258,144 @@ the destination clock.
      - Kind
      - RTL, in ``ports.rgmii_ports.port[p].unit``
      - Bound
-     - Routed
    * - ``clk_rx``
      - ``clk_core``
-     - key record (329)
+     - key words (1 block)
      - FIFO storage
-     - ``key_fifo`` (``fib_port_fifo``)
-     - 20 ns
-     - ROUTED
+     - ``key_fifo`` (``fib_port_fifo``, block RAM)
+     - in the block
    * - ``clk_rx``
      - ``clk_core``
      - key write pointer (5)
      - gray pointer
      - ``key_fifo.write_to_read``
      - 20 ns, skew 8 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_rx``
      - key read pointer (5)
      - gray pointer
      - ``key_fifo.read_to_write``
      - 8 ns, skew 8 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_tx``
-     - frame status (55)
+     - frame status words (1 block)
      - FIFO storage
-     - ``status_fifo`` (``fib_port_fifo``)
-     - 8 ns
-     - ROUTED
+     - ``status_fifo`` (``fib_port_fifo``, block RAM)
+     - in the block
    * - ``clk_rx``
      - ``clk_tx``
      - status write pointer (6)
      - gray pointer
      - ``status_fifo.write_to_read``
      - 8 ns, skew 8 ns
-     - ROUTED
    * - ``clk_tx``
      - ``clk_rx``
      - status read pointer (6)
      - gray pointer
      - ``status_fifo.read_to_write``
      - 8 ns, skew 8 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_tx``
-     - lookup result (37)
+     - lookup result (1 block)
      - FIFO storage
-     - ``result_fifo`` (``fib_port_fifo``)
-     - 8 ns
-     - ROUTED
+     - ``result_fifo`` (``fib_port_fifo``, block RAM)
+     - in the block
    * - ``clk_core``
      - ``clk_tx``
      - result write pointer (7)
      - gray pointer
      - ``result_fifo.write_to_read``
      - 8 ns, skew 8 ns
-     - ROUTED
    * - ``clk_tx``
      - ``clk_core``
      - result read pointer (7)
      - gray pointer
      - ``result_fifo.read_to_write``
      - 20 ns, skew 8 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_tx``
      - ingress buffer words (2 blocks)
      - FIFO storage
      - ``ingress_buffer`` (``fib_port_ram``, block RAM)
      - in the block
-     - none
    * - ``clk_tx``
      - ``clk_rx``
      - ingress release pointer (12)
      - gray pointer
      - ``reader.release_gray`` into ``rx.release_sync``
      - 8 ns, skew 8 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_core``
      - receive counters (160)
      - handshake
      - ``rx_snapshot`` (``fib_port_snapshot``)
      - 20 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_core``
      - receive snapshot acknowledge (1)
      - level
      - ``rx_snapshot.acknowledge_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_rx``
      - receive snapshot request (1)
      - level
      - ``rx_snapshot.request_sync``
      - 8 ns
-     - ROUTED
    * - ``clk_tx``
      - ``clk_core``
      - transmit counters (128)
      - handshake
      - ``tx_snapshot`` (``fib_port_snapshot``)
      - 20 ns
-     - ROUTED
    * - ``clk_tx``
      - ``clk_core``
      - transmit snapshot acknowledge (1)
      - level
      - ``tx_snapshot.acknowledge_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_tx``
      - transmit snapshot request (1)
      - level
      - ``tx_snapshot.request_sync``
      - 8 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_core``
      - receive clock toggle (1)
      - level
      - ``monitor.toggle_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_rx``
      - receive flush request (1)
      - level
      - ``rx_side.request_sync``
      - 8 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_tx``
      - transmit flush request (1)
      - level
      - ``tx_side.request_sync``
      - 8 ns
-     - ROUTED
    * - ``clk_rx``
      - ``clk_core``
      - receive flush acknowledge and ready (2)
      - level
      - ``control.side_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_tx``
      - ``clk_core``
      - transmit flush acknowledge and ready (2)
      - level
      - ``control.side_sync``
      - 20 ns
-     - ROUTED
    * - ``clk_core``
      - ``clk_rx``
      - receive hold while the clock is not clean (2)
      - reset synchronizer
      - ``rx_reset_sync`` (``fib_port_reset_sync``)
      - 8 ns
-     - ROUTED
 
 .. list-table:: Related clocks
    :header-rows: 1
@@ -459,44 +406,32 @@ the destination clock.
      - Kind
      - RTL
      - Bound
-     - Routed
    * - ``clk_core``, ``clk_core2x``
      - the other
      - node memories and result arrays (2,944 into ``clk_core2x``, 4,356 into ``clk_core``)
      - related clocks
      - ``core.lookup_core.pair_memory[i].nodes`` (``fib_mem_2r1w``)
      - schedule windows
-     - ROUTED
    * - ``clk_core``, ``clk_core2x``
      - the other
      - group and live tables (500 into ``clk_core2x``, 784 into ``clk_core``)
      - related clocks
      - ``core.lookup_core.pair_memory[i].ecmp`` (``fib_mem_2r1w``)
      - schedule windows
-     - ROUTED
    * - ``clk_core``, ``clk_core2x``
      - the other
      - fine-row tables (524 into ``clk_core2x``, 660 into ``clk_core``)
      - related clocks
      - ``core.lookup_core.lane[i].resolver.fine_table`` (``fib_mem_2r1w``)
      - schedule windows
-     - ROUTED
    * - ``clk_core``, ``clk_core2x``
      - the other
-     - hit counter requests and results (79 into ``clk_core2x``, 85 into ``clk_core``)
+     - hit counter requests, results and clear done (79 into ``clk_core2x``, 41 into ``clk_core``)
      - related clocks
      - ``test.hit_counters`` (``fib_hit_counters``, ``fib_hit_pair``)
      - schedule windows
-     - ROUTED
-   * - ``clk_core2x``
-     - ``clk_core``
-     - hit counter clear done, through ``bus_ready`` (87)
-     - unsynchronized
-     - ``test.hit_counters`` to ``host.decoder`` and ``host.bridge``
-     - none
-     - ROUTED
 
-.. list-table:: Registers per kind, tree at commit 87c5ca2
+.. list-table:: Registers per kind
    :header-rows: 1
 
    * - Kind
@@ -512,11 +447,13 @@ the destination clock.
    * - reset synchronizer
      - 42
    * - related clocks
-     - 9,932
+     - 9,888
+   * - quasi-static
+     - 0
    * - unsynchronized
-     - 88
+     - 0
    * - total
-     - 13,409
+     - 13,277
 
 Structural check
 ----------------
@@ -537,20 +474,25 @@ Each crossing is classified by structure first. A register that takes exactly on
 foreign bit from a register, not through its enable, and feeds exactly one register
 of its own clock through at most one LUT is a first stage, and its load is the
 second. First stages that sample one synchronizer are grouped, and a group of
-several bits must either come from separate signals or be named as a gray code.
-Memory reads, handshakes and reset chains are then judged as in the table of kinds.
-Synthesis merges equal registers across instances and often names a register after
-a net of another module, so the module of a register is taken from its source file
-where the netlist records one. The release pointer of the ingress buffer loses every
-name in synthesis, so its always block (``fib_port_reader.sv``, line 211) is
-declared a gray source in ``mk/cdc.mk``. Moving that block makes the check fail
-until the line is updated.
+several bits must either come from separate signals or be a gray code. A vector is
+taken as a gray code when its name says so, or when the LUTs and carry cells in
+front of each of its registers compute ``b[i] ^ b[i+1]`` (the last one ``b[n-1]``)
+of one vector ``b`` of other registers, with any further inputs (a flush or a
+clear) held at one value across the vector. The order of ``b`` is found from the
+pairs, so the rule needs no names. It finds the release pointer of the ingress
+buffer, whose register keeps no name through synthesis. Memory reads, handshakes
+and reset chains are then judged as in the table of kinds. Synthesis merges equal
+registers across instances and often names a register after a net of another
+module, so the module of a register is taken from its source file where the
+netlist records one.
 
 ``make test-cdc`` synthesizes the tree into ``build/cdc/flow`` with the flow's own
 script, because CI runs ``test-flow`` on ``build/flow`` at the same time. It checks
 that exactly the nine clocks appear and that there are at least 1,000 crossings,
 then runs the written cases in ``tests/cases/cdc``. Each case is synthesized from
-its source with the wrapper library and must pass or fail with the stated text.
+its source with the wrapper library and must pass or fail with the stated text. A
+case named ``source.variant`` checks ``source.sv`` with the waiver file
+``source.variant.waivers``.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +512,12 @@ its source with the wrapper library and must pass or fail with the stated text.
    * - ``cdc_binary_bus``
      - binary counter through ``fib_synchronizer``
      - fail, not a gray code
+   * - ``cdc_gray_unnamed``
+     - ``b ^ (b >> 1)`` of a counter, with a flush, under names that do not say gray
+     - pass, gray pointer
+   * - ``cdc_gray_skipped``
+     - the same with ``b ^ (b >> 2)``
+     - fail, not a gray code
    * - ``cdc_logic_before``
      - AND of two source bits into a synchronizer
      - fail
@@ -585,6 +533,21 @@ its source with the wrapper library and must pass or fail with the stated text.
    * - ``cdc_related_outside``
      - ``clk_core`` to ``clk_core2x`` outside the wrappers
      - fail
+   * - ``cdc_quasi_static``
+     - step size of one clock added on the other, no waiver
+     - fail
+   * - ``cdc_quasi_static.waived``
+     - the same with a waiver under the configuration rule
+     - pass, quasi-static
+   * - ``cdc_quasi_static.no_reason``
+     - a waiver without its reason
+     - fail
+   * - ``cdc_quasi_static.wrong_source``
+     - a waiver that names another source line
+     - fail, the crossing stays unsynchronized
+   * - ``cdc_good.stale``
+     - a waiver for a crossing that is synchronized
+     - fail, stale waiver
    * - ``routed_within``
      - written inventory and nextpnr report, every crossing inside its bound
      - pass
@@ -597,10 +560,48 @@ its source with the wrapper library and must pass or fail with the stated text.
    * - ``routed_pair_worst``, ``routed_related_untimed``
      - reports without detailed net timings
      - pass on the worst path per clock pair, fail with related clocks
+   * - ``routed_quasi_static``, ``routed_quasi_static_late``
+     - a waived crossing arriving at 3.2 ns and at 8.4 ns into ``clk_tx``
+     - pass, fail
 
-The check on the tree at commit 87c5ca2 fails with 88 unsynchronized registers,
-listed under Findings. The 16 cases give the expected result, and the target ends
-with ``cdc: 16 passed, 1 failed``.
+On the tree of the Crossings tables the design check passes with 13,277
+registers in 329 groups and none unsynchronized, and the 25 cases give the
+expected result.
+
+Waivers
+-------
+
+A crossing that has no synchronizer because it does not need one is waived in a
+``.txt`` file under ``scripts/cdc/waivers``, and ``make test-cdc`` and ``make
+cdc-routed`` pass every such file to the check. Each waiver is a block of lines, separated from
+the next by a blank line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - ``crossing``
+     - source clock, ``->``, destination clock and the group name that the check
+       prints (``clk_a -> clk_b count``)
+   * - ``source``
+     - one line per source register, by its name or its always block
+       (``tests/cases/cdc/cdc_quasi_static.sv:18``). Every source of the group
+       must be named, and every name must match a source.
+   * - ``rule``
+     - ``quiet`` or ``configuration``
+   * - ``reason``
+     - why the rule holds, in at least eight words, on one or more lines
+
+Under ``quiet`` the destination uses the value only while its own domain is held
+in reset or idle, and the source changes it only then. Under ``configuration`` the
+value is set before the destination domain leaves reset and does not change while
+that domain runs. The check cannot prove either rule, so the reason must name the
+mechanism that enforces it. A waived group is listed as quasi-static and gets the
+routed bound of a level. A waiver that matches no unsynchronized group, because the
+path is gone, is now synchronized or has another source, fails the check, and so
+does a block without a reason or with an unknown rule. No crossing of the design
+is waived at present, so the folder does not exist.
 
 Routed check
 ------------
@@ -617,19 +618,23 @@ checked by ``scripts/ooc/check_crossings.py`` on every ``clk_core`` and
 ``clk_core2x`` endpoint, and the routed check fails if a related register of the
 inventory has no timing in the report.
 
-The route stage of ``scripts/pnr/nextpnr.sh`` must therefore also write the
-detailed net timings (``--detailed-timing-report``), the routed netlist
-(``--write routed.json``) and the clock insertion delays (``--post-route
-scripts/ooc/clock_sinks.py`` with ``CLOCK_SINKS_OUT=clocks.json``). Without the
-detailed timings the check bounds each crossing by the worst cross-domain path of
-its clock pair, and it cannot check hold between the related clocks, so it fails.
-
-ROUTED_RUN
+The target needs the netlist and file list of the synthesis, the report
+(``pnr_report.json``), the routed netlist (``routed.json``) and the clock insertion
+delays (``clocks.json``), and it fails at once, naming the missing files, without
+any of them. The inventory is deleted before the structural check runs, so a
+failed structural run cannot leave an older inventory for the routed check. The
+route stage of ``scripts/pnr/nextpnr.sh`` does not yet write the detailed net
+timings (``--detailed-timing-report``), the routed netlist (``--write
+routed.json``) or the clock insertion delays (``--post-route
+scripts/ooc/clock_sinks.py`` with ``CLOCK_SINKS_OUT=clocks.json``), so the target
+fails on its output until it does. No routed figure of the whole design has been
+checked against the bounds.
 
 Findings
 --------
 
-Two paths in the RTL are of no allowed kind. The structural check fails on both.
+Two paths of the tree at commit f285255 were of no allowed kind, and the
+structural check failed on 88 registers. Both are fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -641,29 +646,35 @@ Two paths in the RTL are of no allowed kind. The structural check fails on both.
    * - PLL lock (``pll_locked``) sampled by ``led[0]`` in the board lights of
        ``fib_top`` without a synchronizer
      - 1
-     - the lock LED can go metastable when the lock changes. The register is
-       held in reset while the lock is low, so only the moment of a lock loss is
-       exposed.
-     - take the synchronized lock of ``host.system.lock_sync``, or ``rst_board_n``
-   * - ``bus_ready`` of ``fib_hit_counters`` depends through ``clear_busy`` on
+     - the lock LED could go metastable when the lock fell, just before the
+       board reset cleared it
+     - ``led[0]`` loads a constant 1 under ``rst_board_n``, which the PLL lock
+       already holds through its reset synchronizer, so the light still shows
+       the lock
+   * - ``bus_ready`` of ``fib_hit_counters`` depended through ``clear_busy`` on
        ``pairs[i].counters.clear_done_toggle``, a ``clk_core2x`` register
      - 87
-     - a ``clk_core2x`` path leaves the hit counters through the register decoder
-       and the bus master into the command and reply FIFOs of the host bridge.
-       It is a related-clock path, but nextpnr does not time it, and the
-       schedule leaves it 10 ns when the toggle changes between core edges.
-     - register ``clear_busy`` on ``clk_core`` inside ``fib_hit_counters``
+     - a ``clk_core2x`` path left the hit counters through the register decoder
+       and the bus master into the command and reply FIFOs of the host bridge,
+       with 10 ns from the toggle's edge between core edges, and no check
+       timed it
+     - the done toggles are taken into ``clear_done_seen`` on ``clk_core``
+       inside ``fib_hit_counters``, and ``clear_busy`` compares that copy, so
+       ``HIT_STATUS[1]`` falls one core cycle later than before
 
 Not checked
 -----------
 
-* That a vector named as a gray code changes one bit per source cycle. The FIFO
-  and port testbenches exercise the pointers, and the names are a convention of
-  the RTL. A gray pointer also jumps to zero on a reset or a port flush, which is
-  safe only because the far side is reset or flushed first (``port.rst``).
+* That a gray code changes one bit per source cycle. The structural rule shows
+  the encoding ``b ^ (b >> 1)``, but not that ``b`` counts in the order that the
+  pairs give, and a named vector is taken on its name. The FIFO and port
+  testbenches exercise the pointers. A gray pointer also jumps to zero on a reset
+  or a port flush, which is safe only because the far side is reset or flushed
+  first (``port.rst``).
 * That a handshake holds its data for the whole request. The structure shows that
   the source loads only under the synchronized acknowledge, and the port testbench
   checks the counters.
+* The rule of a waiver, which rests on its written reason.
 * Metastability itself. Two stages at these frequencies are taken as enough, and
   no MTBF figure is derived.
 * The phase of ``clk_core`` against ``clk_core2x`` on the device, and the clock

@@ -10,11 +10,11 @@ CDC_CLOCKS := clk_core,clk_core2x,clk_tx,clk_sdram,clk_rx0,clk_rx1,clk_rx2,clk_r
 CDC_NAMES  := --alias 'rgmii_rxc[0]=clk_rx0' --alias 'rgmii_rxc[1]=clk_rx1' --alias 'rgmii_rxc[2]=clk_rx2' \
   --alias 'rgmii_rxc[3]=clk_rx3' --alias usb_clkout=clk_usb
 
-# the ingress release pointer is a gray code, but synthesis drops every name
-# of its register, so its always block is named instead
-CDC_GRAY := --gray-source rtl/port/fib_port_reader.sv:211
+# quasi-static crossings, each with its rule and reason. A waiver that names no
+# unsynchronized crossing fails the check
+CDC_WAIVERS := $(addprefix --waivers ,$(sort $(wildcard scripts/cdc/waivers/*.txt)))
 
-CDC_CHECK = python3 scripts/cdc/find_crossings.py $(CDC_NAMES) $(CDC_GRAY) --async-pin reset_n \
+CDC_CHECK = python3 scripts/cdc/find_crossings.py $(CDC_NAMES) $(CDC_WAIVERS) --async-pin reset_n \
   --clocks $(CDC_CLOCKS) --min-crossings 1000
 
 # elaboration with the hierarchy kept, for the instance of every register
@@ -47,12 +47,21 @@ CDC_PERIODS := --period clk_core=20 --period clk_core2x=10 --period clk_tx=8 --p
 CDC_MID_CAPTURE = $(GATING_MID_CAPTURE)|\.counters\.(held_amount_a|held_slot_a|held_count_b|held_slot_b|read_seen|read_slot_seen|clear_seen)_TRELLIS_FF
 CDC_MID_LAUNCH  = $(GATING_MID_LAUNCH)|\.counters\.(read_done_toggle|read_value|clear_done_toggle)_TRELLIS_FF
 
+CDC_ROUTED_INPUTS = $(CDC_SYNTH)/fib_top.json $(CDC_SYNTH)/rtl.f $(CDC_RUN)/pnr_report.json \
+  $(CDC_RUN)/routed.json $(CDC_RUN)/clocks.json
+
+# the inventory is written afresh, so that a failed structural run cannot
+# leave an older one for the routed check
 cdc-routed:
+	@missing="$(filter-out $(wildcard $(CDC_ROUTED_INPUTS)),$(CDC_ROUTED_INPUTS))"; \
+	  if [ -n "$$missing" ]; then echo "cdc-routed failed: missing $$missing"; exit 1; fi
 	@mkdir -p $(CDC_OUT)
+	@rm -f $(CDC_OUT)/inventory.json
 	$(call cdc_hierarchy,$(CDC_SYNTH),$(CDC_OUT)/hierarchy.il)
 	-$(CDC_CHECK) --netlist $(CDC_SYNTH)/fib_top.json --hierarchy $(CDC_OUT)/hierarchy.il \
 	  --inventory $(CDC_OUT)/inventory.json > $(CDC_OUT)/crossings.txt
 	@tail -1 $(CDC_OUT)/crossings.txt
+	@test -s $(CDC_OUT)/inventory.json || { echo "cdc-routed failed: no inventory"; exit 1; }
 	@python3 scripts/cdc/check_routed.py --inventory $(CDC_OUT)/inventory.json --report $(CDC_RUN)/pnr_report.json \
 	  --netlist $(CDC_RUN)/routed.json --clocks $(CDC_RUN)/clocks.json $(CDC_PERIODS) $(CDC_NAMES) \
 	  --uncertainty $(GATING_UNCERTAINTY) --mid-capture '$(CDC_MID_CAPTURE)' --mid-launch '$(CDC_MID_LAUNCH)' \

@@ -83,13 +83,16 @@ module fib_hit_counters
   end
 
   logic waiting;
+  logic [1:0] clear_done_seen;
   logic clear_busy;
   logic request;
   logic stalled;
   logic count_valid;
   logic [36:0] count;
 
-  assign clear_busy = clear_done != {2{clear_toggle}};
+  // the done toggles are taken on a core edge before the compare, so that no
+  // clk2x path leaves the block through bus_ready
+  assign clear_busy = clear_done_seen != {2{clear_toggle}};
 
   // a new read or clear waits for the one before it, and nothing is taken in reset
   assign stalled = bus_write && ((bus_addr[7:0] == HIT_SLOT && waiting) || (bus_addr[7:0] == HIT_CLEAR && clear_busy));
@@ -103,6 +106,7 @@ module fib_hit_counters
       read_slot <= '0;
       waiting <= 1'b0;
       clear_toggle <= 1'b1;
+      clear_done_seen <= '0;
       count_valid <= 1'b0;
       count <= '0;
       bus_rvalid <= 1'b0;
@@ -119,6 +123,7 @@ module fib_hit_counters
         count <= 37'(pair_value[0]) + 37'(pair_value[1]);
       end
       if (request && bus_write && bus_addr[7:0] == HIT_CLEAR) clear_toggle <= ~clear_toggle;
+      clear_done_seen <= clear_done;
 
       bus_rvalid <= request && !bus_write;
       if (request && !bus_write) begin

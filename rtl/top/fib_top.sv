@@ -353,10 +353,12 @@ module fib_top
     else
       core_running <= 1'b1;
 
+  // led[0] is the lock seen through the board reset, which is held while the
+  // pll is unlocked, so the raw lock is never sampled here
   always_ff @(posedge clk_core or negedge rst_board_n)
     if (!rst_board_n)
       led <= '0;
     else
-      led <= {port_up, commit_busy, cycle_count[25], core_running, pll_locked};
+      led <= {port_up, commit_busy, cycle_count[25], core_running, 1'b1};
 
 endmodule

@@ -41,7 +41,7 @@ def bounds(kind, origin, destination, periods):
     target = periods[destination]
     if kind == "gray pointer":
         return target, min(target, periods.get(origin, target))
-    if kind in ("level", "fifo storage", "handshake", "reset synchronizer"):
+    if kind in ("level", "fifo storage", "handshake", "reset synchronizer", "quasi-static"):
         return target, None
     return None, None
 

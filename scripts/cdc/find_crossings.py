@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import itertools
 import json
 import re
 import sys
@@ -100,7 +101,7 @@ class Element:
 
 
 class Design:
-    def __init__(self, netlist, instances, aliases, async_pins, gray_sources=()):
+    def __init__(self, netlist, instances, aliases, async_pins):
         modules = netlist.get("modules", {})
         top = [module for module in modules.values() if module.get("attributes", {}).get("top")]
         if len(top) != 1:
@@ -110,7 +111,6 @@ class Design:
         self.instances = instances
         self.aliases = aliases
         self.async_pins = async_pins
-        self.gray_sources = set(gray_sources)
         self.driver = {}
         self.loads = collections.defaultdict(list)
         self.pad = {}
@@ -232,6 +232,18 @@ class Design:
                 return re.sub(r"\.\d+(-\d+\.\d+)?$", "", item)
         return None
 
+    def labels(self, element):
+        """Every name a waiver may use for a launching element: its nets and its source line."""
+        found = {element.name, register_base(element.name)}
+        if element.cell is not None and element.kind == "register":
+            found |= {register_base(label) for label in self.all_names.get(self.cells[element.cell]["connections"]["Q"][0], [])}
+        if element.cell is not None:
+            for item in str(self.cells[element.cell].get("attributes", {}).get("src", "")).split("|"):
+                if item and "/share/yosys/" not in item:
+                    found.add(re.sub(r"\.\d+(-\d+\.\d+)?$", "", item))
+                    break
+        return found
+
     def synchronizer_of(self, crossing):
         """Where a first stage lies: its instance when the name agrees with its source file, else the file and line."""
         module = self.source_module(crossing.cell)
@@ -256,10 +268,7 @@ class Design:
         return {location or source.name}
 
     def gray_source(self, crossing):
-        if any("gray" in label.rsplit(".", 1)[-1] for label in self.source_names(crossing, named_only=True)):
-            return True
-        source = self.elements[next(iter(crossing.sources))]
-        return source.cell is not None and self.source_location(source.cell) in self.gray_sources
+        return any("gray" in label.rsplit(".", 1)[-1] for label in self.source_names(crossing, named_only=True))
 
     def source_names(self, crossing, named_only=False):
         """Every net name of the single register behind a synchronizer."""
@@ -578,6 +587,130 @@ def reset_stage(design, cell_name):
     return False
 
 
+def lut_value(design, bit, values):
+    """Value of bit for the register outputs in values, through LUT4 and CCU2C cells only."""
+    if bit in values:
+        return values[bit]
+    if constant(bit):
+        return int(bit) if bit in ("0", "1") else None
+    cell_name, port, _ = design.driver.get(bit, (None, None, None))
+    cell = design.cells.get(cell_name)
+    if cell is None or cell["type"] not in ("LUT4", "CCU2C"):
+        return None
+
+    def table(name, pins):
+        init = str(cell["parameters"][name])
+        if not set(init) <= {"0", "1"}:
+            return None
+        index = 0
+        for position, pin in enumerate(pins):
+            value = lut_value(design, cell["connections"][pin][0], values)
+            if value is None:
+                return None
+            index |= value << position
+        return (int(init, 2) >> index) & 1
+
+    if cell["type"] == "LUT4":
+        return table("INIT", ("A", "B", "C", "D"))
+
+    # carry cell as in the ccu2c simulation model of yosys
+    carry = lut_value(design, cell["connections"]["CIN"][0], values) if cell["connections"].get("CIN") else 0
+    for half in (0, 1):
+        full = table(f"INIT{half}", tuple(f"{pin}{half}" for pin in "ABCD"))
+        pair = table(f"INIT{half}", (f"A{half}", f"B{half}"))
+        if full is None or pair is None or carry is None:
+            return None
+        inject = str(cell["parameters"].get(f"INJECT1_{half}", "YES")).strip() == "YES"
+        if port == f"S{half}":
+            return full ^ (0 if inject else carry)
+        carry = (full & carry) | ((1 - full) & (0 if inject else pair))
+    return carry if port == "COUT" else None
+
+
+def parity_options(design, cell_name, leaves):
+    """Ways in which a register loads b or b ^ c of two other registers, the rest held constant."""
+    data = design.cells[cell_name]["connections"]["DI"][0]
+    pads = {name: bit for bit, name in design.pad.items()}
+    outputs = {leaf: design.cells[leaf[1]]["connections"]["Q"][0] if leaf[0] == "ff" else pads[leaf[1]]
+               for leaf in leaves}
+    registers = sorted(leaf for leaf in leaves if leaf[0] == "ff")
+    options = []
+    for size in (1, 2):
+        for chosen in itertools.combinations(registers, size):
+            rest = [leaf for leaf in sorted(leaves) if leaf not in chosen]
+            for held in itertools.product((0, 1), repeat=len(rest)):
+                fixed = dict(zip(rest, held))
+                good = True
+                for inputs in itertools.product((0, 1), repeat=size):
+                    values = {outputs[leaf]: value for leaf, value in fixed.items()}
+                    values.update({outputs[leaf]: value for leaf, value in zip(chosen, inputs)})
+                    if lut_value(design, data, values) != sum(inputs) % 2:
+                        good = False
+                        break
+                if good:
+                    options.append((frozenset(chosen), fixed))
+    return options
+
+
+def structural_gray(design, sources):
+    """Source registers loaded as b ^ (b >> 1) from one vector b of other registers.
+
+    Inputs that are held constant in the match (a flush or a clear) must take
+    one value across the vector. The order of b is found from the pairs, so
+    the check needs no names."""
+    cells = [source.cell for source in sources]
+    if len(sources) < 2 or len(set(cells)) != len(cells) or any(source.kind != "register" for source in sources):
+        return False
+    choices = []
+    for cell_name in cells:
+        found, passed = design.cone(design.cells[cell_name]["connections"]["DI"])
+        if any(key[0] not in ("ff", "pad") for key in found) or len(found) > 6 \
+                or any(design.cells[name]["type"] not in ("LUT4", "CCU2C") for name in passed):
+            return False
+        if any(key[0] == "ff" and key[1] in cells for key in found):
+            return False
+        options = parity_options(design, cell_name, found)
+        if not options:
+            return False
+        choices.append(options)
+
+    def search(index, held, vector, pairs):
+        if index == len(choices):
+            return path_order(vector, pairs)
+        for chosen, fixed in choices[index]:
+            if chosen & set(held) or set(fixed) & vector:
+                continue
+            if any(held.get(leaf, value) != value for leaf, value in fixed.items()):
+                continue
+            if search(index + 1, {**held, **fixed}, vector | chosen, pairs + [chosen]):
+                return True
+        return False
+
+    return search(0, {}, frozenset(), [])
+
+
+def path_order(vector, pairs):
+    """True when one term is a single bit and the pairs chain every bit of vector from it."""
+    singles = [next(iter(term)) for term in pairs if len(term) == 1]
+    if len(singles) != 1 or len(vector) != len(pairs) or len(set(pairs)) != len(pairs):
+        return False
+    links = collections.defaultdict(set)
+    for term in pairs:
+        if len(term) == 2:
+            first, second = sorted(term)
+            links[first].add(second)
+            links[second].add(first)
+    seen = [singles[0]]
+    while True:
+        following = links[seen[-1]] - set(seen)
+        if len(following) > 1:
+            return False
+        if not following:
+            break
+        seen.append(next(iter(following)))
+    return len(seen) == len(vector)
+
+
 def first_stage(design, crossing):
     """A register that takes one foreign bit straight from a register and feeds only the next stage."""
     if crossing.reset or crossing.capture != crossing.cell or len(crossing.sources) != 1:
@@ -656,7 +789,8 @@ def classify(design, crossings, cones):
     pointer_pairs = collections.defaultdict(set)
     for (origin, clock, key), members in groups.items():
         vectors = [design.source_vectors(crossing, key) for crossing in members]
-        gray = all(design.gray_source(crossing) for crossing in members)
+        gray = all(design.gray_source(crossing) for crossing in members) or \
+            structural_gray(design, [elements[next(iter(crossing.sources))] for crossing in members])
         shared = set()
         for index, first in enumerate(vectors):
             for second in vectors[index + 1:]:
@@ -771,14 +905,98 @@ def group_name(design, crossing):
     return crossing.capture
 
 
+# rules under which a crossing may go without a synchronizer
+WAIVER_RULES = {
+    "quiet": "the destination uses the value only while its own domain is held in reset or idle, "
+             "and the source changes it only then",
+    "configuration": "the value is set before the destination domain leaves reset and does not change "
+                     "while that domain runs",
+}
+WAIVER_KEYS = ("crossing", "source", "rule", "reason")
+
+
+def read_waivers(path, problems):
+    """Waiver blocks separated by blank lines: crossing, source, rule and reason lines."""
+    waivers = []
+    block = {}
+    start = 0
+    with open(path) as handle:
+        lines = handle.read().splitlines() + [""]
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if text.startswith("#"):
+            continue
+        if not text:
+            if block:
+                waiver = check_waiver(block, f"{path}:{start}", problems)
+                if waiver:
+                    waivers.append(waiver)
+                block = {}
+            continue
+        key, _, value = text.partition(" ")
+        if not block:
+            start = number
+        if key not in WAIVER_KEYS:
+            problems.append(f"{path}:{number}: unknown waiver field {key!r}")
+        elif key in ("crossing", "rule") and key in block:
+            problems.append(f"{path}:{number}: second {key} line in one waiver")
+        elif key == "source":
+            block.setdefault(key, []).append(value.strip())
+        else:
+            block[key] = f"{block[key]} {value.strip()}" if key in block else value.strip()
+    return waivers
+
+
+def check_waiver(block, where, problems):
+    missing = [key for key in WAIVER_KEYS if not block.get(key)]
+    if missing:
+        problems.append(f"{where}: waiver has no {' and no '.join(missing)}")
+        return None
+    match = re.fullmatch(r"(\S+)\s*->\s*(\S+)\s+(\S.*)", block["crossing"])
+    if not match:
+        problems.append(f"{where}: crossing must read 'FROM -> TO NAME'")
+        return None
+    if block["rule"] not in WAIVER_RULES:
+        problems.append(f"{where}: rule {block['rule']!r} is not one of {', '.join(sorted(WAIVER_RULES))}")
+        return None
+    if len(block["reason"].split()) < 8:
+        problems.append(f"{where}: reason is too short to say why the rule holds")
+        return None
+    origin, clock, name = match.groups()
+    return {"from": origin, "to": clock, "name": name.strip(), "sources": block["source"],
+            "rule": block["rule"], "reason": block["reason"], "where": where}
+
+
+def apply_waivers(records, groups, waivers):
+    """Mark each waived unsynchronized group quasi-static; return the waivers that match none."""
+    stale = []
+    for waiver in waivers:
+        named = set(waiver["sources"])
+        found = [record for record in records if record["kind"] == "unsynchronized"
+                 and (record["from"], record["to"], record["name"]) == (waiver["from"], waiver["to"], waiver["name"])
+                 and all(labels & named for labels in record["labels"])
+                 and all(any(source in labels for labels in record["labels"]) for source in named)]
+        if not found:
+            stale.append(waiver)
+            continue
+        for record in found:
+            record["kind"] = "quasi-static"
+            record["reasons"] = [f"waived under {waiver['rule']} at {waiver['where']}: {waiver['reason']}",
+                                 f"{waiver['rule']}: {WAIVER_RULES[waiver['rule']]}"]
+            record["waiver"] = {key: waiver[key] for key in ("rule", "reason", "where")}
+            for member in groups[record["key"]]:
+                member.kind = "quasi-static"
+    return stale
+
+
 def main():
     parser = argparse.ArgumentParser(description="list and classify every clock domain crossing of a netlist")
     parser.add_argument("--netlist", required=True, help="yosys json netlist after synth_ecp5")
     parser.add_argument("--hierarchy", required=True, help="rtlil dump of the design elaborated with its hierarchy")
     parser.add_argument("--alias", action="append", default=[], metavar="NET=CLOCK", help="clock name of a pin")
     parser.add_argument("--async-pin", action="append", default=[], help="input pin with no clock")
-    parser.add_argument("--gray-source", action="append", default=[], metavar="FILE:LINE",
-                        help="always block that loads a gray code whose names synthesis removed")
+    parser.add_argument("--waivers", action="append", default=[], metavar="FILE",
+                        help="quasi-static crossings, each with its rule and reason")
     parser.add_argument("--inventory", help="json file for the crossings found")
     parser.add_argument("--min-crossings", type=int, default=1, help="fewest crossings expected")
     parser.add_argument("--clocks", help="comma-separated list of exactly the clocks the netlist must use")
@@ -788,10 +1006,11 @@ def main():
         aliases = dict(item.split("=", 1) for item in arguments.alias)
         with open(arguments.netlist) as handle:
             netlist = json.load(handle)
-        design = Design(netlist, read_hierarchy(arguments.hierarchy), aliases, set(arguments.async_pin),
-                        arguments.gray_source)
+        design = Design(netlist, read_hierarchy(arguments.hierarchy), aliases, set(arguments.async_pin))
         crossings = build(design)
         pads = pad_captures(design)
+        waiver_problems = []
+        waivers = [waiver for path in arguments.waivers for waiver in read_waivers(path, waiver_problems)]
     except (OSError, ValueError, KeyError, CheckError) as error:
         print(f"crossing inventory failed: {type(error).__name__}: {error}")
         return 1
@@ -803,7 +1022,8 @@ def main():
         groups.setdefault(crossing.group, []).append(crossing)
 
     records = []
-    for (origin, clock, kind, name), members in groups.items():
+    for group_key, members in groups.items():
+        origin, clock, kind, name = group_key
         instance = name if name in design.instances else design.instance_of(name or members[0].cell)
         sources = sorted({register_base(design.elements[key].name) for member in members for key in member.sources})
         records.append({
@@ -811,6 +1031,9 @@ def main():
             "source": sources[0] if len(sources) == 1 else f"{sources[0]} and {len(sources) - 1} more",
             "instance": instance, "module": design.instances.get(instance, ""),
             "reasons": sorted({member.reason for member in members if member.reason}),
+            "key": group_key,
+            "labels": [design.labels(design.elements[key]) for key in
+                       sorted({key for member in members for key in member.sources}, key=str)],
             "crossings": [{
                 "capture": member.capture,
                 "edge": member.edge,
@@ -820,6 +1043,10 @@ def main():
                              "edge": design.elements[key].edge} for key in sorted(member.sources, key=str)],
             } for member in members],
         })
+    stale = apply_waivers(records, groups, waivers)
+    for record in records:
+        del record["key"], record["labels"]
+
     if arguments.inventory:
         with open(arguments.inventory, "w") as handle:
             json.dump({"netlist": arguments.netlist, "groups": records,
@@ -835,6 +1062,11 @@ def main():
             print(f"       {reason}")
     for pad, clocks in sorted(shared_pads.items()):
         print(f"FAIL pad {pad} is sampled on {', '.join(sorted(clocks))}")
+    for problem in waiver_problems:
+        print(f"FAIL waiver {problem}")
+    for waiver in stale:
+        print(f"FAIL waiver at {waiver['where']} names no unsynchronized crossing: "
+              f"{waiver['from']} -> {waiver['to']} {waiver['name']} ({', '.join(waiver['sources'])})")
     counts = collections.Counter(crossing.kind for crossing in crossings)
     print("kinds: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
     too_few = len(crossings) < arguments.min_crossings
@@ -848,9 +1080,11 @@ def main():
             wrong_clocks = True
             print(f"clocks differ from the list: missing {sorted(expected - used)}, unexpected {sorted(used - expected)}")
     print("clocks: " + ", ".join(sorted(used)))
-    bad = bool(failed or shared_pads or too_few or wrong_clocks)
+    waived = [crossing for crossing in crossings if crossing.kind == "quasi-static"]
+    bad = bool(failed or shared_pads or too_few or wrong_clocks or stale or waiver_problems)
     print(f"crossings {'failed' if bad else 'passed'}: {len(crossings)} registers in {len(records)} groups, "
-          f"{len(failed)} unsynchronized, {len(shared_pads)} pads on several clocks")
+          f"{len(failed)} unsynchronized, {len(waived)} waived, {len(stale)} stale waivers, "
+          f"{len(shared_pads)} pads on several clocks")
     return 1 if bad else 0
 
 

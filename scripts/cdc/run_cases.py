@@ -30,21 +30,41 @@ def read(path):
         return handle.read()
 
 
-def case(name, expected, texts, folder, build):
-    source = os.path.join(folder, f"{name}.sv")
-    netlist = os.path.join(build, f"{name}.json")
-    hierarchy = os.path.join(build, f"{name}.il")
-    files = " ".join(LIBRARY + [source])
+SYNTHESIZED = set()
+
+
+def synthesize(top, folder, build):
+    """Netlist and hierarchy of one case source, made once for all its variants."""
+    netlist = os.path.join(build, f"{top}.json")
+    hierarchy = os.path.join(build, f"{top}.il")
+    if top in SYNTHESIZED:
+        return netlist, hierarchy, None
+    files = " ".join(LIBRARY + [os.path.join(folder, f"{top}.sv")])
     synthesis = ["yosys", "-q", "-p",
-                 f"read_slang {files} --top {name}; synth_ecp5 -top {name} -json {netlist}"]
-    if run(synthesis, os.path.join(build, f"{name}.synth.log")) != 0:
-        return f"synthesis failed, see {build}/{name}.synth.log"
+                 f"read_slang {files} --top {top}; synth_ecp5 -top {top} -json {netlist}"]
+    if run(synthesis, os.path.join(build, f"{top}.synth.log")) != 0:
+        return netlist, hierarchy, f"synthesis failed, see {build}/{top}.synth.log"
     elaboration = ["yosys", "-q", "-p",
-                   f"read_slang {files} --top {name} --keep-hierarchy; hierarchy -top {name}; write_rtlil {hierarchy}"]
-    if run(elaboration, os.path.join(build, f"{name}.hierarchy.log")) != 0:
-        return f"elaboration failed, see {build}/{name}.hierarchy.log"
+                   f"read_slang {files} --top {top} --keep-hierarchy; hierarchy -top {top}; write_rtlil {hierarchy}"]
+    if run(elaboration, os.path.join(build, f"{top}.hierarchy.log")) != 0:
+        return netlist, hierarchy, f"elaboration failed, see {build}/{top}.hierarchy.log"
+    SYNTHESIZED.add(top)
+    return netlist, hierarchy, None
+
+
+def case(name, expected, texts, folder, build):
+    # a variant (source.variant) checks the same source with its own waiver file
+    netlist, hierarchy, problem = synthesize(name.split(".")[0], folder, build)
+    if problem:
+        return problem
+    command = [sys.executable, CHECK, "--netlist", netlist, "--hierarchy", hierarchy, "--async-pin", "reset_n"]
+    waivers = os.path.join(folder, f"{name}.waivers")
+    if "." in name and not os.path.exists(waivers):
+        return f"no waiver file {waivers}"
+    if os.path.exists(waivers):
+        command += ["--waivers", waivers]
     log = os.path.join(build, f"{name}.log")
-    code = run([sys.executable, CHECK, "--netlist", netlist, "--hierarchy", hierarchy, "--async-pin", "reset_n"], log)
+    code = run(command, log)
     output = read(log)
     if "crossing inventory failed" in output:
         return output.strip().splitlines()[-1]
