@@ -11,9 +11,14 @@ case $stage in
       --pack-only --log "$flow/pack.log"
     ;;
   route)
+    # the routed netlist, the per-net delays and the clock insertion delays
+    # feed the crossing bounds of make cdc-routed
+    CLOCK_SINKS_OUT="$flow/clocks.json" \
     nextpnr-ecp5 $device --json "$flow/fib_top.json" --lpf constraints/fib_top.lpf \
       --seed "$(cat scripts/pnr/seed)" --placer static \
-      --report "$flow/pnr_report.json" --textcfg "$flow/fib_top.config" --log "$flow/pnr.log"
+      --post-route scripts/ooc/clock_sinks.py --detailed-timing-report \
+      --report "$flow/pnr_report.json" --write "$flow/routed.json" \
+      --textcfg "$flow/fib_top.config" --log "$flow/pnr.log"
     ;;
   *)
     echo "nextpnr.sh: unknown stage $stage" >&2
