@@ -13,6 +13,7 @@ TB_ARGS      ?= $(if $(filter full,$(TB_LENGTH)),$(TB_FULL_ARGS),$(TB_CI_ARGS)) 
 # it keeps, and every other module is found by name there
 TB_SOURCES := model/fib_model_pkg.sv tb/fib_tb_pkg.sv tb/usb_host_model.sv tb/rgmii_phy_model.sv \
               tb/sdram_model.sv tb/fib_tb.sv
+TB_JOBS    ?= 0
 TB_COMPILE := verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
               +libext+.sv --top-module fib_tb
 export TB_SOURCES
@@ -32,7 +33,7 @@ CI_TEST_TARGETS += test-tb
 
 # every unit with sources is tried first. Only when that build does not
 # elaborate is each unit tried alone, which takes a lint run per unit
-TB_BUILD_SIM = $(TB_COMPILE) --binary -O2 -j 0 $$(cat $(TB_BUILD)/units/units.txt) $(TB_EXTRA) $(TB_SOURCES) \
+TB_BUILD_SIM = $(TB_COMPILE) --binary -O2 -j $(TB_JOBS) $$(cat $(TB_BUILD)/units/units.txt) $(TB_EXTRA) $(TB_SOURCES) \
                -Mdir $(TB_BUILD)/sim -o fib_tb > $(TB_BUILD)/build.log 2>&1
 
 tb-units:
@@ -63,20 +64,12 @@ tb-build: tb-units
 	  [ -x $(TB_BUILD)/sim/fib_tb ] && mv $(TB_BUILD)/sim/inputs.new $(TB_BUILD)/sim/inputs; \
 	fi; true
 
-# four-state start-up in icarus
+# four-state start-up in icarus, on the yosys translation of the units that
+# the testbench built. The verdict goes to x.log for the summary, so a
+# failure does not stop the recipe
 
 tb-x: tb-build
-	@mkdir -p $(TB_BUILD)/x
-	@if iverilog -g2012 -o $(TB_BUILD)/x/fib_tb_x.vvp -s fib_tb_x \
-	    $$(sed 's/-G\([A-Z]*\)_PRESENT/-Pfib_tb_x.\1_PRESENT/g; s| tb/core_probe.sv||' $(TB_BUILD)/units/units.txt) \
-	    -Y .sv $(TB_EXTRA) tb/fib_tb_x.sv > $(TB_BUILD)/x/build.log 2>&1; then \
-	  timeout 300 vvp -n $(TB_BUILD)/x/fib_tb_x.vvp > $(TB_BUILD)/x.log 2>&1 \
-	    || grep -q '^FAIL four_state' $(TB_BUILD)/x.log \
-	    || echo "FAIL four_state: the icarus run stopped, see $(TB_BUILD)/x.log" >> $(TB_BUILD)/x.log; \
-	else \
-	  echo "FAIL four_state: not run, icarus does not compile $$(grep -E '(error|sorry):' $(TB_BUILD)/x/build.log \
-	    | grep -oE '^[^:]+[.]sv' | sort -u | tr '\n' ' ')(see $(TB_BUILD)/x/build.log)" > $(TB_BUILD)/x.log; \
-	fi
+	@$(XSTATE_RUN) $(XSTATE)/tb $(TB_BUILD)/units/units.txt $(TB_BUILD)/x.log $(TB_EXTRA) > /dev/null || true
 
 test-tb: tb-build tb-x
 	@start=$$(date +%s); rm -f $(TB_BUILD)/sim.log; \
@@ -96,12 +89,12 @@ test-tb-full:
 TB_PLANT_ARGS := +frames=20 +generator_cycles=5000 +flap_flows=16 +oversub_frames=12 +time_limit_ms=80 +latency_fault_ok
 
 test-tb-planted: tb-build
-	@TB_COMPILE="$(TB_COMPILE)" TB_SOURCES="$(TB_SOURCES)" tb/plant.sh $(TB_BUILD) +seed=$(TB_SEED) $(TB_PLANT_ARGS)
+	@TB_COMPILE="$(TB_COMPILE)" TB_SOURCES="$(TB_SOURCES)" TB_JOBS="$(TB_JOBS)" tb/plant.sh $(TB_BUILD) +seed=$(TB_SEED) $(TB_PLANT_ARGS)
 
 # line coverage of the rtl over the full-length run, outside ci
 coverage-tb: tb-build
 	@mkdir -p $(TB_BUILD)/coverage
-	$(TB_COMPILE) --binary -O2 -j 0 --coverage-line $$(cat $(TB_BUILD)/units/units.txt) $(TB_EXTRA) $(TB_SOURCES) \
+	$(TB_COMPILE) --binary -O2 -j $(TB_JOBS) --coverage-line $$(cat $(TB_BUILD)/units/units.txt) $(TB_EXTRA) $(TB_SOURCES) \
 	  -Mdir $(TB_BUILD)/coverage -o fib_tb > $(TB_BUILD)/coverage/build.log 2>&1
 	$(TB_BUILD)/coverage/fib_tb +seed=$(TB_SEED) $(TB_FULL_ARGS) +latency_fault_ok $(TB_MARK) \
 	  +verilator+coverage+file+$(TB_BUILD)/coverage/coverage.dat > $(TB_BUILD)/coverage/run.log 2>&1; true

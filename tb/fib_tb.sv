@@ -625,9 +625,15 @@ module fib_tb #(
 
   always @(negedge dut.rst_core_n) core_resets++;
 
+  // end of the table clear, for the record only
+  longint busy_fall = -1;
+
+  always @(negedge dut.commit_busy) busy_fall = cycle;
+
   // results, keys and frames at every core edge
-  longint reset_results = 0;
-  longint reset_keys    = 0;
+  longint reset_results      = 0;
+  longint reset_keys         = 0;
+  longint group_down_results = 0;
 
   always @(posedge dut.clk_core) begin
     flight_s entry;
@@ -652,6 +658,7 @@ module fib_tb #(
           captured.push_back(result_record(dut.res[pipe], dut.cycle_count[31:0]));
         if (dut.res_valid[pipe] && dut.res[pipe].source == SRC_REPLAY)
           replay_results[int'(dut.res[pipe].tag)] = result_record(dut.res[pipe], dut.cycle_count[31:0]);
+        if (dut.res_valid[pipe] && dut.res[pipe].reason == REASON_GROUP_DOWN) group_down_results++;
         if (dut.res_valid[pipe]) begin
           while (flight[pipe].size() != 0 && flight[pipe][0].cycle + L < cycle) begin
             fail("lookup_latency", $sformatf("pipe %0d key of cycle %0d (%s) gave no result at cycle %0d",
@@ -2441,28 +2448,87 @@ module fib_tb #(
                  $sformatf("%0d traffic checks failed across the unplug", failures(traffic_checks) - failed_before)));
   endtask
 
-  // core reset alone, or the board reset pin
+  // core reset alone, or the board reset pin. Either is followed by the
+  // table clear, which MGR_STATUS must show for its specified length
+  localparam int CLEAR_CYCLES = 40960;
+  localparam int CLEAR_EARLY  = 16;
+  localparam int CLEAR_MARGIN = 256;
+
+  // the result word that most lookups of an image end on
+  function automatic int busiest_result(fib_image image);
+    int    uses [int];
+    int    best = -1;
+    key_t  key;
+    walk_s walk;
+    for (int index = 0; index < 400; index++) begin
+      key      = '0;
+      key.ipv6 = random.chance(30);
+      key.dst  = random_destination(key.ipv6);
+      walk     = fib_walk(image, key);
+      if (walk.result_index < 0 || !image.result[walk.result_index][8]) continue;
+      uses[walk.result_index] = uses.exists(walk.result_index) ? uses[walk.result_index] + 1 : 1;
+      if (best < 0 || uses[walk.result_index] > uses[best]) best = walk.result_index;
+    end
+    return best;
+  endfunction
+
+  // slots hit by the first generator keys of every pipe
+  function automatic void generator_slots(fib_image image, int limit, ref int slots [$]);
+    bit [63:0] state;
+    lookup_s   outcome;
+    slots.delete();
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      state = generator_start(gen_seed, pipe);
+      for (longint index = 0; index < gen_taken[pipe] && index < 64; index++) begin
+        outcome = fib_lookup(image, generator_key(state, gen_mode, 32'(index), 32'h0));
+        if (outcome.forwarded && slots.size() < limit && !(outcome.slot inside {slots})) slots.push_back(outcome.slot);
+        state = xorshift64(state);
+      end
+    end
+  endfunction
+
+  // the model takes the commands that waited for the clear
+  function automatic void end_clear();
+    command_s waiting [$] = device.held;
+    device.held.delete();
+    device.commit_window = 0;
+    foreach (waiting[index])
+      device.stage(waiting[index].table_id, waiting[index].level, waiting[index].address, waiting[index].data);
+  endfunction
+
   task automatic reset_core_phase(string check, bit pin);
     int          failed_before;
     int          ticket [$];
-    logic [15:0] address [$] = '{REG_SCRATCH, REG_CONTROL, REG_MGR_STATUS, REG_ECC_INJECT0, REG_LAT_EXPECT,
-                                 REG_GEN_CONTROL, REG_TBL_DATA0, REG_CYCLE_LO};
-    logic [31:0] expected [$] = '{32'h0, 32'hF, 32'h4, 32'h0, 32'(L), 32'h0, 32'h0, 32'h0};
+    logic [15:0] address [$] = '{REG_SCRATCH, REG_HIT_STATUS, REG_CONTROL, REG_MGR_STATUS, REG_ECC_INJECT0,
+                                 REG_LAT_EXPECT, REG_GEN_CONTROL, REG_TBL_DATA0, REG_ECC_CORRECTED, REG_ECC_UNCORRECT,
+                                 REG_ECC_LAST, REG_LAT_COUNT, REG_LAT_ERRORS, REG_GEN_COUNT_LO, REG_CYCLE_LO};
+    logic [31:0] expected [$] = '{32'h0, 32'h2, 32'hF, 32'h6, 32'h0, 32'(L), 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                                  32'h0, 32'h0, 32'h0, 32'h0};
+    logic [15:0] counters [$] = '{REG_ECC_CORRECTED, REG_ECC_UNCORRECT, REG_ECC_LAST, REG_LAT_COUNT, REG_LAT_ERRORS,
+                                  REG_GEN_COUNT_LO};
     logic [31:0] value;
-    bit [63:0]   root [2];
+    logic [35:0] counts [int];
+    string       readings = "";
     fib_image    keep;
-    int          count;
+    command_s    commands [$];
+    command_s    states [$];
+    key_t        key;
+    int          slots [$];
+    int          result_index;
+    int          gap_percent;
     bit          waiting;
+    bit          done;
     bit          ok;
     realtime     start;
     longint      release_cycle;
     longint      first_request;
+    longint      clear_end;
     longint      misses_before;
+    longint      down_before;
     int          resets_before;
     int          first_id = next_frame_id;
 
     failed_before = failures(traffic_checks);
-    root   = device.bank[device.epoch].root;
     keep   = device.active_image().copy();
     lookup_check = check;
     if (present[UNIT_PORTS]) begin
@@ -2479,11 +2545,21 @@ module fib_tb #(
     reg_read(REG_SCRATCH, value);
     wait_us(20);
 
+    // counters the reset must clear, and slots that have hits
+    foreach (counters[index]) begin
+      reg_read(counters[index], value);
+      readings = {readings, $sformatf(" %h", value)};
+    end
+    note(check, {"ECC_CORRECTED, ECC_UNCORRECTABLE, ECC_LAST, LAT_COUNT, LAT_ERRORS and GEN_COUNT_LO before the reset:",
+                 readings});
+    if (present[UNIT_TEST]) generator_slots(keep, 32, slots);
+
     // every frame still inside may be lost, the ports stay down until their clocks are clean
     mark_in_flight(4'hF);
     reset_results = 0;
     reset_keys    = 0;
     resets_before = core_resets;
+    gap_percent   = usb.gap_percent;
     if (pin) begin
       tx_disturbed = 1'b1;
       reset_n = 1'b0;
@@ -2493,19 +2569,25 @@ module fib_tb #(
       wait_us(1.5);
       reset_n = 1'b1;
     end else begin
+      // no gaps on the usb fifo, so that the first read reaches the bridge
+      // before the reset stops it and waits there for the release
+      usb.gap_percent = 0;
       reg_write(REG_RESET, 32'h1);
       foreach (address[index]) ticket.push_back(usb.request_read(address[index]));
     end
     start = $realtime;
     while (dut.rst_core_n && $realtime - start < 20us) #1;
     void'(verify(check, !dut.rst_core_n, "the core reset was not asserted"));
-    device_reset(device);
+
+    // the model starts from its reset image and holds what is staged during the clear
+    device = new();
+    device.commit_window = 1;
     data_known = 1'b0;
     for (int pipe = 0; pipe < 4; pipe++) gen_armed[pipe] = 1'b0;
     seq_restart = '{default: 1'b1};
     if (pin) usb.hold = 1'b0;
 
-    // the first command after the release, when one is waiting for it
+    // the first command after the release
     start = $realtime;
     while (!dut.rst_core_n && $realtime - start < 100us) @(posedge dut.clk_core or posedge dut.rst_core_n);
     if (!dut.rst_core_n) begin
@@ -2522,24 +2604,30 @@ module fib_tb #(
       #0.1;
       if (dut.host.bus_valid && dut.host.bus_ready) first_request = cycle - release_cycle;
     end
-    note(check, $sformatf("first register request taken in core cycle %0d after the release", first_request));
-    if (waiting)
+    usb.gap_percent = gap_percent;
+    if (waiting) begin
+      note(check, $sformatf("first register request taken in core cycle %0d after the release, a command was waiting",
+                            first_request));
       void'(verify(check, first_request >= 1 && first_request <= 2,
                    $sformatf("first register request taken %0d core cycles after the release", first_request)));
-    else
-      void'(verify(check, first_request >= 1, "no register request after the release"));
-    note(check, $sformatf("a command was %swaiting in the bridge at the release", waiting ? "" : "not "));
+    end else begin
+      note(check, $sformatf("first register request taken in core cycle %0d after the release, none was waiting",
+                            first_request));
+      if (pin) void'(verify(check, first_request >= 1, "no register request after the release"));
+      else fail(check, "no command was waiting in the bridge at the release, so the first cycle after it was not tested");
+    end
     wait_us(20);
     tx_disturbed = 1'b0;
     void'(verify(check, core_resets - resets_before == 1,
                  $sformatf("the core reset was asserted %0d times", core_resets - resets_before)));
+
+    // register state after the reset, inside the clear
     foreach (ticket[index]) begin
       usb.collect(ticket[index], 1'b1, value, ok);
       if (address[index] == REG_CYCLE_LO)
         void'(verify(check, ok && value < 2000, $sformatf("CYCLE_LO reads %0d just after the reset", value)));
-      else if (address[index] == REG_MGR_STATUS)
-        void'(verify(check, ok && value == 32'h4, $sformatf("MGR_STATUS reads %h after the reset", value)));
-      else if (present[UNIT_TEST] || !(address[index] inside {REG_LAT_EXPECT, REG_GEN_CONTROL}))
+      else if (present[UNIT_TEST] || !(address[index] inside {REG_HIT_STATUS, REG_LAT_EXPECT, REG_GEN_CONTROL,
+                                                              REG_LAT_COUNT, REG_LAT_ERRORS, REG_GEN_COUNT_LO}))
         void'(verify(check, ok && value == expected[index],
                      $sformatf("0x%04h reads %h after the reset, expected %h", address[index], value, expected[index])));
     end
@@ -2556,21 +2644,91 @@ module fib_tb #(
       void'(verify(check, results_total > misses_before, "no lookup after the reset"));
     end
 
-    // the core reset keeps the memories, so the roots alone bring the image
-    // back. What the board reset keeps is not specified, so the whole image is
-    // loaded again
-    if (pin) begin
-      device = new();
-      stage_image(keep, count);
+    // a command staged during the clear waits for its end. It rewrites the
+    // busiest result word of the image, which a clear that runs after it
+    // would leave at zero
+    result_index = busiest_result(keep);
+    if (result_index < 0) begin
+      fail("testbench", "no lookup of the image ends on a valid result word");
     end else begin
-      stage(make_command(TABLE_ROOT, 0, 0, 144'(root[0])));
-      stage(make_command(TABLE_ROOT, 0, 1, 144'(root[1])));
+      stage(make_command(TABLE_RESULT, 0, result_index, 144'(keep.result[result_index])));
+      reg_read(REG_MGR_STATUS, value);
+      void'(verify(check, value == 32'h0000_0102 && cycle - release_cycle < CLEAR_CYCLES,
+                   $sformatf("MGR_STATUS reads %h in core cycle %0d after the release with one command staged, expected 00000102",
+                             value, cycle - release_cycle)));
     end
-    commit(check, ok);
+
+    // end of the clear as MGR_STATUS shows it, polled back to back near the end
+    if (cycle < release_cycle + CLEAR_CYCLES - 400) cycles(int'(release_cycle + CLEAR_CYCLES - 400 - cycle));
+    done = 1'b0;
+    while (!done && cycle - release_cycle <= CLEAR_CYCLES + CLEAR_MARGIN) begin
+      reg_read(REG_MGR_STATUS, value);
+      if (!value[1]) done = 1'b1;
+      else void'(verify(check, value == 32'h0000_0102, $sformatf("MGR_STATUS reads %h during the clear", value)));
+    end
+    clear_end = cycle - release_cycle;
+    if (!done)
+      fail(check, $sformatf("the clear has not ended %0d core cycles after the release, MGR_STATUS %h", clear_end, value));
+    else
+      void'(verify(check, clear_end >= CLEAR_CYCLES - CLEAR_EARLY,
+                   $sformatf("MGR_STATUS shows the clear already over %0d core cycles after the release, %0d specified",
+                             clear_end, CLEAR_CYCLES)));
+    note(check, $sformatf("MGR_STATUS shows the clear over by core cycle %0d after the release, commit_busy fell in cycle %0d",
+                          clear_end, busy_fall - release_cycle));
+
+    // state after the clear, the waiting command applied
+    cycles(8);
+    reg_read(REG_MGR_STATUS, value);
+    void'(verify(check, value == 32'h4, $sformatf("MGR_STATUS reads %h after the clear", value)));
+    end_clear();
+    if (present[UNIT_TEST]) begin
+      read_hits(slots, counts);
+      foreach (slots[index])
+        void'(verify(check, counts.exists(slots[index]) && counts[slots[index]] == 0,
+                     $sformatf("slot %0d counts %0d after the reset", slots[index],
+                               counts.exists(slots[index]) ? counts[slots[index]] : 36'h0)));
+    end
+
+    // frames are held to account again once the ports are up
     if (present[UNIT_PORTS]) begin
       wait_ports_up(check, 4'hF, 3ms);
       wait_us(5);
       lossy = '{default: 1'b0};
+    end
+
+    // the image without its member states, which must all be down after the clear
+    fib_image_commands(device.shadow_image(), keep, commands);
+    foreach (commands[index])
+      if (commands[index].table_id == TABLE_MEMBER_STATE) states.push_back(commands[index]);
+      else stage(commands[index]);
+    commit(check, ok);
+    down_before = group_down_results;
+    if (present[UNIT_TEST]) begin
+      generator_enable(2);
+      wait_generator_start(ok);
+      cycles(500);
+      generator_disable();
+    end
+    void'(verify(check, group_down_results > down_before,
+                 "no lookup dropped for a down group before the member states were loaded"));
+    note(check, $sformatf("%0d commands reload the image, %0d of them member states, %0d lookups found every member down",
+                          commands.size() + 1, states.size(), group_down_results - down_before));
+
+    // member states, and the image is whole again
+    foreach (states[index]) stage(states[index]);
+    commit(check, ok);
+    for (int index = 0; index < 500; index++) begin
+      key       = '0;
+      key.ipv6  = random.chance(30);
+      key.dst   = random_destination(key.ipv6);
+      key.src   = {random.next(), random.next()};
+      key.sport = 16'(random.next());
+      if (fib_lookup(device.active_image(), key) != fib_lookup(keep, key))
+        fail("testbench", $sformatf("model device after the reload disagrees with the image before the reset for %s",
+                                    key_text(key)));
+    end
+
+    if (present[UNIT_PORTS]) begin
       wait_us(60);
       stop_background();
       settle();
@@ -2584,22 +2742,8 @@ module fib_tb #(
     end
     void'(verify(check, failures(traffic_checks) == failed_before,
                  $sformatf("%0d traffic checks failed across the reset", failures(traffic_checks) - failed_before)));
-
-    // whatever the reset left, the next phase starts from the image loaded afresh
-    if (!pin) resynchronize(keep);
     cycles(L + 10);
     lookup_check = "lookup_results";
-  endtask
-
-  task automatic resynchronize(fib_image image);
-    logic [31:0] status;
-    int          count;
-    bit          ok;
-    reg_read(REG_MGR_STATUS, status);
-    device = new();
-    device.epoch = int'(status[0]);
-    stage_image(image, count);
-    commit("testbench", ok);
   endtask
 
   // a planted run ends after the phase in which its check failed

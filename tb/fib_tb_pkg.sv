@@ -547,21 +547,6 @@ package fib_tb_pkg;
     return last + 1;
   endfunction
 
-  // the device after a core or board reset: memories kept, epoch and roots cleared
-  function automatic void device_reset(fib_device device);
-    device.epoch          = 0;
-    device.commit_window  = 0;
-    device.ecc_inject     = '0;
-    device.bank[0].root[0] = '0;
-    device.bank[0].root[1] = '0;
-    device.bank[1].root[0] = '0;
-    device.bank[1].root[1] = '0;
-    device.held.delete();
-    foreach (device.dirty_group[index]) device.dirty_group[index] = 0;
-    foreach (device.dirty_fine_row[index]) device.dirty_fine_row[index] = 0;
-    foreach (device.dirty_member_port[index]) device.dirty_member_port[index] = 0;
-  endfunction
-
   function automatic string key_text(key_t key);
     if (key.ipv6)
       return $sformatf("%h:%h:%h:%h:: src %0d seq %0d", key.dst[127:112], key.dst[111:96], key.dst[95:80],

@@ -17,7 +17,7 @@ while IFS=$'\t' read -r file expression check; do
     failed=$((failed + 1))
     continue
   fi
-  if ! $TB_COMPILE --binary -O2 -j 0 $(cat "$build/units/units.txt") "$dir/$(basename "$file")" $TB_SOURCES \
+  if ! $TB_COMPILE --binary -O2 -j "${TB_JOBS:-0}" $(cat "$build/units/units.txt") "$dir/$(basename "$file")" $TB_SOURCES \
        -Mdir "$dir/sim" -o fib_tb > "$dir/build.log" 2>&1; then
     echo "FAIL plant $index: the planted copy of $file does not build (see $dir/build.log)"
     failed=$((failed + 1))

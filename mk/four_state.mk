@@ -1,0 +1,10 @@
+XSTATE     := $(BUILD)/xstate
+XSTATE_RUN := scripts/xstate/run.sh
+
+.PHONY: four-state
+
+# the same run on every unit with sources, without the testbench build that
+# tb-x waits for
+four-state:
+	@tb/select_units.sh --candidates $(XSTATE)/units
+	@$(XSTATE_RUN) $(XSTATE)/alone $(XSTATE)/units/candidates.txt $(XSTATE)/alone/x.log $(TB_EXTRA)

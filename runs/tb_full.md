@@ -4,67 +4,72 @@ The full-length run drives all four ports, the generator and the replay path of
 `fib_top` with every unit built (core, ports, test unit, capture and SDRAM) and
 no stand-in cell. It was run with
 
-    make test-tb-full TB_SEED=1
+    make test-tb-full TB_JOBS=2
 
 which builds `build/tb/sim/fib_tb` and runs it with `+frames=400
 +generator_cycles=200000 +flap_flows=128 +oversub_frames=200`. The simulation
-covers 22.9 ms of board time and took 172 s of wall time, after a build of about
-two minutes (Verilator 5.046, `-O2`, 15 compile jobs). The CI length (`make
-test-tb`) covers 11.8 ms in 93 s of simulation and takes 3 min 40 s with the
-build; it ends with 27 passed and 3 failed (`reset_core`, `reset_pin`,
-`four_state`).
+covers 23.4 ms of board time in 297 s of wall time, after a build of 11 min
+with two compile jobs (Verilator 5.046, `-O2`). The CI length was run with
+
+    make test-tb TB_JOBS=1
+
+and covers 12.3 ms in 143 s. Both use the default seed 1. Other runs shared
+the machine, so both wall times are longer than on an idle one. Both runs end
+with 30 passed and 0 failed. The hit-counter file of the test unit changed
+between the two builds, so the CI-length run is on a slightly newer RTL.
 
 ## Results
 
-25 of 30 checks pass. The figures below are taken from `build/tb/sim.log`.
-
 | Check | Result | Figure |
 |---|---|---|
-| `lookup_results` | pass | 964,403 results checked, each equal to the model (those after the core reset count under `reset_core`) |
+| `lookup_results` | pass | 971,547 results checked, each equal to the model (those of the reset phases count under `reset_core` and `reset_pin`) |
 | `lookup_latency` | pass | every result 84 core cycles after its key |
 | `generator_rate` | pass | 800,060 keys in 200,015 core cycles, 4.000 a cycle, 200.0 M lookups/s |
 | `hit_counters` | pass | 203 slots read, 188 with hits, every count equal to the model |
 | `port_egress` | pass | 1,600 frames in the traffic phase, every one on its result's port |
 | `oversubscription` | pass | 800 frames offered to one port, 307 delivered, 492 admit drops, 1 ingress overflow, port busy 99.2% |
-| `member_flap` | pass | 39 of 128 flows on the member taken down, 43 frames moved, none back on it, none moved on its return |
+| `member_flap` | pass | 39 of 128 flows on the member taken down, 43 frames moved, none moved on its return |
 | `commit_in_traffic` | pass | 59,100 lookups around the flip, both epochs seen |
 | `capture`, `replay` | pass | 32 ring records and 16 replay results read back from the SDRAM |
-| `reset_core` | fail | `MGR_STATUS` reads `0x00000006` after the reset, 2,142 lookups find no route where the model finds one |
-| `reset_pin` | fail | `MGR_STATUS` reads `0x00000006` after the reset |
-| `reset_sdram`, `sdram_pins` | fail | REFRESH 34 ns after `RESET[2]` asserted the SDRAM domain reset, with `CKE` high again |
-| `four_state` | fail | Icarus does not compile 15 of the RTL files |
+| `reset_core` | pass | first request in core cycle 1 after the release, clear over by cycle 40,989 as `MGR_STATUS` shows it, 2,073 lookups with every member down |
+| `reset_pin` | pass | clear over by cycle 40,983, 2,074 lookups with every member down |
+| `reset_sdram`, `sdram_pins` | pass | no command during the power-up wait in this run |
+| `four_state` | pass | every control output known from the end of its domain reset, 6,000 core cycles |
 
-The line coverage of `rtl/` over the same run, built with `--coverage-line`
-(`make coverage-tb`), is 2,332 of 2,411 lines, 96.7%, against the 90% target.
-The least covered file is `fib_secded_decoder.sv` (10 of 33 lines).
+The line coverage of `rtl/` over a full-length run with the same arguments,
+built with `--coverage-line` by
 
-## Failures and their causes
+    make coverage-tb TB_JOBS=1
 
-The update manager clears every table after the core reset (`MODE_CLEAR` in
-`fib_update_manager.sv`) and reports the commit window open while it does, so
-`MGR_STATUS` reads `0x6` instead of `0x4`. The lookup specification (section
-Resets) keeps the memory contents over a core reset, so the testbench reloads
-only the roots, and every lookup after the reset finds no route where the model
-finds one. These mismatches are counted against `reset_core`, and the image is
-loaded again before the next phase. The board reset shows the same status. The testbench loads the
-whole image again after it, because the specification does not say what the
-board reset keeps.
+is 2,468 of 2,543 lines, 97.1%, against the 90% target. That run ends with 29
+passed and 0 failed (the four-state check is not part of it). The least covered
+files are `fib_secded_decoder.sv` (10 of 33 lines) and `fib_rgmii_rx.sv` (54
+of 62).
 
-`RESET[2]` held the SDRAM domain in reset from 17,650.660 to 17,650.995 us.
-The SDRAM model saw `CKE` low at one edge and then high again, and a REFRESH at
-17,650.694 us, while the domain was still in reset. The controller must keep
-the pins idle in reset and then wait 100 us with no command after `CKE` rises
-(SDRAM controller document, section Controller). The run repeats it with seed
-1, but 42 shorter runs with the reset moved across a refresh period, with and
-without capture and replay before it, did not show it.
+## Core and board resets
 
-Icarus 13 rejects constructs in the host, core, port and SDRAM sources (struct
-assignment patterns, packed array parameters, `automatic` in loops), so the
-four-state start-up is not run.
+The manager clears every table, its mirror and its live copy after the core
+reset is released, which takes 40,960 core cycles (lookup specification,
+section Resets). The testbench used to expect `MGR_STATUS` at `0x4` after the
+reset and reloaded only the two roots, so every lookup after the reset found no
+route where the model found one. The model now restarts from its reset image
+and holds what is staged until the clear ends, and the testbench reloads the
+whole image in two commits.
+
+    NOTE reset_core: first register request taken in core cycle 1 after the release,  a command was waiting in the bridge
+    NOTE reset_core: MGR_STATUS shows the clear over by core cycle 40989 after the release, commit_busy fell in cycle 40960
+    NOTE reset_core: 1680 commands reload the image, 356 of them member states, 2073 lookups found every member down
+
+| Run | `reset_core` | `reset_pin` | Checks passed |
+|---|---|---|---|
+| CI length, before | fail, `MGR_STATUS` reads `0x6` after the reset | fail, the same | 27 of 30 |
+| full length, before | fail, 2,142 lookups find no route | fail, `MGR_STATUS` reads `0x6` | 25 of 30 |
+| CI length, after | pass, 10,909 observations | pass, 11,025 | 30 of 30 |
+| full length, after | pass, 10,953 | pass, 11,045 | 30 of 30 |
 
 ## Planted faults
 
-`make test-tb-planted` builds the testbench on three faulty copies of RTL files
+`make test-tb-planted` builds the testbench on faulty copies of RTL files
 and requires each to fail its named check.
 
 | Fault | File | Caught by |
@@ -72,9 +77,28 @@ and requires each to fail its named check.
 | fine search boundary `<=` made `<` | `fib_resolver.sv` | `lookup_results`, 138 results |
 | destination bytes inverted in header extraction | `fib_port_rx.sv` | `port_keys`, every port key |
 | both live-word bypass paths of the manager removed | `fib_update_manager.sv` | `state_write_bypass`, 19 live words |
+| live table left out of the reset clear | `fib_update_manager.sv` | `reset_core`, 2,268 lookups forwarded with every member down in the model |
+| reset clear ended after half the member-port table | `fib_update_manager.sv` | `reset_core`, the clear over 40,587 core cycles after the release |
 
 Removing only the newest-write bypass path was not caught: the back-to-back
-state writes of the test end with the right masks without it.
+state writes of the test end with the right masks without it. The first three
+rows come from the earlier run of the target. The last two were built and run
+alone, with the commands of `tb/plant.sh`, and the whole target was not run
+again.
+
+## Open points
+
+The SDRAM REFRESH before the power-up wait after an SDRAM-domain reset did not
+show in these runs, but the controller was not changed, so the fault is still
+open and stays listed. The seed-1 run of the earlier layout showed it at
+17,650.694 us.
+
+`ECC_CORRECTED`, `ECC_UNCORRECTABLE` and `ECC_LAST` read zero before both
+resets, so their clear is not shown by these runs. After the board reset the
+bridge starts empty, so no request can be taken in the first cycle after the
+release, and the check only requires that none is taken during the reset.
+Frames sent while the ports are held after a core reset (about 1 ms) may be
+lost, and 1,288 were.
 
 ## Not checked
 

@@ -44,6 +44,28 @@ A reset or an unplug makes the frames inside the affected part free to be
 lost, but never changed, duplicated, reordered or sent to another port. Frames
 sent once the part is back must all arrive.
 
+## Core and board resets
+
+After a core reset or the board reset the model restarts from its reset image,
+in which every table is zero, and holds the commands staged until the table
+clear ends. The registers read right after the release must show their reset
+values, with `MGR_STATUS` at `0x6` and `HIT_STATUS` at `0x2`, and every lookup
+must miss. A result word staged during the clear must wait for its end and
+survive it. `MGR_STATUS` is polled back to back near the end of the clear,
+and bit 1 must clear between 40,944 and 41,216 core cycles after the release.
+These are the specified 40,960 cycles, less 16 for where the count starts and
+plus 256 for the polling over the bridge. A longer clear fails the check.
+
+The image is then loaded again in two commits. After the first, which leaves
+out the member states, every routed lookup must drop for a down group. After
+the second the results must equal the model again.
+
+For the core reset the USB FIFO runs without gaps around the `RESET` write, so
+that a read waits in the bridge at the release. It must be taken in the first
+or second core cycle after it, and a run in which no read waits fails the
+check. The board reset clears the bridge, so there the first request only has
+to come after the release.
+
 ## Units not yet built
 
 `fib_top` ties off absent units with `CORE_PRESENT`, `PORTS_PRESENT`,
@@ -63,13 +85,15 @@ stand-in cells for development; every check of such a run fails.
 | `make test-tb-planted` | the faults of `plants.txt` planted one at a time, each must fail its check | no |
 | `make coverage-tb` | full length with `--coverage-line`, line coverage of `rtl/` against the 90% target | no |
 
-`TB_SEED` sets the seed. Each target ends with `N passed, N failed` and exits
+`TB_SEED` sets the seed and `TB_JOBS` the compile jobs (0, the default, uses
+every core). Each target ends with `N passed, N failed` and exits
 non-zero on any failure. The runs pass `+latency_fault_ok`, which stops the
 latency monitor from ending the simulation at the wrong latencies that the
 `LAT_EXPECT` check makes on purpose; the testbench checks every latency itself.
 
-The four-state run (`fib_tb_x.sv`, Icarus) watches every control output for
-unknown values from 2 us after the core reset is released, for 20 us.
+The four-state run (`fib_tb_x.sv`, Icarus) simulates the Yosys translation of the
+RTL, not the source text, and checks every output pin from the clock edge that ends
+its domain's reset, for 6,000 core cycles with idle inputs (`scripts/xstate/README.md`).
 
 For debugging, `+phases=a,b` runs only the named phases after the table load,
 `+usb_trace`, `+sdram_trace` and `+live_trace` print the host bytes, the SDRAM
