@@ -62,7 +62,8 @@ pack-check: pin-check
 
 # place, route and bitstream, outside ci
 $(FLOW)/pnr.stamp: flow-force
-	$(call content_stamp,nextpnr-ecp5 --version 2>&1,$(FLOW)/fib_top.json $(FLOW_LPF) scripts/pnr/nextpnr.sh scripts/pnr/seed)
+	$(call content_stamp,nextpnr-ecp5 --version 2>&1,$(FLOW)/fib_top.json $(FLOW_LPF) scripts/pnr/nextpnr.sh scripts/pnr/seed \
+	  scripts/pnr/floorplan.py scripts/ooc/clock_sinks.py)
 
 $(FLOW)/fib_top.config: $(FLOW)/pnr.stamp
 	/usr/bin/time -f '%e s elapsed, %M KB' -o $(FLOW)/pnr.time scripts/pnr/nextpnr.sh route $(FLOW)

@@ -39,7 +39,10 @@ module fib_port_fifo #(
   endfunction
 
   logic [WORDS-1:0][WORD_WIDTH-1:0] entry_words;
+  // a narrow entry leaves the top of the block word unread
+  // verilator lint_off UNUSEDSIGNAL
   logic [WORD_WIDTH-1:0]            block_data;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign entry_words = (WORDS * WORD_WIDTH)'(write_data);
 
