@@ -60,9 +60,14 @@ $(FLOW)/pack.done: $(FLOW)/pack.stamp
 pack-check: pin-check
 	@$(MAKE) --no-print-directory $(FLOW)/pack.done
 
-# place, route and bitstream, outside ci
+# place, route and bitstream, outside ci. PNR_OPTIONS is for a run that must
+# report a routed design which misses timing (--timing-allow-fail), never for
+# a release
+PNR_OPTIONS ?=
+export PNR_OPTIONS
+
 $(FLOW)/pnr.stamp: flow-force
-	$(call content_stamp,nextpnr-ecp5 --version 2>&1,$(FLOW)/fib_top.json $(FLOW_LPF) scripts/pnr/nextpnr.sh scripts/pnr/seed \
+	$(call content_stamp,nextpnr-ecp5 --version 2>&1; echo $(PNR_OPTIONS),$(FLOW)/fib_top.json $(FLOW_LPF) scripts/pnr/nextpnr.sh scripts/pnr/seed \
 	  scripts/pnr/floorplan.py scripts/ooc/clock_sinks.py)
 
 $(FLOW)/fib_top.config: $(FLOW)/pnr.stamp

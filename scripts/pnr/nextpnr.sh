@@ -18,7 +18,7 @@ case $stage in
       --seed "$(cat scripts/pnr/seed)" --placer static --pre-place scripts/pnr/floorplan.py \
       --post-route scripts/ooc/clock_sinks.py --detailed-timing-report \
       --report "$flow/pnr_report.json" --write "$flow/routed.json" \
-      --textcfg "$flow/fib_top.config" --log "$flow/pnr.log"
+      --textcfg "$flow/fib_top.config" --log "$flow/pnr.log" ${PNR_OPTIONS:-}
     ;;
   *)
     echo "nextpnr.sh: unknown stage $stage" >&2
