@@ -1,4 +1,4 @@
-# Whole-design place and route, first attempts
+# Whole-design place and route
 
 The whole design (four trie pipes, two node banks, four resolvers, the manager, four
 RGMII ports, capture, replay and SDRAM, the test unit and the host bridge) was
@@ -86,6 +86,103 @@ Commands, from a clean clone of `87c5ca2`:
     python3 scripts/pnr/placement_map.py placed.json runs/full_pnr.png
 
 The last two give the placement picture from the same seed and placer.
+
+## Second round: area, mapping, placer and router
+
+Run E was taken further on its own placement, and the netlist was cut where LUT sites were
+spent on storage. Every run below used nextpnr-0.11.1 with `--85k --package CABGA554
+--speed 7 --seed 1 --timing-allow-fail`, side by side on one machine, each from a clean
+export of the commit named. "Synth" names the `synth_ecp5` options.
+
+| Run | Commit | Synth | Placer, router | Outcome |
+|---|---|---|---|---|
+| F | `87c5ca2` | default | heap | "Unable to find legal placement" for a flip-flop of the SDRAM key shift register, also with `--placer-heap-no-ctrl-set` and with a larger cell timeout |
+| G | `87c5ca2` | `-nowidelut` | static, router1 | placed; router1 came down from 301,087 to 66,507 arcs left after 5,125 s and was still going (see N) |
+| H | run E placement | default | router2 | 106,143 overused wires at iteration 1, 22,074 at 9, then rising to 28,045 at 14 |
+| I | run E placement | default | router2 `--router2-alt-weights` | falls every iteration but slowly: 66,668, then 20,917 at 20 and 16,536 at 79 |
+| J | `87c5ca2` | default | static `--no-tmdriv`, router2 | 97,428 at iteration 1, 21,245 at 8, 24,618 at 11 |
+| K | `6978581` | `-nowidelut` | static, router1 and router2 | router2 27,026 at iteration 8 and 29,159 at 11; heap fails as in F |
+| L | `6ac9ef6` | `-nowidelut` | static, router2 and alt weights | 31,485 at iteration 9 and 30,840 at 14 |
+| M | `6ac9ef6` | `-nowidelut` | static with the node-bank floorplan, router1 and router2 | router2 28,673 at iteration 8 |
+
+Run H was started with `--router2-heatmap`. Its overuse at iteration 4 lies over the whole
+die, with the densest part in the right half between rows 40 and 71 (columns 72 to 119),
+three to five times the overuse at the edges. That region holds most of resolvers 1 to 3,
+the pair tables and much of port 3. Per net, the worst were the core and transmit resets
+(5,636 and 3,008 asynchronous reset pins), the port key-valid lines and the read pointers of
+the ports' distributed-RAM key FIFOs.
+
+### Netlist changes
+
+| Figure | Run E | K (`6978581`) | L and M (`6ac9ef6`) |
+|---|---|---|---|
+| LUT4 (logic) | 44,594 | 43,715 | 44,980 |
+| CCU2C | 5,048 | 5,039 | 5,065 |
+| TRELLIS_DPR16X4 | 1,197 | 1,025 | 421 |
+| Flip-flops | 58,508 | 60,092 | 62,735 |
+| DP16KD | 180 | 180 | 192 |
+| nextpnr TRELLIS_COMB | 64,802 (77%) | 62,865 (75%) | 60,566 (72%) |
+| nextpnr TRELLIS_FF | 58,399 (69%) | 59,983 (71%) | 62,626 (74%) |
+
+A distributed RAM of 16 x 4 bits takes four RAM LUTs and two LUT sites of its write port,
+and the packer counted about 8.4 COMB cells for each in run E, so the 1,197 of them held
+about a sixth of all LUT sites. `6978581` builds delay lines of three words or fewer in
+flip-flops, and `6ac9ef6` moves the three clock-crossing FIFOs of every port into block RAM,
+the key as ten 36-bit words (`runs/ooc_port.md`). Together they freed 4,236 LUT sites
+for 4,227 flip-flops and 12 block RAMs.
+
+Wide-LUT muxes were also turned off (`-nowidelut`), because they bind LUT pairs to one
+slice. On the netlist of run E the placed estimate of `clk_core` rose from 37.1 to 54.2 MHz,
+`clk_sdram` from 61.2 to 82.2 MHz and the receive clocks to 83.7 to 113.2 MHz, while
+`clk_core2x` fell from 52.0 to 42.3 MHz. The classic mapper (`abc -lut 4` or `-lut 4:7` in
+place of ABC9) was tried once and gave more cells (49,590 LUT4 against 43,931), so it was
+not used.
+
+### Floorplan
+
+Run L spread each pipe's cells over the whole width of the die (the 5th to 95th
+percentile of pipe 0 ran from column 5 to 110 in run E), because the node-bank blocks were
+scattered over all four block-RAM rows. `scripts/pnr/floorplan.py` now fixes the blocks of
+each node bank along one row (bank 0 on row 22, bank 1 on row 70), level 2 at the left and
+the result array at the right, and leaves the rest to the placer. On the same netlist this
+raised the placed estimates:
+
+| Clock | Target | L | M, floorplan |
+|---|---|---|---|
+| `clk_core` | 50 MHz | 50.10 MHz | 54.23 MHz |
+| `clk_core2x` | 100 MHz | 48.08 MHz | 62.06 MHz |
+| `clk_tx` | 125 MHz | 78.94 MHz | 72.96 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 107.17, 84.13, 116.00, 130.43 MHz | 70.89, 87.66, 119.95, 109.87 MHz |
+| `clk_sdram` | 100 MHz | 73.23 MHz | 109.97 MHz |
+| `clk_usb` | 60 MHz | 100.53 MHz | 98.07 MHz |
+
+The floorplan and `-nowidelut` are now the flow of `make pnr`.
+
+### Cause
+
+Every variant leaves the router with about 16,000 to 30,000 overused wires, a little over 1%
+of the 1.3 to 1.4 million wires in use, and none converges. Cutting 4,236 LUT sites did not
+lower that floor, because the same changes added flip-flops and 12 block RAMs, so the
+placement is as full as before (flip-flops 74%, block RAMs 92%). The placer fills every logic
+tile, and the overuse follows the density rather than a few nets. Routing is therefore
+expected to finish only once the placed design leaves free tiles, which needs the trie walk
+state (about 24,000 flip-flops that mostly wait three cycles for each node read) and the
+2R1W wrappers' write-side copies (about 4,400 flip-flops loaded with the same word in every
+memory of a bank) taken out, and the resolvers kept apart from the ports on the right half.
+
+Commands, for run M (the others differ as the table says):
+
+    git archive 6ac9ef6 | tar -x -C src && cd src
+    sed -i 's/synth_ecp5 -top/synth_ecp5 -nowidelut -top/' scripts/synth/synth.tcl
+    make synth
+    FLOORPLAN_OUT=floorplan.txt nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+      --json build/flow/fib_top.json --lpf constraints/fib_top.lpf --seed 1 --timing-allow-fail \
+      --placer static --pre-place scripts/pnr/floorplan.py --router router2 \
+      --report report.json --detailed-timing-report --write routed.json --log pnr.log
+
+The same command with `--no-route --write placed.json` in place of the router options gives
+run M's placement, from which `runs/full_pnr_floorplan.png` (`scripts/pnr/placement_map.py`)
+and the unit table of `doc/floorplan.rst` (`scripts/pnr/unit_regions.py`) were made.
 
 ## Not checked
 
