@@ -76,8 +76,8 @@ of ``runs/gating_run.md``, applied to the whole design.
 Crossings
 ---------
 
-The tables list every crossing of the tree at commit f285255 with the two fixes
-under Findings, from ``build/cdc/flow/inventory.json``. A port row stands for the
+The tables list every crossing of the tree at commit 8db4651, from
+``build/cdc/flow/inventory.json``. A port row stands for the
 four ports, with ``clk_rx`` the port's receive clock. A register count of a FIFO
 row counts the destination registers that read the memory. The bound is the
 routed limit of the kind, from the periods 20 ns (``clk_core``), 10 ns
@@ -441,7 +441,7 @@ Routed check).
    * - gray pointer
      - 263
    * - FIFO storage
-     - 1,884
+     - 212
    * - handshake
      - 1,152
    * - reset synchronizer
@@ -453,7 +453,7 @@ Routed check).
    * - unsynchronized
      - 0
    * - total
-     - 13,277
+     - 11,605
 
 Structural check
 ----------------
@@ -564,9 +564,9 @@ case named ``source.variant`` checks ``source.sv`` with the waiver file
      - a waived crossing arriving at 3.2 ns and at 8.4 ns into ``clk_tx``
      - pass, fail
 
-On the tree of the Crossings tables the design check passes with 13,277
-registers in 329 groups and none unsynchronized, and the 25 cases give the
-expected result.
+On the tree of the Crossings tables the design check passes with 11,605
+registers in 328 groups and none unsynchronized, and the 25 cases give the
+expected result (``make test-cdc`` in CI at commit ``8db4651``).
 
 Waivers
 -------
