@@ -2,21 +2,16 @@
 
 The full-length run drives all four ports, the generator and the replay path of
 `fib_top` with every unit built (core, ports, test unit, capture and SDRAM) and
-no stand-in cell. It was run with
+no stand-in cell. It was run on a clean clone of commit `8db4651` with
 
-    make test-tb-full TB_JOBS=2
+    make test-tb-full BUILD=build/full
 
-which builds `build/tb/sim/fib_tb` and runs it with `+frames=400
-+generator_cycles=200000 +flap_flows=128 +oversub_frames=200`. The simulation
-covers 23.4 ms of board time in 297 s of wall time, after a build of 11 min
-with two compile jobs (Verilator 5.046, `-O2`). The CI length was run with
-
-    make test-tb TB_JOBS=1
-
-and covers 12.3 ms in 143 s. Both use the default seed 1. Other runs shared
-the machine, so both wall times are longer than on an idle one. Both runs end
-with 30 passed and 0 failed. The hit-counter file of the test unit changed
-between the two builds, so the CI-length run is on a slightly newer RTL.
+which builds the testbench and runs it with `+frames=400 +generator_cycles=200000
++flap_flows=128 +oversub_frames=200`. The simulation covers 23.4 ms of board time
+(1,167,644 core cycles) in 230 s, and the whole target took 602 s with the build
+(Verilator 5.046, `-O2`), while other runs shared the machine. The CI length runs in
+CI (`make test-tb`). Both use the default seed 1 and end with 30 passed
+and 0 failed.
 
 ## Results
 
@@ -37,9 +32,9 @@ between the two builds, so the CI-length run is on a slightly newer RTL.
 | `four_state` | pass | every control output known from the end of its domain reset, 6,000 core cycles |
 
 The line coverage of `rtl/` over a full-length run with the same arguments,
-built with `--coverage-line` by
+built with `--coverage-line` on the same clone by
 
-    make coverage-tb TB_JOBS=1
+    make coverage-tb BUILD=build/cov
 
 is 2,468 of 2,543 lines, 97.1%, against the 90% target. That run ends with 29
 passed and 0 failed (the four-state check is not part of it). The least covered
