@@ -330,4 +330,4 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Counter read and increments of the same slot
      - The count includes every forwarded result visible two or more cycles before the ``HIT_SLOT`` write and none visible after ``HIT_STATUS[0]`` is set. Results in between may or may not be counted, independently for the two pipe pairs. The mechanism is described in ``test_unit.rst``.
    * - Host SDRAM access and capture or replay
-     - A host access takes effect after every record and result queued before it has been written. The controller serves, in order of priority, the rest of a replay key already begun, a host access that has waited 64 cycles, capture and result writes, a new replay key, and then the host. The registers are listed in ``sdram.rst``.
+     - A host access takes effect after every record and result queued before it has been written. The controller serves, in order of priority, a queue write cut short by an sdram-domain reset, the rest of a replay key already begun, a host access that has waited 64 cycles, capture and result writes, a new replay key, and then the host. The registers are listed in ``sdram.rst``.

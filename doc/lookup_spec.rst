@@ -531,7 +531,7 @@ synchronously. No port accepts a transfer while the logic behind it is in reset.
    * - tx
      - Egress queues, pairing and transmit MACs flushed. Results that arrive meanwhile are dropped and counted.
    * - sdram
-     - Controller restarts its initialization. Capture and replay requests are refused and counted.
+     - The command pins show INHIBIT from the assertion and the controller restarts its initialization. Capture and replay requests are refused and counted. Records, keys and host accesses already accepted and cut short by the reset are written or fetched again once the controller is ready.
    * - usb
      - Bridge framing cleared. A command in progress is lost, and the host must resynchronize.
    * - rx ``p``
