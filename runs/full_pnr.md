@@ -103,7 +103,8 @@ export of the commit named. "Synth" names the `synth_ecp5` options.
 | J | `87c5ca2` | default | static `--no-tmdriv`, router2 | 97,428 at iteration 1, 21,245 at 8, 24,618 at 11 |
 | K | `6978581` | `-nowidelut` | static, router1 and router2 | router2 27,026 at iteration 8 and 29,159 at 11; heap fails as in F |
 | L | `6ac9ef6` | `-nowidelut` | static, router2 and alt weights | 31,485 at iteration 9 and 30,840 at 14 |
-| M | `6ac9ef6` | `-nowidelut` | static with the node-bank floorplan, router1 and router2 | router2 28,673 at iteration 8 |
+| M | `6ac9ef6` | `-nowidelut` | static with the node-bank floorplan, router1 and router2 | router2 28,673 at iteration 8; router1 see below |
+| N | `8db4651` | `-nowidelut` (the flow's) | `make pnr PNR_OPTIONS=--timing-allow-fail`, static with the floorplan, router1 | see below |
 
 Run H was started with `--router2-heatmap`. Its overuse at iteration 4 lies over the whole
 die, with the densest part in the right half between rows 40 and 71 (columns 72 to 119),
@@ -111,6 +112,19 @@ three to five times the overuse at the edges. That region holds most of resolver
 the pair tables and much of port 3. Per net, the worst were the core and transmit resets
 (5,636 and 3,008 asynchronous reset pins), the port key-valid lines and the read pointers of
 the ports' distributed-RAM key FIFOs.
+
+router1 never reports overused wires, only the arcs it still has to route or has ripped
+up. In runs G, M and N that count fell quickly at first and then more and more slowly:
+
+| Arcs routed | G | M | N |
+|---|---|---|---|
+| 300,000 | 162,261 | 157,126 | 157,429 |
+| 500,000 | 103,879 | 90,136 | 98,800 |
+| 700,000 | 74,413 | 58,051 | not reached |
+| last reading | 36,004 after 1,054,000 | 31,291 after 958,000 | 76,279 after 629,000 |
+
+At the last reading run G had run for 11,121 s, M for 6,613 s and N for
+3,534 s, and all three were stopped there, unfinished, when the session's runs ended.
 
 ### Netlist changes
 
@@ -134,7 +148,11 @@ for 4,227 flip-flops and 12 block RAMs.
 Wide-LUT muxes were also turned off (`-nowidelut`), because they bind LUT pairs to one
 slice. On the netlist of run E the placed estimate of `clk_core` rose from 37.1 to 54.2 MHz,
 `clk_sdram` from 61.2 to 82.2 MHz and the receive clocks to 83.7 to 113.2 MHz, while
-`clk_core2x` fell from 52.0 to 42.3 MHz. The classic mapper (`abc -lut 4` or `-lut 4:7` in
+`clk_core2x` fell from 52.0 to 42.3 MHz. With `-nowidelut` added to the `synth_ecp5` lines of `make ooc-resolver` and `make
+ooc-manager` at `d8eb2cb`, the resolver still closes at 82.10 MHz (`clk2x` 210.61 MHz) and
+the manager at 117.69 MHz out of context, and the trie pair at 74.68 MHz (see Cause), against
+the 67 MHz that a third of margin asks.
+The classic mapper (`abc -lut 4` or `-lut 4:7` in
 place of ABC9) was tried once and gave more cells (49,590 LUT4 against 43,931), so it was
 not used.
 
@@ -156,7 +174,11 @@ raised the placed estimates:
 | `clk_sdram` | 100 MHz | 73.23 MHz | 109.97 MHz |
 | `clk_usb` | 60 MHz | 100.53 MHz | 98.07 MHz |
 
-The floorplan and `-nowidelut` are now the flow of `make pnr`.
+The floorplan and `-nowidelut` are now the flow of `make pnr`. Run N, that flow on
+`8db4651` (synthesis 807 s), placed with estimates of 52.81 MHz for `clk_core`, 51.98 MHz
+for `clk_core2x`, 69.29 MHz for `clk_tx`, 79.43 to 118.93 MHz for the receive clocks,
+103.28 MHz for `clk_sdram` and 101.08 MHz for `clk_usb`, from 60,452 COMB cells (72%) and
+62,628 flip-flops (74%).
 
 ### Cause
 
@@ -164,7 +186,12 @@ Every variant leaves the router with about 16,000 to 30,000 overused wires, a li
 of the 1.3 to 1.4 million wires in use, and none converges. Cutting 4,236 LUT sites did not
 lower that floor, because the same changes added flip-flops and 12 block RAMs, so the
 placement is as full as before (flip-flops 74%, block RAMs 92%). The placer fills every logic
-tile, and the overuse follows the density rather than a few nets. Routing is therefore
+tile, and the overuse follows the density rather than a few nets. The block-RAM rows are
+the tightest part: one trie pair alone, out of context at 9% of the LUTs (`runs/ooc_trie.md`),
+already needed 126,791 arc routings for its 41,363 arcs around its 56 block RAMs, and with
+`-nowidelut` added to the `synth_ecp5` line of that target (at `d8eb2cb`) it took 162,738
+arc routings and 2,488 s (closing at 74.68 MHz on `clk` and 162.65 MHz on `clk2x`), while the whole design uses 192 of
+the 208 block RAMs. Routing is therefore
 expected to finish only once the placed design leaves free tiles, which needs the trie walk
 state (about 24,000 flip-flops that mostly wait three cycles for each node read) and the
 2R1W wrappers' write-side copies (about 4,400 flip-flops loaded with the same word in every
