@@ -250,6 +250,30 @@ Synchronizers
      - out
      - low as soon as ``async_rst_n`` is low, high on the STAGES-th rising edge after it rises
 
+Global buffer
+-------------
+
+``fib_global_buffer`` is a DCCA with its enable tied on, and a wire in
+simulation. ``fib_clock_reset`` puts the synchronized core and transmit resets
+through one each, active high, so that their asynchronous reset pins (about
+5,600 on clk_core and 3,000 on clk_tx) are reached over a global network in
+place of general routing. The inversion back to ``rst_core_n`` and
+``rst_tx_n`` after the buffer is absorbed by the flip-flops' reset polarity, so
+the DCCA output drives the reset pins directly.
+
+.. list-table:: fib_global_buffer
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - in
+     - in
+     - any fabric signal
+   * - out
+     - out
+     - ``in`` on a global network
+
 Asynchronous FIFO
 -----------------
 

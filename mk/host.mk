@@ -6,7 +6,7 @@ HOST_SPACE := $(HOST_EMPTY) $(HOST_EMPTY)
 # wrapper cells from rtl/fpga that the bridge and the clock control use, and
 # sources named on the command line
 HOST_EXTRA_RTL ?=
-HOST_CELLS     := fib_pll fib_async_fifo fib_synchronizer fib_io_in fib_io_out fib_io_inout fib_update_phase
+HOST_CELLS     := fib_pll fib_global_buffer fib_async_fifo fib_synchronizer fib_io_in fib_io_out fib_io_inout fib_update_phase
 HOST_CELL_RTL  := $(sort $(shell grep -l -E '^module[[:space:]]+($(subst $(HOST_SPACE),|,$(strip $(HOST_CELLS))))\b' rtl/fpga/*.sv 2>/dev/null))
 HOST_RTL       := rtl/common/fib_pkg.sv $(wildcard rtl/fpga/fib_fpga_pkg.sv) rtl/host/fib_host_pkg.sv \
                   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/host/*.sv))) $(HOST_CELL_RTL) $(HOST_EXTRA_RTL)

@@ -81,3 +81,11 @@ module ODDRX1F #(
   output Q
 );
 endmodule
+
+(* blackbox *)
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+endmodule

@@ -68,17 +68,39 @@ module fib_clock_reset
 
   // asserted at once, released on an edge of the domain's own clock
   // clk_core2x logic has no reset of its own and takes this one
+  // The core and transmit resets reach thousands of reset pins, so each goes
+  // out on a global network, active high into the buffer. The inversion after
+  // it folds into the flip-flops' reset polarity.
+  logic core_sync_n;
+  logic core_reset;
+  logic tx_sync_n;
+  logic tx_reset;
+
   fib_reset_sync core_sync (
     .clk      (clk_core),
     .source_n (board_n && !hold[RESET_CORE]),
-    .rst_n    (rst_core_n)
+    .rst_n    (core_sync_n)
   );
+
+  fib_global_buffer core_buffer (
+    .in  (!core_sync_n),
+    .out (core_reset)
+  );
+
+  assign rst_core_n = !core_reset;
 
   fib_reset_sync tx_sync (
     .clk      (clk_tx),
     .source_n (board_n && !hold[RESET_TX]),
-    .rst_n    (rst_tx_n)
+    .rst_n    (tx_sync_n)
   );
+
+  fib_global_buffer tx_buffer (
+    .in  (!tx_sync_n),
+    .out (tx_reset)
+  );
+
+  assign rst_tx_n = !tx_reset;
 
   fib_reset_sync sdram_sync (
     .clk      (clk_sdram),

@@ -22,6 +22,7 @@ COMBINATIONAL = {
     "CCU2C": (("A0", "B0", "C0", "D0", "A1", "B1", "C1", "D1", "CIN"), ("S0", "S1", "COUT")),
     "$_TBUF_": (("A", "E"), ("Y",)),
     "DELAYG": (("A",), ("Z",)),
+    "DCCA": (("CLKI", "CE"), ("CLKO",)),
 }
 CLOCK_PINS = {
     "TRELLIS_FF": ("CLK",),

@@ -19,12 +19,14 @@ MEMORIES = [
     ("fib_mem_1r1w", {"DEPTH": 4096, "WIDTH": 2}, {"DP16KD": 1}),
     ("fib_async_fifo", {"DEPTH": 512, "WIDTH": 72, "BLOCK_RAM": 1}, {"DP16KD": 2}),
     ("fib_async_fifo", {"DEPTH": 16, "WIDTH": 40, "BLOCK_RAM": 0}, {"DP16KD": 0, "TRELLIS_DPR16X4": 10}),
+    ("fib_global_buffer", {}, {"DCCA": 1, "LUT4": 0}),
 ]
 
 SOURCES = {
     "fib_mem_2r1w": ["rtl/fpga/fib_ebr_block.sv", "rtl/fpga/fib_mem_2r1w.sv"],
     "fib_mem_1r1w": ["rtl/fpga/fib_ebr_block.sv", "rtl/fpga/fib_mem_1r1w.sv"],
     "fib_async_fifo": ["rtl/fpga/fib_synchronizer.sv", "rtl/fpga/fib_async_fifo.sv"],
+    "fib_global_buffer": ["rtl/fpga/fib_global_buffer.sv"],
 }
 
 IO_SOURCES = ["rtl/fpga/fib_ddr_input.sv", "rtl/fpga/fib_ddr_output.sv", "rtl/fpga/fib_io_in.sv",
@@ -54,7 +56,7 @@ def cell_counts(netlist, module=None):
 
 
 def memory_check(build, module, parameters, expected):
-    name = f"{module.replace('fib_', '')}_" + "_".join(f"{value}" for value in parameters.values())
+    name = "_".join([module.replace('fib_', '')] + [f"{value}" for value in parameters.values()])
     netlist = synthesize(build, name, module, parameters)
     if netlist is None:
         return f"check blocks_{name} failed (synthesis failed)"
