@@ -155,16 +155,21 @@ def main():
                 result["note"] = "inside the block RAM, no routed path"
                 continue
             if detailed:
-                lows, highs, exact = [], [], True
+                lows, highs, exact, untimed = [], [], True, None
                 for crossing in routed:
                     ports = ("LSR",) if crossing["reset"] else DATA_PORTS
                     sources = {source["cell"] for source in crossing["sources"]}
                     found = timings.arrival(crossing["capture"], ports, sources)
                     if found is None:
-                        raise CheckError(f"no routed timing for {crossing['capture']} ({'/'.join(ports)})")
+                        untimed = f"no routed timing for {crossing['capture']} ({'/'.join(ports)})"
+                        break
                     lows.append(found[0])
                     highs.append(found[1])
                     exact = exact and found[2]
+                # a group without a figure fails, and the other groups are still checked
+                if untimed:
+                    result["note"] = untimed
+                    continue
                 result["delay"] = max(highs)
                 result["skew"] = max(highs) - min(lows) if len(highs) > 1 else 0.0
                 result["exact"] = exact
