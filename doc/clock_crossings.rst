@@ -82,8 +82,8 @@ four ports, with ``clk_rx`` the port's receive clock. A register count of a FIFO
 row counts the destination registers that read the memory. The bound is the
 routed limit of the kind, from the periods 20 ns (``clk_core``), 10 ns
 (``clk_core2x``, ``clk_sdram``), 8 ns (``clk_tx``, ``clk_rx``) and 16.67 ns
-(``clk_usb``). No crossing is waived. Routed figures are not yet recorded (see
-Routed check).
+(``clk_usb``). No crossing is waived. The routed figures of the whole design are
+given under Routed check.
 
 .. list-table:: Host bridge, register bus, clocks and resets
    :header-rows: 1
@@ -616,19 +616,54 @@ launch clock only, so where the last net also carries destination paths, the
 largest arrival of that pin is taken as an upper bound. The related clocks are
 checked by ``scripts/ooc/check_crossings.py`` on every ``clk_core`` and
 ``clk_core2x`` endpoint, and the routed check fails if a related register of the
-inventory has no timing in the report.
+inventory has no timing in the report. Any other group without a routed figure is
+listed as failed, and the remaining groups are still checked.
 
 The target needs the netlist and file list of the synthesis, the report
 (``pnr_report.json``), the routed netlist (``routed.json``) and the clock insertion
 delays (``clocks.json``), and it fails at once, naming the missing files, without
 any of them. The inventory is deleted before the structural check runs, so a
-failed structural run cannot leave an older inventory for the routed check. The
-route stage of ``scripts/pnr/nextpnr.sh`` does not yet write the detailed net
-timings (``--detailed-timing-report``), the routed netlist (``--write
-routed.json``) or the clock insertion delays (``--post-route
-scripts/ooc/clock_sinks.py`` with ``CLOCK_SINKS_OUT=clocks.json``), so the target
-fails on its output until it does. No routed figure of the whole design has been
-checked against the bounds.
+failed structural run cannot leave an older inventory for the routed check.
+
+The whole design routed once, in run U of ``runs/full_pnr.md`` (commit 2b3bf5c,
+seed 3). On that run 325 of the 332 groups are within their bounds, and the 11,628
+``clk_core`` and ``clk_core2x`` endpoints have no setup or hold failure. The worst setup slack is
+1.67 ns (``clk_core`` to a mid ``clk_core2x`` edge) and the worst hold slack 0.43 ns
+(the port b word, ``clk_core2x`` to ``clk_core`` on the same edge), with 0.5 ns of
+uncertainty in both.
+
+.. list-table:: Routed figures of run U
+   :header-rows: 1
+
+   * - Kind
+     - Groups within bound
+     - Largest delay against its bound
+   * - FIFO storage
+     - 22 of 22
+     - 11.51 ns of 20 ns (host commands, ``clk_usb`` to ``clk_core``)
+   * - gray pointer
+     - 41 of 41
+     - 4.19 ns of 8 ns, skew 5.00 ns of 8 ns (port 2 result and key FIFOs)
+   * - handshake
+     - 8 of 8
+     - 5.28 ns of 20 ns (port 2 transmit snapshot)
+   * - level
+     - 39 of 40
+     - 2.74 ns of 10 ns (capture link state)
+   * - reset synchronizer
+     - 18 of 24
+     - 9.59 ns of 8 ns (receive port 0)
+   * - related clocks
+     - 197 of 197
+     - setup and hold by ``scripts/ooc/check_crossings.py``
+
+Seven groups fail. The reset requests of receive ports 0, 1 and 3 reach their
+synchronizers 9.59, 8.96 and 8.03 ns after the board reset, the PLL lock or the core
+hold register changes, against the 8 ns bound, and each counts once from the
+asynchronous sources and once from ``clk_core``. The request is formed beside the
+clock and reset control and crosses the die to the port. The PLL lock's synchronizer
+(``host.system.lock_sync``) has no routed figure, because nextpnr gives the LOCK
+output of EHXPLLL no timing arc, so that group fails as untimed.
 
 Findings
 --------

@@ -50,7 +50,7 @@ whose test is not yet written says so.
      - The five-tuple carried in flip-flops for about 50 cycles in four pipes takes 59,200 of the device's 83,640 flip-flops.
      - serious
      - The payload travels in a block-RAM delay line read at a fixed offset.
-     - Full-size place and route, ``runs/full_pnr.md``.
+     - Full-size place and route, run U of ``runs/full_pnr.md`` (62,737 flip-flops, 75%, routed to the end).
    * - 8
      - The stated single-clock fallback for the 2R1W memories needs about 218 of 208 blocks.
      - serious
@@ -65,7 +65,7 @@ whose test is not yet written says so.
      - The trie LUT estimate leaves out the SECDED decoders and the input stage.
      - moderate
      - Separate budget lines, and one merged test source per pipe.
-     - Full-size place and route, ``runs/full_pnr.md``.
+     - Full-size place and route, run U of ``runs/full_pnr.md`` (57,565 LUT4 in the whole design, over the budget, see the README's known issues).
    * - 11
      - Commit 1 changes an IPv6 route and writes the new root into set 1. Commit 2 changes only IPv4 and flips back to set 0, which still holds the IPv6 root of before commit 1, whose children point at slots the driver has since reused.
      - serious

@@ -158,3 +158,11 @@ manager fill the middle between the two bands, the ports lie at the left beside 
 pins, and the capture unit at the right beside the SDRAM. A unit's cells are those
 whose names begin with its instance path, so the host count includes cells that the
 packer named after the host's reset and bus nets.
+
+Run U of ``runs/full_pnr.md``, the first whole-design run that routed to the end, placed
+the units within a few tiles of the table above. Its three missed clocks come from units
+that the floorplan leaves to the placer. The ports span 37 to 77 of the 96 rows (port 0
+from row 8 to 81), so the worst ``clk_tx`` and ``clk_rx3`` paths cross much of the die,
+and the eight hit-counter blocks take the block-RAM sites that are left on rows 22 and
+46, up to 64 columns from their logic, which sets the worst ``clk_core2x`` path. Regions for
+the ports and fixed sites for the hit-counter blocks are the next floorplan step.

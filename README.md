@@ -29,6 +29,7 @@ Runs outside CI:
 | `make pnr` | whole-design place and route with the committed seed and floorplan (`PNR_OPTIONS=--timing-allow-fail` only for a record of a run that misses timing) |
 | `make bitstream` | place, route and pack the bitstream |
 | `make cdc-routed` | routed delay of every clock crossing, on the products of `make pnr` |
+| `make netlist-smoke` | top-level testbench on the synthesized netlist, with a short subset of its checks |
 | `make test-tb-full`, `make coverage-tb` | top-level testbench at full length, and its RTL line coverage |
 | `make test-tb-planted` | hand-written faults that the top-level testbench must catch |
 | `make four-state` | four-state start-up run alone, on every unit |
@@ -59,9 +60,12 @@ changes.
 ## Status
 
 Each figure below names the run record or the make target that produced it, and the run
-records give the commit and the command of every figure. The testbench and whole-design
-figures are from commit `8db4651`, the out-of-context figures from the commits that
-their records name.
+records give the commit and the command of every figure. The place-and-route figures are
+from commit `2b3bf5c` (run U of `runs/full_pnr.md`), the netlist smoke test from the tree
+of `2b3bf5c`, the full-length testbench figures from `8db4651`, whose RTL differs only by
+the two reset buffers (a wire in simulation), and the out-of-context figures from the
+commits that their records name. The CI figures are from the commit this README is part
+of.
 
 Met:
 
@@ -95,31 +99,41 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked (`doc/io_timing.rst`).
 
+- The whole design places and routes to the end (run U of `runs/full_pnr.md`, seed 3,
+  7,864 s), and the bitstream packs. `clk_core` closes at 64.05 MHz, `clk_sdram` at
+  120.44 MHz, `clk_usb` at 124.84 MHz and receive clocks 0 to 2 at 144.82 to
+  162.50 MHz.
+- The synthesized netlist passes the testbench's smoke subset (14 passed, 0 failed,
+  `make netlist-smoke`, `scripts/netlist/README.md`).
+- On the routed design, 325 of the 332 clock-crossing groups are within their bounds,
+  and the `clk_core` and `clk_core2x` endpoints meet setup and hold
+  (`make cdc-routed`, `doc/clock_crossings.rst`).
+
 Open:
 
-- The whole design has not been placed and routed to the end, so no clock is known to
-  meet timing at full size (`runs/full_pnr.md`).
-- The release items (four seeds, hold, the netlist smoke test and the routed bounds of
-  the clock crossings) have not been run.
+- Three clocks miss on the routed design: `clk_core2x` 90.37 of 100 MHz, `clk_tx`
+  90.97 of 125 MHz and `clk_rx3` 116.27 of 125 MHz (known issue 1).
+- Seven crossing groups fail the routed check (known issue 5).
+- Release items not met: the release flow without `--timing-allow-fail` (three clocks
+  miss), a second seed that routes (runs O to T were still routing when this was
+  written), and a hold check of the whole design, which nextpnr does not report.
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **Whole-design place and route does not finish.** Fourteen attempts (A to N) on five
-   netlists are recorded in `runs/full_pnr.md`. router2 stalls with 16,000 to 30,000
-   overused wires, a little over 1% of those in use, spread over the whole die, and
-   router1 slows down with tens of thousands of arcs still to route (run M, with the
-   floorplan, had 31,291 left after 6,613 s when the runs were stopped).
-   Moving storage out of distributed RAM cut the LUT sites from 77% to 72% of the device,
-   but flip-flops rose to 74% and block RAMs to 92%. The best placed estimates, with the
-   node-bank floorplan, are `clk_core` 54.2 MHz, `clk_core2x` 62.1 MHz, `clk_tx`
-   73.0 MHz, receive clocks 70.9 to 120.0 MHz and `clk_sdram` 110.0 MHz. The next
-   attempt needs the trie walk state (about 24,000 flip-flops) and the 2R1W wrappers'
-   write-side copies (about 4,400) cut, so that the placement leaves free tiles, and
-   fewer block RAMs, because their rows are the tightest part of the die.
-2. **Area is over the estimates.** The whole design takes 57,526 LUT4 (logic, carry
-   and RAM) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
+1. **Three clocks miss timing.** Run U of `runs/full_pnr.md` (commit `2b3bf5c`, seed 3)
+   is the only whole-design run that routed to the end, after fourteen earlier attempts
+   that did not. It reaches `clk_core2x` 90.37 MHz against 100, `clk_tx` 90.97 MHz against
+   125 and `clk_rx3` 116.27 MHz against 125. Each worst path is mostly routing between
+   cells placed far apart: the hit counters' block RAMs take the sites left over at 92%
+   block-RAM use (pair 0's between columns 17 and 84), port 2's transmit reader spans
+   three quarters of the die height, and port 3's receive logic is more than half the
+   die width from its key FIFO. Keeping the hit-counter blocks and each port in regions
+   of the floorplan is the next step. The runs on the other three seeds had not finished
+   when this was written, so the committed seed is the one that routed.
+2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
+   and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
    against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes
    (about 29,300 LUT4 and 36,600 flip-flops for four pipes, two banks and two delay
    lines) and the ports (about 11,400 LUT sites and 11,500 flip-flops) are the largest
@@ -132,10 +146,13 @@ Each item stays here until it is fixed. Figures name their run record.
 4. **Trie capacity is small.** Every distinct /24 needs its own level-7 node, so the
    node memory depths of the plan hold at most 1,024 /24 routes, and about 1,540 routes
    of the stated mix (`doc/lookup_spec.rst`, Capacity).
-5. **Cross-clock paths are not timed by nextpnr.** The structural check lists and
-   classifies every crossing, but the routed bound of each (`make cdc-routed`) needs a
-   routed whole design, which does not exist yet. Only the `clk_core` to `clk_core2x`
-   paths inside the 2R1W wrapper have a routed check (`runs/gating_run.md`).
+5. **Seven crossing groups fail the routed check.** On run U the reset requests of
+   receive ports 0, 1 and 3 reach their synchronizers in 8.03 to 9.59 ns against the
+   8 ns bound of a reset synchronizer, because the request is formed beside the clock
+   and reset control and crosses the die to the port (six groups, each counted from the
+   asynchronous sources and from `clk_core`). The PLL lock's synchronizer has no routed
+   figure, because nextpnr gives the LOCK output of EHXPLLL no timing arc
+   (`doc/clock_crossings.rst`, Routed check).
 6. **I/O timing rests on assumed figures.** 28 of the 48 figures in
    `doc/io_timing.rst` are assumed (clock network insertion, delay tap size, PHY and
    FT232H figures). The thinnest margins are 0.10 ns (RGMII transmit) and 0.12 ns
@@ -179,3 +196,8 @@ Each item stays here until it is fixed. Figures name their run record.
 17. **CI time.** The structural crossing check synthesizes the design again in its own
     folder (about 11 minutes), and the planted faults build one unit bench each, so CI
     took 1,072 s (about 18 minutes) on this machine, with place-and-route runs beside it, against the 20 minutes aimed at.
+18. **Netlist smoke test is narrow.** It simulates a second synthesis with the nets that
+    the testbench reads inside the design tied to output ports (675 more LUT4 than the
+    flow's netlist), runs 13 of the 30 checks on short phases without delays, and uses
+    the project's own models of the PLL, DDR cells, block RAM, multiplier and DCCA, which
+    follow the wrappers' assumptions (`scripts/netlist/README.md`).

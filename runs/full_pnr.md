@@ -211,8 +211,129 @@ The same command with `--no-route --write placed.json` in place of the router op
 run M's placement, from which `runs/full_pnr_floorplan.png` (`scripts/pnr/placement_map.py`)
 and the unit table of `doc/floorplan.rst` (`scripts/pnr/unit_regions.py`) were made.
 
+## Third round: routed to the end
+
+The worst nets of run H were the core and transmit resets, whose 5,637 and 3,008
+asynchronous reset pins were reached through an inverter LUT and general routing. Commit
+`2b3bf5c` puts each through a DCCA (`fib_global_buffer`) after its synchronizer, active
+high, so that both reach their reset pins over a global network and the inversion folds
+into the flip-flops' reset polarity. The netlist is otherwise that of `7b97131`: 44,897
+LUT4, 5,071 CCU2C, 421 TRELLIS_DPR16X4, 62,737 flip-flops and 2 DCCA.
+
+Seven runs of the flow of `make pnr` (static placer, node-bank floorplan, router1,
+`--timing-allow-fail`) were started side by side on one machine, four on the netlist of
+`7b97131` and three on that of `2b3bf5c`. Synthesis took 406 and 512 s.
+
+| Run | Commit | Seed | Outcome |
+|---|---|---|---|
+| O | `7b97131` | 1 | RUN_O |
+| P | `7b97131` | 2 | RUN_P |
+| Q | `7b97131` | 3 | RUN_Q |
+| R | `7b97131` | 4 | RUN_R |
+| S | `2b3bf5c` | 1 | RUN_S |
+| T | `2b3bf5c` | 2 | RUN_T |
+| U | `2b3bf5c` | 3 | routed, 7,864 s |
+
+At equal numbers of arc routings the runs with the reset buffers had fewer arcs left
+(132,640 to 136,827 after 300,000 against 137,606 to 157,429), and run U routed to the
+end. Seed 3 is now the committed seed, so `make pnr` on `2b3bf5c` or later repeats run U.
+
+### Run U
+
+Packing and placement took about 1,080 s (SA refinement 670 s), and router1 routed the
+276,954 arcs in 1,022,581 arc routings and 6,783 s. The whole run took 7,864 s and at most
+2.4 GB of memory.
+
+```
+Info:     Total LUT4s:     57565/83640    68%
+Info:         logic LUTs:  44897/83640    53%
+Info:         carry LUTs:  10142/83640    12%
+Info:           RAM LUTs:   1684/10455    16%
+Info:          RAMW LUTs:    842/20910     4%
+Info:      Total DFFs:     62737/83640    75%
+Info: 	              DP16KD:     192/    208    92%
+Info: 	          MULT18X18D:       8/    156     5%
+Info: 	          TRELLIS_IO:     140/    365    38%
+Info: 	                DCCA:      11/     56    19%
+Info: 	        TRELLIS_COMB:   60499/  83640    72%
+Info: Routing complete.
+Info: Router1 time 6782.86s
+```
+
+| Resource | Run U | Plan |
+|---|---|---|
+| LUT4 (logic, carry and RAM) | 57,565 | 53,000 |
+| Flip-flops | 62,737 | 41,000 |
+| DP16KD | 192 | 172 |
+| MULT18X18D | 8 | 8 |
+| I/O | 140 | about 140 |
+| Global buffers (DCCA) | 11 (9 clocks, 2 resets) | |
+
+Routed timing of every clock, with its placed estimate and the worst path:
+
+| Clock | Target | Placed | Routed | Worst path |
+|---|---|---|---|---|
+| `clk_core` | 50 MHz | 55.93 MHz | 64.05 MHz, met | pipe 3 level-3 walk state through the level-3 step into the level-4 state, 15.61 ns (4.39 ns logic), with a 4.59 ns hop from (33,33) to (2,86) |
+| `clk_core2x` | 100 MHz | 75.19 MHz | 90.37 MHz, missed | hit-counter pair 0 slot register to the read address of its block RAM, 11.07 ns, the last net 4.12 ns from (81,32) to the block at (17,22) |
+| `clk_tx` | 125 MHz | 64.25 MHz | 90.97 MHz, missed | port 2 transmit reader buffer state, 10.99 ns (9.70 ns routing) through three LUTs placed at (38,81), (18,11) and (29,57) |
+| `clk_rx0` | 125 MHz | 115.13 MHz | 144.82 MHz, met | port 0 receive byte to the IPv6 flag enable, 6.91 ns |
+| `clk_rx1` | 125 MHz | 144.97 MHz | 162.50 MHz, met | port 1 receive error flag to the destination select, 6.15 ns |
+| `clk_rx2` | 125 MHz | 122.03 MHz | 144.86 MHz, met | port 2 header port select, 6.90 ns |
+| `clk_rx3` | 125 MHz | 82.21 MHz | 116.27 MHz, missed | port 3 key word sequence to the key FIFO stage, 8.60 ns, with a 3.94 ns hop from (33,41) to (110,42) |
+| `clk_sdram` | 100 MHz | 97.78 MHz | 120.44 MHz, met | capture command word to the controller's next unit, 8.30 ns |
+| `clk_usb` | 60 MHz | 110.62 MHz | 124.84 MHz, met | USB data input register to the bridge state, 8.01 ns |
+
+Three clocks miss. Each worst path is mostly routing between cells that the placer set far
+apart. With 192 of the 208 block RAMs in use, the hit counters' blocks take the sites that
+are left, and the four of pair 0 lie between columns 17 and 84 on two rows. The transmit
+reader of port 2 is spread over three quarters of the die height, and port 3's receive
+logic reaches its key FIFO across more than half the die width. The next attempt needs the
+hit-counter blocks and each port's logic and FIFOs kept in regions of the floorplan.
+
+nextpnr takes the PLL outputs, receive clocks and USB clock as unrelated and reports only
+the largest delay between each pair (the `clk_core` and `clk_core2x` paths are timed as a
+pair by `make cdc-routed`):
+
+```
+Info: Max delay posedge $glbnet$clk_core    -> posedge $glbnet$clk_core2x  : 7.77 ns
+Info: Max delay posedge $glbnet$clk_core    -> negedge $glbnet$clk_core2x  : 5.66 ns
+Info: Max delay posedge $glbnet$clk_core2x  -> posedge $glbnet$clk_core    : 5.04 ns
+Info: Max delay posedge $glbnet$clk_core    -> posedge $glbnet$clk_sdram   : 3.39 ns
+Info: Max delay posedge $glbnet$clk_core    -> posedge $glbnet$clk_tx      : 2.20 ns
+Info: Max delay posedge $glbnet$clk_tx      -> posedge $glbnet$clk_core    : 2.82 ns
+Info: Max delay posedge $glbnet$clk_sdram   -> posedge $glbnet$clk_core    : 1.37 ns
+Info: Max delay <async>                     -> posedge $glbnet$clk_sdram   : 10.03 ns
+Info: Max delay <async>                     -> posedge $glbnet$rgmii_rxc[0]$TRELLIS_IO_IN: 9.94 ns
+```
+
+The receive clocks to `clk_core` and `clk_tx` range from 1.42 to 2.66 ns, `clk_core` to the
+receive clocks from 3.13 to 4.65 ns. `make cdc-routed` on run U (see
+`doc/clock_crossings.rst`, Routed check) finds 325 of the 332 crossing groups within their
+bounds, and the `clk_core` and `clk_core2x` endpoints of the 2R1W wrappers and hit counters
+(11,628) with no setup or hold failure. The reset requests of receive ports 0, 1 and 3 take
+8.03 to 9.59 ns against the 8 ns bound of a reset synchronizer, and the PLL lock's
+synchronizer has no routed figure, because nextpnr gives the LOCK output of EHXPLLL no
+timing arc.
+
+`ecppack` packs the routed configuration into a bitstream in 3.5 s. The placement of run U
+is `runs/full_pnr_routed.png`.
+
+Commands, from a clean clone of `2b3bf5c` with `scripts/pnr/seed` set to 3 (the
+committed seed from `1be948f`):
+
+    make synth
+    make pnr PNR_OPTIONS=--timing-allow-fail
+    ecppack --input build/flow/fib_top.config --bit build/flow/fib_top.bit
+    python3 scripts/pnr/placement_map.py build/flow/fib_top.config runs/full_pnr_routed.png
+    make cdc-routed
+
+Run U itself was started by hand with the options of `scripts/pnr/nextpnr.sh` and
+`--seed 3`, outputs in a folder of its own, and `make cdc-routed CDC_RUN=<that folder>
+CDC_SYNTH=<its synthesis folder>`.
+
 ## Not checked
 
-Hold, the cross-clock paths (nextpnr does not time paths between the PLL outputs or
-between the receive clocks and the core), the committed seed against three others, and
-the I/O timing inside nextpnr were not checked by these runs.
+nextpnr-0.11.1 reports no hold check of the whole design, so hold was checked only on the
+`clk_core` and `clk_core2x` endpoints of `make cdc-routed`. The release flow without
+`--timing-allow-fail` was not run, because three clocks miss and it would stop there. The I/O timing
+is not checked inside nextpnr (`doc/io_timing.rst`).

@@ -112,5 +112,5 @@ ends its `tw_en` cycle, as the ECMP tables do.
 (listed above) but does not check them against the wrappers' edge plan. Against that plan at the
 OOC target (7.46 ns from a core edge to the next `clk2x` rising edge, 3.73 ns to the next falling
 edge, 7.46 ns from a `clk2x` edge to the next core edge) the reported delays fit. Out of
-context the clocks stay on fabric routing. The area is over both budgets above, and the whole
-design has not been placed with four pipes.
+context the clocks stay on fabric routing. The area is over both budgets above. The whole
+design with its four pipes is placed and routed in `runs/full_pnr.md`.
