@@ -114,24 +114,25 @@ Open:
 - Three clocks miss on the routed design: `clk_core2x` 90.37 of 100 MHz, `clk_tx`
   90.97 of 125 MHz and `clk_rx3` 116.27 of 125 MHz (known issue 1).
 - Seven crossing groups fail the routed check (known issue 5).
-- Release items not met: the release flow without `--timing-allow-fail` (three clocks
-  miss), a second seed that routes (runs O to T were still routing when this was
-  written), and a hold check of the whole design, which nextpnr does not report.
+- Release items not met: the release flow without `--timing-allow-fail` (clocks miss
+  on every seed that routed: U and T of `2b3bf5c`, P of `7b97131`), and a hold check of
+  the whole design, which nextpnr does not report.
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
 1. **Three clocks miss timing.** Run U of `runs/full_pnr.md` (commit `2b3bf5c`, seed 3)
-   is the only whole-design run that routed to the end, after fourteen earlier attempts
-   that did not. It reaches `clk_core2x` 90.37 MHz against 100, `clk_tx` 90.97 MHz against
-   125 and `clk_rx3` 116.27 MHz against 125. Each worst path is mostly routing between
+   routed the whole design to the end after fourteen earlier attempts that did not, and
+   runs T (seed 2) and P (`7b97131`, seed 2) routed later. Run U reaches `clk_core2x`
+   90.37 MHz against 100, `clk_tx` 90.97 MHz against 125 and `clk_rx3` 116.27 MHz against
+   125. Every routed run misses `clk_tx` (best 106.06 MHz, run P) and one receive clock,
+   and only run P meets `clk_core2x`. In run U each worst path is mostly routing between
    cells placed far apart: the hit counters' block RAMs take the sites left over at 92%
    block-RAM use (pair 0's between columns 17 and 84), port 2's transmit reader spans
    three quarters of the die height, and port 3's receive logic is more than half the
    die width from its key FIFO. Keeping the hit-counter blocks and each port in regions
-   of the floorplan is the next step. The runs on the other three seeds had not finished
-   when this was written, so the committed seed is the one that routed.
+   of the floorplan is the next step. The committed seed is 3, the seed of run U.
 2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
    and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
    against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes
