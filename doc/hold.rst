@@ -1,0 +1,133 @@
+Hold check
+==========
+
+nextpnr-ecp5 0.11.1 reports setup slack and Fmax but does no hold check.
+``scripts/pnr/check_hold.py`` checks hold on every path whose launch and
+capture clock are the same net, from the outputs of one routed run. Paths
+between two clocks are checked by ``make cdc-routed`` (see
+``clock_crossings.rst``) and are only counted here.
+
+Method
+------
+
+For every endpoint in the detailed net timings of the report, nextpnr gives
+the launch event, the capture event and the arrival time as a range
+[low, high] from the launch clock edge. Clock network delays are not part of
+that arrival, so they are added from the routed insertion delay of each clock
+pin. The hold slack of an endpoint is
+
+``slack = arrival_low + launch_insertion - capture_insertion - hold_time - reference``
+
+The launch insertion is that of the driving flip-flop's clock pin. When the
+net is driven through logic, a memory or an I/O cell, the smallest insertion
+delay of the clock is taken, which can only lower the slack. The reference is
+the capture edge at or before the launch edge, worked out by
+``windows`` in ``scripts/ooc/check_crossings.py``.
+
+.. list-table:: Hold reference
+   :header-rows: 1
+
+   * - Launch edge
+     - Capture edge
+     - Reference
+   * - posedge
+     - posedge
+     - 0
+   * - negedge
+     - negedge
+     - 0
+   * - posedge
+     - negedge
+     - minus half the period
+   * - negedge
+     - posedge
+     - minus half the period
+
+The period is the constraint that the report gives for the clock, and can be
+set with ``--period NAME=NS``. It is needed only for a clock that launches on
+one edge and captures on the other. An endpoint reached on more than one pair
+of edges is counted once, with its worst slack.
+
+Hold figures
+------------
+
+Hold times are taken from the Trellis timing database for speed grade 7
+(``/usr/local/share/trellis/database/ECP5/timing/speed_7/cells.json``), at the
+largest of the three values it gives for a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint cell
+     - Database entry
+   * - ``TRELLIS_FF`` (DI, M, CE, LSR)
+     - ``SLOGICB`` (DI0, M0, CE, LSR)
+   * - ``DP16KD``
+     - ``DP16KD`` of the cell's ``REGMODE_A`` and ``REGMODE_B``
+   * - ``TRELLIS_COMB`` in DPRAM mode (WAD0 to WAD3, WD, WRE)
+     - ``SDPRAME``, the larger of WD0 and WD1 for WD
+   * - ``IOLOGIC``, ``SIOLOGIC`` in mode ``IREG_OREG``
+     - the largest of ``IOLOGIC:MODE=IREG``, ``OREG`` and ``TSREG`` for the pin
+   * - ``IOLOGIC`` in mode ``IDDRX1_ODDRX1``
+     - ``IOLOGIC:MODE=IDDRX1F`` and ``ODDRX1F``
+
+Not checked
+-----------
+
+An endpoint without a hold figure is listed as not checked, by cell type and
+reason, and fails the check unless its type is named with
+``--unchecked-kind TYPE``. The output repeats the accepted types, and a named
+type with no unchecked endpoint also fails the check. Two groups remain on
+this design:
+
+* The TXDATA0 and TXDATA1 pins of the RGMII transmit DDR registers
+  (``ODDRX1F``), for which the database has no setup or hold entry. The
+  output gives their lowest arrival time for comparison.
+* The DI pin of every input register in an I/O cell. nextpnr treats the pad
+  input (INDD) as if it were launched by the register's own clock, so its
+  arrival means nothing. These paths are covered by the input budgets of
+  ``io_timing.rst``.
+
+``make hold-routed`` names ``IOLOGIC`` and ``SIOLOGIC`` for these two groups
+through ``HOLD_UNCHECKED``. Paths with no clock at one end (pad outputs and
+asynchronous inputs) are counted and not checked. No derate is applied for
+on-chip variation, and the clock insertion delays are those of nextpnr's own
+delay model.
+
+The check cannot run, and exits with status 2, when an input file is missing
+or unreadable, the report has no detailed net timings, an endpoint is not in
+the netlist, a clock or clock pin has no insertion delay, or a mixed-edge
+clock has no period.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Inputs
+     - Result
+   * - ``make hold-routed HOLD_RUN=<run>``
+     - ``pnr_report.json`` (``--detailed-timing-report``), ``routed.json``
+       (``--write``) and ``clocks.json`` (``scripts/ooc/clock_sinks.py``) in the
+       run folder, ``build/flow`` by default
+     - ``build/hold/<run>/hold.txt``, exit status 0 only if it passed
+   * - ``make test-hold`` (in CI)
+     - the cases in ``tests/cases/hold/cases.txt``
+     - one line per case and ``hold: N passed, M failed``
+
+The output gives, for each clock, its period, the number of endpoints, the
+worst hold slack and the three worst endpoints, then the paths between clocks
+per pair, the unchecked endpoints and a last line
+``hold passed|failed: N endpoints on K clocks, F failures, U unchecked``.
+
+Each case is a hand-written report, netlist and insertion-delay file of a few
+endpoints, with the exit status it must give (pass, fail or error) and texts
+its output must hold. A variant (``case.variant``) uses the files of its case
+except those it has itself, and an ``.args`` file adds options. The cases
+cover a passing design on both half-cycle pairs and a distributed-RAM write
+port, a short path and a late capture clock, a missing insertion delay, an
+unchecked I/O register with and without its type named, a named type with
+nothing unchecked, and a report without detailed net timings, an unknown
+endpoint, a missing period and a missing file.

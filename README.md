@@ -30,6 +30,7 @@ Runs outside CI:
 | `make bitstream` | place, route and pack the bitstream |
 | `make cdc-routed` | routed delay of every clock crossing, on the products of `make pnr` |
 | `make netlist-smoke` | top-level testbench on the synthesized netlist, with a short subset of its checks |
+| `make hold-routed` | hold on every same-clock path of a routed run (`doc/hold.rst`) |
 | `make test-tb-full`, `make coverage-tb` | top-level testbench at full length, and its RTL line coverage |
 | `make test-tb-planted` | hand-written faults that the top-level testbench must catch |
 | `make four-state` | four-state start-up run alone, on every unit |
@@ -49,7 +50,7 @@ changes.
 | `doc/lookup_spec.rst` | lookup specification: key record, hash, trie, ECMP, latency, update and commit, resets |
 | `doc/interface.rst` | host protocol, register map, meeting points |
 | `doc/pins.rst`, `doc/clocks_resets.rst` | pin and bank plan, clocks and per-domain resets |
-| `doc/io_timing.rst`, `doc/clock_crossings.rst` | external interface budgets, clock crossings |
+| `doc/io_timing.rst`, `doc/clock_crossings.rst`, `doc/hold.rst` | external interface budgets, clock crossings, hold check of a routed run |
 | `doc/lookup_pipeline.rst`, `doc/resolver.rst`, `doc/commit_protocol.rst` | lookup core as built |
 | `doc/fpga_wrappers.rst`, `doc/port.rst`, `doc/sdram.rst`, `doc/test_unit.rst` | the other units |
 | `doc/floorplan.rst` | floorplan of the whole design |
@@ -108,15 +109,16 @@ Met:
 - On the routed design, 325 of the 332 clock-crossing groups are within their bounds,
   and the `clk_core` and `clk_core2x` endpoints meet setup and hold
   (`make cdc-routed`, `doc/clock_crossings.rst`).
+- Hold is met on all 110,577 same-clock endpoints of run U that have a hold figure, worst
+  slack 0.237 ns on `clk_core2x` (`make hold-routed`, `doc/hold.rst`).
 
 Open:
 
 - Three clocks miss on the routed design: `clk_core2x` 90.37 of 100 MHz, `clk_tx`
   90.97 of 125 MHz and `clk_rx3` 116.27 of 125 MHz (known issue 1).
 - Seven crossing groups fail the routed check (known issue 5).
-- Release items not met: the release flow without `--timing-allow-fail` (clocks miss
-  on every seed that routed: U and T of `2b3bf5c`, P of `7b97131`), and a hold check of
-  the whole design, which nextpnr does not report.
+- Release item not met: the release flow without `--timing-allow-fail`, because clocks
+  miss on every seed that routed (U and T of `2b3bf5c`, P of `7b97131`).
 
 ## Known issues
 
@@ -202,3 +204,9 @@ Each item stays here until it is fixed. Figures name their run record.
     flow's netlist), runs 13 of the 30 checks on short phases without delays, and uses
     the project's own models of the PLL, DDR cells, block RAM, multiplier and DCCA, which
     follow the wrappers' assumptions (`scripts/netlist/README.md`).
+19. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of run U
+    unchecked by name (`HOLD_UNCHECKED`): the pad inputs of the input registers, which
+    nextpnr times as launched by the register's own clock and which the input budgets of
+    `doc/io_timing.rst` cover, and the data pins of the RGMII transmit DDR registers, for
+    which the Trellis database has no hold figure. No derate for on-chip variation is
+    applied (`doc/hold.rst`).

@@ -353,7 +353,9 @@ CDC_SYNTH=<its synthesis folder>`.
 
 ## Not checked
 
-nextpnr-0.11.1 reports no hold check of the whole design, so hold was checked only on the
-`clk_core` and `clk_core2x` endpoints of `make cdc-routed`. The release flow without
+nextpnr-0.11.1 reports no hold check. `make hold-routed` on run U finds no hold failure
+on its 110,577 same-clock endpoints (worst slack 0.237 ns, `clk_core2x`), with 70 I/O
+register endpoints left unchecked by name (`doc/hold.rst`), and `make cdc-routed` checks
+hold between `clk_core` and `clk_core2x`. The release flow without
 `--timing-allow-fail` was not run, because three clocks miss and it would stop there. The I/O timing
 is not checked inside nextpnr (`doc/io_timing.rst`).
