@@ -625,14 +625,15 @@ delays (``clocks.json``), and it fails at once, naming the missing files, withou
 any of them. The inventory is deleted before the structural check runs, so a
 failed structural run cannot leave an older inventory for the routed check.
 
-The whole design routed once, in run U of ``runs/full_pnr.md`` (commit 2b3bf5c,
-seed 3). On that run 325 of the 332 groups are within their bounds, and the 11,628
-``clk_core`` and ``clk_core2x`` endpoints have no setup or hold failure. The worst setup slack is
-1.67 ns (``clk_core`` to a mid ``clk_core2x`` edge) and the worst hold slack 0.43 ns
+The routed figures below are from run V of ``runs/full_pnr.md`` (the netlist of
+commit 2b3bf5c with the committed floorplan and seed). On that run 331 of the 332
+groups are within their bounds, and the 11,628 ``clk_core`` and ``clk_core2x``
+endpoints have no setup or hold failure. The worst setup slack is 2.29 ns (``clk_core``
+to the falling ``clk_core2x`` edge in the 5 ns window) and the worst hold slack 0.58 ns
 (the port b word, ``clk_core2x`` to ``clk_core`` on the same edge), with 0.5 ns of
 uncertainty in both.
 
-.. list-table:: Routed figures of run U
+.. list-table:: Routed figures of run V
    :header-rows: 1
 
    * - Kind
@@ -640,30 +641,27 @@ uncertainty in both.
      - Largest delay against its bound
    * - FIFO storage
      - 22 of 22
-     - 11.51 ns of 20 ns (host commands, ``clk_usb`` to ``clk_core``)
+     - 11.20 ns of 20 ns (host commands, ``clk_usb`` to ``clk_core``)
    * - gray pointer
      - 41 of 41
-     - 4.19 ns of 8 ns, skew 5.00 ns of 8 ns (port 2 result and key FIFOs)
+     - 2.97 ns of 8 ns, skew 5.86 ns of 8 ns (port 3 status and port 1 key FIFOs)
    * - handshake
      - 8 of 8
-     - 5.28 ns of 20 ns (port 2 transmit snapshot)
+     - 4.25 ns of 20 ns (port 1 receive snapshot)
    * - level
      - 39 of 40
-     - 2.74 ns of 10 ns (capture link state)
+     - 2.54 ns of 10 ns (capture link state)
    * - reset synchronizer
-     - 18 of 24
-     - 9.59 ns of 8 ns (receive port 0)
+     - 24 of 24
+     - 7.39 ns of 8 ns (transmit reset)
    * - related clocks
      - 197 of 197
      - setup and hold by ``scripts/ooc/check_crossings.py``
 
-Seven groups fail. The reset requests of receive ports 0, 1 and 3 reach their
-synchronizers 9.59, 8.96 and 8.03 ns after the board reset, the PLL lock or the core
-hold register changes, against the 8 ns bound, and each counts once from the
-asynchronous sources and once from ``clk_core``. The request is formed beside the
-clock and reset control and crosses the die to the port. The PLL lock's synchronizer
-(``host.system.lock_sync``) has no routed figure, because nextpnr gives the LOCK
-output of EHXPLLL no timing arc, so that group fails as untimed.
+The failing group is the PLL lock's synchronizer (``host.system.lock_sync``), which
+has no routed figure, because nextpnr gives the LOCK output of EHXPLLL no timing arc.
+In run U, placed before the ports' block RAMs were fixed, the reset requests of
+receive ports 0, 1 and 3 took 8.03 to 9.59 ns against the 8 ns bound and failed.
 
 Findings
 --------

@@ -31,17 +31,45 @@ right, spread evenly over the row's 52 sites.
      - 70
      - 44 (42 node, 2 result)
 
-The script runs as nextpnr's ``--pre-place`` step of ``make pnr`` and writes the
-block of every site to ``floorplan.txt`` in the flow folder. It stops the run if a
-bank has more blocks than its row has sites or no block is found. Every other cell,
-the rest of the block RAMs and the multipliers included, is left to the placer.
+Port and hit-counter blocks
+---------------------------
+
+With 192 of the 208 sites in use, the placer otherwise puts a unit's block RAMs
+wherever sites are left, and in run U of ``runs/full_pnr.md`` it left the queue and
+result FIFOs of ports 0 and 2 and the key FIFO of port 3 between 50 and 93 columns from
+the centres of their ports, and the hit counters' blocks up to 64 columns from their
+logic. The
+script therefore also fixes these blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Row
+     - Sites
+   * - ports 3 and 2, seven blocks each
+     - 46
+     - the 14 free sites at the left end, port 3 first
+   * - ports 0 and 1, seven blocks each
+     - 82
+     - the 14 sites at the left end, port 0 first
+   * - hit counters, four blocks per pipe pair
+     - 46
+     - the 8 free sites nearest column 95, pair 0 first
+
+The ports' pins are on the left edge (``pins.rst``), ports 2 and 3 in bank 7 in the
+upper half and ports 0 and 1 in bank 6 in the lower half. The script runs as nextpnr's ``--pre-place`` step
+of ``make pnr`` and writes the block of every site to ``floorplan.txt`` in the flow
+folder. It stops the run if a bank or a port has more blocks than its row has free
+sites, or if a bank, a port or the hit counters' eight blocks are not found. Every other
+cell, the rest of the block RAMs and the multipliers included, is left to the placer.
 
 Placement
 ---------
 
-The table gives where the placer put each unit with the floorplan, from the placed
-netlist of run M in ``runs/full_pnr.md`` (``scripts/pnr/unit_regions.py``).
-Columns run from 0 at the left to 126, rows from 0 at the top to 95.
+The table gives where the placer put each unit, from the routed netlist of run V in
+``runs/full_pnr.md`` (``scripts/pnr/unit_regions.py``). Columns run from 0 at the left
+to 126, rows from 0 at the top to 95.
 
 .. list-table::
    :header-rows: 1
@@ -52,117 +80,115 @@ Columns run from 0 at the left to 126, rows from 0 at the top to 95.
      - X, 5% to 95%
      - Y, 5% to 95%
    * - trie pipe 0
-     - 12,589
-     - 67, 15
-     - 7 to 118
-     - 2 to 41
+     - 12,344
+     - 64, 12
+     - 5 to 119
+     - 2 to 37
    * - trie pipe 1
-     - 11,542
-     - 72, 20
-     - 11 to 120
-     - 7 to 37
+     - 11,518
+     - 66, 17
+     - 11 to 121
+     - 4 to 40
    * - trie pipe 2
-     - 12,001
-     - 71, 82
-     - 5 to 120
-     - 42 to 93
+     - 11,824
+     - 67, 78
+     - 8 to 119
+     - 51 to 93
    * - trie pipe 3
-     - 11,700
-     - 68, 74
-     - 4 to 122
-     - 38 to 92
+     - 11,957
+     - 67, 73
+     - 7 to 121
+     - 43 to 91
    * - node bank 0
-     - 6,076
-     - 73, 19
-     - 8 to 123
-     - 7 to 29
+     - 6,066
+     - 71, 15
+     - 6 to 121
+     - 4 to 25
    * - node bank 1
-     - 5,838
-     - 73, 77
-     - 6 to 123
-     - 65 to 90
+     - 5,840
+     - 73, 75
+     - 7 to 123
+     - 65 to 89
    * - resolver 0
-     - 4,629
-     - 59, 48
-     - 44 to 79
-     - 24 to 71
+     - 4,580
+     - 88, 34
+     - 66 to 111
+     - 24 to 57
    * - resolver 1
-     - 4,705
-     - 70, 39
-     - 57 to 89
-     - 25 to 53
+     - 4,583
+     - 103, 37
+     - 59 to 123
+     - 25 to 50
    * - resolver 2
-     - 4,558
-     - 52, 72
-     - 30 to 79
-     - 48 to 85
+     - 4,575
+     - 83, 66
+     - 60 to 95
+     - 54 to 78
    * - resolver 3
-     - 4,729
-     - 70, 66
-     - 54 to 90
-     - 50 to 79
+     - 4,740
+     - 98, 58
+     - 54 to 115
+     - 47 to 77
    * - pair tables 0
      - 1,779
-     - 76, 45
-     - 42 to 109
-     - 25 to 59
+     - 79, 43
+     - 31 to 118
+     - 23 to 62
    * - pair tables 1
-     - 1,762
-     - 73, 69
-     - 37 to 104
-     - 43 to 83
+     - 1,759
+     - 71, 65
+     - 36 to 105
+     - 45 to 81
    * - manager
-     - 3,588
-     - 59, 38
-     - 18 to 107
-     - 30 to 48
+     - 3,875
+     - 71, 43
+     - 61 to 84
+     - 27 to 53
    * - port 0
-     - 4,545
-     - 20, 46
-     - 3 to 48
-     - 6 to 77
+     - 5,090
+     - 18, 68
+     - 3 to 42
+     - 26 to 92
    * - port 1
-     - 4,746
-     - 20, 60
-     - 8 to 34
-     - 16 to 85
+     - 4,806
+     - 25, 71
+     - 5 to 39
+     - 26 to 93
    * - port 2
-     - 5,538
-     - 32, 43
-     - 6 to 50
-     - 5 to 69
+     - 5,355
+     - 23, 40
+     - 11 to 38
+     - 13 to 62
    * - port 3
-     - 5,100
-     - 25, 34
-     - 8 to 56
-     - 3 to 54
+     - 4,675
+     - 14, 36
+     - 2 to 34
+     - 12 to 55
    * - capture, replay, sdram
-     - 5,147
-     - 110, 54
-     - 76 to 124
-     - 37 to 79
+     - 5,129
+     - 90, 62
+     - 40 to 123
+     - 48 to 84
    * - test unit
-     - 1,575
-     - 89, 30
-     - 79 to 110
-     - 24 to 37
+     - 6,749
+     - 55, 52
+     - 31 to 98
+     - 32 to 67
    * - host
-     - 8,499
-     - 78, 38
-     - 9 to 107
-     - 3 to 64
+     - 1,727
+     - 56, 28
+     - 28 to 65
+     - 16 to 38
 
 Each pipe lies in a band around its bank's row, pipes 0 and 1 in the upper part of
 the die and pipes 2 and 3 in the lower part. The resolvers, the pair tables and the
-manager fill the middle between the two bands, the ports lie at the left beside their
-pins, and the capture unit at the right beside the SDRAM. A unit's cells are those
-whose names begin with its instance path, so the host count includes cells that the
-packer named after the host's reset and bus nets.
+manager fill the middle between the two bands, toward the right. Ports 2 and 3 lie at
+the left above row 62 and ports 0 and 1 below row 26, each beside its blocks, and the
+capture unit is at the right beside the SDRAM. A unit's cells are those whose names
+begin with its instance path, so the host count includes cells that the packer named
+after the host's reset and bus nets.
 
-Run U of ``runs/full_pnr.md``, the first whole-design run that routed to the end, placed
-the units within a few tiles of the table above. Its three missed clocks come from units
-that the floorplan leaves to the placer. The ports span 37 to 77 of the 96 rows (port 0
-from row 8 to 81), so the worst ``clk_tx`` and ``clk_rx3`` paths cross much of the die,
-and the eight hit-counter blocks take the block-RAM sites that are left on rows 22 and
-46, up to 64 columns from their logic, which sets the worst ``clk_core2x`` path. Regions for
-the ports and fixed sites for the hit-counter blocks are the next floorplan step.
+Without the port and hit-counter blocks fixed (run U), the same netlist and the node
+banks alone gave ports spanning up to 73 rows, and three clocks missed. With them (runs
+V and W), routing took 2,673 s in place of 6,783 s, and only ``clk_tx`` misses, on a
+path inside port 0's egress queue (``runs/full_pnr.md``).

@@ -62,7 +62,8 @@ changes.
 
 Each figure below names the run record or the make target that produced it, and the run
 records give the commit and the command of every figure. The place-and-route figures are
-from commit `2b3bf5c` (run U of `runs/full_pnr.md`), the netlist smoke test from the tree
+from run V of `runs/full_pnr.md` (the netlist of `2b3bf5c`, whose RTL is that of this
+commit, with the floorplan and seed of this commit), the netlist smoke test from the tree
 of `2b3bf5c`, the full-length testbench figures from `8db4651`, whose RTL differs only by
 the two reset buffers (a wire in simulation), and the out-of-context figures from the
 commits that their records name. The CI figures are from the commit this README is part
@@ -99,42 +100,39 @@ Met:
   the LPF and one in the flow script, is caught by its check (`make test-mutate`).
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked (`doc/io_timing.rst`).
-
-- The whole design places and routes to the end (run U of `runs/full_pnr.md`, seed 3,
-  7,864 s), and the bitstream packs. `clk_core` closes at 64.05 MHz, `clk_sdram` at
-  120.44 MHz, `clk_usb` at 124.84 MHz and receive clocks 0 to 2 at 144.82 to
-  162.50 MHz.
+- The whole design places and routes to the end with the committed flow and seed (run V
+  of `runs/full_pnr.md`, 3,836 s), and the bitstream packs. Every clock but `clk_tx`
+  meets its target: `clk_core` 66.54 MHz, `clk_core2x` 100.14 MHz, receive clocks
+  135.35 to 146.58 MHz, `clk_sdram` 117.84 MHz and `clk_usb` 129.58 MHz.
 - The synthesized netlist passes the testbench's smoke subset (14 passed, 0 failed,
   `make netlist-smoke`, `scripts/netlist/README.md`).
-- On the routed design, 325 of the 332 clock-crossing groups are within their bounds,
-  and the `clk_core` and `clk_core2x` endpoints meet setup and hold
-  (`make cdc-routed`, `doc/clock_crossings.rst`).
-- Hold is met on all 110,577 same-clock endpoints of run U that have a hold figure, worst
+- On run V, 331 of the 332 clock-crossing groups are within their bounds, and the
+  `clk_core` and `clk_core2x` endpoints meet setup and hold (`make cdc-routed`,
+  `doc/clock_crossings.rst`).
+- Hold is met on all 110,577 same-clock endpoints of run V that have a hold figure, worst
   slack 0.237 ns on `clk_core2x` (`make hold-routed`, `doc/hold.rst`).
 
 Open:
 
-- Three clocks miss on the routed design: `clk_core2x` 90.37 of 100 MHz, `clk_tx`
-  90.97 of 125 MHz and `clk_rx3` 116.27 of 125 MHz (known issue 1).
-- Seven crossing groups fail the routed check (known issue 5).
-- Release item not met: the release flow without `--timing-allow-fail`, because clocks
-  miss on every seed that routed (U and T of `2b3bf5c`, P of `7b97131`).
+- `clk_tx` misses on the routed design, 101.99 of 125 MHz (known issue 1).
+- The PLL lock's crossing has no routed figure (known issue 5).
+- Release item not met: the release flow without `--timing-allow-fail`, because
+  `clk_tx` misses on every seed that routed.
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **Three clocks miss timing.** Run U of `runs/full_pnr.md` (commit `2b3bf5c`, seed 3)
-   routed the whole design to the end after fourteen earlier attempts that did not, and
-   runs T (seed 2) and P (`7b97131`, seed 2) routed later. Run U reaches `clk_core2x`
-   90.37 MHz against 100, `clk_tx` 90.97 MHz against 125 and `clk_rx3` 116.27 MHz against
-   125. Every routed run misses `clk_tx` (best 106.06 MHz, run P) and one receive clock,
-   and only run P meets `clk_core2x`. In run U each worst path is mostly routing between
-   cells placed far apart: the hit counters' block RAMs take the sites left over at 92%
-   block-RAM use (pair 0's between columns 17 and 84), port 2's transmit reader spans
-   three quarters of the die height, and port 3's receive logic is more than half the
-   die width from its key FIFO. Keeping the hit-counter blocks and each port in regions
-   of the floorplan is the next step. The committed seed is 3, the seed of run U.
+1. **`clk_tx` misses timing.** With the committed floorplan and seed (run V of
+   `runs/full_pnr.md`) the whole design routes in 3,836 s and every clock but `clk_tx`
+   meets its target. `clk_tx` reaches 101.99 MHz against 125 MHz. Its worst path is the
+   read enable of port 0's egress queue, 9.81 ns, of which 7.68 ns is routing between
+   rows 64 and 79, because the port's transmit logic spreads over rows 26 to 92 while
+   its blocks are on row 82. A region for each port's transmit side or a register on the
+   read enable is the next step. Before the port and hit-counter blocks were fixed, three
+   runs on two netlists routed (U, T and P) and each missed `clk_tx` (best 106.06 MHz)
+   and one receive clock, and two of them `clk_core2x`. Run W, seed 3 with the committed
+   floorplan, had not finished routing when this was written.
 2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
    and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
    against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes
@@ -149,12 +147,11 @@ Each item stays here until it is fixed. Figures name their run record.
 4. **Trie capacity is small.** Every distinct /24 needs its own level-7 node, so the
    node memory depths of the plan hold at most 1,024 /24 routes, and about 1,540 routes
    of the stated mix (`doc/lookup_spec.rst`, Capacity).
-5. **Seven crossing groups fail the routed check.** On run U the reset requests of
-   receive ports 0, 1 and 3 reach their synchronizers in 8.03 to 9.59 ns against the
-   8 ns bound of a reset synchronizer, because the request is formed beside the clock
-   and reset control and crosses the die to the port (six groups, each counted from the
-   asynchronous sources and from `clk_core`). The PLL lock's synchronizer has no routed
-   figure, because nextpnr gives the LOCK output of EHXPLLL no timing arc
+5. **The PLL lock's crossing has no routed figure.** nextpnr gives the LOCK output of
+   EHXPLLL no timing arc, so `make cdc-routed` lists the lock's synchronizer
+   (`host.system.lock_sync`) as failed on every run. On run V the other 331 groups are
+   within their bounds. On run U, before the port blocks were fixed, the reset requests
+   of receive ports 0, 1 and 3 took 8.03 to 9.59 ns against the 8 ns bound
    (`doc/clock_crossings.rst`, Routed check).
 6. **I/O timing rests on assumed figures.** 28 of the 48 figures in
    `doc/io_timing.rst` are assumed (clock network insertion, delay tap size, PHY and

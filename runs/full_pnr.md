@@ -226,18 +226,18 @@ Seven runs of the flow of `make pnr` (static placer, node-bank floorplan, router
 
 | Run | Commit | Seed | Outcome |
 |---|---|---|---|
-| O | `7b97131` | 1 | RUN_O |
+| O | `7b97131` | 1 | still routing when recorded, 22,832 arcs left after 1,180,000 arc routings and 12,221 s |
 | P | `7b97131` | 2 | routed, 11,442 s |
-| Q | `7b97131` | 3 | RUN_Q |
-| R | `7b97131` | 4 | RUN_R |
-| S | `2b3bf5c` | 1 | RUN_S |
+| Q | `7b97131` | 3 | still routing when recorded, 7,703 arcs left after 1,328,000 arc routings and 12,499 s |
+| R | `7b97131` | 4 | still routing when recorded, 4,226 arcs left after 1,271,000 arc routings and 11,914 s |
+| S | `2b3bf5c` | 1 | still routing when recorded, 17,697 arcs left after 1,022,000 arc routings and 11,605 s |
 | T | `2b3bf5c` | 2 | routed, 10,588 s |
 | U | `2b3bf5c` | 3 | routed, 7,864 s |
 
 At equal numbers of arc routings the runs with the reset buffers had fewer arcs left
 (132,640 to 136,827 after 300,000 against 137,606 to 157,429). Run U routed to the end
-first, then runs T and P. Seed 3 is now the committed seed, so `make pnr` on `2b3bf5c` or
-later repeats run U.
+first, then runs T and P. Seed 3 was then committed (`1be948f`), so that `make pnr` on
+that commit repeats run U.
 
 | Clock | Target | U (seed 3) | T (seed 2) | P (`7b97131`, seed 2) |
 |---|---|---|---|---|
@@ -350,6 +350,64 @@ committed seed from `1be948f`):
 Run U itself was started by hand with the options of `scripts/pnr/nextpnr.sh` and
 `--seed 3`, outputs in a folder of its own, and `make cdc-routed CDC_RUN=<that folder>
 CDC_SYNTH=<its synthesis folder>`.
+
+## Fourth round: port and hit-counter blocks fixed
+
+In runs U, T and P every missed clock had its worst path to a block RAM that the placer
+had put far from its unit, because at 92% block-RAM use it takes whatever sites are
+left. `scripts/pnr/floorplan.py` now also fixes the seven blocks of each port at the
+left end of row 46 (ports 3 and 2) or row 82 (ports 0 and 1), on the side of the ports'
+pins, and the eight hit-counter blocks on row 46 next to the test unit
+(`doc/floorplan.rst`). The netlist is that of run U (`2b3bf5c`, whose RTL the later
+commits leave unchanged).
+
+| Run | Seed | Outcome |
+|---|---|---|
+| V | 1 | routed, 3,836 s |
+| W | 3 | still routing when recorded, 2,781 arcs left after 731,000 arc routings and 3,048 s |
+
+Run V placed with 658,965 of wire length after legalisation against 802,173 for run U,
+and router1 routed its 276,740 arcs in 702,025 arc routings and 2,673 s, against
+1,022,581 and 6,783 s. Every clock but `clk_tx` meets its target.
+
+| Clock | Target | V | Worst path of V |
+|---|---|---|---|
+| `clk_core` | 50 MHz | 66.54 MHz | bridge command FIFO word to the reply FIFO's distributed RAM, 15.03 ns |
+| `clk_core2x` | 100 MHz | 100.14 MHz | half select of resolver 1's fine table to the clock enable of its write word on the falling edge, 4.99 ns of the 5 ns half period |
+| `clk_tx` | 125 MHz | 101.99 MHz, missed | port 0 egress queue read enable, 9.81 ns (7.68 ns routing) between (5,79) and (29,64) |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35, 143.00, 146.58, 142.96 MHz | port 0 key word sequence to the key FIFO stage, 7.39 ns |
+| `clk_sdram` | 100 MHz | 117.84 MHz | SDRAM reset synchronizer to the controller's return pipe, 8.49 ns |
+| `clk_usb` | 60 MHz | 129.58 MHz | USB data input register to the bridge state, 7.72 ns |
+
+Utilization is that of run U (the netlist is the same). `make cdc-routed` on run V finds
+331 of the 332 groups within their bounds, the reset requests of the receive ports
+included (largest reset-synchronizer delay 7.39 ns of 8 ns, on `clk_tx`), and the 11,628
+`clk_core` and `clk_core2x` endpoints with no setup or hold failure (worst hold slack
+0.58 ns). The one failing group is the PLL lock's synchronizer, which has no routed
+figure. `make hold-routed` finds no hold failure on the 110,577 same-clock endpoints
+(worst 0.237 ns on `clk_core2x`, 70 I/O endpoints unchecked by name), and `ecppack`
+packs the bitstream. The placement is `runs/full_pnr_floorplan2.png`.
+
+The cross-domain maximum delays that nextpnr reports lie between 1.13 and 4.49 ns for
+every pair of PLL, receive and USB clocks, and between 5.51 and 8.85 ns from the
+asynchronous inputs.
+
+`clk_tx` still misses by 1.8 ns. Its worst path stays inside port 0's egress queue, whose
+read-enable logic lies between rows 64 and 79 while its blocks are on row 82, so the next
+step is a region for each port's transmit side next to its blocks, or a register on the
+read enable.
+
+Commands, from a clean clone of the commit that adds the port and hit-counter blocks to
+the floorplan (seed 1 committed):
+
+    make synth
+    make pnr PNR_OPTIONS=--timing-allow-fail
+    make cdc-routed
+    make hold-routed
+    ecppack --input build/flow/fib_top.config --bit build/flow/fib_top.bit
+
+Runs V and W were started by hand with the options of `scripts/pnr/nextpnr.sh`, their
+seeds and the floorplan script of that commit, on the netlist of run U.
 
 ## Not checked
 
