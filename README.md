@@ -117,7 +117,8 @@ Open:
 - `clk_tx` misses on the routed design, 101.99 of 125 MHz (known issue 1).
 - The PLL lock's crossing has no routed figure (known issue 5).
 - Release item not met: the release flow without `--timing-allow-fail`, because
-  `clk_tx` misses on every seed that routed.
+  `clk_tx` misses on every seed that routed (seeds 1 and 3 of the committed flow, runs V
+  and W).
 
 ## Known issues
 
@@ -132,7 +133,7 @@ Each item stays here until it is fixed. Figures name their run record.
    read enable is the next step. Before the port and hit-counter blocks were fixed, three
    runs on two netlists routed (U, T and P) and each missed `clk_tx` (best 106.06 MHz)
    and one receive clock, and two of them `clk_core2x`. Run W, seed 3 with the committed
-   floorplan, had not finished routing when this was written.
+   floorplan, also meets every clock but `clk_tx` (108.62 MHz), on the same path.
 2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
    and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
    against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes

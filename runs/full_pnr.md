@@ -364,20 +364,21 @@ commits leave unchanged).
 | Run | Seed | Outcome |
 |---|---|---|
 | V | 1 | routed, 3,836 s |
-| W | 3 | still routing when recorded, 2,781 arcs left after 731,000 arc routings and 3,048 s |
+| W | 3 | routed, 4,708 s |
 
 Run V placed with 658,965 of wire length after legalisation against 802,173 for run U,
 and router1 routed its 276,740 arcs in 702,025 arc routings and 2,673 s, against
-1,022,581 and 6,783 s. Every clock but `clk_tx` meets its target.
+1,022,581 and 6,783 s. Run W routed in 741,791 arc routings and 3,653 s. On both, every
+clock but `clk_tx` meets its target.
 
-| Clock | Target | V | Worst path of V |
-|---|---|---|---|
-| `clk_core` | 50 MHz | 66.54 MHz | bridge command FIFO word to the reply FIFO's distributed RAM, 15.03 ns |
-| `clk_core2x` | 100 MHz | 100.14 MHz | half select of resolver 1's fine table to the clock enable of its write word on the falling edge, 4.99 ns of the 5 ns half period |
-| `clk_tx` | 125 MHz | 101.99 MHz, missed | port 0 egress queue read enable, 9.81 ns (7.68 ns routing) between (5,79) and (29,64) |
-| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35, 143.00, 146.58, 142.96 MHz | port 0 key word sequence to the key FIFO stage, 7.39 ns |
-| `clk_sdram` | 100 MHz | 117.84 MHz | SDRAM reset synchronizer to the controller's return pipe, 8.49 ns |
-| `clk_usb` | 60 MHz | 129.58 MHz | USB data input register to the bridge state, 7.72 ns |
+| Clock | Target | V | W | Worst path of V |
+|---|---|---|---|---|
+| `clk_core` | 50 MHz | 66.54 MHz | 68.18 MHz | bridge command FIFO word to the reply FIFO's distributed RAM, 15.03 ns |
+| `clk_core2x` | 100 MHz | 100.14 MHz | 116.52 MHz | half select of resolver 1's fine table to the clock enable of its write word on the falling edge, 4.99 ns of the 5 ns half period |
+| `clk_tx` | 125 MHz | 101.99 MHz, missed | 108.62 MHz, missed | port 0 egress queue read enable, 9.81 ns (7.68 ns routing) between (5,79) and (29,64) |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35, 143.00, 146.58, 142.96 MHz | 141.08, 141.04, 141.24, 138.27 MHz | port 0 key word sequence to the key FIFO stage, 7.39 ns |
+| `clk_sdram` | 100 MHz | 117.84 MHz | 127.03 MHz | SDRAM reset synchronizer to the controller's return pipe, 8.49 ns |
+| `clk_usb` | 60 MHz | 129.58 MHz | 122.85 MHz | USB data input register to the bridge state, 7.72 ns |
 
 Utilization is that of run U (the netlist is the same). `make cdc-routed` on run V finds
 331 of the 332 groups within their bounds, the reset requests of the receive ports
@@ -392,10 +393,11 @@ The cross-domain maximum delays that nextpnr reports lie between 1.13 and 4.49 n
 every pair of PLL, receive and USB clocks, and between 5.51 and 8.85 ns from the
 asynchronous inputs.
 
-`clk_tx` still misses by 1.8 ns. Its worst path stays inside port 0's egress queue, whose
-read-enable logic lies between rows 64 and 79 while its blocks are on row 82, so the next
-step is a region for each port's transmit side next to its blocks, or a register on the
-read enable.
+`clk_tx` still misses, by 1.8 ns in run V and 1.2 ns in run W. On both seeds its worst
+path is the same read-enable logic of port 0's egress queue, whose blocks are on row 82
+while one LUT of the path was placed at row 64 (V) or 53 (W), so the next step is a
+region for each port's transmit side next to its blocks, or a register on the read
+enable.
 
 Commands, from a clean clone of the commit that adds the port and hit-counter blocks to
 the floorplan (seed 1 committed):
