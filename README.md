@@ -195,8 +195,9 @@ Each item stays here until it is fixed. Figures name their run record.
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
 17. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (about 11 minutes), and the planted faults build one unit bench each, so CI
-    took 1,072 s (about 18 minutes) on this machine, with place-and-route runs beside it, against the 20 minutes aimed at.
+    folder (691 s), and the planted faults build one unit bench each (410 s), so `.ci/run`
+    on a clean clone of `205b79d` took about 1,030 s (903 passed, 0 failed) with seven
+    place-and-route runs beside it, close to the 20 minutes aimed at.
 18. **Netlist smoke test is narrow.** It simulates a second synthesis with the nets that
     the testbench reads inside the design tied to output ports (675 more LUT4 than the
     flow's netlist), runs 13 of the 30 checks on short phases without delays, and uses
