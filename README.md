@@ -66,8 +66,8 @@ from run V of `runs/full_pnr.md` (the netlist of `2b3bf5c`, whose RTL is that of
 commit, with the floorplan and seed of this commit), the netlist smoke test from the tree
 of `2b3bf5c`, the full-length testbench figures from `8db4651`, whose RTL differs only by
 the two reset buffers (a wire in simulation), and the out-of-context figures from the
-commits that their records name. The CI figures are from the commit this README is part
-of.
+commits that their records name. The CI figures are from a clean clone of `205b79d`,
+whose sources differ from this commit's only in documents.
 
 Met:
 
@@ -203,7 +203,7 @@ Each item stays here until it is fixed. Figures name their run record.
     flow's netlist), runs 13 of the 30 checks on short phases without delays, and uses
     the project's own models of the PLL, DDR cells, block RAM, multiplier and DCCA, which
     follow the wrappers' assumptions (`scripts/netlist/README.md`).
-19. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of run U
+19. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of runs U and V
     unchecked by name (`HOLD_UNCHECKED`): the pad inputs of the input registers, which
     nextpnr times as launched by the register's own clock and which the input budgets of
     `doc/io_timing.rst` cover, and the data pins of the RGMII transmit DDR registers, for
