@@ -130,9 +130,9 @@ Each item stays here until it is fixed. Figures name their run record.
    read enable of port 0's egress queue, 9.81 ns, of which 7.68 ns is routing between
    rows 64 and 79, because the port's transmit logic spreads over rows 26 to 92 while
    its blocks are on row 82. A region for each port's transmit side or a register on the
-   read enable is the next step. Before the port and hit-counter blocks were fixed, three
-   runs on two netlists routed (U, T and P) and each missed `clk_tx` (best 106.06 MHz)
-   and one receive clock, and two of them `clk_core2x`. Run W, seed 3 with the committed
+   read enable is the next step. Before the port and hit-counter blocks were fixed, four
+   runs on two netlists routed (U, T, P and R). Each missed `clk_tx` (best 106.06 MHz),
+   three of them one receive clock and two of them `clk_core2x`. Run W, seed 3 with the committed
    floorplan, also meets every clock but `clk_tx` (108.62 MHz), on the same path.
 2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
    and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops

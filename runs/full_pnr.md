@@ -229,31 +229,31 @@ Seven runs of the flow of `make pnr` (static placer, node-bank floorplan, router
 | O | `7b97131` | 1 | still routing when recorded, 22,832 arcs left after 1,180,000 arc routings and 12,221 s |
 | P | `7b97131` | 2 | routed, 11,442 s |
 | Q | `7b97131` | 3 | still routing when recorded, 7,703 arcs left after 1,328,000 arc routings and 12,499 s |
-| R | `7b97131` | 4 | still routing when recorded, 4,226 arcs left after 1,271,000 arc routings and 11,914 s |
+| R | `7b97131` | 4 | routed, 15,272 s |
 | S | `2b3bf5c` | 1 | still routing when recorded, 17,697 arcs left after 1,022,000 arc routings and 11,605 s |
 | T | `2b3bf5c` | 2 | routed, 10,588 s |
 | U | `2b3bf5c` | 3 | routed, 7,864 s |
 
 At equal numbers of arc routings the runs with the reset buffers had fewer arcs left
 (132,640 to 136,827 after 300,000 against 137,606 to 157,429). Run U routed to the end
-first, then runs T and P. Seed 3 was then committed (`1be948f`), so that `make pnr` on
+first, then runs T, P and R. Seed 3 was then committed (`1be948f`), so that `make pnr` on
 that commit repeats run U.
 
-| Clock | Target | U (seed 3) | T (seed 2) | P (`7b97131`, seed 2) |
-|---|---|---|---|---|
-| `clk_core` | 50 MHz | 64.05 | 63.52 | 59.81 |
-| `clk_core2x` | 100 MHz | 90.37 | 86.27 | 108.52 |
-| `clk_tx` | 125 MHz | 90.97 | 94.92 | 106.06 |
-| `clk_rx0` | 125 MHz | 144.82 | 145.86 | 125.85 |
-| `clk_rx1` | 125 MHz | 162.50 | 137.61 | 154.77 |
-| `clk_rx2` | 125 MHz | 144.86 | 118.71 | 108.14 |
-| `clk_rx3` | 125 MHz | 116.27 | 142.53 | 151.68 |
-| `clk_sdram` | 100 MHz | 120.44 | 127.99 | 115.22 |
-| `clk_usb` | 60 MHz | 124.84 | 120.05 | 132.89 |
-| router1 | | 6,783 s | 9,438 s | 10,321 s |
+| Clock | Target | U (seed 3) | T (seed 2) | P (`7b97131`, seed 2) | R (`7b97131`, seed 4) |
+|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 64.05 | 63.52 | 59.81 | 65.60 |
+| `clk_core2x` | 100 MHz | 90.37 | 86.27 | 108.52 | 104.26 |
+| `clk_tx` | 125 MHz | 90.97 | 94.92 | 106.06 | 92.80 |
+| `clk_rx0` | 125 MHz | 144.82 | 145.86 | 125.85 | 144.99 |
+| `clk_rx1` | 125 MHz | 162.50 | 137.61 | 154.77 | 143.10 |
+| `clk_rx2` | 125 MHz | 144.86 | 118.71 | 108.14 | 130.96 |
+| `clk_rx3` | 125 MHz | 116.27 | 142.53 | 151.68 | 136.67 |
+| `clk_sdram` | 100 MHz | 120.44 | 127.99 | 115.22 | 123.61 |
+| `clk_usb` | 60 MHz | 124.84 | 120.05 | 132.89 | 111.97 |
+| router1 | | 6,783 s | 9,438 s | 10,321 s | 13,917 s |
 
-Every routed run misses `clk_tx` and at least one receive clock, and run P alone meets
-`clk_core2x`. Which receive clock misses changes from seed to seed. In run T the worst
+Every routed run misses `clk_tx`, runs U, T and P miss one receive clock each, and runs U
+and T miss `clk_core2x`. Which receive clock misses changes from seed to seed. In run T the worst
 `clk_tx` path ends at the port 2 queue block, which the placer left at column 120, with a
 6.78 ns hop across the die, and in run P the worst `clk_rx2` path has a 4.58 ns hop to
 column 102. In run P the worst `clk_tx` path stays inside port 1's transmit MAC (9.43 ns).
