@@ -117,8 +117,8 @@ Open:
 - `clk_tx` misses on the routed design, 101.99 of 125 MHz (known issue 1).
 - The PLL lock's crossing has no routed figure (known issue 5).
 - Release item not met: the release flow without `--timing-allow-fail`, because
-  `clk_tx` misses on every seed that routed (seeds 1 and 3 of the committed flow, runs V
-  and W).
+  `clk_tx` misses on every seed that routed (seeds 1, 3 and 2 of the committed flow, runs
+  V, W and X, with X also missing `clk_rx3`).
 
 ## Known issues
 
@@ -130,10 +130,13 @@ Each item stays here until it is fixed. Figures name their run record.
    read enable of port 0's egress queue, 9.81 ns, of which 7.68 ns is routing between
    rows 64 and 79, because the port's transmit logic spreads over rows 26 to 92 while
    its blocks are on row 82. A region for each port's transmit side or a register on the
-   read enable is the next step. Before the port and hit-counter blocks were fixed, four
-   runs on two netlists routed (U, T, P and R). Each missed `clk_tx` (best 106.06 MHz),
-   three of them one receive clock and two of them `clk_core2x`. Run W, seed 3 with the committed
-   floorplan, also meets every clock but `clk_tx` (108.62 MHz), on the same path.
+   read enable is the next step. Before the port and hit-counter blocks were fixed, six
+   runs on two netlists routed (U, T, P, R, S and Q). Each missed `clk_tx` (best
+   107.46 MHz), four of them one receive clock and four `clk_core2x`. With the
+   committed floorplan, run W (seed 3) also meets every clock but `clk_tx` (108.62 MHz,
+   on the same path), and run X (seed 2) misses `clk_tx` (104.00 MHz, port 0's transmit
+   reader) and `clk_rx3` (123.40 MHz). Run Y (seed 4) had 905 arcs left to route when
+   this was written.
 2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
    and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
    against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes

@@ -226,11 +226,11 @@ Seven runs of the flow of `make pnr` (static placer, node-bank floorplan, router
 
 | Run | Commit | Seed | Outcome |
 |---|---|---|---|
-| O | `7b97131` | 1 | still routing when recorded, 22,832 arcs left after 1,180,000 arc routings and 12,221 s |
+| O | `7b97131` | 1 | still routing when recorded, 8,636 arcs left after 1,364,000 arc routings and 17,946 s |
 | P | `7b97131` | 2 | routed, 11,442 s |
-| Q | `7b97131` | 3 | still routing when recorded, 7,703 arcs left after 1,328,000 arc routings and 12,499 s |
+| Q | `7b97131` | 3 | routed, 18,426 s; `clk_tx` 107.46, `clk_rx0` 88.95 and `clk_core2x` 83.93 MHz missed, every other clock met |
 | R | `7b97131` | 4 | routed, 15,272 s |
-| S | `2b3bf5c` | 1 | still routing when recorded, 17,697 arcs left after 1,022,000 arc routings and 11,605 s |
+| S | `2b3bf5c` | 1 | routed, 17,171 s; `clk_tx` 98.01 and `clk_core2x` 99.35 MHz missed, every other clock met |
 | T | `2b3bf5c` | 2 | routed, 10,588 s |
 | U | `2b3bf5c` | 3 | routed, 7,864 s |
 
@@ -252,8 +252,8 @@ that commit repeats run U.
 | `clk_usb` | 60 MHz | 124.84 | 120.05 | 132.89 | 111.97 |
 | router1 | | 6,783 s | 9,438 s | 10,321 s | 13,917 s |
 
-Every routed run misses `clk_tx`, runs U, T and P miss one receive clock each, and runs U
-and T miss `clk_core2x`. Which receive clock misses changes from seed to seed. In run T the worst
+Every routed run misses `clk_tx`, runs U, T and P miss one receive clock each, and runs U,
+T and S miss `clk_core2x` (S and Q, routed last, are in the table of runs above). Which receive clock misses changes from seed to seed. In run T the worst
 `clk_tx` path ends at the port 2 queue block, which the placer left at column 120, with a
 6.78 ns hop across the die, and in run P the worst `clk_rx2` path has a 4.58 ns hop to
 column 102. In run P the worst `clk_tx` path stays inside port 1's transmit MAC (9.43 ns).
@@ -365,20 +365,23 @@ commits leave unchanged).
 |---|---|---|
 | V | 1 | routed, 3,836 s |
 | W | 3 | routed, 4,708 s |
+| X | 2 | routed, 4,510 s |
+| Y | 4 | still routing when recorded, 905 arcs left after 730,000 arc routings and 4,453 s |
 
 Run V placed with 658,965 of wire length after legalisation against 802,173 for run U,
 and router1 routed its 276,740 arcs in 702,025 arc routings and 2,673 s, against
-1,022,581 and 6,783 s. Run W routed in 741,791 arc routings and 3,653 s. On both, every
-clock but `clk_tx` meets its target.
+1,022,581 and 6,783 s. Run W routed in 741,791 arc routings and 3,653 s, and run X in
+687,871 and 3,264 s. On V and W every clock but `clk_tx` meets its target, and X also
+misses `clk_rx3`.
 
-| Clock | Target | V | W | Worst path of V |
-|---|---|---|---|---|
-| `clk_core` | 50 MHz | 66.54 MHz | 68.18 MHz | bridge command FIFO word to the reply FIFO's distributed RAM, 15.03 ns |
-| `clk_core2x` | 100 MHz | 100.14 MHz | 116.52 MHz | half select of resolver 1's fine table to the clock enable of its write word on the falling edge, 4.99 ns of the 5 ns half period |
-| `clk_tx` | 125 MHz | 101.99 MHz, missed | 108.62 MHz, missed | port 0 egress queue read enable, 9.81 ns (7.68 ns routing) between (5,79) and (29,64) |
-| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35, 143.00, 146.58, 142.96 MHz | 141.08, 141.04, 141.24, 138.27 MHz | port 0 key word sequence to the key FIFO stage, 7.39 ns |
-| `clk_sdram` | 100 MHz | 117.84 MHz | 127.03 MHz | SDRAM reset synchronizer to the controller's return pipe, 8.49 ns |
-| `clk_usb` | 60 MHz | 129.58 MHz | 122.85 MHz | USB data input register to the bridge state, 7.72 ns |
+| Clock | Target | V | W | X | Worst path of V |
+|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 66.54 MHz | 68.18 MHz | 66.46 MHz | bridge command FIFO word to the reply FIFO's distributed RAM, 15.03 ns |
+| `clk_core2x` | 100 MHz | 100.14 MHz | 116.52 MHz | 124.44 MHz | half select of resolver 1's fine table to the clock enable of its write word on the falling edge, 4.99 ns of the 5 ns half period |
+| `clk_tx` | 125 MHz | 101.99 MHz, missed | 108.62 MHz, missed | 104.00 MHz, missed | port 0 egress queue read enable, 9.81 ns (7.68 ns routing) between (5,79) and (29,64) |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35, 143.00, 146.58, 142.96 MHz | 141.08, 141.04, 141.24, 138.27 MHz | 150.88, 148.96, 138.75, 123.40 MHz (`clk_rx3` missed) | port 0 key word sequence to the key FIFO stage, 7.39 ns |
+| `clk_sdram` | 100 MHz | 117.84 MHz | 127.03 MHz | 111.52 MHz | SDRAM reset synchronizer to the controller's return pipe, 8.49 ns |
+| `clk_usb` | 60 MHz | 129.58 MHz | 122.85 MHz | 147.60 MHz | USB data input register to the bridge state, 7.72 ns |
 
 Utilization is that of run U (the netlist is the same). `make cdc-routed` on run V finds
 331 of the 332 groups within their bounds, the reset requests of the receive ports
@@ -393,8 +396,9 @@ The cross-domain maximum delays that nextpnr reports lie between 1.13 and 4.49 n
 every pair of PLL, receive and USB clocks, and between 5.51 and 8.85 ns from the
 asynchronous inputs.
 
-`clk_tx` still misses, by 1.8 ns in run V and 1.2 ns in run W. On both seeds its worst
-path is the same read-enable logic of port 0's egress queue, whose blocks are on row 82
+`clk_tx` still misses, by 1.8 ns in run V, 1.2 ns in run W and 1.6 ns in run X. In X the
+worst path is port 0's transmit reader, whose LUTs were placed between rows 11 and 76. On
+V and W it is the same read-enable logic of port 0's egress queue, whose blocks are on row 82
 while one LUT of the path was placed at row 64 (V) or 53 (W), so the next step is a
 region for each port's transmit side next to its blocks, or a register on the read
 enable.
