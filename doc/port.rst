@@ -82,8 +82,8 @@ frame is copied or dropped.
 
 Each egress queue serves one copy at a time. Requests from the four readers are
 granted round robin, one whole frame per grant, starting after the last reader
-served. A reader therefore waits for at most three other copies of at most 763 cycles,
-about 18.3 us, in which its port can receive another 2.3 KB. That fits beside the
+served. A reader therefore waits for at most three other copies of at most 766 cycles,
+about 18.4 us, in which its port can receive another 2.3 KB. That fits beside the
 frame it holds (up to 1,522 bytes) in the 4 KB ingress buffer. A reader that waits
 also holds back later frames of its own port for other queues.
 
@@ -131,7 +131,8 @@ number. The pointers count entries and cross in Gray code through two-flop
 synchronizers.
 
 A request is taken in one write cycle. Word 0 is registered for the block at once,
-and the rest of the entry is held in flip-flops and selected one word per cycle.
+and the rest of the entry is held in flip-flops that shift down one word per cycle,
+so the block's write word is always taken from the same register.
 The block writes on the falling edge of the write clock, half a cycle after each word
 is registered. The write pointer moves in the cycle after the last word is written,
 and the full flag stays set until then.
@@ -471,7 +472,19 @@ recorded in ``runs/ooc_port.md``.
      - ``fib_ddr_output``
 
 The copy bus between the readers and the egress queues, and the queues and transmit
-MACs themselves, run on ``clk_tx`` alone.
+MACs themselves, run on ``clk_tx`` alone. The four ports' blocks lie on three
+block-RAM rows up to 48 tile rows apart (``floorplan.rst``), so every queue registers
+the four copy buses as they arrive and every reader registers the grant of the queue
+it asks. A queue also takes the size of the chosen copy a cycle after the round-robin
+choice. A copy therefore starts three cycles later than it would without these
+registers, which no port figure depends on.
+
+Some decisions are taken a cycle ahead so that they leave a flip-flop: the receive
+side's address and port windows of the IP header, and the transmit MAC's word request
+(``next_word``) and last byte of a frame. Simulation stops if any of them differs from
+the value computed in place from the same registers. Each of the four checks was seen
+to stop ``make test-port`` on a copy of the RTL with its decision planted one byte
+early or with a term left out.
 
 Verification
 ------------

@@ -53,7 +53,7 @@ $(GATING)/%.json: $(GATING_SOURCES)
 	@mkdir -p $(@D)
 	/usr/bin/time -f '%e s' -o $(GATING)/$*.synth_time \
 	  yosys -q -l $(GATING)/$*.synth.log -p "read_slang $(GATING_SOURCES) --top fib_node_pair_$*; \
-	  synth_ecp5 -top fib_node_pair_$* -json $@; tee -o $(GATING)/$*.stat stat"
+	  synth_ecp5 -nowidelut -top fib_node_pair_$* -json $@; tee -o $(GATING)/$*.stat stat"
 
 $(GATING)/ooc.seed%.done: $(GATING)/ooc.json scripts/ooc/node_pair_ooc.lpf scripts/ooc/clock_sinks.py
 	-CLOCK_SINKS_OUT=$(GATING)/ooc.seed$*.clocks.json /usr/bin/time -f '%e s' -o $(GATING)/ooc.seed$*.time \

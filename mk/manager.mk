@@ -70,7 +70,7 @@ MANAGER_OOC_SEED ?= 1
 ooc-manager:
 	mkdir -p $(MANAGER_OOC)
 	yosys -q -l $(MANAGER_OOC)/synth.log -p "read_slang $(MANAGER_PKG) $(MANAGER_FPGA) rtl/fpga/fib_ecp5_cells.sv \
-	  $(MANAGER_RTL) --top fib_update_manager; synth_ecp5 -top fib_update_manager -json $(MANAGER_OOC)/manager.json; \
+	  $(MANAGER_RTL) --top fib_update_manager; synth_ecp5 -nowidelut -top fib_update_manager -json $(MANAGER_OOC)/manager.json; \
 	  tee -q -o $(MANAGER_OOC)/stat.txt stat"
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --seed $(MANAGER_OOC_SEED) \
 	  --pre-pack tests/unit/manager/manager_ooc_clocks.py --json $(MANAGER_OOC)/manager.json \

@@ -190,7 +190,7 @@ PORT_OOC_SRC  := rtl/fpga/fib_ecp5_cells.sv $(PORT_BUILD)/stand_in/fib_ddr_input
 $(PORT_OOC)/fib_port.json: $(PORT_OOC_SRC)
 	mkdir -p $(PORT_OOC)
 	yosys -q -l $(PORT_OOC)/yosys.log -p "read_slang -D SYNTHESIS -D FIB_OUT_OF_CONTEXT --top fib_port \
-	  $(PORT_OOC_SRC); synth_ecp5 -top fib_port -json $@; stat"
+	  $(PORT_OOC_SRC); synth_ecp5 -nowidelut -top fib_port -json $@; stat"
 
 ooc-port: $(PORT_OOC)/fib_port.json rtl/port/fib_port_ooc.sdc
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed $(PORT_OOC_SEED) \

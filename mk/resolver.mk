@@ -53,13 +53,13 @@ RESOLVER_YOSYS_READ := read_slang $(RESOLVER_PKG) $(RESOLVER_MACROS) rtl/fpga/fi
 ooc-resolver:
 	mkdir -p $(RESOLVER_BUILD)/ooc
 	yosys -q -l $(RESOLVER_BUILD)/ooc/synth.log -p "$(RESOLVER_YOSYS_READ); \
-	  synth_ecp5 -top fib_resolver_ooc -json $(RESOLVER_BUILD)/ooc/resolver.json; \
+	  synth_ecp5 -nowidelut -top fib_resolver_ooc -json $(RESOLVER_BUILD)/ooc/resolver.json; \
 	  tee -q -o $(RESOLVER_BUILD)/ooc/stat.txt stat"
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --seed 1 \
 	  --pre-pack tests/unit/resolver/fib_resolver_ooc_clocks.py --json $(RESOLVER_BUILD)/ooc/resolver.json \
 	  --report $(RESOLVER_BUILD)/ooc/report.json -l $(RESOLVER_BUILD)/ooc/pnr.log > /dev/null
 	yosys -q -l $(RESOLVER_BUILD)/ooc/synth_all_fields.log -p "$(RESOLVER_YOSYS_READ) -G ALL_FIELDS=1; \
-	  synth_ecp5 -top fib_resolver_ooc -json $(RESOLVER_BUILD)/ooc/all_fields.json; \
+	  synth_ecp5 -nowidelut -top fib_resolver_ooc -json $(RESOLVER_BUILD)/ooc/all_fields.json; \
 	  tee -q -o $(RESOLVER_BUILD)/ooc/stat_all_fields.txt stat"
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --seed 1 \
 	  --pre-pack tests/unit/resolver/fib_resolver_ooc_clocks.py --json $(RESOLVER_BUILD)/ooc/all_fields.json \

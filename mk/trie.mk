@@ -75,7 +75,7 @@ TRIE_OOC_READ := read_slang -D SYNTHESIS rtl/fpga/fib_ecp5_cells.sv $(TRIE_PKG) 
 
 ooc-trie:
 	mkdir -p $(TRIE_OOC)
-	yosys -q -l $(TRIE_OOC)/synth.log -p "$(TRIE_OOC_READ); synth_ecp5 -top fib_trie_ooc -json $(TRIE_OOC)/trie.json; \
+	yosys -q -l $(TRIE_OOC)/synth.log -p "$(TRIE_OOC_READ); synth_ecp5 -nowidelut -top fib_trie_ooc -json $(TRIE_OOC)/trie.json; \
 	  tee -q -o $(TRIE_OOC)/stat.txt stat"
 	nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --seed $(TRIE_OOC_SEED) \
 	  --pre-pack tests/unit/trie/fib_trie_ooc_clocks.py --json $(TRIE_OOC)/trie.json \

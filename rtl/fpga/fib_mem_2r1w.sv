@@ -70,6 +70,13 @@ module fib_mem_2r1w #(
 
   always_ff @(posedge clk2x) second_half <= toggle_late ^ toggle_early;
 
+  // the falling-edge take-over uses its own copy of the half select, decoded
+  // from the falling-edge toggles, so that its enable is a full clk2x cycle
+  // path and not a half-cycle one from second_half
+  logic take_over;
+
+  assign take_over = toggle_late ^ toggle_early;
+
 `ifndef SYNTHESIS
   // The registers enabled by !second_half, and the address mux, rely on the
   // half select being high at every clk edge. Timing checks take them as
@@ -79,6 +86,10 @@ module fib_mem_2r1w #(
   always @(posedge clk) begin
     if (settled < 4) settled <= settled + 1;
     else if (!second_half) $fatal(1, "%m: half select low at a clk edge");
+  end
+
+  always @(negedge clk2x) begin
+    if (settled >= 4 && take_over != second_half) $fatal(1, "%m: take-over select differs from the half select");
   end
 `endif
 
@@ -101,7 +112,7 @@ module fib_mem_2r1w #(
   logic [WIDTH-1:0]     apply_data;
 
   always_ff @(negedge clk2x) begin
-    if (second_half) begin
+    if (take_over) begin
       apply_address <= sample_address[LOW_WIDTH-1:0];
       apply_data <= sample_data;
     end

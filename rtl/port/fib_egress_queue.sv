@@ -20,7 +20,7 @@ module fib_egress_queue
 );
 
   // round robin over the requesting readers, one whole frame per grant
-  typedef enum logic [1:0] {IDLE, ARBITRATE, BUSY, WAIT_LOW} state_t;
+  typedef enum logic [2:0] {IDLE, SELECT, ARBITRATE, BUSY, WAIT_LOW} state_t;
 
   state_t                   state;
   logic [1:0]               owner, priority_next, chosen;
@@ -31,9 +31,19 @@ module fib_egress_queue
   logic                     write, commit, owner_request;
   logic [15:0]              data;
 
+  // every reader's copy bus is registered here, beside the queue's blocks,
+  // because the readers of the other ports sit up to 48 rows away
+  copy_source_t [3:0] incoming;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      incoming <= '0;
+    else
+      incoming <= sources;
+
   always_comb begin
     for (int p = 0; p < 4; p++)
-      requests[p] = sources[p].request[PORT];
+      requests[p] = incoming[p].request[PORT];
     any_request = |requests;
     chosen      = priority_next;
     for (int step = 3; step >= 0; step--)
@@ -64,19 +74,25 @@ module fib_egress_queue
       used          <= tentative - read_pointer;
       free          <= POINTER_WIDTH'(BUFFER_WORDS) - used;
       grant         <= '0;
-      write         <= sources[owner].write && state == BUSY;
-      commit        <= sources[owner].commit && state == BUSY;
-      data          <= sources[owner].data;
+      write         <= incoming[owner].write && state == BUSY;
+      commit        <= incoming[owner].commit && state == BUSY;
+      data          <= incoming[owner].data;
       owner_request <= requests[owner];
 
       case (state)
         IDLE:
           if (any_request) begin
             owner         <= chosen;
-            words         <= sources[chosen].words;
             priority_next <= chosen + 1'b1;
-            state         <= ARBITRATE;
+            state         <= SELECT;
           end
+
+        // the owner's size is taken a cycle after the choice, off the
+        // round-robin path
+        SELECT: begin
+          words <= incoming[owner].words;
+          state <= ARBITRATE;
+        end
 
         ARBITRATE:
           if (!requests[owner]) begin

@@ -131,7 +131,8 @@ module fib_port_fifo #(
 
     assign busy = sequence_busy;
 
-    // the first word goes straight in, the rest from the held entry
+    // the first word goes straight in, the rest from the held entry, which
+    // shifts down one word a cycle so that the stage takes no wide mux
     always_ff @(posedge write_clk)
       if (write_flush) begin
         sequence_busy <= 1'b0;
@@ -155,8 +156,10 @@ module fib_port_fifo #(
         next_word  <= WORD_BITS'(1);
       end else if (sequence_busy) begin
         stage_word <= next_word;
-        stage_data <= held[next_word];
+        stage_data <= held[1];
         next_word  <= next_word + 1'b1;
+        for (int word = 1; word < WORDS - 1; word++)
+          held[word] <= held[word + 1];
       end
   end
 

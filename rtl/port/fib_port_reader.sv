@@ -37,8 +37,21 @@ module fib_port_reader
   logic [10:0]              frame_length;
   logic [POINTER_WIDTH-1:0] frame_start, read_pointer;
   logic [POINTER_WIDTH-1:0] release_target, release_pointer;
-  logic [1:0]               egress;
   logic                     fetching, fetched, release_frame, stop;
+
+  // the grant of the queue asked is registered on arrival, the far queues
+  // being up to 48 rows away. copy.request is low in the cycle before a new
+  // request, so a grant is never taken for the previous egress port
+  logic granted, admitted;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      granted  <= 1'b0;
+      admitted <= 1'b0;
+    end else begin
+      granted  <= |(copy_grant & copy.request);
+      admitted <= |(copy_admit & copy.request);
+    end
 
   // heads of both fifos held in registers for the comparison
   assign status_pop = !status_valid && !status_empty && !stop;
@@ -99,7 +112,6 @@ module fib_port_reader
       status_done    <= 1'b0;
       result_done    <= 1'b0;
       release_frame  <= 1'b0;
-      egress         <= '0;
       frame_start    <= '0;
       frame_length   <= '0;
       frame_words    <= '0;
@@ -146,7 +158,6 @@ module fib_port_reader
                 result_done   <= 1'b1;
                 release_frame <= 1'b1;
               end else begin
-                egress       <= result.port;
                 copy.request <= 4'b0001 << result.port;
                 copy.words   <= status_words + 1'b1;
                 state        <= REQUEST;
@@ -162,8 +173,8 @@ module fib_port_reader
           end
 
         REQUEST:
-          if (copy_grant[egress]) begin
-            if (copy_admit[egress]) begin
+          if (granted) begin
+            if (admitted) begin
               copy.write   <= 1'b1;
               copy.data    <= {5'b0, frame_length};
               issued       <= '0;

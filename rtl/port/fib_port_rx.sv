@@ -51,9 +51,33 @@ module fib_port_rx
 
   assign type_field     = {previous_byte, byte_data};
   assign ports_offset   = ipv6 ? 7'd40 : {1'b0, header_words, 2'b00};
-  assign in_addresses   = l3_active && (ipv6 ? (l3_position >= 7'd8 && l3_position < 7'd40)
-                                             : (l3_position >= 7'd12 && l3_position < 7'd20));
-  assign in_ports       = l3_active && version_ok && l3_position >= ports_offset && ports_count != 3'd4;
+
+  // address and port windows decided one byte ahead from the header position,
+  // so that the field selects and counters below take them from flip-flops.
+  // the ethertype byte leaves l3_position at 0, inside neither window
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      in_addresses <= 1'b0;
+      in_ports     <= 1'b0;
+    end else if (frame_start || flush) begin
+      in_addresses <= 1'b0;
+      in_ports     <= 1'b0;
+    end else if (byte_valid && l3_active) begin
+      in_addresses <= ipv6 ? (l3_position >= 7'd7 && l3_position < 7'd39)
+                           : (l3_position >= 7'd11 && l3_position < 7'd19);
+      in_ports     <= l3_position != 7'd0 && version_ok && 8'(l3_position) + 8'd1 >= 8'(ports_offset)
+                      && ports_count != 3'd4 && !(ports_count == 3'd3 && in_ports);
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (in_addresses != (l3_active && (ipv6 ? (l3_position >= 7'd8 && l3_position < 7'd40)
+                                            : (l3_position >= 7'd12 && l3_position < 7'd20))))
+      $fatal(1, "%m: address window decided ahead differs from the header position");
+    if (in_ports != (l3_active && version_ok && l3_position >= ports_offset && ports_count != 3'd4))
+      $fatal(1, "%m: port window decided ahead differs from the header position");
+  end
+`endif
   assign address_to_dst = ipv6 ? address_index[4] : address_index[2];
   assign address_slot   = ipv6 ? address_index[3:0] : {2'b00, address_index[1:0]};
 

@@ -24,7 +24,7 @@ module fib_rgmii_tx
 
   state_t                   state;
   fetch_t                   fetch;
-  logic [10:0]              length, last_index, byte_index;
+  logic [10:0]              length, last_index, penultimate_index, byte_index;
   logic [WORDS_WIDTH:0]     span, next_span;
   logic [POINTER_WIDTH-1:0] frame_end;
   logic [ADDRESS_WIDTH-1:0] next_first, first_address;
@@ -32,7 +32,7 @@ module fib_rgmii_tx
   logic [POINTER_WIDTH-1:0] cursor;
   logic [15:0]              word;
   logic [3:0]               count;
-  logic                     available, fetch_idle, start, next_word, more;
+  logic                     available, fetch_idle, start, next_word, more, last_byte;
   logic                     transmit_enable;
   logic [7:0]               transmit_data;
 
@@ -49,8 +49,17 @@ module fib_rgmii_tx
 
   // the queue returns a word two cycles after its address, so the header and the
   // first word are fetched during the gap, and each later word is asked for on the
-  // sfd or an odd byte, two bytes before it is needed
-  assign next_word = more && ((state == PREAMBLE && count == 4'd7) || (state == DATA && byte_index[0]));
+  // sfd or an odd byte, two bytes before it is needed. next_word and last_byte are
+  // decided a cycle ahead, so that the read enable and the frame end each come
+  // straight from a flip-flop
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (next_word != (more && ((state == PREAMBLE && count == 4'd7) || (state == DATA && byte_index[0]))))
+      $fatal(1, "%m: next_word decided ahead differs from the byte count");
+    if (state == DATA && last_byte != (byte_index == last_index))
+      $fatal(1, "%m: last_byte decided ahead differs from the byte count");
+  end
+`endif
 
   // address from the fetch step only
   always_comb
@@ -71,6 +80,9 @@ module fib_rgmii_tx
       last_index      <= '0;
       span            <= '0;
       next_span       <= '0;
+      penultimate_index <= '0;
+      last_byte       <= 1'b0;
+      next_word       <= 1'b0;
       frame_end       <= '0;
       next_first      <= '0;
       first_address   <= ADDRESS_WIDTH'(1);
@@ -100,6 +112,7 @@ module fib_rgmii_tx
           FETCH_WORD: begin
             word       <= read_data;
             last_index <= length - 11'd1;
+            penultimate_index <= length - 11'd2;
             span       <= (WORDS_WIDTH + 1)'((12'(length) + 12'd3) >> 1);
             next_span  <= (WORDS_WIDTH + 1)'((12'(length) + 12'd5) >> 1);
             words_left <= WORDS_WIDTH'((length - 11'd1) >> 1);
@@ -121,6 +134,8 @@ module fib_rgmii_tx
         more       <= words_left != WORDS_WIDTH'(1);
       end
 
+      next_word <= more && ((state == PREAMBLE && count == 4'd6) || (state == DATA && !byte_index[0] && !last_byte));
+
       case (state)
         IDLE: begin
           transmit_enable <= 1'b0;
@@ -136,6 +151,7 @@ module fib_rgmii_tx
           count           <= count + 1'b1;
           if (count == 4'd7) begin
             byte_index <= '0;
+            last_byte  <= last_index == '0;
             state      <= DATA;
           end
         end
@@ -144,9 +160,10 @@ module fib_rgmii_tx
           transmit_enable <= 1'b1;
           transmit_data   <= byte_index[0] ? word[15:8] : word[7:0];
           byte_index      <= byte_index + 1'b1;
+          last_byte       <= byte_index == penultimate_index;
           if (byte_index[0])
             word <= read_data;
-          if (byte_index == last_index) begin
+          if (last_byte) begin
             read_pointer  <= frame_end;
             first_address <= next_first;
             fetch        <= FETCH_NONE;

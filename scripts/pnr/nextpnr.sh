@@ -15,7 +15,7 @@ case $stage in
     # feed the crossing bounds of make cdc-routed
     CLOCK_SINKS_OUT="$flow/clocks.json" FLOORPLAN_OUT="$flow/floorplan.txt" \
     nextpnr-ecp5 $device --json "$flow/fib_top.json" --lpf constraints/fib_top.lpf \
-      --seed "$(cat scripts/pnr/seed)" --placer static --pre-place scripts/pnr/floorplan.py \
+      --seed "${PNR_SEED:-$(cat scripts/pnr/seed)}" --placer static --pre-place scripts/pnr/floorplan.py \
       --post-route scripts/ooc/clock_sinks.py --detailed-timing-report \
       --report "$flow/pnr_report.json" --write "$flow/routed.json" \
       --textcfg "$flow/fib_top.config" --log "$flow/pnr.log" ${PNR_OPTIONS:-}
