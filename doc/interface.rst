@@ -302,6 +302,32 @@ Key generator, latency monitor and hit counters
 The generator's key sequence is defined in ``lookup_spec.rst`` so that a testbench can
 predict every key.
 
+Capture and replay
+~~~~~~~~~~~~~~~~~~
+
+The registers of ``0x0300`` to ``0x03FF`` and the SDRAM layout are listed in
+``sdram.rst``. The capture ring and the replay rate follow these rules.
+
+Capture record n after a ``CAP_CONTROL`` clear is written to unit
+n mod 2,097,152 of the capture ring, at SDRAM word addresses 4(n mod 2,097,152)
+to 4(n mod 2,097,152) + 3. The ring therefore wraps after 2,097,152 records
+(32 MB), record 2,097,152 overwrites unit 0, and no record is written outside
+word addresses ``0x000000`` to ``0x7FFFFF``. ``CAP_WRPTR`` reads n mod 2,097,152
+for the next record, and ``CAP_COUNT`` reads n mod 2^32.
+
+Replay keys are offered on a fixed schedule. Let R be ``RPL_RATE`` (0 and 1
+act as 2) and t0 the core cycle in which a pipe takes key 0 of a run. Key 0 is
+due from the start. One key falls due in each cycle t0 + mR, for m = 1, 2 and
+so on, and at most one key is due at a time. A due key is offered until a pipe
+takes it, once it is fetched and while the sdram domain is ready. A due that
+comes while the previous key is still due is dropped and sets
+``RPL_STATUS[2]`` (rate missed). Key k is never taken before cycle t0 + kR.
+Without a dropped due, a key that waits does not move the due cycles of later
+keys, so a run takes its keys at a mean of exactly one per R core cycles
+(2.5 M keys/s at the reset value of 20). In any window of nR core cycles
+the pipes take at most n + 1 replay keys, so a stall releases no burst.
+``RPL_RATE`` is written only while no run is active.
+
 Ports
 ~~~~~
 
@@ -329,5 +355,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - Both take effect in staging order. The second sees the word written by the first through the manager's bypass.
    * - Counter read and increments of the same slot
      - The count includes every forwarded result visible two or more cycles before the ``HIT_SLOT`` write and none visible after ``HIT_STATUS[0]`` is set. Results in between may or may not be counted, independently for the two pipe pairs. The mechanism is described in ``test_unit.rst``.
+   * - Replay key and port key for one pipe in one cycle
+     - The port key enters the pipe. The replay key waits for the next cycle in which its pipe is free, and the due cycles of the keys after it do not move.
    * - Host SDRAM access and capture or replay
      - A host access takes effect after every record and result queued before it has been written. The controller serves, in order of priority, a queue write cut short by an sdram-domain reset, the rest of a replay key already begun, a host access that has waited 64 cycles, capture and result writes, a new replay key, and then the host. The registers are listed in ``sdram.rst``.

@@ -146,7 +146,7 @@ them into a 64-entry queue to the controller. A pipe whose next result is
 arriving is served first, the others in turn, so four results in one cycle and
 a replay result on the next cycle are all kept. The record is given the next
 ring slot (``CAP_WRPTR``) as it enters the queue, and the ring wraps after
-2,097,152 records. A result that finds its pipe's holding register still full,
+2,097,152 records as ``interface.rst`` (Capture and replay) gives. A result that finds its pipe's holding register still full,
 or that arrives while the controller is in reset or initializing, is counted in
 ``CAP_OVERFLOW`` and nothing else happens to it. Results with source 5
 (generator) are never captured.
@@ -158,16 +158,27 @@ The host loads keys into the key region, writes ``RPL_COUNT`` and sets
 ``RPL_CONTROL.start``. The controller then reads keys 0 to ``RPL_COUNT - 1`` in
 order, three bursts a key, into a 64-entry FIFO to the core side, and never
 fetches a key that the FIFO could not take. The core side offers one key at a
-time on ``replay_valid`` at least ``RPL_RATE`` core cycles after the previous
-one was taken (reset value 20, which is 2.5 M keys/s). The key leaves as stored
+time on ``replay_valid`` on the schedule of ``interface.rst`` (Capture and
+replay), in which the due cycles of the keys are fixed from the take of key 0,
+so a key that waits does not delay the keys after it. The key leaves as stored
 except that ``source`` becomes 4 (replay) and ``tag`` becomes the key index, so
 that its result (source 4) is written to result unit ``0x380000 + tag``. The run
 ends when all keys are taken, and ``RPL_STATUS`` shows results still in the
-pipes until the last one has come back. ``RPL_STATUS.rate
-missed`` is set when a key was due but not yet fetched, which means the SDRAM
-did not keep up. A start while a run is active, or while the controller is not
-ready, is ignored and sets ``RPL_STATUS.refused``. A run can only be cut short by
-a reset.
+pipes until the last one has come back. A start while a run is active, or while
+the controller is not ready, is ignored and sets ``RPL_STATUS.refused``. A run
+can only be cut short by a reset.
+
+The reader keeps one due flag and a count of the cycles since the last due. A
+due that finds the flag still set is dropped and sets ``RPL_STATUS.rate
+missed``, and the schedule keeps its phase. The catch-up is bounded to that one
+key for two reasons. In normal operation the only wait is one cycle, for a port
+key in the replay key's pipe, and port keys in one pipe are at least 33 cycles
+apart, so one due absorbs it at any rate that the reader and the SDRAM can
+sustain. One key also keeps every window of n x ``RPL_RATE`` cycles to n + 1
+keys, one more than a fixed spacing gives, so the bandwidth budget below holds
+over any window, and a long stall such as an sdram reset releases one key and
+no burst. A drop means that the run has fallen behind its schedule, because the
+SDRAM did not keep up, the pipes were held or the controller was in reset.
 
 Host access window
 ------------------
@@ -219,7 +230,7 @@ Registers
      - ``RPL_RATE``
      - RW
      - 20
-     - [15:0] least core cycles from one key to the next, 0 and 1 for no spacing (the reader gives at most one key every three cycles)
+     - [15:0] core cycles from one key's due cycle to the next, 0 and 1 act as 2 (the reader gives at most one key every three cycles). Written only while no run is active.
    * - ``0x0318``
      - ``RPL_DONE``
      - RO
@@ -229,7 +240,7 @@ Registers
      - ``RPL_STATUS``
      - RO
      - 0
-     - [0] running, [1] results outstanding, [2] rate missed, [3] last start refused
+     - [0] running, [1] results outstanding, [2] rate missed (a due was dropped), [3] last start refused
    * - ``0x0320``
      - ``RPL_CONTROL``
      - WO
@@ -346,7 +357,7 @@ carried.
 The requirement's 280 MB/s at 70% efficiency therefore holds with this access
 pattern.
 
-.. list-table:: Measured in the unit testbench, capture and replay together (``make test-sdram``)
+.. list-table:: Measured in the unit testbench, capture and replay together (``make test-sdram``, working tree of ``596e292``)
    :header-rows: 1
 
    * - Flow
@@ -354,26 +365,26 @@ pattern.
      - Bandwidth
    * - Capture, four ports at 64-byte frames
      - 5.953 M records/s
-     - 95.3 MB/s
+     - 95.2 MB/s
    * - Replay keys, ``RPL_RATE`` 20
-     - 2.480 M keys/s
-     - 119.0 MB/s
+     - 2.500 M keys/s
+     - 120.0 MB/s
    * - Replay results
-     - 2.480 M/s
-     - 39.7 MB/s
+     - 2.500 M/s
+     - 40.0 MB/s
    * - SDRAM, data bursts
-     - 65.3% of cycles carry data
-     - 261.3 MB/s
+     - 65.8% of cycles carry data
+     - 263.2 MB/s
 
-The window is 390 us long and ends with no record lost. Host accesses made
-during it took 28.6 core cycles on average and 62 at most, from the ``SDR_CMD``
+The window is 7,985 us long and ends with no record lost. Host accesses made
+during it took 29.2 core cycles on average and 58 at most, from the ``SDR_CMD``
 write to ``busy`` clearing. A host write counts as done once its last beat is in
-the I/O register. Replay falls short of
-2.5 M/s by 0.8% because a key that meets a port key in its pipe waits a cycle,
-and ``RPL_RATE`` counts from the key actually taken. With ``RPL_RATE`` 4 and
-capture at full rate, replay saturates at 3.34 M keys/s, 315.5 MB/s in all,
-with the data pins busy 78.9% of the time (``+rate=4``, where the bench's
-``rate missed`` check fails as intended).
+the I/O register. The 20,000 keys of the run leave over exactly 399,980 core
+cycles from the first to the last, which is 19,999 x 20, so the mean is
+2.500000 M keys/s. With ``RPL_RATE`` 4 and capture at full rate, replay
+saturates at 3.34 M keys/s, 315.5 MB/s in all, with the data pins busy 78.9% of
+the time (``+keys=1000 +rate=4``, where the bench's rate checks fail as
+intended).
 
 Pin timing
 ----------
@@ -526,7 +537,9 @@ The queues, the record of taken work and the register side are not reset by
        assertion until the controller is ready again, results are refused and
        counted in ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held back
        and host commands and starts are refused. The first core cycle after
-       the reset ends is no exception. Registers keep their values.
+       the reset ends is no exception. The replay schedule keeps running, so
+       all but one of its dues in that time are dropped and set
+       ``RPL_STATUS.rate missed``. Registers keep their values.
    * - core (``RESET[0]``)
      - Every register, counter and FIFO of the unit is cleared, a replay run or
        host access in progress is dropped, and the controller is reset and
@@ -594,48 +607,75 @@ valid only in its window less the FPGA's setup and hold. A lone rise of
 failed, since the device takes either side of it (see Resets), and a write beat
 with every ``DQM`` bit high may find the data pins released. Pin delays are set
 per run. The bench boots the unit, checks the host window, runs capture at
-the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 400 us,
-resets the sdram domain twice (mid-traffic, then during the power-up wait),
-runs a replay too fast for the SDRAM to see ``rate missed``, resets the sdram
-domain ten times with the unit idle and eight times under traffic, and resets
-the core once in mid-traffic, and it checks every record, key and result.
+the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 20,000
+keys (8 ms), resets the sdram domain twice (mid-traffic, then during the
+power-up wait), runs a replay too fast for the SDRAM to see ``rate missed``,
+stalls a replay for 75 cycles, resets the sdram domain ten times with the unit
+idle and eight times under traffic, and resets the core once in mid-traffic,
+and it checks every record, key and result.
+
+The replay schedule is modelled in the bench apart from the reader, and
+``replay_valid`` must equal what it gives in every core cycle of every run. The
+``replay_rate`` check requires the last of n keys to leave (n - 1) x 20 to
+(n - 1) x 20 + 1 core cycles after the first, with no key before its due. Key 0
+fixes the grid, and a whole key is held back only by a port key in its pipe, for
+one cycle, because port keys in one pipe are at least 33 cycles apart. At
+n = 20,000 this bounds the mean rate to 2.5 M keys/s within 2.5 ppm.
 
 The sdram resets of the sweeps are asserted on a core edge, as the reset
 control asserts them, at distances from 5 cycles before to 4 cycles after the
 wrap of the refresh counter. Those under traffic come while a host access, two
-queue writes or a key fetch are under way. In the current run they cut 5 queue
-writes, 4 host accesses and 4 key units, and the 5 writes are made again. A
+queue writes or a key fetch are under way. In the current run they cut 3 queue
+writes, 4 host accesses and 3 key units, and the 3 writes are made again. A
 monitor samples the pins 4 ns after each SDRAM clock edge, as the top-level
 SDRAM model does. From an sdram reset on it fails any command other than NOP or
 INHIBIT with ``CKE`` high until 100 us after ``CKE`` is next seen high, and any
-initialization other than PRECHARGE ALL, eight refreshes and the mode word. In the first core cycle after each idle reset a port result, a
-replay result and an ``SDR_CMD`` write arrive, and all three must be refused
-and the two results counted. Once ready, the first host access, record and
-replay result must reach the SDRAM.
+initialization other than PRECHARGE ALL, eight refreshes and the mode word. In
+the first core cycle after each idle reset a port result, a replay result and an
+``SDR_CMD`` write arrive, and all three must be refused and the two results
+counted. Once ready, the first host access, record and replay result must reach
+the SDRAM.
 
-.. list-table:: Unit testbench at ``+keys=1000``
+.. list-table:: Unit test targets on the working tree of ``596e292``
    :header-rows: 1
 
-   * - Run
-     - Checks passed
-     - Restart rule
-   * - controller that stopped through a synchronizer and finished its slot
-     - 39 of 43
-     - 18 commands after the resets, in the idle sweep a REFRESH 10 or 30 ns after four of them (the fourth failed check counts cut work, which that controller does not record)
-   * - controller reset at once, cut work made again
-     - 43 of 43
-     - none (19 resets, 6 ``CS_N`` races at the model)
+   * - Target
+     - Result
+   * - ``make test-sdram`` (``+keys=20000``)
+     - 46 of 46 checks, 19 sdram resets with 5 ``CS_N`` races at the model
+   * - ``make test-sdram-corners``, the four extreme delay combinations of the budget
+     - 4 of 4
+   * - ``make test-sdram-x``, a short four-state run in Icarus
+     - 5 of 5
+   * - ``make test-sdram-plant``
+     - 9 of 9 planted faults caught
+   * - ``make test-sdram-pack``, every pin register in its I/O cell
+     - 10 of 10
+   * - ``make coverage-sdram``
+     - 460 of the 461 lines of ``rtl/sdram``, all but the unreachable default state
+   * - ``make test-sdram-wrap``, outside CI
+     - 12 of 12, and the planted short ring caught
+   * - ``make test-sdram-top-model``, outside CI
+     - unit 47 of 47, planted fault 9 fails the top-level model
 
-``make coverage-sdram`` runs 455 of the 456 lines of ``rtl/sdram``, all but the
-unreachable default state. ``make test-sdram-corners`` repeats the bench at the
-four extreme delay combinations of the budget (4 of 4 pass), ``make
-test-sdram-x`` is a short four-state run in Icarus (5 of 5 pass), and ``make
-test-sdram-plant`` shows that seven planted faults each fail a check (7 of 7).
-``make test-sdram-pack`` packs the unit against the pins of the constraints and
-checks that every pin register is in its I/O cell (10 of 10). ``make
-ooc-sdram`` times the unit out of context.
+Planted faults 8 and 9 and the short ring are copies of unit files in
+``tests/cases/sdram``, each built in place of its original. Fault 8 is the reader
+that spaced keys from the key taken, fault 9 gives the command side the sdram
+reset through two flip-flops, and the short ring wraps one record early. Fault
+8 must fail ``replay_rate`` and fault 9 the restart monitor.
+
+``make test-sdram-wrap`` fills the whole 32 MB ring at the port rate, about
+4,100 records past the wrap, with a replay of all 524,288 keys of the key
+region beside it (353 ms of board time, about 8 minutes). It checks
+``CAP_COUNT``, ``CAP_WRPTR`` and ``CAP_OVERFLOW``, that every unit holds one
+distinct expected record in order of arrival from ``CAP_WRPTR``, that the units
+on each side of the wrap read back through the host window, that the first key
+unit is not written, and the replay rate and results. ``make test-sdram-top-model`` runs the
+bench with the top-level testbench's SDRAM model on the pins as well, told of
+each sdram reset as that testbench tells it. ``make ooc-sdram`` times the unit
+out of context.
 
 The pin budget is checked in simulation only at its assumed figures. The
-refresh interval is checked over the 4 ms run, not over 64 ms. Whether a real
-device resolves a ``CS_N`` edge inside its setup and hold window to one side
-cannot be shown in simulation.
+refresh interval is checked over the 353 ms of the wrap run, not over 64 ms.
+Whether a real device resolves a ``CS_N`` edge inside its setup and hold window
+to one side cannot be shown in simulation.

@@ -9,6 +9,10 @@ SDRAM_TB    := tests/unit/sdram/sdram_device.sv tests/unit/sdram/fib_sdram_tb.sv
 SDRAM_SIM   := verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                --top-module fib_sdram_tb
 
+# planted copies of unit files, each built in place of its original
+SDRAM_PLANTS  := tests/cases/sdram
+sdram_planted = $(filter-out rtl/sdram/$(1),$(SDRAM_RTL)) $(SDRAM_PLANTS)/$(2)
+
 # lint, each module of the unit as its own top
 .PHONY: lint-sdram
 lint: lint-sdram
@@ -31,7 +35,7 @@ test: test-sdram test-sdram-corners test-sdram-plant
 CI_TEST_TARGETS += test-sdram test-sdram-corners test-sdram-plant
 
 test-sdram: $(SDRAM_BUILD)/sim/Vfib_sdram_tb
-	@$< +keys=1000 > $(SDRAM_BUILD)/test_sdram.log 2>&1; status=$$?; \
+	@$< +keys=20000 > $(SDRAM_BUILD)/test_sdram.log 2>&1; status=$$?; \
 	 grep -v -E '^(- |\[)' $(SDRAM_BUILD)/test_sdram.log; \
 	 if [ $$status -ne 0 ] && ! grep -q -E '^[0-9]+ passed, [0-9]+ failed$$' $(SDRAM_BUILD)/test_sdram.log; then \
 	   echo "0 passed, 1 failed"; fi; \
@@ -47,6 +51,60 @@ test-sdram-corners: $(SDRAM_BUILD)/sim/Vfib_sdram_tb
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	echo "$${passed:-0} passed, $${failed:-0} failed"; \
+	test -z "$$failed"
+
+# The whole capture ring filled and wrapped at the port rate, with replay of
+# the whole key region beside it, outside ci. The planted copy that wraps one
+# record early runs beside it and must fail a wrap check.
+$(SDRAM_BUILD)/plant_short_ring/Vfib_sdram_tb: $(call sdram_planted,fib_capture_intake.sv,fib_capture_intake_short_ring.sv) \
+                                               $(SDRAM_TB)
+	@mkdir -p $(@D)
+	$(SDRAM_SIM) --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+.PHONY: test-sdram-wrap
+
+test-sdram-wrap: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_short_ring/Vfib_sdram_tb
+	@$(SDRAM_BUILD)/plant_short_ring/Vfib_sdram_tb +wrap +keys=524288 > $(SDRAM_BUILD)/wrap_plant.log 2>&1 & plant=$$!; \
+	 $(SDRAM_BUILD)/sim/Vfib_sdram_tb +wrap +keys=524288 > $(SDRAM_BUILD)/wrap.log 2>&1; status=$$?; \
+	 wait $$plant; plant_status=$$?; \
+	 grep -v -E '^(- |\[)' $(SDRAM_BUILD)/wrap.log; \
+	 if [ $$status -eq 0 ] && grep -q -E '^[0-9]+ passed, 0 failed$$' $(SDRAM_BUILD)/wrap.log \
+	    && grep -q -E '^pass  wrap_ring ' $(SDRAM_BUILD)/wrap.log; then passed=1; \
+	 else echo "FAIL  wrap run, see $(SDRAM_BUILD)/wrap.log"; failed=1; fi; \
+	 if [ $$plant_status -ne 0 ] && grep -q -E '^FAIL  wrap_' $(SDRAM_BUILD)/wrap_plant.log; then \
+	   echo "pass  planted short ring caught: $$(grep -m 1 -E '^FAIL  wrap_' $(SDRAM_BUILD)/wrap_plant.log | cut -c 7-120)"; \
+	   passed=$$((passed + 1)); \
+	 else echo "FAIL  planted short ring not caught, see $(SDRAM_BUILD)/wrap_plant.log"; failed=$$((failed + 1)); fi; \
+	 echo "$${passed:-0} passed, $${failed:-0} failed"; \
+	 test -z "$$failed"
+
+# The top-level testbench's sdram model watching the unit's pins through the
+# bench's resets, for the unit and for planted fault 9, outside ci. The unit
+# must pass and the planted copy must fail that model's check.
+$(SDRAM_BUILD)/top_model/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) tb/sdram_model.sv mk/sdram.mk
+	@mkdir -p $(@D)
+	$(SDRAM_SIM) +define+TOP_LEVEL_MODEL --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 \
+	  || { cat $(@D)/build.log; exit 1; }
+
+$(SDRAM_BUILD)/top_model_late_reset/Vfib_sdram_tb: \
+    $(call sdram_planted,fib_sdram_subsystem.sv,fib_sdram_subsystem_late_reset.sv) $(SDRAM_TB) tb/sdram_model.sv mk/sdram.mk
+	@mkdir -p $(@D)
+	$(SDRAM_SIM) +define+TOP_LEVEL_MODEL --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 \
+	  || { cat $(@D)/build.log; exit 1; }
+
+.PHONY: test-sdram-top-model
+
+test-sdram-top-model: $(SDRAM_BUILD)/top_model/Vfib_sdram_tb $(SDRAM_BUILD)/top_model_late_reset/Vfib_sdram_tb
+	@for run in top_model top_model_late_reset; do \
+	  $(SDRAM_BUILD)/$$run/Vfib_sdram_tb +keys=300 > $(SDRAM_BUILD)/$$run.log 2>&1; \
+	  echo "$$run: $$(grep -E '^[0-9]+ passed' $(SDRAM_BUILD)/$$run.log)"; \
+	  grep -E '^(pass|FAIL)  (top_level_model|restart|reset_refresh|reset_traffic) ' $(SDRAM_BUILD)/$$run.log; \
+	done; \
+	if grep -q -E '^[0-9]+ passed, 0 failed$$' $(SDRAM_BUILD)/top_model.log \
+	   && grep -q -E '^pass  top_level_model ' $(SDRAM_BUILD)/top_model.log; then passed=1; else failed=1; fi; \
+	if grep -q -E '^FAIL  top_level_model ' $(SDRAM_BUILD)/top_model_late_reset.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
 	echo "$${passed:-0} passed, $${failed:-0} failed"; \
 	test -z "$$failed"
 
@@ -68,7 +126,17 @@ test-sdram-x: $(SDRAM_X)
 # each planted fault must make a bench fail: 1 read window 3 ns late,
 # 2 commands 5 ns late at the device, 3 a capture record corrupted in the
 # device, 4 refresh every 8.0 us, 5 a 50 us power-up wait, 6 unknown values
-# checked before reset, 7 the sdram reset not reaching the unit
+# checked before reset, 7 the sdram reset not reaching the unit, 8 replay keys
+# spaced from the key taken (must fail replay_rate), 9 the sdram reset reaching
+# the command side through two flip-flops (must fail restart)
+$(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb: $(call sdram_planted,fib_replay_reader.sv,fib_replay_reader_spacing.sv) $(SDRAM_TB)
+	@mkdir -p $(@D)
+	$(SDRAM_SIM) --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
+$(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb: $(call sdram_planted,fib_sdram_subsystem.sv,fib_sdram_subsystem_late_reset.sv) $(SDRAM_TB)
+	@mkdir -p $(@D)
+	$(SDRAM_SIM) --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
+
 $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 	@mkdir -p $(@D)
 	$(SDRAM_SIM) -GREFRESH_INTERVAL=800 --Mdir $(@D) $(SDRAM_RTL) $(SDRAM_TB) > $(@D)/build.log 2>&1 \
@@ -80,31 +148,36 @@ $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 	  || { cat $(@D)/build.log; exit 1; }
 
 test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb \
-                  $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb $(SDRAM_X)
-	@for plant in 1 2 3 4 5 6 7; do \
+                  $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb $(SDRAM_X) $(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb \
+                  $(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb
+	@for plant in 1 2 3 4 5 6 7 8 9; do \
+	  want='^FAIL'; \
 	  case $$plant in \
 	    4) run="$(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb +keys=300";; \
 	    5) run="$(SDRAM_BUILD)/plant_init/Vfib_sdram_tb +keys=300";; \
 	    6) run="vvp -N $(SDRAM_X) +early";; \
+	    8) run="$(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb +keys=300"; want='^FAIL  replay_rate ';; \
+	    9) run="$(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb +keys=300"; want='^FAIL  restart ';; \
 	    *) run="$(SDRAM_BUILD)/sim/Vfib_sdram_tb +keys=300 +plant=$$plant";; \
 	  esac; \
 	  if $$run > $(SDRAM_BUILD)/plant_$$plant.log 2>&1; then \
 	    echo "FAIL  plant $$plant not caught"; failed=$$((failed + 1)); \
-	  elif grep -q -E '^FAIL' $(SDRAM_BUILD)/plant_$$plant.log; then \
+	  elif grep -q -E "$$want" $(SDRAM_BUILD)/plant_$$plant.log; then \
 	    echo "pass  plant $$plant caught: $$(grep -c -E '^FAIL' $(SDRAM_BUILD)/plant_$$plant.log) checks failed, first" \
 	      "$$(grep -m 1 -E '^FAIL' $(SDRAM_BUILD)/plant_$$plant.log | cut -c 7-80)"; \
 	    passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL  plant $$plant stopped the bench without a failed check"; failed=$$((failed + 1)); \
+	    echo "FAIL  plant $$plant stopped the bench without failing $$want"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "$${passed:-0} passed, $${failed:-0} failed"; \
 	test -z "$$failed"
 
-# out of context, clk_sdram and clk_core2x at 133 MHz and clk at 67 MHz. The
-# i/o registers and the clock forwarding need pads, so this run replaces the
-# three i/o wrappers with fabric flip-flops that keep their registers, and the
-# data pins read back their own output.
+# out of context with the flow's synthesis options, clk_sdram and clk_core2x
+# at 133 MHz and clk at 67 MHz. The i/o registers and the clock forwarding
+# need pads, so this run replaces the three i/o wrappers with fabric
+# flip-flops that keep their registers, and the data pins read back their
+# own output.
 SDRAM_OOC      := $(SDRAM_BUILD)/ooc
 SDRAM_OOC_SEED ?= 1
 SDRAM_OOC_SDC  ?= tests/unit/sdram/fib_sdram_ooc.sdc
@@ -154,16 +227,17 @@ $(SDRAM_BUILD)/stand_in/fib_io_inout.sv: mk/sdram.mk | $(SDRAM_BUILD)/stand_in
 $(SDRAM_BUILD)/stand_in/fib_ddr_output.sv: mk/sdram.mk | $(SDRAM_BUILD)/stand_in
 	$(file > $@,$(sdram_ddr_output_stand_in))
 
-$(SDRAM_OOC)/fib_sdram_subsystem.json: $(SDRAM_OOC_RTL)
+$(SDRAM_OOC)/fib_sdram_subsystem.json: $(SDRAM_OOC_RTL) mk/sdram.mk
 	@mkdir -p $(@D)
 	yosys -q -l $(SDRAM_OOC)/yosys.log -p "read_slang -D SYNTHESIS $(SDRAM_OOC_RTL) --top fib_sdram_subsystem; \
-	  synth_ecp5 -top fib_sdram_subsystem -json $@; tee -q -o $(SDRAM_OOC)/stat.txt stat"
+	  synth_ecp5 -nowidelut -top fib_sdram_subsystem -json $@; tee -q -o $(SDRAM_OOC)/stat.txt stat"
 
 # the controller alone, its ports untimed, to separate it from the fifos
-$(SDRAM_OOC)/fib_sdram_controller.json: rtl/common/fib_pkg.sv rtl/sdram/fib_sdram_pkg.sv rtl/sdram/fib_sdram_controller.sv
+$(SDRAM_OOC)/fib_sdram_controller.json: rtl/common/fib_pkg.sv rtl/sdram/fib_sdram_pkg.sv rtl/sdram/fib_sdram_controller.sv \
+                                       mk/sdram.mk
 	@mkdir -p $(@D)
-	yosys -q -l $(SDRAM_OOC)/yosys_controller.log -p "read_slang -D SYNTHESIS $^ --top fib_sdram_controller; \
-	  synth_ecp5 -top fib_sdram_controller -json $@; tee -q -o $(SDRAM_OOC)/stat_controller.txt stat"
+	yosys -q -l $(SDRAM_OOC)/yosys_controller.log -p "read_slang -D SYNTHESIS $(filter %.sv,$^) --top fib_sdram_controller; \
+	  synth_ecp5 -nowidelut -top fib_sdram_controller -json $@; tee -q -o $(SDRAM_OOC)/stat_controller.txt stat"
 
 .PHONY: ooc-sdram
 
@@ -201,10 +275,10 @@ coverage-sdram: $(SDRAM_RTL) $(SDRAM_TB)
 # constraints: every pin register must be in its i/o cell, as the budget assumes
 SDRAM_PACK := $(SDRAM_BUILD)/pack
 
-$(SDRAM_PACK)/fib_sdram_subsystem.json: rtl/fpga/fib_ecp5_cells.sv $(SDRAM_RTL)
+$(SDRAM_PACK)/fib_sdram_subsystem.json: rtl/fpga/fib_ecp5_cells.sv $(SDRAM_RTL) mk/sdram.mk
 	@mkdir -p $(@D)
-	yosys -q -l $(SDRAM_PACK)/yosys.log -p "read_slang -D SYNTHESIS $^ --top fib_sdram_subsystem; \
-	  synth_ecp5 -top fib_sdram_subsystem -json $@"
+	yosys -q -l $(SDRAM_PACK)/yosys.log -p "read_slang -D SYNTHESIS $(filter %.sv,$^) --top fib_sdram_subsystem; \
+	  synth_ecp5 -nowidelut -top fib_sdram_subsystem -json $@"
 
 $(SDRAM_PACK)/sdram.lpf: constraints/fib_top.lpf
 	@mkdir -p $(@D)

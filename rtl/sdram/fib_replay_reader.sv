@@ -30,21 +30,30 @@ module fib_replay_reader
   logic [1:0]             units;
   logic [1:0][127:0]      unit_word;
   logic [19:0]            remaining;
-  logic [15:0]            since;
+  logic [15:0]            elapsed;
   logic [7:0]             in_flight;
   logic [COUNT_BITS-1:0]  taken;
   logic                   complete;
-  logic                   paced;
+  logic                   due;
+  logic                   ticking;
+  logic                   tick;
   logic                   handshake;
   logic                   collect;
   key_t                   stored;
 
   assign complete  = units == 2'd2 && !key_empty;
-  assign paced     = since >= rate;
   assign collect   = units != 2'd2 && !key_empty;
   assign handshake = replay_valid && replay_ready;
 
-  assign replay_valid = running && accepting && complete && paced;
+  // keys fall due on a grid of one every RPL_RATE cycles from the take of
+  // key 0, so a key that waits does not move the ones after it. Only one key
+  // is due at a time, and a tick that finds it still waiting is dropped,
+  // which limits the catch-up after a stall to that one key. Rates below 2
+  // act as 2.
+  assign ticking = running && issued != '0;
+  assign tick    = ticking && elapsed >= rate && elapsed[15:1] != '0;
+
+  assign replay_valid = running && accepting && complete && due;
   assign key_read     = collect || handshake;
 
   // the key index replaces the stored tag, and the source is forced to replay
@@ -59,7 +68,8 @@ module fib_replay_reader
     if (!rst_n) begin
       units       <= '0;
       remaining   <= '0;
-      since       <= '1;
+      elapsed     <= '0;
+      due         <= 1'b0;
       in_flight   <= '0;
       taken       <= '0;
       key_taken   <= '0;
@@ -75,25 +85,31 @@ module fib_replay_reader
 
       if (collect) units <= units + 1'b1;
 
-      if (since != '1) since <= since + 1'b1;
+      // elapsed starts at 1 after a tick and at 2 after the take of key 0,
+      // so that every due lands exactly RPL_RATE cycles after the last one
+      if (tick)
+        elapsed <= 16'd1;
+      else if (handshake && issued == '0)
+        elapsed <= 16'd2;
+      else if (ticking)
+        elapsed <= elapsed + 1'b1;
 
       if (start) begin
         remaining   <= key_total;
         issued      <= '0;
         running     <= key_total != '0;
         rate_missed <= 1'b0;
-        since       <= '1;
-      end else if (handshake) begin
-        units     <= '0;
-        remaining <= remaining - 1'b1;
-        issued    <= issued + 1'b1;
-        running   <= remaining != 20'd1;
-        since     <= 16'd1;
+        due         <= 1'b1;
+      end else begin
+        due <= (due && !handshake) || tick;
+        if (tick && due && !handshake) rate_missed <= 1'b1;
+        if (handshake) begin
+          units     <= '0;
+          remaining <= remaining - 1'b1;
+          issued    <= issued + 1'b1;
+          running   <= remaining != 20'd1;
+        end
       end
-
-      // a key that was due but not yet fetched means the sdram fell behind
-      if (running && accepting && issued != '0 && paced && !complete)
-        rate_missed <= 1'b1;
 
       in_flight <= in_flight + 8'(handshake) - 8'(results_seen);
     end

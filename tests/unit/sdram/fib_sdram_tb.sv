@@ -192,6 +192,28 @@ module fib_sdram_tb
     .dq_drive     (device_dq_drive)
   );
 
+`ifdef TOP_LEVEL_MODEL
+  // The top-level testbench's sdram model watches the pins, its data pins
+  // left open, and is told of each sdram reset within 1 ns as that testbench
+  // tells it.
+  wire [31:0] observer_dq;
+
+  sdram_model observer (
+    .sdram_clk   (sdram_clk),
+    .sdram_cke   (sdram_cke),
+    .sdram_cs_n  (sdram_cs_n),
+    .sdram_ras_n (sdram_ras_n),
+    .sdram_cas_n (sdram_cas_n),
+    .sdram_we_n  (sdram_we_n),
+    .sdram_ba    (sdram_ba),
+    .sdram_addr  (sdram_addr),
+    .sdram_dq    (observer_dq),
+    .sdram_dqm   (sdram_dqm)
+  );
+
+  always @(negedge rst_sdram_n) if (rst_core_n) #1 observer.restart();
+`endif
+
   // the fpga end of the data pins is never driven from both sides
   int contention = 0;
 
@@ -360,6 +382,11 @@ module fib_sdram_tb
   int      replay_seen = 0;
   int      replay_spacing_min = 1 << 30;
   int      replay_last = -1;
+  int      replay_first = -1;
+  int      replay_early = 0;
+  int      replay_late_max = 0;
+  int      replay_waited = 0;
+  bit      replay_hold = 1'b0;
   int      replay_key_errors = 0;
   string   replay_key_error = "";
   int      rate_setting = 20;
@@ -389,9 +416,59 @@ module fib_sdram_tb
     return result;
   endfunction
 
+  function automatic int grid_rate();
+    return dut.replay_rate < 16'd2 ? 2 : int'(dut.replay_rate);
+  endfunction
+
+  // The replay schedule as specified, kept apart from the reader: key 0 is
+  // due from the start, a key falls due in cycle t0 + m * RPL_RATE after key 0
+  // was taken in cycle t0, and a due that finds a key still waiting is
+  // dropped. The reader must offer a key exactly when one is due, whole and
+  // the controller is ready.
+  bit     schedule_due = 1'b0;
+  bit     schedule_on = 1'b0;
+  int     schedule_next = 0;
+  int     schedule_dropped = 0;
+  longint schedule_cycles = 0;
+  int     schedule_errors = 0;
+  string  schedule_error = "";
+
+  always @(posedge clk_core) begin
+    bit want;
+    bit taken;
+    if (!rst_core_n) begin
+      schedule_due = 1'b0;
+      schedule_on  = 1'b0;
+    end else if (dut.reader.start) begin
+      schedule_due = 1'b1;
+      schedule_on  = 1'b0;
+    end else if (dut.reader.running) begin
+      want  = dut.accepting && dut.reader.complete && schedule_due;
+      taken = replay_valid && replay_ready;
+      schedule_cycles++;
+      if (replay_valid !== want) begin
+        schedule_errors++;
+        if (schedule_error == "")
+          schedule_error = $sformatf("cycle %0d, key %0d: replay_valid %b where the schedule gives %b", core_cycle,
+                                     dut.reader.issued, replay_valid, want);
+      end
+      if (taken && !schedule_on) begin
+        schedule_on   = 1'b1;
+        schedule_next = core_cycle + grid_rate();
+      end
+      if (schedule_on && core_cycle + 1 == schedule_next) begin
+        if (schedule_due && !taken) schedule_dropped++;
+        schedule_due  = 1'b1;
+        schedule_next = schedule_next + grid_rate();
+      end else begin
+        schedule_due = schedule_due && !taken;
+      end
+    end
+  end
+
   always_comb begin
     for (int pipe = 0; pipe < 4; pipe++) port_now[pipe] = traffic_on && port_due[pipe] == longint'(core_cycle);
-    replay_ready = !port_now[replay_pipe];
+    replay_ready = !port_now[replay_pipe] && !replay_hold;
   end
 
   always @(posedge clk_core) begin
@@ -448,6 +525,13 @@ module fib_sdram_tb
         if (replay_last >= 0 && core_cycle - replay_last < replay_spacing_min)
           replay_spacing_min = core_cycle - replay_last;
         replay_last = core_cycle;
+
+        // without a dropped tick, key k is due k * RPL_RATE cycles after key 0
+        if (replay_seen == 0) replay_first = core_cycle;
+        if (core_cycle < replay_first + replay_seen * grid_rate()) replay_early++;
+        if (core_cycle - replay_first - replay_seen * grid_rate() > replay_late_max)
+          replay_late_max = core_cycle - replay_first - replay_seen * grid_rate();
+        if (core_cycle > replay_first + replay_seen * grid_rate()) replay_waited++;
         replay_seen++;
         entry.due    = core_cycle + LATENCY;
         entry.result = replay_result(replay_key);
@@ -685,6 +769,23 @@ module fib_sdram_tb
     end
   endtask
 
+  // The mean rate of a run of n keys: key n-1 is due (n-1) * RPL_RATE cycles
+  // after key 0, never leaves earlier and leaves at most one cycle later,
+  // because only a port key in its pipe holds a whole key back, and port keys
+  // in one pipe are at least 33 cycles apart.
+  task automatic check_replay_rate(int count);
+    longint span;
+    longint excess;
+    span   = longint'(replay_last - replay_first);
+    excess = span - longint'(count - 1) * grid_rate();
+    $display("replay rate: %0d keys in %0d core cycles from the first to the last, %0.6f M keys/s, %0d cycles over the schedule, %0d keys taken after their due, smallest spacing %0d",
+             count, span, real'(count - 1) / (real'(span) * CORE_PERIOD) * 1.0e3, excess, replay_waited,
+             replay_spacing_min);
+    check("replay_rate", replay_seen == count && replay_early == 0 && excess >= 0 && excess <= 1 && replay_late_max <= 1,
+          $sformatf("%0d keys, last %0d cycles after the first against %0d at RPL_RATE %0d, %0d early, latest %0d cycles after its due",
+                    replay_seen, span, longint'(count - 1) * grid_rate(), grid_rate(), replay_early, replay_late_max));
+  endtask
+
   task automatic traffic_phase();
     logic [31:0] value;
     logic [31:0] count;
@@ -707,10 +808,14 @@ module fib_sdram_tb
     load_keys(keys);
     mark_results(keys);
     expected_record.delete();
-    offered_capture = 0;
-    offered_replay  = 0;
-    replay_seen     = 0;
-    replay_last     = -1;
+    offered_capture    = 0;
+    offered_replay     = 0;
+    replay_seen        = 0;
+    replay_last        = -1;
+    replay_early       = 0;
+    replay_late_max    = 0;
+    replay_waited      = 0;
+    replay_spacing_min = 1 << 30;
 
     reg_write(REG_CAP_CONTROL, 32'h3);
     capture_on = 1'b1;
@@ -778,8 +883,7 @@ module fib_sdram_tb
 
     check("replay_keys", replay_key_errors == 0 && replay_seen == keys,
           replay_key_errors == 0 ? $sformatf("%0d keys offered in order with index tags", replay_seen) : replay_key_error);
-    check("replay_rate", replay_spacing_min >= rate_setting,
-          $sformatf("smallest key spacing %0d core cycles, RPL_RATE %0d", replay_spacing_min, rate_setting));
+    check_replay_rate(keys);
     reg_read(REG_RPL_DONE, value);
     check("replay_keys", value == 32'(keys), $sformatf("RPL_DONE %0d", value));
     reg_read(REG_RPL_STATUS, value);
@@ -820,7 +924,7 @@ module fib_sdram_tb
     string       message;
     int          replay_keys_count;
 
-    replay_keys_count = keys / 2 < 600 ? 600 : keys / 2;
+    replay_keys_count = 600;
     load_keys(replay_keys_count);
     mark_results(replay_keys_count);
     expected_record.delete();
@@ -885,6 +989,9 @@ module fib_sdram_tb
     check("reset_sdram", wrong == 0 && written + int'(lost) == replay_keys_count && replay_key_errors == 0,
           wrong != 0 ? message : $sformatf("replay finished after the restart, %0d results written, %0d counted lost",
                                            written, lost));
+    reg_read(REG_RPL_STATUS, value);
+    check("reset_sdram", value[2:0] == 3'b100,
+          $sformatf("RPL_STATUS %h, the dues of the restart dropped", value));
   endtask
 
   // Sdram resets asserted on a core edge, as the clock and reset control
@@ -1166,6 +1273,171 @@ module fib_sdram_tb
     reg_write(REG_RPL_RATE, 32'd20);
   endtask
 
+  // A stall of 75 cycles after key 60 holds key 61 past two more ticks. Both
+  // are dropped, key 61 leaves as the stall ends and key 62 on the next tick
+  // of the grid of key 0, as every later key does. No port runs here.
+  task automatic replay_stall_phase();
+    logic [31:0] value;
+    int          dropped_before;
+    int          close_keys = 0;
+    int          off_grid = 0;
+    int          previous = -1;
+    bit          first = 1'b1;
+    load_keys(200);
+    mark_results(200);
+    replay_seen = 0;
+    replay_last = -1;
+    dropped_before = schedule_dropped;
+    reg_write(REG_RPL_RATE, 32'd20);
+    reg_write(REG_RPL_COUNT, 32'd200);
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    while (replay_seen < 61) @(posedge clk_core);
+    replay_hold = 1'b1;
+    wait_core(75);
+    replay_hold = 1'b0;
+
+    while (replay_seen < 200) begin
+      @(negedge clk_core);
+      if (replay_valid && replay_ready) begin
+        if (!first && (core_cycle - replay_first) % 20 != 0) off_grid++;
+        if (previous >= 0 && core_cycle - previous < 20) close_keys++;
+        previous = core_cycle;
+        first    = 1'b0;
+      end
+    end
+    wait_core(LATENCY + 20);
+    reg_read(REG_RPL_STATUS, value);
+    check("replay_stall", value[2:0] == 3'b100 && schedule_dropped - dropped_before == 2 && close_keys == 1
+                          && off_grid == 0 && replay_key_errors == 0,
+          $sformatf("after a 75-cycle stall: RPL_STATUS %h, %0d ticks dropped, %0d key closer than RPL_RATE, %0d of keys 62 to 199 off the grid of key 0",
+                    value, schedule_dropped - dropped_before, close_keys, off_grid));
+  endtask
+
+  // The whole ring is filled at the port rate and about 4,100 records more,
+  // with replay of the whole key region beside it. The ring must then hold
+  // the newest 2,097,152 records, the newest of all at CAP_WRPTR - 1, in
+  // order of arrival from CAP_WRPTR on. A record can wait in its holding
+  // register while records of up to three later cycles go ahead of it, so
+  // the order allows 4 cycles.
+  localparam int RING_RECORDS = 1 << 21;
+
+  task automatic wrap_phase();
+    logic [31:0]            value;
+    logic [31:0]            count;
+    logic [31:0]            overflow;
+    logic [31:0]            lost;
+    logic [31:0]            wrptr;
+    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_BITS-1:0] key_unit;
+    logic [RECORD_BITS-1:0] window_record;
+    logic [31:0]            wrptr_stamp;
+    logic [31:0]            newest_stamp;
+    int                     wrong = 0;
+    int                     unordered = 0;
+    int                     window_errors = 0;
+    int                     written;
+    int                     result_errors;
+    string                  message = "";
+    string                  key_state;
+    bit                     seen [longint];
+
+    load_keys(keys);
+    mark_results(keys);
+    key_unit = stored_unit(KEY_BASE);
+    expected_record.delete();
+    offered_capture    = 0;
+    offered_replay     = 0;
+    replay_seen        = 0;
+    replay_last        = -1;
+    replay_early       = 0;
+    replay_late_max    = 0;
+    replay_waited      = 0;
+    replay_spacing_min = 1 << 30;
+
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    reg_write(REG_RPL_RATE, 32'd20);
+    reg_write(REG_RPL_COUNT, 32'(keys));
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    count = '0;
+    do begin
+      wait_core(count < 32'(RING_RECORDS) ? 20000 : 200);
+      reg_read(REG_CAP_COUNT, count);
+      if (count % 32'h40000 < 32'h0C00 && count < 32'(RING_RECORDS))
+        $display("- %0.1f ms: %0d records captured, %0d replay keys", $realtime / 1.0e6, count, replay_seen);
+    end while (count < 32'(RING_RECORDS + 4096));
+    stop_ports();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+
+    reg_read(REG_CAP_COUNT, count);
+    reg_read(REG_CAP_OVERFLOW, overflow);
+    reg_read(REG_CAP_WRPTR, wrptr);
+    reg_read(REG_RPL_LOST, lost);
+    check("wrap_count", overflow == 0 && count == 32'(offered_capture) && count > 32'(RING_RECORDS)
+                        && wrptr == count - 32'(RING_RECORDS),
+          $sformatf("%0d records offered, CAP_COUNT %0d, CAP_OVERFLOW %0d, CAP_WRPTR %0d after the wrap at %0d",
+                    offered_capture, count, overflow, wrptr, RING_RECORDS));
+
+    // every unit once, in order of arrival from the oldest at CAP_WRPTR
+    newest_stamp = '0;
+    for (int step = 0; step < RING_RECORDS; step++) begin
+      int     unit;
+      longint key;
+      unit   = (int'(wrptr) + step) % RING_RECORDS;
+      record = stored_unit(CAPTURE_BASE + UNIT_BITS'(unit));
+      key    = record_key(record[15:13], record[127:96]);
+      if (!expected_record.exists(key) || expected_record[key] != record || seen.exists(key)) begin
+        wrong++;
+        if (message == "") message = $sformatf("unit %0d reads %h", unit, record);
+      end else begin
+        seen[key] = 1'b1;
+      end
+      if (record[95:64] + 32'd4 < newest_stamp) unordered++;
+      if (record[95:64] > newest_stamp) newest_stamp = record[95:64];
+    end
+    wrptr_stamp = stored_unit(CAPTURE_BASE + UNIT_BITS'(wrptr - 1))[95:64];
+    check("wrap_ring", wrong == 0 && unordered == 0 && seen.size() == RING_RECORDS && wrptr_stamp + 32'd4 >= newest_stamp,
+          wrong != 0 ? message : $sformatf("%0d units hold %0d distinct records in order of arrival from unit %0d, %0d out of order, newest in cycle %0d, unit %0d from cycle %0d",
+                                           RING_RECORDS, seen.size(), wrptr, unordered, newest_stamp, wrptr - 1, wrptr_stamp));
+
+    // the wrap point through the host window: the last two units and the first two
+    for (int word = 0; word < 16; word++) begin
+      logic [23:0] address;
+      logic [31:0] read_back;
+      int          cycles;
+      bit          refused;
+      address = word < 8 ? 24'h7FFFF8 + 24'(word) : 24'(word - 8);
+      host_access(1'b0, address, '0, read_back, cycles, refused);
+      window_record[127 - 32 * (word % 4) -: 32] = read_back;
+      if (refused || read_back != device.backdoor_read(address)) window_errors++;
+      if (word % 4 == 3) begin
+        longint key;
+        key = record_key(window_record[15:13], window_record[127:96]);
+        if (!expected_record.exists(key) || expected_record[key] != window_record) window_errors++;
+        $display("- unit %06h through the window: seq %0d of source %0d, arrived in cycle %0d", address[23:2],
+                 window_record[127:96], window_record[15:13], window_record[95:64]);
+      end
+    end
+    key_state = stored_unit(KEY_BASE) == key_unit ? "unchanged" : "written";
+    check("wrap_window", window_errors == 0 && key_state == "unchanged",
+          $sformatf("units 1FFFFE, 1FFFFF, 000000 and 000001 read through SDR_ADDR, %0d wrong, key unit 200000 %s",
+                    window_errors, key_state));
+
+    check_replay_rate(keys);
+    check_results(keys, written, result_errors, message);
+    check("wrap_replay", lost == 0 && written == keys && result_errors == 0 && replay_key_errors == 0,
+          result_errors != 0 ? message : $sformatf("%0d keys in order, %0d results in their slots, RPL_LOST %0d",
+                                                   replay_seen, written, lost));
+  endtask
+
   task automatic reset_core_phase();
     logic [31:0] value;
     logic [31:0] count;
@@ -1248,13 +1520,23 @@ module fib_sdram_tb
              corner, clock_delay, command_delay, input_delay, keys, seed, plant);
 
     boot_phase();
-    host_phase();
-    traffic_phase();
-    reset_sdram_phase();
-    rate_limit_phase();
-    reset_refresh_phase();
-    reset_traffic_phase();
-    reset_core_phase();
+    if ($test$plusargs("wrap")) begin
+      wrap_phase();
+    end else begin
+      host_phase();
+      traffic_phase();
+      reset_sdram_phase();
+      rate_limit_phase();
+      replay_stall_phase();
+      reset_refresh_phase();
+      reset_traffic_phase();
+      reset_core_phase();
+    end
+
+    check("replay_schedule", schedule_errors == 0 && schedule_cycles != 0,
+          schedule_errors == 0 ? $sformatf("replay_valid as the schedule gives in all %0d core cycles of the runs, %0d ticks dropped",
+                                           schedule_cycles, schedule_dropped)
+                               : $sformatf("%0d cycles differ, first: %s", schedule_errors, schedule_error));
 
     check("protocol", device.errors == 0,
           device.errors == 0 ? $sformatf("%0d activates, %0d read and %0d write bursts, %0d refreshes, longest refresh gap %0.0f ns",
@@ -1266,6 +1548,12 @@ module fib_sdram_tb
           restart_errors == 0 ? $sformatf("%0d sdram resets, each followed by only NOP or INHIBIT and a whole initialization (%0d CS_N races at the device)",
                                           restarts_begun, device.select_races)
                               : restart_summary(0));
+
+`ifdef TOP_LEVEL_MODEL
+    check("top_level_model", observer.errors == 0,
+          observer.errors == 0 ? $sformatf("%0d commands, no error", observer.commands)
+                               : $sformatf("%0d errors, first: %s", observer.errors, observer.first_error));
+`endif
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "failed: %p", failures);
@@ -1280,7 +1568,8 @@ module fib_sdram_tb
   end
 
   initial begin
-    #(100ms);
+    if ($test$plusargs("wrap")) #(1000ms);
+    else #(100ms);
     $display("0 passed, 1 failed");
     $fatal(1, "time limit");
   end

@@ -138,3 +138,36 @@ Seed 1 takes 2,865 logic cells (was 2,503) and 2,652 flip-flops (was 2,278), wit
 `make test-sdram` passes 43 of 43, among them ten idle resets around the refresh-counter wrap and
 eight resets under capture, replay and host traffic, with a pin monitor that allows nothing but
 NOP or INHIBIT until the power-up wait ends. The controller of the previous commit fails 4 of them.
+
+## With the flow's synthesis options and the replay due grid
+
+`make ooc-sdram` now passes `-nowidelut` to `synth_ecp5`, as `scripts/synth/synth.tcl` does for the
+whole design, and its netlists are rebuilt when `mk/sdram.mk` changes. The replay reader now keeps
+a due grid (`runs/sdram_rate.md`). The working tree of `596e292` with these changes, and for
+comparison the same tree with the reader of `596e292`, `make ooc-sdram BUILD=build/h_sdram
+SDRAM_OOC_SEED=1` to `=4`, targets `clk` 66.67 and `clk_sdram` 133.33 MHz:
+
+| Seed | `clk_sdram` | `clk` | Controller alone | `clk_sdram`, old reader | `clk`, old reader |
+|---|---|---|---|---|---|
+| 1 | 143.18 MHz | 88.11 MHz | 170.71 MHz | 144.91 MHz | 83.61 MHz |
+| 2 | 143.29 MHz | 85.59 MHz | 167.03 MHz | 141.76 MHz | 88.58 MHz |
+| 3 | 143.72 MHz | 90.00 MHz | 170.30 MHz | 139.49 MHz | 91.76 MHz |
+| 4 | 137.46 MHz | 83.14 MHz | 171.59 MHz | 143.95 MHz | 85.40 MHz |
+
+```
+Info: Max frequency for clock       'clk': 83.14 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock 'clk_sdram': 137.46 MHz (PASS at 133.33 MHz)
+Info: Max frequency for clock 'clk': 171.59 MHz (PASS at 133.33 MHz)
+Info:               DP16KD:       8/    208     3%
+Info:           TRELLIS_FF:    2653/  83640     3%
+Info:         TRELLIS_COMB:    2812/  83640     3%
+Info:         TRELLIS_RAMW:      26/  10455     0%
+```
+
+Every seed keeps a third of margin over 100 MHz on `clk_sdram` (137.46 MHz at worst) and over
+50 MHz on `clk` (83.14 MHz). The fall of `clk` from about 100 to 83 to 92 MHz comes with
+`-nowidelut` and not with the reader, whose old copy gives the same spread. Its worst path
+(12.03 ns on seed 4, 8.30 ns of it routing) runs from the result intake's holding logic through the
+carry chain of the `CAP_OVERFLOW` count in `fib_sdram_registers.sv`. The worst `clk_sdram` path is
+still the queue's block RAM output into the slot register (7.28 ns on seed 4, no logic). The new reader takes one flip-flop more and three logic
+cells fewer than the old one.

@@ -83,10 +83,14 @@ again.
 
 ## Open points
 
-The SDRAM REFRESH before the power-up wait after an SDRAM-domain reset did not
-show in these runs, but the controller was not changed, so the fault is still
-open and stays listed. The seed-1 run of the earlier layout showed it at
-17,650.694 us.
+The SDRAM REFRESH before the power-up wait after an sdram-domain reset was fixed in
+`92a6aed`, before `8db4651`, the commit of these runs: the reset now clears the
+controller's command side and the `CS_N` pin at once. A run of this testbench shows the
+fault only when its single sdram reset falls within about two of the 700 cycles of the
+refresh interval, as the seed-1 run of the earlier layout did at 17,650.694 us. The unit
+test covers it with resets swept around the refresh-counter wrap and under traffic, and
+the top-level SDRAM model placed on the unit's pins flags a copy with the old reset path
+and passes the current design (`runs/sdram_rate.md`).
 
 `ECC_CORRECTED`, `ECC_UNCORRECTABLE` and `ECC_LAST` read zero before both
 resets, so their clear is not shown by these runs. After the board reset the
