@@ -1,4 +1,4 @@
-# Four-state start-up run
+# Four-state run
 
 Icarus does not compile much of the rtl, so the four-state run simulates
 Yosys's elaboration of it instead of the source text. `translate.tcl` reads
@@ -16,20 +16,82 @@ testbench runs. The black-box instances carry every localparam and genvar of
 their module, and these are removed before the netlist is written, since
 Icarus takes them as illegal overrides.
 
-## Start-up and checks
+## Block RAM
 
-The testbench drives the 25 MHz oscillator, the 60 MHz bridge clock and the
-four receive clocks, and keeps every other input idle: `RXF#` and `TXE#` high,
-the receive pins low and the PHY interrupts high. The bridge chip and the
-SDRAM never drive their buses, and `MDIO` has its board pull-up. The reset pin
-is released at 200 ns, before the pll model locks at about 0.62 us, so every
-domain leaves reset two edges of its own clock after the lock. That is the
-fewest edges that the reset synchronizers allow.
+The simulation model of `fib_ebr_block` clears its words and both output
+registers at time zero, as the FPGA does at configuration. The SRAM macros of
+the ASIC power up with arbitrary contents, and the point of this run is a word
+read before it is written, so `run.sh` gives Icarus a copy of the model
+without the clear. It deletes the `initial` procedure of the simulation branch
+and the `= '0` initialisers there, and the run fails if anything of the kind
+is left. The copy is written to `models/` in the build folder.
+`fib_port_ram` has no power-up value and is used as it is. Memories that
+Yosys infers from rtl arrays are written without an initial value. Every
+block RAM, port buffer, FIFO and delay line therefore starts at x.
+
+Two checks show that this holds. The testbench has one `fib_ebr_block` and
+one `fib_port_ram` of its own, reads address 0 of each without a write, and
+fails unless every bit is x. The planted case `system_regs_ram_start.sv`
+(below) is caught only when the blocks start at x.
+
+## Testbench
+
+The testbench drives the 25 MHz oscillator and the reset pin, and models the
+board around the design:
+
+| Model | Behaviour |
+|---|---|
+| USB bridge chip | `CLKOUT` at 60 MHz. `RXF#` is low whenever a host byte waits, `TXE#` is always low, outputs change 5 ns after the clock and `D` is driven 2.5 ns after `OE#` falls. Replies are matched to reads in order. |
+| PHY, one per port | 125 MHz receive clock with its own offset (up to 75 ppm), data centred on both edges. Frames are 64-byte IPv4 UDP frames with a 7-byte preamble, SFD, FCS and a 12-byte gap. Transmitted frames are counted from `TX_CTL`. |
+| SDRAM | CAS latency and burst length from the mode register. The device sees its clock 4 ns after the pin. Read data is x from 2.5 ns after an edge until 5.4 ns, and a word never written reads x. Timing is not checked. |
+
+The reset pin is released at 200 ns, before the pll model locks at about
+0.62 us, so every domain leaves reset two edges of its own clock after the
+lock. The run then goes through these phases, all through the pins:
+
+1. `ID` and `SCRATCH` are read and written.
+2. A table is staged (13 commands, the last a `COMMIT`). IPv4 has one route,
+   the default, to group 5, whose four members of weight 1 on slots 16 to 19
+   go to ports 0 to 3. The group hashes `dst` alone, and the testbench
+   chooses one destination for each egress port from the hash of the lookup
+   specification.
+3. Once `SDR_STATUS` shows the controller ready, two replay keys are written
+   and read back through the SDRAM window, and capture is enabled.
+4. Once every port runs (`PORT_STATUS[1]`), and in the long form once the
+   commit is done, every port receives four frames, one to each egress port.
+5. The two keys are replayed, and a result word is read back.
+6. Every port receives six more frames, and 1.5 us into them `RESET[2]`
+   resets the sdram domain alone. Once the controller is ready again every
+   port receives two more frames, and `CAP_COUNT` and one capture record are
+   read.
+
+Each phase checks what it reads, and a register read without a reply within
+200 us, a wait that runs out, or phases that do not end within their limit
+(400 us short, 2.5 ms long) fail the run.
+
+## Forms
+
+The table clear after the reset takes 40,960 core cycles (819 us), and the
+receive clocks must be clean for 1 ms before the ports run, so a run with
+routed traffic covers about 1.15 ms. At about 55 us of simulated time a minute
+that is too long for CI.
+
+| Form | Target | Cuts | Covers |
+|---|---|---|---|
+| short | `make tb-x` (run by `make test-tb`) | The clean count of every port is loaded with 1,990 of its 2,000 windows, and the SDRAM power-up wait with 200 of its 10,100 cycles, each time it starts. | Everything above, except that the table clear still runs, so every lookup misses, no frame reaches an egress queue and the commit is left staged. |
+| long | `make four-state` | none | Everything above, with the commit done, frames on every transmit port, and the replayed keys routed. |
+
+Both counters are known when they are loaded, so the cut hides no x. The
+short form checks that each cut was made.
+
+## Checks
 
 Every pin is sampled 1 ns after each rising and falling edge of its domain
-clock, from the edge that ends the domain reset, for 6,000 core cycles after
-the core reset ends. The run covers the SDRAM controller's 100 us power-up
-wait, its initialisation commands and its first refreshes.
+clock, from the edge that ends the domain reset. No settling cycles are
+allowed. Every pin register is either reset asynchronously or, like both
+stages of a ddr output cell, reloaded at every edge from reset logic, and the
+reset synchronizer holds a domain for two edges of its own clock, which loads
+both ddr stages before the reset ends.
 
 | Group | Pins | Clock and reset | A sample fails on |
 |---|---|---|---|
@@ -37,24 +99,29 @@ wait, its initialisation commands and its first refreshes.
 | usb | `D[7:0]` | | x (z is a released bus) |
 | tx | `TXC`, `TX_CTL`, `TXD` of all four ports | `clk_tx`, `rst_tx_n` | x or z |
 | sdram | `CLK`, `CKE`, `CS#`, `RAS#`, `CAS#`, `WE#`, `BA`, `A`, `DQM` | `clk_sdram`, `rst_sdram_n` | x or z |
-| sdram | `DQ[31:0]` | | x (z is a released bus) |
+| sdram | `DQ[31:0]`, while the SDRAM model does not drive it | | x (z is a released bus) |
 | board | `LED[7:0]`, PHY resets, `MDC`, `MDIO` | `clk_core`, `rst_core_n` | x or z |
 
-No settling cycles are allowed after a domain reset ends. Every pin register
-is either reset asynchronously or, like both stages of a ddr output cell,
-reloaded at every edge from reset logic, and the reset synchronizer holds a
-domain for two edges of its own clock, which loads both ddr stages before the
-reset ends.
+During the reset of the sdram domain alone, `CS#` must be high at every
+sample, and from the first `clk_sdram` edge of the reset `CKE` must be low,
+`DQM` high and `DQ` released, apart from read beats that the device still
+drives.
 
-Two further checks belong to the run. `check_power_up.py` fails when a
+Icarus does not join the testbench's `sdram_dq` net to the inout port of the
+netlist, so the SDRAM model reads `dut.sdram_dq` and forces it while it
+drives read data.
+
+Three further checks belong to the run. `check_power_up.py` fails when a
 register of the netlist has a power-up value that its rtl module does not give
 it, by declaration or in an initial procedure. Constant tables that Yosys
 makes from case statements are counted apart. Each check is shown to fail on a
-planted fault in `tests/cases/xstate`:
+planted fault in `tests/cases/xstate`. The planted netlists run idle for 200
+core cycles, in the background beside the design run.
 
 | Case | Fault | Expected |
 |---|---|---|
 | `system_regs_no_reset.sv` | copy of `fib_system_regs` whose cycle counter has no reset, so `LED[2]` is x | the board group fails |
+| `system_regs_ram_start.sv` | copy of `fib_system_regs` whose cycle counter starts from a block word that is never written, so `LED[2]` is x while the block starts at x | the board group fails |
 | `power_up_case.sv` | a register without a power-up value, given one by `setundef -zero -init` | the power-up check names it |
 
 ## What the run covers
@@ -75,16 +142,23 @@ The run does not cover the following:
 
 - the simulation-only checks of the rtl (`` `ifndef SYNTHESIS``), which Yosys drops
 - the ASIC macro models in `rtl/asic/lib`, since the FPGA wrappers are built
-- traffic, register accesses and the reset of one domain alone, since every input is idle
-- the pins before a domain reset ends. The asynchronous resets see no edge at
-  time zero, so the reset synchronizers are x until their first clock edge.
+- the key generator, ECC injection, hit counters, member-state changes after
+  the load, IPv6 and frames that the receive checks reject
+- the reset of any domain alone but the sdram domain, a receive clock loss,
+  and an access in the first cycle after a reset
+- the pins during the reset of the core, tx, usb and receive domains, and
+  during the board reset. The asynchronous resets see no edge at time zero,
+  so the reset synchronizers are x until their first clock edge.
+- in the short form, lookups on a loaded table and the transmit side with
+  frames
 
 ## Targets
 
-| Target | Units | Log |
-|---|---|---|
-| `make tb-x` (run by `make test-tb`) | those of the Verilator testbench build | `build/tb/x.log`, read by the testbench summary |
-| `make four-state` | every unit with sources | `build/xstate/alone/x.log` |
+| Target | Form | Units | Log |
+|---|---|---|---|
+| `make tb-x` (run by `make test-tb`) | short | those of the Verilator testbench build | `build/tb/x.log`, read by the testbench summary |
+| `make four-state` | long | every unit with sources | `build/xstate/alone/x.log` |
 
-Both end with `four-state: N passed, N failed`. `XSTATE_CORE_CYCLES` sets the
-run length, and `TB_EXTRA` stand-in cells make the run fail.
+Both end with `four-state: N passed, N failed`. `XSTATE_FORM` selects the
+form, `XSTATE_TIME_LIMIT` the wall-clock limit of each Icarus run (600 s
+short, 3,600 s long), and `TB_EXTRA` stand-in cells make the run fail.
