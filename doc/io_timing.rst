@@ -13,11 +13,12 @@ budget.
 nextpnr checks none of these paths. It times no I/O cell against its pins, and
 its primary clock network has no delay. The budgets below therefore add up the
 cell figures of the Trellis timing database for speed grade 7
-(``/usr/local/share/trellis/database/ECP5/timing/speed_7``), the figures of the
-external devices and of the board, and the figures that neither tool gives.
-Every assumed figure is marked (A). The figures and the margin of every path
-are kept in ``tests/cases/io/budgets.json``, from which ``make test-io``
-recomputes the margins given here.
+(``/usr/local/share/trellis/database/ECP5/timing/speed_7``), the routed delays
+of a placed and routed run where a path runs through the fabric to a pad, the
+figures of the external devices and of the board, and the figures that neither
+tool gives. Every assumed figure is marked (A). The figures and the margin of
+every path are kept in ``tests/cases/io/budgets.json``, from which ``make
+test-io`` recomputes the margins given here.
 
 Method
 ------
@@ -70,23 +71,23 @@ are in nanoseconds.
      - 0.861
      - 0.865
      - database
-   * - fabric flip-flop clock to output
-     - 0.379
-     - 0.460
-     - database, ``SLOGICB``
+   * - bus enable of ``usb_data``, ``clk_usb`` edge at its register to the
+       tristate input of the earliest pin
+     - 1.880
+     - 2.025
+     - run V, ``usb.enable_arrival.early`` (see Routed figures)
+   * - the same, latest pin
+     - 3.593
+     - 3.738
+     - run V, ``usb.enable_arrival.late``
    * - primary clock network, from the clock input buffer or PLL output to an I/O register (A)
      - 1.0
      - 2.2
-     - neither tool has a figure
+     - neither tool has a figure (see Routed figures)
    * - DELAYG step (A)
      - 0.020
      - 0.030
      - 25 ps nominal
-   * - fabric route from a register to a pad's tristate input (A)
-     - 0.3
-     - 3.5
-     - covers a placement estimate of the full design, 3.72 ns from a
-       ``clk_usb`` register to the pins with the flip-flop
    * - PLL phase step of ``CLKOS3``
      - 0.25
      - 0.25
@@ -152,16 +153,16 @@ launched at edge n and captured at edge n+1. ``SIWU#`` is held high.
      - 6.66
    * - first write byte, bus enable to the FT232H's setup
      - fabric edge n, FT232H edge n+2
-     - 19.30
-     - 13.84
+     - 16.24
+     - 14.07
    * - bridge releases the bus before the FT232H drives it
      - release at edge n, ``OE#`` low at edge n+1
-     - 16.15
-     - 12.43
+     - 13.09
+     - 12.66
    * - FT232H releases the bus before the bridge drives it
      - ``OE#`` high at edge n, drive at edge n+1
-     - 7.45
-     - 10.48
+     - 8.59
+     - 8.64
 
 The clock reaches the input registers 2.0 to 3.9 ns after ``CLKOUT`` leaves
 the FT232H, through the board, the input buffer and the clock network, while
@@ -172,14 +173,15 @@ taps (``INPUT_DELAY_TAPS`` of ``fib_usb_fifo_port``), which adds 2.4 to 4.0 ns.
 The setup margin covers the delay even at 50 ps a tap.
 
 The bus enable of the data pins comes from a fabric register, because nextpnr
-cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). Its
-path to the pins, with the fabric route and the slower output-enable buffer,
-left -2.83 ns for the FT232H's 8 ns setup when the bus was enabled in the cycle
-of the ``WR#`` strobe. The bridge now drives the bus one cycle ahead of the
-first strobe after each turnaround (state ``TX_OPEN``), so that path has two
-cycles. Later bytes change with ``WR#`` through the output registers. The
-output setup of 0.53 ns is the thinnest USB margin and rests on the assumed
-clock network.
+cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). In run V
+it is a bridge state register that reaches the eight tristate inputs through
+two route-through LUTs, and its arrival is taken from the run. Enabled in the
+cycle of the ``WR#`` strobe, the bus would leave one period less than the
+first write byte's margin for the FT232H's 8 ns setup, -2.60 ns. The bridge
+therefore drives the bus one cycle ahead of the first strobe after each
+turnaround (state ``TX_OPEN``), so that path has two cycles. Later bytes
+change with ``WR#`` through the output registers. The output setup of 0.53 ns
+is the thinnest USB margin and rests on the assumed clock network.
 
 RGMII receive
 -------------
@@ -310,16 +312,124 @@ range, whereas with the database figures both pass through the same network
 and buffers at one corner, so the database margins are wider. Both keep the
 phase inside the window.
 
+Routed figures
+--------------
+
+``make io-routed FLOW=<run>`` reads the products of the route stage of a run
+(``routed.json``, ``pnr_report.json`` with its detailed net timings,
+``clocks.json`` from ``scripts/ooc/clock_sinks.py`` and ``pnr.log``).
+``scripts/io/routed_figures.py`` finds every pin of the four interfaces, the
+register in its I/O cell with its mode, delay taps, clock and insertion delay,
+and every fabric register that reaches the pad through route-through LUTs, with
+nextpnr's arrival at the pad from the register's clock edge. The arrival holds
+the clock to output, the LUTs and the routing, at nextpnr's fast and slow
+delays. The figures go to ``routed_figures.json`` in
+``build/io/routed/<run>``, and ``scripts/io/check_budgets.py`` then checks the
+budget against them.
+
+.. list-table:: Routed figures of run V (times in ns)
+   :header-rows: 1
+
+   * - Figure
+     - USB
+     - RGMII receive
+     - RGMII transmit
+     - SDRAM
+     - Use
+   * - pins, I/O registers
+     - 14, 13
+     - 20, 20
+     - 24, 24
+     - 57, 57
+     - observed
+   * - fabric registers at a pad
+     - 1 (``usb_data`` enable)
+     - 0
+     - 0
+     - 1 (``sdram_dq`` enable)
+     - observed
+   * - clock insertion delay at every register
+     - 0.250
+     - 0.250
+     - 0.150
+     - 0.150
+     - observed
+   * - INDD to DI of the input registers
+     - 0.600
+     - 0.600
+     -
+     -
+     - observed
+   * - bus enable at the tristate inputs
+     - fast 1.880 to 3.593, slow 2.025 to 3.738
+     -
+     -
+     - fast 3.931 to 5.176, slow 4.076 to 5.321
+     - USB budget
+
+``usb_siwu_n`` is tied high and has no register. The clock pin of the SDRAM is
+an ODDRX1F on ``clk_core2x`` and its other registers are on ``clk_sdram``, at
+the same insertion delay.
+
+The insertion delay is not a figure of the clock network. nextpnr reports no
+delay from a global buffer (DCCA) to its registers, so every register of a
+clock gets the same figure, the route into the buffer. That route is 0.15 ns
+after a PLL output and 0.25 ns after a clock pin, in steps of nextpnr's default
+switch delay of 50 ps, because the Trellis database has no timing class for
+these switches. In run V all 46,275 ``clk_core`` sinks have 0.150 ns.
+``clock_network`` therefore stays assumed. Taken at face value, 0.25 ns in its
+place would move the receive sampling edge 0.7 to 1.9 ns earlier, and the
+RGMII receive setup margin at 61 taps would be -1.23 ns (fast corner
+-0.58 ns). The receive tap count thus rests on the assumed network delay.
+
+nextpnr times the input registers from INDD, which it takes as launched by
+the register's own clock (see ``hold.rst``), and does not model the delay taps,
+so the 0.600 ns is not a pad delay. The SDRAM bus enable is only recorded,
+because no budget covers the SDRAM bus turnaround.
+
+Routed figures are kept to the picosecond. Every one of them in
+``budgets.json``, used in a margin or only observed, is compared with the run,
+and ``make io-routed`` fails when one differs by more than 0.0005 ns (a line
+``MISMATCH`` with both values) or when a margin worked out on the run's
+figures is negative. A run that is missing a file, the detailed net timings or
+the line ``Info: Routing complete.`` in its log, an insertion delay for a
+register, or a figure that the budget names stops the check with exit status
+2, as does a pad driven by logic other than a register through route-through
+LUTs.
+
+The figures of run V were extracted with ``make io-routed FLOW=<run V>`` on the
+working tree of ``72e6e38``. On run W the same target gives USB enable
+arrivals of 1.777 to 3.745 ns and SDRAM enable arrivals of 3.651 to 5.887 ns,
+and fails on those four figures with every margin positive. For a new run the
+values of the ``MISMATCH`` lines replace those of ``budgets.json`` and of this
+document, together with the run named in their sources, and the run's
+``routed_figures.json`` replaces ``tests/cases/io/routed_figures.json``.
+
 Checks
 ------
 
 ``make test-io`` runs ``scripts/io/check_budgets.py`` on
-``tests/cases/io/budgets.json``. The check reads every database figure from the
-database and every tap count and the SDRAM phase from the RTL, and stops when
-one differs from the table, when a figure lacks its source or assumed flag, or
-when a figure is unused. It then works out each margin at both corners and
-fails on a negative one. ``tests/cases/io/negative_margin.json``, the bridge's
-input hold without the delay, must fail with -2.10 ns.
+``tests/cases/io/budgets.json`` with the figures of run V in
+``tests/cases/io/routed_figures.json``, as ``scripts/io/routed_figures.py``
+wrote them. The check reads every database figure from the database and every
+tap count and the SDRAM phase from the RTL, and stops when one differs from
+the table, when a figure lacks its source or assumed flag, when a figure is
+unused, or when the run lacks a routed figure. It then works out each margin
+at both corners and fails on a negative one or on a routed figure that differs
+from the run. ``tests/cases/io/negative_margin.json``, the bridge's input hold
+without the delay, must fail with -2.10 ns.
+
+The target also runs the cases of ``tests/cases/io/routed/cases.txt`` through
+both scripts (``scripts/io/run_routed_cases.py``). Each is a small written run
+around one bridge data pin, or a variant of it, with a budget and the exit
+status and text that it must give. They cover a run that passes, a budget
+figure 0.01 ns off the run, a bus enable late enough to make the first write
+margin negative, a register without an insertion delay, an unfinished route, a
+missing ``clocks.json``, a pad driven through logic, a report without detailed
+net timings, a budget with routed figures checked without ``--routed``, and a
+figure that the run does not give. The case ``clock_network`` takes the
+insertion delay of run V for the RGMII receive clock and must fail with the
+-1.23 ns setup margin given above.
 
 The same target builds ``tests/cases/io/io_harness.sv``, the bridge and the
 four RGMII receivers on the top level's pins, packs it with nextpnr and runs
@@ -333,13 +443,14 @@ synthesized for the flow, outside CI.
 Open points
 -----------
 
-* The clock network, the tap step and the fabric route to the tristate inputs
-  are assumed, and the RGMII receive, RGMII transmit and USB output margins,
-  all 0.53 ns or less, depend on them or on the PHY figures. The receive delay
-  count and the USB output timing must be confirmed on the board.
+* The clock network and the tap step are assumed, and no routed run gives
+  them. The RGMII receive, RGMII transmit and USB output margins, all 0.53 ns
+  or less, depend on them or on the PHY figures. The receive delay count and
+  the USB output timing must be confirmed on the board.
 * The tristate enables of the USB and SDRAM data pins stay in the fabric, so
-  their route is placement dependent and is not timed by nextpnr against the
-  pins.
+  their arrival at the pins changes with every placement. The USB budget takes
+  it from run V, and ``make io-routed`` must be run on every new routed run.
+  No budget covers the SDRAM bus turnaround.
 * The device figures are those of the datasheets named and have not been
   checked against the parts on a board, and the board figures are assumed.
 * The input delays are not modelled in simulation.

@@ -25,16 +25,24 @@ $(IO_BUILD)/packed.json: $(IO_BUILD)/harness.json $(IO_BUILD)/harness.lpf
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf $(IO_BUILD)/harness.lpf \
 	  --pack-only --write $@ -l $(IO_BUILD)/harness_pack.log > /dev/null 2>&1
 
-# every margin of the budget table, a table with a negative margin that must
-# fail, the packed i/o cells against the table, and a wrong tap count that
-# must fail
+# every margin of the budget table against the committed figures of the
+# routed run, a table with a negative margin that must fail, the written
+# routed runs, the packed i/o cells against the table, and a wrong tap count
+# that must fail
 test-io:
 	@mkdir -p $(IO_BUILD); passed=0; failed=0; \
-	python3 scripts/io/check_budgets.py $(IO_CASES)/budgets.json > $(IO_BUILD)/budgets.txt; status=$$?; \
+	python3 scripts/io/check_budgets.py $(IO_CASES)/budgets.json --routed $(IO_CASES)/routed_figures.json \
+	  > $(IO_BUILD)/budgets.txt; status=$$?; \
 	cat $(IO_BUILD)/budgets.txt; \
 	margins=$$(grep -c ' ok$$' $(IO_BUILD)/budgets.txt); negative=$$(grep -c ' NEGATIVE$$' $(IO_BUILD)/budgets.txt); \
 	passed=$$((passed + margins)); failed=$$((failed + negative)); \
 	if [ $$status -ne 0 ] && [ $$negative -eq 0 ]; then failed=$$((failed + 1)); fi; \
+	python3 scripts/io/run_routed_cases.py --cases $(IO_CASES)/routed/cases.txt --build $(IO_BUILD)/routed_cases \
+	  > $(IO_BUILD)/routed_cases.txt; \
+	cat $(IO_BUILD)/routed_cases.txt; \
+	passed=$$((passed + $$(grep -c '^pass ' $(IO_BUILD)/routed_cases.txt))); \
+	failed=$$((failed + $$(grep -c '^FAIL ' $(IO_BUILD)/routed_cases.txt))); \
+	grep -q '^routed cases: [0-9]* passed' $(IO_BUILD)/routed_cases.txt || failed=$$((failed + 1)); \
 	python3 scripts/io/check_budgets.py $(IO_CASES)/negative_margin.json > $(IO_BUILD)/negative_margin.txt; status=$$?; \
 	if [ $$status -eq 1 ] && grep -q ' NEGATIVE$$' $(IO_BUILD)/negative_margin.txt; then \
 	  passed=$$((passed + 1)); echo "pass negative_margin.json fails: $$(grep NEGATIVE $(IO_BUILD)/negative_margin.txt)"; \
@@ -63,3 +71,17 @@ io-top-check: $(FLOW)/fib_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/fib_top.lpf \
 	  --pack-only --write $(IO_BUILD)/top_packed.json -l $(IO_BUILD)/top_pack.log > /dev/null 2>&1
 	python3 scripts/io/check_packing.py $(IO_BUILD)/top_packed.json $(IO_CASES)/budgets.json
+
+# figures of a routed run against the budget, outside ci. IO_RUN holds the
+# nextpnr outputs and the clock insertion delays of the route stage
+IO_RUN        ?= $(FLOW)
+IO_ROUTED_OUT ?= $(IO_BUILD)/routed/$(notdir $(abspath $(IO_RUN)))
+
+.PHONY: io-routed
+
+io-routed:
+	@mkdir -p $(IO_ROUTED_OUT)
+	@python3 scripts/io/routed_figures.py $(IO_RUN) --output $(IO_ROUTED_OUT)/routed_figures.json \
+	  > $(IO_ROUTED_OUT)/figures.txt; status=$$?; cat $(IO_ROUTED_OUT)/figures.txt; exit $$status
+	@python3 scripts/io/check_budgets.py $(IO_CASES)/budgets.json --routed $(IO_ROUTED_OUT)/routed_figures.json \
+	  > $(IO_ROUTED_OUT)/budgets.txt; status=$$?; cat $(IO_ROUTED_OUT)/budgets.txt; exit $$status

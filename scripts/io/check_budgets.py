@@ -110,7 +110,43 @@ class Evaluator:
         raise BudgetError(f"{context}: {ast.unparse(node)!r} is not allowed")
 
 
-def check(path, root, database_path):
+def routed_figures(budget, routed_path):
+    named = {name: figure for section in ("figures", "observed")
+             for name, figure in (budget.get(section) or {}).items() if "routed" in figure}
+    if not named:
+        if routed_path is not None:
+            raise BudgetError(f"--routed {routed_path} given, but the budget names no routed figure")
+        return None, {}
+    if routed_path is None:
+        listed = ", ".join(sorted(named)[:3]) + (", ..." if len(named) > 3 else "")
+        raise BudgetError(f"{len(named)} figures ({listed}) come from a routed run: give its figures with --routed")
+    rounding = budget.get("routed_rounding")
+    if not isinstance(rounding, (int, float)) or not 0 < rounding < 0.1:
+        raise BudgetError("a budget with routed figures needs a routed_rounding below 0.1 ns")
+    try:
+        run = json.loads(Path(routed_path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise BudgetError(f"cannot read the routed figures {routed_path}: {error}")
+    if not isinstance(run, dict) or not isinstance(run.get("figures"), dict):
+        raise BudgetError(f"{routed_path} holds no routed figures")
+
+    # every value the budget gives for a routed figure, against the run
+    mismatches = {}
+    for name, figure in named.items():
+        key = figure["routed"].get("figure") if isinstance(figure["routed"], dict) else None
+        found = run["figures"].get(key)
+        if found is None:
+            raise BudgetError(f"figure {name}: the run gives no figure {key}")
+        fields = [field for field in ("value", "fast", "slow") if field in figure]
+        if not fields or any(field not in found for field in fields):
+            raise BudgetError(f"figure {name}: the run's {key} has {sorted(found)}, the budget {fields}")
+        if any(abs(found[field] - figure[field]) > rounding for field in fields):
+            mismatches[name] = (key, {field: figure[field] for field in fields}, {field: found[field] for field in fields})
+            figure.update({field: found[field] for field in fields})
+    return run.get("run", routed_path), mismatches
+
+
+def check(path, root, database_path, routed_path=None):
     try:
         budget = json.loads(Path(path).read_text())
     except (OSError, json.JSONDecodeError) as error:
@@ -126,6 +162,16 @@ def check(path, root, database_path):
     if not isinstance(figures, dict) or not isinstance(interfaces, list) or not interfaces \
             or not isinstance(derate, (int, float)) or not 0 <= derate < 0.5:
         raise BudgetError(f"{path}: needs figures, interfaces and a derate below 0.5")
+    observed = budget.get("observed", {})
+    if not isinstance(observed, dict):
+        raise BudgetError(f"{path}: observed must be a table of figures")
+    for name, figure in observed.items():
+        if name in figures:
+            raise BudgetError(f"figure {name}: listed twice")
+        if "routed" not in figure or not str(figure.get("unused", "")).strip() \
+                or not str(figure.get("source", "")).strip():
+            raise BudgetError(f"observed figure {name}: needs routed, source and the reason it is unused")
+    run, mismatches = routed_figures(budget, routed_path)
 
     # figures: source, assumed flag, database and rtl cross-checks
     kinds = {}
@@ -144,6 +190,12 @@ def check(path, root, database_path):
             if abs(fast - figure["fast"]) > 0.0005 or abs(slow - figure["slow"]) > 0.0005:
                 raise BudgetError(f"figure {name}: table has {figure['fast']}/{figure['slow']}, "
                                   f"database has {fast:.3f}/{slow:.3f}")
+        if "routed" in figure:
+            if kinds[name] not in ("corner", "value") or figure["assumed"]:
+                raise BudgetError(f"figure {name}: a routed figure has fast and slow values or a value, "
+                                  f"and is not assumed")
+            if "database" in figure or "rtl" in figure:
+                raise BudgetError(f"figure {name}: give one of database, rtl and routed")
         if "rtl" in figure:
             if kinds[name] != "value":
                 raise BudgetError(f"figure {name}: an rtl figure has a single value")
@@ -185,7 +237,7 @@ def check(path, root, database_path):
     unused = sorted(set(figures) - evaluator.used)
     if unused:
         raise BudgetError(f"{path}: figures not used by any margin: {', '.join(unused)}")
-    return figures, results
+    return figures, results, {"run": run, "mismatches": mismatches, "observed": len(observed)}
 
 
 def main():
@@ -193,10 +245,12 @@ def main():
     parser.add_argument("budget")
     parser.add_argument("--database", default=str(DATABASE))
     parser.add_argument("--root", default=str(ROOT))
+    parser.add_argument("--routed", help="figures of a routed run from routed_figures.py")
     arguments = parser.parse_args()
 
     try:
-        figures, results = check(arguments.budget, Path(arguments.root), arguments.database)
+        figures, results, routed = check(arguments.budget, Path(arguments.root), arguments.database,
+                                         arguments.routed)
     except BudgetError as error:
         print(f"check_budgets: {error}")
         print("check_budgets: could not check the budget")
@@ -209,10 +263,16 @@ def main():
         negative += worst < 0
         print(f"{interface:<14} {name:<34} fast {values['fast']:7.2f}  slow {values['slow']:7.2f}  "
               f"margin {worst:7.2f} ns  {verdict}")
+    for name, (key, budget, run) in routed["mismatches"].items():
+        print(f"MISMATCH {name}: budget {budget}, run {run} ({key})")
     assumed = sum(1 for figure in figures.values() if figure["assumed"])
+    from_run = sum(1 for figure in figures.values() if "routed" in figure)
     print(f"check_budgets: {len(results)} margins, {negative} negative, "
           f"{assumed} of {len(figures)} figures assumed")
-    return 1 if negative else 0
+    if routed["run"] is not None:
+        print(f"check_budgets: {from_run} figures and {routed['observed']} observed figures from {routed['run']}, "
+              f"{len(routed['mismatches'])} differ from it")
+    return 1 if negative or routed["mismatches"] else 0
 
 
 if __name__ == "__main__":
