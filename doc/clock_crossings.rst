@@ -141,7 +141,7 @@ given under Routed check.
      - lock for ``STATUS`` (1)
      - level
      - ``host.system.lock_sync`` (``fib_bit_sync``)
-     - 20 ns
+     - none, see PLL lock
    * - PLL lock, ``reset_n``, ``clk_core``
      - every domain
      - domain reset requests (34)
@@ -563,10 +563,21 @@ case named ``source.variant`` checks ``source.sv`` with the waiver file
    * - ``routed_quasi_static``, ``routed_quasi_static_late``
      - a waived crossing arriving at 3.2 ns and at 8.4 ns into ``clk_tx``
      - pass, fail
+   * - ``routed_lock``
+     - PLL lock into two stages and, through a LUT with ``reset_n``, into a
+       reset synchronizer, with no timing for LOCK in the report
+     - pass, classified by the rule of the PLL lock
+   * - ``routed_lock_logic``, ``routed_lock_one_stage``
+     - the same with LOCK also through a LUT into a status register, and with
+       the first stage also driving logic
+     - fail
 
 On the tree of the Crossings tables the design check passes with 11,605
-registers in 328 groups and none unsynchronized, and the 25 cases give the
-expected result (``make test-cdc`` in CI at commit ``8db4651``).
+registers in 328 groups and none unsynchronized, and the 25 cases then written
+give the expected result (``make test-cdc`` in CI at commit ``8db4651``). With
+the three cases of the PLL lock, ``make test-cdc-cases``, which runs the cases
+without the design, gives 28 passed and 0 failed on the working tree of
+``596e292``.
 
 Waivers
 -------
@@ -608,30 +619,64 @@ Routed check
 
 ``make cdc-routed`` runs the structural check on the netlist that was routed
 (``CDC_SYNTH``, default ``build/flow``) and ``check_routed.py`` on the nextpnr
-outputs (``CDC_RUN``, the same folder by default). It writes
-``build/cdc/routed/<run>/bounds.txt``. For each crossing it takes nextpnr's arrival
-time at the first destination register from the detailed net timings of the report,
-which include clock to output, logic and routing. nextpnr labels each net with one
-launch clock only, so where the last net also carries destination paths, the
-largest arrival of that pin is taken as an upper bound. The related clocks are
-checked by ``scripts/ooc/check_crossings.py`` on every ``clk_core`` and
-``clk_core2x`` endpoint, and the routed check fails if a related register of the
-inventory has no timing in the report. Any other group without a routed figure is
-listed as failed, and the remaining groups are still checked.
+outputs (``CDC_RUN``, the same folder by default). It writes ``bounds.txt`` and
+``bounds.json`` to ``CDC_OUT``, by default ``build/cdc/routed/<run>``, where
+``<run>`` is the name of the run folder. For each crossing it takes nextpnr's
+arrival time at the first destination register from the detailed net timings of
+the report, which include clock to output, logic and routing. nextpnr labels
+each net with one launch clock only, so where the last net also carries
+destination paths, the largest arrival of that pin is taken as an upper bound.
+The related clocks are checked by ``scripts/ooc/check_crossings.py`` on every
+``clk_core`` and ``clk_core2x`` endpoint, and the routed check fails if a
+related register of the inventory has no timing in the report. The synchronizer
+of the PLL lock is judged by the rule below. Any other group without a routed
+figure is listed as failed, and the remaining groups are still checked.
 
 The target needs the netlist and file list of the synthesis, the report
 (``pnr_report.json``), the routed netlist (``routed.json``) and the clock insertion
 delays (``clocks.json``), and it fails at once, naming the missing files, without
-any of them. The inventory is deleted before the structural check runs, so a
-failed structural run cannot leave an older inventory for the routed check.
+any of them. The inventory and ``bounds.json`` are deleted before the checks run,
+so a failed run cannot leave older figures behind.
+
+PLL lock
+~~~~~~~~
+
+The LOCK output of EHXPLLL has no launching clock, and nextpnr gives it no timing
+arc, so the report has no arrival time for it. LOCK is therefore treated like an
+asynchronous pin. Its synchronizer has no delay bound, because a level with no
+launch edge can arrive at any time and two stages resolve it as they would a pin.
+In place of a bound, the check requires that the synchronizer is exactly two
+stages, which it verifies in the routed netlist (``--netlist``, or the netlist
+named by the inventory when none is given):
+
+* LOCK drives the data pin of every first stage of the group directly, with no
+  LUT between.
+* Each first stage has no clock enable, and its output drives only the data pin
+  of one flip-flop on the same clock net, which has no clock enable either.
+* Every other path from LOCK passes only through LUTs and carry cells and ends at
+  the asynchronous reset pin (LSR) of a flip-flop. These are the reset requests,
+  which the structural check already holds to the reset synchronizer kind.
+
+A group that meets the rule passes and is printed as classified by the rule of
+the PLL lock, with its reason. A load of LOCK anywhere else, logic between LOCK
+and the first stage, or a first stage with other loads fails the group and names
+the cell.
+
+Figures
+~~~~~~~
 
 The routed figures below are from run V of ``runs/full_pnr.md`` (the netlist of
-commit 2b3bf5c with the committed floorplan and seed). On that run 331 of the 332
-groups are within their bounds, and the 11,628 ``clk_core`` and ``clk_core2x``
-endpoints have no setup or hold failure. The worst setup slack is 2.29 ns (``clk_core``
-to the falling ``clk_core2x`` edge in the 5 ns window) and the worst hold slack 0.58 ns
-(the port b word, ``clk_core2x`` to ``clk_core`` on the same edge), with 0.5 ns of
-uncertainty in both.
+commit 2b3bf5c with the committed floorplan and seed), checked again with the
+rule of the PLL lock on the working tree of ``596e292``::
+
+    make cdc-routed CDC_RUN=<copy of run V> CDC_SYNTH=<its synthesis folder> CDC_OUT=<folder>
+
+Every one of the 332 groups is within its bound or classified, the lock's
+synchronizer by the rule of the PLL lock. The 11,628 ``clk_core`` and
+``clk_core2x`` endpoints have no setup or hold failure. The worst setup slack is
+2.29 ns (``clk_core`` to the falling ``clk_core2x`` edge in the 5 ns window) and
+the worst hold slack 0.58 ns (the port b word, ``clk_core2x`` to ``clk_core`` on
+the same edge), with 0.5 ns of uncertainty in both.
 
 .. list-table:: Routed figures of run V
    :header-rows: 1
@@ -649,7 +694,7 @@ uncertainty in both.
      - 8 of 8
      - 4.25 ns of 20 ns (port 1 receive snapshot)
    * - level
-     - 39 of 40
+     - 40 of 40, the PLL lock by its rule
      - 2.54 ns of 10 ns (capture link state)
    * - reset synchronizer
      - 24 of 24
@@ -658,10 +703,13 @@ uncertainty in both.
      - 197 of 197
      - setup and hold by ``scripts/ooc/check_crossings.py``
 
-The failing group is the PLL lock's synchronizer (``host.system.lock_sync``), which
-has no routed figure, because nextpnr gives the LOCK output of EHXPLLL no timing arc.
-In run U, placed before the ports' block RAMs were fixed, the reset requests of
-receive ports 0, 1 and 3 took 8.03 to 9.59 ns against the 8 ns bound and failed.
+The same check on the products of runs X (seed 2) and W (seed 3), through the dry
+run of ``make release`` on the same tree, finds every group of X within its bound or
+classified. On W the two groups of the receive reset of port 0
+(``host.clock_reset.rx_reset[0].rx_sync``, from the asynchronous request and from
+``clk_core``) take at most 8.65 ns against the 8 ns bound of a reset synchronizer
+and fail. In run U, placed before the ports' block RAMs were fixed, the reset
+requests of receive ports 0, 1 and 3 took 8.03 to 9.59 ns and failed.
 
 Findings
 --------
@@ -710,6 +758,8 @@ Not checked
 * The rule of a waiver, which rests on its written reason.
 * Metastability itself. Two stages at these frequencies are taken as enough, and
   no MTBF figure is derived.
+* The arrival of the PLL lock at its first stage, which nextpnr does not time.
+  The rule of the PLL lock checks only the structure.
 * The phase of ``clk_core`` against ``clk_core2x`` on the device, and the clock
   tree skew, which nextpnr does not model. The 0.5 ns margin is assumed, as in the
   gating run.

@@ -112,7 +112,8 @@ Running
      - ``pnr_report.json`` (``--detailed-timing-report``), ``routed.json``
        (``--write``) and ``clocks.json`` (``scripts/ooc/clock_sinks.py``) in the
        run folder, ``build/flow`` by default
-     - ``build/hold/<run>/hold.txt``, exit status 0 only if it passed
+     - ``hold.txt`` and ``hold.json`` in ``HOLD_OUT``, by default
+       ``build/hold/<run>``, exit status 0 only if it passed
    * - ``make test-hold`` (in CI)
      - the cases in ``tests/cases/hold/cases.txt``
      - one line per case and ``hold: N passed, M failed``
@@ -121,6 +122,9 @@ The output gives, for each clock, its period, the number of endpoints, the
 worst hold slack and the three worst endpoints, then the paths between clocks
 per pair, the unchecked endpoints and a last line
 ``hold passed|failed: N endpoints on K clocks, F failures, U unchecked``.
+``hold.json`` holds the verdict, the counts and the worst slack of each clock for
+the release summary, or the error when the check could not run. It is deleted
+before each run.
 
 Each case is a hand-written report, netlist and insertion-delay file of a few
 endpoints, with the exit status it must give (pass, fail or error) and texts
@@ -131,3 +135,37 @@ port, a short path and a late capture clock, a missing insertion delay, an
 unchecked I/O register with and without its type named, a named type with
 nothing unchecked, and a report without detailed net timings, an unknown
 endpoint, a missing period and a missing file.
+
+Results
+-------
+
+The routed runs of ``runs/full_pnr.md`` with the committed floorplan were checked
+with ``make hold-routed`` on copies of their products, on the working tree of
+``596e292`` (runs V, X and W through the dry run of ``make release``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (seed)
+     - Endpoints
+     - Failures
+     - Worst slack
+     - Unchecked
+   * - V (1)
+     - 110,577
+     - 0
+     - 0.237 ns (``clk_core2x``)
+     - 70
+   * - X (2)
+     - 110,577
+     - 0
+     - 0.237 ns (``clk_core2x``)
+     - 70
+   * - W (3)
+     - 110,577
+     - 0
+     - 0.237 ns (``clk_core2x``)
+     - 70
+
+The worst endpoints of all three are block RAM data inputs (DIB) loaded on the
+falling ``clk_core2x`` edge by the 2R1W wrappers' write words, at 0.465 ns.

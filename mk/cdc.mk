@@ -1,7 +1,7 @@
 CDC      := $(BUILD)/cdc
 CDC_FLOW := $(CDC)/flow
 
-.PHONY: test-cdc cdc-routed
+.PHONY: test-cdc test-cdc-cases cdc-routed
 
 CI_TEST_TARGETS += test-cdc
 
@@ -34,11 +34,17 @@ test-cdc:
 	  --build $(CDC)/cases \
 	  --design-log $(CDC_FLOW)/crossings.txt --design-status $(CDC_FLOW)/crossings.status
 
+# the written cases alone, without the design
+test-cdc-cases:
+	@python3 scripts/cdc/run_cases.py --cases tests/cases/cdc/cases.txt --routed-cases tests/cases/cdc/routed/cases.txt \
+	  --build $(CDC)/cases
+
 # routed delays of every crossing, outside ci. CDC_RUN holds the nextpnr
-# outputs, CDC_SYNTH the netlist and file list that were routed.
+# outputs, CDC_SYNTH the netlist and file list that were routed, CDC_OUT
+# takes the results
 CDC_RUN   ?= $(FLOW)
 CDC_SYNTH ?= $(CDC_RUN)
-CDC_OUT    = $(CDC)/routed/$(notdir $(abspath $(CDC_RUN)))
+CDC_OUT   ?= $(CDC)/routed/$(notdir $(abspath $(CDC_RUN)))
 CDC_PERIODS := --period clk_core=20 --period clk_core2x=10 --period clk_tx=8 --period clk_sdram=10 \
   --period clk_rx0=8 --period clk_rx1=8 --period clk_rx2=8 --period clk_rx3=8 --period clk_usb=50/3
 
@@ -50,13 +56,13 @@ CDC_MID_LAUNCH  = $(GATING_MID_LAUNCH)|\.counters\.(read_done_toggle|read_value|
 CDC_ROUTED_INPUTS = $(CDC_SYNTH)/fib_top.json $(CDC_SYNTH)/rtl.f $(CDC_RUN)/pnr_report.json \
   $(CDC_RUN)/routed.json $(CDC_RUN)/clocks.json
 
-# the inventory is written afresh, so that a failed structural run cannot
-# leave an older one for the routed check
+# the inventory and the figures are written afresh, so that a failed run
+# cannot leave older ones for the routed check or the release summary
 cdc-routed:
 	@missing="$(filter-out $(wildcard $(CDC_ROUTED_INPUTS)),$(CDC_ROUTED_INPUTS))"; \
 	  if [ -n "$$missing" ]; then echo "cdc-routed failed: missing $$missing"; exit 1; fi
 	@mkdir -p $(CDC_OUT)
-	@rm -f $(CDC_OUT)/inventory.json
+	@rm -f $(CDC_OUT)/inventory.json $(CDC_OUT)/bounds.json
 	$(call cdc_hierarchy,$(CDC_SYNTH),$(CDC_OUT)/hierarchy.il)
 	-$(CDC_CHECK) --netlist $(CDC_SYNTH)/fib_top.json --hierarchy $(CDC_OUT)/hierarchy.il \
 	  --inventory $(CDC_OUT)/inventory.json > $(CDC_OUT)/crossings.txt

@@ -11,6 +11,15 @@ from fractions import Fraction
 RELATED_CHECK = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "ooc", "check_crossings.py")
 DATA_PORTS = ("DI", "M", "CE")
 
+# cells that a path from the pll lock may pass through, and the pins of a
+# flip-flop
+LOGIC_CELLS = {"LUT4", "TRELLIS_COMB", "CCU2C", "PFUMX", "L6MUX21"}
+RAM_WRITE_PINS = {"WD", "WD0", "WD1", "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WCK"}
+FLIP_FLOP = "TRELLIS_FF"
+FLIP_FLOP_DATA = ("DI", "M")
+LOCK_RULE = ("the rule of the pll lock: an asynchronous input into two stages, with no delay bound, because "
+             "LOCK has no launching clock and nextpnr gives it no timing arc")
+
 
 class CheckError(Exception):
     pass
@@ -71,6 +80,121 @@ class Timings:
         return min(entry[2] for entry in entries), max(entry[3] for entry in entries), False
 
 
+class Netlist:
+    """Loads of every net bit of the top module of a Yosys or nextpnr netlist."""
+
+    def __init__(self, design):
+        modules = design.get("modules", {})
+        tops = [module for module in modules.values() if int(module.get("attributes", {}).get("top", 0) or 0)]
+        if len(tops) != 1 and len(modules) != 1:
+            raise CheckError("netlist has no single top module")
+        top = tops[0] if len(tops) == 1 else next(iter(modules.values()))
+        self.cells = top.get("cells", {})
+        self.loads = collections.defaultdict(list)
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                if directions.get(port) == "output":
+                    continue
+                for bit in bits:
+                    if isinstance(bit, int):
+                        self.loads[bit].append((name, port))
+        self.pins = {bit: name for name, port in top.get("ports", {}).items()
+                     if port.get("direction") != "input" for bit in port.get("bits", []) if isinstance(bit, int)}
+
+    def bit(self, cell, port):
+        bits = self.cells[cell].get("connections", {}).get(port, [])
+        return bits[0] if len(bits) == 1 and isinstance(bits[0], int) else None
+
+    def outputs(self, cell):
+        directions = self.cells[cell].get("port_directions", {})
+        return [bit for port, bits in self.cells[cell].get("connections", {}).items()
+                if directions.get(port) == "output" for bit in bits if isinstance(bit, int)]
+
+
+def levels(depth):
+    return f"{depth} level{'s' if depth > 1 else ''} of logic"
+
+
+def lock_problems(netlist, plls, first_stages):
+    """Every load of the pll lock: a first stage directly, or an asynchronous reset through logic."""
+    problems, direct = [], set()
+    for pll in sorted(plls):
+        if pll not in netlist.cells:
+            problems.append(f"{pll} is not in the netlist")
+            continue
+        lock = netlist.bit(pll, "LOCK")
+        if lock is None:
+            problems.append(f"{pll}.LOCK drives no net")
+            continue
+
+        # walk forward through logic, and stop at every other cell
+        seen, front = {lock}, [(lock, 0)]
+        while front:
+            bit, depth = front.pop()
+            if bit in netlist.pins:
+                problems.append(f"LOCK reaches the output {netlist.pins[bit]}")
+            for cell, port in netlist.loads[bit]:
+                kind = netlist.cells[cell]["type"]
+                if kind in LOGIC_CELLS and port not in RAM_WRITE_PINS:
+                    for out in netlist.outputs(cell):
+                        if out not in seen:
+                            seen.add(out)
+                            front.append((out, depth + 1))
+                elif kind == FLIP_FLOP and port == "LSR":
+                    continue
+                elif kind == FLIP_FLOP and port in FLIP_FLOP_DATA and depth == 0 and cell in first_stages:
+                    direct.add(cell)
+                elif kind == FLIP_FLOP and cell in first_stages:
+                    problems.append(f"LOCK reaches the first stage {cell} ({port}) through {levels(depth)}")
+                elif kind == FLIP_FLOP and port in FLIP_FLOP_DATA + ("CE",):
+                    where = "directly" if depth == 0 else f"through {levels(depth)}"
+                    problems.append(f"LOCK reaches {cell} ({port}) {where}, which is not the first stage "
+                                    f"of its synchronizer")
+                else:
+                    problems.append(f"LOCK reaches {cell} ({kind} {port})")
+
+    for first in sorted(first_stages):
+        if first not in direct:
+            problems.append(f"first stage {first} does not take LOCK directly")
+        problems += stage_problems(netlist, first)
+    return problems
+
+
+def stage_problems(netlist, first):
+    """The first stage drives exactly the data pin of one flip-flop on its own clock."""
+    cell = netlist.cells.get(first)
+    if cell is None or cell["type"] != FLIP_FLOP:
+        return [f"first stage {first} is not a flip-flop of the netlist"]
+    problems = []
+    if netlist.bit(first, "CE") is not None:
+        problems.append(f"first stage {first} has a clock enable")
+    output = netlist.bit(first, "Q")
+    loads = netlist.loads.get(output, []) if output is not None else []
+    if len(loads) != 1 or output in netlist.pins:
+        problems.append(f"first stage {first} drives {len(loads)} loads, not only a second stage")
+        return problems
+    second, port = loads[0]
+    if netlist.cells[second]["type"] != FLIP_FLOP or port not in FLIP_FLOP_DATA:
+        problems.append(f"first stage {first} drives {second} ({port}), not the data pin of a second stage")
+    elif netlist.bit(second, "CLK") != netlist.bit(first, "CLK"):
+        problems.append(f"second stage {second} is not on the clock of {first}")
+    elif netlist.bit(second, "CE") is not None:
+        problems.append(f"second stage {second} has a clock enable")
+    return problems
+
+
+def netlist_for_lock(arguments, inventory):
+    """The routed netlist, or without one the netlist that the inventory was made from."""
+    if arguments.netlist:
+        return arguments.netlist
+    named = inventory.get("netlist", "")
+    beside = os.path.join(os.path.dirname(os.path.abspath(arguments.inventory)), named)
+    if named and not os.path.exists(named) and os.path.exists(beside):
+        return beside
+    return named
+
+
 def pair_worst(report, aliases):
     """Worst routed path per pair of clocks from the cross-domain paths of a report."""
     worst = {}
@@ -106,7 +230,7 @@ def main():
     parser = argparse.ArgumentParser(description="routed delay of every crossing against the bound of its kind")
     parser.add_argument("--inventory", required=True, help="json of find_crossings.py for the netlist that was routed")
     parser.add_argument("--report", required=True, help="nextpnr --report file")
-    parser.add_argument("--netlist", help="nextpnr --write file, for the related clocks")
+    parser.add_argument("--netlist", help="nextpnr --write file, for the related clocks and the pll lock")
     parser.add_argument("--clocks", help="clock insertion delays from scripts/ooc/clock_sinks.py")
     parser.add_argument("--period", action="append", required=True, metavar="CLOCK=NS", help="clock period")
     parser.add_argument("--alias", action="append", default=[], metavar="NET=CLOCK", help="clock name of a pin")
@@ -131,6 +255,21 @@ def main():
         if not detailed and not worst:
             raise CheckError("report has neither detailed net timings nor cross-domain paths")
 
+        lock_groups = [group for group in inventory["groups"] if group["kind"] == "level" and group["crossings"]
+                       and all(source["kind"] == "pll lock" for crossing in group["crossings"]
+                               for source in crossing["sources"])]
+        lock_note = None
+        if lock_groups:
+            path = netlist_for_lock(arguments, inventory)
+            if not path or not os.path.exists(path):
+                lock_note = f"not checked: no netlist for the rule of the pll lock ({path or 'none named'})"
+            else:
+                plls = {source["cell"] for group in lock_groups for crossing in group["crossings"]
+                        for source in crossing["sources"]}
+                first_stages = {crossing["capture"] for group in lock_groups for crossing in group["crossings"]}
+                problems = lock_problems(Netlist(load_json(path, "netlist")), plls, first_stages)
+                lock_note = "; ".join(problems) if problems else None
+
         results = []
         for group in inventory["groups"]:
             kind, origin, destination = group["kind"], group["from"], group["to"]
@@ -139,6 +278,11 @@ def main():
                       "delay": None, "skew": None, "exact": None, "bound": None, "skew_bound": None,
                       "status": "fail", "note": ""}
             results.append(result)
+            if any(group is locked for locked in lock_groups):
+                result["rule"] = "pll lock"
+                result["status"] = "fail" if lock_note else "pass"
+                result["note"] = lock_note or f"classified by {LOCK_RULE}"
+                continue
             if kind == "related clocks":
                 result["status"] = "related"
                 untimed = [crossing["capture"] for crossing in group["crossings"]
@@ -225,9 +369,10 @@ def main():
                        "related": related_text}, handle, indent=1)
 
     failed = [result for result in results if result["status"] != "pass"]
+    classified = [result for result in results if result.get("rule") and result["status"] == "pass"]
     source = "detailed net timings" if detailed else "worst cross-domain path per clock pair"
     print(f"routed crossings {'failed' if failed else 'passed'}: {len(results)} groups from the {source}, "
-          f"{len(failed)} failed")
+          f"{len(failed)} failed, {len(classified)} classified by rule")
     return 1 if failed else 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import os
 import sys
 from fractions import Fraction
@@ -81,6 +82,7 @@ def main():
                         help="cell type whose endpoints may stay unchecked")
     parser.add_argument("--min-endpoints", type=int, default=1, help="fewest checked endpoints expected")
     parser.add_argument("--worst", type=int, default=3, help="endpoints listed per clock")
+    parser.add_argument("--results", help="json file for the figures")
     arguments = parser.parse_args()
 
     clocks = {}
@@ -162,6 +164,9 @@ def main():
                     entry[name] = (slack, arrival, edges, net["net"])
     except CheckError as error:
         print(f"hold check failed: {error}")
+        if arguments.results:
+            with open(arguments.results, "w") as handle:
+                json.dump({"status": "error", "error": str(error)}, handle, indent=1)
         return 2
 
     total = sum(len(entry) for entry in clocks.values())
@@ -206,6 +211,12 @@ def main():
     failed = failures or refused or stale or total < arguments.min_endpoints
     print(f"hold {'failed' if failed else 'passed'}: {total} endpoints on {len(clocks)} clocks, "
           f"{failures} failures, {count} unchecked")
+    if arguments.results:
+        worst = {clock: min(item[0] for item in entry.values()) for clock, entry in clocks.items() if entry}
+        with open(arguments.results, "w") as handle:
+            json.dump({"status": "fail" if failed else "pass", "endpoints": total, "failures": failures,
+                       "unchecked": count, "unchecked_refused": sum(len(unchecked[kind]) for kind in refused),
+                       "worst": worst}, handle, indent=1)
     return 1 if failed else 0
 
 
