@@ -77,7 +77,8 @@ seed_run() {
 }
 
 simulations() {
-  item netlist-smoke make --no-print-directory netlist-smoke NETLIST_SMOKE_JOBS="$jobs"
+  item netlist-smoke make --no-print-directory netlist-smoke NETLIST_SMOKE_JOBS="$jobs" \
+    NETLIST_JSON="$flow/fib_top.json" NETLIST_STAT="$flow/synth_stat.txt"
   for target in $tb_targets; do
     item "$target" make --no-print-directory "$target" TB_JOBS="$jobs"
   done

@@ -1,46 +1,105 @@
 # Netlist smoke test
 
 `make netlist-smoke` runs the top-level testbench (`tb/fib_tb.sv`) on the
-synthesized netlist of the whole design in place of the RTL. The testbench,
-its board models and the reference model are unchanged. `fib_top.sv` here
-takes the place of `rtl/top/fib_top.sv`: it holds the netlist, renamed
-`fib_top_netlist`, and gives the nets that the testbench reads inside the
-design the hierarchical names it uses for them.
+netlist that `make synth` writes to `build/flow/fib_top.json` (under the
+`BUILD` of the run), which is the netlist that nextpnr places. The target
+never synthesizes. It takes the JSON as it stands, so `make synth` must run
+first in the same `BUILD`. `fib_top.sv` here takes the place of
+`rtl/top/fib_top.sv`. It holds the netlist, renamed `fib_top_netlist`, and
+gives the testbench the names that it reads inside the design.
 
 ## Netlist
 
-The netlist that is simulated is not the one that `make synth` writes to
-`build/flow`. `synth_taps.tcl` runs the flow's own script
-(`scripts/synth/synth.tcl`) again on the same sources with the same Yosys,
-with one change. After flattening, each net of `taps.txt` is tied to a new
-output port named `tap_<name>`, and `synth_ecp5` then continues as in the
-flow. The testbench reads these nets, and the flow's netlist cannot provide
-them because abc9 leaves the old names of the nets it remaps on undriven
-copies. In the flow's netlist 18 of the 26 nets are missing or partly
-undriven.
+`netlist.tcl` reads the JSON with `read_json`, deletes the scope records,
+which carry no logic and have no simulation model, and writes the rest with
+`write_verilog`. `check_netlist.py` then counts the cells of each type in the
+JSON and requires the same counts in the stat of its synthesis
+(`synth_stat.txt` beside it) and, less the scope records, among the instances
+of the Verilog. It also requires every net that the wrapper reads by name to
+be in the netlist and driven. The run prints the SHA-256 of the JSON with the
+counts and keeps them in `netlist.txt` of its build folder. Without that
+record the smoke fails.
 
-A port keeps the logic that drives it, so the tapped netlist holds logic that
-the flow removes or merges. Everything else is the flow's netlist. The cell
-counts of both, on the sources where the smoke test was first run, are given
-below. Each run writes its own in `build/netlist_smoke/synth/synth_stat.txt`.
+The counts below are those of the JSON that `make synth BUILD=build/h_netlist`
+wrote on the working tree of `596e292` in 739.9 s, with SHA-256
+`e6bd06c2a09cb2c410ff0b9e9822b4bda23a7049d0112139c24ff8f74f618aac`.
 
-| Cell | Flow (`make synth`) | Tapped |
+| Cell | Synthesis stat | JSON | Verilog |
+|---|---|---|---|
+| LUT4 | 44,897 | 44,897 | 44,897 |
+| TRELLIS_FF | 62,737 | 62,737 | 62,737 |
+| CCU2C | 5,071 | 5,071 | 5,071 |
+| TRELLIS_DPR16X4 | 421 | 421 | 421 |
+| DP16KD | 192 | 192 | 192 |
+| MULT18X18D | 8 | 8 | 8 |
+| EHXPLLL, DCCA | 1, 2 | 1, 2 | 1, 2 |
+| IDDRX1F, ODDRX1F, DELAYG | 20, 25, 30 | 20, 25, 30 | 20, 25, 30 |
+| `$_TBUF_` | 40 | 40 | 40 |
+| `$scopeinfo` | 6 | 6 | deleted |
+| All cells | 113,450 | 113,450 | 113,444 |
+
+## Names inside the design
+
+Besides the pins, the testbench reads 26 nets inside `fib_top`: the key and
+result streams, the cycle counter, the domain resets, the bridge handshake
+and the nets of the core probe. In the flow's netlist 18 of them are missing
+or partly undriven, because synthesis removes or merges them and abc9 leaves
+the old name of a net that it remaps on an undriven copy. The wrapper takes
+`clk_core` and `rst_core_n` from the netlist, where both are driven. The testbench counts core cycles on
+the first and waits for the second after the board reset. Every other name
+is held idle, with no valid key or result, every domain reset released and
+the bridge empty, so the checks that read them make no observation.
+
+## Checks
+
+The run loads the tables through the USB bridge after the host phase. With
+the testbench's `+pins_only` switch it then runs the port phase with 4 frames
+per port and the generator phase with 1,000 generator cycles. The checks are
+the lines of `tb/checks.txt` named in `NETLIST_SMOKE_CHECKS` and
+`NETLIST_SMOKE_SWITCHED`.
+
+| Check | Observed through | Switch |
 |---|---|---|
-| LUT4 | 44,897 | 45,572 |
-| TRELLIS_FF | 62,737 | 62,771 |
-| CCU2C | 5,071 | 5,073 |
-| TRELLIS_DPR16X4 | 421 | 429 |
-| DP16KD | 192 | 192 |
-| MULT18X18D | 8 | 8 |
-| DCCA | 2 | 2 |
-| EHXPLLL, IDDRX1F, ODDRX1F, DELAYG | 1, 20, 25, 30 | 1, 20, 25, 30 |
-| All cells | 113,450 | 114,169 |
+| host_registers | registers over the USB pins, and `rst_core_n` for the release after the board reset | |
+| host_protocol | USB pins | |
+| table_load | `TBL_DATA` and `MGR_STATUS` | |
+| sdram_pins | SDRAM command stream at the pins | |
+| port_egress | frames at the RGMII pins, with the egress port that the model gives | `+pins_only` |
+| port_counters | port counters, against the frames sent and the model | `+pins_only` |
+| generator_rate | `GEN_COUNT_LO` against `CYCLE_LO` | `+pins_only` |
+| hit_counters | hit counters, against the model over the keys that `GEN_COUNT` gives | `+pins_only` |
+| latency_monitor | `LAT_COUNT`, `LAT_ERRORS` and `LAT_LAST` against `GEN_COUNT` | `+pins_only` |
 
-`check_taps.py` requires every tap to be an output of the netlist with the
-width in `taps.txt`, and every bit of it driven by a cell or constant. With
-`--self-test` it first renames one tap and removes the driver of another in a
-copy of the netlist, and fails unless both are caught. Both run on every
-smoke run, before the netlist is converted to Verilog.
+The second group runs only with the switch. The testbench then takes every accepted frame as received and its egress port from
+the model, which holds only outside a table change, and reads the number of
+generator keys from `GEN_COUNT`, shared out evenly over the four pipes. The
+generator rate is taken from two samples of `GEN_COUNT_LO` and `CYCLE_LO`,
+each read back to back, and must be four keys a cycle within 32 cycles of
+skew between the samples, which is 3.2% over 1,000 cycles. Unequal pipes show
+only through the hit counts. The latency is judged by the design's own
+monitor, which must count no error with `LAT_EXPECT` at 84 and every result
+with `LAT_EXPECT` at 83. Where the testbench has no `+pins_only`,
+`run_smoke.sh` reports these five checks as failed and not run.
+
+Every other check of `tb/checks.txt` is left to the RTL run and is listed as
+not in the smoke, because it reads the key or result stream, a domain reset
+or the core probe inside the design.
+
+| Check | Reads |
+|---|---|
+| lookup_results, lookup_latency, generator_keys | key and result streams |
+| port_keys | port key stream |
+| commit_in_traffic, member_flap, ecc, capture, replay, oversubscription | result stream |
+| line_rate_ports, line_rate_capture, line_rate_replay, replay_rate | key and result streams, in the line-rate phase |
+| state_write_collision, state_write_bypass | result stream and core probe |
+| reset_core, reset_pin, reset_tx, reset_rx, reset_sdram, reset_usb | domain resets and bridge handshake |
+| rx_unplug | `rx_clock_present` |
+| four_state | an Icarus run of the RTL, not of this netlist |
+
+A check in the list without a verdict fails, and so does each of them when
+the netlist record, the build or the simulation fails or the simulation runs
+past 30 minutes. A failing verdict that the run gives outside the list also
+counts, while a passing one is shown and not counted.
 
 ## Cell models
 
@@ -65,43 +124,59 @@ cover. The models follow the behaviour that the wrappers in `rtl/fpga`
 assume, so a wrong assumption about the silicon cannot show here. The
 simulation has no delays, so it says nothing about timing.
 
-## Checks
+## Planted faults
 
-The run loads the tables through the USB bridge, then runs the port phase with
-4 frames per port and the generator phase with 1,000 generator cycles
-(`+phases=port,generator`), about 2 ms of simulated time. The checks are the
-lines of `tb/checks.txt` named in `NETLIST_SMOKE_CHECKS`.
+`make netlist-smoke-planted` copies the flow's JSON with the fault of
+`NETLIST_PLANT` planted by `plant.py` and runs the whole smoke on the copy in
+its own folder. It passes only if a smoke check fails on an observation. A
+case names a net of the netlist, one of its bits and a value, and every cell
+input on that bit is tied to the value.
 
-| Check | Observed through |
-|---|---|
-| host_registers, host_protocol, table_load | pins, and the core reset for the release after the board reset |
-| lookup_results, lookup_latency | key and result streams |
-| port_keys, port_egress, port_counters | pins, key and result streams |
-| generator_keys, generator_rate, hit_counters, latency_monitor | registers, key and result streams |
-| sdram_pins | SDRAM command stream at the pins |
+| Case | Fault | Caught by |
+|---|---|---|
+| `plant_bus_wdata.txt` (default) | bit 3 of the register write data (`host.system.bus_wdata`) stuck at 0 at its 20 readers | host_registers, host_protocol, table_load |
+| `plant_result_slot.txt` | bit 2 of the slot in pipe 0's result (bit 36 of `res`) stuck at 1 at its 2 readers | hit_counters, which needs `+pins_only` |
 
-Every other check of `tb/checks.txt` is left to the RTL run and is listed as
-not in the smoke. These are the commit, member-flap, state-write, ECC and
-oversubscription phases, every reset and unplug phase, capture and replay,
-and the four-state run. A check in the list without a verdict fails, and so
-does each of them when the netlist, the build or the simulation fails or the
-simulation runs past 30 minutes.
+`make test-netlist`, which runs in CI, checks `check_netlist.py` and
+`plant.py` on the small cases of `tests/cases/netlist`: a good record, a stat
+with a wrong count, a stat with an unparsed line, a Verilog file short of one
+cell, a missing Verilog file, an undriven and a missing net, and faults that
+name a missing net or cannot be parsed. It also runs its own runner on cases
+with wrong expectations, each of which must be rejected.
 
-A fault planted once in a copy of the tapped netlist was caught. With the
-LUT4 before bit 1 of the member field of pipe 0's result inverted,
-lookup_results failed 1,567 of its 14,072 observations and the other checks
-passed.
+## Results
+
+Every run below simulated the JSON that `make synth BUILD=build/h_netlist`
+wrote on the working tree of `596e292`, with seed 1, 4 frames per port and
+1,000 generator cycles. The testbench was that of `596e292`, and for the
+runs marked `+pins_only` a copy of it with the switch described above.
+
+| Run | Command | Passed | Failed |
+|---|---|---|---|
+| flow netlist | `make netlist-smoke BUILD=build/h_netlist` | host_registers (12 observations), host_protocol (15), table_load (9), sdram_pins (1) | the five switched checks, not run |
+| flow netlist, `+pins_only` | the same, with the switch | the four above, port_egress (68), port_counters (44), generator_rate (1), hit_counters (222), latency_monitor (6) | none |
+| `plant_bus_wdata.txt` | `make netlist-smoke-planted BUILD=build/h_netlist` | sdram_pins | host_registers (3 of 12), host_protocol (1 of 15), table_load (1 of 9), and the five switched checks, not run |
+| `plant_result_slot.txt`, `+pins_only` | the same, with `NETLIST_PLANT=tests/cases/netlist/plant_result_slot.txt` | the other eight | hit_counters (118 of 222) |
+
+With `+pins_only` the generator took 4,152 keys in 1,035 core cycles between
+the samples (4.012 a cycle), 16 frames left on the ports that the model gave
+(3, 7, 0 and 2 by egress port) and 144 of the 159 slots read had hits, as in
+the earlier run on the tapped netlist. In the planted runs SCRATCH first read
+`896cdd15` after `896cdd1d` was written, and slot 8 first counted 157 hits
+against the model's 200.
 
 ## Running
 
 | Variable | Default | Use |
 |---|---|---|
 | NETLIST_SMOKE_SEED | 1 | testbench seed |
-| NETLIST_SMOKE_JOBS | 8 | Verilator and compiler jobs |
+| NETLIST_SMOKE_JOBS | 4 | Verilator and compiler jobs |
+| NETLIST_JSON, NETLIST_STAT | `fib_top.json` and `synth_stat.txt` of the flow folder | the netlist and the stat of its synthesis |
+| NETLIST_PLANT | `tests/cases/netlist/plant_bus_wdata.txt` | fault of `make netlist-smoke-planted` |
 
 The run ends with `netlist-smoke: N passed, M failed` and exits non-zero on a
-failure. Build products are in `build/netlist_smoke`. The synthesis takes
-about 9 minutes, the Verilator build about 12 minutes with 8 jobs and 5.5 GB
-of memory, and the simulation about 3 minutes. The synthesis runs again only
-when a source or script changes, and the build only when the netlist, the
-testbench or a model changes.
+failure. Build products are in `build/netlist_smoke`. The conversion takes
+about 10 s. The Verilator build runs again only when the netlist, the
+testbench or a model changes, and took 1,425 s with 2 jobs, 1,178 s with 3
+jobs and 1,032 s with 4 jobs, with 5.5 GB of memory, on a machine shared with
+place-and-route runs. The simulation took 131 to 157 s.
