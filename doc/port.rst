@@ -276,8 +276,11 @@ Registers
 
 Each port has a block of read-only registers at ``0x0400 + 0x40 * p``. Writes are
 taken and ignored, and offsets not listed read zero. Counters are 32 bits, wrap, and
-live in the domain named. The core reads them through a copy that the counting
-domain refreshes about every 100 ns, so a read can lag a count by that much. While
+live in the domain named. Each counts a registered event, one cycle of its domain
+after the frame or drop it counts, so that the counter can sit beside the core-domain
+copy without its enable reaching back into the port's logic. The core reads them
+through a copy that the counting domain refreshes about every 100 ns, so a read can
+lag a count by that much. While
 the receive clock is absent the copy keeps the last value.
 
 .. list-table::

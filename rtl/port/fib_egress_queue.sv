@@ -28,7 +28,7 @@ module fib_egress_queue
   logic [3:0]               requests;
   logic [POINTER_WIDTH-1:0] tentative, used, free;
   logic [WORDS_WIDTH-1:0]   words;
-  logic                     write, commit, owner_request;
+  logic                     write, commit, owner_request, admit_drop;
   logic [15:0]              data;
 
   // every reader's copy bus is registered here, beside the queue's blocks,
@@ -68,8 +68,9 @@ module fib_egress_queue
       used          <= '0;
       free          <= '0;
       words         <= '0;
-      admit_drops   <= '0;
+      admit_drop    <= 1'b0;
     end else begin
+      admit_drop    <= 1'b0;
       // free space two cycles late, which only ever understates it
       used          <= tentative - read_pointer;
       free          <= POINTER_WIDTH'(BUFFER_WORDS) - used;
@@ -103,7 +104,7 @@ module fib_egress_queue
             if (free >= POINTER_WIDTH'(words)) begin
               state <= BUSY;
             end else begin
-              admit_drops <= admit_drops + 1'b1;
+              admit_drop  <= 1'b1;
               state       <= WAIT_LOW;
             end
           end
@@ -127,6 +128,14 @@ module fib_egress_queue
           state <= IDLE;
       endcase
     end
+
+  // refusals counted from a registered event, the counter being drawn
+  // toward the core-domain snapshot
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      admit_drops <= '0;
+    else if (admit_drop)
+      admit_drops <= admit_drops + 1'b1;
 
   fib_port_ram storage (
     .write_clk     (clk),

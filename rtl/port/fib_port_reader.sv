@@ -38,6 +38,7 @@ module fib_port_reader
   logic [POINTER_WIDTH-1:0] frame_start, read_pointer;
   logic [POINTER_WIDTH-1:0] release_target, release_pointer;
   logic                     fetching, fetched, release_frame, stop;
+  logic                     pair_drop, lookup_drop;
 
   // the grant of the queue asked is registered on arrival, the far queues
   // being up to 48 rows away. copy.request is low in the cycle before a new
@@ -122,14 +123,16 @@ module fib_port_reader
       read_pointer   <= '0;
       buffer_read    <= 1'b0;
       buffer_address <= '0;
-      pair_drops     <= '0;
-      lookup_drops   <= '0;
+      pair_drop      <= 1'b0;
+      lookup_drop    <= 1'b0;
     end else if (stop) begin
       state         <= PAIR;
       flushed       <= 1'b1;
       status_done   <= 1'b0;
       result_done   <= 1'b0;
       release_frame <= 1'b0;
+      pair_drop     <= 1'b0;
+      lookup_drop   <= 1'b0;
       copy          <= '0;
       fetching      <= 1'b0;
       fetched       <= 1'b0;
@@ -139,6 +142,8 @@ module fib_port_reader
       status_done   <= 1'b0;
       result_done   <= 1'b0;
       release_frame <= 1'b0;
+      pair_drop     <= 1'b0;
+      lookup_drop   <= 1'b0;
       copy.write    <= 1'b0;
       copy.commit   <= 1'b0;
       buffer_read   <= 1'b0;
@@ -153,7 +158,7 @@ module fib_port_reader
             frame_words  <= status_words;
             if (seq_equal) begin
               if (result.reason != '0) begin
-                lookup_drops  <= lookup_drops + 1'b1;
+                lookup_drop   <= 1'b1;
                 status_done   <= 1'b1;
                 result_done   <= 1'b1;
                 release_frame <= 1'b1;
@@ -163,11 +168,11 @@ module fib_port_reader
                 state        <= REQUEST;
               end
             end else if (status_older) begin
-              pair_drops    <= pair_drops + 1'b1;
+              pair_drop     <= 1'b1;
               status_done   <= 1'b1;
               release_frame <= 1'b1;
             end else begin
-              pair_drops <= pair_drops + 1'b1;
+              pair_drop  <= 1'b1;
               result_done <= 1'b1;
             end
           end
@@ -216,6 +221,19 @@ module fib_port_reader
         default:
           state <= PAIR;
       endcase
+    end
+
+  // drops counted from registered events, the counters being drawn toward
+  // the core-domain snapshot. They survive a flush
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      pair_drops   <= '0;
+      lookup_drops <= '0;
+    end else begin
+      if (pair_drop)
+        pair_drops <= pair_drops + 1'b1;
+      if (lookup_drop)
+        lookup_drops <= lookup_drops + 1'b1;
     end
 
   // release pointer walks one word per cycle so that its gray code moves one bit at a time

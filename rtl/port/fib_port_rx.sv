@@ -323,27 +323,46 @@ module fib_port_rx
   assign key_write    = accept;
   assign status_write = accept;
 
-  // counters and sequence number survive a flush
+  // counters and sequence number survive a flush. The counters count
+  // registered events, because the placer draws them toward the snapshot in
+  // the core domain and their enables must not be logic from the frame end
+  logic frame_event, error_event, fcs_event, non_ip_event, overflow_event;
+
   always_ff @(posedge clk or negedge count_reset_n)
     if (!count_reset_n) begin
-      seq           <= '0;
+      seq            <= '0;
+      frame_event    <= 1'b0;
+      error_event    <= 1'b0;
+      fcs_event      <= 1'b0;
+      non_ip_event   <= 1'b0;
+      overflow_event <= 1'b0;
+    end else begin
+      if (!flush && accept)
+        seq <= seq + 1'b1;
+      frame_event    <= !flush && accept;
+      error_event    <= !flush && (start_error || (decide && length_error));
+      fcs_event      <= !flush && decide && !length_error && fcs_error;
+      non_ip_event   <= !flush && decide && !length_error && !fcs_error && non_ip;
+      overflow_event <= !flush && decide && !length_error && !fcs_error && !non_ip && lacks_room;
+    end
+
+  always_ff @(posedge clk or negedge count_reset_n)
+    if (!count_reset_n) begin
       rx_frames     <= '0;
       rx_fcs_errors <= '0;
       rx_non_ip     <= '0;
       rx_overflow   <= '0;
       rx_errors     <= '0;
-    end else if (!flush) begin
-      if (accept) begin
-        seq       <= seq + 1'b1;
+    end else begin
+      if (frame_event)
         rx_frames <= rx_frames + 1'b1;
-      end
-      if (start_error || (decide && length_error))
+      if (error_event)
         rx_errors <= rx_errors + 1'b1;
-      if (decide && !length_error && fcs_error)
+      if (fcs_event)
         rx_fcs_errors <= rx_fcs_errors + 1'b1;
-      if (decide && !length_error && !fcs_error && non_ip)
+      if (non_ip_event)
         rx_non_ip <= rx_non_ip + 1'b1;
-      if (decide && !length_error && !fcs_error && !non_ip && lacks_room)
+      if (overflow_event)
         rx_overflow <= rx_overflow + 1'b1;
     end
 

@@ -95,7 +95,6 @@ module fib_rgmii_tx
       read_pointer    <= '0;
       transmit_enable <= 1'b0;
       transmit_data   <= '0;
-      tx_frames       <= '0;
     end else begin
       if (fetch_idle)
         case (fetch)
@@ -167,7 +166,6 @@ module fib_rgmii_tx
             read_pointer  <= frame_end;
             first_address <= next_first;
             fetch        <= FETCH_NONE;
-            tx_frames    <= tx_frames + 1'b1;
             count        <= '0;
             state        <= GAP;
           end
@@ -187,6 +185,20 @@ module fib_rgmii_tx
         default:
           state <= IDLE;
       endcase
+    end
+
+  // frames counted from a registered event, away from the frame end logic,
+  // because the placer draws the counter toward the core-domain snapshot
+  logic frame_sent;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      frame_sent <= 1'b0;
+      tx_frames  <= '0;
+    end else begin
+      frame_sent <= state == DATA && last_byte;
+      if (frame_sent)
+        tx_frames <= tx_frames + 1'b1;
     end
 
   // ddr output, low nibble and tx_en on the rising edge. txc leaves with the

@@ -55,7 +55,11 @@ module fib_hit_pair (
   logic        read_seen;
   logic [10:0] read_slot_seen;
   logic        clear_seen;
+  logic        read_meets_a;
+  logic        read_meets_b;
 
+  // the slot comparisons of the read are taken with the requests, so that
+  // the operation select below starts from flip-flops
   always_ff @(posedge clk2x) begin
     if (!second_half) begin
       held_amount_a <= amount_a;
@@ -65,6 +69,8 @@ module fib_hit_pair (
       read_seen <= read_toggle;
       read_slot_seen <= read_slot;
       clear_seen <= clear_toggle;
+      read_meets_a <= slot_a == read_slot;
+      read_meets_b <= slot_b == read_slot;
     end
   end
 
@@ -97,7 +103,7 @@ module fib_hit_pair (
     end else if (clearing) begin
       operation = CLEAR;
       operation_slot = clear_index;
-    end else if (read_pending && (candidate_amount == 2'd0 || candidate_slot == read_slot_seen)) begin
+    end else if (read_pending && (candidate_amount == 2'd0 || (second_half ? read_meets_a : read_meets_b))) begin
       operation = candidate_amount == 2'd0 ? READ : ADD;
       operation_slot = read_slot_seen;
       operation_reads = 1'b1;

@@ -109,6 +109,9 @@ module fib_egress_queue_tb;
       finish(3, 1'b1);
     end
     request(3, 100, granted, admitted);
+
+    // the drop counter counts a registered event, a cycle after the refusal
+    repeat (2) @(negedge clk);
     check(granted && !admitted && admit_drops == 1, "frame larger than the room refused",
           $sformatf("admit %0d drops %0d committed %0d", admitted, admit_drops, committed));
     finish(3, 1'b0);
