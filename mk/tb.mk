@@ -5,8 +5,8 @@ TB_LENGTH ?= ci
 # run lengths, the ci one within about five minutes. The latency monitor's
 # own simulation stop is turned off, because the testbench sets a wrong
 # LAT_EXPECT on purpose and checks every latency itself
-TB_CI_ARGS   := +frames=40 +generator_cycles=20000 +flap_flows=32 +oversub_frames=30 +time_limit_ms=80
-TB_FULL_ARGS := +frames=400 +generator_cycles=200000 +flap_flows=128 +oversub_frames=200 +time_limit_ms=600
+TB_CI_ARGS   := +frames=40 +generator_cycles=20000 +flap_flows=32 +oversub_frames=30 +rate_us=100 +time_limit_ms=80
+TB_FULL_ARGS := +frames=400 +generator_cycles=200000 +flap_flows=128 +oversub_frames=200 +rate_us=100 +time_limit_ms=600
 TB_ARGS      ?= $(if $(filter full,$(TB_LENGTH)),$(TB_FULL_ARGS),$(TB_CI_ARGS)) +latency_fault_ok
 
 # the unit selection adds the packages and the rtl search path of the units
@@ -26,7 +26,7 @@ TB_EMPTY  :=
 TB_COMMA  := ,
 TB_MARK   := $(if $(TB_EXTRA),+stand_ins=$(subst $(TB_EMPTY) $(TB_EMPTY),$(TB_COMMA),$(strip $(notdir $(TB_EXTRA)))))
 
-.PHONY: test-tb test-tb-full test-tb-planted coverage-tb tb-units tb-build tb-x
+.PHONY: test-tb test-tb-full test-tb-rate test-tb-planted coverage-tb tb-units tb-build tb-x
 
 test: test-tb
 CI_TEST_TARGETS += test-tb
@@ -85,11 +85,35 @@ test-tb: tb-build tb-x
 test-tb-full:
 	@$(MAKE) --no-print-directory test-tb TB_LENGTH=full
 
-# each planted fault of tb/plants.txt must fail its check, outside ci
+# the line-rate phase at full length alone, outside ci. Its summary holds
+# the checks that the phase and the table load before it observe
+TB_RATE_US     ?= 2100
+TB_RATE_ARGS   := +phases=line_rate +rate_us=$(TB_RATE_US) +time_limit_ms=400 +latency_fault_ok
+TB_RATE_CHECKS := host_registers host_protocol table_load lookup_results lookup_latency port_keys port_egress \
+                  sdram_pins line_rate_ports line_rate_capture line_rate_replay replay_rate
+
+test-tb-rate: tb-build
+	@mkdir -p $(TB_BUILD)/rate; rm -f $(TB_BUILD)/rate/sim.log; start=$$(date +%s); \
+	for check in $(TB_RATE_CHECKS); do grep -E "^$$check " tb/checks.txt || echo "$$check - missing from tb/checks.txt"; \
+	done > $(TB_BUILD)/rate/checks.txt; \
+	if [ -x $(TB_BUILD)/sim/fib_tb ]; then \
+	  timeout 7200 $(TB_BUILD)/sim/fib_tb +verilator+seed+$(TB_SEED) +seed=$(TB_SEED) $(TB_RATE_ARGS) $(TB_MARK) \
+	    +checks=$(TB_BUILD)/rate/checks.txt > $(TB_BUILD)/rate/sim.log 2>&1; \
+	else \
+	  echo "FAIL testbench: the build failed, see $(TB_BUILD)/build.log" > $(TB_BUILD)/rate/sim.log; \
+	fi; \
+	grep -E ' (FAIL|NOTE) |^units:|run ends' $(TB_BUILD)/rate/sim.log | head -60; \
+	echo "simulation: $$(( $$(date +%s) - start )) s"; \
+	TB_SUMMARY=$(TB_BUILD)/rate/summary.txt tb/summarize.sh $(TB_BUILD)/rate/checks.txt $(TB_BUILD) $(TB_BUILD)/rate/sim.log
+
+# each planted fault of tb/plants.txt, or of the list in TB_PLANTS, must
+# fail its check, outside ci
 TB_PLANT_ARGS := +frames=20 +generator_cycles=5000 +flap_flows=16 +oversub_frames=12 +time_limit_ms=80 +latency_fault_ok
+TB_PLANTS     ?= tb/plants.txt
 
 test-tb-planted: tb-build
-	@TB_COMPILE="$(TB_COMPILE)" TB_SOURCES="$(TB_SOURCES)" TB_JOBS="$(TB_JOBS)" tb/plant.sh $(TB_BUILD) +seed=$(TB_SEED) $(TB_PLANT_ARGS)
+	@TB_COMPILE="$(TB_COMPILE)" TB_SOURCES="$(TB_SOURCES)" TB_JOBS="$(TB_JOBS)" TB_PLANTS="$(TB_PLANTS)" \
+	  tb/plant.sh $(TB_BUILD) +seed=$(TB_SEED) $(TB_PLANT_ARGS)
 
 # line coverage of the rtl over the full-length run, outside ci
 coverage-tb: tb-build

@@ -13,6 +13,15 @@ module fib_tb #(
   import fib_tb_pkg::*;
 
   localparam int L = LOOKUP_LATENCY;
+  localparam int RATE_SKEW = 32;
+
+  // line-rate phase: 64-byte frames, 2.5 M replay keys/s at 50 MHz, receive
+  // clocks within 100 ppm, the oscillator 37 ppm off
+  localparam int  RATE_LENGTH  = 64;
+  localparam real LINE_MPPS    = 125.0 / real'(RATE_LENGTH + PREAMBLE + GAP);
+  localparam int  KEY_SPACING  = 20;
+  localparam real RX_PPM_LIMIT = 100.0;
+  localparam real TX_PPM       = 37.0;
 
   bit present [UNITS] = '{1'b1, CORE_PRESENT, PORTS_PRESENT, TEST_PRESENT, CAPTURE_PRESENT};
 
@@ -24,9 +33,15 @@ module fib_tb #(
   int    capture_frames   = 8;
   int    sdram_reset_delay = 0;
   int    replay_keys      = 16;
+  int    rate_us          = 100;
   int    seed             = 1;
   int    time_limit_ms    = 60;
   string checks_file      = "tb/checks.txt";
+
+  // with +pins_only the key and result streams inside the design are not
+  // read (the synthesized netlist has none). Frame results then come from the
+  // model and the generator's key count from GEN_COUNT
+  bit    pins_only        = 1'b0;
 
   // board oscillator, off nominal by a fixed offset
   real     osc_ppm   = 37.0;
@@ -497,6 +512,46 @@ module fib_tb #(
   realtime wire_first [4];
   realtime wire_last [4];
 
+  // frame starts at the pins during the line-rate phase. A frame on the
+  // receive pins starts where RX_CTL rises at a rising RXC edge
+  bit      rate_watch = 1'b0;
+  int      rate_first_id = 0;
+  longint  rx_edges [4];
+  longint  rx_start_edge [4];
+  int      rx_starts [4];
+  int      rx_spacing_errors [4];
+  string   rx_spacing_error [4];
+  realtime rx_first [4];
+  realtime rx_last [4];
+  int      tx_starts [4];
+  int      tx_back_to_back [4];
+  realtime tx_first [4];
+  realtime tx_last [4];
+  realtime tx_transit_min [4];
+  realtime tx_transit_max [4];
+
+  for (genvar port = 0; port < 4; port++) begin : rx_pins
+    logic previous = 1'b0;
+
+    always @(posedge rgmii_rxc[port]) begin
+      rx_edges[port]++;
+      if (rate_watch && rgmii_rx_ctl[port] && !previous) begin
+        if (rx_starts[port] == 0) begin
+          rx_first[port] = $realtime;
+        end else if (rx_edges[port] - rx_start_edge[port] != longint'(RATE_LENGTH + PREAMBLE + GAP)) begin
+          if (rx_spacing_errors[port] == 0)
+            rx_spacing_error[port] = $sformatf("port %0d frame %0d started %0d receive cycles after the one before at %t",
+                                               port, rx_starts[port], rx_edges[port] - rx_start_edge[port], $realtime);
+          rx_spacing_errors[port]++;
+        end
+        rx_start_edge[port] = rx_edges[port];
+        rx_last[port]       = $realtime;
+        rx_starts[port]++;
+      end
+      previous = rgmii_rx_ctl[port];
+    end
+  end
+
   function automatic bit same_flow_key(key_t seen, key_t sent);
     key_t a = seen;
     key_t b = sent;
@@ -600,24 +655,58 @@ module fib_tb #(
   // capture records and replay keys as the taps see them
   bit           capture_on = 1'b0;
   logic [127:0] captured [$];
+  longint       captured_cycle [$];
   logic [127:0] replay_results [int];
   key_t         replay_expected [$];
+  string        replay_check = "replay";
+  longint       replay_first = -1;
   longint       replay_last = -1;
+  int           replay_taken = 0;
   int           replay_rate = 20;
   int           replay_gap_min = 1 << 30;
+  realtime      replay_first_time;
+  realtime      replay_last_time;
+  longint       replay_late_min;
+  longint       replay_late_max;
+
+  // sdram bursts and clock edges at the first and the latest replay key
+  longint       sdram_edges = 0;
+  longint       sdram_reads_at [2];
+  longint       sdram_writes_at [2];
+  longint       sdram_edges_at [2];
+
+  always @(posedge sdram_clk) sdram_edges++;
 
   function automatic void replay_key_in(key_t key);
     key_t expected;
     if (replay_expected.size() == 0) begin
-      fail("replay", $sformatf("replay key %s that no run loaded", key_text(key)));
+      fail(replay_check, $sformatf("replay key %s that no run loaded", key_text(key)));
       return;
     end
     expected = replay_expected.pop_front();
-    if (key == expected) pass("replay");
-    else fail("replay", $sformatf("replay key %s tag %0d, loaded %s tag %0d", key_text(key), key.tag,
-                                  key_text(expected), expected.tag));
+    if (key == expected) pass(replay_check);
+    else fail(replay_check, $sformatf("replay key %s tag %0d, loaded %s tag %0d", key_text(key), key.tag,
+                                      key_text(expected), expected.tag));
     if (replay_last >= 0 && cycle - replay_last < replay_gap_min) replay_gap_min = int'(cycle - replay_last);
-    replay_last = cycle;
+    if (replay_taken == 0) begin
+      replay_first      = cycle;
+      replay_first_time = $realtime;
+      replay_late_min   = 0;
+      replay_late_max   = 0;
+      sdram_reads_at[0]  = sdram.reads;
+      sdram_writes_at[0] = sdram.writes;
+      sdram_edges_at[0]  = sdram_edges;
+    end
+    if (cycle - replay_first - longint'(KEY_SPACING) * replay_taken < replay_late_min)
+      replay_late_min = cycle - replay_first - longint'(KEY_SPACING) * replay_taken;
+    if (cycle - replay_first - longint'(KEY_SPACING) * replay_taken > replay_late_max)
+      replay_late_max = cycle - replay_first - longint'(KEY_SPACING) * replay_taken;
+    replay_last      = cycle;
+    replay_last_time = $realtime;
+    sdram_reads_at[1]  = sdram.reads;
+    sdram_writes_at[1] = sdram.writes;
+    sdram_edges_at[1]  = sdram_edges;
+    replay_taken++;
   endfunction
 
   // core reset assertions, to tell one reset from a reset that repeats
@@ -654,8 +743,10 @@ module fib_tb #(
       if (dut.port_valid != '0) reset_keys++;
     end else begin
       for (int pipe = 0; pipe < 4; pipe++) begin
-        if (dut.res_valid[pipe] && capture_on && dut.res[pipe].source <= 3'd3)
+        if (dut.res_valid[pipe] && capture_on && dut.res[pipe].source <= 3'd3) begin
           captured.push_back(result_record(dut.res[pipe], dut.cycle_count[31:0]));
+          captured_cycle.push_back(cycle);
+        end
         if (dut.res_valid[pipe] && dut.res[pipe].source == SRC_REPLAY)
           replay_results[int'(dut.res[pipe].tag)] = result_record(dut.res[pipe], dut.cycle_count[31:0]);
         if (dut.res_valid[pipe] && dut.res[pipe].reason == REASON_GROUP_DOWN) group_down_results++;
@@ -742,6 +833,18 @@ module fib_tb #(
                            frame.ingress, frame.sent_end / 1000.0, port, last_egress_id[frame.ingress][port])));
     last_egress_id[frame.ingress][port] = id;
     check_frame_egress(frame);
+    if (rate_watch && id >= rate_first_id) begin
+      if (tx_starts[port] == 0) begin
+        tx_first[port]       = sent.start;
+        tx_transit_min[port] = sent.start - frame.sent_end;
+        tx_transit_max[port] = sent.start - frame.sent_end;
+      end
+      if (sent.start - frame.sent_end < tx_transit_min[port]) tx_transit_min[port] = sent.start - frame.sent_end;
+      if (sent.start - frame.sent_end > tx_transit_max[port]) tx_transit_max[port] = sent.start - frame.sent_end;
+      if (tx_starts[port] != 0 && sent.gap_before == GAP) tx_back_to_back[port]++;
+      tx_last[port] = sent.start;
+      tx_starts[port]++;
+    end
     if (wire_bytes[port] == 0) wire_first[port] = sent.start;
     wire_bytes[port] += sent.bytes.size() + PREAMBLE + GAP;
     wire_last[port] = sent.finish;
@@ -1121,6 +1224,15 @@ module fib_tb #(
     return ports;
   endfunction
 
+  // the model's result for a frame, which holds only outside a table change
+  function automatic void predict_result(tb_frame frame);
+    lookup_s outcome = fib_lookup(device.active_image(), frame.key);
+    frame.key_seen    = 1'b1;
+    frame.result_seen = 1'b1;
+    if (outcome.forwarded) frame.allowed_ports[outcome.port] = 1'b1;
+    else frame.drop_allowed = 1'b1;
+  endfunction
+
   // a paced frame waits until its egress queues are estimated to hold less
   // than a quarter of their room. Head-of-line waits in the readers can still
   // bunch frames, so an admit drop stays possible but must be counted
@@ -1142,6 +1254,7 @@ module fib_tb #(
       if (ports[q])
         busy_until[q] = (busy_until[q] > finish ? busy_until[q] : finish) + (frame.length + PREAMBLE + GAP) * BYTE_TIME;
     line_free[port] = finish + GAP * BYTE_TIME;
+    if (pins_only && frame.accepted) predict_result(frame);
     frame.may_be_lost      = lossy[port];
     frame.may_miss_ingress = ingress_lossy;
     frames[frame.id] = frame;
@@ -1497,7 +1610,29 @@ module fib_tb #(
                                   tally.lookup_drops[2], tally.lookup_drops[3]));
   endtask
 
-  // generator
+  // generator. With +pins_only the keys taken are read from GEN_COUNT, which
+  // restarts at every enable, and shared out evenly over the four pipes
+  task automatic generator_total(output longint total);
+    logic [31:0] value;
+    if (pins_only) begin
+      reg_read(REG_GEN_COUNT_LO, value);
+      total = longint'(value);
+      for (int pipe = 0; pipe < 4; pipe++) gen_taken[pipe] = total / 4;
+    end else begin
+      total = gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3];
+    end
+  endtask
+
+  // GEN_COUNT_LO and CYCLE_LO read back to back
+  task automatic generator_sample(output logic [31:0] keys, output logic [31:0] core_cycle);
+    int ticket [2];
+    bit ok;
+    ticket[0] = usb.request_read(REG_GEN_COUNT_LO);
+    ticket[1] = usb.request_read(REG_CYCLE_LO);
+    usb.collect(ticket[0], 1'b1, keys, ok);
+    usb.collect(ticket[1], 1'b1, core_cycle, ok);
+  endtask
+
   task automatic generator_enable(int mode);
     @(negedge dut.clk_core);
     gen_seed = 32'(random.next());
@@ -1515,19 +1650,27 @@ module fib_tb #(
 
   task automatic generator_disable();
     longint total;
+    longint later;
     reg_write(REG_GEN_CONTROL, 32'h0);
+    generator_total(later);
     do begin
-      total = gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3];
+      total = later;
       cycles(20);
-    end while (total != gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3]);
+      generator_total(later);
+    end while (total != later);
     cycles(L + 20);
   endtask
 
   task automatic wait_generator_start(output bit ok);
     realtime start = $realtime;
-    while (gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3] == 0 && $realtime - start < 100us)
-      @(negedge dut.clk_core);
-    ok = gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3] != 0;
+    longint  total;
+    generator_total(total);
+    while (total == 0 && $realtime - start < 100us) begin
+      if (pins_only) wait_us(1);
+      else @(negedge dut.clk_core);
+      generator_total(total);
+    end
+    ok = total != 0;
     if (!ok) fail("generator_keys", "no generator key reached a pipe within 100 us of GEN_CONTROL");
   endtask
 
@@ -1588,6 +1731,10 @@ module fib_tb #(
     key_t        key;
     lookup_s     outcome;
     realtime     start;
+    logic [31:0] keys_first;
+    logic [31:0] keys_last;
+    logic [31:0] cycle_first;
+    logic [31:0] cycle_last;
 
     // counters from zero
     reg_write(REG_HIT_CLEAR, 32'h1);
@@ -1604,24 +1751,40 @@ module fib_tb #(
     generator_enable(2);
     wait_generator_start(ok);
     if (!ok) return;
+    if (pins_only) generator_sample(keys_first, cycle_first);
     cycles(generator_cycles);
+    if (pins_only) generator_sample(keys_last, cycle_last);
     generator_disable();
 
     // count and rate
-    total = gen_taken[0] + gen_taken[1] + gen_taken[2] + gen_taken[3];
+    generator_total(total);
     reg_read(REG_GEN_COUNT_LO, count_low);
     reg_read(REG_GEN_COUNT_HI, count_high);
-    void'(verify("generator_keys", count_low - count_before == 32'(total),
-                 $sformatf("GEN_COUNT went up by %0d, the pipes took %0d keys", count_low - count_before, total)));
-    span = 0;
-    for (int pipe = 0; pipe < 4; pipe++)
-      if (gen_last[pipe] - gen_first[pipe] + 1 > span) span = gen_last[pipe] - gen_first[pipe] + 1;
-    void'(verify("generator_rate", gen_idle_cycles == 0 && gen_taken[0] == gen_taken[1] && gen_taken[1] == gen_taken[2]
-                 && gen_taken[2] == gen_taken[3] && total >= 4 * longint'(generator_cycles),
-                 $sformatf("keys per pipe %0d/%0d/%0d/%0d with %0d idle pipe cycles", gen_taken[0], gen_taken[1],
-                           gen_taken[2], gen_taken[3], gen_idle_cycles)));
-    note("generator_rate", $sformatf("%0d keys in %0d core cycles: %0.3f keys per cycle, %0.1f million lookups/s at 50 MHz",
-                                     total, span, real'(total) / real'(span), real'(total) / real'(span) * 50.0));
+    if (pins_only) begin
+      // the two reads of a sample are some core cycles apart, and that skew
+      // may differ by up to RATE_SKEW cycles between the samples
+      span = longint'(cycle_last - cycle_first);
+      void'(verify("generator_rate", total % 4 == 0 && total >= 4 * longint'(generator_cycles)
+                   && longint'(keys_last - keys_first) >= 4 * (span - RATE_SKEW)
+                   && longint'(keys_last - keys_first) <= 4 * (span + RATE_SKEW),
+                   $sformatf("GEN_COUNT went up by %0d in %0d core cycles, %0d keys in all", keys_last - keys_first,
+                             span, total)));
+      note("generator_rate", $sformatf("GEN_COUNT went up by %0d in %0d core cycles by CYCLE_LO: %0.3f keys per cycle, %0.1f million lookups/s at 50 MHz",
+                                       keys_last - keys_first, span, real'(keys_last - keys_first) / real'(span),
+                                       real'(keys_last - keys_first) / real'(span) * 50.0));
+    end else begin
+      void'(verify("generator_keys", count_low - count_before == 32'(total),
+                   $sformatf("GEN_COUNT went up by %0d, the pipes took %0d keys", count_low - count_before, total)));
+      span = 0;
+      for (int pipe = 0; pipe < 4; pipe++)
+        if (gen_last[pipe] - gen_first[pipe] + 1 > span) span = gen_last[pipe] - gen_first[pipe] + 1;
+      void'(verify("generator_rate", gen_idle_cycles == 0 && gen_taken[0] == gen_taken[1] && gen_taken[1] == gen_taken[2]
+                   && gen_taken[2] == gen_taken[3] && total >= 4 * longint'(generator_cycles),
+                   $sformatf("keys per pipe %0d/%0d/%0d/%0d with %0d idle pipe cycles", gen_taken[0], gen_taken[1],
+                             gen_taken[2], gen_taken[3], gen_idle_cycles)));
+      note("generator_rate", $sformatf("%0d keys in %0d core cycles: %0.3f keys per cycle, %0.1f million lookups/s at 50 MHz",
+                                       total, span, real'(total) / real'(span), real'(total) / real'(span) * 50.0));
+    end
 
     // expected counts over the specified key sequence
     for (int pipe = 0; pipe < 4; pipe++) begin
@@ -1650,7 +1813,9 @@ module fib_tb #(
     end
     note("hit_counters", $sformatf("%0d slots read, %0d with hits", slots.size(), expected.size()));
 
-    // latency monitor on every result, then once with the wrong expectation
+    // latency monitor on every result, then once with the wrong expectation.
+    // Without the result stream every generator key counts as one result
+    if (pins_only) results_before = results_total - total;
     reg_read(REG_LAT_COUNT, value);
     void'(verify("latency_monitor", longint'(value - lat_count) == results_total - results_before,
                  $sformatf("LAT_COUNT went up by %0d over %0d results", value - lat_count, results_total - results_before)));
@@ -1666,6 +1831,10 @@ module fib_tb #(
     wait_generator_start(ok);
     cycles(500);
     generator_disable();
+    if (pins_only) begin
+      generator_total(total);
+      results_before = results_total - total;
+    end
     reg_read(REG_LAT_ERRORS, value);
     void'(verify("latency_monitor", longint'(value - lat_errors) == results_total - results_before
                  && results_total > results_before,
@@ -2224,6 +2393,449 @@ module fib_tb #(
                              replay_results.exists(index) ? replay_results[index] : 128'h0)));
     end
     note("replay", $sformatf("%0d keys replayed, their results read back", count));
+  endtask
+
+  // host window at the speed of the bridge. Commands go out in batches of
+  // 64 with a wait after each, and SDR_ADDR, which steps only for a command
+  // taken, shows at the end of a batch whether every one was taken. A read
+  // is fetched from SDR_RDATA after the next command has been taken, which
+  // needs the read finished, and before the next read can finish. A read
+  // that finished early would repeat its value in the next word, so a batch
+  // with two equal neighbours is read again one word at a time, polling
+  // SDR_STATUS. A batch that fails is sent again with a longer wait
+  localparam int      SDRAM_BATCH    = 64;
+  localparam realtime SDRAM_WAIT_MAX = 2000.0;
+
+  realtime     sdram_wait [2] = '{500.0, 200.0};
+  int          sdram_resends = 0;
+  int          sdram_rereads = 0;
+  logic [31:0] block_words [$];
+
+  task automatic sdram_block(string check, bit write, logic [23:0] base, int count);
+    int          tickets [$];
+    int          address_ticket;
+    int          batch;
+    int          done = 0;
+    bit          careful = 1'b0;
+    bit          good;
+    bit          repeated;
+    bit          ok;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] read [$];
+    realtime     start;
+
+    if (!write) block_words.delete();
+    while (done < count) begin
+      batch = count - done < SDRAM_BATCH ? count - done : SDRAM_BATCH;
+      reg_write(REG_SDR_ADDR, 32'(base + 24'(done)));
+      for (int index = done; index < done + batch; index++) begin
+        if (write) reg_write(REG_SDR_WDATA, block_words[index]);
+        reg_write(REG_SDR_CMD, write ? 32'h2 : 32'h1);
+        if (!write && !careful && index > done) tickets.push_back(usb.request_read(REG_SDR_RDATA));
+        #(sdram_wait[write]);
+        if (!write && careful) begin
+          start = $realtime;
+          do reg_read(REG_SDR_CMD, status);
+          while (status[0] && $realtime - start < 50us);
+          tickets.push_back(usb.request_read(REG_SDR_CMD));
+          tickets.push_back(usb.request_read(REG_SDR_RDATA));
+        end
+      end
+      if (!write && !careful) begin
+        tickets.push_back(usb.request_read(REG_SDR_CMD));
+        tickets.push_back(usb.request_read(REG_SDR_RDATA));
+      end
+      address_ticket = usb.request_read(REG_SDR_ADDR);
+
+      // replies, with a status before every word of a careful batch and
+      // before the last word of a fast one
+      good = 1'b1;
+      read.delete();
+      for (int index = 0; index < (write ? 0 : batch); index++) begin
+        if (careful || index == batch - 1) begin
+          usb.collect(tickets.pop_front(), 1'b1, status, ok);
+          if (!ok || status[0] || !status[1] || status[2]) good = 1'b0;
+        end
+        usb.collect(tickets.pop_front(), 1'b1, value, ok);
+        if (!ok) good = 1'b0;
+        read.push_back(value);
+      end
+      usb.collect(address_ticket, 1'b1, value, ok);
+      if (!ok || value[23:0] != base + 24'(done + batch)) good = 1'b0;
+      repeated = 1'b0;
+      for (int index = 1; index < read.size(); index++) if (read[index] == read[index - 1]) repeated = 1'b1;
+
+      start = $realtime;
+      do reg_read(REG_SDR_CMD, status);
+      while (status[0] && $realtime - start < 50us);
+      if (good && repeated && !careful) begin
+        careful = 1'b1;
+        sdram_rereads++;
+      end else if (good) begin
+        foreach (read[index]) block_words.push_back(read[index]);
+        done += batch;
+        careful = 1'b0;
+      end else begin
+        sdram_resends++;
+        sdram_wait[write] += 50.0;
+        if (sdram_wait[write] > SDRAM_WAIT_MAX) begin
+          fail(check, $sformatf("sdram %s of words %h to %h still failing with %0.0f ns after each command, SDR_ADDR %h",
+                                write ? "write" : "read", base + 24'(done), base + 24'(done + batch - 1),
+                                SDRAM_WAIT_MAX, value));
+          return;
+        end
+      end
+    end
+    void'(verify(check, !status[0] && !status[2], $sformatf("SDR_STATUS %h after %0d words from %h", status, count, base)));
+  endtask
+
+  // flows of one ingress port whose lookups all leave on one egress port
+  key_t rate_flows [4][$];
+  bit   rate_stop = 1'b0;
+  int   rate_feeders = 0;
+
+  function automatic void choose_rate_flows(int ingress, int egress, int count, ref int groups [int]);
+    key_t    key;
+    lookup_s outcome;
+    int      tries = 0;
+    rate_flows[ingress].delete();
+    while (rate_flows[ingress].size() < count && tries < 100000) begin
+      tries++;
+      key        = '0;
+      key.dst    = random_destination(1'b0);
+      key.src    = {32'(random.next()), 96'h0};
+      key.proto  = random.chance(50) ? 8'd6 : 8'd17;
+      key.sport  = 16'(random.next());
+      key.dport  = 16'(random.next());
+      key.source = 3'(ingress);
+      key.length = 16'(RATE_LENGTH);
+      outcome = fib_lookup(device.active_image(), key);
+      if (!outcome.forwarded || outcome.port != egress) continue;
+      rate_flows[ingress].push_back(key);
+      groups[outcome.group] = 1;
+    end
+  endfunction
+
+  // a few frames always wait in the phy, so that it sends back to back
+  task automatic rate_feed(int port);
+    int      index = 0;
+    key_t    flow;
+    tb_frame frame;
+    while (!rate_stop) begin
+      while (phy_waiting[port].size() < 4) begin
+        flow = rate_flows[port][index % rate_flows[port].size()];
+        index++;
+        frame = build_frame(next_frame_id++, port, KIND_IPV4, 1'b0, 1'b0, flow.dst, flow.src, flow.proto, flow.sport,
+                            flow.dport, RATE_LENGTH, random);
+        frames[frame.id] = frame;
+        pending[port].push_back(frame.id);
+        phy_waiting[port].push_back(frame);
+      end
+      wait_us(0.5);
+    end
+  endtask
+
+  function automatic real ratio_error(real measured, real expected);
+    return measured > expected ? measured / expected - 1.0 : 1.0 - measured / expected;
+  endfunction
+
+  // capture ring records as read back, each against the results of its cycle
+  function automatic void compare_ring(string check, int count);
+    logic [127:0] record;
+    bit           used [$];
+    int           group_first = 0;
+    int           found;
+    int           differing = 0;
+    for (int index = 0; index < count; index++) used.push_back(1'b0);
+    for (int index = 0; index < count; index++) begin
+      record = {block_words[4 * index], block_words[4 * index + 1], block_words[4 * index + 2],
+                block_words[4 * index + 3]};
+      if (captured_cycle[index] != captured_cycle[group_first]) group_first = index;
+      found = -1;
+      for (int other = group_first; other < count && captured_cycle[other] == captured_cycle[index]; other++)
+        if (!used[other] && captured[other] == record) begin
+          found = other;
+          break;
+        end
+      if (found < 0) begin
+        differing++;
+        fail(check, $sformatf("ring slot %0d holds %h, no result of core cycle %0d was that", index, record,
+                              captured_cycle[index]));
+      end else begin
+        used[found] = 1'b1;
+        pass(check);
+      end
+    end
+  endfunction
+
+  task automatic line_rate_phase();
+    logic [31:0] first [4][COUNTERS];
+    logic [31:0] last [4][COUNTERS];
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] rate_register;
+    logic [127:0] record;
+    int          groups [int];
+    int          sent [4];
+    int          wrong_port [4];
+    int          keys;
+    int          egress;
+    int          failed_before;
+    int          load_resends;
+    int          load_rereads;
+    int          frames_sent;
+    int          window_records;
+    key_t        key;
+    tally_s      tally;
+    realtime     start;
+    realtime     load_start;
+    realtime     load_time;
+    realtime     traffic_start;
+    realtime     window;
+    realtime     spread_bound;
+    real         rx_rate [4];
+    real         tx_rate [4];
+    real         key_rate;
+    real         core_mhz;
+    real         bandwidth;
+    longint      span;
+    longint      expected_span;
+    longint      key_bursts;
+    longint      write_bursts;
+    longint      edges;
+    longint      results_before;
+    string       text;
+
+    failed_before = failures(traffic_checks);
+    wait_sdram_ready("line_rate_capture");
+    wait_ports_up("line_rate_ports", 4'hF);
+
+    // port p sends to port p + 1, so each egress port carries exactly one
+    // port's line rate
+    for (int port = 0; port < 4; port++) begin
+      choose_rate_flows(port, (port + 1) % 4, 8, groups);
+      if (rate_flows[port].size() == 0) begin
+        fail("line_rate_ports", $sformatf("no route of the active image leads from port %0d to port %0d", port,
+                                          (port + 1) % 4));
+        return;
+      end
+    end
+    text = "";
+    foreach (groups[group]) text = {text, $sformatf(" %0d", group)};
+    note("line_rate_ports", {"8 flows per port, port p to port p + 1 mod 4, through groups", text});
+
+    // replay keys through the bridge, enough for the whole traffic window
+    keys = (rate_us - 40) * 5 / 2;
+    if (keys < 2) begin
+      fail("line_rate_replay", $sformatf("%0d us of traffic leaves no room for a replay run", rate_us));
+      return;
+    end
+    replay_expected.delete();
+    replay_results.delete();
+    block_words.delete();
+    for (int index = 0; index < keys; index++) begin
+      key       = '0;
+      key.ipv6  = random.chance(30);
+      key.dst   = random_destination(key.ipv6);
+      key.src   = key.ipv6 ? {random.next(), random.next()} : {32'(random.next()), 96'h0};
+      key.proto = random.chance(50) ? 8'd6 : 8'd17;
+      key.sport = 16'(random.next());
+      key.dport = 16'(random.next());
+      key.seq   = 32'(index);
+      for (int word = 0; word < 12; word++) block_words.push_back(key[383 - 32 * word -: 32]);
+      key.source = SRC_REPLAY;
+      key.tag    = 32'(index);
+      replay_expected.push_back(key);
+    end
+    load_start   = $realtime;
+    load_resends = sdram_resends;
+    sdram_block("line_rate_replay", 1'b1, KEY_WORDS, 12 * keys);
+    load_time = $realtime - load_start;
+    note("line_rate_replay", $sformatf("%0d keys (%0d words) loaded over the bridge in %0.1f us, %0d batches sent again, %0.0f ns after each command",
+                                       keys, 12 * keys, load_time / 1000.0, sdram_resends - load_resends, sdram_wait[1]));
+    reg_write(REG_RPL_COUNT, 32'(keys));
+    reg_read(REG_RPL_RATE, rate_register);
+
+    // capture from an empty ring
+    read_port_counters(first);
+    reg_write(REG_CAP_CONTROL, 32'h2);
+    reg_write(REG_CAP_CONTROL, 32'h1);
+    reg_read(REG_CAP_COUNT, value);
+    void'(verify("line_rate_capture", value == 0, $sformatf("CAP_COUNT reads %0d after the clear", value)));
+    @(negedge dut.clk_core);
+    captured.delete();
+    captured_cycle.delete();
+    capture_on = 1'b1;
+    results_before = results_total;
+
+    // all four ports at line rate, replay started once they run
+    foreach (rx_starts[port]) begin
+      rx_starts[port]         = 0;
+      rx_spacing_errors[port] = 0;
+      tx_starts[port]         = 0;
+      tx_back_to_back[port]   = 0;
+    end
+    rate_first_id = next_frame_id;
+    rate_stop     = 1'b0;
+    rate_watch    = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      automatic int lane = port;
+      rate_feeders++;
+      fork
+        begin
+          rate_feed(lane);
+          rate_feeders--;
+        end
+      join_none
+    end
+    traffic_start = $realtime;
+    wait_us(20);
+    replay_check = "line_rate_replay";
+    replay_taken = 0;
+    replay_first = -1;
+    replay_last  = -1;
+    reg_write(REG_RPL_CONTROL, 32'h1);
+
+    start = $realtime;
+    do begin
+      wait_us(20);
+      reg_read(REG_RPL_STATUS, status);
+    end while ((status[0] || status[1]) && $realtime - start < 2.0 * real'(keys) * 400.0 + 1.0e5);
+    while ($realtime - traffic_start < real'(rate_us) * 1000.0 || $realtime - replay_last_time < 20us) wait_us(1);
+    rate_stop = 1'b1;
+    wait (rate_feeders == 0);
+    settle();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    wait_us(5);
+    rate_watch   = 1'b0;
+    replay_check = "replay";
+    read_port_counters(last);
+
+    // every frame received, looked up and sent on port p + 1
+    account(rate_first_id, next_frame_id - 1, 4'h0, tally);
+    compare_counters("line_rate_ports", first, last, tally, 1'b1);
+    sent        = '{default: 0};
+    wrong_port  = '{default: 0};
+    frames_sent = next_frame_id - rate_first_id;
+    for (int id = rate_first_id; id < next_frame_id; id++) begin
+      sent[frames[id].ingress]++;
+      if (frames[id].egress_count != 1 || frames[id].egress_port != (frames[id].ingress + 1) % 4)
+        wrong_port[frames[id].ingress]++;
+    end
+
+    // rates at the pins. An egress frame waits at most one frame time for
+    // the one before it, plus the backlog that a receive clock 137 ppm
+    // faster than clk_tx builds over the window, plus 100 ns of crossings
+    window = $realtime - traffic_start;
+    spread_bound = real'(RATE_LENGTH + PREAMBLE + GAP) * BYTE_TIME + (RX_PPM_LIMIT + TX_PPM) * 1.0e-6 * window + 100.0;
+    for (int port = 0; port < 4; port++) begin
+      egress = (port + 1) % 4;
+      rx_rate[port] = rx_starts[port] > 1 ? real'(rx_starts[port] - 1) / (rx_last[port] - rx_first[port]) * 1000.0 : 0.0;
+      tx_rate[egress] = tx_starts[egress] > 1 ? real'(tx_starts[egress] - 1) / (tx_last[egress] - tx_first[egress]) * 1000.0
+                                              : 0.0;
+      void'(verify("line_rate_ports", rx_starts[port] == sent[port] && sent[port] > 1,
+                   $sformatf("port %0d: %0d frames started at the receive pins, %0d sent", port, rx_starts[port],
+                             sent[port])));
+      void'(verify("line_rate_ports", rx_spacing_errors[port] == 0, rx_spacing_error[port]));
+      void'(verify("line_rate_ports", ratio_error(rx_rate[port], LINE_MPPS) <= RX_PPM_LIMIT * 1.0e-6 + 1.0e-6,
+                   $sformatf("port %0d receives %0.6f Mpps, line rate %0.6f", port, rx_rate[port], LINE_MPPS)));
+      void'(verify("line_rate_ports", wrong_port[port] == 0,
+                   $sformatf("%0d frames from port %0d did not leave once on port %0d", wrong_port[port], port, egress)));
+      void'(verify("line_rate_ports", tx_starts[egress] == sent[port],
+                   $sformatf("port %0d sent %0d frames, port %0d received %0d for it", egress, tx_starts[egress], port,
+                             sent[port])));
+      void'(verify("line_rate_ports", tx_transit_max[egress] - tx_transit_min[egress] <= spread_bound,
+                   $sformatf("port %0d: time from the end of a frame at port %0d to its start at port %0d spans %0.1f to %0.1f ns, bound %0.1f ns",
+                             egress, port, egress, tx_transit_min[egress], tx_transit_max[egress], spread_bound)));
+      void'(verify("line_rate_ports", tx_starts[egress] > 1
+                   && ratio_error(tx_rate[egress], rx_rate[port]) <= spread_bound / (tx_last[egress] - tx_first[egress]),
+                   $sformatf("port %0d sends %0.6f Mpps, its source port %0d receives %0.6f Mpps", egress,
+                             tx_rate[egress], port, rx_rate[port])));
+    end
+    void'(verify("line_rate_ports", failures(traffic_checks) == failed_before,
+                 $sformatf("%0d lookup, key or egress checks failed at line rate", failures(traffic_checks) - failed_before)));
+    note("line_rate_ports", $sformatf("%0d frames in %0.1f us, %0d lookups checked against the model with latency %0d",
+                                      frames_sent, window / 1000.0, results_total - results_before, L));
+    for (int port = 0; port < 4; port++)
+      note("line_rate_ports", $sformatf("port %0d: received %0d frames at %0.5f Mpps (%0.0f ppm), sent %0d at %0.5f Mpps (%0d back to back), transit %0.1f to %0.1f ns",
+                                        port, rx_starts[port], rx_rate[port], (rx_rate[port] / LINE_MPPS - 1.0) * 1.0e6,
+                                        tx_starts[port], tx_rate[port], tx_back_to_back[port], tx_transit_min[port],
+                                        tx_transit_max[port]));
+    note("line_rate_ports", $sformatf("in all %0.4f Mpps received, %0.4f Mpps sent", rx_rate[0] + rx_rate[1] + rx_rate[2]
+                                      + rx_rate[3], tx_rate[0] + tx_rate[1] + tx_rate[2] + tx_rate[3]));
+
+    // capture ring
+    reg_read(REG_CAP_COUNT, value);
+    void'(verify("line_rate_capture", value == 32'(captured.size()),
+                 $sformatf("CAP_COUNT %0d, %0d port results while enabled", value, captured.size())));
+    reg_read(REG_CAP_WRPTR, value);
+    void'(verify("line_rate_capture", value == 32'(captured.size() % (1 << 21)), $sformatf("CAP_WRPTR %0d", value)));
+    reg_read(REG_CAP_OVERFLOW, value);
+    void'(verify("line_rate_capture", value == 0, $sformatf("CAP_OVERFLOW %0d", value)));
+    void'(verify("line_rate_capture", captured.size() == frames_sent,
+                 $sformatf("%0d port results while capture ran, %0d frames sent", captured.size(), frames_sent)));
+    load_start   = $realtime;
+    load_resends = sdram_resends;
+    load_rereads = sdram_rereads;
+    sdram_block("line_rate_capture", 1'b0, 24'h0, 4 * captured.size());
+    if (block_words.size() == 4 * captured.size()) compare_ring("line_rate_capture", captured.size());
+    else fail("line_rate_capture", $sformatf("%0d of %0d ring words read back", block_words.size(), 4 * captured.size()));
+    note("line_rate_capture", $sformatf("%0d records at %0.4f Mpps, every one read back and compared in %0.1f us (%0d batches sent again, %0d read again with status, %0.0f ns after each command)",
+                                        captured.size(), captured.size() > 1 ? real'(captured.size() - 1)
+                                        / real'(captured_cycle[$] - captured_cycle[0]) * 50.0 : 0.0,
+                                        ($realtime - load_start) / 1000.0, sdram_resends - load_resends,
+                                        sdram_rereads - load_rereads, sdram_wait[0]));
+
+    // replay run
+    void'(verify("line_rate_replay", !status[0] && !status[1] && !status[2] && !status[3],
+                 $sformatf("RPL_STATUS %h after the run (running, outstanding, rate missed, refused)", status)));
+    void'(verify("line_rate_replay", replay_expected.size() == 0 && replay_taken == keys,
+                 $sformatf("%0d of %0d loaded keys reached a pipe", replay_taken, keys)));
+    reg_read(REG_RPL_DONE, value);
+    void'(verify("line_rate_replay", value == 32'(keys), $sformatf("RPL_DONE %0d of %0d", value, keys)));
+    reg_read(REG_RPL_LOST, value);
+    void'(verify("line_rate_replay", value == 0, $sformatf("RPL_LOST %0d", value)));
+    sdram_block("line_rate_replay", 1'b0, RESULT_WORDS, 4 * keys);
+    for (int index = 0; index < keys && 4 * index + 3 < block_words.size(); index++) begin
+      record = {block_words[4 * index], block_words[4 * index + 1], block_words[4 * index + 2], block_words[4 * index + 3]};
+      void'(verify("line_rate_replay", replay_results.exists(index) && record == replay_results[index],
+                   $sformatf("result unit of key %0d holds %h, the result was %h", index, record,
+                             replay_results.exists(index) ? replay_results[index] : 128'h0)));
+    end
+    void'(verify("line_rate_replay", block_words.size() == 4 * keys,
+                 $sformatf("%0d of %0d result words read back", block_words.size(), 4 * keys)));
+
+    // replay rate against 2.5 M keys/s. Key k falls due KEY_SPACING k cycles
+    // after key 0 and is never taken before. It waits at most one cycle, for
+    // a port key in its pipe, because port keys of one pipe are at least 14
+    // cycles apart
+    span          = replay_last - replay_first;
+    expected_span = longint'(KEY_SPACING) * longint'(keys - 1);
+    key_rate      = replay_taken > 1 ? real'(replay_taken - 1) / real'(span) * 50.0 : 0.0;
+    core_mhz      = real'(span) / (replay_last_time - replay_first_time) * 1000.0;
+    void'(verify("replay_rate", replay_taken == keys && replay_late_min >= 0 && replay_late_max <= 1,
+                 $sformatf("%0d keys in %0d core cycles (%0.5f M keys/s at 50 MHz), each taken %0d to %0d cycles after its due cycle, 0 to 1 allowed",
+                           replay_taken, span, key_rate, replay_late_min, replay_late_max)));
+    note("replay_rate", $sformatf("%0d keys in %0d core cycles (%0d for 2.5 M keys/s) with RPL_RATE %0d: %0.5f M keys/s at 50 MHz, %0.5f M keys/s of board time (core clock %0.4f MHz), each key %0d to %0d cycles after its due cycle",
+                                  replay_taken, span, expected_span, rate_register, key_rate,
+                                  real'(replay_taken - 1) / (replay_last_time - replay_first_time) * 1000.0, core_mhz,
+                                  replay_late_min, replay_late_max));
+
+    // sdram traffic between the first and the last replay key
+    key_bursts   = sdram_reads_at[1] - sdram_reads_at[0];
+    write_bursts = sdram_writes_at[1] - sdram_writes_at[0];
+    edges        = sdram_edges_at[1] - sdram_edges_at[0];
+    window_records = 0;
+    foreach (captured_cycle[index])
+      if (captured_cycle[index] >= replay_first + L && captured_cycle[index] <= replay_last + L) window_records++;
+    bandwidth = 16.0 * real'(key_bursts + write_bursts) / (replay_last_time - replay_first_time) * 1000.0;
+    note("line_rate_replay", $sformatf("%0d keys and their results read back and compared, none lost", keys));
+    note("line_rate_replay", $sformatf("sdram over the replay run (%0.1f us): %0d key bursts read, %0d record and result bursts written (%0d records), %0.1f MB/s, data on %0.1f%% of %0d clock cycles",
+                                       (replay_last_time - replay_first_time) / 1000.0, key_bursts, write_bursts,
+                                       window_records, bandwidth, 400.0 * real'(key_bursts + write_bursts) / real'(edges),
+                                       edges));
   endtask
 
   // resets
@@ -2797,6 +3409,7 @@ module fib_tb #(
     void'($value$plusargs("oversub_frames=%d", oversub_frames));
     void'($value$plusargs("capture_frames=%d", capture_frames));
     void'($value$plusargs("replay_keys=%d", replay_keys));
+    void'($value$plusargs("rate_us=%d", rate_us));
     void'($value$plusargs("sdram_reset_delay=%d", sdram_reset_delay));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("time_limit_ms=%d", time_limit_ms));
@@ -2806,6 +3419,7 @@ module fib_tb #(
     void'($value$plusargs("tables=%s", tables));
     void'($value$plusargs("phases=%s", phase_list));
     live_trace = $test$plusargs("live_trace");
+    pins_only  = $test$plusargs("pins_only");
     random  = new(64'(seed));
     device  = new();
     builder = new();
@@ -2868,6 +3482,10 @@ module fib_tb #(
     if (present[UNIT_CAPTURE] && present[UNIT_CORE] && wanted("replay")) begin
       next_phase("replay");
       replay_phase(replay_keys);
+    end
+    if (present[UNIT_CAPTURE] && present[UNIT_CORE] && present[UNIT_PORTS] && wanted("line_rate")) begin
+      next_phase("line_rate");
+      line_rate_phase();
     end
     if (present[UNIT_CORE] && present[UNIT_PORTS] && wanted("reset_rx")) begin
       next_phase("reset_rx");

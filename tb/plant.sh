@@ -31,7 +31,7 @@ while IFS=$'\t' read -r file expression check; do
     echo "FAIL plant $index in $file is not caught by $check"
     failed=$((failed + 1))
   fi
-done < tb/plants.txt
+done < "${TB_PLANTS:-tb/plants.txt}"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -6,7 +6,7 @@ build=$2
 shift 2
 logs="$*"
 reasons=$build/units/reasons.txt
-summary=$build/summary.txt
+summary=${TB_SUMMARY:-$build/summary.txt}
 
 verdict() {
   local name=$1

@@ -6,7 +6,7 @@ design is modelled as follows.
 
 | Model | File | Behaviour |
 |---|---|---|
-| Oscillator and reset pin | `fib_tb.sv` | 25 MHz, 37 ppm fast, and the board reset pin |
+| Oscillator and reset pin | `fib_tb.sv` | 25 MHz, 37 ppm slow, and the board reset pin. The PLL model rounds its half periods to the picosecond, so the core, transmit and SDRAM clocks run at their nominal frequencies. |
 | USB bridge chip | `usb_host_model.sv` | FT232H synchronous FIFO with `CLKOUT` at 60 MHz, 35 ppm slow. Outputs change 5 ns after the clock, and `RXF#` and `TXE#` are withdrawn on 10% of edges. Replies are matched to requests in order. |
 | PHY, one per port | `rgmii_phy_model.sv` | Receive clock with its own offset (60, -80, 95 and -20 ppm) that drifts in a random walk within 100 ppm. RGMII with the PHY's internal delay in both directions. The clock stops on request. Transmitted frames are rebuilt and their preamble, FCS and gap checked. |
 | SDRAM | `sdram_model.sv` | 16M x 32 SDR with command and timing checks (assumed figures of a -6 part), used once the controller is built. Until then the pins are checked at their tied-off values. |
@@ -44,6 +44,66 @@ A reset or an unplug makes the frames inside the affected part free to be
 lost, but never changed, duplicated, reordered or sent to another port. Frames
 sent once the part is back must all arrive.
 
+## Line-rate phase
+
+All four PHY models send 64-byte IPv4 frames back to back at 1000 Mb/s. With
+the preamble and the 12-byte gap a frame takes 84 byte times, so each port
+receives 1.488 Mpps and the four together 5.95 Mpps. Port p sends eight flows
+whose lookups in the active image leave on port (p + 1) mod 4, chosen with
+the model, so every egress port carries the frames of exactly one ingress
+port. No egress port is oversubscribed, because it only has to send what one
+receive clock delivers. A receive clock within 100 ppm and an oscillator
+37 ppm off leave the receive clock at most 137 ppm faster than `clk_tx`,
+which brings 0.41 frames more over 2 ms, and an egress queue holds 62
+minimum frames.
+
+Before the traffic starts, the replay keys are written into the SDRAM through
+the bridge, and the capture ring is cleared and enabled. The traffic runs for
+`+rate_us` microseconds, the replay run starts 20 us into it with the reset
+value of `RPL_RATE`, and the number of keys, 2.5 per microsecond of traffic
+less 40 us, makes the run end inside the traffic. The traffic goes on for at
+least 20 us after the last replay key. Afterwards every capture record and
+every replay result is read back through the bridge.
+
+The host window is driven as fast as the bridge allows, in batches of 64
+commands with a wait after each. `SDR_ADDR` steps only for a command taken,
+so reading it after a batch shows whether every command was taken. A read is
+fetched from `SDR_RDATA` right after the next command has been taken, which
+requires the read to have finished, and before the next read can finish. A
+read that finished early would show as two equal neighbouring words, so a
+batch with two equal neighbours is read again one word at a time, polling
+`SDR_STATUS` until the read has finished. A batch that fails is sent again
+with the wait 50 ns longer, up to 2 us. The figures at the pins are taken
+from a monitor on `RX_CTL` at each rising `RXC` edge and from the transmit
+side of the PHY models.
+
+| Quantity | Predicted |
+|---|---|
+| Frame starts at the receive pins | exactly 84 receive cycles apart, 1.488095 Mpps within 100 ppm |
+| Frames | every one looked up, sent once and intact on port p + 1, port counters exact, no drop of any kind |
+| Transit from a frame's end at its receive pins to its start at the transmit pins | spread at most one frame time (672 ns), plus 137 ppm of the window, plus 100 ns |
+| Transmit rate of a port | the receive rate of its source port, within that spread over its transmit span |
+| Capture ring | one record for every port result, slots in arrival order (any order within one core cycle), every record equal to the result, `CAP_COUNT` and `CAP_WRPTR` equal to the results, `CAP_OVERFLOW` zero |
+| Replay results | every key taken in order, every result unit equal to the result at the core output, `RPL_DONE` the key count, `RPL_LOST` zero, no rate missed |
+| Replay rate | key k taken 20 k or 20 k + 1 core cycles after key 0 |
+
+The transit spread has three parts. The path through the receive side,
+lookup and reader is fixed except for the phases of the clock-crossing
+synchronizers, which 100 ns covers. A frame then waits at most one frame time
+behind the one before it on the wire. A receive clock faster than `clk_tx`
+adds its offset, at most 137 ppm, times the window. A transmit side that
+falls behind by even 1% goes past the bound within 100 us.
+
+The replay keys fall due every 20 core cycles from the take of key 0, which is
+2.5 M keys/s at 50 MHz (Interface, Capture and replay). Key k is never taken
+before its due cycle, and it waits at most one cycle, for a port key in its
+pipe, because the key FIFO hands port keys to one pipe at least 14 core
+cycles apart. Every key must therefore be taken 0 or 1 cycles after its due
+cycle, which holds the mean rate over N keys within 1 / (20 (N - 1)) of
+2.5 M keys/s. Counting in core cycles leaves the oscillator offset out. The
+SDRAM bandwidth and the share of cycles that carry data are reported between
+the first and the last replay key, not checked.
+
 ## Core and board resets
 
 After a core reset or the board reset the model restarts from its reset image,
@@ -80,9 +140,10 @@ stand-in cells for development; every check of such a run fails.
 
 | Target | Run | In CI |
 |---|---|---|
-| `make test-tb` | CI length (40 frames per port in the traffic phase, 20,000 generator cycles, about 12 ms simulated) and the four-state run | yes |
-| `make test-tb-full` | 400 frames per port in the traffic phase, 200,000 generator cycles | no |
-| `make test-tb-planted` | the faults of `plants.txt` planted one at a time, each must fail its check | no |
+| `make test-tb` | CI length (40 frames per port in the traffic phase, 20,000 generator cycles, 100 us of line rate, about 16 ms simulated) and the four-state run | yes |
+| `make test-tb-full` | 400 frames per port in the traffic phase, 200,000 generator cycles, 100 us of line rate | no |
+| `make test-tb-rate` | the line-rate phase alone after the table load, 2,100 us (`TB_RATE_US`), summarized over the checks it observes | no |
+| `make test-tb-planted` | the faults of `plants.txt` (or of the list named by `TB_PLANTS`) planted one at a time, each must fail its check | no |
 | `make coverage-tb` | full length with `--coverage-line`, line coverage of `rtl/` against the 90% target | no |
 
 `TB_SEED` sets the seed and `TB_JOBS` the compile jobs (0, the default, uses
@@ -92,8 +153,15 @@ latency monitor from ending the simulation at the wrong latencies that the
 `LAT_EXPECT` check makes on purpose; the testbench checks every latency itself.
 
 The four-state run (`fib_tb_x.sv`, Icarus) simulates the Yosys translation of the
-RTL, not the source text, and checks every output pin from the clock edge that ends
-its domain's reset, for 6,000 core cycles with idle inputs (`scripts/xstate/README.md`).
+RTL, not the source text, with every block RAM starting at x, and checks every output
+pin from the clock edge that ends its domain's reset, through a table load, frames on
+every port, a capture, a replay and an sdram-domain reset (`scripts/xstate/README.md`).
+
+`+pins_only` is for the netlist smoke test (`scripts/netlist/README.md`), where the
+nets inside the design are not available: every accepted frame is taken as received
+with its egress port from the model's lookup, and the generator's key count and rate
+are read through `GEN_COUNT` and `CYCLE`. The checks that read the key and result
+streams make no observation in such a run.
 
 For debugging, `+phases=a,b` runs only the named phases after the table load,
 `+usb_trace`, `+sdram_trace` and `+live_trace` print the host bytes, the SDRAM
