@@ -60,7 +60,7 @@ whose test is not yet written says so.
      - Port and replay results sharing the capture ring fill it in 0.248 s, not 0.35 s.
      - moderate
      - The ring holds port results only. Replay results have a region of their own.
-     - ``make test-sdram`` (capture at 5.95 Mpps with replay at 2.5 M/s, no loss, 263.2 MB/s), and `make test-sdram-wrap` (the whole 32 MB ring wraps and reads back).
+     - ``make test-sdram`` (capture at 5.95 Mpps with replay at 2.5 M/s, no loss, 263.2 MB/s), and ``make test-sdram-wrap`` (the whole 32 MB ring wraps and reads back).
    * - 10
      - The trie LUT estimate leaves out the SECDED decoders and the input stage.
      - moderate

@@ -57,8 +57,13 @@ script therefore also fixes these blocks.
      - 46
      - the 8 free sites nearest column 95, pair 0 first
 
-The ports' pins are on the left edge (``pins.rst``), ports 2 and 3 in bank 7 in the
-upper half and ports 0 and 1 in bank 6 in the lower half. The script runs as nextpnr's ``--pre-place`` step
+The ports' pins are on the left edge (``pins.rst``), ports 3, 2, 0 and 1 from the top,
+on tile rows 14 to 20, 35 to 44, 47 to 56 and 56 to 77. Ports 3 and 0 therefore sit
+about 30 rows from their blocks. Placing every port's blocks on the row nearest its pins
+(ports 3, 2 and 0, 1 on rows 22, 46 and 46, 70, the node banks taking the rest of rows 22
+and 70) was tried on two netlists. It crowds the left edge, so routing took two to three
+times as long and no clock gained enough to close (``runs/full_pnr.md``, fifth round),
+and the floorplan above was kept. The script runs as nextpnr's ``--pre-place`` step
 of ``make pnr`` and writes the block of every site to ``floorplan.txt`` in the flow
 folder. It stops the run if a bank or a port has more blocks than its row has free
 sites, or if a bank, a port or the hit counters' eight blocks are not found. Every other
@@ -67,9 +72,9 @@ cell, the rest of the block RAMs and the multipliers included, is left to the pl
 Placement
 ---------
 
-The table gives where the placer put each unit, from the routed netlist of run V in
-``runs/full_pnr.md`` (``scripts/pnr/unit_regions.py``). Columns run from 0 at the left
-to 126, rows from 0 at the top to 95.
+The table gives where the placer put each unit, from the routed netlist of seed 4, the
+committed seed, of the release run in ``runs/release.md`` (``scripts/pnr/unit_regions.py``).
+Columns run from 0 at the left to 126, rows from 0 at the top to 95.
 
 .. list-table::
    :header-rows: 1
@@ -80,115 +85,120 @@ to 126, rows from 0 at the top to 95.
      - X, 5% to 95%
      - Y, 5% to 95%
    * - trie pipe 0
-     - 12,344
-     - 64, 12
-     - 5 to 119
-     - 2 to 37
+     - 11,516
+     - 68, 12
+     - 11 to 118
+     - 2 to 44
    * - trie pipe 1
-     - 11,518
-     - 66, 17
-     - 11 to 121
-     - 4 to 40
+     - 11,560
+     - 67, 19
+     - 5 to 121
+     - 4 to 43
    * - trie pipe 2
-     - 11,824
+     - 11,837
      - 67, 78
-     - 8 to 119
+     - 9 to 121
      - 51 to 93
    * - trie pipe 3
-     - 11,957
-     - 67, 73
-     - 7 to 121
-     - 43 to 91
+     - 12,926
+     - 66, 70
+     - 11 to 122
+     - 33 to 89
    * - node bank 0
-     - 6,066
-     - 71, 15
-     - 6 to 121
-     - 4 to 25
+     - 6,060
+     - 72, 16
+     - 8 to 122
+     - 5 to 25
    * - node bank 1
-     - 5,840
+     - 5,834
      - 73, 75
      - 7 to 123
-     - 65 to 89
+     - 64 to 88
    * - resolver 0
-     - 4,580
-     - 88, 34
-     - 66 to 111
-     - 24 to 57
+     - 4,646
+     - 87, 34
+     - 60 to 104
+     - 24 to 51
    * - resolver 1
-     - 4,583
-     - 103, 37
-     - 59 to 123
-     - 25 to 50
+     - 4,659
+     - 104, 40
+     - 53 to 122
+     - 29 to 53
    * - resolver 2
-     - 4,575
-     - 83, 66
-     - 60 to 95
-     - 54 to 78
+     - 4,593
+     - 85, 67
+     - 60 to 99
+     - 52 to 78
    * - resolver 3
-     - 4,740
-     - 98, 58
-     - 54 to 115
-     - 47 to 77
+     - 4,548
+     - 104, 61
+     - 77 to 121
+     - 49 to 77
    * - pair tables 0
-     - 1,779
-     - 79, 43
-     - 31 to 118
-     - 23 to 62
+     - 1,890
+     - 74, 47
+     - 37 to 112
+     - 35 to 68
    * - pair tables 1
-     - 1,759
-     - 71, 65
-     - 36 to 105
+     - 1,757
+     - 75, 67
+     - 33 to 114
      - 45 to 81
    * - manager
-     - 3,875
-     - 71, 43
-     - 61 to 84
-     - 27 to 53
+     - 3,711
+     - 69, 40
+     - 51 to 82
+     - 24 to 75
    * - port 0
-     - 5,090
-     - 18, 68
-     - 3 to 42
-     - 26 to 92
+     - 5,164
+     - 11, 67
+     - 2 to 21
+     - 15 to 91
    * - port 1
-     - 4,806
-     - 25, 71
-     - 5 to 39
-     - 26 to 93
+     - 4,910
+     - 30, 72
+     - 17 to 44
+     - 27 to 93
    * - port 2
-     - 5,355
-     - 23, 40
-     - 11 to 38
-     - 13 to 62
+     - 4,893
+     - 25, 37
+     - 16 to 37
+     - 18 to 54
    * - port 3
-     - 4,675
-     - 14, 36
-     - 2 to 34
-     - 12 to 55
+     - 5,324
+     - 16, 36
+     - 2 to 40
+     - 4 to 57
    * - capture, replay, sdram
-     - 5,129
-     - 90, 62
-     - 40 to 123
-     - 48 to 84
+     - 5,135
+     - 77, 58
+     - 41 to 118
+     - 48 to 78
    * - test unit
-     - 6,749
+     - 6,715
      - 55, 52
-     - 31 to 98
-     - 32 to 67
+     - 31 to 95
+     - 31 to 67
    * - host
-     - 1,727
-     - 56, 28
-     - 28 to 65
-     - 16 to 38
+     - 3,407
+     - 45, 24
+     - 12 to 65
+     - 6 to 39
 
 Each pipe lies in a band around its bank's row, pipes 0 and 1 in the upper part of
 the die and pipes 2 and 3 in the lower part. The resolvers, the pair tables and the
 manager fill the middle between the two bands, toward the right. Ports 2 and 3 lie at
-the left above row 62 and ports 0 and 1 below row 26, each beside its blocks, and the
-capture unit is at the right beside the SDRAM. A unit's cells are those whose names
+the left above row 57 and ports 1 and 0 mostly below it, each between its pins and its
+blocks, and the capture unit lies right of the middle, toward the SDRAM. Port 0 spans
+rows 15 to 91 and port 3 rows 4 to 57, because their pins are about 30 rows from their
+blocks. A unit's cells are those whose names
 begin with its instance path, so the host count includes cells that the packer named
 after the host's reset and bus nets.
 
 Without the port and hit-counter blocks fixed (run U), the same netlist and the node
 banks alone gave ports spanning up to 73 rows, and three clocks missed. With them (runs
-V and W), routing took 2,673 s in place of 6,783 s, and only ``clk_tx`` misses, on a
-path inside port 0's egress queue (``runs/full_pnr.md``).
+V and W), routing took 2,673 s in place of 6,783 s, and only ``clk_tx`` missed, on a
+path inside port 0's egress queue. With the transmit side registered and its counters
+moved off the frame-end logic, the release run meets ``clk_tx`` on every seed, and its
+remaining misses are single port cells that the placer put far from their paths
+(``runs/full_pnr.md``, ``runs/release.md``).

@@ -25,15 +25,22 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
+| `make release` | the release: synthesis, the committed seed and three others placed and routed side by side without any allow-fail option, hold and crossings of each seed, the bitstream, the netlist smoke test and the full-length testbench runs, with one summary table (`scripts/release/README.md`) |
 | `make model` | Murphi models of the commit protocol and the member-state pipeline (rumur) |
-| `make pnr` | whole-design place and route with the committed seed and floorplan (`PNR_OPTIONS=--timing-allow-fail` only for a record of a run that misses timing) |
+| `make pnr` | whole-design place and route with the committed seed and floorplan (`PNR_OPTIONS=--timing-allow-fail` only for a record of a run that misses timing; nextpnr writes its outputs either way and exits 1 when a clock misses) |
 | `make bitstream` | place, route and pack the bitstream |
 | `make cdc-routed` | routed delay of every clock crossing, on the products of `make pnr` |
-| `make netlist-smoke` | top-level testbench on the synthesized netlist, with a short subset of its checks |
+| `make netlist-smoke` | top-level testbench's pin-only checks on the flow's own netlist (`make synth` first) |
+| `make netlist-smoke-planted` | the same on a netlist with a planted fault, which must fail |
 | `make hold-routed` | hold on every same-clock path of a routed run (`doc/hold.rst`) |
+| `make io-routed FLOW=<folder>` | routed figures of a run against the I/O budgets (`doc/io_timing.rst`) |
 | `make test-tb-full`, `make coverage-tb` | top-level testbench at full length, and its RTL line coverage |
+| `make test-tb-rate` | the line-rate phase with capture and replay at full length, 2,100 us (about 20 minutes) |
 | `make test-tb-planted` | hand-written faults that the top-level testbench must catch |
-| `make four-state` | four-state start-up run alone, on every unit |
+| `make four-state` | four-state run with traffic, its long form (about 21 minutes) |
+| `make test-sdram-wrap` | the whole capture ring filled and wrapped at the port rate, with a replay of the whole key region beside it (about 8 minutes) |
+| `make test-sdram-top-model` | SDRAM unit testbench with the top-level SDRAM model on its pins |
+| `make test-cdc-cases` | the written cases of the crossing checks alone |
 | `make mutate-draw` | draws further planted faults into `tests/cases/mutants/table.tsv` |
 | `make model-shares` | member shares over 1,000,000 flows, `runs/member_shares.md` |
 | `make test-model-full` | model tests at full length |
@@ -58,16 +65,54 @@ changes.
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `runs/` | run records |
 
+## Release 1.0
+
+Release 1.0 is commit `b8cfc0c` with the committed seed set to 4 afterwards. `make
+release` ran once on a clean clone of `b8cfc0c` (`runs/release.md`). Every item passed
+but the place-and-route verdict of the then committed seed 1.
+
+Met at the release:
+
+- Seeds 3 and 4 meet every clock with hold and every crossing within its bound or
+  classified. Seed 4, now committed, has 9.95% of margin or more on every clock:
+  `clk_core` 68.11, `clk_core2x` 119.90, `clk_tx` 137.44, receive clocks 151.13 to
+  171.41, `clk_sdram` 118.78 and `clk_usb` 132.78 MHz.
+- `clk_tx`, which missed on every earlier run, meets its target on all four seeds
+  (127.55 to 137.44 MHz).
+- Hold: no failure on 111,166 same-clock endpoints of each seed, worst slack 0.237 ns.
+  Crossings: 331 groups within their bounds on each seed and the PLL lock classified by
+  its rule.
+- The bitstream packs (2,372,781 bytes).
+- The netlist smoke test passes on the flow's own netlist (10 passed, 0 failed).
+- Full-length testbench 34 passed, 0 failed, with every one of 972,186 results equal to
+  the model and 84 core cycles after its key. The generator ran 800,060 keys in 200,015
+  core cycles, 200.0 M lookups/s.
+- Line rate: 12,524 frames at 5.953 Mpps in and out with no drop, 12,524 capture
+  records and 5,150 replay keys at 2.50000 M keys/s read back and equal to the model
+  (`make test-tb-rate`, 13 passed).
+- Line coverage 97.3% (2,558 of 2,630 lines) against 90%.
+- The four-state run with traffic passes (5 passed).
+
+Not met at the release:
+
+- Seeds 1 and 2 miss `clk_rx3` (103.56 and 89.81 MHz), each on one flip-flop of port 3's
+  status FIFO that the placer put 40 rows from the block it writes on a falling edge
+  (known issue 1).
+- `make release` was not run again with seed 4 committed, so its own pass verdict was
+  not produced. Seed 4's figures above come from the same netlist, options and seed.
+
 ## Status
 
-Each figure below names the run record or the make target that produced it, and the run
-records give the commit and the command of every figure. The place-and-route figures are
-from run V of `runs/full_pnr.md` (the netlist of `2b3bf5c`, whose RTL is that of this
-commit, with the floorplan and seed of this commit), the netlist smoke test from the tree
-of `2b3bf5c`, the full-length testbench figures from `8db4651`, whose RTL differs only by
-the two reset buffers (a wire in simulation), and the out-of-context figures from the
-commits that their records name. The CI figures are from a clean clone of `205b79d`,
-whose sources differ from this commit's only in documents.
+Each figure names the run record or make target that produced it, and the records give
+the commit and command. The place-and-route, netlist smoke, full-length, line-rate,
+coverage and four-state figures are from the release run of `b8cfc0c`
+(`runs/release.md`). The out-of-context figures of the trie pipe, resolver and manager
+are from `1f71d8d`, whose RTL of those units is that of this commit, and those of the
+port from the same tree, before the port counters counted registered events
+(`904cb38`). The SDRAM figures are from `72e6e38`, whose SDRAM RTL is that of this
+commit, and the gating run's from the commit its record names. The CI figures
+are from a clean clone of `b8cfc0c`, whose sources differ from this commit's only in
+documents, records and the committed seed.
 
 Met:
 
@@ -82,68 +127,65 @@ Met:
   counterexample (`make model`, `formal/results.md`).
 - The gating run of one pair's node memories closes out of context at 161.8 MHz on
   `clk_core2x` and 190.7 MHz on `clk_core` (`runs/gating_run.md`).
-- Every unit closes out of context at least a third faster than its clock: trie pipe
-  80.4 MHz, resolver 84.5 MHz, manager 123.7 MHz, port receive, transmit and core side
-  at least 168.9, 178.5 and 177.5 MHz, SDRAM 138.6 MHz (`runs/ooc_*.md`).
-- Capture at 5.95 Mpps and replay at 2.48 M keys/s run together with no loss at
-  261 MB/s (`make test-sdram`).
-- The top-level testbench drives only the pins and passes all 30 of its checks at CI
-  and at full length. At full length the generator ran 800,060 keys in 200,015 core
-  cycles (4.000 a cycle, 200 million lookups a second), every result left exactly 84
-  cycles after its key, and the testbench covers 97.1% of the RTL's lines
-  (`runs/tb_full.md`).
-- The four-state start-up run (Icarus, on the Yosys translation of the RTL) sees every
-  output pin known from the clock edge that ends its domain's reset (`make four-state`).
+- Every unit closes out of context at least a third faster than its clock with the
+  flow's `-nowidelut`: trie pipe 78.37 MHz (`clk_core2x` 218.67), resolver 82.81 MHz
+  (263.02), manager 117.69 MHz, one port 173.25 to 181.32 MHz on `clk_tx` and 180.31 to
+  190.26 MHz on its receive clock over four seeds, SDRAM 137.46 MHz on the worst of four
+  seeds (`runs/full_pnr.md`, `runs/ooc_sdram.md`).
+- Capture at 5.95 Mpps and replay at 2.5 M keys/s run together with no loss at 263.2 MB/s,
+  the data pins busy 65.8% of the time, and 20,000 replay keys leave over exactly 19,999
+  x 20 core cycles (`make test-sdram`, `runs/sdram_rate.md`). The whole 32 MB capture
+  ring wraps after 2,097,152 records and reads back around the wrap (`make
+  test-sdram-wrap`).
+- The top-level testbench drives only the pins and passes all 34 of its checks at CI
+  length and at full length, and the line-rate phase passes at 2,100 us (release items
+  above, `runs/tb_rate.md`).
+- The four-state run (Icarus, on the Yosys translation of the RTL, every block RAM
+  starting at x) sees every control output known from the end of its domain's reset
+  through a table load, frames on every port, a capture, a replay and an sdram-domain
+  reset (`make four-state`, `scripts/xstate/README.md`).
 - The structural clock-crossing check finds every crossing synchronized, with none
   waived (`make test-cdc`, `doc/clock_crossings.rst`).
 - Every fault drawn into `tests/cases/mutants/table.tsv`, one in each unit group, one in
   the LPF and one in the flow script, is caught by its check (`make test-mutate`).
 - Every port has its site and I/O standard (`make pin-check`), and each external
-  interface has a timing budget with its assumed figures marked (`doc/io_timing.rst`).
-- The whole design places and routes to the end with the committed flow and seed (run V
-  of `runs/full_pnr.md`, 3,836 s), and the bitstream packs. Every clock but `clk_tx`
-  meets its target: `clk_core` 66.54 MHz, `clk_core2x` 100.14 MHz, receive clocks
-  135.35 to 146.58 MHz, `clk_sdram` 117.84 MHz and `clk_usb` 129.58 MHz.
-- The synthesized netlist passes the testbench's smoke subset (14 passed, 0 failed,
-  `make netlist-smoke`, `scripts/netlist/README.md`).
-- On run V, 331 of the 332 clock-crossing groups are within their bounds, and the
-  `clk_core` and `clk_core2x` endpoints meet setup and hold (`make cdc-routed`,
-  `doc/clock_crossings.rst`).
-- Hold is met on all 110,577 same-clock endpoints of run V that have a hold figure, worst
-  slack 0.237 ns on `clk_core2x` (`make hold-routed`, `doc/hold.rst`).
+  interface has a timing budget with its assumed figures marked, the USB bus enable
+  taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
+- CI on a clean clone of `b8cfc0c`: 951 passed, 0 failed, 925 s.
 
 Open:
 
-- `clk_tx` misses on the routed design, 101.99 of 125 MHz (known issue 1).
-- The PLL lock's crossing has no routed figure (known issue 5).
-- Release item not met: the release flow without `--timing-allow-fail`, because
-  `clk_tx` misses on every seed that routed (seeds 1, 3 and 2 of the committed flow, runs
-  V, W and X, with X also missing `clk_rx3`).
+- `clk_rx3` misses on two of the four release seeds (known issue 1).
+- `make release` with seed 4 committed has not run.
+- Area is over the estimates (known issue 2).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **`clk_tx` misses timing.** With the committed floorplan and seed (run V of
-   `runs/full_pnr.md`) the whole design routes in 3,836 s and every clock but `clk_tx`
-   meets its target. `clk_tx` reaches 101.99 MHz against 125 MHz. Its worst path is the
-   read enable of port 0's egress queue, 9.81 ns, of which 7.68 ns is routing between
-   rows 64 and 79, because the port's transmit logic spreads over rows 26 to 92 while
-   its blocks are on row 82. A region for each port's transmit side or a register on the
-   read enable is the next step. Before the port and hit-counter blocks were fixed, six
-   runs on two netlists routed (U, T, P, R, S and Q). Each missed `clk_tx` (best
-   107.46 MHz), four of them one receive clock and four `clk_core2x`. With the
-   committed floorplan, run W (seed 3) also meets every clock but `clk_tx` (108.62 MHz,
-   on the same path), and run X (seed 2) misses `clk_tx` (104.00 MHz, port 0's transmit
-   reader) and `clk_rx3` (123.40 MHz). Run Y (seed 4) had 905 arcs left to route when
-   this was written.
-2. **Area is over the estimates.** The whole design takes 57,565 LUT4 (logic, carry
-   and RAM, run U) against the requirements' 50,000 and the plan's 53,000, 62,737 flip-flops
-   against the plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes
-   (about 29,300 LUT4 and 36,600 flip-flops for four pipes, two banks and two delay
-   lines) and the ports (about 11,400 LUT sites and 11,500 flip-flops) are the largest
-   overruns (`runs/ooc_trie.md`, `runs/ooc_port.md`). The manager takes 12 block RAMs
-   against the requirements' 4, and the key delay lines 20 against the plan's 12.
+1. **`clk_rx3` misses on two of four seeds.** In the release run seeds 1 and 2 reach
+   103.56 and 89.81 MHz on `clk_rx3` against 125 MHz, while seeds 3 and 4 meet every
+   clock (`runs/release.md`). Each miss is one flip-flop of port 3's status FIFO word
+   register placed 40 rows from the block it feeds, on a path of half a `clk_rx` cycle,
+   because `fib_ebr_block` writes on the falling edge. The same kind of stray cell, a LUT
+   or flip-flop of a port that the static placer's legaliser leaves far from its path
+   with 75% of the flip-flops in use, set the `clk_tx` misses of every earlier run. The
+   transmit side now closes on every seed (127.55 to 137.44 MHz) after three rounds of
+   fixes: port blocks near the pins, then registers on the copy bus and decisions taken
+   a cycle ahead, then counters that count registered events (`runs/full_pnr.md`, fifth
+   round). The next step is to write the port FIFOs' blocks on the rising edge, which
+   gives these paths a whole cycle, and to cut flip-flops so the legaliser has room. The
+   committed seed is 4, chosen from the release run's four seeds.
+2. **Area is over the estimates.** The whole design takes 57,695 LUT4 (logic, carry
+   and RAM: 44,943 LUT4, 5,113 carry cells and 421 distributed RAMs, release run)
+   against the requirements' 50,000 and the plan's 53,000, 62,970 flip-flops against the
+   plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes (about 29,300
+   LUT4 and 36,600 flip-flops for four pipes, two banks and two delay lines) and the
+   ports (about 11,400 LUT sites and 11,500 flip-flops) are the largest overruns
+   (`runs/ooc_trie.md`, `runs/ooc_port.md`). The manager takes 12 block RAMs against the
+   requirements' 4, and the key delay lines 20 against the plan's 12. The trie walk
+   state that waits for each node read and about 4,400 write-side copies in the 2R1W
+   wrappers are the flip-flops that could be cut.
 3. **The ring fallback ignores weights.** With two or more members down, flows whose
    first two choices are both down take the unweighted ring. With members of weight 128
    and 64 down, a weight-1 member carries 15.7% of the flows against 1.6% by weight
@@ -151,64 +193,85 @@ Each item stays here until it is fixed. Figures name their run record.
 4. **Trie capacity is small.** Every distinct /24 needs its own level-7 node, so the
    node memory depths of the plan hold at most 1,024 /24 routes, and about 1,540 routes
    of the stated mix (`doc/lookup_spec.rst`, Capacity).
-5. **The PLL lock's crossing has no routed figure.** nextpnr gives the LOCK output of
-   EHXPLLL no timing arc, so `make cdc-routed` lists the lock's synchronizer
-   (`host.system.lock_sync`) as failed on every run. On run V the other 331 groups are
-   within their bounds. On run U, before the port blocks were fixed, the reset requests
-   of receive ports 0, 1 and 3 took 8.03 to 9.59 ns against the 8 ns bound
-   (`doc/clock_crossings.rst`, Routed check).
-6. **I/O timing rests on assumed figures.** 28 of the 48 figures in
+5. **The PLL lock's crossing is checked by structure only.** nextpnr gives the LOCK
+   output of EHXPLLL no timing arc, so the lock's synchronizer (`host.system.lock_sync`)
+   has no routed figure. `make cdc-routed` classifies it by a rule instead: LOCK has no
+   launching clock, so it is treated like an asynchronous pin and must drive only the
+   first flip-flop of a two-stage synchronizer (`doc/clock_crossings.rst`, PLL lock). Its
+   arrival time is never timed.
+6. **I/O timing rests on assumed figures.** 27 of the 48 figures in
    `doc/io_timing.rst` are assumed (clock network insertion, delay tap size, PHY and
-   FT232H figures). The thinnest margins are 0.10 ns (RGMII transmit) and 0.12 ns
-   (RGMII receive).
-7. **Replay runs 0.8% slow.** `RPL_RATE` is the minimum spacing counted from the key
-   taken, so its reset value of 20 gives 2.48 M keys/s against 2.5 M/s
-   (`make test-sdram`).
-8. **Model differences.** The reference model applies the ECC injection words when a
+   FT232H figures). The arrival of the USB bus enable at its pins is taken from a routed
+   run (`make io-routed`), but no routed run gives a usable clock insertion delay.
+   nextpnr gives every register of a clock the same 0.15 ns (PLL clocks) or 0.25 ns
+   (clock pins), its default switch delays into the global buffer. With 0.25 ns in place
+   of the assumed network, the RGMII receive setup margin at 61 taps would be -1.23 ns,
+   so the tap count rests on the assumed figure. The thinnest margins are 0.10 ns (RGMII
+   transmit) and 0.12 ns (RGMII receive).
+7. **Model differences.** The reference model applies the ECC injection words when a
    command is applied, the RTL when it is staged, so they differ if the injection
    registers change while node writes wait in a commit window. The model does not
    compile under Icarus 13, which has no unpacked structs.
-9. **The four-state run is narrow.** It simulates Yosys's translation of the RTL, in
-   which a multiplexer with an unknown select gives an unknown output where the
-   source's `if` would take its else branch. It runs with idle inputs for 6,000 core
-   cycles, without traffic, register accesses or a reset of one domain alone, and does
-   not check the pins during reset (`scripts/xstate/README.md`).
-10. **SDRAM reset on a core edge.** An sdram-domain reset drives `CS_N` high at once, so
+8. **The four-state run is narrow.** It simulates Yosys's translation of the RTL, in
+   which a multiplexer with an unknown select gives an unknown output where the source's
+   `if` would take its else branch. Every block RAM starts at x. The long form (`make
+   four-state`, 1,147 us simulated, about 21 minutes) loads and commits a table through
+   the bridge and sends frames from every port to every transmit port. It also captures
+   and replays through the SDRAM, and resets the sdram domain alone in mid-traffic,
+   checking the specified pins during that reset. The CI form loads the port clean counts
+   and the SDRAM power-up wait near their ends and finishes before the table clear, so in
+   it every lookup misses and no frame is transmitted. Neither form resets another domain
+   alone or loses a receive clock, and neither checks the pins during the other resets
+   (`scripts/xstate/README.md`).
+9. **SDRAM reset on a core edge.** An sdram-domain reset drives `CS_N` high at once, so
     it can change inside the SDRAM's setup and hold window. The design relies on the
     device taking either the command already on the pins or INHIBIT, and redoes any
     write cut by the reset, which simulation cannot show (`doc/sdram.rst`, Resets).
     Commands decided in the last two cycles before a core reset still reach the pins.
-11. **Hit counter reads can wait.** While both pipes of a pair forward a result in
+10. **Hit counter reads can wait.** While both pipes of a pair forward a result in
     every cycle and none is for the slot read, the read waits for a bubble. A second
     `HIT_CLEAR` written right after the first is not tested at unit level.
-12. **Port limits.** Only 1000 Mb/s links are handled, MDIO is not built, a frame
+11. **Port limits.** Only 1000 Mb/s links are handled, MDIO is not built, a frame
     accepted during a flush is counted in `RX_FRAMES` and then lost, and a reader that
     waits for a busy egress queue holds back its port's later frames.
-13. **The register bus has no time-out.** A block that never answers a read hangs the
+12. **The register bus has no time-out.** A block that never answers a read hangs the
     bus until a board reset.
-14. **Core reset clears the tables.** After a core reset the manager clears every table
+13. **Core reset clears the tables.** After a core reset the manager clears every table
     and its mirror in 40,960 core cycles before it applies staged commands. The
     testbench checks the clear through the lookups that miss and the reload, but does
     not see stale words that the reloaded image neither rewrites nor reaches.
-15. **Out-of-context runs use wide-LUT muxes.** The whole-design flow synthesizes with
-    `-nowidelut`, while the `make ooc-*` targets and their records keep the default. With
-    `-nowidelut` the trie pair closes at 74.68 MHz, the resolver at 82.10 MHz and the
-    manager at 117.69 MHz (`runs/full_pnr.md`), still a third above 50 MHz.
-16. **Planted faults.** The LPF rows of the fault table prove that the LPF is the
+14. **Planted faults.** The LPF rows of the fault table prove that the LPF is the
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
-17. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (691 s), and the planted faults build one unit bench each (410 s), so `.ci/run`
-    on a clean clone of `205b79d` took about 1,030 s (903 passed, 0 failed) with seven
-    place-and-route runs beside it, close to the 20 minutes aimed at.
-18. **Netlist smoke test is narrow.** It simulates a second synthesis with the nets that
-    the testbench reads inside the design tied to output ports (675 more LUT4 than the
-    flow's netlist), runs 13 of the 30 checks on short phases without delays, and uses
-    the project's own models of the PLL, DDR cells, block RAM, multiplier and DCCA, which
-    follow the wrappers' assumptions (`scripts/netlist/README.md`).
-19. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of runs U and V
+15. **CI time.** The structural crossing check synthesizes the design again in its own
+    folder (603 s) beside the flow's synthesis and packing (691 s), and the top-level
+    testbench with its four-state run takes 523 s, so `.ci/run` on a clean clone of
+    `b8cfc0c` took 925 s (951 passed, 0 failed) with the release run's synthesis and
+    place and route beside it.
+16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
+    nets that the testbench reads inside the design are gone, so it runs only the checks
+    that read pins (host registers, table load, port egress frames and counters, hit
+    counters, generator rate and latency monitor through registers). With `+pins_only`
+    the egress port of each frame comes from the model, which holds only outside table
+    changes, and the generator rate is read to within 3.2% at 1,000 cycles. There is no
+    key-by-key lookup or latency check, the cell models follow the wrappers' assumptions
+    and the simulation has no delays (`scripts/netlist/README.md`).
+17. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of every run
     unchecked by name (`HOLD_UNCHECKED`): the pad inputs of the input registers, which
     nextpnr times as launched by the register's own clock and which the input budgets of
     `doc/io_timing.rst` cover, and the data pins of the RGMII transmit DDR registers, for
     which the Trellis database has no hold figure. No derate for on-chip variation is
-    applied (`doc/hold.rst`).
+    applied. The clock insertion delays are nextpnr's default switch delays into each
+    global buffer, the same at every register of a clock, so clock skew within a clock is
+    not in the check (`doc/hold.rst`).
+18. **Testbench models.** The PHY models' random walk reaches its 100 ppm limit within
+    milliseconds, so in the line-rate phase all four receive clocks ran 100 ppm fast, and
+    the PLL model rounds half periods to the picosecond, so the oscillator's offset never
+    reaches the design's own clocks. The `replay` phase requires replay keys at least
+    `RPL_RATE` cycles apart, which is stricter than the specified grid (a key after a late
+    one may follow 19 cycles later) and holds only because that phase runs without port
+    traffic. A planted capture-intake fault (holding registers drained by turn alone) is
+    caught by no check at CI or full length, because no result meets a full holding
+    register while another is drained (`runs/tb_rate.md`, `tests/known_misses.txt`).
+    Reading the SDRAM back over the bridge takes about 0.9 us a word, which is most of
+    the 21 minutes of `make test-tb-rate`.

@@ -415,11 +415,96 @@ the floorplan (seed 1 committed):
 Runs V and W were started by hand with the options of `scripts/pnr/nextpnr.sh`, their
 seeds and the floorplan script of that commit, on the netlist of run U.
 
+## Fifth round: causes of the `clk_tx` miss, three fixes
+
+The worst `clk_tx` paths of runs V, W and X each had one or two LUTs 15 to 40 rows away
+from the rest of the path. Reading the routed netlists showed why. Port 0's pins are on
+rows 47 to 56 while its blocks were on row 82, and port 3's pins on rows 14 to 20 while
+its blocks were on row 46, so the transmit logic of those ports was stretched between
+pins and blocks. Inside every port, the frame and drop counters that feed the
+core-domain snapshot were drawn toward the core, and the LUT that enables each counter
+was shared with the frame-end logic of the MAC or the reader, so it was placed between
+the two (the LUT at (13,31) of port 1's MAC in run r5-2 enables `tx_frames` at (34,30)
+and the MAC's read pointer at (13,60)). The readers of the other ports reach each egress
+queue across up to 48 rows, and several transmit and receive decisions were five to ten
+LUT levels deep. Three fixes were tried, each on its own netlist and seeds, all with
+`--timing-allow-fail` so that the reports are written:
+
+1. Port blocks on the block-RAM row nearest their pins (ports 3, 2 and 0, 1 on rows 22,
+   46 and 46, 70, the node banks taking the rest of rows 22 and 70), on the netlist of
+   run V (`fp4`).
+2. The same floorplan with the copy bus registered at both ends and the grant on arrival,
+   the key FIFO's held words shifted instead of a 10:1 mux, and the 2R1W take-over enable
+   decoded from the falling-edge toggles (`r5`, the tree of `1f71d8d` before its last
+   port changes). A variant that also kept every port's cells in a rectangle beside its
+   pins (`constrainCellToRegion`) did not finish the static placer's legalisation within
+   33 minutes and was stopped.
+3. The committed floorplan of run V with the netlist of `1f71d8d` (`r7v`), which also
+   decides the MAC's word request and last byte, the receive header windows, the queue's
+   copy size and the reader's grant a cycle ahead (port out of context 173.25 to
+   181.32 MHz on `clk_tx` over four seeds, against 151.52 to 175.81 MHz before these
+   changes, all with `-nowidelut`). The same netlist with the floorplan of fix 1 (`r7n`)
+   still had 32,633 and 41,158 arcs to route after 2,436 and 2,498 s, when `r7v` had 7,688
+   and 4,884, and was stopped.
+
+| Run | Seed | `clk_tx` | `clk_rx0` to `clk_rx3` | `clk_core2x` | `clk_core` | `clk_sdram` | `clk_usb` | Time |
+|---|---|---|---|---|---|---|---|---|
+| V (before) | 1 | 101.99 | 135.35, 143.00, 146.58, 142.96 | 100.14 | 66.54 | 117.84 | 129.58 | 3,836 s |
+| fp4 | 1 | 92.76 | 147.41, 132.50, 98.50, 142.17 | 108.70 | 65.92 | 102.52 | 144.91 | 9,349 s |
+| r5 | 1 | 109.13 | 165.10, 147.54, 154.73, 107.64 | 98.67 | 63.20 | 113.77 | 135.69 | 6,999 s |
+| r5 | 2 | 95.91 | 148.65, 163.91, 159.01, 160.85 | 104.05 | 62.33 | 105.85 | 146.89 | 5,824 s |
+| r5 | 3 | 119.36 | 166.47, 154.56, 139.55, 166.36 | 115.46 | 66.18 | 108.27 | 136.69 | 7,972 s |
+| r7v | 1 | 111.11 | 154.97, 147.19, 119.70, 155.59 | 118.88 | 67.51 | 119.50 | 138.68 | 4,043 s |
+| r7v | 3 | 104.88 | 138.22, 153.19, 133.48, 117.29 | 116.39 | 67.65 | 122.97 | 141.94 | 3,866 s |
+
+Frequencies in MHz, targets 125 (`clk_tx`, receive), 100 (`clk_core2x`, `clk_sdram`), 50
+(`clk_core`) and 60 (`clk_usb`). Seed 4 of `r5` was stopped while routing to free cores
+for the next runs. The machine ran up to eight place-and-route runs and several
+simulations at once, so the run times are longer than those of round 4.
+
+No fix closes `clk_tx`. The floorplan of fix 1 brings each port's blocks to its pins,
+which helps the receive clocks in `r5`, but it crowds the left edge: routing took two to
+three times as long, and the placer still leaves single cells far from their paths.
+Every remaining worst path has that form. In `r5` seed 1 the reader's drop counters put
+a LUT at (26,28) between two reader flip-flops on row 62, in `r7v` seed 1 a reader LUT
+went to (12,11) and in seed 3 to (7,45), and the receive misses of `r5` seed 1 and `r7v`
+are a status FIFO word register at (82,13) for port 3's block at (17,22), a header
+field register of port 2 at (82,85) and a key FIFO flag of port 2 at (66,76). Each is a
+port cell that the static placer's legaliser put where it found a free site, with
+75% of the flip-flops and 92% of the block RAMs in use. `clk_core2x` missed once in
+`r5`, on the hit counters' operation select (10 LUT levels, 10.13 ns), which the next
+netlist takes from flip-flops. The committed floorplan stays that of run V, because it
+routes in about half the time. The counters now count registered events (`904cb38`),
+which removes the counter LUTs from the frame-end paths. The release run below uses
+that netlist.
+
+    make synth
+    FLOORPLAN=<floorplan> nextpnr-ecp5 <options of scripts/pnr/nextpnr.sh> --seed <seed> --timing-allow-fail
+
+The placements of `r5` seed 3 and `r7v` seed 1, coloured by unit, are
+`runs/full_pnr_round5_r5s3.png` and `runs/full_pnr_round5_r7v1.png`.
+
+## Release run
+
+The release run of `b8cfc0c` placed and routed seeds 1 to 4 with the committed
+floorplan and no allow-fail option (`runs/release.md`). `clk_tx` meets its target on all
+four, at 127.55 to 137.44 MHz. Seeds 3 and 4 meet every clock with hold and crossings,
+and seeds 1 and 2 miss `clk_rx3` on one stray flip-flop of port 3's status FIFO. Seed 4
+is now the committed seed.
+
+| Clock | Target | V (before) | Release seed 4 |
+|---|---|---|---|
+| `clk_core` | 50 MHz | 66.54 MHz | 68.11 MHz |
+| `clk_core2x` | 100 MHz | 100.14 MHz | 119.90 MHz |
+| `clk_tx` | 125 MHz | 101.99 MHz, missed | 137.44 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35 to 146.58 MHz | 151.13 to 171.41 MHz |
+| `clk_sdram` | 100 MHz | 117.84 MHz | 118.78 MHz |
+| `clk_usb` | 60 MHz | 129.58 MHz | 132.78 MHz |
+
 ## Not checked
 
-nextpnr-0.11.1 reports no hold check. `make hold-routed` on run U finds no hold failure
-on its 110,577 same-clock endpoints (worst slack 0.237 ns, `clk_core2x`), with 70 I/O
-register endpoints left unchecked by name (`doc/hold.rst`), and `make cdc-routed` checks
-hold between `clk_core` and `clk_core2x`. The release flow without
-`--timing-allow-fail` was not run, because three clocks miss and it would stop there. The I/O timing
-is not checked inside nextpnr (`doc/io_timing.rst`).
+nextpnr-0.11.1 reports no hold check, so `make hold-routed` checks hold on every routed
+run (`doc/hold.rst`), and `make cdc-routed` checks hold between `clk_core` and
+`clk_core2x`. Without `--timing-allow-fail` nextpnr exits 1 when a clock misses but
+still writes its report, routed netlist and configuration, so the release run reports
+every seed. The I/O timing is not checked inside nextpnr (`doc/io_timing.rst`).
