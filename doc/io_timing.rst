@@ -73,13 +73,13 @@ are in nanoseconds.
      - database
    * - bus enable of ``usb_data``, ``clk_usb`` edge at its register to the
        tristate input of the earliest pin
-     - 1.880
-     - 2.025
-     - run V, ``usb.enable_arrival.early`` (see Routed figures)
+     - 2.487
+     - 2.632
+     - release seed 4, ``usb.enable_arrival.early`` (see Routed figures)
    * - the same, latest pin
-     - 3.593
-     - 3.738
-     - run V, ``usb.enable_arrival.late``
+     - 3.795
+     - 3.940
+     - release seed 4, ``usb.enable_arrival.late``
    * - primary clock network, from the clock input buffer or PLL output to an I/O register (A)
      - 1.0
      - 2.2
@@ -153,16 +153,16 @@ launched at edge n and captured at edge n+1. ``SIWU#`` is held high.
      - 6.66
    * - first write byte, bus enable to the FT232H's setup
      - fabric edge n, FT232H edge n+2
-     - 16.24
-     - 14.07
+     - 16.03
+     - 13.86
    * - bridge releases the bus before the FT232H drives it
      - release at edge n, ``OE#`` low at edge n+1
-     - 13.09
-     - 12.66
+     - 12.88
+     - 12.45
    * - FT232H releases the bus before the bridge drives it
      - ``OE#`` high at edge n, drive at edge n+1
-     - 8.59
-     - 8.64
+     - 9.17
+     - 9.22
 
 The clock reaches the input registers 2.0 to 3.9 ns after ``CLKOUT`` leaves
 the FT232H, through the board, the input buffer and the clock network, while
@@ -173,9 +173,10 @@ taps (``INPUT_DELAY_TAPS`` of ``fib_usb_fifo_port``), which adds 2.4 to 4.0 ns.
 The setup margin covers the delay even at 50 ps a tap.
 
 The bus enable of the data pins comes from a fabric register, because nextpnr
-cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). In run V
-it is a bridge state register that reaches the eight tristate inputs through
-two route-through LUTs, and its arrival is taken from the run. Enabled in the
+cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). In seed 4
+of the release run (``runs/release.md``) it is the bridge's ``oe_n_next`` register,
+which reaches the eight tristate inputs through two route-through LUTs, and its
+arrival is taken from the run. Enabled in the
 cycle of the ``WR#`` strobe, the bus would leave one period less than the
 first write byte's margin for the FT232H's 8 ns setup, -2.60 ns. The bridge
 therefore drives the bus one cycle ahead of the first strobe after each
@@ -327,7 +328,7 @@ delays. The figures go to ``routed_figures.json`` in
 ``build/io/routed/<run>``, and ``scripts/io/check_budgets.py`` then checks the
 budget against them.
 
-.. list-table:: Routed figures of run V (times in ns)
+.. list-table:: Routed figures of seed 4 of the release run (times in ns)
    :header-rows: 1
 
    * - Figure
@@ -361,10 +362,10 @@ budget against them.
      -
      - observed
    * - bus enable at the tristate inputs
-     - fast 1.880 to 3.593, slow 2.025 to 3.738
+     - fast 2.487 to 3.795, slow 2.632 to 3.940
      -
      -
-     - fast 3.931 to 5.176, slow 4.076 to 5.321
+     - fast 4.105 to 5.881, slow 4.250 to 6.026
      - USB budget
 
 ``usb_siwu_n`` is tied high and has no register. The clock pin of the SDRAM is
@@ -376,7 +377,8 @@ delay from a global buffer (DCCA) to its registers, so every register of a
 clock gets the same figure, the route into the buffer. That route is 0.15 ns
 after a PLL output and 0.25 ns after a clock pin, in steps of nextpnr's default
 switch delay of 50 ps, because the Trellis database has no timing class for
-these switches. In run V all 46,275 ``clk_core`` sinks have 0.150 ns.
+these switches. In run V all 46,275 ``clk_core`` sinks have 0.150 ns, and the release
+run gives the same figures.
 ``clock_network`` therefore stays assumed. Taken at face value, 0.25 ns in its
 place would move the receive sampling edge 0.7 to 1.9 ns earlier, and the
 RGMII receive setup margin at 61 taps would be -1.23 ns (fast corner
@@ -397,10 +399,12 @@ register, or a figure that the budget names stops the check with exit status
 2, as does a pad driven by logic other than a register through route-through
 LUTs.
 
-The figures of run V were extracted with ``make io-routed FLOW=<run V>`` on the
-working tree of ``72e6e38``. On run W the same target gives USB enable
-arrivals of 1.777 to 3.745 ns and SDRAM enable arrivals of 3.651 to 5.887 ns,
-and fails on those four figures with every margin positive. For a new run the
+The figures were first extracted from run V with ``make io-routed FLOW=<run V>`` on
+the working tree of ``72e6e38`` (USB enable arrivals of 1.880 to 3.738 ns, SDRAM
+enable arrivals of 3.931 to 5.321 ns), and then from seed 4 of the release run with
+``make io-routed FLOW=build/release/seed4`` on ``38adce2``. On run W the same target
+gives USB enable arrivals of 1.777 to 3.745 ns and SDRAM enable arrivals of 3.651 to
+5.887 ns, and fails on those four figures with every margin positive. For a new run the
 values of the ``MISMATCH`` lines replace those of ``budgets.json`` and of this
 document, together with the run named in their sources, and the run's
 ``routed_figures.json`` replaces ``tests/cases/io/routed_figures.json``.
@@ -409,7 +413,7 @@ Checks
 ------
 
 ``make test-io`` runs ``scripts/io/check_budgets.py`` on
-``tests/cases/io/budgets.json`` with the figures of run V in
+``tests/cases/io/budgets.json`` with the figures of seed 4 of the release run in
 ``tests/cases/io/routed_figures.json``, as ``scripts/io/routed_figures.py``
 wrote them. The check reads every database figure from the database and every
 tap count and the SDRAM phase from the RTL, and stops when one differs from
@@ -449,7 +453,8 @@ Open points
   the USB output timing must be confirmed on the board.
 * The tristate enables of the USB and SDRAM data pins stay in the fabric, so
   their arrival at the pins changes with every placement. The USB budget takes
-  it from run V, and ``make io-routed`` must be run on every new routed run.
+  it from seed 4 of the release run, and ``make io-routed`` must be run on every
+  new routed run.
   No budget covers the SDRAM bus turnaround.
 * The device figures are those of the datasheets named and have not been
   checked against the parts on a board, and the board figures are assumed.

@@ -201,8 +201,9 @@ Each item stays here until it is fixed. Figures name their run record.
    arrival time is never timed.
 6. **I/O timing rests on assumed figures.** 27 of the 48 figures in
    `doc/io_timing.rst` are assumed (clock network insertion, delay tap size, PHY and
-   FT232H figures). The arrival of the USB bus enable at its pins is taken from a routed
-   run (`make io-routed`), but no routed run gives a usable clock insertion delay.
+   FT232H figures). The arrival of the USB bus enable at its pins is taken from seed 4 of
+   the release run (`make io-routed`), but no routed run gives a usable clock insertion
+   delay.
    nextpnr gives every register of a clock the same 0.15 ns (PLL clocks) or 0.25 ns
    (clock pins), its default switch delays into the global buffer. With 0.25 ns in place
    of the assumed network, the RGMII receive setup margin at 61 taps would be -1.23 ns,
