@@ -67,8 +67,8 @@ changes.
 
 ## Release 1.0
 
-Release 1.0 is commit `b8cfc0c` with the committed seed set to 4 afterwards. `make
-release` ran once on a clean clone of `b8cfc0c` (`runs/release.md`). Every item passed
+Release 1.0 is the RTL, constraints and flow of `b8cfc0c` with seed 4 committed
+(`38adce2`). `make release` ran once on a clean clone of `b8cfc0c` (`runs/release.md`). Every item passed
 but the place-and-route verdict of the then committed seed 1.
 
 Met at the release:
@@ -112,7 +112,7 @@ port from the same tree, before the port counters counted registered events
 (`904cb38`). The SDRAM figures are from `72e6e38`, whose SDRAM RTL is that of this
 commit, and the gating run's from the commit its record names. The CI figures
 are from a clean clone of `b8cfc0c`, whose sources differ from this commit's only in
-documents, records and the committed seed.
+documents, records, the I/O budget's routed figures and the committed seed.
 
 Met:
 
