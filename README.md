@@ -99,7 +99,9 @@ Not met at the release:
   status FIFO that the placer put 40 rows from the block it writes on a falling edge
   (known issue 1).
 - `make release` was not run again with seed 4 committed, so its own pass verdict was
-  not produced. Seed 4's figures above come from the same netlist, options and seed.
+  not produced. Seed 4's figures above come from the same netlist, options and seed. A
+  `make bitstream` on a clean clone of `38adce2` gave the same netlist and placement,
+  and was stopped while routing, its router's progress then equal to that of seed 4.
 
 ## Status
 

@@ -58,6 +58,14 @@ seed and one other) rests on this run's seed 4 and seed 3 columns, with the same
 netlist, options and seeds that the new order would use. The bitstream of seed 4 packs
 (2,372,781 bytes, `ecppack` on its configuration).
 
+`make synth` and `make bitstream` were then started on a clean clone of `38adce2`, which
+commits seed 4. The netlist has the same SHA-256 as the release run's, the packed and
+placed checksums equal those of its seed 4 (`0x6faac19f`, `0xc5b14682`), and the log up
+to the end of placement differs only in the placer's run time. The router's progress
+was the same line for line (31,779 arcs left after 587,000 arc routings) when the run
+was stopped at 14:21, before it finished, so its routed figures are not part of this
+record.
+
 ## Other items
 
 | Item | Result | Figures |
