@@ -63,7 +63,7 @@ commits seed 4. The netlist has the same SHA-256 as the release run's, the packe
 placed checksums equal those of its seed 4 (`0x6faac19f`, `0xc5b14682`), and the log up
 to the end of placement differs only in the placer's run time. The router's progress
 was the same line for line (31,779 arcs left after 587,000 arc routings) when the run
-was stopped at 14:21, before it finished, so its routed figures are not part of this
+was stopped at 14:22, before it finished, so its routed figures are not part of this
 record.
 
 ## Other items
