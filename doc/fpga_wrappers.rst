@@ -170,9 +170,11 @@ slices. The 36-bit ratio is the pseudo dual port mode.
      - 4,096 x 4
      - 1
 
-``fib_ebr_block #(WIDTH)`` is the single block behind both builds. Its write
-port samples on the falling edge of ``write_clock``, its read port and output
-register on the rising edge of ``read_clock``.
+``fib_ebr_block #(WIDTH, RISING_WRITE)`` is the single block behind both builds.
+Its write port samples on the falling edge of ``write_clock``, or on the rising edge
+when ``RISING_WRITE`` is set, and its read port and output register on the rising
+edge of ``read_clock``. The 1R1W and 2R1W wrappers use the falling edge, and the
+port FIFOs the rising edge.
 
 Clock enables
 -------------

@@ -133,9 +133,11 @@ synchronizers.
 A request is taken in one write cycle. Word 0 is registered for the block at once,
 and the rest of the entry is held in flip-flops that shift down one word per cycle,
 so the block's write word is always taken from the same register.
-The block writes on the falling edge of the write clock, half a cycle after each word
-is registered. The write pointer moves in the cycle after the last word is written,
-and the full flag stays set until then.
+The block writes on the rising edge after each word is registered, so the word
+register has a whole write cycle to the block. The write pointer moves on the same
+edge as the last word's write, and the full flag stays set until then. The reader
+cannot reach the slot earlier, because its block read comes four read edges after
+the first synchronizer stage takes the new pointer.
 
 The read side fetches the head entry ahead of ``read_enable``. Its words are read on
 consecutive cycles and arrive two cycles later from the block's output register. A

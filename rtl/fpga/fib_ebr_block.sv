@@ -1,5 +1,6 @@
 module fib_ebr_block #(
   parameter int WIDTH = 36,
+  parameter bit RISING_WRITE = 1'b0,
   localparam int DEPTH = fib_fpga_pkg::block_depth(WIDTH),
   localparam int ADDRESS_WIDTH = $clog2(DEPTH)
 ) (
@@ -13,8 +14,9 @@ module fib_ebr_block #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  // the write port samples on the falling edge of write_clock, the read port
-  // and its output register on the rising edge of read_clock
+  // the write port samples on the falling edge of write_clock unless
+  // RISING_WRITE is set, the read port and its output register always on the
+  // rising edge of read_clock
 
 `ifdef SYNTHESIS
 
@@ -54,7 +56,7 @@ module fib_ebr_block #(
     .CSDECODE_B("0b000"),
     .WRITEMODE_A("NORMAL"),
     .WRITEMODE_B("NORMAL"),
-    .CLKAMUX("INV"),
+    .CLKAMUX(RISING_WRITE ? "CLKA" : "INV"),
     .CLKBMUX("CLKB"),
     .GSR("AUTO")
   ) block (
@@ -187,8 +189,14 @@ module fib_ebr_block #(
     for (int i = 0; i < DEPTH; i++) storage[i] = '0;
   end
 
-  always_ff @(negedge write_clock) begin
-    if (write_enable) storage[write_address] <= write_data;
+  if (RISING_WRITE) begin : rising_write
+    always_ff @(posedge write_clock) begin
+      if (write_enable) storage[write_address] <= write_data;
+    end
+  end else begin : falling_write
+    always_ff @(negedge write_clock) begin
+      if (write_enable) storage[write_address] <= write_data;
+    end
   end
 
   always_ff @(posedge read_clock) begin

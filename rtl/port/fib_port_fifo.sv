@@ -47,7 +47,7 @@ module fib_port_fifo #(
   assign entry_words = (WORDS * WORD_WIDTH)'(write_data);
 
   pointer_t write_pointer, reserved_gray, write_gray, write_step, reserved_gray_step, write_limit;
-  pointer_t read_pointer, read_gray, read_step, read_gray_step, read_seen_gray, write_seen_gray;
+  pointer_t read_pointer, read_gray, read_gray_next, read_step, read_seen_gray, write_seen_gray;
   logic     write_taken, busy, stage_enable, stage_last;
 
   logic [DEPTH_WIDTH-1:0] stage_slot;
@@ -163,11 +163,14 @@ module fib_port_fifo #(
       end
   end
 
-  // storage, written on write_clk and read on read_clk
+  // storage, written on write_clk and read on read_clk. the block writes on
+  // the rising edge, the same edge that publishes the last word's slot, and
+  // the reader reaches the block at least four read edges after its
+  // synchronizer first sees the new pointer
   logic                 issuing;
   logic [WORD_BITS-1:0] issue_word;
 
-  fib_ebr_block #(.WIDTH(WORD_WIDTH)) memory (
+  fib_ebr_block #(.WIDTH(WORD_WIDTH), .RISING_WRITE(1'b1)) memory (
     .write_clock   (write_clk),
     .write_enable  (stage_enable),
     .write_address (word_address(stage_slot, stage_word)),
@@ -186,30 +189,31 @@ module fib_port_fifo #(
   assign start          = pending && !loading && !output_valid;
   assign issue_last     = issuing && issue_word == WORD_BITS'(WORDS - 1);
   assign read_step      = read_pointer + 1'b1;
-  assign read_gray_step = to_gray(read_step);
   assign read_empty     = !output_valid;
 
   always_ff @(posedge read_clk or negedge read_reset_n)
     if (!read_reset_n) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      pending      <= 1'b0;
-      loading      <= 1'b0;
-      issuing      <= 1'b0;
-      issue_word   <= '0;
-      started      <= 1'b0;
-      landing      <= 1'b0;
-      output_valid <= 1'b0;
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      read_gray_next <= to_gray(pointer_t'(1));
+      pending        <= 1'b0;
+      loading        <= 1'b0;
+      issuing        <= 1'b0;
+      issue_word     <= '0;
+      started        <= 1'b0;
+      landing        <= 1'b0;
+      output_valid   <= 1'b0;
     end else if (read_flush) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      pending      <= 1'b0;
-      loading      <= 1'b0;
-      issuing      <= 1'b0;
-      issue_word   <= '0;
-      started      <= 1'b0;
-      landing      <= 1'b0;
-      output_valid <= 1'b0;
+      read_pointer   <= '0;
+      read_gray      <= '0;
+      read_gray_next <= to_gray(pointer_t'(1));
+      pending        <= 1'b0;
+      loading        <= 1'b0;
+      issuing        <= 1'b0;
+      issue_word     <= '0;
+      started        <= 1'b0;
+      landing        <= 1'b0;
+      output_valid   <= 1'b0;
     end else begin
       if (start) begin
         issuing    <= 1'b1;
@@ -233,12 +237,15 @@ module fib_port_fifo #(
       else if (read_enable)
         output_valid <= 1'b0;
 
+      // the gray code of the following slot is kept ready, so that the
+      // pending compare takes no adder
       if (released) begin
-        read_pointer <= read_step;
-        read_gray    <= read_gray_step;
-        pending      <= read_gray_step != write_seen_gray;
+        read_pointer   <= read_step;
+        read_gray      <= read_gray_next;
+        read_gray_next <= to_gray(read_pointer + pointer_t'(2));
+        pending        <= read_gray_next != write_seen_gray;
       end else begin
-        pending      <= read_gray != write_seen_gray;
+        pending        <= read_gray != write_seen_gray;
       end
     end
 
