@@ -161,3 +161,38 @@ The crossing paths stay between 1.39 ns and 2.19 ns on all four seeds. Hold was 
 not checked. The structural crossing check (`scripts/cdc/find_crossings.py`) was run on
 a netlist of `fib_ports` alone and classifies the three blocks of each port as FIFO
 storage with gray pointers both ways. The check of the whole design was not run.
+
+## Rising-edge FIFO writes
+
+The release run of `b8cfc0c` (`runs/release.md`) missed `clk_rx3` on two seeds, each on
+one flip-flop of port 3's status FIFO word register that the placer left about 40 rows
+from its block. The block wrapper wrote on the falling edge, so that path had half a
+`clk_rx` period. The port FIFOs now instantiate `fib_ebr_block` with `RISING_WRITE`
+set, which gives the word register a whole write cycle. The write pointer is published
+on the same edge as the last word's write, and the reader's block read comes four read
+edges after its first synchronizer stage takes the pointer, so no read can overtake the
+write.
+
+The worst `clk_tx` path of all four release seeds ran from a FIFO's read pointer
+through the pointer adder and the gray compare to `pending` (seed 3: 7.84 ns, 5.17 ns of
+it routing). The read side now keeps the gray code of the following slot in a register,
+so the compare takes no adder.
+
+Both changes were run out of context on the port with `make ooc-port` (`-nowidelut`,
+seeds 1 to 4), on a clean clone of `fe6a245` before and on the RTL of
+`ce0508d` after.
+
+| Seed | `clk_tx` before | `clk_tx` after | `rgmii_rxc` before | `rgmii_rxc` after | `clk_core` before | `clk_core` after |
+|---|---|---|---|---|---|---|
+| 1 | 175.16 MHz | 196.81 MHz | 192.86 MHz | 189.83 MHz | 173.46 MHz | 182.42 MHz |
+| 2 | 184.64 MHz | 181.29 MHz | 188.82 MHz | 189.04 MHz | 193.61 MHz | 185.87 MHz |
+| 3 | 186.99 MHz | 188.61 MHz | 189.65 MHz | 186.39 MHz | 170.36 MHz | 189.86 MHz |
+| 4 | 189.39 MHz | 192.68 MHz | 186.01 MHz | 202.02 MHz | 193.05 MHz | 176.90 MHz |
+
+Out of context the port is compact, so neither the half-period write nor the adder was
+its worst path, and the figures move by placement more than by the change. The worst
+seed rises from 175.16 to 181.29 MHz on `clk_tx` and from 186.01 to 186.39 MHz on
+`rgmii_rxc`, every seed keeps a third of margin, and the port grows by 19 LUT4, 6 carry
+cells and 21 flip-flops (1,771 LUT4, 429 CCU2C, 3,164 TRELLIS_FF). The effect that
+matters is in the whole design, where the stray flip-flop's path gets 8 ns instead of
+4 ns (`runs/release.md`).
