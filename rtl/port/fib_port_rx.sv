@@ -163,7 +163,8 @@ module fib_port_rx
   logic [7:0]   proto, field_byte;
   logic [15:0]  src_select, dst_select;
   logic [3:0]   ports_select;
-  logic         proto_select, transport, ports_ok;
+  logic [31:0]  ports_masked;
+  logic         proto_select, transport, ports_ok, ports_kept;
 
   // ports count only for tcp and udp, not in a later fragment, and only if the
   // four fcs bytes follow them
@@ -198,13 +199,18 @@ module fib_port_rx
       end
     end
 
-    if (frame_start || (frame_end && !ports_ok))
-      ports <= '0;
-    else
-      for (int k = 0; k < 4; k++)
-        if (ports_select[k])
-          ports[31 - 8 * k -: 8] <= field_byte;
+    for (int k = 0; k < 4; k++)
+      if (ports_select[k])
+        ports[31 - 8 * k -: 8] <= field_byte;
+    ports_kept <= ports_ok;
   end
+
+  // the ports are masked where the key is formed rather than cleared at the
+  // frame end, because a clear decided from the frame end reached every one of
+  // the 32 flip-flops through a reset pin and limited the receive clock.
+  // ports_ok holds from the frame end until the next frame start, and
+  // ports_count reaching 4 means that all four bytes belong to this frame
+  assign ports_masked = ports_kept ? ports : '0;
 
   // ingress buffer writer
   logic [POINTER_WIDTH-1:0] write_pointer, frame_pointer, release_seen_gray, release_pointer;
@@ -308,8 +314,8 @@ module fib_port_rx
     key_data.dst    = dst;
     key_data.src    = src;
     key_data.proto  = proto;
-    key_data.sport  = ports[31:16];
-    key_data.dport  = ports[15:0];
+    key_data.sport  = ports_masked[31:16];
+    key_data.dport  = ports_masked[15:0];
     key_data.ipv6   = ipv6;
     key_data.length = position;
     key_data.seq    = seq;
