@@ -61,9 +61,9 @@ cycle and is 0 in the first cycle after the core reset, so the update manager ru
 every second core edge without a divided clock.
 
 In the release run (``runs/release.md``) the committed seed 4 reaches ``clk_core``
-68.11 MHz, ``clk_core2x`` 119.90 MHz, ``clk_tx`` 137.44 MHz, ``clk_rx0`` to ``clk_rx3``
-158.18, 155.30, 171.41 and 151.13 MHz, ``clk_sdram`` 118.78 MHz and ``clk_usb``
-132.78 MHz. The nine clocks and the core and transmit resets reach their loads through
+67.77 MHz, ``clk_core2x`` 115.53 MHz, ``clk_tx`` 163.03 MHz, ``clk_rx0`` to ``clk_rx3``
+146.71, 157.68, 179.89 and 141.24 MHz, ``clk_sdram`` 115.98 MHz and ``clk_usb``
+134.01 MHz. The nine clocks and the core and transmit resets reach their loads through
 global buffers (DCCA), 11 in all, and each domain's reset request is checked as a reset
 synchronizer by ``make cdc-routed`` (``clock_crossings.rst``).
 

@@ -85,112 +85,112 @@ Columns run from 0 at the left to 126, rows from 0 at the top to 95.
      - X, 5% to 95%
      - Y, 5% to 95%
    * - trie pipe 0
-     - 11,516
-     - 68, 12
-     - 11 to 118
-     - 2 to 44
+     - 11,465
+     - 66, 12
+     - 10 to 118
+     - 2 to 42
    * - trie pipe 1
-     - 11,560
-     - 67, 19
-     - 5 to 121
-     - 4 to 43
+     - 11,517
+     - 65, 18
+     - 5 to 118
+     - 4 to 42
    * - trie pipe 2
-     - 11,837
-     - 67, 78
+     - 12,864
+     - 67, 74
      - 9 to 121
-     - 51 to 93
+     - 35 to 93
    * - trie pipe 3
-     - 12,926
-     - 66, 70
-     - 11 to 122
-     - 33 to 89
+     - 11,945
+     - 67, 74
+     - 8 to 121
+     - 44 to 92
    * - node bank 0
-     - 6,060
-     - 72, 16
-     - 8 to 122
-     - 5 to 25
+     - 6,105
+     - 71, 16
+     - 7 to 122
+     - 6 to 25
    * - node bank 1
-     - 5,834
-     - 73, 75
+     - 5,827
+     - 73, 74
      - 7 to 123
-     - 64 to 88
+     - 63 to 88
    * - resolver 0
-     - 4,646
-     - 87, 34
-     - 60 to 104
-     - 24 to 51
+     - 4,671
+     - 89, 34
+     - 55 to 105
+     - 24 to 50
    * - resolver 1
-     - 4,659
-     - 104, 40
-     - 53 to 122
-     - 29 to 53
+     - 4,581
+     - 111, 38
+     - 66 to 123
+     - 25 to 53
    * - resolver 2
-     - 4,593
-     - 85, 67
-     - 60 to 99
-     - 52 to 78
+     - 4,919
+     - 98, 59
+     - 58 to 116
+     - 31 to 81
    * - resolver 3
-     - 4,548
-     - 104, 61
-     - 77 to 121
-     - 49 to 77
+     - 4,576
+     - 86, 67
+     - 63 to 102
+     - 57 to 80
    * - pair tables 0
      - 1,890
-     - 74, 47
-     - 37 to 112
-     - 35 to 68
+     - 78, 42
+     - 34 to 112
+     - 25 to 56
    * - pair tables 1
      - 1,757
-     - 75, 67
-     - 33 to 114
-     - 45 to 81
+     - 73, 67
+     - 34 to 107
+     - 44 to 83
    * - manager
-     - 3,711
-     - 69, 40
-     - 51 to 82
-     - 24 to 75
+     - 3,820
+     - 69, 41
+     - 50 to 108
+     - 29 to 47
    * - port 0
-     - 5,164
-     - 11, 67
-     - 2 to 21
-     - 15 to 91
+     - 4,949
+     - 11, 68
+     - 2 to 19
+     - 18 to 92
    * - port 1
-     - 4,910
-     - 30, 72
-     - 17 to 44
-     - 27 to 93
+     - 5,629
+     - 28, 71
+     - 15 to 43
+     - 28 to 93
    * - port 2
-     - 4,893
-     - 25, 37
-     - 16 to 37
-     - 18 to 54
+     - 4,946
+     - 27, 36
+     - 15 to 40
+     - 16 to 53
    * - port 3
-     - 5,324
-     - 16, 36
-     - 2 to 40
-     - 4 to 57
+     - 4,996
+     - 15, 33
+     - 2 to 39
+     - 3 to 54
    * - capture, replay, sdram
-     - 5,135
-     - 77, 58
-     - 41 to 118
-     - 48 to 78
+     - 5,155
+     - 77, 61
+     - 46 to 121
+     - 49 to 80
    * - test unit
-     - 6,715
-     - 55, 52
-     - 31 to 95
-     - 31 to 67
+     - 6,340
+     - 55, 53
+     - 31 to 96
+     - 38 to 67
    * - host
-     - 3,407
-     - 45, 24
-     - 12 to 65
-     - 6 to 39
+     - 1,785
+     - 63, 28
+     - 35 to 73
+     - 7 to 36
 
 Each pipe lies in a band around its bank's row, pipes 0 and 1 in the upper part of
 the die and pipes 2 and 3 in the lower part. The resolvers, the pair tables and the
 manager fill the middle between the two bands, toward the right. Ports 2 and 3 lie at
 the left above row 57 and ports 1 and 0 mostly below it, each between its pins and its
 blocks, and the capture unit lies right of the middle, toward the SDRAM. Port 0 spans
-rows 15 to 91 and port 3 rows 4 to 57, because their pins are about 30 rows from their
+rows 18 to 92 and port 3 rows 3 to 54, because their pins are about 30 rows from their
 blocks. A unit's cells are those whose names
 begin with its instance path, so the host count includes cells that the packer named
 after the host's reset and bus nets.
@@ -198,7 +198,8 @@ after the host's reset and bus nets.
 Without the port and hit-counter blocks fixed (run U), the same netlist and the node
 banks alone gave ports spanning up to 73 rows, and three clocks missed. With them (runs
 V and W), routing took 2,673 s in place of 6,783 s, and only ``clk_tx`` missed, on a
-path inside port 0's egress queue. With the transmit side registered and its counters
-moved off the frame-end logic, the release run meets ``clk_tx`` on every seed, and its
-remaining misses are single port cells that the placer put far from their paths
-(``runs/full_pnr.md``, ``runs/release.md``).
+path inside port 0's egress queue. With the transmit side registered, its counters
+moved off the frame-end logic and the port FIFOs' blocks written on the rising edge, the
+release run meets ``clk_tx`` with 23% of margin or more, and its thinnest margins are
+single port cells that the placer put far from their paths (``runs/full_pnr.md``,
+``runs/release.md``).

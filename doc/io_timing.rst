@@ -73,12 +73,12 @@ are in nanoseconds.
      - database
    * - bus enable of ``usb_data``, ``clk_usb`` edge at its register to the
        tristate input of the earliest pin
-     - 2.487
-     - 2.632
+     - 2.408
+     - 2.553
      - release seed 4, ``usb.enable_arrival.early`` (see Routed figures)
    * - the same, latest pin
-     - 3.795
-     - 3.940
+     - 3.530
+     - 3.675
      - release seed 4, ``usb.enable_arrival.late``
    * - primary clock network, from the clock input buffer or PLL output to an I/O register (A)
      - 1.0
@@ -153,16 +153,16 @@ launched at edge n and captured at edge n+1. ``SIWU#`` is held high.
      - 6.66
    * - first write byte, bus enable to the FT232H's setup
      - fabric edge n, FT232H edge n+2
-     - 16.03
-     - 13.86
+     - 16.31
+     - 14.14
    * - bridge releases the bus before the FT232H drives it
      - release at edge n, ``OE#`` low at edge n+1
-     - 12.88
-     - 12.45
+     - 13.16
+     - 12.73
    * - FT232H releases the bus before the bridge drives it
      - ``OE#`` high at edge n, drive at edge n+1
-     - 9.17
-     - 9.22
+     - 9.10
+     - 9.14
 
 The clock reaches the input registers 2.0 to 3.9 ns after ``CLKOUT`` leaves
 the FT232H, through the board, the input buffer and the clock network, while
@@ -174,9 +174,11 @@ The setup margin covers the delay even at 50 ps a tap.
 
 The bus enable of the data pins comes from a fabric register, because nextpnr
 cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). In seed 4
-of the release run (``runs/release.md``) it is the bridge's ``oe_n_next`` register,
-which reaches the eight tristate inputs through two route-through LUTs, and its
-arrival is taken from the run. Enabled in the
+of the release run (``runs/release.md``) one flip-flop reaches the
+eight tristate inputs through two route-through LUTs, and its arrival is taken from the
+run. It holds the eight ``release_pad`` bits of the data pins, which Yosys merges into
+one and names after the logic in front of it
+(``host.bridge.usb_port.state_LUT4_A_Z_TRELLIS_FF_DI``). Enabled in the
 cycle of the ``WR#`` strobe, the bus would leave one period less than the
 first write byte's margin for the FT232H's 8 ns setup, -2.60 ns. The bridge
 therefore drives the bus one cycle ahead of the first strobe after each
@@ -362,10 +364,10 @@ budget against them.
      -
      - observed
    * - bus enable at the tristate inputs
-     - fast 2.487 to 3.795, slow 2.632 to 3.940
+     - fast 2.408 to 3.530, slow 2.553 to 3.675
      -
      -
-     - fast 4.105 to 5.881, slow 4.250 to 6.026
+     - fast 3.788 to 5.725, slow 3.933 to 5.870
      - USB budget
 
 ``usb_siwu_n`` is tied high and has no register. The clock pin of the SDRAM is
@@ -401,8 +403,10 @@ LUTs.
 
 The figures were first extracted from run V with ``make io-routed FLOW=<run V>`` on
 the working tree of ``72e6e38`` (USB enable arrivals of 1.880 to 3.738 ns, SDRAM
-enable arrivals of 3.931 to 5.321 ns), and then from seed 4 of the release run with
-``make io-routed FLOW=build/release/seed4`` on ``38adce2``. On run W the same target
+enable arrivals of 3.931 to 5.321 ns), then from seed 4 of the release run of ``b8cfc0c``
+(USB 2.487 to 3.940 ns, SDRAM 4.105 to 6.026 ns), and last from seed 4 of the release
+run of ``a132a2f`` with ``make io-routed FLOW=build/release/seed4`` in that run's
+clone. On run W the same target
 gives USB enable arrivals of 1.777 to 3.745 ns and SDRAM enable arrivals of 3.651 to
 5.887 ns, and fails on those four figures with every margin positive. For a new run the
 values of the ``MISMATCH`` lines replace those of ``budgets.json`` and of this

@@ -196,3 +196,18 @@ seed rises from 175.16 to 181.29 MHz on `clk_tx` and from 186.01 to 186.39 MHz o
 cells and 21 flip-flops (1,771 LUT4, 429 CCU2C, 3,164 TRELLIS_FF). The effect that
 matters is in the whole design, where the stray flip-flop's path gets 8 ns instead of
 4 ns (`runs/release.md`).
+
+Seed 4 of the release run of `ce0508d` then missed `clk_rx2` on the receive parser's
+frame-end clear of the L4 ports, a cone of three LUTs into the reset pins of 32
+flip-flops, one of which the placer left 50 rows away. The ports register now takes
+only its bytes, and a registered `ports_ok` selects it or zero where the key is
+formed. The same run on `a132a2f` (1,775 LUT4, 429 CCU2C, 3,165 TRELLIS_FF):
+
+| Seed | `clk_tx` | `rgmii_rxc` | `clk_core` |
+|---|---|---|---|
+| 1 | 179.73 MHz | 185.39 MHz | 167.25 MHz |
+| 2 | 191.24 MHz | 199.96 MHz | 184.43 MHz |
+| 3 | 183.18 MHz | 189.47 MHz | 191.24 MHz |
+| 4 | 184.13 MHz | 190.15 MHz | 198.77 MHz |
+
+Every clock keeps a third of margin on every seed.
