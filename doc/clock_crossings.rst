@@ -666,13 +666,13 @@ Figures
 ~~~~~~~
 
 In the release run (``runs/release.md``, the netlist of ``a132a2f``), every one of the
-331 groups of each routed seed is within its bound and the lock's synchronizer is
+330 groups of each of the four seeds is within its bound and the lock's synchronizer is
 classified by the rule of the PLL lock, and the 11,632 ``clk_core`` and ``clk_core2x``
 endpoints of each seed have no setup or hold failure. On seed 4, the committed seed,
 the largest reset-synchronizer delay is 7.92 ns of 8 ns (the receive reset request of
 port 0, from the reset pin), the largest gray-pointer delay 3.00 ns of 8 ns, the largest
 FIFO storage delay 6.23 ns of 10 ns and the largest handshake delay 4.21 ns of 20 ns.
-The same reset request takes 7.61 ns on seed 1 and 7.86 ns on seed 3.
+The same reset request takes 7.61, 7.01 and 7.86 ns on seeds 1, 2 and 3.
 
 The routed figures below are from run V of ``runs/full_pnr.md`` (the netlist of
 commit 2b3bf5c with the committed floorplan and seed), checked again with the

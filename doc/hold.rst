@@ -170,6 +170,6 @@ with ``make hold-routed`` on copies of their products, on the working tree of
 The worst endpoints of all three are block RAM data inputs (DIB) loaded on the
 falling ``clk_core2x`` edge by the 2R1W wrappers' write words, at 0.465 ns.
 
-The release run (``runs/release.md``, the netlist of ``b8cfc0c``) ran the check on each
-of its four seeds: 111,166 endpoints each, no failure and 70 unchecked, with a worst
-slack of 0.237 ns on seeds 1, 2 and 4 and 0.437 ns on seed 3, all on ``clk_core2x``.
+The release run (``runs/release.md``, the netlist of ``a132a2f``) ran the check on each
+routed seed: 111,295 endpoints each, no failure and 70 unchecked, with a worst slack of
+0.237 ns on every seed.

@@ -67,21 +67,20 @@ changes.
 
 ## Release 1.0
 
-Release 1.0 is the RTL, constraints and flow of `b8cfc0c` with seed 4 committed
-(`38adce2`). `make release` ran once on a clean clone of `b8cfc0c` (`runs/release.md`). Every item passed
-but the place-and-route verdict of the then committed seed 1.
+Release 1.0 is the RTL, constraints and flow of `a132a2f`, with seed 4 committed.
+`make release` ran on a clean clone of that commit and passed (`runs/release.md`).
 
 Met at the release:
 
-- Seeds 3 and 4 meet every clock with hold and every crossing within its bound or
-  classified. Seed 4, now committed, has 9.95% of margin or more on every clock:
-  `clk_core` 68.11, `clk_core2x` 119.90, `clk_tx` 137.44, receive clocks 151.13 to
-  171.41, `clk_sdram` 118.78 and `clk_usb` 132.78 MHz.
-- `clk_tx`, which missed on every earlier run, meets its target on all four seeds
-  (127.55 to 137.44 MHz).
-- Hold: no failure on 111,166 same-clock endpoints of each seed, worst slack 0.237 ns.
-  Crossings: 331 groups within their bounds on each seed and the PLL lock classified by
-  its rule.
+- The committed seed 4 meets every clock with hold and every crossing, with 13.0% of
+  margin or more: `clk_core` 67.77, `clk_core2x` 115.53, `clk_tx` 163.03, receive
+  clocks 141.24 to 179.89, `clk_sdram` 115.98 and `clk_usb` 134.01 MHz. Seeds 1, 2
+  and 3 also meet every clock with hold and every crossing.
+- `clk_tx`, which missed on every run before the release runs, is 154.66 to 165.43 MHz
+  on the four seeds.
+- Hold: no failure on 111,295 same-clock endpoints of each seed, worst slack
+  0.237 ns. Crossings: 330 groups within their bounds or classified on each seed, the
+  PLL lock by its rule.
 - The bitstream packs (2,372,781 bytes).
 - The netlist smoke test passes on the flow's own netlist (10 passed, 0 failed).
 - Full-length testbench 34 passed, 0 failed, with every one of 972,186 results equal to
@@ -90,31 +89,27 @@ Met at the release:
 - Line rate: 12,524 frames at 5.953 Mpps in and out with no drop, 12,524 capture
   records and 5,150 replay keys at 2.50000 M keys/s read back and equal to the model
   (`make test-tb-rate`, 13 passed).
-- Line coverage 97.3% (2,558 of 2,630 lines) against 90%.
+- Line coverage 97.3% (2,563 of 2,635 lines) against 90%.
 - The four-state run with traffic passes (5 passed).
 
-Not met at the release:
+Open at the release:
 
-- Seeds 1 and 2 miss `clk_rx3` (103.56 and 89.81 MHz), each on one flip-flop of port 3's
-  status FIFO that the placer put 40 rows from the block it writes on a falling edge
-  (known issue 1).
-- `make release` was not run again with seed 4 committed, so its own pass verdict was
-  not produced. Seed 4's figures above come from the same netlist, options and seed. A
-  `make bitstream` on a clean clone of `38adce2` gave the same netlist and placement,
-  and was stopped while routing, its router's progress then equal to that of seed 4.
+- Some margins are thin: `clk_rx1` reaches 126.37 MHz (1.1%) on seed 3, and on the
+  committed seed the receive reset request of port 0 takes 7.92 ns of its 8 ns crossing
+  bound (known issue 1).
+- Area is over the estimates (known issue 2).
 
 ## Status
 
 Each figure names the run record or make target that produced it, and the records give
 the commit and command. The place-and-route, netlist smoke, full-length, line-rate,
-coverage and four-state figures are from the release run of `b8cfc0c`
+coverage and four-state figures are from the release run of `a132a2f`
 (`runs/release.md`). The out-of-context figures of the trie pipe, resolver and manager
 are from `1f71d8d`, whose RTL of those units is that of this commit, and those of the
-port from the same tree, before the port counters counted registered events
-(`904cb38`). The SDRAM figures are from `72e6e38`, whose SDRAM RTL is that of this
-commit, and the gating run's from the commit its record names. The CI figures
-are from a clean clone of `b8cfc0c`, whose sources differ from this commit's only in
-documents, records, the I/O budget's routed figures and the committed seed.
+port from `a132a2f`. The SDRAM figures are from `72e6e38`, whose SDRAM RTL is that of
+this commit, and the gating run's from the commit its record names. The CI figures are
+from a clean clone of `5f4cd32`, whose sources differ from this commit's only in
+documents and records.
 
 Met:
 
@@ -131,9 +126,9 @@ Met:
   `clk_core2x` and 190.7 MHz on `clk_core` (`runs/gating_run.md`).
 - Every unit closes out of context at least a third faster than its clock with the
   flow's `-nowidelut`: trie pipe 78.37 MHz (`clk_core2x` 218.67), resolver 82.81 MHz
-  (263.02), manager 117.69 MHz, one port 173.25 to 181.32 MHz on `clk_tx` and 180.31 to
-  190.26 MHz on its receive clock over four seeds, SDRAM 137.46 MHz on the worst of four
-  seeds (`runs/full_pnr.md`, `runs/ooc_sdram.md`).
+  (263.02), manager 117.69 MHz, one port 179.73 to 191.24 MHz on `clk_tx` and 185.39 to
+  199.96 MHz on its receive clock over four seeds, SDRAM 137.46 MHz on the worst of four
+  seeds (`runs/full_pnr.md`, `runs/ooc_port.md`, `runs/ooc_sdram.md`).
 - Capture at 5.95 Mpps and replay at 2.5 M keys/s run together with no loss at 263.2 MB/s,
   the data pins busy 65.8% of the time, and 20,000 replay keys leave over exactly 19,999
   x 20 core cycles (`make test-sdram`, `runs/sdram_rate.md`). The whole 32 MB capture
@@ -153,34 +148,40 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `b8cfc0c`: 951 passed, 0 failed, 925 s.
+- CI on a clean clone of `5f4cd32`: 951 passed, 0 failed, 1,022 s.
 
 Open:
 
-- `clk_rx3` misses on two of the four release seeds (known issue 1).
-- `make release` with seed 4 committed has not run.
+- Timing margins rest on single far cells (known issue 1).
 - Area is over the estimates (known issue 2).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **`clk_rx3` misses on two of four seeds.** In the release run seeds 1 and 2 reach
-   103.56 and 89.81 MHz on `clk_rx3` against 125 MHz, while seeds 3 and 4 meet every
-   clock (`runs/release.md`). Each miss is one flip-flop of port 3's status FIFO word
-   register placed 40 rows from the block it feeds, on a path of half a `clk_rx` cycle,
-   because `fib_ebr_block` writes on the falling edge. The same kind of stray cell, a LUT
-   or flip-flop of a port that the static placer's legaliser leaves far from its path
-   with 75% of the flip-flops in use, set the `clk_tx` misses of every earlier run. The
-   transmit side now closes on every seed (127.55 to 137.44 MHz) after three rounds of
-   fixes: port blocks near the pins, then registers on the copy bus and decisions taken
-   a cycle ahead, then counters that count registered events (`runs/full_pnr.md`, fifth
-   round). The next step is to write the port FIFOs' blocks on the rising edge, which
-   gives these paths a whole cycle, and to cut flip-flops so the legaliser has room. The
-   committed seed is 4, chosen from the release run's four seeds.
-2. **Area is over the estimates.** The whole design takes 57,695 LUT4 (logic, carry
-   and RAM: 44,943 LUT4, 5,113 carry cells and 421 distributed RAMs, release run)
-   against the requirements' 50,000 and the plan's 53,000, 62,970 flip-flops against the
+1. **Timing margins rest on single far cells.** With 75% of the flip-flops in use, the
+   static placer's legaliser leaves single flip-flops or LUTs of a port far from their
+   paths, and each miss of the release runs was one such cell (`runs/release.md`).
+   Writing the port FIFO blocks on the rising edge, keeping the next read slot's gray
+   code in a register and masking the L4 ports instead of clearing them removed the
+   paths that missed, and `clk_tx`, which missed on every run before the release runs,
+   now has 23% of margin or more. In the release run of `a132a2f` all four seeds meet
+   every clock, the committed seed with 13.0% of margin or more, but the thinnest
+   margins are still set by such cells. Seed 3 has 1.1% on `clk_rx1`, on a held-word bit
+   of port 1's key FIFO that the placer left 84 rows from the parser. On the committed
+   seed the receive reset request of port 0 takes 7.92 ns of its 8 ns crossing bound,
+   on the route from the reset pin at the top edge. In the run of `ce0508d` seed 1
+   missed `clk_rx0` (120.38 MHz) on the inverter that Yosys puts between a receive count
+   reset and the asynchronous reset pins of its 197 counter flip-flops. The design has
+   eleven such inverters with more than 20 loads (the receive and count resets of each
+   port, the SDRAM pin reset and the USB reset). A reset synchronizer with an
+   active-high output would drive those pins from a flip-flop, and cutting flip-flops
+   (the trie walk state that waits for each node read, about 4,400 write-side copies in
+   the 2R1W wrappers) would give the legaliser room. Neither was done. The committed
+   seed is 4, chosen after the first release run and kept through the later ones.
+2. **Area is over the estimates.** The whole design takes 57,906 LUT4 (logic, carry
+   and RAM: 45,122 LUT4, 5,129 carry cells and 421 distributed RAMs, release run)
+   against the requirements' 50,000 and the plan's 53,000, 63,058 flip-flops against the
    plan's 41,000 and 192 block RAMs against 132 and 172. The trie pipes (about 29,300
    LUT4 and 36,600 flip-flops for four pipes, two banks and two delay lines) and the
    ports (about 11,400 LUT sites and 11,500 flip-flops) are the largest overruns
@@ -247,10 +248,10 @@ Each item stays here until it is fixed. Figures name their run record.
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
 15. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (603 s) beside the flow's synthesis and packing (691 s), and the top-level
-    testbench with its four-state run takes 523 s, so `.ci/run` on a clean clone of
-    `b8cfc0c` took 925 s (951 passed, 0 failed) with the release run's synthesis and
-    place and route beside it.
+    folder (701 s) beside the flow's synthesis and packing (767 s), and the top-level
+    testbench with its four-state run takes 549 s, so `.ci/run` on a clean clone of
+    `5f4cd32` took 1,022 s (951 passed, 0 failed) with one place and route of the
+    release run beside it.
 16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
     nets that the testbench reads inside the design are gone, so it runs only the checks
     that read pins (host registers, table load, port egress frames and counters, hit

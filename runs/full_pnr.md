@@ -492,14 +492,19 @@ four, at 127.55 to 137.44 MHz. Seeds 3 and 4 meet every clock with hold and cros
 and seeds 1 and 2 miss `clk_rx3` on one stray flip-flop of port 3's status FIFO. Seed 4
 is now the committed seed.
 
-| Clock | Target | V (before) | Release seed 4 |
-|---|---|---|---|
-| `clk_core` | 50 MHz | 66.54 MHz | 68.11 MHz |
-| `clk_core2x` | 100 MHz | 100.14 MHz | 119.90 MHz |
-| `clk_tx` | 125 MHz | 101.99 MHz, missed | 137.44 MHz |
-| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35 to 146.58 MHz | 151.13 to 171.41 MHz |
-| `clk_sdram` | 100 MHz | 117.84 MHz | 118.78 MHz |
-| `clk_usb` | 60 MHz | 129.58 MHz | 132.78 MHz |
+| Clock | Target | V (before) | `b8cfc0c`, seed 4 | `a132a2f`, seed 4 |
+|---|---|---|---|---|
+| `clk_core` | 50 MHz | 66.54 MHz | 68.11 MHz | 67.77 MHz |
+| `clk_core2x` | 100 MHz | 100.14 MHz | 119.90 MHz | 115.53 MHz |
+| `clk_tx` | 125 MHz | 101.99 MHz, missed | 137.44 MHz | 163.03 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 135.35 to 146.58 MHz | 151.13 to 171.41 MHz | 141.24 to 179.89 MHz |
+| `clk_sdram` | 100 MHz | 117.84 MHz | 118.78 MHz | 115.98 MHz |
+| `clk_usb` | 60 MHz | 129.58 MHz | 132.78 MHz | 134.01 MHz |
+
+Two more release runs followed, on `ce0508d` (port FIFO blocks written on the rising
+edge, the next read slot's gray code in a register) and on `a132a2f` (the receive
+parser's L4 ports masked instead of cleared), which is release 1.0. Their records and
+the paths that decided each change are in `runs/release.md`.
 
 ## Not checked
 

@@ -1,96 +1,140 @@
 # Release run
 
-`make release` was run once on a clean clone of `b8cfc0c`, whose RTL, constraints and
-flow scripts are those of this release, with `build/` an empty folder. It started at
-11:35 and its last item ended at 13:11 on the machine described in `runs/full_pnr.md`,
-with a CI run of the same commit beside it for the first 15 minutes. The committed seed
-was then 1, so the run placed and routed seeds 1, 2, 3 and 4 with the options of
-`scripts/pnr/nextpnr.sh` and no allow-fail option. Yosys 0.69, nextpnr-0.11.1,
-Verilator 5.046 and Icarus 13.0.
+`make release` was run on a clean clone of `a132a2f`, the RTL, constraints and flow of
+release 1.0, with `build/` an empty folder. It started at 16:36 and its last item ended
+at 18:46 on the machine described in `runs/full_pnr.md`, with the last seed of the run of
+`ce0508d` and four out-of-context runs of the port beside it at the start.
+The committed seed is 4, so the run placed and routed seeds 4, 1, 2 and 3 with the
+options of `scripts/pnr/nextpnr.sh` and no allow-fail option. Yosys 0.69, nextpnr-0.11.1,
+Verilator 5.046 and Icarus 13.0. The summary's verdict was "release passed".
 
     git clone <repository> release && cd release && make release
 
 ## Seeds
 
-| | Target | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+| | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
-| `clk_core` | 50 MHz | 68.64 MHz, met | 67.64 MHz, met | 67.40 MHz, met | 68.11 MHz, met |
-| `clk_core2x` | 100 MHz | 115.04 MHz, met | 119.09 MHz, met | 107.83 MHz, met | 119.90 MHz, met |
-| `clk_tx` | 125 MHz | 137.32 MHz, met | 136.89 MHz, met | 127.55 MHz, met | 137.44 MHz, met |
-| `clk_rx0` | 125 MHz | 153.99 MHz, met | 154.58 MHz, met | 145.12 MHz, met | 158.18 MHz, met |
-| `clk_rx1` | 125 MHz | 152.72 MHz, met | 173.16 MHz, met | 138.48 MHz, met | 155.30 MHz, met |
-| `clk_rx2` | 125 MHz | 165.70 MHz, met | 125.79 MHz, met | 165.23 MHz, met | 171.41 MHz, met |
-| `clk_rx3` | 125 MHz | 103.56 MHz, missed | 89.81 MHz, missed | 132.42 MHz, met | 151.13 MHz, met |
-| `clk_sdram` | 100 MHz | 132.61 MHz, met | 117.83 MHz, met | 120.09 MHz, met | 118.78 MHz, met |
-| `clk_usb` | 60 MHz | 129.20 MHz, met | 133.35 MHz, met | 131.06 MHz, met | 132.78 MHz, met |
-| Hold, worst slack | | 0.237 ns (`clk_core2x`) | 0.237 ns (`clk_core2x`) | 0.437 ns (`clk_core2x`) | 0.237 ns (`clk_core2x`) |
-| Hold failures | | 0 of 111,166, 70 unchecked | 0 of 111,166, 70 unchecked | 0 of 111,166, 70 unchecked | 0 of 111,166, 70 unchecked |
-| Crossing groups | | 331 of 331 within bound or classified (1 by rule) | 331 of 331 within bound or classified (1 by rule) | 331 of 331 within bound or classified (1 by rule) | 331 of 331 within bound or classified (1 by rule) |
-| Run time | | 4,118 s | 3,697 s | 4,557 s | 4,569 s |
+| `clk_core` | 50 MHz | 67.77 MHz, met | 67.95 MHz, met | 66.13 MHz, met | 66.72 MHz, met |
+| `clk_core2x` | 100 MHz | 115.53 MHz, met | 114.97 MHz, met | 116.90 MHz, met | 123.11 MHz, met |
+| `clk_tx` | 125 MHz | 163.03 MHz, met | 154.66 MHz, met | 165.43 MHz, met | 164.80 MHz, met |
+| `clk_rx0` | 125 MHz | 146.71 MHz, met | 164.85 MHz, met | 155.01 MHz, met | 148.10 MHz, met |
+| `clk_rx1` | 125 MHz | 157.68 MHz, met | 169.95 MHz, met | 173.34 MHz, met | 126.37 MHz, met |
+| `clk_rx2` | 125 MHz | 179.89 MHz, met | 171.38 MHz, met | 171.85 MHz, met | 145.56 MHz, met |
+| `clk_rx3` | 125 MHz | 141.24 MHz, met | 153.16 MHz, met | 152.11 MHz, met | 139.43 MHz, met |
+| `clk_sdram` | 100 MHz | 115.98 MHz, met | 118.41 MHz, met | 118.86 MHz, met | 125.69 MHz, met |
+| `clk_usb` | 60 MHz | 134.01 MHz, met | 136.86 MHz, met | 143.53 MHz, met | 129.50 MHz, met |
+| Hold, worst slack | | 0.237 ns (`rgmii_rxc[3]$TRELLIS_IO_IN`) | 0.237 ns (`clk_core2x`) | 0.237 ns (`clk_core`) | 0.237 ns (`rgmii_rxc[0]$TRELLIS_IO_IN`) |
+| Hold failures | | 0 of 111,295, 70 unchecked | 0 of 111,295, 70 unchecked | 0 of 111,295, 70 unchecked | 0 of 111,295, 70 unchecked |
+| Crossing groups | | 330 of 330 within bound or classified (1 by rule) | 330 of 330 within bound or classified (1 by rule) | 330 of 330 within bound or classified (1 by rule) | 330 of 330 within bound or classified (1 by rule) |
+| Run time | | 4,331 s | 4,890 s | 7,106 s | 5,263 s |
 | Routed | | routed | routed | routed | routed |
-| Seed verdict | | missed clk_rx3 | missed clk_rx3 | passed | passed |
+| Seed verdict | | passed | passed | passed | passed |
 
-Frequencies are nextpnr's routed figures. Seeds 3 and 4 meet every clock, hold and every
-crossing bound, and nextpnr exits 0 on both. Seeds 1 and 2 meet every clock but
-`clk_rx3`, and nextpnr exits 1 there after writing its outputs. The summary's verdict
-was "release failed: committed seed 1 (missed clk_rx3)".
+Frequencies are nextpnr's routed figures. Every seed meets every clock, hold and every
+crossing bound, and nextpnr exits 0 on all four. On the committed seed every clock has
+13.0% of margin or more (`clk_rx3` 13.0%, `clk_core2x` 15.5%, `clk_sdram` 16.0%,
+`clk_tx` 30.4%), and `clk_tx` is 23.7 to 32.3% above its target on the four seeds.
+Seed 2 took 7,106 s because the CI run of `5f4cd32` ran beside its last 25 minutes.
 
-The `clk_tx` paths that missed on every earlier run close on all four seeds (127.55 to
-137.44 MHz), and `clk_core2x` has 7.8 to 19.9% of margin. The two misses are one path
-each, from a word register of port 3's status FIFO to the block's write port:
+The worst path of each receive clock is now a MAC or parser path of 5.6 to 7.2 ns,
+except on seed 3, where `clk_rx1` has 1.1% of margin on one flip-flop of
+port 1's key FIFO held words that the placer left at (66,5), 84 rows from the parser's
+`accept` register that drives its reset pin:
 
-    seed 1: status_fifo.stage_data bit 16 at (45,89) -> status_fifo.memory.block (17,46) DIB3, 4.83 ns, 4.24 ns routing
-    seed 2: status_fifo.stage_data bit 35 at (68,85) -> status_fifo.memory.block (17,46) DIB2, 5.57 ns, 4.97 ns routing
+    seed 3: receive.accept (30,89) -> key_fifo.word_sequence.held bit 249 (66,5) LSR, 7.91 ns, 6.89 ns routing
 
-The other 35 bits of that register lie within (12..18, 42..48) beside the block. The FIFO
-blocks write on the falling edge of the write clock (`fib_ebr_block`), so the path is
-half a `clk_rx` cycle, 4 ns, and one flip-flop that the legaliser places 40 rows away
-breaks it. Writing the port FIFOs' blocks on the rising edge would give these paths the
-full 8 ns. That change was not made, because it needs another release run.
+That bit takes the padding above the 340-bit key when the held words shift, so Yosys
+clears it through its reset pin, and `accept`, the FIFO's write enable, reaches that pin
+through one LUT. The same kind of single far cell set every miss of the earlier runs.
 
-## Committed seed
-
-The committed seed is now 4 (`scripts/pnr/seed`), the seed of this run with the widest
-margins: `clk_tx` 9.95%, `clk_rx3` 20.9%, `clk_core2x` 19.9%, `clk_sdram` 18.8%, every
-other clock more. Seed 3 also meets every clock. `make release` has not been run again
-with seed 4 committed, so the pass rule of `scripts/release/README.md` (the committed
-seed and one other) rests on this run's seed 4 and seed 3 columns, with the same
-netlist, options and seeds that the new order would use. The bitstream of seed 4 packs
-(2,372,781 bytes, `ecppack` on its configuration).
-
-`make synth` and `make bitstream` were then started on a clean clone of `38adce2`, which
-commits seed 4. The netlist has the same SHA-256 as the release run's, the packed and
-placed checksums equal those of its seed 4 (`0x6faac19f`, `0xc5b14682`), and the log up
-to the end of placement differs only in the placer's run time. The router's progress
-was the same line for line (31,779 arcs left after 587,000 arc routings) when the run
-was stopped at 14:22, before it finished, so its routed figures are not part of this
-record.
+Hold and crossings of the committed seed, from `make hold-routed` and `make cdc-routed`
+in its folder: 111,295 same-clock endpoints with no failure and a worst slack of
+0.237 ns, 70 I/O endpoints unchecked by name, and 330 crossing groups within their bounds
+or classified, the PLL lock by its rule. The run of `b8cfc0c` had 331 groups. The 41
+crossings of the hit counters from `clk_core2x` to `clk_core` are there in both, but
+Yosys names their registers differently in this netlist, so they fall into one group
+instead of two. The largest delays against their bounds are
+7.92 ns of 8 ns for the receive reset request of port 0 (from the reset pin), 3.00 ns of
+8 ns for a gray pointer, 6.23 ns of 10 ns for FIFO storage (the SDRAM commands) and
+4.21 ns of 20 ns for a handshake. The 11,632 `clk_core` and `clk_core2x` endpoints have
+no setup or hold failure, the worst setup slack being 2.05 ns in the 5 ns window.
 
 ## Other items
 
 | Item | Result | Figures |
 |---|---|---|
-| checkout | passed | commit b8cfc0ce617dbb17ad2440a7045c44bff665e339, clean tree |
-| synth | passed | synth: 699.40 s elapsed, 2211340 KB |
+| checkout | passed | commit a132a2f, clean tree |
+| synth | passed | synth: 602.23 s elapsed, 2193268 KB |
 | pins | passed | check_pins: 140 port bits, 140 sites, 140 io types, 0 errors |
 | bitstream | passed | packed, 2,372,781 bytes |
 | netlist-smoke | passed | 10 passed, 0 failed |
 | test-tb-full | passed | 34 passed, 0 failed |
 | test-tb-rate | passed | 13 passed, 0 failed |
-| coverage-tb | passed | 97.3% of RTL lines (2,558 of 2,630) against 90% |
+| coverage-tb | passed | 97.3% of RTL lines (2,563 of 2,635) against 90% |
 | four-state | passed | 5 passed, 0 failed |
 
-The netlist smoke test simulated the flow's netlist of this run (SHA-256
-`91d5ed12aa422723a5a235d8f068b552b313ae55503db86821809859cbd743b3`, 113,771 cells) and
-ran its ten pin-only checks. The full-length testbench checked 972,186 results against
-the model, each exactly 84 core cycles after its key, and the generator ran 800,060 keys
-in 200,015 core cycles (200.0 M lookups/s) over 27.5 ms of board time. The line-rate run
-is recorded in `runs/tb_rate.md`, and the four-state run is its long form (1,147 us).
+The netlist (SHA-256 `8acf9a5cc528f23a886baf3a553dc3ce25a3aafad9dbd40566db1a150108c5e9`,
+114,054 cells) has 45,122 LUT4, 5,129 CCU2C, 421 TRELLIS_DPR16X4, 63,058 TRELLIS_FF and
+192 DP16KD. The netlist smoke test simulated it and ran its ten pin-only checks. The
+full-length testbench checked 972,186 results against the model, each exactly 84 core
+cycles after its key, and the generator ran 800,060 keys in 200,015 core cycles
+(200.0 M lookups/s). The line-rate run received and sent 12,524 frames at 5.9530 Mpps
+with 17,674 lookups checked, read back 12,524 capture records at 5.9544 Mpps and replayed
+5,150 keys in exactly 102,980 core cycles, the figures of `runs/tb_rate.md`. The
+four-state run is its long form (1,147 us).
 
 ## Not checked
 
-nextpnr does not check hold or the I/O timing. `make hold-routed` (every seed: 111,166
-same-clock endpoints, no failure, 70 I/O endpoints unchecked by name) and the I/O
-budgets of `doc/io_timing.rst` stand in for them, and the budgets' routed figures are
-still those of run V. The placement of seed 4 is `runs/release_placement.png`, coloured
-by unit.
+nextpnr does not check hold or the I/O timing. `make hold-routed` and the I/O budgets of
+`doc/io_timing.rst` stand in for them, and the budgets' routed figures are those of seed 4
+of this run (`make io-routed FLOW=build/release/seed4`, every margin positive). The
+placement of seed 4 is `runs/release_placement.png`, coloured by unit.
+
+## Earlier runs
+
+Three earlier runs of `make release`, each on a clean clone with `build/` empty, led
+to the run above. Their summaries are given in short.
+
+| Run | Commit | Committed seed | Seeds that passed | Verdict |
+|---|---|---|---|---|
+| 1 | `b8cfc0c` | 1 | 3, 4 | failed: committed seed 1 (missed `clk_rx3`) |
+| 2 | `fe6a245` | 4 | 3, 4 | passed |
+| 3 | `ce0508d` | 4 | 2, 3 | failed: committed seed 4 (missed `clk_rx2`) |
+| 4 (above) | `a132a2f` | 4 | 1, 2, 3, 4 | passed |
+
+Run 1 placed and routed seeds 1 to 4 of the netlist of `b8cfc0c`. Seeds 1 and 2 missed
+`clk_rx3` (103.56 and 89.81 MHz), each on one path from a word register of port 3's
+status FIFO to its block:
+
+    seed 1: status_fifo.stage_data bit 16 at (45,89) -> status_fifo.memory.block (17,46) DIB3, 4.83 ns, 4.24 ns routing
+    seed 2: status_fifo.stage_data bit 35 at (68,85) -> status_fifo.memory.block (17,46) DIB2, 5.57 ns, 4.97 ns routing
+
+The other 35 bits of that register lay beside the block. The block wrapper wrote on the
+falling edge, so the path had half a `clk_rx` cycle, 4 ns. Seed 2's worst `clk_rx2` path
+(125.79 MHz) and seed 3's worst `clk_rx3` path (132.42 MHz) were of the same kind. On
+every seed the worst `clk_tx` path ran from a FIFO's read pointer through the pointer
+adder and the gray compare to `pending` (seed 3: 7.84 ns, 127.55 MHz).
+
+Run 2 committed seed 4, the seed of run 1 with the widest margins, and changed nothing
+else. Its netlist, seeds and figures equal those of run 1 (same SHA-256, the same
+frequency on every clock and seed), so it passed on seeds 3 and 4. Its run times were
+4,708 to 5,835 s, with run 3 beside it.
+
+Run 3 took the two port FIFO changes of `runs/ooc_port.md` (rising-edge block writes
+and the next read slot's gray code kept in a register). `clk_tx` rose to 153.82 to 160.28 MHz
+on the four seeds, and no FIFO path remained among the worst. Seeds 2 and 3 met every
+clock, but the committed seed 4 missed `clk_rx2` and seed 1 `clk_rx0`:
+
+    seed 4: receive.transport (24,33) -> 3 LUTs -> receive.ports bit 30 at (56,84) LSR, 8.32 ns, 6.88 ns routing
+    seed 1: rx_count_reset_sync.reset_n (52,83) -> inverter LUT (11,44) -> receive.seq bit 30 (14,85) LSR, 8.31 ns, 7.28 ns routing
+
+The first is the receive parser's clear of the L4 ports at the frame end, a cone of three
+LUTs into the reset pins of 32 flip-flops, one of which the placer left 50 rows from the
+parser. `a132a2f` removes that clear and masks the ports where the key is formed. The
+second is the inverter that Yosys puts between the active-low count reset and the
+asynchronous reset pins of the receive counters, one LUT with 197 loads spread between
+the port and the core-domain snapshot. It was not changed (known issue 1 of the README).
+
+Every other item of runs 1, 2 and 3 passed: the bitstream packed, and the netlist smoke
+test, the full-length and line-rate runs, the coverage target (97.3%) and the four-state
+run passed.
