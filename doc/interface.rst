@@ -52,7 +52,8 @@ Register bus
 ------------
 
 Registers are 32 bits wide at byte addresses that are multiples of four. Reads of
-unmapped addresses return zero, and writes to them are ignored.
+unmapped addresses return zero, and writes to them are ignored. Write-only registers
+read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +374,7 @@ Key generator, latency monitor and hit counters
      - ``LAT_EXPECT``
      - RW
      - 84
-     - Expected latency.
+     - Expected latency, [7:0] compared. A write also clears ``LAT_COUNT`` and ``LAT_ERRORS``.
    * - ``0x021C``
      - ``LAT_COUNT``
      - RO
@@ -388,7 +389,7 @@ Key generator, latency monitor and hit counters
      - ``LAT_LAST``
      - RO
      - 0
-     - Latency of the last such result, modulo 256.
+     - Of the most recent cycle with results, lowest pipe first: [7:0] latency, [9:8] pipe, [16] wrong.
    * - ``0x0230``
      - ``HIT_SLOT``
      - WO
@@ -457,6 +458,9 @@ keys, so a run takes its keys at a mean of exactly one per R core cycles
 (2.5 M keys/s at the reset value of 20). In any window of nR core cycles
 the pipes take at most n + 1 replay keys, so a stall releases no burst.
 ``RPL_RATE`` is written only while no run is active.
+
+Replay keys enter pipes 0, 1, 2 and 3 in turn. The turn starts at pipe 0 after a core
+reset and continues across runs, so the first key of a run does not always enter pipe 0.
 
 Ports
 ~~~~~

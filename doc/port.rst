@@ -48,10 +48,12 @@ of the frame.
 
 A byte other than ``0x55`` before the SFD, RX_ER in the preamble, or RX_DV falling
 before the SFD also counts in ``RX_ERRORS``, and the rest of that frame is ignored.
+RX_ER while RX_DV is low between frames is ignored and counted nowhere.
 Lengths count from the destination address to the end of the FCS.
 
 The key record (``fib_pkg::key_t``) carries the port number as ``source``, the frame
-length, a 32-bit ``seq`` that counts accepted frames of the port, and a zero ``tag``.
+length, a 32-bit ``seq`` that counts accepted frames of the port (the first frame accepted
+after a receive reset has seq 0), and a zero ``tag``.
 ``proto`` is the IPv4 protocol or the IPv6 next header. The ports are filled only
 for TCP and UDP, only when an IPv4 fragment offset is zero, and only when all four
 port bytes precede the FCS. IPv6 extension headers are not followed, so a packet

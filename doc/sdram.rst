@@ -165,8 +165,8 @@ except that ``source`` becomes 4 (replay) and ``tag`` becomes the key index, so
 that its result (source 4) is written to result unit ``0x380000 + tag``. The run
 ends when all keys are taken, and ``RPL_STATUS`` shows results still in the
 pipes until the last one has come back. A start while a run is active, or while
-the controller is not ready, is ignored and sets ``RPL_STATUS.refused``. A run
-can only be cut short by a reset.
+the controller is not ready, is ignored and sets ``RPL_STATUS.refused``. A start with ``RPL_COUNT`` 0 ends at
+once with no key taken. A run can only be cut short by a reset.
 
 The reader keeps one due flag and a count of the cycles since the last due. A
 due that finds the flag still set is dropped and sets ``RPL_STATUS.rate
@@ -225,7 +225,7 @@ Registers
      - ``RPL_COUNT``
      - RW
      - 0
-     - [19:0] keys in a run, values above 524,288 taken as 524,288
+     - [19:0] keys in a run, values above 524,288 taken as 524,288 and read back as written
    * - ``0x0314``
      - ``RPL_RATE``
      - RW

@@ -119,7 +119,7 @@ module fib_clock_reset
     .rst_n    (rst_usb_core_n)
   );
 
-  // a receive domain is also held while its clock is missing
+  // receive domains
   for (genvar port = 0; port < 4; port++) begin : rx_reset
     fib_reset_sync rx_sync (
       .clk      (clk_rx[port]),

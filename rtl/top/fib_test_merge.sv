@@ -17,7 +17,8 @@ module fib_test_merge
   input  logic [3:0]     test_ready
 );
 
-  // replay key n goes to pipe n mod 4 and waits there for a free slot
+  // replay keys take the pipes in turn, from pipe 0 after a core reset and
+  // across runs, and each waits in its pipe for a free slot
   logic [1:0] replay_pipe;
 
   assign replay_ready = test_ready[replay_pipe];
