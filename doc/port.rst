@@ -205,8 +205,16 @@ detected at most about 700 ns after the last edge. A 25 MHz or 2.5 MHz receive c
 of a slower link fails every window as well, so only 1000 Mb/s links are taken.
 
 The clock is clean after 2,000 passing windows in a row, 1 ms. While it is not
-clean the receive domain is held in reset, asynchronously, and released through a
-two-flop reset synchronizer on ``clk_rx``. A failing window clears the count at once.
+clean the receive domain is held in reset. A failing window clears the count at once.
+The hold passes a two-flop synchronizer on ``clk_rx`` into a flip-flop that drives the
+reset pins, so it is asserted and released on the third ``clk_rx`` edge after it changes
+in the core. It is not asserted asynchronously, because the logic it clears feeds
+``seq``, the ``RX_*`` counters and the write sides of the key and status FIFOs, which
+keep their values through it, and a reset that arrived near an edge could leave them
+half updated. A stopped clock therefore leaves the receive side as it stood until the
+clock returns. The first two edges after the return finish what was already in the
+receive logic, and the hold clears the receive MAC on the third, before any input
+sampled after the return reaches it.
 ``CLK_LOSS`` counts the windows that fail after a passing one, and
 ``PORT_STATUS[0]`` shows the last window's verdict.
 
@@ -222,13 +230,15 @@ has no reset pin (Lattice Semiconductor, simulation library of the ECP5U family,
 DELAYF). CFLAG is not used, because the controller keeps its own count.
 
 ``fib_port_delay_control`` runs on ``clk_core`` and holds ``RX_DELAY`` and the count
-the cells are at. Whenever the two differ it holds the receive side, waits four core
-cycles, and then steps one tap every eight cycles (160 ns). DIRECTION is set two cycles
-before MOVE rises, MOVE is high for two cycles and low for six, and the count follows on
-the falling edge. Four cycles after the cells reach the register the hold is released. The
-hold enters the port as the clock monitor's verdict does, so the port leaves service
-through the flush below and runs again about 0.3 us later without waiting for a clean
-clock. The other ports and the core keep running.
+the cells are at. Whenever the two differ it holds the receive side and waits until the
+hold is in force there, which it sees by reading the receive reset flip-flop back through
+a two-flop synchronizer. That takes at least four core cycles and about 100 ns. It then
+steps one tap every eight cycles (160 ns). DIRECTION is set two cycles before MOVE rises,
+MOVE is high for two cycles and low for six, and the count follows on the falling edge.
+Four cycles after the cells reach the register the hold is released. The hold enters the
+port as the clock monitor's verdict does, so the port leaves service through the flush
+below and runs again about 0.3 us later without waiting for a clean clock. The other
+ports and the core keep running.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +254,17 @@ clock. The other ports and the core keep running.
    * - write of the value the cells are at
      - Nothing happens and the port keeps running.
    * - write while the receive clock is stopped
-     - The cells step at once, since DELAYF has no clock, and [8] falls when they
-       are done. The port stays held by the clock monitor and runs again 1 ms after
-       the clock returns, with the new count.
+     - [6:0] takes the value at once and [8] stays 1. Without the clock the hold
+       cannot take effect, so the cells wait, and step once the clock has returned
+       and the hold is in force. The port stays held by the clock monitor and runs
+       again 1 ms after the clock returns, with the new count.
    * - core reset or PLL relock
-     - The register returns to 61, LOADN is driven low from the start of the reset
-       until eight cycles after it, and the receive side is held through it, so the
-       cells are at 61 before the port runs again. Without the load a sweep that left
-       the cells at 66 would put a later write of 64 at 69.
+     - The register returns to 61 and the receive side is held from the start of the
+       reset. LOADN is driven low once the hold is seen in force, about 100 ns later,
+       during the reset or after it, and stays low until eight cycles after the reset,
+       so the cells are at 61 before the port runs again. With the receive clock
+       stopped the load waits for the clock. Without the load a sweep that left the
+       cells at 66 would put a later write of 64 at 69.
    * - receive or transmit reset
      - No effect on the register or the cells.
 
@@ -441,6 +454,16 @@ side whose ``seq`` restarted, or the first pair after a transmit reset, sets the
 reader's base and counts nothing. A result without a frame (a duplicate, or one
 older than the status it meets) goes to ``STRAY_RESULTS`` and is not a frame.
 
+``RESULT_DROPS`` starts again from zero at a core reset, so the first marker pair that
+the reader takes afterwards must take off the whole count rather than its growth. Its
+core marker carries a restart flag for that. The marker written as the port runs again
+is the first result of its run, and the next flush can discard it before the reader
+takes it. The reader therefore reports whether it took a marker pair, holding the report
+while the transmit side is flushed, and the port control keeps the flag set on every
+marker until the flush that ends a run with a flagged marker finds that report set.
+Since the next marker is written only after that flush, exactly the first pair taken
+after the core reset carries the flag.
+
 Between two snapshots of all four ports, each taken with no frame arriving, every
 egress queue empty and every port running, and with no receive, transmit or core reset
 between them,
@@ -570,10 +593,15 @@ recorded in ``runs/ooc_port.md``.
      - rx
      - core
      - two-flop synchronizer, edges counted
-   * - receive hold (clock not clean)
+   * - receive hold (clock not clean or taps moving)
      - core
      - rx
-     - asynchronous reset, released by a two-flop reset synchronizer
+     - two-flop synchronizer into the flip-flop that drives the receive reset,
+       asserted and released on ``clk_rx`` edges
+   * - receive hold in force
+     - rx
+     - core
+     - two-flop synchronizer, read by the delay controller
    * - ``rst_rx_n``
      - outside
      - rx
@@ -582,10 +610,12 @@ recorded in ``runs/ooc_port.md``.
      - core
      - rx, tx
      - two-flop synchronizers, levels held for a full handshake
-   * - flush acknowledge and ready
+   * - flush acknowledge and ready, marker pair taken
      - rx, tx
      - core
-     - two-flop synchronizers, registered levels
+     - two-flop synchronizers, registered levels. The marker report is set at
+       least one ``clk_tx`` cycle before the flush acknowledge rises and holds
+       while the transmit side is flushed
    * - RXD, RX_CTL
      - pins
      - rx
@@ -661,14 +691,33 @@ among the frames of its ingress port. The run passes through these phases.
      - Port 3 at 88 taps (2.2 ns, past the 2 ns of data around each edge) takes no
        good frame and counts errors, at 72 taps every frame passes.
    * - taps reset
-     - A write to port 1 while its clock is stopped moves the cells before the clock
-       returns. Port 0 is stepped to 66 and the core reset, which must load every cell
-       to 61, and a write of 64 must then give 64. Every port forwards afterwards.
+     - Port 1 is written to 58 while its clock is stopped. The register reads 58 and
+       busy while the cells stay at 61, and once the clock returns they reach 58 and
+       busy falls before the port runs, 1 ms after the return. Four frames then pass
+       at 58 taps. Port 0 is stepped to 66 and port 1's clock stopped again, and the
+       core reset must load port 0 to 61 but leave port 1 at 58 until its clock
+       returns. A write of 64 to port 0 must then give 64. Every port forwards
+       afterwards.
 
 The mixed, oversubscribed, stalled, unplug, disable and taps phases end with the
 counter identity over their own snapshots, and the run checks throughout that a
-delay control changes only while the receive side of its port has been held for a
-core cycle (LOADN in the cycle a core reset starts).
+delay control changes only while the receive side of its port is held (MOVE and
+DIRECTION only after a core cycle of the hold).
+
+``make test-port-markers`` builds the same testbench with ``CLEAN_WINDOWS`` 20
+(10 us) and runs only the flush markers (``+markers_only``). Each case starts
+from a board reset, or a core reset in the last, so that no result has been
+written since the core reset. Port 0 routes to itself, and the results of the
+keys it has handed over arrive while it is flushed. The pairs of flushes are a
+tap step then a clock loss, a disable then a clock loss, a tap step then a
+disable, a disable then a tap step, a clock loss with a tap step during the
+outage then a tap step, and a tap step then a clock loss with a disable during
+the outage. After a tap step, two disables 300, 400, 500 or 600 ns apart are
+made while ports 1 to 3 keep every egress queue busy. In the last case the first
+marker pair after a core reset is lost to a second flush before the reader takes
+it, and ``FLUSH_DROPS`` must not move when the next pair is taken. Every case
+checks ``RESULT_DROPS``, that ``FLUSH_DROPS`` does not change and the counter
+identity over its own snapshots.
 
 ``make test-port-queue`` drives one egress queue directly: a copy abandoned before
 its commit, a frame refused for lack of room and admitted once room is made, and four
@@ -700,8 +749,8 @@ Limitations
   is abandoned rather than finished, cleanly, and its frame is lost and counted in
   ``FLUSH_DROPS``.
 * Flush losses are counted only when the port runs again. A marker pair lost to a
-  second flush right after a receive or core reset leaves the reader without its base,
-  and that one count of ``FLUSH_DROPS`` is then wrong. The identity excludes resets.
+  second flush right after a receive reset leaves the reader without its base, and
+  that one count of ``FLUSH_DROPS`` is then wrong. The identity excludes resets.
 * A tap step takes the whole port out of service, as a clock loss does, so frames in
   flight are lost. The sweep is a bring-up procedure, not one for live traffic.
 * The out-of-context run times the receive and transmit logic but not the DDR cells,

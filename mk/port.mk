@@ -99,6 +99,22 @@ CI_TEST_TARGETS += test-port
 test-port: $(PORT_SIM)
 	$(PORT_SIM)
 
+# flush markers after a reset, the clean time cut to 20 windows (10 us) so
+# that the resets and clock losses of the run take microseconds
+PORT_MARKERS_SIM := $(PORT_BUILD)/markers/Vfib_ports_tb
+
+$(PORT_MARKERS_SIM): $(PORT_CELLS) $(PORT_RTL) $(PORT_TB) rtl/port/fib_port.vlt
+	mkdir -p $(@D)
+	verilator --binary --timing --no-sched-zero-delay -O2 -j $(PORT_JOBS) --timescale 1ps/1ps --top-module fib_ports_tb \
+	  -GCLEAN_WINDOWS=20 --Mdir $(@D) rtl/port/fib_port.vlt $(PORT_CELLS) $(PORT_RTL) $(PORT_TB)
+
+.PHONY: test-port-markers
+test: test-port-markers
+CI_TEST_TARGETS += test-port-markers
+
+test-port-markers: $(PORT_MARKERS_SIM)
+	$< +markers_only
+
 # egress queue alone: abandoned copies, admission, round robin
 .PHONY: test-port-queue
 test: test-port-queue

@@ -50,7 +50,7 @@ module fib_port
   // clock monitor, receive delay and port control, core domain
   logic clean, lost, rx_request, tx_request, clear_writes, running, resume;
   logic rx_acknowledge, rx_ready, tx_ready, tx_flush, tx_side_acknowledge, tx_flushed;
-  logic result_seen, result_written, result_full;
+  logic result_seen, result_written, result_full, markers_taken, drops_restart;
   logic [31:0] clk_loss, result_drops, result_drops_next;
 
   fib_port_clock_monitor #(.CLEAN_WINDOWS(CLEAN_WINDOWS)) monitor (
@@ -63,11 +63,10 @@ module fib_port
   );
 
   // the receive side runs only while its clock is clean and no tap step is
-  // under way. A single flip-flop drives the hold, so the reset request that
-  // it forms with rst_rx_n cannot glitch when both causes change together
+  // under way. A single flip-flop carries both causes into the receive domain
   logic       delay_write, delay_busy, delay_hold, delay_loadn, delay_move, delay_direction;
   logic [6:0] delay_write_taps, delay_taps;
-  logic       receive_allowed;
+  logic       receive_allowed, receive_held;
 
   fib_port_delay_control #(.TAPS_RESET(RX_DELAY_RESET)) delay_control (
     .clk             (clk_core),
@@ -77,6 +76,7 @@ module fib_port
     .taps            (delay_taps),
     .busy            (delay_busy),
     .hold            (delay_hold),
+    .held            (receive_held),
     .delay_loadn     (delay_loadn),
     .delay_move      (delay_move),
     .delay_direction (delay_direction)
@@ -104,8 +104,10 @@ module fib_port
     .key_taken      (port_valid),
     .result_seen    (result_seen),
     .result_written (result_written),
+    .markers_taken  (markers_taken),
     .running        (running),
     .resume         (resume),
+    .drops_restart  (drops_restart),
     .clk_loss       (clk_loss),
     .result_drops   (result_drops),
     .result_drops_next (result_drops_next)
@@ -113,22 +115,44 @@ module fib_port
 
   assign port_up = running;
 
-  // receive domain resets, the hold comes from the core while the clock is
-  // not clean or the taps move
-  logic hold_n, rx_reset_n, rx_count_reset_n, rx_flush;
-
-  assign hold_n = rst_rx_n && receive_allowed;
-
-  fib_port_reset_sync rx_reset_sync (
-    .clk           (clk_rx),
-    .reset_n_async (hold_n),
-    .reset_n       (rx_reset_n)
-  );
+  // receive domain resets. rst_rx_n asserts both at once. The hold from the
+  // core is taken through a synchronizer and asserted on a clk_rx edge,
+  // because the logic it clears feeds seq, the counters and the fifo write
+  // sides, which keep their values through it
+  logic rx_count_reset_n, allowed_seen, rx_reset, rx_reset_n, rx_flush;
 
   fib_port_reset_sync rx_count_reset_sync (
     .clk           (clk_rx),
     .reset_n_async (rst_rx_n),
     .reset_n       (rx_count_reset_n)
+  );
+
+  fib_port_sync hold_sync (
+    .clk     (clk_rx),
+    .reset_n (rx_count_reset_n),
+    .clear   (1'b0),
+    .d       (receive_allowed),
+    .q       (allowed_seen)
+  );
+
+  // held asserted high, so that the reset pins take this flip-flop without an inverter
+  initial rx_reset = 1'b1;
+
+  always_ff @(posedge clk_rx or negedge rx_count_reset_n)
+    if (!rx_count_reset_n)
+      rx_reset <= 1'b1;
+    else
+      rx_reset <= !allowed_seen;
+
+  assign rx_reset_n = !rx_reset;
+
+  // the delay control steps the cells only once it sees the hold in force
+  fib_port_sync held_sync (
+    .clk     (clk_core),
+    .reset_n (1'b1),
+    .clear   (1'b0),
+    .d       (rx_reset),
+    .q       (receive_held)
   );
 
   fib_port_flush_target rx_side (
@@ -264,17 +288,11 @@ module fib_port
   // a dropped frame needs no egress port, so a nonzero reason takes the
   // port's place and a result fits one 36-bit word. The marker written as
   // the port runs again has bit 2 set without bit 3, and RESULT_DROPS as seq
-  logic core_restart, result_marker;
+  logic result_marker;
 
   assign result_marker = resume;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n)
-      core_restart <= 1'b1;
-    else if (result_written)
-      core_restart <= 1'b0;
-
-  assign result_write_word = result_marker ? {result_drops_next, 3'b010, core_restart}
+  assign result_write_word = result_marker ? {result_drops_next, 3'b010, drops_restart}
                              : {res.seq, res.reason != '0, res.reason != '0 ? res.reason : {1'b0, res.port}};
 
   always_comb begin
@@ -364,7 +382,8 @@ module fib_port
     .pair_drops     (pair_drops),
     .lookup_drops   (lookup_drops),
     .flush_drops    (flush_drops),
-    .stray_results  (stray_results)
+    .stray_results  (stray_results),
+    .markers_taken  (markers_taken)
   );
 
   // egress queue and transmit mac of this port

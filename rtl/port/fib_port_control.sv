@@ -17,8 +17,10 @@ module fib_port_control (
   input  logic        key_taken,
   input  logic        result_seen,
   input  logic        result_written,
+  input  logic        markers_taken,
   output logic        running,
   output logic        resume,
+  output logic        drops_restart,
 
   output logic [31:0] clk_loss,
   output logic [31:0] result_drops,
@@ -33,14 +35,14 @@ module fib_port_control (
   logic [7:0] outstanding;
   logic [9:0] quiet;
   logic       drained;
-  logic       rx_acknowledge_seen, rx_ready_seen, tx_acknowledge_seen, tx_ready_seen;
+  logic       rx_acknowledge_seen, rx_ready_seen, tx_acknowledge_seen, tx_ready_seen, markers_taken_seen;
 
-  fib_port_sync #(.WIDTH(4)) side_sync (
+  fib_port_sync #(.WIDTH(5)) side_sync (
     .clk     (clk),
     .reset_n (rst_n),
     .clear   (1'b0),
-    .d       ({rx_acknowledge, rx_ready, tx_acknowledge, tx_ready}),
-    .q       ({rx_acknowledge_seen, rx_ready_seen, tx_acknowledge_seen, tx_ready_seen})
+    .d       ({rx_acknowledge, rx_ready, tx_acknowledge, tx_ready, markers_taken}),
+    .q       ({rx_acknowledge_seen, rx_ready_seen, tx_acknowledge_seen, tx_ready_seen, markers_taken_seen})
   );
 
   assign running      = state == RUN && clean;
@@ -107,6 +109,24 @@ module fib_port_control (
         outstanding <= outstanding + 1'b1;
       else if (result_seen && !key_taken && outstanding != '0)
         outstanding <= outstanding - 1'b1;
+    end
+
+  // exactly the first marker pair that the reader takes after a core reset
+  // must carry the restart. A flush can discard a written marker, so the flag
+  // is cleared only when the flush that ends a run with a marker finds the
+  // reader's report of a pair taken, raised a transmit cycle before its acknowledge
+  logic marker_out;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      drops_restart <= 1'b1;
+      marker_out    <= 1'b0;
+    end else if (resume) begin
+      marker_out <= 1'b1;
+    end else if (state == FLUSH_READ && tx_acknowledge_seen) begin
+      marker_out <= 1'b0;
+      if (marker_out && markers_taken_seen)
+        drops_restart <= 1'b0;
     end
 
   // the count as it stands after this cycle, for the marker of the result fifo

@@ -10,6 +10,7 @@ module fib_port_delay_control #(
   output logic       busy,
 
   output logic       hold,
+  input  logic       held,
   output logic       delay_loadn,
   output logic       delay_move,
   output logic       delay_direction
@@ -17,8 +18,8 @@ module fib_port_delay_control #(
 
   // the delay cells keep their count through every fabric reset, so a reset
   // of this register loads the cells back to TAPS_RESET before the receive
-  // side runs again. every control change happens while the receive side is
-  // held, which takes two cycles to reach its reset synchronizer
+  // side runs again. A control changes only while held shows the receive side
+  // in reset, so with its clock stopped the cells wait for the clock
   typedef enum logic [2:0] {LOAD, SETTLE, RISE, FALL, IDLE} state_t;
 
   localparam logic [2:0] LOAD_CYCLES   = 3'd7;
@@ -45,7 +46,6 @@ module fib_port_delay_control #(
       timer           <= '0;
       count           <= 7'(TAPS_RESET);
       hold            <= 1'b1;
-      delay_loadn     <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
     end else begin
@@ -53,14 +53,17 @@ module fib_port_delay_control #(
 
       case (state)
         LOAD:
-          if (timer == LOAD_CYCLES) begin
-            delay_loadn <= 1'b1;
-            timer       <= '0;
-            state       <= SETTLE;
+          if (!held) begin
+            timer <= '0;
+          end else if (timer == LOAD_CYCLES) begin
+            timer <= '0;
+            state <= SETTLE;
           end
 
         SETTLE:
-          if (timer == SETTLE_CYCLES) begin
+          if (timer == SETTLE_CYCLES && !held) begin
+            timer <= timer;
+          end else if (timer == SETTLE_CYCLES) begin
             timer <= '0;
             if (count == taps) begin
               hold  <= 1'b0;
@@ -98,5 +101,15 @@ module fib_port_delay_control #(
           state <= LOAD;
       endcase
     end
+
+  // LOADN has no reset, so that it can fall during a core reset, once the
+  // receive side is held
+  initial delay_loadn = 1'b1;
+
+  always_ff @(posedge clk)
+    if (state == LOAD && held)
+      delay_loadn     <= 1'b0;
+    else if (state != LOAD)
+      delay_loadn     <= 1'b1;
 
 endmodule

@@ -25,7 +25,8 @@ module fib_port_reader
   output logic [31:0]              pair_drops,
   output logic [31:0]              lookup_drops,
   output logic [31:0]              flush_drops,
-  output logic [31:0]              stray_results
+  output logic [31:0]              stray_results,
+  output logic                     markers_taken
 );
 
   typedef enum logic [1:0] {PAIR, REQUEST, COPY, FINISH} state_t;
@@ -293,6 +294,16 @@ module fib_port_reader
       if (lost_valid)
         flush_drops <= flush_drops + lost_frames;
     end
+
+  // a marker pair taken since the last flush ended, held through the next
+  // flush for the port control
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      markers_taken <= 1'b0;
+    else if (status_done && result_done && status.marker && result.marker)
+      markers_taken <= 1'b1;
+    else if (flushed && !flush)
+      markers_taken <= 1'b0;
 
   // release pointer walks one word per cycle so that its gray code moves one bit at a time
   always_ff @(posedge clk or negedge reset_n)

@@ -5,6 +5,7 @@ module cdc_delay_logic (
   input  logic       write,
   input  logic [6:0] write_taps,
   input  logic       enable,
+  input  logic       held,
   input  logic [1:0] rxd,
   output logic [6:0] taps,
   output logic       busy,
@@ -17,7 +18,7 @@ module cdc_delay_logic (
 
   fib_port_delay_control delay_control (
     .clk(clk_a), .rst_n(rst_a_n), .write(write), .write_taps(write_taps), .taps(taps), .busy(busy),
-    .hold(hold), .delay_loadn(loadn), .delay_move(move), .delay_direction(direction)
+    .hold(hold), .held(held), .delay_loadn(loadn), .delay_move(move), .delay_direction(direction)
   );
 
   // loadn gated by a second register of the same domain

@@ -1,4 +1,6 @@
-module fib_ports_tb;
+module fib_ports_tb #(
+  parameter int CLEAN_WINDOWS = 2000
+);
 
   import fib_pkg::key_t;
   import fib_pkg::result_t;
@@ -28,7 +30,7 @@ module fib_ports_tb;
   logic [15:0]     bus_addr;
   logic [31:0]     bus_wdata, bus_rdata;
 
-  fib_ports dut (.*);
+  fib_ports #(.CLEAN_WINDOWS(CLEAN_WINDOWS)) dut (.*);
 
   for (genvar p = 0; p < 4; p++) begin : phy
     rgmii_phy_model #(.PORT(p)) model (
@@ -73,6 +75,7 @@ module fib_ports_tb;
   bit       seq_free [4] = '{0, 0, 0, 0};
   int       plant = 0;
   int       latency [4] = '{LATENCY, LATENCY, LATENCY, LATENCY};
+  int       keys_taken [4] = '{0, 0, 0, 0};
 
   task automatic take_key(int p, key_t key);
     key_t bare;
@@ -91,6 +94,7 @@ module fib_ports_tb;
       seq_restart[p] = 1'b0;
     seq_free[p] = 1'b0;
     expected_seq[p] = int'(key.seq) + 1;
+    keys_taken[p]++;
 
     bare = key;
     bare.seq = '0;
@@ -917,8 +921,8 @@ module fib_ports_tb;
     return cell_taps[p][0];
   endfunction
 
-  // a delay control may change only while the receive side of its port has
-  // been held for a core cycle, LOADN also in the cycle a core reset starts
+  // a delay control may change only while the receive side of its port is
+  // held, MOVE and DIRECTION only once it has been held for a core cycle
   int     delay_violations = 0;
   longint held_since [4];
 
@@ -1056,27 +1060,62 @@ module fib_ports_tb;
     settle_taps(3, seen_busy, taps);
   endtask
 
-  // a write while the receive clock is stopped moves the cells at once, and a
-  // core reset afterwards loads every cell back to the reset value
+  // a write or a core reset while the receive clock is stopped moves the cells
+  // only once the clock is back, and a core reset loads the cells to 61
   task automatic phase_taps_reset();
     frame_spec_t spec;
-    bit seen_busy;
+    bit seen_busy, busy;
     int taps;
+    longint plugged;
+
+    // the hold cannot reach a stopped receive side, so the cells stay put
     clock_on[1] = 1'b0;
     wait (rx_clock_present[1] == 1'b0);
     write_taps(1, 58);
-    settle_taps(1, seen_busy, taps);
-    check(seen_busy && taps == 58 && port_taps(1) == 58 && !rx_clock_present[1],
-          "write while the receive clock is stopped", $sformatf("register %0d, cells %0d", taps, port_taps(1)));
-    clock_on[1] = 1'b1;
+    #(20 * MICROSECOND);
+    read_taps(1, taps, busy);
+    check(taps == 58 && busy && port_taps(1) == 61 && !rx_clock_present[1] && !port_up[1],
+          "write while the receive clock is stopped waits for the clock",
+          $sformatf("register %0d, busy %0d, cells %0d", taps, busy, port_taps(1)));
 
+    // cells step once the clock is back, well before the clean count ends
+    clock_on[1] = 1'b1;
+    plugged = longint'($time);
+    settle_taps(1, seen_busy, taps);
+    read_taps(1, taps, busy);
+    check(seen_busy && !busy && taps == 58 && port_taps(1) == 58 && !port_up[1],
+          "cells step after the receive clock returns, before the port runs",
+          $sformatf("register %0d, busy %0d, cells %0d, after %0d ns", taps, busy, port_taps(1),
+                    (longint'($time) - plugged) / 1000));
+    wait (port_up[1] == 1'b1);
+    #1;
+    check(up_rose[1] - plugged >= MILLISECOND && up_rose[1] - plugged <= MILLISECOND + 20 * MICROSECOND
+          && port_taps(1) == 58, "port runs again 1 ms after the clock returns, at 58 taps",
+          $sformatf("%0d us, cells %0d", (up_rose[1] - plugged) / 1000000, port_taps(1)));
+
+    begin_phase();
+    for (int i = 0; i < 4; i++) begin
+      spec = make_spec(IPV4_UDP, 200, 2, serial);
+      send(1, spec, 300);
+    end
+    settle();
+    end_phase();
+    check(delta(1, RX_FRAMES) == 4 && missing(1) == 0 && port_taps(1) == 58, "frames pass at 58 taps",
+          $sformatf("good %0d, cells %0d", delta(1, RX_FRAMES), port_taps(1)));
+    check(clean_scoreboard() && key_errors == 0 && seq_errors == 0, "stopped clock frames exact", scoreboard_text());
+
+    // core reset with port 0 at 66 and port 1 at 58 with its clock stopped
     write_taps(0, 66);
     settle_taps(0, seen_busy, taps);
+    clock_on[1] = 1'b0;
+    wait (rx_clock_present[1] == 1'b0);
     #(2 * MICROSECOND);
+    @(negedge clk_core);
     rst_core_n = 1'b0;
     #(400 * 1000);
-    check(port_taps(0) == 61 && port_taps(1) == 61, "core reset loads the cells back",
-          $sformatf("port 0 %0d, port 1 %0d", port_taps(0), port_taps(1)));
+    check(port_taps(0) == 61, "core reset loads the cells back", $sformatf("%0d", port_taps(0)));
+    check(port_taps(1) == 58 && dut.port[1].unit.delay_loadn === 1'b1,
+          "core reset leaves the cells of a stopped clock", $sformatf("%0d", port_taps(1)));
     @(posedge clk_core);
     #1;
     rst_core_n = 1'b1;
@@ -1088,6 +1127,16 @@ module fib_ports_tb;
           $sformatf("register %0d, cells %0d", taps, port_taps(0)));
     write_taps(0, 61);
     settle_taps(0, seen_busy, taps);
+
+    read_taps(1, taps, busy);
+    check(taps == 61 && busy && port_taps(1) == 58, "load waits for the receive clock",
+          $sformatf("register %0d, busy %0d, cells %0d", taps, busy, port_taps(1)));
+    clock_on[1] = 1'b1;
+    settle_taps(1, seen_busy, taps);
+    read_taps(1, taps, busy);
+    check(!busy && taps == 61 && port_taps(1) == 61 && !port_up[1],
+          "cells loaded after the receive clock returns, before the port runs",
+          $sformatf("register %0d, busy %0d, cells %0d", taps, busy, port_taps(1)));
     wait (port_up == 4'hF);
 
     seq_free = '{1'b1, 1'b1, 1'b1, 1'b1};
@@ -1123,6 +1172,231 @@ module fib_ports_tb;
     check(data == 32'h3, "port 3 status present and enabled", $sformatf("%h", data));
   endtask
 
+  // flush markers after a reset. Port 0 routes to itself, and the results of
+  // the keys it has handed over arrive while it is flushed, so that only
+  // RESULT_DROPS counts them and FLUSH_DROPS must stay where it is
+  typedef enum int {TAP_STEP, DISABLE, CLOCK_LOSS, CLOCK_LOSS_TAP_STEP, CLOCK_LOSS_DISABLE} flush_kind_t;
+
+  int marker_pairs [4] = '{0, 0, 0, 0};
+  int markers_taps = 61;
+
+  for (genvar p = 0; p < 4; p++) begin : marker_watch
+    always @(posedge clk_tx)
+      if (dut.port[p].unit.reader.status_done && dut.port[p].unit.reader.result_done
+          && dut.port[p].unit.reader.status.marker && dut.port[p].unit.reader.result.marker)
+        marker_pairs[p]++;
+  end
+
+  task automatic board_reset();
+    tx_reset_window = 1'b1;
+    rst_rx_n = '0;
+    rst_tx_n = 1'b0;
+    rst_core_n = 1'b0;
+    #(MICROSECOND / 5);
+    for (int p = 0; p < 4; p++) begin
+      key_expect[p].delete();
+      key_lossy[p] = 1'b0;
+      seq_restart[p] = 1'b1;
+    end
+    rst_rx_n = 4'hF;
+    @(posedge clk_tx);
+    #1;
+    rst_tx_n = 1'b1;
+    @(posedge clk_core);
+    #1;
+    rst_core_n = 1'b1;
+    markers_taps = 61;
+    wait (port_up == 4'hF);
+    #(2 * MICROSECOND);
+    tx_reset_window = 1'b0;
+  endtask
+
+  // frames of port 0 to port 0 at line rate, each key taken before it returns.
+  // The last frame is 74 bytes, so that the result of the one before it is
+  // still 0.9 us away when its key is taken
+  task automatic send_taken(int count, bit dropped);
+    frame_spec_t spec;
+    int target;
+    target = keys_taken[0] + count;
+    for (int i = 0; i < count; i++) begin
+      spec = make_spec(IPV4_UDP, i == count - 1 ? 74 : 183, 0, serial);
+      send(0, spec, 0);
+      phase_frames[phase_frames.size() - 1].optional = dropped;
+    end
+    while (keys_taken[0] < target)
+      @(posedge clk_core);
+  endtask
+
+  // the port leaves service, its owed results arrive while it is flushed, and it runs again
+  task automatic flush_port(flush_kind_t kind);
+    bit seen_busy;
+    int taps;
+    case (kind)
+      TAP_STEP: begin
+        markers_taps = markers_taps == 61 ? 62 : 61;
+        write_taps(0, markers_taps);
+        wait (port_up[0] == 1'b0);
+        settle_taps(0, seen_busy, taps);
+      end
+      DISABLE: begin
+        port_enable[0] = 1'b0;
+        #(3 * MICROSECOND);
+        port_enable[0] = 1'b1;
+      end
+      default: begin
+        clock_on[0] = 1'b0;
+        #(2 * MICROSECOND);
+        if (kind == CLOCK_LOSS_TAP_STEP) begin
+          markers_taps = markers_taps == 61 ? 62 : 61;
+          write_taps(0, markers_taps);
+          settle_taps(0, seen_busy, taps);
+        end
+        if (kind == CLOCK_LOSS_DISABLE) begin
+          port_enable[0] = 1'b0;
+          #(2 * MICROSECOND);
+          port_enable[0] = 1'b1;
+        end
+        #(3 * MICROSECOND);
+        clock_on[0] = 1'b1;
+      end
+    endcase
+    wait (port_up[0] == 1'b0);
+    wait (port_up[0] == 1'b1);
+    #(MICROSECOND);
+  endtask
+
+  function automatic string flush_name(flush_kind_t kind);
+    case (kind)
+      TAP_STEP:            return "tap step";
+      DISABLE:             return "disable";
+      CLOCK_LOSS:          return "clock loss";
+      CLOCK_LOSS_TAP_STEP: return "clock loss with a tap step";
+      default:             return "clock loss with a disable";
+    endcase
+  endfunction
+
+  // two frames forwarded after the last flush, then the counts of the span
+  task automatic markers_end(string name, int result_drops);
+    frame_spec_t spec;
+    for (int i = 0; i < 2; i++) begin
+      spec = make_spec(IPV4_TCP, 120, 0, serial);
+      send(0, spec, 0);
+    end
+    wait_streams(0);
+    #(10 * MICROSECOND);
+    end_phase();
+    check(delta(0, RESULT_DROPS) == result_drops, $sformatf("markers %s results dropped while flushed", name),
+          $sformatf("%0d of %0d", delta(0, RESULT_DROPS), result_drops));
+    check(delta(0, FLUSH_DROPS) == 0, $sformatf("markers %s flush drops unchanged", name),
+          $sformatf("FLUSH_DROPS %0d to %0d", start_counts[0][FLUSH_DROPS], end_counts[0][FLUSH_DROPS]));
+    check_identity($sformatf("markers %s", name));
+    for (int p = 0; p < 4; p++)
+      check(missing(p) == 0, $sformatf("markers %s port %0d forwarded everything", name, p));
+    check(clean_scoreboard() && key_errors == 0 && seq_errors == 0, $sformatf("markers %s frames exact", name),
+          scoreboard_text());
+  endtask
+
+  // two flushes after a board reset with no result written in between
+  task automatic markers_pair(flush_kind_t first, flush_kind_t second);
+    string name;
+    int owed;
+    name = $sformatf("%s then %s", flush_name(first), flush_name(second));
+    board_reset();
+    begin_phase();
+
+    // a clock loss takes up to 0.7 us to act, so it follows a single key
+    owed = first inside {TAP_STEP, DISABLE} ? 2 : 1;
+    send_taken(owed, 1'b1);
+    flush_port(first);
+    send_taken(1, 1'b1);
+    flush_port(second);
+    markers_end(name, owed + 1);
+  endtask
+
+  // a second disable 0.3 to 0.6 us after the first, while the other ports
+  // keep every egress queue busy
+  task automatic markers_two_disables(int gap);
+    frame_spec_t spec;
+    string name;
+    int pairs;
+    name = $sformatf("two disables %0d ns apart", gap);
+    board_reset();
+    begin_phase();
+    for (int i = 0; i < 16; i++)
+      for (int p = 1; p < 4; p++) begin
+        spec = make_spec(IPV4_TCP, 74 + (i * 37 + p * 23) % 110, (i + p) % 4, serial);
+        send(p, spec, 0);
+        phase_frames[phase_frames.size() - 1].optional = 1'b1;
+      end
+    send_taken(2, 1'b1);
+    flush_port(TAP_STEP);
+
+    pairs = marker_pairs[0];
+    port_enable[0] = 1'b0;
+    #(MICROSECOND / 10);
+    port_enable[0] = 1'b1;
+    #(gap * 1000 - MICROSECOND / 10);
+    port_enable[0] = 1'b0;
+    #(MICROSECOND / 10);
+    port_enable[0] = 1'b1;
+    wait (port_up[0] == 1'b1);
+    #(MICROSECOND);
+    $display("  %s: %0d marker pairs taken", name, marker_pairs[0] - pairs);
+    markers_end(name, 2);
+  endtask
+
+  // the first marker after a core reset lost to a second flush before the
+  // reader takes it, so the restart must go with the next pair taken
+  task automatic markers_lost_first();
+    logic [31:0] drops_before, drops_after;
+    int pairs;
+    board_reset();
+    send_taken(2, 1'b1);
+    flush_port(TAP_STEP);
+    wait_streams(0);
+    #(10 * MICROSECOND);
+    bus_read(16'h0434, drops_before);
+
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (3) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    markers_taps = 61;
+    pairs = marker_pairs[0];
+    wait (port_up[0] == 1'b1);
+    #1;
+    port_enable[0] = 1'b0;
+    #(MICROSECOND / 5);
+    port_enable[0] = 1'b1;
+    wait (port_up[0] == 1'b1);
+    check(marker_pairs[0] == pairs, "markers first marker after the core reset lost",
+          $sformatf("%0d pairs taken", marker_pairs[0] - pairs));
+    wait (port_up == 4'hF);
+    #(2 * MICROSECOND);
+    bus_read(16'h0434, drops_after);
+    check(drops_after == drops_before, "markers restart taken with the first pair after the lost one",
+          $sformatf("FLUSH_DROPS %0d to %0d", drops_before, drops_after));
+
+    begin_phase();
+    send_taken(2, 1'b1);
+    flush_port(TAP_STEP);
+    send_taken(1, 1'b1);
+    flush_port(CLOCK_LOSS);
+    markers_end("lost first marker", 3);
+  endtask
+
+  task automatic phase_markers();
+    markers_pair(TAP_STEP, CLOCK_LOSS);
+    markers_pair(DISABLE, CLOCK_LOSS);
+    markers_pair(TAP_STEP, DISABLE);
+    markers_pair(DISABLE, TAP_STEP);
+    markers_pair(CLOCK_LOSS_TAP_STEP, TAP_STEP);
+    markers_pair(TAP_STEP, CLOCK_LOSS_DISABLE);
+    for (int gap = 300; gap <= 600; gap += 100)
+      markers_two_disables(gap);
+    markers_lost_first();
+  endtask
+
   // sequence
   initial begin
     if (!$value$plusargs("plant=%d", plant))
@@ -1156,8 +1430,10 @@ module fib_ports_tb;
     // planted faults of the delay control, each on one port
     if (plant == 6)
       force dut.port[0].unit.delay_loadn = 1'b1;
-    if (plant == 7)
+    if (plant == 7) begin
       force dut.port[0].unit.delay_hold = 1'b0;
+      force dut.port[0].unit.receive_held = 1'b1;
+    end
     if (plant == 8)
       force dut.port[1].unit.delay_move = 1'b0;
     if (plant == 9)
@@ -1165,22 +1441,27 @@ module fib_ports_tb;
     if (plant == 10)
       force dut.port[0].unit.reader.core_drops = '0;
 
-    // the delay phases alone, for the planted faults
-    if (!$test$plusargs("taps_only")) begin
-      phase_mixed();
-      phase_oversubscribed();
-      phase_stalled();
-      phase_unplug();
-      phase_rx_reset();
-      phase_tx_reset();
-      phase_core_reset();
-      phase_quick_recovery();
-      phase_disable();
+    // the flush markers alone, on a short clean time
+    if ($test$plusargs("markers_only")) begin
+      phase_markers();
+    end else begin
+      // the delay phases alone, for the planted faults
+      if (!$test$plusargs("taps_only")) begin
+        phase_mixed();
+        phase_oversubscribed();
+        phase_stalled();
+        phase_unplug();
+        phase_rx_reset();
+        phase_tx_reset();
+        phase_core_reset();
+        phase_quick_recovery();
+        phase_disable();
+      end
+      phase_taps_traffic();
+      phase_taps_window();
+      phase_taps_reset();
+      phase_registers();
     end
-    phase_taps_traffic();
-    phase_taps_window();
-    phase_taps_reset();
-    phase_registers();
     check(transfer_violations == 0, "no transfer offered while its logic is in reset",
           $sformatf("%0d", transfer_violations));
 
