@@ -5,6 +5,9 @@ One PLL makes the internal clocks from the 25 MHz board oscillator. Each PHY rec
 clock and the USB bridge clock come in on their own clock pins and form their own
 domains. Every domain has its own reset, asserted asynchronously and released on an
 edge of the domain's clock, and ``fib_clock_reset`` (``rtl/host``) makes all of them.
+The transmit and USB domains take their ``RESET`` requests through two flip-flops of
+their own clock first, so such a request asserts the reset just after an edge of that
+clock.
 
 Clocks
 ------
@@ -97,6 +100,14 @@ Crossings in the host unit
      - ``clk_core`` and pins
      - every domain
      - asynchronous assertion, two-flop release in the domain
+   * - transmit reset request (``RESET[1]``)
+     - ``clk_core``
+     - ``clk_tx``
+     - two-flop synchronizer, then assertion and release in the domain
+   * - USB reset request (``RESET[3]``)
+     - ``clk_core``
+     - ``clk_usb``
+     - two-flop synchronizer, then assertion and release in the domain
 
 Resets
 ------
@@ -127,7 +138,7 @@ of its own clock, which gives every domain at least 19 edges in reset (the USB d
        and the ``clk_core2x`` logic
    * - ``rst_tx_n``
      - ``clk_tx``
-     - board reset, PLL unlocked, ``RESET[1]``
+     - board reset, PLL unlocked, ``RESET[1]`` through two ``clk_tx`` flip-flops
      - transmit side of the ports
    * - ``rst_sdram_n``
      - ``clk_sdram``
@@ -135,7 +146,7 @@ of its own clock, which gives every domain at least 19 edges in reset (the USB d
      - SDRAM controller
    * - ``rst_usb_n``
      - ``clk_usb``
-     - board reset, PLL unlocked, ``RESET[3]``
+     - board reset, PLL unlocked, ``RESET[3]`` through two ``clk_usb`` flip-flops
      - USB FIFO interface, framing, write side of the command FIFO, read side of the
        reply FIFO
    * - ``rst_usb_core_n``
@@ -155,7 +166,9 @@ a valid codeword, so none is provided.
 A receive clock that goes missing does not assert ``rst_rx_n``, because that reset
 also clears the port's ``RX_*`` counters, which a clock loss and a core reset keep. The
 port holds its receive side itself instead, from the clock monitor's verdict in
-``clk_core``, and releases it on its own clock once the clock has been clean for 1 ms.
+``clk_core``, and releases it once the clock has been clean for 1 ms. The hold crosses
+through a two-flop synchronizer and is asserted and released on the receive clock, so
+it takes effect only while that clock runs.
 The monitors are reset with the core, so a core reset also holds every receive side
 until the monitors report the clocks again (``doc/port.rst``).
 
@@ -170,9 +183,10 @@ active-low output. The two inversions cancel when the design is flattened, so th
 synchronizer's last flip-flop drives the reset pins of its loads with no LUT between.
 The core and transmit resets go out on global buffers (DCCA) in the same polarity. In
 the SDRAM subsystem the copy of the core reset (``link_sync``) is synchronized
-asserted high, and the controller's command reset, which is that copy or
-``rst_sdram_n``, goes out on a global buffer of its own. The CS_N pin register takes
-the command reset ahead of that buffer.
+asserted high, and the controller's command reset, which is that copy or a copy of
+``rst_sdram_n`` synchronized the same way (``command_sync``), goes out on a global
+buffer of its own. The CS_N pin register alone takes ``rst_sdram_n`` itself, through
+one LUT with the copy of the core reset.
 
 ``make reset-check`` fails when a cell other than a flip-flop or a global buffer drives
 more than 20 asynchronous reset pins of the synthesized netlist, and lists each such
@@ -202,7 +216,9 @@ These are the effects on the host unit. The other units describe their own.
        reset, and the first access after it sees the frame busy or its result
        (``interface.rst``, MDIO).
    * - USB (``RESET[3]``)
-     - The USB interface, the framing and both FIFOs are cleared. A partly received
+     - The USB reset asserts on the second or third ``clk_usb`` edge after the
+       ``RESET`` write, and the core side of both FIFOs is reset at once. The USB
+       interface, the framing and both FIFOs are cleared. A partly received
        command, commands not yet taken by the register bus and replies not yet sent
        are discarded. The core keeps running. The host must collect its replies before
        writing ``RESET[3]`` and send nothing more until the reset is over (1 µs is

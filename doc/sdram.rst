@@ -282,8 +282,10 @@ The controller holds ``CKE`` low while it is in reset. In the first cycle after
 the reset it raises ``CKE``, waits 10,100 cycles with no command, precharges all
 banks, gives eight refreshes and loads the mode register (burst of four,
 sequential, CAS latency 3, burst writes). The wait is 1% longer than the
-device's 100 us, so that it is still met with a fast oscillator.
-``SDR_STATUS.ready`` follows two core cycles after the controller is ready.
+device's 100 us, so that it is still met with a fast oscillator. Every
+initialization after the first also closes the banks early in the wait (see
+Resets). ``SDR_STATUS.ready`` follows two core cycles after the controller is
+ready.
 
 Every access is a slot of four ``clk_sdram`` cycles: ACTIVE, a cycle without a
 command, READ or WRITE with auto precharge two cycles after the ACTIVE, and a
@@ -320,6 +322,9 @@ The next slot is chosen one cycle ahead, in this order:
    * - tRAS (min)
      - 42 ns
      - 6 (read) and 7 (write) cycles to the start of auto precharge
+   * - tRAS (max)
+     - 100 us (120 us on some parts of the class)
+     - 7 cycles, and 52 cycles (0.52 us) across a reset from one ``RESET`` write (see Resets)
    * - tRC
      - 63 ns
      - 7 cycles
@@ -344,7 +349,8 @@ The next slot is chosen one cycle ahead, in this order:
 
 The figures are those of the datasheet class named above and have not been
 checked against a chosen part, so each is marked (A) and the controller's
-counts are parameters in ``fib_sdram_pkg``.
+counts are parameters in ``fib_sdram_pkg``. Parts of the class give a tRAS
+(max) of 100 us or 120 us, and the smaller is taken.
 
 Bandwidth
 ---------
@@ -357,7 +363,7 @@ carried.
 The requirement's 280 MB/s at 70% efficiency therefore holds with this access
 pattern.
 
-.. list-table:: Measured in the unit testbench, capture and replay together (``make test-sdram``, working tree of ``596e292``)
+.. list-table:: Measured in the unit testbench, capture and replay together (``make test-sdram``, working tree of ``44a4c38``)
    :header-rows: 1
 
    * - Flow
@@ -377,12 +383,12 @@ pattern.
      - 263.2 MB/s
 
 The window is 7,985 us long and ends with no record lost. Host accesses made
-during it took 29.2 core cycles on average and 58 at most, from the ``SDR_CMD``
-write to ``busy`` clearing. A host write counts as done once its last beat is in
-the I/O register. The 20,000 keys of the run leave over exactly 399,980 core
+during it took 29.2 core cycles on average and 60 at most, from the ``SDR_CMD``
+write to ``busy`` clearing. A host write counts as done one cycle after its last
+beat is in the I/O register. The 20,000 keys of the run leave over exactly 399,980 core
 cycles from the first to the last, which is 19,999 x 20, so the mean is
 2.500000 M keys/s. With ``RPL_RATE`` 4 and capture at full rate, replay
-saturates at 3.34 M keys/s, 315.5 MB/s in all, with the data pins busy 78.9% of
+saturates at 3.34 M keys/s, 315.4 MB/s in all, with the data pins busy 78.8% of
 the time (``+keys=1000 +rate=4``, where the bench's rate checks fail as
 intended).
 
@@ -492,28 +498,45 @@ to ``clk_sdram`` on assertion as well as release, resets the controller, the
 far ends of the FIFOs and the pin registers, so the pins only change just after
 a ``clk_sdram`` edge.
 
-``rst_sdram_n`` comes from the reset control already released on a
-``clk_sdram`` edge, and it is used without a further synchronizer. Its
-assertion resets the command side of the controller at once: the
-initialization state, the refresh counter, the slot in progress, the write
-beats and the read return. The ``CS_N`` pin register is reset by it too, so
-the command on the pins becomes INHIBIT in the same instant and no command
-follows until the next initialization. The other pins change at the next
-``clk_sdram`` edge, when ``CKE`` falls, ``DQM`` goes high and the data pins are
-released. Note that the assertion is not timed to the SDRAM clock. Because
-only ``CS_N`` moves, and only towards INHIBIT, the SDRAM takes either the
-command that the controller had already decided or INHIBIT, and either is
-legal. An ACTIVE, READ or REFRESH that is taken leaves at most a bank open or a
-burst running, which the PRECHARGE ALL of the initialization ends. A WRITE
-that is taken has its remaining beats masked.
+``rst_sdram_n`` comes from the reset control, asserted at any time and
+released on a ``clk_sdram`` edge, and it must stay asserted over at least two
+``clk_sdram`` edges, which the 16-cycle hold of the reset control gives. Its
+assertion resets the ``CS_N`` pin register at once, so the command on the pins
+becomes INHIBIT in that instant and no command follows until the next
+initialization. Note that the assertion is not timed to the SDRAM clock.
+Because only ``CS_N`` moves, and only towards INHIBIT, the SDRAM takes either
+the command that the controller had already decided or INHIBIT, and either is
+legal.
+
+The command side of the controller (the initialization state, the refresh
+counter, the slot in progress, the write beats, the write-sure flags and the
+read return) takes the reset through a two-flop synchronizer
+(``command_sync``), as it takes the copy of the core reset. It feeds the kept
+counts, the replay fetch and the write pointer of the key FIFO, which
+``rst_sdram_n`` does not reset, so its reset must begin just after a
+``clk_sdram`` edge. A reset that cleared it at another point of the cycle could
+reach some of those registers at one edge and the rest at the next, and
+skip, repeat or lose keys and records. Only the ``CS_N`` pin register, which
+drives nothing but its pad, takes ``rst_sdram_n`` itself.
+
+The synchronized reset asserts on the second or third ``clk_sdram`` edge after
+``CS_N`` is forced, and ``CKE`` falls, ``DQM`` goes high and the data pins are
+released at the edge after that. Commands decided in between are blocked at
+the pins and never counted. A read counts when its last beat enters the key
+FIFO or the reply, eight edges after its READ leaves the I/O register. A write
+counts as sure five edges after its WRITE leaves, one edge later than its
+beats alone need, so that the synchronized reset clears it first. A WRITE that
+is taken before ``CS_N`` is forced may have its last beats masked, and is not
+counted either. An ACTIVE whose READ or WRITE is blocked leaves its bank open
+(see Banks left open).
 
 The queues, the record of taken work and the register side are not reset by
 ``rst_sdram_n``, so nothing taken is lost:
 
-* A popped capture or replay result waits in a two-entry buffer until its last
-  beat is in the I/O register, seven cycles after its ACTIVE. Writes still
-  waiting when the reset comes are made again before any other slot once the
-  controller is ready, so the same data may be written twice.
+* A popped capture or replay result waits in a two-entry buffer until its write
+  is sure, eight cycles after its ACTIVE. Writes still waiting when the reset
+  comes are made again before any other slot once the controller is ready, so
+  the same data may be written twice.
 * A host access leaves the command FIFO only when its reply is in the reply
   FIFO (read) or its last beat is in the I/O register (write), so one cut by
   the reset is made again and ``SDR_STATUS.busy`` stays set until then.
@@ -527,27 +550,79 @@ The queues, the record of taken work and the register side are not reset by
    * - Reset
      - Effect
    * - sdram (``RESET[2]``)
-     - At the assertion the command side is reset as above, ``CKE`` falls at
-       the next edge and ``SDR_STATUS.ready`` clears two core cycles later.
-       When the reset ends the controller initializes again, and the 101 us
-       wait is covered by the refresh margin (every row is refreshed within
-       57.3 ms, so a stop of up to 6.7 ms keeps the contents). Records,
-       results, keys and host commands already taken are kept and go on
-       afterwards, with the cut writes first. From two core cycles after the
-       assertion until the controller is ready again, results are refused and
-       counted in ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held back
-       and host commands and starts are refused. The first core cycle after
+     - At the assertion ``CS_N`` is forced as above, the command side is reset
+       two or three ``clk_sdram`` edges later, ``CKE`` falls at the edge after
+       that and ``SDR_STATUS.ready`` clears two core cycles later. When the
+       reset ends the controller initializes again, closing the banks first,
+       and the 101 us wait is covered by the refresh margin (every row is
+       refreshed within 57.3 ms, so a stop of up to 6.7 ms keeps the
+       contents). Records, results, keys and host commands already taken are
+       kept and go on afterwards, with the cut writes first. From four core
+       cycles after the assertion at the latest until the controller is ready
+       again, results are refused and counted in ``CAP_OVERFLOW`` or
+       ``RPL_LOST``, replay keys are held back and host commands and starts
+       are refused. The first core cycle after
        the reset ends is no exception. The replay schedule keeps running, so
        all but one of its dues in that time are dropped and set
        ``RPL_STATUS.rate missed``. Registers keep their values.
    * - core (``RESET[0]``)
      - Every register, counter and FIFO of the unit is cleared, a replay run or
        host access in progress is dropped, and the controller is reset and
-       initializes again. A write burst cut by this reset is lost with the rest
-       of the capture state. The first bus access after the reset sees the
+       initializes again, closing the banks first. A write burst cut by this
+       reset is lost with the rest of the capture state. The first bus access after the reset sees the
        reset values.
    * - Board reset or PLL unlock
      - As a core reset.
+
+Banks left open
+~~~~~~~~~~~~~~~
+
+The SDRAM stays powered through every reset of the unit, and a reset can take
+an ACTIVE and block its READ or WRITE with auto precharge. Every
+initialization but the first after configuration therefore gives a PRECHARGE
+ALL 10 cycles after ``CKE`` rises at the pin and then goes on with the wait.
+The controller counts ``CLOSE_WAIT``, one write slot of 9 cycles, so an access
+or refresh that the reset cut, and that the low ``CKE`` held in clock suspend
+or power-down, has ended by then. The ACTIVE was taken before the reset, so
+tRAS (min), tWR and tRP hold. The first initialization is told apart by a
+flip-flop (``warm``) that only the configuration clears and that is set once
+the controller runs.
+
+The longest time from an ACTIVE to the PRECHARGE that closes its bank, in
+``clk_sdram`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - sdram reset (``RESET[2]``)
+     - core reset (``RESET[0]``)
+   * - ACTIVE to the reset that blocks its READ or WRITE
+     - under 2
+     - 2
+   * - reset held at the unit, 16 core cycles of hold and the release edges,
+       one more if a synchronizer stage is metastable
+     - 35
+     - 37
+   * - command side released after ``rst_sdram_n``, two flip-flops and one
+       more if metastable
+     - 3
+     - 0
+   * - first cycle out of reset, ``CLOSE_WAIT`` and the two registers to the
+       pin
+     - 12
+     - 12
+   * - total
+     - under 52 (0.52 us)
+     - 51 (0.51 us)
+
+The figure grows one for one with the time that the reset is held. A reset
+held longer than 99.8 us keeps a bank that it cut open past the 100 us of
+tRAS (max), because the controller gives no command while it is in reset. That
+happens when ``RESET`` is written again before its hold ends, when the board
+reset is held on its pin and while the PLL is out of lock. A second reset
+within 12 cycles of the end of the first, before the PRECHARGE ALL, adds its
+own length.
 
 Clock crossings
 ---------------
@@ -590,7 +665,8 @@ Clock crossings
    * - ``rst_sdram_n``
      - reset control
      - ``clk_sdram``
-     - released on a ``clk_sdram`` edge by the reset control, used directly
+     - released on a ``clk_sdram`` edge by the reset control, forces ``CS_N``
+       at once and reaches the command side through a two-flop synchronizer
 
 The routed delays of the crossings are in the out-of-context run record
 (``runs/ooc_sdram.md``).
@@ -599,14 +675,15 @@ Verification
 ------------
 
 ``make test-sdram`` runs the unit testbench (``tests/unit/sdram``, Verilator)
-against an SDRAM model that checks every timing figure above, the
-initialization order, the refresh interval, the setup and hold of every
+against an SDRAM model that checks every timing figure above,
+the initialization order, the refresh interval, the setup and hold of every
 sampled input and contention on the data pins, and that leaves read data
 valid only in its window less the FPGA's setup and hold. A lone rise of
 ``CS_N`` inside the setup and hold window is counted as a race rather than
 failed, since the device takes either side of it (see Resets), and a write beat
-with every ``DQM`` bit high may find the data pins released. Pin delays are set
-per run. The bench boots the unit, checks the host window, runs capture at
+with every ``DQM`` bit high may find the data pins released. Once the device has
+been initialized, a PRECHARGE ALL in the power-up wait that follows a rise of
+``CKE`` is taken as closing the banks. Pin delays are set per run. The bench boots the unit, checks the host window, runs capture at
 the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 20,000
 keys (8 ms), resets the sdram domain twice (mid-traffic, then during the
 power-up wait), runs a replay too fast for the SDRAM to see ``rate missed``,
@@ -625,24 +702,26 @@ n = 20,000 this bounds the mean rate to 2.5 M keys/s within 2.5 ppm.
 The sdram resets of the sweeps are asserted on a core edge, as the reset
 control asserts them, at distances from 5 cycles before to 4 cycles after the
 wrap of the refresh counter. Those under traffic come while a host access, two
-queue writes or a key fetch are under way. In the current run they cut 3 queue
-writes, 4 host accesses and 3 key units, and the 3 writes are made again. A
-monitor samples the pins 4 ns after each SDRAM clock edge, as the top-level
-SDRAM model does. From an sdram reset on it fails any command other than NOP or
-INHIBIT with ``CKE`` high until 100 us after ``CKE`` is next seen high, and any
-initialization other than PRECHARGE ALL, eight refreshes and the mode word. In
+queue writes or a key fetch are under way. The queue writes in flight are
+counted when the command side takes the reset. In the current run the resets
+cut 5 queue writes, 4 host accesses and 1 key unit, and the 5 writes are made
+again. A monitor samples the pins 4 ns after each SDRAM clock edge, as the
+top-level SDRAM model does. From an sdram reset on it fails any command other
+than NOP, INHIBIT or one PRECHARGE ALL with ``CKE`` high until 100 us after
+``CKE`` is next seen high, and any initialization other than PRECHARGE ALL,
+eight refreshes and the mode word. In
 the first core cycle after each idle reset a port result, a replay result and an
 ``SDR_CMD`` write arrive, and all three must be refused and the two results
 counted. Once ready, the first host access, record and replay result must reach
 the SDRAM.
 
-.. list-table:: Unit test targets on the working tree of ``596e292``
+.. list-table:: Unit test targets on the working tree of ``44a4c38``
    :header-rows: 1
 
    * - Target
      - Result
    * - ``make test-sdram`` (``+keys=20000``)
-     - 46 of 46 checks, 19 sdram resets with 5 ``CS_N`` races at the model
+     - 46 of 46 checks, 19 sdram resets with 6 ``CS_N`` races at the model
    * - ``make test-sdram-corners``, the four extreme delay combinations of the budget
      - 4 of 4
    * - ``make test-sdram-x``, a short four-state run in Icarus
@@ -652,16 +731,31 @@ the SDRAM.
    * - ``make test-sdram-pack``, every pin register in its I/O cell
      - 10 of 10
    * - ``make coverage-sdram``
-     - 460 of the 461 lines of ``rtl/sdram``, all but the unreachable default state
+     - 466 of the 467 lines of ``rtl/sdram``, all but the unreachable default state
    * - ``make test-sdram-wrap``, outside CI
      - 12 of 12, and the planted short ring caught
    * - ``make test-sdram-top-model``, outside CI
      - unit 47 of 47, planted fault 9 fails the top-level model
 
+Both SDRAM models, the unit's and the top-level testbench's, also check tRAS
+(max). A bank whose ACTIVE is older than 100 us fails at the next clock edge
+whether or not commands come, and a bank closed by PRECHARGE, PRECHARGE ALL or
+an access with auto precharge is timed to the start of its precharge. ``make
+test-sdram-open-bank`` runs the bench with ``+open_bank`` under capture and
+replay, with both models, and asserts four sdram resets on the core edge after
+an ACTIVE reaches the pins, before its access. Two of them come 15.75 ns after
+the ACTIVE, which the device takes, and two come 5.75 ns after it, where the
+``CS_N`` race decides. Every bank must be closed within 100 us of its ACTIVE,
+and the records, keys and results are checked as in the other reset runs.
+Planted fault 10 forces a lone ACTIVE onto the pins of the idle unit, and the
+device model's ``open_bank`` check must fail, and planted fault 11 is the same
+seen by the top-level model.
+
 Planted faults 8 and 9 and the short ring are copies of unit files in
 ``tests/cases/sdram``, each built in place of its original. Fault 8 is the reader
-that spaced keys from the key taken, fault 9 gives the command side the sdram
-reset through two flip-flops, and the short ring wraps one record early. Fault
+that spaced keys from the key taken, fault 9 gives the ``CS_N`` pin the sdram
+reset through the two flip-flops of the command side, and the short ring wraps
+one record early. Fault
 8 must fail ``replay_rate`` and fault 9 the restart monitor.
 
 ``make test-sdram-wrap`` fills the whole 32 MB ring at the port rate, about
@@ -676,6 +770,10 @@ each sdram reset as that testbench tells it. ``make ooc-sdram`` times the unit
 out of context.
 
 The pin budget is checked in simulation only at its assumed figures. The
-refresh interval is checked over the 353 ms of the wrap run, not over 64 ms.
-Whether a real device resolves a ``CS_N`` edge inside its setup and hold window
-to one side cannot be shown in simulation.
+models do not suspend a burst while ``CKE`` is low, so that an access cut by a
+reset has ended before the closing PRECHARGE ALL rests on the argument under
+Banks left open. The refresh interval is checked over the 353 ms of the wrap
+run, not over 64 ms. Whether a real device resolves a ``CS_N`` edge inside its
+setup and hold window to one side cannot be shown in simulation. The margin of
+the write-sure flag assumes that ``rst_sdram_n`` reaches ``command_sync`` less
+than a cycle after it reaches the ``CS_N`` pin, which no routed check bounds.

@@ -108,6 +108,23 @@ test-sdram-top-model: $(SDRAM_BUILD)/top_model/Vfib_sdram_tb $(SDRAM_BUILD)/top_
 	echo "$${passed:-0} passed, $${failed:-0} failed"; \
 	test -z "$$failed"
 
+# Sdram resets between an ACTIVE and its access with auto precharge, under
+# capture and replay, seen by the unit's device model and by the top-level
+# testbench's model. Every bank must still be closed within tRAS (max).
+.PHONY: test-sdram-open-bank
+test: test-sdram-open-bank
+CI_TEST_TARGETS += test-sdram-open-bank
+
+test-sdram-open-bank: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/top_model/Vfib_sdram_tb
+	@for run in sim top_model; do \
+	  $(SDRAM_BUILD)/$$run/Vfib_sdram_tb +keys=300 +open_bank > $(SDRAM_BUILD)/open_bank_$$run.log 2>&1; \
+	  grep -v -E '^\[' $(SDRAM_BUILD)/open_bank_$$run.log | sed "s/^/$$run: /"; \
+	  if grep -q -E '^[0-9]+ passed, 0 failed$$' $(SDRAM_BUILD)/open_bank_$$run.log; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$${passed:-0} passed, $${failed:-0} failed"; \
+	test -z "$$failed"
+
 # short four-state run in icarus, no unknown control output after reset
 SDRAM_X := $(SDRAM_BUILD)/x/fib_sdram_x_tb.vvp
 
@@ -128,7 +145,9 @@ test-sdram-x: $(SDRAM_X)
 # device, 4 refresh every 8.0 us, 5 a 50 us power-up wait, 6 unknown values
 # checked before reset, 7 the sdram reset not reaching the unit, 8 replay keys
 # spaced from the key taken (must fail replay_rate), 9 the sdram reset reaching
-# the command side through two flip-flops (must fail restart)
+# the command side through two flip-flops (must fail restart), 10 a lone
+# ACTIVE forced on the pins of an idle unit (must fail open_bank), 11 the same
+# seen by the top-level testbench's model (must fail its open_bank)
 $(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb: $(call sdram_planted,fib_replay_reader.sv,fib_replay_reader_spacing.sv) $(SDRAM_TB)
 	@mkdir -p $(@D)
 	$(SDRAM_SIM) --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
@@ -149,8 +168,8 @@ $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 
 test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb \
                   $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb $(SDRAM_X) $(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb \
-                  $(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb
-	@for plant in 1 2 3 4 5 6 7 8 9; do \
+                  $(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb $(SDRAM_BUILD)/top_model/Vfib_sdram_tb
+	@for plant in 1 2 3 4 5 6 7 8 9 10 11; do \
 	  want='^FAIL'; \
 	  case $$plant in \
 	    4) run="$(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb +keys=300";; \
@@ -158,6 +177,9 @@ test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/
 	    6) run="vvp -N $(SDRAM_X) +early";; \
 	    8) run="$(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb +keys=300"; want='^FAIL  replay_rate ';; \
 	    9) run="$(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb +keys=300"; want='^FAIL  restart ';; \
+	    10) run="$(SDRAM_BUILD)/sim/Vfib_sdram_tb +keys=300 +open_bank +plant=10"; want='^FAIL  open_bank ';; \
+	    11) run="$(SDRAM_BUILD)/top_model/Vfib_sdram_tb +keys=300 +open_bank +plant=10"; \
+	        want='^FAIL  open_bank +top-level model';; \
 	    *) run="$(SDRAM_BUILD)/sim/Vfib_sdram_tb +keys=300 +plant=$$plant";; \
 	  esac; \
 	  if $$run > $(SDRAM_BUILD)/plant_$$plant.log 2>&1; then \

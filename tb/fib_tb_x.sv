@@ -577,7 +577,8 @@ module fib_tb_x;
   endfunction
 
   // An sdram-domain reset drives CS_N high at once. CKE low, DQM high and
-  // the data pins released follow at the next clk_sdram edge, and read beats
+  // the data pins released follow at the third clk_sdram edge, once the
+  // command side has the reset through its two flip-flops, and read beats
   // that the device still drives then are no fault of the controller.
   int    reset_samples = 0;
   int    reset_failures = 0;
@@ -591,7 +592,7 @@ module fib_tb_x;
     pins = "";
     if (sdram_cs_n !== 1'b1)
       pins = $sformatf("%s cs_n %b", pins, sdram_cs_n);
-    if (reset_edges > 0 && (sdram_cke !== 1'b0 || sdram_dqm !== 4'hF || (!dq_drive && !released(dq_pins))))
+    if (reset_edges > 2 && (sdram_cke !== 1'b0 || sdram_dqm !== 4'hF || (!dq_drive && !released(dq_pins))))
       pins = $sformatf("%s cke %b dqm %b dq %h", pins, sdram_cke, sdram_dqm, dq_pins);
     if (pins != "") begin
       if (reset_failures == 0)

@@ -23,6 +23,7 @@ module sdram_model (
   localparam realtime T_RP        = 20.0;
   localparam realtime T_RC        = 63.0;
   localparam realtime T_RAS       = 42.0;
+  localparam realtime T_RAS_MAX   = 100000.0;
   localparam realtime T_RRD       = 14.0;
   localparam realtime T_RFC       = 63.0;
   localparam realtime T_WR        = 14.0;
@@ -35,6 +36,7 @@ module sdram_model (
   bit          open_row [4];
   logic [12:0] row [4];
   realtime     activated [4];
+  bit          open_too_long [4];
   realtime     last_activate = -1.0e9;
   realtime     closed [4];
   realtime     write_end [4];
@@ -44,6 +46,7 @@ module sdram_model (
   bit          clock_seen = 1'b0;
   bit          cke_seen = 1'b0;
   bit          mode_loaded = 1'b0;
+  bit          initialized = 1'b0;
   int          refreshes_before_mode = 0;
   bit          precharged_all = 1'b0;
   int          cas_latency = 3;
@@ -57,6 +60,8 @@ module sdram_model (
   int          writes = 0;
   int          refresh_count = 0;
   realtime     refresh_gap_max = 0;
+  int          ras_max_errors = 0;
+  realtime     open_longest = 0;
 
   // write burst in progress
   int          write_left = 0;
@@ -79,6 +84,18 @@ module sdram_model (
   function automatic void protocol_fail(string text);
     if (errors == 0) first_error = $sformatf("%s at %t", text, $realtime);
     errors++;
+  endfunction
+
+  // a bank must be precharged within tRAS (max) of its ACTIVE
+  function automatic void ras_max_fail(int bank, realtime open_time);
+    ras_max_errors++;
+    protocol_fail($sformatf("tRAS (max) violated, bank %0d open %0.3f us after its ACTIVE", bank, open_time / 1000.0));
+  endfunction
+
+  function automatic void close_bank(int bank, realtime precharge_start);
+    if (precharge_start - activated[bank] > open_longest) open_longest = precharge_start - activated[bank];
+    if (precharge_start - activated[bank] > T_RAS_MAX && !open_too_long[bank])
+      ras_max_fail(bank, precharge_start - activated[bank]);
   endfunction
 
   function automatic logic [23:0] location(int bank, logic [12:0] row_address, int column);
@@ -122,10 +139,19 @@ module sdram_model (
       cke_seen    = 1'b1;
       clock_start = $realtime;
     end
+    // after a restart the banks may be open, and a PRECHARGE ALL in the wait
+    // closes them
     if (sdram_cke && !sdram_cs_n && {sdram_ras_n, sdram_cas_n, sdram_we_n} != 3'b111 && !mode_loaded
-        && $realtime - clock_start < T_INIT)
+        && $realtime - clock_start < T_INIT
+        && !(initialized && {sdram_ras_n, sdram_cas_n, sdram_we_n} == 3'b010 && sdram_addr[10]))
       protocol_fail($sformatf("command %b (ras, cas, we) %0.3f us after CKE rose, before the power-up wait",
                               {sdram_ras_n, sdram_cas_n, sdram_we_n}, ($realtime - clock_start) / 1000.0));
+
+    for (int b = 0; b < 4; b++)
+      if (open_row[b] && !open_too_long[b] && $realtime - activated[b] > T_RAS_MAX) begin
+        ras_max_fail(b, $realtime - activated[b]);
+        open_too_long[b] = 1'b1;
+      end
 
     // read data from this edge on, driven by the process below
     next_data  = beat_data.size() != 0 ? beat_data.pop_front() : 32'h0;
@@ -154,10 +180,11 @@ module sdram_model (
           if ($realtime - activated[bank] < T_RC) protocol_fail("tRC violated");
           if ($realtime - last_activate < T_RRD) protocol_fail("tRRD violated");
           if ($realtime - refreshed < T_RFC) protocol_fail("tRFC violated");
-          open_row[bank]  = 1'b1;
-          row[bank]       = sdram_addr;
-          activated[bank] = $realtime;
-          last_activate   = $realtime;
+          open_row[bank]      = 1'b1;
+          open_too_long[bank] = 1'b0;
+          row[bank]           = sdram_addr;
+          activated[bank]     = $realtime;
+          last_activate       = $realtime;
         end
         3'b101, 3'b100: begin
           column = int'(sdram_addr[8:0]);
@@ -197,6 +224,7 @@ module sdram_model (
             open_row[bank] = 1'b0;
             closed[bank]   = $realtime + burst_length * CYCLE + (command == 3'b100 ? T_WR - CYCLE : 0.0);
             if (closed[bank] - activated[bank] < T_RAS) protocol_fail("tRAS violated by auto precharge");
+            close_bank(bank, closed[bank]);
           end
         end
         3'b010: begin
@@ -204,10 +232,13 @@ module sdram_model (
             if (sdram_addr[10] || b == bank) begin
               if (open_row[b] && $realtime - activated[b] < T_RAS) protocol_fail("tRAS violated");
               if (open_row[b] && $realtime - write_end[b] < T_WR) protocol_fail("tWR violated");
-              if (open_row[b]) closed[b] = $realtime;
+              if (open_row[b]) begin
+                closed[b] = $realtime;
+                close_bank(b, $realtime);
+              end
               open_row[b] = 1'b0;
             end
-          if (sdram_addr[10]) precharged_all = 1'b1;
+          if (sdram_addr[10] && (mode_loaded || $realtime - clock_start >= T_INIT)) precharged_all = 1'b1;
         end
         3'b001: begin
           for (int b = 0; b < 4; b++)
@@ -225,6 +256,7 @@ module sdram_model (
           single_write = sdram_addr[9];
           if (cas_latency != 2 && cas_latency != 3) protocol_fail("CAS latency neither 2 nor 3");
           mode_loaded  = 1'b1;
+          initialized  = 1'b1;
           mode_set     = $realtime;
         end
         3'b110: begin

@@ -88,9 +88,21 @@ module fib_clock_reset
 
   assign rst_core_n = !core_reset;
 
+  // the transmit and usb requests are taken into their own clocks before
+  // they assert the reset, because those sides clear logic that feeds
+  // registers without a reset, which must change only on their own edges
+  logic tx_request;
+
+  fib_bit_sync tx_request_sync (
+    .clk   (clk_tx),
+    .rst_n (1'b1),
+    .d     (hold[RESET_TX]),
+    .q     (tx_request)
+  );
+
   fib_reset_sync tx_sync (
     .clk      (clk_tx),
-    .source_n (board_n && !hold[RESET_TX]),
+    .source_n (board_n && !tx_request),
     .rst_n    (tx_sync_n)
   );
 
@@ -107,9 +119,18 @@ module fib_clock_reset
     .rst_n    (rst_sdram_n)
   );
 
+  logic usb_request;
+
+  fib_bit_sync usb_request_sync (
+    .clk   (clk_usb),
+    .rst_n (1'b1),
+    .d     (hold[RESET_USB]),
+    .q     (usb_request)
+  );
+
   fib_reset_sync usb_sync (
     .clk      (clk_usb),
-    .source_n (board_n && !hold[RESET_USB]),
+    .source_n (board_n && !usb_request),
     .rst_n    (rst_usb_n)
   );
 

@@ -68,6 +68,11 @@ module fib_sdram_controller
   localparam int AGE_BITS = $clog2(HOST_AGE + 1);
   localparam int RETURN_STAGES = RETURN_DELAY + BURST - 1;
 
+  // A restart waits this long after CKE rises before it closes the banks, so
+  // that an access or refresh cut by the reset, and held by CKE since, ends
+  // first. A whole write slot is the longest of them.
+  localparam int CLOSE_WAIT = WRITE_RECOVERY;
+
   // burst writes, CAS latency, sequential bursts of four
   localparam logic [12:0] MODE_WORD = {6'b000000, 3'(CAS_LATENCY), 1'b0, 3'b010};
 
@@ -76,6 +81,7 @@ module fib_sdram_controller
   logic [3:0]             refreshes_left;
   logic [9:0]             refresh_count;
   logic [2:0]             refresh_owed;
+  logic                   warm;
 
   // slot in progress, activate at s and read or write at s + T_RCD
   logic [T_RCD-1:0]       rw_stage;
@@ -127,7 +133,7 @@ module fib_sdram_controller
   logic                   pending_push;
   logic                   retry_next;
   logic [1:0]             retry_left;
-  logic [1:0]             write_sure;
+  logic [2:0]             write_sure;
   logic                   write_sure_host;
   logic                   host_write_sure;
   logic                   queue_write_sure;
@@ -341,9 +347,15 @@ module fib_sdram_controller
           wait_count <= WAIT_BITS'(INIT_WAIT - 1);
         end
 
+        // After a restart the sdram is powered and may hold a bank open, so
+        // PRECHARGE ALL closes it early in the wait.
         POWER_UP: begin
           if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
+            if (warm && wait_count == WAIT_BITS'(INIT_WAIT - 1 - CLOSE_WAIT)) begin
+              {cs_n, ras_n, cas_n, we_n} <= 4'b0010;
+              addr[10] <= 1'b1;
+            end
           end else begin
             {cs_n, ras_n, cas_n, we_n} <= 4'b0010;
             addr[10]       <= 1'b1;
@@ -429,6 +441,12 @@ module fib_sdram_controller
     end
   end
 
+  // set once the sdram has been initialized, kept through every reset
+  initial warm = 1'b0;
+
+  always_ff @(posedge clk)
+    if (state == RUN) warm <= 1'b1;
+
   // read return, beat b of a burst is on dq_in while its token is at stage
   // RETURN_DELAY - 1 + b
   always_ff @(posedge clk or negedge rst_command_n) begin
@@ -447,7 +465,10 @@ module fib_sdram_controller
   // A write is sure to be in the sdram once its last beat is in the i/o
   // register, because an sdram reset forces only CS_N and the data pins keep
   // that beat for the edge that takes it. The write sure flag is cleared by
-  // the same reset, so a write cut short is never counted.
+  // the same reset, so a write cut short is never counted. It is counted a
+  // cycle later than needed, because the command side takes the reset through
+  // two flip-flops after CS_N is forced and must clear the flag of a WRITE
+  // that CS_N turned into INHIBIT.
   assign last_beat = beat_active && beat_index == 2'd3;
 
   always_ff @(posedge clk or negedge rst_command_n)
@@ -455,12 +476,12 @@ module fib_sdram_controller
       write_sure      <= '0;
       write_sure_host <= 1'b0;
     end else begin
-      write_sure      <= {write_sure[0], last_beat};
+      write_sure      <= {write_sure[1:0], last_beat};
       if (last_beat) write_sure_host <= beat_host;
     end
 
-  assign host_write_sure  = write_sure[1] && write_sure_host;
-  assign queue_write_sure = write_sure[1] && !write_sure_host;
+  assign host_write_sure  = write_sure[2] && write_sure_host;
+  assign queue_write_sure = write_sure[2] && !write_sure_host;
 
   // The bookkeeping of a slot is done a cycle after its activate, to keep
   // the activate's fan-out short. That is soon enough, because the choice for
@@ -491,7 +512,7 @@ module fib_sdram_controller
   // Every popped record waits here until its write is sure. After an sdram
   // reset the controller writes the waiting ones again before anything else,
   // so a record cut short is not lost. At most two wait, because a write is
-  // sure seven cycles after its activate and slots are four cycles apart.
+  // sure eight cycles after its activate and slots are four cycles apart.
   always_ff @(posedge clk)
     if (pending_push) begin
       pending_record[pending_head + pending_count[0]] <= slot_data[RECORD_BITS-1 -: STORED_BITS];

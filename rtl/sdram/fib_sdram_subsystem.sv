@@ -46,18 +46,21 @@ module fib_sdram_subsystem
   // assertion as well as release, so the sdram pins change only just after a
   // clk_sdram edge in a core reset. It reaches the far ends of the crossings
   // no later than their pointers do.
-  // rst_sdram_n resets the command side of the controller and the CS_N pin at
-  // once. The fifos and the record of unfinished work are kept, so nothing
-  // taken is lost.
+  // rst_sdram_n forces the CS_N pin to INHIBIT at once. The command side of
+  // the controller takes it through two clk_sdram flip-flops, as it takes the
+  // core reset, so that the kept counts and the key fifo that it drives step
+  // only on a clk_sdram edge. The fifos and the record of unfinished work are
+  // kept, so nothing taken is lost.
   // Both resets are carried asserted high, so that a flip-flop or a global
   // buffer drives the sdram side's reset pins and not a gate with hundreds of
-  // loads. The CS_N pin register takes the command reset ahead of its buffer.
+  // loads.
   logic link_reset;
   logic link_n;
+  logic sdram_reset;
   logic command_reset;
-  logic command_n;
   logic buffered_command_reset;
   logic controller_command_n;
+  logic select_n;
   logic ready;
   logic accepting;
 
@@ -68,9 +71,16 @@ module fib_sdram_subsystem
     .data_out (link_reset)
   );
 
+  fib_synchronizer command_sync (
+    .clk      (clk_sdram),
+    .rst_n    (1'b1),
+    .data_in  (!rst_sdram_n),
+    .data_out (sdram_reset)
+  );
+
   assign link_n        = !link_reset;
-  assign command_reset = link_reset || !rst_sdram_n;
-  assign command_n     = !command_reset;
+  assign command_reset = link_reset || sdram_reset;
+  assign select_n      = !link_reset && rst_sdram_n;
 
   fib_global_buffer command_buffer (
     .in  (command_reset),
@@ -334,9 +344,10 @@ module fib_sdram_subsystem
   // An sdram reset turns the command on the pins into INHIBIT at once, not at
   // a clock edge. The sdram then takes either that command, which the
   // controller had already decided, or INHIBIT, since no other pin moves.
+  // This register drives only its pad.
   fib_io_out #(.WIDTH(1), .RESET_VALUE(1'b1)) select_pin (
     .clk   (clk_sdram),
-    .rst_n (command_n),
+    .rst_n (select_n),
     .d     (cs_n),
     .pad   (sdram_cs_n)
   );

@@ -222,11 +222,13 @@ module fib_sdram_tb
 
   // The restart rule at the pins, sampled 4 ns after each SDRAM clock edge
   // as the top-level model does. From an sdram reset on, CKE high carries
-  // nothing but NOP or INHIBIT until a whole initialization, whose power-up
-  // wait counts from the first sample with CKE high.
+  // nothing but NOP, INHIBIT and one PRECHARGE ALL that closes the banks until
+  // a whole initialization, whose power-up wait counts from the first sample
+  // with CKE high.
   bit      restart_open = 1'b0;
   bit      restart_cke = 1'b0;
   realtime restart_rise = 0.0;
+  bit      restart_closed = 1'b0;
   bit      restart_precharged = 1'b0;
   int      restart_refreshes = 0;
   int      restarts_begun = 0;
@@ -239,6 +241,7 @@ module fib_sdram_tb
     if (!restart_open) restarts_begun++;
     restart_open       = 1'b1;
     restart_cke        = 1'b0;
+    restart_closed     = 1'b0;
     restart_precharged = 1'b0;
     restart_refreshes  = 0;
   endfunction
@@ -265,10 +268,13 @@ module fib_sdram_tb
     end
     command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
     if (restart_open && sdram_cke && !sdram_cs_n && command != 3'b111) begin
-      if ($realtime - restart_rise < 100us)
-        restart_fail($sformatf("command %b %0.3f us after CKE was seen high, before the power-up wait", command,
-                               ($realtime - restart_rise) / 1000.0));
-      else
+      if ($realtime - restart_rise < 100us) begin
+        if (command == 3'b010 && sdram_addr[10] && !restart_closed)
+          restart_closed = 1'b1;
+        else
+          restart_fail($sformatf("command %b %0.3f us after CKE was seen high, before the power-up wait", command,
+                                 ($realtime - restart_rise) / 1000.0));
+      end else
         case (command)
           3'b010: if (sdram_addr[10]) restart_precharged = 1'b1;
                   else restart_fail("PRECHARGE of one bank in the initialization");
@@ -1016,13 +1022,22 @@ module fib_sdram_tb
 
   always @(posedge clk_sdram) if (dut.controller.retry_issued) rewrites++;
 
+  // the queue writes in flight are counted when the command side takes the
+  // reset, a few clk_sdram cycles after the pins
   task automatic assert_sdram_reset_on_core_edge();
     @(posedge clk_core);
-    cut_writes += int'(dut.controller.pending_count) + int'(dut.controller.pending_push) + int'(dut.controller.queue_read);
     cut_host   += int'(dut.controller.host_busy);
     cut_units  += int'(dut.controller.fetch_issued - dut.controller.fetch_done);
     rst_sdram_n = 1'b0;
     restart_begin();
+    fork
+      begin
+        @(posedge dut.command_reset);
+        #1;
+        cut_writes += int'(dut.controller.pending_count) + int'(dut.controller.pending_push)
+                      + int'(dut.controller.queue_read);
+      end
+    join_none
   endtask
 
   // one result into the unit in the core cycle after the next core edge
@@ -1114,7 +1129,7 @@ module fib_sdram_tb
     reg_write(REG_CAP_CONTROL, 32'h0);
 
     check("reset_refresh", restart_errors == errors_before,
-          restart_errors == errors_before ? $sformatf("%0d resets from %0d cycles before to 4 cycles after the refresh counter wraps, only NOP or INHIBIT until each initialization", RESETS_IDLE, RESETS_IDLE - 5)
+          restart_errors == errors_before ? $sformatf("%0d resets from %0d cycles before to 4 cycles after the refresh counter wraps, only NOP, INHIBIT or a PRECHARGE ALL until each initialization", RESETS_IDLE, RESETS_IDLE - 5)
                                           : restart_summary(errors_before));
     check("reset_refresh", restarts_done - done_before == RESETS_IDLE && restarts_begun - begun_before == RESETS_IDLE,
           $sformatf("%0d of %0d resets followed by a whole initialization", restarts_done - done_before, RESETS_IDLE));
@@ -1438,6 +1453,139 @@ module fib_sdram_tb
                                                    replay_seen, written, lost));
   endtask
 
+  // Sdram resets asserted on the core edge after an ACTIVE reaches the pins,
+  // before its access with auto precharge, with capture and replay running.
+  // The ACTIVE edge in the first half of a core cycle puts the reset in the
+  // second sdram cycle after it, in the second half in the first cycle.
+  localparam int RESETS_OPEN_BANK = 4;
+
+  function automatic string open_bank_text(int errors, realtime longest, string first);
+    if (errors == 0)
+      return $sformatf("every bank closed within 100 us of its ACTIVE, longest %0.3f us", longest / 1000.0);
+    if (longest > 100us)
+      return $sformatf("%0d banks open past 100 us, longest ACTIVE to precharge %0.3f us, first: %s", errors,
+                       longest / 1000.0, first);
+    return $sformatf("%0d banks open past 100 us and not yet precharged, first: %s", errors, first);
+  endfunction
+
+  task automatic wait_active_on_pins(bit early, output realtime pin_edge);
+    do @(negedge clk_sdram);
+    while (!(!sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n && clk_core == early));
+    pin_edge = $realtime - SDRAM_PERIOD / 2;
+  endtask
+
+  // plant 10: a lone ACTIVE forced on the pins of an idle unit
+  task automatic open_bank_plant();
+    wait_core(200);
+    do @(negedge clk_sdram);
+    while (!(!sdram_cs_n && !sdram_ras_n && !sdram_cas_n && sdram_we_n));
+    repeat (10) @(negedge clk_sdram);
+    force sdram_cs_n = 1'b0;
+    force sdram_ras_n = 1'b0;
+    force sdram_ba = 2'd3;
+    force sdram_addr = 13'h0123;
+    @(negedge clk_sdram);
+    release sdram_cs_n;
+    release sdram_ras_n;
+    release sdram_ba;
+    release sdram_addr;
+    #(110us);
+  endtask
+
+  task automatic open_bank_phase();
+    logic [31:0] count;
+    logic [31:0] overflow;
+    logic [31:0] lost;
+    int          written;
+    int          wrong;
+    int          taken = 0;
+    int          begun_before;
+    int          done_before;
+    int          errors_before;
+    string       message;
+    int          replay_keys_count = 600;
+
+    begun_before  = restarts_begun;
+    done_before   = restarts_done;
+    errors_before = restart_errors;
+    if (plant == 10) begin
+      open_bank_plant();
+    end else begin
+      load_keys(replay_keys_count);
+      mark_results(replay_keys_count);
+      expected_record.delete();
+      offered_capture = 0;
+      offered_replay  = 0;
+      replay_seen     = 0;
+      replay_last     = -1;
+      replay_key_errors = 0;
+
+      reg_write(REG_CAP_CONTROL, 32'h3);
+      capture_on = 1'b1;
+      start_ports();
+      reg_write(REG_RPL_RATE, 32'd20);
+      reg_write(REG_RPL_COUNT, 32'(replay_keys_count));
+      reg_write(REG_RPL_CONTROL, 32'h1);
+      wait_core(300);
+
+      for (int index = 0; index < RESETS_OPEN_BANK; index++) begin
+        int      bank;
+        realtime pin_edge;
+        realtime asserted;
+        wait_active_on_pins(index % 2 == 0, pin_edge);
+        bank = int'(sdram_ba);
+        assert_sdram_reset_on_core_edge();
+        asserted = $realtime;
+        #(command_delay + clock_delay);
+        if (device.open_row[bank] && device.activated[bank] > pin_edge) taken++;
+        $display("- sdram reset at %0.3f us, %0.2f ns after an ACTIVE of bank %0d reached the pins, %0s by the device",
+                 asserted / 1000.0, asserted - pin_edge, bank,
+                 device.open_row[bank] && device.activated[bank] > pin_edge ? "taken" : "not taken");
+        wait_core(16);
+        @(posedge clk_sdram);
+        rst_sdram_n <= 1'b1;
+        wait_ready(150us);
+        wait_core(300 + 41 * index);
+      end
+
+      while (replay_seen < replay_keys_count) wait_core(10);
+      stop_ports();
+      capture_on = 1'b0;
+      reg_write(REG_CAP_CONTROL, 32'h0);
+      begin
+        logic [31:0] ignored;
+        int          cycles;
+        bit          refused;
+        host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+      end
+      wait_core(100);
+
+      reg_read(REG_CAP_COUNT, count);
+      reg_read(REG_CAP_OVERFLOW, overflow);
+      reg_read(REG_RPL_LOST, lost);
+      check("open_bank", taken != 0 && restart_errors == errors_before
+                         && restarts_done - done_before == RESETS_OPEN_BANK,
+            restart_errors == errors_before ? $sformatf("%0d resets between an ACTIVE and its access, %0d ACTIVEs taken by the device, %0d whole initializations after them",
+                                                        RESETS_OPEN_BANK, taken, restarts_done - done_before)
+                                            : restart_summary(errors_before));
+      check("open_bank", count + overflow == 32'(offered_capture),
+            $sformatf("%0d records offered, %0d written and %0d refused", offered_capture, count, overflow));
+      wrong = check_ring(int'(count), message);
+      check("open_bank", wrong == 0, message);
+      check_results(replay_keys_count, written, wrong, message);
+      check("open_bank", wrong == 0 && written + int'(lost) == replay_keys_count && replay_key_errors == 0,
+            wrong != 0 ? message : $sformatf("%0d keys in order, %0d results written, %0d counted lost", replay_seen,
+                                             written, lost));
+    end
+
+    check("open_bank", device.ras_max_errors == 0,
+          open_bank_text(device.ras_max_errors, device.open_longest, device.ras_max_first));
+`ifdef TOP_LEVEL_MODEL
+    check("open_bank", observer.ras_max_errors == 0,
+          {"top-level model: ", open_bank_text(observer.ras_max_errors, observer.open_longest, observer.first_error)});
+`endif
+  endtask
+
   task automatic reset_core_phase();
     logic [31:0] value;
     logic [31:0] count;
@@ -1522,6 +1670,8 @@ module fib_sdram_tb
     boot_phase();
     if ($test$plusargs("wrap")) begin
       wrap_phase();
+    end else if ($test$plusargs("open_bank")) begin
+      open_bank_phase();
     end else begin
       host_phase();
       traffic_phase();
@@ -1545,7 +1695,7 @@ module fib_sdram_tb
                              : $sformatf("%0d violations, first: %s", device.errors, device.first_error));
     check("contention", contention == 0, $sformatf("%0d clock edges with both ends driving the data pins", contention));
     check("restart", restart_errors == 0 && restarts_done == restarts_begun,
-          restart_errors == 0 ? $sformatf("%0d sdram resets, each followed by only NOP or INHIBIT and a whole initialization (%0d CS_N races at the device)",
+          restart_errors == 0 ? $sformatf("%0d sdram resets, each followed by only NOP, INHIBIT or a PRECHARGE ALL and a whole initialization (%0d CS_N races at the device)",
                                           restarts_begun, device.select_races)
                               : restart_summary(0));
 

@@ -21,6 +21,7 @@ module sdram_device (
   localparam realtime T_RCD  = 20.0;
   localparam realtime T_RP   = 20.0;
   localparam realtime T_RAS  = 42.0;
+  localparam realtime T_RAS_MAX = 100_000.0;
   localparam realtime T_RC   = 63.0;
   localparam realtime T_RFC  = 63.0;
   localparam realtime T_RRD  = 14.0;
@@ -61,6 +62,12 @@ module sdram_device (
   realtime activated [4] = '{default: -1000.0};
   realtime bank_ready [4] = '{default: 0.0};
   realtime written [4] = '{default: -1000.0};
+  bit      open_too_long [4];
+
+  // tRAS (max) violations, also counted apart for the runs that look for them
+  int      ras_max_errors = 0;
+  string   ras_max_first = "";
+  realtime open_longest = 0;
 
   realtime last_activate = -1000.0;
   realtime last_refresh = -1000.0;
@@ -89,6 +96,21 @@ module sdram_device (
   function automatic void fail(string text);
     if (errors == 0) first_error = $sformatf("%0.3f ns: %s", $realtime, text);
     errors++;
+  endfunction
+
+  function automatic void ras_max_fail(int bank, realtime open_time);
+    if (ras_max_errors == 0)
+      ras_max_first = $sformatf("bank %0d open %0.3f us after its ACTIVE at %0.3f us", bank, open_time / 1000.0,
+                                activated[bank] / 1000.0);
+    ras_max_errors++;
+    fail($sformatf("tRAS (max) violated on bank %0d, open %0.3f us", bank, open_time / 1000.0));
+  endfunction
+
+  function automatic void close_bank(int bank, realtime precharge_start);
+    realtime open_time;
+    open_time = precharge_start - activated[bank];
+    if (open_time > open_longest) open_longest = open_time;
+    if (open_time > T_RAS_MAX + EPSILON && !open_too_long[bank]) ras_max_fail(bank, open_time);
   endfunction
 
   function automatic int location(int bank, int row_address, int column);
@@ -199,6 +221,13 @@ module sdram_device (
     end
     cke_high = cke;
 
+    // a bank must be precharged within tRAS (max) whether or not commands come
+    for (int b = 0; b < 4; b++)
+      if (open_row[b] && !open_too_long[b] && now - activated[b] > T_RAS_MAX + EPSILON) begin
+        ras_max_fail(b, now - activated[b]);
+        open_too_long[b] = 1'b1;
+      end
+
     // write beats after the first, a fully masked beat may find the pins released
     if (write_left > 0) begin
       logic [31:0] word;
@@ -221,7 +250,10 @@ module sdram_device (
     if (cke && !cs_n) begin
       command = {ras_n, cas_n, we_n};
       bank    = int'(ba);
-      if (command != 3'b111 && now - cke_rise < T_INIT - EPSILON)
+      // once initialized, the device may have a bank open at a restart, and a
+      // PRECHARGE ALL in the wait closes it
+      if (command != 3'b111 && now - cke_rise < T_INIT - EPSILON
+          && !(command == 3'b010 && addr[10] && initializations > 0))
         fail("command before the power-up wait");
       case (command)
         3'b111: ;
@@ -236,10 +268,11 @@ module sdram_device (
           if (now - last_activate < T_RRD - EPSILON) fail("tRRD violated");
           if (now - last_refresh < T_RFC - EPSILON) fail("tRFC violated by ACTIVE");
           if (now - mode_set < T_MRD - EPSILON) fail("tMRD violated");
-          open_row[bank]  = 1'b1;
-          row[bank]       = int'(addr);
-          activated[bank] = now;
-          last_activate   = now;
+          open_row[bank]      = 1'b1;
+          open_too_long[bank] = 1'b0;
+          row[bank]           = int'(addr);
+          activated[bank]     = now;
+          last_activate       = now;
         end
 
         // read and write, auto precharge on A10
@@ -274,6 +307,7 @@ module sdram_device (
           end
           if (addr[10]) begin
             if (precharge_start < activated[bank] + T_RAS) precharge_start = activated[bank] + T_RAS;
+            close_bank(bank, precharge_start);
             open_row[bank]   = 1'b0;
             bank_ready[bank] = precharge_start + T_RP;
           end
@@ -285,10 +319,11 @@ module sdram_device (
             if (addr[10] || b == bank) begin
               if (open_row[b] && now - activated[b] < T_RAS - EPSILON) fail("tRAS violated");
               if (open_row[b] && now - written[b] < T_WR - EPSILON) fail("tWR violated");
+              if (open_row[b]) close_bank(b, now);
               if (open_row[b] || bank_ready[b] < now + T_RP) bank_ready[b] = now + T_RP;
               open_row[b] = 1'b0;
             end
-          if (addr[10]) precharged_all = 1'b1;
+          if (addr[10] && now - cke_rise >= T_INIT - EPSILON) precharged_all = 1'b1;
         end
 
         // auto refresh

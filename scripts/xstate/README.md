@@ -103,7 +103,7 @@ both ddr stages before the reset ends.
 | board | `LED[7:0]`, PHY resets, `MDC`, `MDIO` (a `tri1` net, so a released line reads one) | `clk_core`, `rst_core_n` | x or z |
 
 During the reset of the sdram domain alone, `CS#` must be high at every
-sample, and from the first `clk_sdram` edge of the reset `CKE` must be low,
+sample, and from the third `clk_sdram` edge of the reset `CKE` must be low,
 `DQM` high and `DQ` released, apart from read beats that the device still
 drives.
 
