@@ -3,8 +3,10 @@ Clock crossings
 
 Nine clocks drive registers (see ``clocks_resets.rst``). Every path from a
 register, memory or asynchronous input of one clock to a register of another is
-a crossing, and each crossing must be of one of the seven kinds below or be waived
-as quasi-static. ``make test-cdc`` finds every crossing in the synthesized netlist
+a crossing, and each crossing must be of one of the eight kinds below or be waived
+as quasi-static. A reset asserted from another clock or a pin is also a crossing
+into the registers of its domain that it leaves running (see Reset assertion).
+``make test-cdc`` finds every crossing in the synthesized netlist
 and fails on any other path. ``make cdc-routed`` compares the routed delay of each
 crossing with the bound of its kind. nextpnr does not do this itself, because it
 takes the four PLL outputs, the receive clocks and the USB clock as unrelated and
@@ -46,6 +48,12 @@ Kinds
      - An asynchronous reset from another clock or a pin reaches only registers
        that load a constant or the stage before them on the same reset
      - request to first stage at most one destination period
+   * - reset assertion
+     - An asynchronous reset asserted from a register of another clock or a pin
+       clears registers whose outputs reach other registers of the destination,
+       and each of those is cleared by the same assertion or left under the rule
+       of a board reset, a domain reset or a synchronizer
+     - none, classified by its rule
    * - related clocks
      - A path between ``clk_core`` and ``clk_core2x`` that ends in
        ``fib_mem_2r1w``, ``fib_ebr_block``, ``fib_hit_counters`` or
@@ -75,11 +83,12 @@ pointers keep a read at least one destination cycle behind the write.
 The delay controls have no clock of their own. A change of LOADN, MOVE or DIRECTION
 moves the delay of an input that an ``IDDRX1F`` samples on the receive clock, so the
 check captures the three pins on that clock. The controller changes them only while
-the port's receive side is held in reset, asserted four core cycles before the first
-change and released four core cycles after the last step (``port.rst``, Receive delay),
-and after a core reset LOADN falls with the reset that also holds the receive side. A
-sample taken while the delay moves therefore reaches only logic in reset, and the MAC
-waits for RX_DV low after the release, so no routed bound applies. The structural rule
+the port's receive side is held in reset. It waits until it reads the receive reset
+flip-flop back as asserted, at least four core cycles after it asks for the hold, and
+releases the hold four core cycles after the last step (``port.rst``, Receive delay).
+After a core reset LOADN falls once that read-back shows the hold. A sample taken while
+the delay moves therefore reaches only logic in reset, and the MAC waits for RX_DV low
+after the release, so no routed bound applies. The structural rule
 holds the pins to flip-flops of the controller, so no other logic can move a delay. A
 ``DELAYF`` whose output also reaches fabric logic, or input registers of two clocks, has
 no single clock to capture its controls on, and the check fails on it by itself.
@@ -89,6 +98,71 @@ paths are timed as related clocks with the windows of the 2R1W schedule (see
 ``fpga_wrappers.rst``). Registers that the wrapper and the hit counters load or
 change only between core edges get the windows of those edges. This is the check
 of ``runs/gating_run.md``, applied to the whole design.
+
+Reset assertion
+---------------
+
+A reset synchronizer releases its domain on an edge of the domain's clock, but it
+asserts at once, so the assertion reaches the cleared registers at any point of that
+clock. The cleared registers are safe. A register of the same clock that takes one of
+their outputs and is not cleared samples the change in its setup and hold window, and
+it can keep a mix of old and new values after the reset. The check therefore follows
+every asynchronous reset net back to where its assertion starts and looks at the
+registers that the cleared ones feed.
+
+The trace passes through LUTs, global buffers and reset synchronizer stages, which
+assert through their reset pin. Any other flip-flop asserts on its own clock edge and
+is a source, and its own asynchronous reset is followed as well, because clearing it
+can assert the net. The pins and the PLL lock are sources too. A source on the clock
+of the cleared registers asserts on an edge of that clock and needs no further check,
+so a hold that is taken into the destination clock through a synchronizer before it
+drives the reset pins passes.
+
+For every other source, each register of the destination clock that a cleared register
+feeds through logic is checked, and so are the write ports of block and distributed RAM
+and the DDR output registers of that clock. A register counts as cleared when the same
+source also asserts its asynchronous reset. A register whose synchronous clear is
+asserted whatever its other inputs, with every register that the source clears at its
+reset value, is overwritten on the next edge while the reset is still held, so it also
+counts as cleared, and its own loads are checked in turn. Every other register is left
+by the assertion, and the check fails on it unless one of the following rules holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+     - Reason
+   * - board reset
+     - The source is the ``reset_n`` pin, another input pin or the PLL lock, and each
+       register left has no asynchronous reset or one that the same source asserts,
+       directly or through at most four single-input register stages
+       (``link_sync`` of the SDRAM subsystem)
+     - The board reset reaches every domain, so the design restarts as after
+       configuration. A register cleared later by the same source is overwritten
+       before its domain is released, and a register without reset starts unknown
+       after configuration as well, which the four-state run covers.
+   * - domain reset
+     - The source is a register of another clock, it asserts the asynchronous reset
+       of every register of the destination clock that has one, and the registers
+       left have no asynchronous reset
+     - The whole domain restarts, as a reset of that domain alone is specified to
+       do. The design already requires its registers without reset to be written
+       before they are read after configuration, and the four-state run checks this
+       from the end of each domain's reset.
+   * - synchronizer
+     - Every register left has no reset, takes its one input from the last stage of
+       the reset synchronizer and feeds only the next flip-flop of its clock
+     - The register samples the reset as it would any asynchronous input, and the
+       next stage resolves it (``command_sync`` of the SDRAM subsystem).
+
+A register left with an asynchronous reset of its own keeps state across the
+assertion, so it fails under either rule. A register without reset fails when the
+assertion resets only part of its domain, because it can also keep state across that
+partial reset, as the write side of a port FIFO does between flushes. No waiver
+applies to this kind. The check prints one group per source, destination clock and
+reset, with the path of the assertion, the registers left that have a reset of their
+own, those left without reset, and the cleared registers that feed each list.
 
 Crossings
 ---------
@@ -100,7 +174,11 @@ row counts the destination registers that read the memory. The bound is the
 routed limit of the kind, from the periods 20 ns (``clk_core``), 10 ns
 (``clk_core2x``, ``clk_sdram``), 8 ns (``clk_tx``, ``clk_rx``) and 16.67 ns
 (``clk_usb``). No crossing is waived. The routed figures of the whole design are
-given under Routed check.
+given under Routed check. The transmit and USB reset requests from ``clk_core``
+reach ``tx_sync`` and ``usb_sync`` through ``tx_request_sync`` and
+``usb_request_sync``, each a level, so only the board reset and the PLL lock reach
+those two as reset synchronizers. The SDRAM controller's command side takes
+``rst_sdram_n`` through ``command_sync`` (see Reset assertion).
 
 .. list-table:: Host bridge, register bus, clocks and resets
    :header-rows: 1
@@ -165,6 +243,18 @@ given under Routed check.
      - reset synchronizer
      - ``host.clock_reset.*_sync`` (``fib_reset_sync``)
      - one period of the domain
+   * - ``clk_core``
+     - ``clk_tx``
+     - transmit reset request (1)
+     - level
+     - ``host.clock_reset.tx_request_sync`` (``fib_bit_sync``)
+     - 8 ns
+   * - ``clk_core``
+     - ``clk_usb``
+     - USB reset request (1)
+     - level
+     - ``host.clock_reset.usb_request_sync`` (``fib_bit_sync``)
+     - 16.67 ns
 
 .. list-table:: Capture, replay and SDRAM controller
    :header-rows: 1
@@ -403,16 +493,22 @@ given under Routed check.
      - 20 ns
    * - ``clk_tx``
      - ``clk_core``
-     - transmit flush acknowledge and ready (2)
+     - transmit flush acknowledge and ready, marker pair taken (3)
      - level
      - ``control.side_sync``
      - 20 ns
    * - ``clk_core``
      - ``clk_rx``
-     - receive hold while the clock is not clean or the taps move (2)
-     - reset synchronizer
-     - ``rx_reset_sync`` (``fib_port_reset_sync``)
+     - receive hold while the clock is not clean or the taps move (1)
+     - level
+     - ``hold_sync``
      - 8 ns
+   * - ``clk_rx``
+     - ``clk_core``
+     - receive hold in force, read back by the delay controller (1)
+     - level
+     - ``held_sync``
+     - 20 ns
    * - ``clk_core``
      - ``clk_rx``
      - LOADN, MOVE and DIRECTION of the five receive delays (5 cells)
@@ -453,6 +549,30 @@ given under Routed check.
      - related clocks
      - ``test.hit_counters`` (``fib_hit_counters``, ``fib_hit_pair``)
      - schedule windows
+
+.. list-table:: Reset assertions, each port row for ports 0 to 3
+   :header-rows: 1
+
+   * - Source
+     - To
+     - Reset
+     - Registers left
+     - Result
+   * - ``reset_n``, PLL lock
+     - every domain
+     - every domain reset
+     - 0 to 3,888 per group
+     - board reset
+   * - ``hold[RESET_RX + p]``, ``hold[RESET_CORE]``
+     - ``clk_rx``
+     - ``rx_sync``, then ``rx_count_reset_sync`` and the receive reset flip-flop
+     - 225 and 790
+     - domain reset
+   * - ``hold[RESET_SDRAM]``
+     - ``clk_sdram``
+     - ``sdram_sync``, to the CS_N pin register
+     - the first stage of ``command_sync``
+     - synchronizer
 
 .. list-table:: Registers per kind
    :header-rows: 1
@@ -623,6 +743,45 @@ case named ``source.variant`` checks ``source.sv`` with the waiver file
    * - ``routed_unknown_kind``
      - a group of a kind that has no routed rule
      - fail
+   * - ``cdc_assert_hold``
+     - a ``clk_a`` register holds ``accept`` of ``clk_b`` through a reset
+       synchronizer, and ``seq``, cleared only by the domain reset, counts on it
+     - fail, ``seq`` left with a reset of its own
+   * - ``cdc_assert_command``
+     - a ``clk_a`` register and a ``clk_b`` link reset both reset the command
+       state, and the pointer that the state steps is cleared by the link reset only
+     - fail, the pointer left with a reset of its own, and the board reset passes
+       because it clears the pointer through the link synchronizer
+   * - ``cdc_assert_partial``
+     - the hold of ``cdc_assert_hold`` with a word without reset in place of ``seq``
+     - fail, resets only part of ``clk_b``
+   * - ``cdc_assert_board``
+     - two reset pins, one clearing ``accept`` and the other ``seq``
+     - fail, ``seq`` left with a reset of its own
+   * - ``cdc_assert_synchronous``
+     - the hold taken into ``clk_b`` by a synchronizer and a flip-flop before it
+       clears ``accept``
+     - pass
+   * - ``cdc_assert_cleared``
+     - the hold also clears ``seq``
+     - pass
+   * - ``cdc_assert_domain``
+     - a ``clk_a`` register resets the whole ``clk_b`` domain, which has a word
+       without reset
+     - pass, by the rule of a domain reset
+   * - ``cdc_assert_stage``
+     - a ``clk_a`` register resets one pin register of ``clk_b``, and a two-flop
+       synchronizer without reset samples that reset for the rest of ``clk_b``
+     - pass, first stages of synchronizers
+   * - ``cdc_assert_stage_loads``
+     - the same with the first stage also feeding logic of its own
+     - fail, resets only part of ``clk_b``
+   * - ``routed_reset_assertion``
+     - written inventory with one group under each rule of a reset assertion
+     - pass, classified by its rule
+   * - ``routed_reset_assertion_no_rule``
+     - the same group without its rule
+     - fail
 
 On the tree of the Crossings tables the design check passes with 11,605
 registers in 328 groups and none unsynchronized, and the 25 cases then written
@@ -633,6 +792,11 @@ without the design, gives 28 passed and 0 failed on the working tree of
 gives 39 passed and 0 failed on the working tree of ``8cb67ea``, where ``make
 test-cdc`` also passes the design with 8,815 registers in 333 groups, among them
 the four delay-control groups of five cells each.
+
+With the eleven cases of the reset assertion, ``make test-cdc-cases`` gives 50 passed
+and 0 failed on ``565b684`` with this check, and ``make test-cdc`` passes the design with
+31,979 registers in 380 groups, none unsynchronized. 44 of the groups, with 23,162
+registers, are reset assertions left under a rule.
 
 Waivers
 -------
@@ -684,7 +848,8 @@ destination paths, the largest arrival of that pin is taken as an upper bound.
 The related clocks are checked by ``scripts/ooc/check_crossings.py`` on every
 ``clk_core`` and ``clk_core2x`` endpoint, and the routed check fails if a
 related register of the inventory has no timing in the report. The synchronizer
-of the PLL lock and the delay controls are judged by the rules below. Any other
+of the PLL lock, the delay controls and the reset assertions are judged by the rules
+below. Any other
 group without a routed figure, and every group of a kind that the routed check
 has no rule or bound for, is listed as failed, and the remaining groups are still
 checked.
@@ -740,6 +905,18 @@ A group that meets the rule passes and is printed as classified by the rule of t
 delay controls. A pin driven through logic or from another flip-flop, a group whose
 cell count differs from the inventory, and a netlist that still holds ``DELAYF``
 cells, which is not the routed one, fail the group and name the cell.
+
+Reset assertions
+~~~~~~~~~~~~~~~~
+
+A reset assertion group has no routed bound, because a register left by the
+assertion takes a mix of old and new values however late the assertion arrives. The
+group passes when the inventory marks it with the rule of a board reset or of a domain
+reset, which the structural check has already applied to the same netlist, and fails
+with any other rule or none. A reset assertion that no rule allows is listed as
+unsynchronized and fails as such. Once such a hold is taken into the destination
+clock by a synchronizer before it clears anything, its path is an ordinary level and
+gets that bound.
 
 Figures
 ~~~~~~~
@@ -831,8 +1008,49 @@ structural check failed on 88 registers. Both are fixed in the RTL.
        inside ``fib_hit_counters``, and ``clear_busy`` compares that copy, so
        ``HIT_STATUS[1]`` falls one core cycle later than before
 
+The reset assertion rule found two more paths, on the tree of ``44a4c38``, where
+``make test-cdc`` failed with 7,012 registers in nine groups. Both are fixed in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers left
+     - Effect
+     - Fix
+   * - ``receive_allowed`` (``clk_core``) formed ``hold_n`` with ``rst_rx_n``, and
+       ``rx_reset_sync`` asserted ``rx_reset_n`` at any point of ``clk_rx``. A core
+       reset cleared ``receive_allowed`` and took the same path.
+     - ``seq``, ``restart`` and the five event flags of ``fib_port_rx``, which only
+       ``rx_count_reset_n`` clears, and the write pointers and staging registers of
+       the key and status FIFOs (828 per port)
+     - a hold could leave ``seq`` or a receive counter half stepped, and a FIFO
+       write pointer with a wrong value until the next flush
+     - the hold passes ``hold_sync`` into the flip-flop that drives the receive
+       reset, so it asserts on a ``clk_rx`` edge (``port.rst``)
+   * - ``hold[RESET_SDRAM]`` (``clk_core``) through ``sdram_sync`` asserted
+       ``rst_sdram_n``, and ``command_reset`` reached the controller through
+       ``command_buffer`` with no ``clk_sdram`` register
+     - the keys FIFO write pointer, the slot choice and ``pending_count``,
+       ``pending_head``, ``fetch_left``, ``fetch_issued``, ``fetch_done``,
+       ``done_phase``, ``key_reserved`` and ``key_written`` (388)
+     - a command reset could corrupt the record of taken work and the keys FIFO
+       pointer that it keeps so that nothing taken is lost
+     - ``rst_sdram_n`` passes ``command_sync`` before the command reset, and only
+       the CS_N pin register takes it at once (``sdram.rst``, Resets)
+
 Not checked
 -----------
+
+* The polarity of the logic on a reset net. A source is listed when it can reach
+  the net, even where it can only release it, so the check may report more than
+  there is.
+* A clear through the data input of a register. Only a synchronous clear on the
+  reset pin counts as cleared, and other registers are reported as left.
+* That a register without reset is written before it is read after a reset of its
+  domain, on which the rules of a board and a domain reset rest.
+* Registers that synthesis leaves without a name are reported by the source line of
+  their block.
 
 * That the controller changes LOADN, MOVE and DIRECTION only while the receive
   side is held. The rule of the delay controls shows only where the pins come

@@ -27,6 +27,17 @@ DELAY_RULE = ("the rule of the delay controls: flip-flops of the controller stra
               "receive clock, with no delay bound, because the receive side is held in reset while they change")
 ROUTED_KINDS = ("level", "gray pointer", "fifo storage", "handshake", "reset synchronizer", "quasi-static")
 
+# a reset asserted from another clock or a pin leaves registers with a mix of old and new values
+# however late it arrives, so the structural rule decides and no bound applies
+ASSERTION_RULES = {
+    "board reset": "the rule of a board reset: every register left is cleared later by the same source or has "
+                   "no reset, with no delay bound",
+    "domain reset": "the rule of a domain reset: the whole domain is cleared and the registers left have no "
+                    "reset, with no delay bound",
+    "synchronizer": "the rule of a synchronizer: every register left is the first stage of a synchronizer, "
+                    "with no delay bound",
+}
+
 
 class CheckError(Exception):
     pass
@@ -372,6 +383,13 @@ def main():
                 result["rule"] = "delay control"
                 result["status"] = "fail" if notes else "pass"
                 result["note"] = "; ".join(notes[:3]) if notes else f"classified by {DELAY_RULE}"
+                continue
+            if kind == "reset assertion":
+                rule = group.get("rule")
+                result["rule"] = rule
+                result["status"] = "pass" if rule in ASSERTION_RULES else "fail"
+                result["note"] = (f"classified by {ASSERTION_RULES[rule]}" if rule in ASSERTION_RULES
+                                  else f"reset assertion with no known rule ({rule!r})")
                 continue
             if kind == "related clocks":
                 result["status"] = "related"

@@ -5,6 +5,7 @@ import itertools
 import json
 import re
 import sys
+import types
 
 # modules whose clk_core and clk_core2x paths are timed as related clocks
 RELATED_MODULES = {"fib_mem_2r1w", "fib_ebr_block", "fib_hit_counters", "fib_hit_pair"}
@@ -930,6 +931,285 @@ def build(design):
     return crossings
 
 
+# sources whose assertion resets the whole design, as a power-up does
+BOARD_SOURCES = ("pin", "pad", "pll lock")
+
+
+def reset_pin(cell):
+    """The reset bit of a flip-flop and whether it acts asynchronously, or None."""
+    if cell["type"] != "TRELLIS_FF":
+        return None, False
+    parameters = cell.get("parameters", {})
+    if str(parameters.get("LSRMUX", "LSR")).strip() not in ("LSR", "INV"):
+        return None, False
+    bit = cell["connections"].get("LSR", ["0"])[0]
+    if constant(bit):
+        return None, False
+    return bit, parameters.get("SRMODE") == "ASYNC"
+
+
+class ResetTrace:
+    """Where each asynchronous reset net is asserted from.
+
+    A reset synchronizer stage passes the assertion on through its own reset
+    pin. Any other flip-flop asserts on its clock edge, so it is a source, and
+    its own asynchronous reset, if any, is followed as well. The polarity of
+    the logic between is not evaluated, so a source may be listed that can
+    only release the net."""
+
+    def __init__(self, design):
+        self.design = design
+        self.memo = {}
+
+    def sources(self, bit):
+        """Source element key to the cells passed on the way, nearest the net first."""
+        if bit in self.memo:
+            return self.memo[bit]
+        design = self.design
+        found = {}
+        stack = [(bit, ())]
+        seen = set()
+        while stack:
+            current, passed = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            element = design.launch_of(current)
+            if element is None:
+                inputs, extra = design.fanin(current)
+                for item in extra:
+                    found.setdefault(item.key, passed)
+                stack.extend((item, passed) for item in inputs)
+                continue
+            if element.key[0] == "ff" and design.cells[element.cell]["type"] == "TRELLIS_FF":
+                reset, asynchronous = reset_pin(design.cells[element.cell])
+                if asynchronous and reset_stage(design, element.cell):
+                    stack.append((reset, passed + (element.cell,)))
+                    continue
+                found.setdefault(element.key, passed)
+                if asynchronous:
+                    stack.append((reset, passed + (element.cell,)))
+                continue
+            found.setdefault(element.key, passed)
+        self.memo[bit] = found
+        return found
+
+    def reaches(self, bit, key, depth=4):
+        """Whether key asserts bit, also through single-input register chains (a synchronized reset)."""
+        design = self.design
+        stack = [(bit, 0)]
+        seen = set()
+        while stack:
+            current, level = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for source in self.sources(current):
+                if source == key:
+                    return True
+                if source[0] != "ff" or level >= depth or design.cells[source[1]]["type"] != "TRELLIS_FF":
+                    continue
+                data = design.cells[source[1]]["connections"]["DI"]
+                if len(design.cone(data)[0]) == 1:
+                    stack.append((data[0], level + 1))
+        return False
+
+
+def capture_clock(design, cell_name, port):
+    """Clock of a sequential input that keeps a value, or None for a pin that does not."""
+    cell = design.cells[cell_name]
+    kind = cell["type"]
+    if kind == "TRELLIS_FF":
+        if port == "LSR" and reset_pin(cell)[1]:
+            return None
+        if port not in ("DI", "CE", "LSR"):
+            return None
+        return design.clock(cell_name, "CLK", "CLKMUX")[0]
+    if kind in ("ODDRX1F", "IDDRX1F") and port in ("D", "D0", "D1"):
+        return design.clock(cell_name, "SCLK")[0]
+    if kind == "TRELLIS_DPR16X4" and port in ("DI", "WAD", "WRE"):
+        return design.clock(cell_name, "WCK", "WCKMUX")[0]
+    if kind == "DP16KD":
+        letter = design.ram_pin_port(cell_name, port)
+        enable = cell["connections"].get(f"WE{letter}", ["0"]) if letter else ["0"]
+        if letter is None or (enable and enable[0] == "0"):
+            return None
+        return design.ram_port_clock(cell_name, letter)[0]
+    return None
+
+
+def forced_clear(design, cell_name, held):
+    """Whether the synchronous clear of a flip-flop is asserted whatever its other inputs, with the
+    flip-flops in held at their reset values."""
+    cell = design.cells[cell_name]
+    bit, _ = reset_pin(cell)
+    found, _ = design.cone([bit])
+    values = {}
+    free = []
+    for key in found:
+        element = design.elements[key]
+        if element.kind != "register" or design.cells[element.cell]["type"] != "TRELLIS_FF":
+            return False
+        output = design.cells[element.cell]["connections"]["Q"][0]
+        if element.cell in held:
+            values[output] = 1 if design.cells[element.cell]["parameters"].get("REGSET") == "SET" else 0
+        else:
+            free.append(output)
+    if not values or len(free) > 10:
+        return False
+    active = 0 if str(cell["parameters"].get("LSRMUX", "LSR")).strip() == "INV" else 1
+    for choice in itertools.product((0, 1), repeat=len(free)):
+        if lut_value(design, bit, {**values, **dict(zip(free, choice))}) != active:
+            return False
+    return True
+
+
+class ResetAssertion:
+    """Registers of one clock that a reset asserted from another clock or a pin leaves uncleared."""
+
+    def __init__(self, source, clock, reset, path):
+        self.source = source
+        self.clock = clock
+        self.reset = reset
+        self.path = path
+        self.cleared = collections.defaultdict(set)
+        self.starts = set()
+        self.kind = None
+        self.rule = None
+        self.reasons = []
+        self.stages = {}
+
+
+def reset_assertions(design):
+    trace = ResetTrace(design)
+    nets = collections.defaultdict(list)
+    synchronous = collections.defaultdict(list)
+    for name, cell in design.cells.items():
+        bit, asynchronous = reset_pin(cell)
+        if bit is None:
+            continue
+        if asynchronous:
+            nets[bit].append(name)
+        else:
+            synchronous[design.clock(name, "CLK", "CLKMUX")[0]].append(name)
+
+    # every flip-flop that each source clears at once
+    cleared_by = collections.defaultdict(set)
+    with_reset = collections.defaultdict(set)
+    for bit, cells in nets.items():
+        for key in trace.sources(bit):
+            cleared_by[key].update(cells)
+        for name in cells:
+            with_reset[design.clock(name, "CLK", "CLKMUX")[0]].add(name)
+
+    # a flip-flop whose synchronous clear the assertion forces is overwritten on
+    # the next edge, but passes its own sample of the mix on to its loads
+    found = {}
+    clears = {}
+    for bit in sorted(nets, key=str):
+        for key, path in sorted(trace.sources(bit).items(), key=lambda item: str(item[0])):
+            source = design.elements[key]
+            held = cleared_by[key]
+            for start in nets[bit]:
+                clock = design.clock(start, "CLK", "CLKMUX")[0]
+                if source.clock == clock:
+                    continue
+                if (key, clock) not in clears:
+                    clears[(key, clock)] = {name for name in synchronous[clock] if forced_clear(design, name, held)}
+                record = found.setdefault((key, clock, bit), ResetAssertion(source, clock, bit, path))
+                record.starts.add(start)
+                frontier = [start]
+                visited = set()
+                while frontier:
+                    current = frontier.pop()
+                    if current in visited:
+                        continue
+                    visited.add(current)
+                    for load, port in register_loads(design, current)[0]:
+                        if load in held or capture_clock(design, load, port) != clock:
+                            continue
+                        if load in clears[(key, clock)]:
+                            frontier.append(load)
+                        else:
+                            record.cleared[load].add(current)
+
+    records = [record for record in found.values() if record.cleared]
+    for record in records:
+        judge_assertion(design, trace, record, cleared_by[record.source.key] >= with_reset[record.clock])
+    return records
+
+
+def synchronizer_stage(design, load, feeders):
+    """A flip-flop that samples the one bit of a reset synchronizer and feeds only the next stage of its clock."""
+    if len(feeders) != 1 or design.cells[load]["type"] != "TRELLIS_FF" or not reset_stage(design, next(iter(feeders))):
+        return False
+    if design.cone(register_inputs(design, load))[0] != {design.launch_of(design.cells[next(iter(feeders))]["connections"]["Q"][0]).key}:
+        return False
+    loads, _ = register_loads(design, load)
+    if len(loads) != 1:
+        return False
+    stage, port = next(iter(loads))
+    return (port == "DI" and design.cells[stage]["type"] == "TRELLIS_FF"
+            and design.clock(stage, "CLK", "CLKMUX")[0] == design.clock(load, "CLK", "CLKMUX")[0])
+
+
+def judge_assertion(design, trace, record, whole_domain):
+    """Allowed under the rule of a board or a domain reset, or else a failure naming the registers left."""
+    kept, free = [], []
+    board = record.source.kind in BOARD_SOURCES
+    for load in list(record.cleared):
+        bit, asynchronous = reset_pin(design.cells[load])
+        if not asynchronous and synchronizer_stage(design, load, record.cleared[load]):
+            # a synchronizer's first stage takes the reset as any asynchronous input
+            record.stages[load] = record.cleared.pop(load)
+        elif not asynchronous:
+            free.append(load)
+        elif not (board and trace.reaches(bit, record.source.key)):
+            kept.append(load)
+    record.rule = "board reset" if board else "domain reset"
+    if not record.cleared:
+        record.rule = "synchronizer"
+    failed = kept or (free and not board and not whole_domain)
+    record.kind = "unsynchronized" if failed else "reset assertion"
+    if kept:
+        record.reasons.append(f"leaves {describe(design, record, kept)} uncleared, with a reset of their own")
+    if free and failed:
+        record.reasons.append(f"resets only part of {record.clock} and leaves {describe(design, record, free)} "
+                              f"without reset")
+    if not failed:
+        if record.cleared:
+            record.reasons.append(f"{len(record.cleared)} registers left, classified by the rule of a {record.rule}")
+        if record.stages:
+            record.reasons.append(f"{len(record.stages)} registers left are first stages of synchronizers "
+                                  f"({describe(design, types.SimpleNamespace(cleared=record.stages), record.stages)})")
+
+
+def describe(design, record, loads):
+    """Names of the registers left and of the cleared registers that feed them, inside their common instance."""
+    def name(cell_name):
+        cell = design.cells[cell_name]
+        if cell["type"] == "TRELLIS_FF":
+            return register_base(design.register_name(cell_name, cell["connections"]["Q"][0]))
+        return design.instance_of(cell_name) or cell_name
+
+    left = sorted({name(load) for load in loads})
+    feeding = sorted({name(item) for load in loads for item in record.cleared[load]})
+    named = [item.split(".") for item in left + feeding if not item.startswith("rtl/")]
+    common = []
+    for parts in zip(*[item[:-1] for item in named]) if named else ():
+        if len(set(parts)) != 1:
+            break
+        common.append(parts[0])
+    prefix = ".".join(common) + "." if common else ""
+
+    def short(items):
+        items = [item[len(prefix):] if prefix and item.startswith(prefix) else item for item in items]
+        return ", ".join(items[:8]) + (f" and {len(items) - 8} more" if len(items) > 8 else "")
+
+    place = f" in {prefix[:-1]}" if prefix else ""
+    return f"{short(left)}{place} (fed by {short(feeding)})"
+
+
 def pad_captures(design):
     """Clocks of the registers that sample every pad that is not asynchronous."""
     reached = collections.defaultdict(set)
@@ -963,6 +1243,43 @@ def group_name(design, crossing):
     if cell["type"] == "TRELLIS_FF":
         return register_base(design.register_name(crossing.cell, cell["connections"]["Q"][0]))
     return crossing.capture
+
+
+def assertion_record(design, assertion):
+    """Inventory group of the registers that one reset assertion leaves uncleared."""
+    driver = design.driver.get(assertion.reset)
+    owners = {design.instance_of(cell_name) for cell_name in assertion.starts}
+    if reset_stage(design, driver[0]) or design.cells[driver[0]]["type"] == "DCCA":
+        name = design.instance_of(driver[0]) or driver[0]
+    elif len(owners) == 1 and "" not in owners:
+        name = owners.pop()
+    else:
+        name = design.net_name.get(assertion.reset) or driver[0]
+    passed = []
+    for cell_name in assertion.path:
+        if reset_stage(design, cell_name):
+            label = design.instance_of(cell_name) or cell_name
+        else:
+            label = register_base(design.register_name(cell_name, design.cells[cell_name]["connections"]["Q"][0]))
+        if label not in passed:
+            passed.append(label)
+    source = assertion.source
+    through = f"{source.name} asserts {name} through {', '.join(passed)}" if passed else \
+        f"{source.name} drives {name}"
+    return {
+        "from": source.clock, "to": assertion.clock, "kind": assertion.kind, "name": name,
+        "source": source.name, "instance": design.instance_of(driver[0]),
+        "module": design.instances.get(design.instance_of(driver[0]), ""),
+        "reasons": [through] + assertion.reasons, "through": passed, "rule": assertion.rule,
+        "crossings": [{
+            "capture": load,
+            "edge": "",
+            "reset": False,
+            "sources": [{"cell": source.cell, "name": source.name, "kind": source.kind, "clock": source.clock,
+                         "edge": source.edge}],
+            "cleared": sorted(assertion.cleared[load]),
+        } for load in sorted(assertion.cleared)],
+    }
 
 
 # rules under which a crossing may go without a synchronizer
@@ -1068,6 +1385,7 @@ def main():
             netlist = json.load(handle)
         design = Design(netlist, read_hierarchy(arguments.hierarchy), aliases, set(arguments.async_pin))
         crossings = build(design)
+        assertions = reset_assertions(design)
         pads = pad_captures(design)
         waiver_problems = []
         waivers = [waiver for path in arguments.waivers for waiver in read_waivers(path, waiver_problems)]
@@ -1106,6 +1424,7 @@ def main():
     stale = apply_waivers(records, groups, waivers)
     for record in records:
         del record["key"], record["labels"]
+    records += [assertion_record(design, assertion) for assertion in assertions]
 
     if arguments.inventory:
         with open(arguments.inventory, "w") as handle:
@@ -1113,12 +1432,13 @@ def main():
                        "pads": {pad: sorted(clocks) for pad, clocks in sorted(pads.items())}}, handle, indent=1)
 
     failed = [crossing for crossing in crossings if crossing.kind == "unsynchronized"]
+    failed += [load for assertion in assertions if assertion.kind == "unsynchronized" for load in assertion.cleared]
     shared_pads = {pad: clocks for pad, clocks in pads.items() if len(clocks) > 1}
     for record in records:
         mark = "FAIL" if record["kind"] == "unsynchronized" else "ok  "
         print(f"{mark} {record['from']:>10} -> {record['to']:<10} {record['kind']:<19} "
               f"{len(record['crossings']):5d}  {record['name']}  ({record['source']})")
-        for reason in record["reasons"][:2]:
+        for reason in record["reasons"][:3 if "through" in record else 2]:
             print(f"       {reason}")
     for pad, clocks in sorted(shared_pads.items()):
         print(f"FAIL pad {pad} is sampled on {', '.join(sorted(clocks))}")
@@ -1130,6 +1450,8 @@ def main():
         print(f"FAIL waiver at {waiver['where']} names no unsynchronized crossing: "
               f"{waiver['from']} -> {waiver['to']} {waiver['name']} ({', '.join(waiver['sources'])})")
     counts = collections.Counter(crossing.kind for crossing in crossings)
+    for assertion in assertions:
+        counts[assertion.kind] += len(assertion.cleared)
     print("kinds: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
     too_few = len(crossings) < arguments.min_crossings
     if too_few:
@@ -1144,7 +1466,8 @@ def main():
     print("clocks: " + ", ".join(sorted(used)))
     waived = [crossing for crossing in crossings if crossing.kind == "quasi-static"]
     bad = bool(failed or shared_pads or too_few or wrong_clocks or stale or waiver_problems or design.delay_problems)
-    print(f"crossings {'failed' if bad else 'passed'}: {len(crossings)} registers in {len(records)} groups, "
+    total = len(crossings) + sum(len(assertion.cleared) for assertion in assertions)
+    print(f"crossings {'failed' if bad else 'passed'}: {total} registers in {len(records)} groups, "
           f"{len(failed)} unsynchronized, {len(waived)} waived, {len(stale)} stale waivers, "
           f"{len(shared_pads)} pads on several clocks, {len(design.delay_problems)} delays with other loads")
     return 1 if bad else 0

@@ -121,10 +121,20 @@ def main():
             passed += 1
         else:
             print(f"FAIL design: {lines[-1] if lines else 'no output'} (exit {status})")
-            shown = [line for line in lines if line.startswith("FAIL") or line.startswith("clocks differ")
-                     or "inventory failed" in line]
-            for line in shown[:12]:
-                print(f"  {line}")
+            # each failing group with the reasons printed under it
+            shown = []
+            current = None
+            for line in lines:
+                if line.startswith("FAIL") or line.startswith("clocks differ") or "inventory failed" in line:
+                    current = [line]
+                    shown.append(current)
+                elif current is not None and line.startswith("       "):
+                    current.append(line)
+                else:
+                    current = None
+            for group in shown[:12]:
+                for line in group:
+                    print(f"  {line}")
             if len(shown) > 12:
                 print(f"  {len(shown) - 12} more in {arguments.design_log}")
             failed += 1

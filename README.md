@@ -188,7 +188,8 @@ Met:
   through a table load, frames on every port, a capture, a replay and an sdram-domain
   reset (`make four-state`, `scripts/xstate/README.md`).
 - The structural clock-crossing check finds every crossing synchronized, with none
-  waived (`make test-cdc`, `doc/clock_crossings.rst`).
+  waived, and every reset asserted from another clock or a pin within a stated rule
+  (`make test-cdc`, `doc/clock_crossings.rst`).
 - Every fault drawn into `tests/cases/mutants/table.tsv`, one in each unit group, one in
   the LPF and one in the flow script, is caught by its check (`make test-mutate`).
 - Every port has its site and I/O standard (`make pin-check`), and each external
@@ -286,10 +287,10 @@ Each item stays here until it is fixed. Figures name their run record.
     margin on 5 of 6 seeds, as in release 1.0 (`doc/test_unit.rst`).
 11. **Port limits.** Only 1000 Mb/s links are handled, and a reader that waits for a busy
     egress queue holds back its port's later frames. A tap step takes the port out of
-    service like a clock loss, so the sweep is a bring-up procedure. Flush losses are
-    counted when the port runs again, so a second flush right after a receive or core
-    reset can leave one `FLUSH_DROPS` update wrong (resets are outside the counter
-    identity). The DELAYF's pin behaviour is taken from the vendor's simulation library,
+    service like a clock loss, so the sweep is a bring-up procedure, and with the receive
+    clock stopped the cells wait for the clock before they step or load. Flush losses are
+    counted when the port runs again, so a second flush right after a receive reset can
+    leave one `FLUSH_DROPS` update wrong (resets are outside the counter identity). The DELAYF's pin behaviour is taken from the vendor's simulation library,
     and its minimum MOVE and LOADN pulse widths are not known (40 ns and 160 ns are used).
 12. **Bus time-out limits.** A block that never answers a read is closed until the next
     core reset, and every access to it then times out. A read can take 2,048 counted
@@ -342,3 +343,17 @@ Each item stays here until it is fixed. Figures name their run record.
     and fan out over a longer path, which is not yet in a routed run. The shares "by the
     rule" in `runs/member_shares.md` treat `h1`, `h2`, `h3` and the ring hash as
     independent.
+20. **Reset rules rest on written-before-read.** The crossing check allows a reset
+    asserted from another clock when it clears the whole domain, or comes from the board
+    reset, and leaves only registers without reset. That rests on every such register
+    being written before it is read after the reset, which no check proves, and the
+    four-state run does not reset a domain alone (known issue 8). The polarity of the
+    logic on a reset net is not evaluated (`doc/clock_crossings.rst`, Not checked).
+21. **SDRAM restart limits.** A restart closes a bank cut by one `RESET` write within
+    0.52 us, but a reset held longer than 99.8 us (`RESET` written again before its hold
+    ends, the board reset held, the PLL out of lock) keeps such a bank open past the
+    100 us of tRAS (max), because the controller gives no command while in reset. The
+    command side takes `rst_sdram_n` through `command_sync` a cycle or two after the CS_N
+    pin register, and the design assumes the reset reaches `command_sync` less than about
+    a cycle after the pin register, which no routed check bounds (`doc/sdram.rst`,
+    Resets).
