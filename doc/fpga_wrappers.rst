@@ -389,15 +389,16 @@ Delay line
 ``fib_delay_line #(WIDTH, DELAY)`` holds a word for a fixed number of core
 cycles. The word on ``in`` in cycle ``c`` is on ``out`` in cycle ``c + DELAY``.
 It is written every cycle and has neither enable nor reset. The FPGA build of a
-line of four words or more is a circular buffer of 16 words (DELAY up to 16) or
+line of six words or more is a circular buffer of 16 words (DELAY up to 16) or
 32 words (DELAY 17 to 32) in distributed RAM, written at a free-running pointer
 and read DELAY words behind it. ``synth_ecp5`` maps it to one
 ``TRELLIS_DPR16X4`` per four bits and per 16 words, and its only flip-flops are
 the pointer. The read is asynchronous, so ``out`` is combinational from the
 pointer register through the RAM, and the consumer registers it. A line of one
-to three words is a shift register of flip-flops, because each
+to five words is a shift register of flip-flops, because each
 ``TRELLIS_DPR16X4`` takes six LUT sites (four RAM LUTs and two for the write
-port) and the whole design runs short of LUT sites before flip-flops. The pointer has a power-up value of zero instead of a
+port) and the placed design uses a larger share of its LUT sites than of its
+flip-flops (82% against 71%). The pointer has a power-up value of zero instead of a
 reset, so a four-state simulation shows known words after DELAY cycles.
 ``fib_delay_line_model`` in ``rtl/asic/lib`` is the ASIC model, a shift
 register with the same ports.

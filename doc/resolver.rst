@@ -47,7 +47,7 @@ the ring member. In cycle 83 ``m3`` replaces the candidate when the candidate is
 no ring member is live.
 
 Values that only wait are held in delay lines (``fib_delay_line``, distributed RAM in the
-FPGA build for four cycles or more, flip-flops for fewer) rather than in pipeline
+FPGA build for six cycles or more, flip-flops for fewer) rather than in pipeline
 registers. Each line is written in the cycle that the value appears and read in the cycle
 that needs it, and a value read in two cycles has two lines. The row-end sums are
 registered again for the row starts in cycles 70, 75 and 81, and ``h2`` and ``h3`` are

@@ -23,7 +23,7 @@ test-delay-line: $(DELAY_LINE_SOURCES) $(DELAY_LINE_TB)
 	@cat $(DELAY_LINE_BUILD)/mapping.log
 	@cd $(DELAY_LINE_BUILD) && awk '/^PASS/ {passed++} /^FAIL/ {failed++} / exit$$/ && $$1 != 0 {failed++} \
 	  /^[0-9]+ passed/ {summaries++} \
-	  END {if (summaries != 2) failed++; if (FILENAME == "mapping.log" && FNR != 5) failed++; \
+	  END {if (summaries != 2) failed++; if (FILENAME == "mapping.log" && FNR != 6) failed++; \
 	  printf "%d passed, %d failed\n", passed, failed; exit failed != 0}' verilator.log icarus.log mapping.log
 
 # the read one word early must make the testbench fail

@@ -14,10 +14,10 @@ module fib_delay_line #(
     $error("fib_delay_line: DELAY %0d outside 1 to 32", DELAY);
   end
 
-  // A line of three words or fewer is cheaper in flip-flops. Each 16 x 4
-  // distributed ram takes six LUT sites, and the device runs short of LUT
-  // sites well before flip-flops.
-  if (DELAY <= 3) begin : registers
+  // A line of five words or fewer is held in flip-flops. Each 16 x 4
+  // distributed ram takes six LUT sites, and the placed design is shorter of
+  // LUT sites than of flip-flops.
+  if (DELAY <= 5) begin : registers
     logic [DELAY-1:0][WIDTH-1:0] stage;
 
     always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ build=$1
 source=$2
 mkdir -p "$build"
 
-for size in 86:16 64:3 22:17 33:32 7:4; do
+for size in 86:16 64:3 12:5 22:17 33:32 7:6; do
   width=${size%:*}
   delay=${size#*:}
   name=mapping_${width}_${delay}
@@ -20,8 +20,8 @@ for size in 86:16 64:3 22:17 33:32 7:4; do
   fi
 
   # one ram of 16 words per 4 bits and depth, flip-flops only in the
-  # pointer; three words or fewer in flip-flops alone
-  if [ "$delay" -le 3 ]; then banks=0; pointer=$(( width * delay ));
+  # pointer; five words or fewer in flip-flops alone
+  if [ "$delay" -le 5 ]; then banks=0; pointer=$(( width * delay ));
   elif [ "$delay" -le 16 ]; then banks=1; pointer=4; else banks=2; pointer=5; fi
   expected_rams=$(( banks * ((width + 3) / 4) ))
   rams=$(awk '$2 == "TRELLIS_DPR16X4" {print $1}' "$stat")

@@ -627,6 +627,48 @@ release 1.0), and then run the release target. None of that was done here, and n
 figure of release 1.1 exists yet. nextpnr writes its outputs only at the end, so these
 stopped runs left no placement picture.
 
+## Release 1.1: short delay lines in flip-flops
+
+The release 1.1 RTL places with 84% of the logic cells in use, and router1 converges far
+slower than on release 1.0. Flip-flops were at 67%, so the delay lines of four and five
+words (`fib_delay_line`, the resolvers' weight, first-step, decision and low-hash lines)
+were moved from distributed RAM to flip-flops, and a variant with lines of up to seven
+words (adding the second-search line) was run beside it. Each netlist was synthesized
+with `make synth` on a clone of `dabd3c3` (whose RTL differs from `44a4c38` only in
+comments) with `fib_delay_line`'s threshold changed, and placed and routed with the
+committed flow, `PNR_SEED=4` or `1`, `PNR_OPTIONS=--timing-allow-fail` and
+`scripts/pnr/nextpnr.sh route`, the runs side by side on one machine.
+
+| Netlist | TRELLIS_COMB | TRELLIS_FF | RAMW | Placer estimate `clk_core` / `clk_core2x` / `clk_sdram`, seed 4 |
+|---|---|---|---|---|
+| lines of three words in flip-flops (as committed before) | 70,214 (83.9%) | 56,265 | 853 | 42.35 / 72.57 / 97.11 MHz |
+| five words | 68,902 (82.4%) | 59,425 (71.0%) | 661 | 48.81 / 96.42 / 82.60 MHz |
+| seven words | 67,910 (81.2%) | 62,093 (74.2%) | 489 | 47.92 / 88.54 / 79.11 MHz |
+
+Overused arcs left by router1 after a number of arc routings, and the seconds taken
+(the machine also ran the testbenches, so the times are only comparable within a row):
+
+| Run | 300,000 | 600,000 | 900,000 |
+|---|---|---|---|
+| three words, seed 4 | 173,674 (627 s) | 85,902 (1,849 s) | 49,493 (4,243 s) |
+| three words, seed 1 | 180,882 (740 s) | 95,258 (2,360 s) | stopped |
+| five words, seed 4 | 159,613 (558 s) | 70,672 (1,579 s) | 36,778 (4,049 s) |
+| five words, seed 1 | 159,601 (489 s) | 69,038 (1,380 s) | 39,865 (3,273 s) |
+| seven words, seed 4 | 154,996 (654 s) | stopped | |
+
+Five-word lines leave about a fifth fewer overused arcs at each point, and the
+seven-word variant was no better at 300,000 on its one seed while adding 2,700
+flip-flops, so it was stopped. The five-word threshold is committed. router2
+(`--router router2 --threads 4`, five words, seed 1) came down to 31,000 overused wires
+at its eighth iteration and then rose again (34,081 at the eleventh), as in the earlier
+rounds, and was stopped. The resolver with five-word lines closes out of context at
+76.65 MHz on `clk` and 234.80 MHz on `clk2x` on seed 1 (`runs/ooc_resolver.md`).
+
+Even with the change, router1 needs far longer than release 1.0: the five-word runs
+still had 21,810 and 17,868 overused arcs after about 6,000 s. A release run, four
+seeds side by side with the full-length testbenches, is therefore expected to take
+over three hours.
+
 ## Not checked
 
 nextpnr-0.11.1 reports no hold check, so `make hold-routed` checks hold on every routed

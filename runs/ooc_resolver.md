@@ -187,6 +187,14 @@ Info:      setup  0.00  12.07 Source resolver.third_fine_table.read_address_TREL
 Info: 3.69 ns logic, 8.39 ns routing
 ```
 
+With the delay lines of four and five words in flip-flops (the resolver's weight,
+first-step, decision and low-hash lines), `make ooc-resolver` on seed 1 gives 76.65 MHz
+on `clk` and 234.80 MHz on `clk2x`, with 2,230 LUT4, 495 CCU2C, 116 distributed RAMs
+and 3,978 flip-flops (4,202 logic cells placed). The worst `clk` path runs from the
+pointer of `second_line` through its read address into the RAM. The run was made on a
+clone of `dabd3c3` with the threshold of `fib_delay_line` changed, and only seed 1 was
+run.
+
 ## Cause and fix
 
 Run 9b formed the weights of all eight positions beside the fine-search compares, so that
