@@ -120,11 +120,18 @@ Built and tested:
   recovers a port whose reset tap count fails with a tap sweep through the registers.
   The MDIO master, the register bus time-out, port counters that add up between
   snapshots and hit counters that never stall the bus are built and tested.
+- `FLUSH_DROPS` takes the restart of `RESULT_DROPS` after a core reset exactly once,
+  the receive hold asserts on the receive clock and the SDRAM command side takes the
+  sdram reset on its own clock, so no count that a reset keeps can be left half
+  stepped, and an SDRAM restart closes every bank within 0.52 us of its ACTIVE
+  (`doc/port.rst`, `doc/sdram.rst`). The structural crossing check follows every reset
+  asserted from another clock or a pin to the registers it leaves running
+  (`doc/clock_crossings.rst`, Reset assertion).
 - Every reset synchronizer drives its reset pins from a flip-flop, and a netlist check
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
-- CI on a clean clone of `bab1ac1`: 1,170 passed, 0 failed, 773 s.
+- CI on a clean clone of `3a0c2ca`: 1,285 passed, 0 failed, 1,043 s.
 
 Open: the whole design does not yet close with these changes (known issue 1).
 
@@ -139,6 +146,7 @@ Interface changes since release 1.0, for the driver:
 | The hash is 64 bits; `h3` and the ring start come from its second half, so flows that reach the third step or the ring land on other members than in release 1.0 (the result's hash field is still `h[31:0]`) | `doc/lookup_spec.rst`, Hash and Selection |
 | `HIT_SLOT` and `HIT_CLEAR` are taken at once; a second `HIT_SLOT` replaces a pending read, and `HIT_STATUS[2]` shows a read in progress | `doc/interface.rst`, hit counters |
 | RX counters keep their values through a receive clock loss and a core reset (release 1.0 cleared them at the top level) | `doc/port.rst`, Resets |
+| An `RX_DELAY` write while the port's receive clock is stopped keeps busy set, and the cells step once the clock returns | `doc/port.rst`, Receive delay |
 
 ## Status
 
@@ -147,10 +155,11 @@ the commit and command. The place-and-route, netlist smoke, full-length, line-ra
 coverage and four-state figures are from the release run of `a132a2f`
 (`runs/release.md`), whose RTL is release 1.0, not this commit's. The out-of-context
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
-trees that became this commit (each record says what was run), and the SDRAM figures are
-from `72e6e38`, whose SDRAM RTL differs from this commit's only in its reset
-synchronizers. The CI figures are from a clean clone of `bab1ac1`, whose sources differ from this
-commit's only in documents and records.
+trees that became this commit (each record says what was run), with the resolver's
+five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
+`72e6e38`, before the command side took the sdram reset through `command_sync` and
+before the restart's PRECHARGE ALL, which were not run out of context. The CI figures
+are from a clean clone of `3a0c2ca`.
 
 Met:
 
@@ -195,35 +204,36 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `bab1ac1`: 1,170 passed, 0 failed, 773 s.
+- CI on a clean clone of `3a0c2ca`: 1,285 passed, 0 failed, 1,043 s.
 
 Open:
 
-- Release 1.1 is not closed: its RTL fills 84% of the logic cells and has no routed
-  figure yet (known issue 1).
+- Release 1.1 is not closed: its RTL fills 82% of the logic cells, router1 needs far
+  longer than on release 1.0, and no release run has been made (known issue 1).
 - Area is over the estimates (known issue 2).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 84% of the logic cells
-   (70,214 `TRELLIS_COMB` against 60,908 in release 1.0), and nextpnr's router converges
-   slowly on it. After 2,211 s of routing, seed 4 of `1279c1b` still had 92,848 overused
-   arcs, where release 1.0 had 40,152 after 1,879 s and 21,888 after 2,557 s, and an
-   earlier run of the same changes still had 45,158 after 95 minutes, when release 1.0
-   had finished in 55
-   (`runs/full_pnr.md`). The resolvers take about 6,300 of the added cells. Each grew
-   from 2,899 to 4,480 cells with the third search, its delay line (row-end sums, base
-   row and live mask to cycle 80) and two more multipliers. Release 1.0's margins also
-   rested on single far cells (`runs/release.md`). The reset inverters named there are
-   gone and about 10,100 flip-flops are cut, but their effect on the placement is not yet
-   measured on a routed run. Not done: holding the third search's entry fields in
-   flip-flops instead of distributed RAM (flip-flops are at 67%, logic cells at 84%), a
-   floorplan for the larger resolvers, and the release run itself.
-2. **Area is over the estimates.** The synthesized design takes 66,635 LUT4-equivalent
-   (48,931 LUT4, 6,293 carry cells and 853 distributed RAMs), 56,377 flip-flops, 204 block
-   RAMs and 16 multipliers (`make synth` on a clean clone of `1279c1b`), against the
+1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 82% of the logic cells
+   (68,902 `TRELLIS_COMB` with the delay lines of up to five words in flip-flops,
+   against 60,908 in release 1.0), and nextpnr's router1 needs about two hours on it,
+   where release 1.0 routed in 55 minutes on a slower machine. Seed 1 of that netlist
+   (`dabd3c3` with the five-word lines, without the reset and flush fixes) routed in
+   7,333 s and meets every clock, `clk_core` at 57.07 MHz on the third search of a
+   resolver, and hold, while seed 4 still had 13,018 overused arcs after 7,302 s.
+   Its routed crossing check finds two hit-counter endpoints late by 2.80 ns, from a
+   pair's `read_done_toggle` through the read compare to `read_toggle` (`runs/full_pnr.md`,
+   Release 1.1: short delay lines in flip-flops). router2 stalls near 31,000 overused
+   wires. A release run of four seeds and the full-length testbenches takes about three
+   hours and has not been made, so the RTL of this commit has no routed, hold,
+   crossing-delay, bitstream or netlist smoke figure. The resolvers take about 6,300 of
+   the cells added since release 1.0, and the third search's entry fields (171 bits to
+   cycle 80) are still in distributed RAM.
+2. **Area is over the estimates.** The synthesized design takes 65,378 LUT4-equivalent
+   (48,804 LUT4, 6,304 carry cells and 661 distributed RAMs), 59,565 flip-flops, 204 block
+   RAMs and 16 multipliers (`make synth` in `.ci/run` on a clean clone of `3a0c2ca`), against the
    requirements' 50,000 LUTs and 132 block RAMs and the plan's 53,000 LUTs. The trie
    pipes and the ports were the largest overruns in release 1.0 (`runs/ooc_trie.md`,
    `runs/ooc_port.md`), and the resolvers are now 4,480 cells each against the
@@ -307,9 +317,10 @@ Each item stays here until it is fixed. Figures name their run record.
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
 15. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (467 s) beside the flow's synthesis and packing (595 s), and the top-level
-    testbench with its four-state run takes 618 s, so `.ci/run` on a clean clone of
-    `bab1ac1` took 773 s (1,170 passed, 0 failed) on an otherwise idle machine.
+    folder (632 s) beside the flow's synthesis and packing (760 s), and the top-level
+    testbench with its four-state run takes 853 s, so `.ci/run` on a clean clone of
+    `3a0c2ca` took 1,043 s (1,285 passed, 0 failed) on a machine that also ran two
+    place-and-route runs.
 16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
     nets that the testbench reads inside the design are gone, so it runs only the checks
     that read pins (host registers, table load, port egress frames and counters, hit

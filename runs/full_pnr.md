@@ -664,10 +664,40 @@ at its eighth iteration and then rose again (34,081 at the eleventh), as in the 
 rounds, and was stopped. The resolver with five-word lines closes out of context at
 76.65 MHz on `clk` and 234.80 MHz on `clk2x` on seed 1 (`runs/ooc_resolver.md`).
 
-Even with the change, router1 needs far longer than release 1.0: the five-word runs
-still had 21,810 and 17,868 overused arcs after about 6,000 s. A release run, four
-seeds side by side with the full-length testbenches, is therefore expected to take
-over three hours.
+Even with the change, router1 needs far longer than release 1.0. Seed 1 of the
+five-word netlist still had 17,868 overused arcs after 5,994 s and then converged
+quickly (760 after 7,258 s), and routed completely in 7,333 s (8,039 s with packing and
+placement, 2.6 GB). Seed 4 still had 13,018 overused arcs after 7,302 s. A release run,
+four seeds side by side with the full-length testbenches, is therefore expected to take
+about three hours.
+
+Seed 1 meets every clock:
+
+| Clock | Target | Five-word lines, seed 1 |
+|---|---|---|
+| `clk_core` | 50 MHz | 57.07 MHz |
+| `clk_core2x` | 100 MHz | 110.34 MHz |
+| `clk_tx` | 125 MHz | 157.65 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 151.38 to 173.34 MHz |
+| `clk_sdram` | 100 MHz | 121.18 MHz |
+| `clk_usb` | 60 MHz | 126.42 MHz |
+
+The worst `clk_core` path is the third search's row select and result of resolver 3
+(`position3_83` to `res`), 17.52 ns of which 14.36 ns is routing. `make hold-routed`
+on the run passes (115,888 endpoints on 9 clocks, 0 failures, 70 unchecked as in
+`doc/hold.rst`). `make cdc-routed` with the committed check fails: its structural part
+lists the reset assertions of this RTL, which are the faults fixed in `230d8ff` and
+`565b684`, and the routed part finds two related-clock endpoints in the hit counters
+late by 2.80 ns, from `read_done_toggle` of a pair (`clk_core2x`, between core edges)
+through the read compare into `read_toggle` (12.30 ns against a 10 ns window). Every
+other crossing meets its bound. `runs/full_pnr_r11_lines5_s1.png` is the placement
+(`scripts/pnr/placement_map.py`).
+
+The netlist of these runs is not a commit: it is `dabd3c3` with the threshold of
+`fib_delay_line` set to five, which `3a0c2ca` commits together with the reset and flush
+fixes. The RTL of `3a0c2ca` synthesizes to 48,804 LUT4, 6,304 CCU2C, 661 distributed
+RAMs, 59,565 flip-flops, 204 block RAMs and 16 multipliers (`.ci/run` on a clean
+clone), and it has not been placed.
 
 ## Not checked
 
