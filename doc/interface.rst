@@ -423,9 +423,9 @@ predict every key.
 
 A counter read needs, in each of the two pipe pairs, a cycle in which one of the pair's
 two results is not forwarded, is for the slot read, or names the same slot as the
-other. With no traffic, a ``HIT_STATUS`` read taken five or more cycles after the cycle
+other. With no traffic, a ``HIT_STATUS`` read taken six or more cycles after the cycle
 in which the ``HIT_SLOT`` write was taken shows bit 0 set. Under traffic, bit 0 is set
-within five cycles after the first such cycle of the later pair. While both pipes of a
+within six cycles after the first such cycle of the later pair. While both pipes of a
 pair forward to other slots in every cycle the read waits, and under a steady pattern
 of that kind it waits without bound. The bus is never held by it. A driver polls
 ``HIT_STATUS``, or sets ``GEN_CONTROL[0]`` to 0 to pause the generator, after which the
@@ -558,7 +558,7 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Counter read and increments of the same slot
      - The count includes every forwarded result visible two or more cycles before the ``HIT_SLOT`` write and none visible after ``HIT_STATUS[0]`` is set. Results in between may or may not be counted, independently for the two pipe pairs. The mechanism is described in ``test_unit.rst``.
    * - ``HIT_SLOT`` write and a read in progress
-     - The write is taken at once and replaces the read. The earlier read ends without a count and ``HIT_STATUS[2]`` stays set. The new slot is read, and ``HIT_STATUS[0]`` is set for the last write only. A pair that had already made the earlier read reads again, at most two cycles later than for a write on its own.
+     - The write is taken at once and replaces the read. The earlier read ends without a count and ``HIT_STATUS[2]`` stays set. The new slot is read, and ``HIT_STATUS[0]`` is set for the last write only. A pair that had already made the earlier read reads again, at most three cycles later than for a write on its own.
    * - ``HIT_SLOT`` write and a clear
      - The write is taken at once, and the read is made after the clear ends.
    * - ``HIT_CLEAR`` write and a running clear

@@ -192,15 +192,27 @@ meanwhile. A driver polls HIT_STATUS, or pauses the generator
 already in the pipes have left them.
 
 The core side gives each pair its own read toggle and hands it the slot and a
-2-bit tag, which the pair samples together between core edges and returns with
+3-bit tag, which the pair samples together between core edges and returns with
 its count. Every HIT_SLOT write advances the tag. A pair whose read is still
 waiting simply picks up the new slot and tag. A pair that has already read an
 earlier slot, or the same slot under an earlier tag, is asked again once its
 count is back. The read completes when both pairs are idle and hold a count
-with the current tag, and HIT_COUNT then holds their sum. A count reaches the
-core side at most four core edges after the pair sampled its tag. The tag
-advances at most three times in between, so a 2-bit tag cannot come round to
-an old count's value.
+with the current tag, and HIT_COUNT then holds their sum.
+
+The pair changes its done toggle, tag and count together on one edge between
+core edges, and holds them until its next result, which it makes only after
+the core side has flipped the read toggle again. The core side takes all three
+into its own registers on the next core edge and compares only those copies,
+so no clk_core2x path reaches the read logic.
+
+A read issued on the clk2x edge between core edges k and k+1 carries the tag
+sampled at the mid edge before core edge k. Its count reaches the pair's
+outputs at the mid edge after core edge k+2, is copied at core edge k+3 and is
+compared with the tag as it stands after core edge k+3. The register bus can
+present a HIT_SLOT write in every core cycle, so the tag can advance four times
+in between (at core edges k to k+3). A 2-bit tag could come round to the
+sampled value and let a stale count answer the new slot, so the tag has three
+bits.
 
 The read is made in each pair in the first cycle after the write that has a
 free edge. The cycle figures that a driver can rely on are given with the

@@ -60,13 +60,13 @@ module fib_hit_counters
   // returns with its count
   logic        read_active;
   logic [10:0] read_slot;
-  logic [1:0]  read_tag;
+  logic [2:0]  read_tag;
   logic [1:0]  read_toggle;
   logic [1:0]  read_stale;
   logic        clear_toggle;
   logic        clear_again;
   logic [1:0]  read_done;
-  logic [1:0][1:0]  done_tag;
+  logic [1:0][2:0]  done_tag;
   logic [1:0]  clear_done;
   logic [1:0][35:0] pair_value;
 
@@ -94,6 +94,9 @@ module fib_hit_counters
   logic        slot_write;
   logic        clear_write;
   logic [1:0]  clear_done_seen;
+  logic [1:0]  read_done_seen;
+  logic [1:0][2:0]  done_tag_seen;
+  logic [1:0][35:0] value_seen;
   logic        clear_busy;
   logic        clear_quiet;
   logic [1:0]  idle;
@@ -109,20 +112,22 @@ module fib_hit_counters
   assign slot_write = request && bus_write && bus_addr[7:0] == HIT_SLOT;
   assign clear_write = request && bus_write && bus_addr[7:0] == HIT_CLEAR;
 
-  // the clear done toggles are taken on a core edge before the compare, so
-  // that no clk2x path reaches the status
+  // every answer of the pairs (done toggles, tags and counts) is taken on a
+  // core edge before it is used, so that no clk2x path reaches the status or
+  // the read logic
   assign clear_busy = clear_done_seen != {2{clear_toggle}};
   assign clear_quiet = !clear_busy && !clear_again && !clear_write;
 
   // a count answers the read only if it carries the read's tag and no clear
   // was written since the pair was asked. Any other count is asked for again
-  // once the pair is idle. A count comes back within four core edges of the
-  // tag being sampled, so two tag bits never come round to a stale count.
+  // once the pair is idle. The tag has three bits because HIT_SLOT writes in
+  // consecutive cycles can advance it four times between the pair's sample
+  // and the compare.
   for (genvar pair = 0; pair < 2; pair++) begin : answers
-    assign idle[pair] = read_done[pair] == read_toggle[pair];
-    assign answered[pair] = idle[pair] && !read_stale[pair] && done_tag[pair] == read_tag;
+    assign idle[pair] = read_done_seen[pair] == read_toggle[pair];
+    assign answered[pair] = idle[pair] && !read_stale[pair] && done_tag_seen[pair] == read_tag;
     assign reissue[pair] = read_active && clear_quiet && idle[pair] &&
-                           (read_stale[pair] || done_tag[pair] != read_tag);
+                           (read_stale[pair] || done_tag_seen[pair] != read_tag);
   end
 
   assign complete = read_active && clear_quiet && !slot_write && answered == 2'b11;
@@ -138,6 +143,9 @@ module fib_hit_counters
       clear_toggle <= 1'b1;
       clear_again <= 1'b0;
       clear_done_seen <= '0;
+      read_done_seen <= '0;
+      done_tag_seen <= '0;
+      value_seen <= '0;
       count_valid <= 1'b0;
       count <= '0;
       bus_rvalid <= 1'b0;
@@ -152,14 +160,19 @@ module fib_hit_counters
       end else if (complete) begin
         read_active <= 1'b0;
         count_valid <= 1'b1;
-        count <= 37'(pair_value[0]) + 37'(pair_value[1]);
+        count <= 37'(value_seen[0]) + 37'(value_seen[1]);
       end
       read_toggle <= read_toggle ^ reissue;
       if (clear_write) read_stale <= '1;
       else read_stale <= read_stale & ~reissue;
 
-      // clear, and one more for any HIT_CLEAR written while one runs
+      // pair answers
+      read_done_seen <= read_done;
+      done_tag_seen <= done_tag;
+      value_seen <= pair_value;
       clear_done_seen <= clear_done;
+
+      // clear, and one more for any HIT_CLEAR written while one runs
       if ((clear_write || clear_again) && !clear_busy) begin
         clear_toggle <= ~clear_toggle;
         clear_again <= 1'b0;

@@ -10,12 +10,12 @@ module fib_hit_pair (
   input  logic [10:0] slot_b,
   input  logic        read_toggle,
   input  logic [10:0] read_slot,
-  input  logic [1:0]  read_tag,
+  input  logic [2:0]  read_tag,
   input  logic        clear_toggle,
 
   // clk2x registers that change only between core edges
   output logic        read_done_toggle,
-  output logic [1:0]  read_done_tag,
+  output logic [2:0]  read_done_tag,
   output logic [35:0] read_value,
   output logic        clear_done_toggle
 );
@@ -56,7 +56,7 @@ module fib_hit_pair (
   logic [10:0] held_slot_b;
   logic        read_seen;
   logic [10:0] read_slot_seen;
-  logic [1:0]  read_tag_seen;
+  logic [2:0]  read_tag_seen;
   logic        clear_seen;
   logic        read_meets_a;
   logic        read_meets_b;
@@ -162,12 +162,12 @@ module fib_hit_pair (
   logic [1:0]  issued_amount;
   logic [10:0] issued_slot;
   logic        issued_reads;
-  logic [1:0]  issued_tag;
+  logic [2:0]  issued_tag;
   logic [1:0]  pending;
   logic [1:0]  pending_amount;
   logic [10:0] pending_slot;
   logic        pending_reads;
-  logic [1:0]  pending_tag;
+  logic [2:0]  pending_tag;
 
   always_ff @(posedge clk2x) begin
     if (resetting) begin
@@ -212,7 +212,7 @@ module fib_hit_pair (
 
   logic        result_toggle;
   logic [35:0] result_value;
-  logic [1:0]  result_tag;
+  logic [2:0]  result_tag;
 
   always_ff @(posedge clk2x) begin
     if (resetting) begin

@@ -9,7 +9,7 @@ module hit_counters_test;
   // to two cycles to a measured read. A read under full random traffic has
   // no bound, so LOAD_LIMIT only ends a run that hangs.
   localparam int BUS_TIMEOUT    = 1024;
-  localparam int READ_CYCLES    = 7;
+  localparam int READ_CYCLES    = 8;
   localparam int CLEAR_CYCLES   = 1030;
   localparam int POLL           = 2;
   localparam int READ_LIMIT     = READ_CYCLES + POLL;
@@ -265,15 +265,15 @@ module hit_counters_test;
     check_all(errors);
     report("hits_reset_clears", errors);
 
-    // with no traffic, a status read taken five cycles after the write
+    // with no traffic, a status read taken six cycles after the write
     errors_before = errors;
     for (int round = 0; round < 4; round++) begin
       write_register(16'h0230, 32'(slots[round]));
-      repeat (4) @(posedge clk);
+      repeat (5) @(posedge clk);
       bus.read(16'h023c, status);
       if (status[2:0] !== 3'b001) begin
         errors++;
-        $display("HIT_STATUS %h five cycles after HIT_SLOT", status);
+        $display("HIT_STATUS %h six cycles after HIT_SLOT", status);
       end
     end
     report("hits_read_cycles", errors - errors_before);

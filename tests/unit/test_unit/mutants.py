@@ -24,7 +24,7 @@ MUTANTS = {
                       "assign bus_ready = rst_n;", "assign bus_ready = rst_n && !(bus_write && read_active);",
                       "hit_counters_test"),
     "hits_tag_ignored": ("rtl/test/fib_hit_counters.sv",
-                         "!read_stale[pair] && done_tag[pair] == read_tag;", "!read_stale[pair];",
+                         "!read_stale[pair] && done_tag_seen[pair] == read_tag;", "!read_stale[pair];",
                          "hit_counters_test"),
     "hits_answer_kept_over_clear": ("rtl/test/fib_hit_counters.sv",
                                     "if (clear_write) read_stale <= '1;", "if (1'b0) read_stale <= '1;",

@@ -144,7 +144,7 @@ Interface changes since release 1.0, for the driver:
 | Port registers `RX_DELAY` (`0x30`, read-write, reset 61), `FLUSH_DROPS` (`0x34`) and `STRAY_RESULTS` (`0x38`); `PAIR_DROPS` counts only frames whose result never came | `doc/port.rst`, Registers |
 | Fine row bits 103:88 hold the egress port of each position; a `MEMBER_PORT` command writes both the member-port word and that field | `doc/lookup_spec.rst`, ECMP resolution; `doc/interface.rst` |
 | The hash is 64 bits; `h3` and the ring start come from its second half, so flows that reach the third step or the ring land on other members than in release 1.0 (the result's hash field is still `h[31:0]`) | `doc/lookup_spec.rst`, Hash and Selection |
-| `HIT_SLOT` and `HIT_CLEAR` are taken at once; a second `HIT_SLOT` replaces a pending read, and `HIT_STATUS[2]` shows a read in progress | `doc/interface.rst`, hit counters |
+| `HIT_SLOT` and `HIT_CLEAR` are taken at once; a second `HIT_SLOT` replaces a pending read, and `HIT_STATUS[2]` shows a read in progress, with the count ready six cycles after the write without traffic | `doc/interface.rst`, hit counters |
 | RX counters keep their values through a receive clock loss and a core reset (release 1.0 cleared them at the top level) | `doc/port.rst`, Resets |
 | An `RX_DELAY` write while the port's receive clock is stopped keeps busy set, and the cells step once the clock returns | `doc/port.rst`, Receive delay |
 
@@ -225,7 +225,8 @@ Each item stays here until it is fixed. Figures name their run record.
    resolver, and hold, while seed 4 still had 13,018 overused arcs after 7,302 s.
    Its routed crossing check finds two hit-counter endpoints late by 2.80 ns, from a
    pair's `read_done_toggle` through the read compare to `read_toggle` (`runs/full_pnr.md`,
-   Release 1.1: short delay lines in flip-flops). router2 stalls near 31,000 overused
+   Release 1.1: short delay lines in flip-flops). The hit counters now take every answer
+   of the pairs on a core edge before they use it, which no routed run has checked yet. router2 stalls near 31,000 overused
    wires. A release run of four seeds and the full-length testbenches takes about three
    hours and has not been made, so the RTL of this commit has no routed, hold,
    crossing-delay, bitstream or netlist smoke figure. The resolvers take about 6,300 of
@@ -294,7 +295,10 @@ Each item stays here until it is fixed. Figures name their run record.
     read waits for a free edge and `HIT_STATUS` shows it in progress (4,815 cycles was
     the longest under random full load in the unit bench). A driver polls or pauses the
     generator. The out-of-context `clk_core2x` of the hit counters is under a third of
-    margin on 5 of 6 seeds, as in release 1.0 (`doc/test_unit.rst`).
+    margin on 5 of 6 seeds, as in release 1.0 (`doc/test_unit.rst`). The read tag has three bits because
+    `HIT_SLOT` writes in consecutive core cycles can advance it four times while a pair's
+    count comes back, but no test makes such writes (the unit bench spaces its writes two
+    cycles apart), so a tag of two bits would not be caught.
 11. **Port limits.** Only 1000 Mb/s links are handled, and a reader that waits for a busy
     egress queue holds back its port's later frames. A tap step takes the port out of
     service like a clock loss, so the sweep is a bring-up procedure, and with the receive
