@@ -131,7 +131,7 @@ Built and tested:
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
-- CI on a clean clone of `3a0c2ca`: 1,285 passed, 0 failed, 1,043 s.
+- CI on a clean clone of `9578146`: 1,285 passed, 0 failed, 933 s.
 
 Open: the whole design does not yet close with these changes (known issue 1).
 
@@ -159,7 +159,8 @@ trees that became this commit (each record says what was run), with the resolver
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
 `72e6e38`, before the command side took the sdram reset through `command_sync` and
 before the restart's PRECHARGE ALL, which were not run out of context. The CI figures
-are from a clean clone of `3a0c2ca`.
+are from a clean clone of `9578146`, whose sources differ from this commit's only in
+documents and records.
 
 Met:
 
@@ -204,7 +205,7 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `3a0c2ca`: 1,285 passed, 0 failed, 1,043 s.
+- CI on a clean clone of `9578146`: 1,285 passed, 0 failed, 933 s.
 
 Open:
 
@@ -232,9 +233,9 @@ Each item stays here until it is fixed. Figures name their run record.
    crossing-delay, bitstream or netlist smoke figure. The resolvers take about 6,300 of
    the cells added since release 1.0, and the third search's entry fields (171 bits to
    cycle 80) are still in distributed RAM.
-2. **Area is over the estimates.** The synthesized design takes 65,378 LUT4-equivalent
-   (48,804 LUT4, 6,304 carry cells and 661 distributed RAMs), 59,565 flip-flops, 204 block
-   RAMs and 16 multipliers (`make synth` in `.ci/run` on a clean clone of `3a0c2ca`), against the
+2. **Area is over the estimates.** The synthesized design takes 65,420 LUT4-equivalent
+   (48,860 LUT4, 6,297 carry cells and 661 distributed RAMs), 59,656 flip-flops, 204 block
+   RAMs and 16 multipliers (`make synth` in `.ci/run` on a clean clone of `9578146`), against the
    requirements' 50,000 LUTs and 132 block RAMs and the plan's 53,000 LUTs. The trie
    pipes and the ports were the largest overruns in release 1.0 (`runs/ooc_trie.md`,
    `runs/ooc_port.md`), and the resolvers are now 4,480 cells each against the
@@ -321,9 +322,9 @@ Each item stays here until it is fixed. Figures name their run record.
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
 15. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (632 s) beside the flow's synthesis and packing (760 s), and the top-level
-    testbench with its four-state run takes 853 s, so `.ci/run` on a clean clone of
-    `3a0c2ca` took 1,043 s (1,285 passed, 0 failed) on a machine that also ran two
+    folder (589 s) beside the flow's synthesis and packing (638 s), and the top-level
+    testbench with its four-state run takes 728 s, so `.ci/run` on a clean clone of
+    `9578146` took 933 s (1,285 passed, 0 failed) on a machine that also ran four
     place-and-route runs.
 16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
     nets that the testbench reads inside the design are gone, so it runs only the checks
