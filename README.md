@@ -223,7 +223,9 @@ Each item stays here until it is fixed. Figures name their run record.
    where release 1.0 routed in 55 minutes on a slower machine. Seed 1 of that netlist
    (`dabd3c3` with the five-word lines, without the reset and flush fixes) routed in
    7,333 s and meets every clock, `clk_core` at 57.07 MHz on the third search of a
-   resolver, and hold, while seed 4 still had 13,018 overused arcs after 7,302 s.
+   resolver, and hold, while seed 4 still had 140 overused arcs after 14,833 s. Seeds
+   1 and 2 of `3a0c2ca` were stopped unfinished after about 6,100 s (30,993 and 39,866
+   overused arcs).
    Its routed crossing check finds two hit-counter endpoints late by 2.80 ns, from a
    pair's `read_done_toggle` through the read compare to `read_toggle` (`runs/full_pnr.md`,
    Release 1.1: short delay lines in flip-flops). The hit counters now take every answer

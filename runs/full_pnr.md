@@ -693,11 +693,20 @@ through the read compare into `read_toggle` (12.30 ns against a 10 ns window). E
 other crossing meets its bound. `runs/full_pnr_r11_lines5_s1.png` is the placement
 (`scripts/pnr/placement_map.py`).
 
-The netlist of these runs is not a commit: it is `dabd3c3` with the threshold of
+Seed 4 of the same netlist came down to 140 overused arcs after 14,833 s and was
+still routing, at several hundred seconds per 1,000 arc routings, when it was stopped.
+
+The RTL of `3a0c2ca` (the reset and flush fixes with the five-word lines) was placed
+and routed on seeds 1 and 2 from the netlist of its clean-clone CI run, in the same
+way. Both were stopped unfinished, seed 1 with 30,993 and seed 2 with 39,866 overused
+arcs after about 6,120 s, so neither has a routed figure. Runs of `9578146` on seeds 1
+and 3 were stopped during routing to leave the cores to them.
+
+The netlist of the first runs is not a commit: it is `dabd3c3` with the threshold of
 `fib_delay_line` set to five, which `3a0c2ca` commits together with the reset and flush
 fixes. The RTL of `3a0c2ca` synthesizes to 48,804 LUT4, 6,304 CCU2C, 661 distributed
 RAMs, 59,565 flip-flops, 204 block RAMs and 16 multipliers (`.ci/run` on a clean
-clone), and it has not been placed.
+clone).
 
 ## Not checked
 
