@@ -45,8 +45,11 @@ result streams, the cycle counter, the domain resets, the bridge handshake
 and the nets of the core probe. In the flow's netlist 18 of them are missing
 or partly undriven, because synthesis removes or merges them and abc9 leaves
 the old name of a net that it remaps on an undriven copy. The wrapper takes
-`clk_core` and `rst_core_n` from the netlist, where both are driven. The testbench counts core cycles on
-the first and waits for the second after the board reset. Every other name
+`clk_core` and the core reset from the netlist, where both are driven. The
+core reset is read after its global buffer (`host.clock_reset.core_reset`,
+active high), because synthesis folds the inversion to `rst_core_n` into the
+flip-flops and leaves no net of that name. The testbench counts core cycles
+on the clock and waits for the reset's release after the board reset. Every other name
 is held idle, with no valid key or result, every domain reset released and
 the bridge empty, so the checks that read them make no observation.
 
@@ -60,7 +63,7 @@ the lines of `tb/checks.txt` named in `NETLIST_SMOKE_CHECKS` and
 
 | Check | Observed through | Switch |
 |---|---|---|
-| host_registers | registers over the USB pins, and `rst_core_n` for the release after the board reset | |
+| host_registers | registers over the USB pins, and the core reset for its release after the board reset | |
 | host_protocol | USB pins | |
 | table_load | `TBL_DATA` and `MGR_STATUS` | |
 | sdram_pins | SDRAM command stream at the pins | |
