@@ -339,6 +339,23 @@ makes must be taken in the cycle it is presented, and a write that waits
      - a second HIT_SLOT during a read, HIT_SLOT during a clear, HIT_CLEAR
        during a clear, HIT_CLEAR during a read, and HIT_CLEAR while one pair
        has answered and the other waits under traffic
+   * - hits_slot_bursts
+     - with no traffic, bursts of two to eight HIT_SLOT writes in consecutive
+       cycles over slots with distinct counts, most of them behind a write two
+       to six cycles earlier: HIT_STATUS shows the read in progress until the
+       count is valid, every poll nine or more cycles after the last write
+       (six, and three for a pair that reads again) shows it valid, and the
+       count is that of the last slot written
+   * - hits_slot_bursts_traffic
+     - the same bursts under traffic to other slots, first on the even pipes
+       only, so that every read is made between core edges, then on all pipes
+       at random, each count exact; then under full traffic to the slots
+       read, each count between the bounds
+   * - hits_slot_bursts_waiting
+     - bursts while a read waits under a fixed pattern of other slots, some
+       after one pair has answered it: the read stays in progress with
+       HIT_COUNT unchanged, and ends with the count of the last slot once the
+       traffic stops or leaves edges free
 
 On the release 1.0 hit counters every check in the table but hits_read_cycles
 fails. The HIT_CLEAR after the reset waits 1,024 cycles and is withdrawn, the

@@ -57,6 +57,32 @@ module bus_driver (
     bus_write = 1'b0;
   endtask
 
+  // count writes of data to one address in consecutive cycles. Each is
+  // withdrawn after limit cycles without ready, and waited sums the cycles
+  // that they waited.
+  task automatic write_burst(input logic [15:0] address, input logic [7:0][31:0] data, input int count,
+                             input int limit, output int waited);
+    int held;
+    waited = 0;
+    @(negedge clk);
+    bus_valid = 1'b1;
+    bus_write = 1'b1;
+    bus_addr = address;
+    for (int index = 0; index < count; index++) begin
+      bus_wdata = data[index];
+      held = 0;
+      @(posedge clk);
+      while (!bus_ready && held < limit) begin
+        held++;
+        @(posedge clk);
+      end
+      waited += held;
+      @(negedge clk);
+    end
+    bus_valid = 1'b0;
+    bus_write = 1'b0;
+  endtask
+
   task automatic read(input logic [15:0] address, output logic [31:0] data);
     @(negedge clk);
     bus_valid = 1'b1;

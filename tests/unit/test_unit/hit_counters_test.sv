@@ -10,6 +10,8 @@ module hit_counters_test;
   // no bound, so LOAD_LIMIT only ends a run that hangs.
   localparam int BUS_TIMEOUT    = 1024;
   localparam int READ_CYCLES    = 8;
+  localparam int STATUS_CYCLES  = 6;
+  localparam int REREAD_CYCLES  = 3;
   localparam int CLEAR_CYCLES   = 1030;
   localparam int POLL           = 2;
   localparam int READ_LIMIT     = READ_CYCLES + POLL;
@@ -68,16 +70,19 @@ module hit_counters_test;
 
   // patterns: 0 idle, 1 one slot on all pipes, 2 random over eight slots,
   // 3 pairs of equal slots back to back, 4 distinct slots on every pipe,
-  // 5 random over every slot, 6 a fixed slot per pipe
+  // 5 random over every slot, 6 a fixed slot per pipe, 7 hot_slot on all
+  // pipes, 8 random over slots 1100 to 1999, none of which is in slots,
+  // 9 as 8 on the even pipes only
   int          one_slot_cycles = 0;
   logic [10:0] fixed_slots [4] = '{11'd3, 11'd4, 11'd100, 11'd2047};
+  logic [10:0] hot_slot = 11'd0;
 
   always @(negedge clk) begin
     if (pattern == 1) one_slot_cycles++;
     for (int pipe = 0; pipe < 4; pipe++) begin
       result_t word;
       word = '0;
-      res_valid[pipe] = pattern != 0 && $urandom_range(0, 99) < valid_rate;
+      res_valid[pipe] = pattern != 0 && !(pattern == 9 && pipe % 2 == 1) && $urandom_range(0, 99) < valid_rate;
       word.reason = $urandom_range(0, 99) < forward_rate ? REASON_NONE : 3'($urandom_range(1, 3));
       case (pattern)
         1: word.slot = 11'd77;
@@ -86,6 +91,8 @@ module hit_counters_test;
         4: word.slot = 11'((cycle * 4 + pipe) % 2048);
         5: word.slot = 11'($urandom_range(0, 2047));
         6: word.slot = fixed_slots[pipe];
+        7: word.slot = hot_slot;
+        8, 9: word.slot = 11'($urandom_range(1100, 1999));
         default: word.slot = '0;
       endcase
       res[pipe] = word;
@@ -202,6 +209,90 @@ module hit_counters_test;
       end
       write_register(16'h0244, 32'h0);
       repeat (20) @(posedge clk);
+    end
+  endtask
+
+  // HIT_SLOT writes in consecutive cycles, each to another of the eight
+  // slots than the one before. write_cycle and floor are those of the last
+  // write, as in read_count.
+  logic [7:0][31:0] burst;
+
+  task automatic fill_burst(input int count);
+    int index;
+    int previous;
+    previous = -1;
+    for (int write = 0; write < count; write++) begin
+      do index = $urandom_range(0, 7); while (index == previous);
+      burst[write] = 32'(slots[index]);
+      previous = index;
+    end
+  endtask
+
+  task automatic write_burst(input int count, output int write_cycle, output longint floor);
+    int waited;
+    bus.write_burst(16'h0230, burst, count, BUS_TIMEOUT, waited);
+    write_cycle = cycle;
+    floor = counted(write_cycle - 3, 11'(burst[count - 1]));
+    if (waited != 0) begin
+      bus_waits++;
+      $display("burst of %0d HIT_SLOT writes waited %0d cycles", count, waited);
+    end
+  endtask
+
+  // a HIT_SLOT write a few cycles ahead of a burst, so that its read is in
+  // flight when the burst starts
+  task automatic write_lead(input int gap);
+    write_register(16'h0230, 32'(slots[$urandom_range(0, 7)]));
+    repeat (gap) @(posedge clk);
+  endtask
+
+  task automatic read_hit_count(output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    bus.read(16'h0234, low);
+    bus.read(16'h0238, high);
+    value = {high[4:0], low};
+  endtask
+
+  // after a burst of count writes, every status poll shows the read in
+  // progress until the count is valid, and with a deadline every poll taken
+  // that many cycles or more after the last write shows the count valid.
+  // The count must then be that of the last slot written, exact or between
+  // the bounds.
+  task automatic check_burst(input int count, input int write_cycle, input longint floor, input int deadline,
+                             input int limit, input logic exact, inout int errors);
+    logic [10:0] slot;
+    logic [31:0] status;
+    logic        wrong;
+    longint      value;
+    int          done_cycle;
+    slot = 11'(burst[count - 1]);
+    status = '0;
+    wrong = 1'b0;
+    while (status[0] !== 1'b1 && cycle - write_cycle <= limit) begin
+      bus.read(16'h023c, status);
+      if (!wrong && (status[0] === 1'b1 ? status[2:0] !== 3'b001 :
+                     status[2:0] !== 3'b100 || (deadline > 0 && cycle - write_cycle >= deadline))) begin
+        wrong = 1'b1;
+        $display("burst of %0d ending with slot %0d: HIT_STATUS %h %0d cycles after the last write", count, slot,
+                 status, cycle - write_cycle);
+      end
+    end
+    if (wrong) errors++;
+    done_cycle = status[0] === 1'b1 ? cycle - 1 : -1;
+    read_hit_count(value);
+    if (!exact) begin
+      check_between(slot, value, floor, write_cycle, done_cycle, limit, errors);
+    end else if (done_cycle < 0) begin
+      errors++;
+      $display("burst of %0d ending with slot %0d: count never valid", count, slot);
+    end else begin
+      if (done_cycle - write_cycle > longest_read) longest_read = done_cycle - write_cycle;
+      if (value != reference[slot]) begin
+        errors++;
+        $display("burst of %0d ending with slot %0d: count %0d, expected %0d, %0d cycles after the last write",
+                 count, slot, value, reference[slot], done_cycle - write_cycle);
+      end
     end
   endtask
 
@@ -498,6 +589,97 @@ module hit_counters_test;
     fixed_slots[0] = 11'd3;
     wait_clear(CLEAR_CYCLES, errors);
     report("hits_requests_meet", errors - errors_before);
+
+    // HIT_SLOT writes in consecutive cycles with no traffic, most of them
+    // while the read of a write two to six cycles earlier is in flight. The
+    // eight slots get their own counts first, so that a count taken for an
+    // earlier write of the burst would show. Status polls are two cycles
+    // apart, so every other round starts polling a cycle later to poll the
+    // deadline on both phases.
+    errors_before = errors;
+    pattern = 7;
+    for (int index = 0; index < 8; index++) begin
+      hot_slot = slots[index];
+      repeat (20 * (index + 1)) @(posedge clk);
+    end
+    settle();
+    for (int count = 2; count <= 8; count++) begin
+      for (int round = 0; round < 8; round++) begin
+        fill_burst(count);
+        if (round >= 3) write_lead(round - 3);
+        write_burst(count, write_cycle, floor);
+        repeat (round % 2) @(posedge clk);
+        check_burst(count, write_cycle, floor, STATUS_CYCLES + REREAD_CYCLES, READ_LIMIT + REREAD_CYCLES, 1'b1,
+                    errors);
+      end
+    end
+    report("hits_slot_bursts", errors - errors_before);
+
+    // the same under traffic to other slots: first on the even pipes only,
+    // so that every read is made on the edge between core edges and the tag
+    // can advance four times before its compare, then on all pipes with each
+    // pair's edges free at random, and last under full traffic to the slots
+    // read
+    errors_before = errors;
+    pattern = 9;
+    for (int round = 0; round < 28; round++) begin
+      fill_burst(2 + round % 7);
+      write_burst(2 + round % 7, write_cycle, floor);
+      check_burst(2 + round % 7, write_cycle, floor, 0, LOAD_LIMIT, 1'b1, errors);
+    end
+    pattern = 8;
+    for (int round = 0; round < 252; round++) begin
+      valid_rate = 40 + 20 * (round % 3);
+      fill_burst(2 + round % 7);
+      if (round % 2 == 1) write_lead($urandom_range(0, 4));
+      write_burst(2 + round % 7, write_cycle, floor);
+      check_burst(2 + round % 7, write_cycle, floor, 0, LOAD_LIMIT, 1'b1, errors);
+    end
+    valid_rate = 100;
+    pattern = 2;
+    for (int round = 0; round < 42; round++) begin
+      fill_burst(2 + round % 7);
+      if (round % 2 == 1) write_lead($urandom_range(0, 4));
+      write_burst(2 + round % 7, write_cycle, floor);
+      check_burst(2 + round % 7, write_cycle, floor, 0, LOAD_LIMIT, 1'b0, errors);
+    end
+    settle();
+    check_all(errors);
+    report("hits_slot_bursts_traffic", errors - errors_before);
+
+    // bursts while a read waits under a fixed pattern of other slots, in odd
+    // rounds after pair 0 has answered it. The read of the last slot stays in
+    // progress with HIT_COUNT unchanged, and ends once the traffic stops or
+    // leaves edges free.
+    errors_before = errors;
+    fixed_slots = '{11'd1100, 11'd1101, 11'd1102, 11'd1103};
+    for (int round = 0; round < 14; round++) begin
+      logic [10:0] waiting;
+      longint      completed;
+      waiting = slots[round % 8];
+      fixed_slots[0] = round % 2 == 1 ? waiting : 11'd1100;
+      pattern = 6;
+      read_hit_count(completed);
+      repeat (20) @(posedge clk);
+      write_register(16'h0230, 32'(waiting));
+      repeat (20) @(posedge clk);
+      fill_burst(2 + round % 7);
+      write_burst(2 + round % 7, write_cycle, floor);
+      check_pending(60, "burst while a read waits", errors);
+      read_hit_count(value);
+      if (value != completed) begin
+        errors++;
+        $display("HIT_COUNT %0d while a burst's read waits, %0d before it", value, completed);
+      end
+      valid_rate = 60;
+      pattern = round % 4 < 2 ? 8 : 0;
+      check_burst(2 + round % 7, write_cycle, floor, 0, LOAD_LIMIT, 1'b0, errors);
+      valid_rate = 100;
+    end
+    fixed_slots = '{11'd3, 11'd4, 11'd100, 11'd2047};
+    settle();
+    check_all(errors);
+    report("hits_slot_bursts_waiting", errors - errors_before);
 
     $display("hit counters: %0d errors, %0d writes waited, longest read %0d cycles", errors, bus_waits,
              longest_read);

@@ -26,6 +26,14 @@ MUTANTS = {
     "hits_tag_ignored": ("rtl/test/fib_hit_counters.sv",
                          "!read_stale[pair] && done_tag_seen[pair] == read_tag;", "!read_stale[pair];",
                          "hit_counters_test"),
+    "hits_tag_two_bits": ("rtl/test/fib_hit_counters.sv",
+                          "done_tag_seen[pair] == read_tag;\n"
+                          "    assign reissue[pair] = read_active && clear_quiet && idle[pair] &&\n"
+                          "                           (read_stale[pair] || done_tag_seen[pair] != read_tag);\n",
+                          "done_tag_seen[pair][1:0] == read_tag[1:0];\n"
+                          "    assign reissue[pair] = read_active && clear_quiet && idle[pair] &&\n"
+                          "                           (read_stale[pair] || done_tag_seen[pair][1:0] != read_tag[1:0]);\n",
+                          "hit_counters_test"),
     "hits_answer_kept_over_clear": ("rtl/test/fib_hit_counters.sv",
                                     "if (clear_write) read_stale <= '1;", "if (1'b0) read_stale <= '1;",
                                     "hit_counters_test"),

@@ -300,8 +300,11 @@ Each item stays here until it is fixed. Figures name their run record.
     generator. The out-of-context `clk_core2x` of the hit counters is under a third of
     margin on 5 of 6 seeds, as in release 1.0 (`doc/test_unit.rst`). The read tag has three bits because
     `HIT_SLOT` writes in consecutive core cycles can advance it four times while a pair's
-    count comes back, but no test makes such writes (the unit bench spaces its writes two
-    cycles apart), so a tag of two bits would not be caught.
+    count comes back. The unit bench writes bursts of two to eight consecutive `HIT_SLOT`
+    writes (`hits_slot_bursts`, `hits_slot_bursts_traffic`, `hits_slot_bursts_waiting`),
+    and a tag narrowed to two bits fails `hits_slot_bursts_traffic` (planted fault
+    `hits_tag_two_bits`). The read time under traffic that the interface document
+    bounds from the later pair's first free cycle is not measured by these checks.
 11. **Port limits.** Only 1000 Mb/s links are handled, and a reader that waits for a busy
     egress queue holds back its port's later frames. A tap step takes the port out of
     service like a clock loss, so the sweep is a bring-up procedure, and with the receive
