@@ -266,6 +266,10 @@ module fib_sdram_controller
   always_ff @(posedge clk)
     reply_data <= return_pipe[RETURN_STAGES-1].beat == 2'd3 ? dq_in : host_word;
 
+  // The state powers up in its reset value, as the command reset does, so
+  // warm never takes an unknown state before the first edge.
+  initial state = HOLD;
+
   // command and data registers ahead of the i/o cells
   always_ff @(posedge clk or negedge rst_command_n) begin
     if (!rst_command_n) begin

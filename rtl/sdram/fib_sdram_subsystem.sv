@@ -53,7 +53,8 @@ module fib_sdram_subsystem
   // kept, so nothing taken is lost.
   // Both resets are carried asserted high, so that a flip-flop or a global
   // buffer drives the sdram side's reset pins and not a gate with hundreds of
-  // loads.
+  // loads. Both synchronizers power up asserted, so the controller is
+  // held in reset from configuration until they release it.
   logic link_reset;
   logic link_n;
   logic sdram_reset;
@@ -64,14 +65,14 @@ module fib_sdram_subsystem
   logic ready;
   logic accepting;
 
-  fib_synchronizer link_sync (
+  fib_synchronizer #(.POWER_UP_SET(1'b1)) link_sync (
     .clk      (clk_sdram),
     .rst_n    (1'b1),
     .data_in  (!rst_n),
     .data_out (link_reset)
   );
 
-  fib_synchronizer command_sync (
+  fib_synchronizer #(.POWER_UP_SET(1'b1)) command_sync (
     .clk      (clk_sdram),
     .rst_n    (1'b1),
     .data_in  (!rst_sdram_n),
