@@ -659,6 +659,62 @@ module fib_tb #(
   logic [127:0] captured [$];
   longint       captured_cycle [$];
   logic [127:0] replay_results [int];
+
+  // The capture intake's holding registers, stepped with the results, give
+  // the order in which port records take their ring slots: a pipe whose next
+  // result is arriving goes first, the others in turn from the pipe after the
+  // last one served. The model assumes the queue to the controller never
+  // fills, which every capture check of this bench also requires.
+  bit           intake_valid [4];
+  bit           intake_replay [4];
+  logic [127:0] intake_record [4];
+  logic [1:0]   intake_turn = '0;
+  logic [127:0] ring_expected [$];
+
+  function automatic void intake_step(bit clear);
+    bit [3:0]   wanted;
+    bit [3:0]   urgent;
+    bit         drain;
+    logic [1:0] drained;
+    if (clear) begin
+      intake_valid = '{default: 1'b0};
+      intake_turn  = '0;
+      return;
+    end
+
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      wanted[pipe] = dut.res_valid[pipe] && (capture_on && dut.res[pipe].source <= 3'd3
+                                             || dut.res[pipe].source == SRC_REPLAY);
+      urgent[pipe] = intake_valid[pipe] && wanted[pipe];
+    end
+
+    drain   = 1'b0;
+    drained = '0;
+    if (urgent != '0) begin
+      drain = 1'b1;
+      for (int pipe = 3; pipe >= 0; pipe--)
+        if (urgent[pipe]) drained = 2'(pipe);
+    end else begin
+      for (int step = 3; step >= 0; step--)
+        if (intake_valid[2'(intake_turn + 2'(step))]) begin
+          drain   = 1'b1;
+          drained = 2'(intake_turn + 2'(step));
+        end
+    end
+
+    if (drain) begin
+      if (!intake_replay[drained]) ring_expected.push_back(intake_record[drained]);
+      intake_valid[drained] = 1'b0;
+      intake_turn = drained + 1'b1;
+    end
+
+    for (int pipe = 0; pipe < 4; pipe++)
+      if (wanted[pipe] && !intake_valid[pipe]) begin
+        intake_valid[pipe]  = 1'b1;
+        intake_replay[pipe] = dut.res[pipe].source == SRC_REPLAY;
+        intake_record[pipe] = result_record(dut.res[pipe], dut.cycle_count[31:0]);
+      end
+  endfunction
   key_t         replay_expected [$];
   string        replay_check = "replay";
   longint       replay_first = -1;
@@ -736,6 +792,8 @@ module fib_tb #(
           collisions_seen++;
         end
     end
+
+    intake_step(!dut.rst_core_n);
 
     if (!dut.rst_core_n) begin
       for (int pipe = 0; pipe < 4; pipe++) flight[pipe].delete();
@@ -2538,32 +2596,21 @@ module fib_tb #(
     return measured > expected ? measured / expected - 1.0 : 1.0 - measured / expected;
   endfunction
 
-  // capture ring records as read back, each against the results of its cycle
+  // capture ring records as read back, each against the record that the
+  // intake order gives its slot
   function automatic void compare_ring(string check, int count);
     logic [127:0] record;
-    bit           used [$];
-    int           group_first = 0;
-    int           found;
-    int           differing = 0;
-    for (int index = 0; index < count; index++) used.push_back(1'b0);
-    for (int index = 0; index < count; index++) begin
+    if (ring_expected.size() != count)
+      fail(check, $sformatf("the intake order gives %0d records, %0d port results were captured",
+                            ring_expected.size(), count));
+    for (int index = 0; index < count && index < ring_expected.size(); index++) begin
       record = {block_words[4 * index], block_words[4 * index + 1], block_words[4 * index + 2],
                 block_words[4 * index + 3]};
-      if (captured_cycle[index] != captured_cycle[group_first]) group_first = index;
-      found = -1;
-      for (int other = group_first; other < count && captured_cycle[other] == captured_cycle[index]; other++)
-        if (!used[other] && captured[other] == record) begin
-          found = other;
-          break;
-        end
-      if (found < 0) begin
-        differing++;
-        fail(check, $sformatf("ring slot %0d holds %h, no result of core cycle %0d was that", index, record,
-                              captured_cycle[index]));
-      end else begin
-        used[found] = 1'b1;
+      if (record !== ring_expected[index])
+        fail(check, $sformatf("ring slot %0d holds %h, the intake order gives %h", index, record,
+                              ring_expected[index]));
+      else
         pass(check);
-      end
     end
   endfunction
 
@@ -2664,6 +2711,7 @@ module fib_tb #(
     @(negedge dut.clk_core);
     captured.delete();
     captured_cycle.delete();
+    ring_expected.delete();
     capture_on = 1'b1;
     results_before = results_total;
 

@@ -83,7 +83,7 @@ side of the PHY models.
 | Frames | every one looked up, sent once and intact on port p + 1, port counters exact, no drop of any kind |
 | Transit from a frame's end at its receive pins to its start at the transmit pins | spread at most one frame time (672 ns), plus 137 ppm of the window, plus 100 ns |
 | Transmit rate of a port | the receive rate of its source port, within that spread over its transmit span |
-| Capture ring | one record for every port result, slots in arrival order (any order within one core cycle), every record equal to the result, `CAP_COUNT` and `CAP_WRPTR` equal to the results, `CAP_OVERFLOW` zero |
+| Capture ring | one record for every port result, each slot holding the record that a model of the intake's holding registers gives it (a pipe whose next result arrives first, the others in turn), every record equal to the result, `CAP_COUNT` and `CAP_WRPTR` equal to the results, `CAP_OVERFLOW` zero |
 | Replay results | every key taken in order, every result unit equal to the result at the core output, `RPL_DONE` the key count, `RPL_LOST` zero, no rate missed |
 | Replay rate | key k taken 20 k or 20 k + 1 core cycles after key 0 |
 
