@@ -2365,6 +2365,7 @@ module fib_tb #(
     void'(verify("capture", value == 0, $sformatf("CAP_COUNT reads %0d after the clear", value)));
     @(negedge dut.clk_core);
     captured.delete();
+    ring_expected.delete();
     capture_on = 1'b1;
     traffic(count, MIX_GOOD, 1'b1);
     settle();

@@ -602,6 +602,7 @@
     @(negedge dut.clk_core);
     captured.delete();
     captured_cycle.delete();
+    ring_expected.delete();
     capture_on       = 1'b1;
     holding_full     = '0;
     holding_meetings = 0;
