@@ -586,7 +586,9 @@ or refresh that the reset cut, and that the low ``CKE`` held in clock suspend
 or power-down, has ended by then. The ACTIVE was taken before the reset, so
 tRAS (min), tWR and tRP hold. The first initialization is told apart by a
 flip-flop (``warm``) that only the configuration clears and that is set once
-the controller runs.
+the controller runs. Both synchronizers of the command reset power up asserted and
+the initialization state powers up in its reset value, so ``warm`` never takes an
+unknown state before the first reset edge.
 
 The longest time from an ACTIVE to the PRECHARGE that closes its bank, in
 ``clk_sdram`` cycles:

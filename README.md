@@ -103,8 +103,14 @@ Open at the release:
 ## Release 1.1 (not yet closed)
 
 Release 1.1 adds the weighted choice over three steps and what the first board needs.
-Its RTL is in this commit, but the whole design has not been closed again with it, so
-release 1.0 remains the last closed release.
+Its RTL is in this commit, but no release run has passed with it, so release 1.0
+remains the last closed release. Three release runs were made on release 1.1 RTL
+(`runs/release.md`). In the run of `531ec7b` the committed seed 4 and seed 6 met every
+clock with hold and every crossing, but the line-rate capture check and the long
+four-state run failed, on a check that assumed arrival order in the ring and on an SDRAM
+controller flag that could start unknown. Both are mended (`382f96b`, `aa3b261`). In the
+run of `382f96b` no seed finished routing within its 9,000 s limit, and the full-length
+testbench failed on a fault of the mended check, mended in `875eed7`.
 
 Built and tested:
 
@@ -131,9 +137,15 @@ Built and tested:
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
+- On the RTL of this commit the netlist smoke test (10 passed), the line-rate run
+  (13 passed), coverage (97.3%, 2,920 of 3,001 lines) and the long four-state run
+  (5 passed) passed in the release run of `382f96b`, and `make test-tb-full` on the
+  working tree of `875eed7` passed (45 passed, 0 failed, 1,063,103 results equal to the
+  model, every latency 84).
 - CI on a clean clone of `9578146`: 1,285 passed, 0 failed, 933 s.
 
-Open: the whole design does not yet close with these changes (known issue 1).
+Open: no release run has passed on this RTL, and it has no routed figure (known
+issue 1).
 
 Interface changes since release 1.0, for the driver:
 
@@ -151,16 +163,21 @@ Interface changes since release 1.0, for the driver:
 ## Status
 
 Each figure names the run record or make target that produced it, and the records give
-the commit and command. The place-and-route, netlist smoke, full-length, line-rate,
-coverage and four-state figures are from the release run of `a132a2f`
-(`runs/release.md`), whose RTL is release 1.0, not this commit's. The out-of-context
+the commit and command. The routed, hold, crossing-delay and I/O figures of the
+documents are from the release run of `a132a2f` (`runs/release.md`), whose RTL is
+release 1.0, not this commit's. The netlist smoke, line-rate, coverage and four-state
+figures are from the release run of `382f96b` and the full-length figures from
+`make test-tb-full` on `875eed7`, all with this commit's RTL. The out-of-context
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
 trees that became this commit (each record says what was run), with the resolver's
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
 `72e6e38`, before the command side took the sdram reset through `command_sync` and
 before the restart's PRECHARGE ALL, which were not run out of context. The CI figures
-are from a clean clone of `9578146`, whose sources differ from this commit's only in
-documents and records.
+are from a clean clone of `9578146`. A CI run on a clean clone of `382f96b`, on six
+cores beside six nextpnr runs, gave 1,288 passed and 5 failed: `make test-mutate` lost
+two baseline builds to its 600 s build limit, and the three faults that needed them were
+not judged. Every other target passed, `make test-tb` among them (45 passed), which did
+not show the fault mended in `875eed7`.
 
 Met:
 
@@ -190,9 +207,9 @@ Met:
   ring wraps after 2,097,152 records and reads back around the wrap (`make
   test-sdram-wrap`).
 - The top-level testbench drives only the pins and passes all 45 of its checks at CI
-  length and at full length (`53987e1`: 2,101,847 results equal to the model, every
-  latency 84), and the line-rate phase passes at 2,100 us (`1279c1b`, 13 passed), with
-  the RTL of release 1.1 (`runs/tb_full.md`, `runs/tb_rate.md`).
+  length and at full length (`875eed7`: 1,063,103 results equal to the model, every
+  latency 84), and the line-rate phase passes at 2,100 us (release run of `382f96b`,
+  13 passed, every capture record in the ring slot that the intake order gives).
 - The four-state run (Icarus, on the Yosys translation of the RTL, every block RAM
   starting at x) sees every control output known from the end of its domain's reset
   through a table load, frames on every port, a capture, a replay and an sdram-domain
@@ -209,8 +226,9 @@ Met:
 
 Open:
 
-- Release 1.1 is not closed: its RTL fills 82% of the logic cells, router1 needs far
-  longer than on release 1.0, and no release run has been made (known issue 1).
+- Release 1.1 is not closed: no release run has passed on its RTL, a seed takes more
+  than two hours to route, and this commit's netlist has no routed figure (known
+  issue 1).
 - Area is over the estimates (known issue 2).
 
 ## Known issues
@@ -218,23 +236,22 @@ Open:
 Each item stays here until it is fixed. Figures name their run record.
 
 1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 82% of the logic cells
-   (68,902 `TRELLIS_COMB` with the delay lines of up to five words in flip-flops,
-   against 60,908 in release 1.0), and nextpnr's router1 needs about two hours on it,
-   where release 1.0 routed in 55 minutes on a slower machine. Seed 1 of that netlist
-   (`dabd3c3` with the five-word lines, without the reset and flush fixes) routed in
-   7,333 s and meets every clock, `clk_core` at 57.07 MHz on the third search of a
-   resolver, and hold, while seed 4 still had 140 overused arcs after 14,833 s. Seeds
-   1 and 2 of `3a0c2ca` were stopped unfinished after about 6,100 s (30,993 and 39,866
-   overused arcs).
-   Its routed crossing check finds two hit-counter endpoints late by 2.80 ns, from a
-   pair's `read_done_toggle` through the read compare to `read_toggle` (`runs/full_pnr.md`,
-   Release 1.1: short delay lines in flip-flops). The hit counters now take every answer
-   of the pairs on a core edge before they use it, which no routed run has checked yet. router2 stalls near 31,000 overused
-   wires. A release run of four seeds and the full-length testbenches takes about three
-   hours and has not been made, so the RTL of this commit has no routed, hold,
-   crossing-delay, bitstream or netlist smoke figure. The resolvers take about 6,300 of
-   the cells added since release 1.0, and the third search's entry fields (171 bits to
-   cycle 80) are still in distributed RAM.
+   (68,902 `TRELLIS_COMB` against 60,908 in release 1.0), and nextpnr took 7,443 to 8,488 s
+   on each seed that finished and more than 9,000 s on the others, with six seeds and
+   the simulations side by side, where release 1.0 routed in 55 minutes on a slower
+   machine. In the release run
+   of `531ec7b` the committed seed 4 (8,488 s, `clk_core` 58.37 MHz, `clk_rx0` 130.06
+   MHz) and seed 6 (7,443 s, `clk_core` 53.32 MHz, `clk_core2x` 102.72 MHz) met every
+   clock with hold and every crossing (379 groups), and seed 1 missed `clk_core` at
+   47.59 MHz on the third search of resolver 3 (a 21.01 ns path from a block 51 rows
+   from its register). Margins on the core clocks are thin on every seed. The release
+   run of `382f96b`, whose RTL is this commit's, stopped seeds 4 and 6 at its 9,000 s
+   limit with 2,933 and 2,219 overused arcs left, so this commit's netlist has no
+   routed, hold, crossing-delay or bitstream figure, and its documents still give those
+   of release 1.0. A release run needs a limit of about 10,000 s and about three hours
+   in all (`runs/release.md`). router2 stalls near 31,000 overused wires. The resolvers
+   take about 6,300 of the cells added since release 1.0, and the third search's entry
+   fields (171 bits to cycle 80) are still in distributed RAM.
 2. **Area is over the estimates.** The synthesized design takes 65,420 LUT4-equivalent
    (48,860 LUT4, 6,297 carry cells and 661 distributed RAMs), 59,656 flip-flops, 204 block
    RAMs and 16 multipliers (`make synth` in `.ci/run` on a clean clone of `9578146`), against the
@@ -285,7 +302,9 @@ Each item stays here until it is fixed. Figures name their run record.
    and replays through the SDRAM, and resets the sdram domain alone in mid-traffic,
    checking the specified pins during that reset. The CI form loads the port clean counts
    and the SDRAM power-up wait near their ends and finishes before the table clear, so in
-   it every lookup misses and no frame is transmitted. Neither form resets another domain
+   it every lookup misses and no frame is transmitted. Loading the wait also skips the
+   point where a restart's PRECHARGE ALL is decided, so an unknown there shows only in
+   the long form (it did in the release run of `531ec7b`, `runs/release.md`). Neither form resets another domain
    alone or loses a receive clock, and neither checks the pins during the other resets
    (`scripts/xstate/README.md`).
 9. **SDRAM reset on a core edge.** An sdram-domain reset drives `CS_N` high at once, so

@@ -1,5 +1,152 @@
 # Release run
 
+`make release` was run on a clean clone of `382f96b`, the RTL, constraints and flow of
+release 1.1, with `build/` an empty folder:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 6 1 2 3 5" RELEASE_PNR_LIMIT=9000
+
+It started at 03:04 and placed and routed the committed seed 4 and seeds 6, 1, 2, 3 and
+5 side by side from 03:12, with the options of `scripts/pnr/nextpnr.sh` and no
+allow-fail option, beside the netlist smoke test and the full-length runs, and beside other
+simulations until 05:00 (a CI run on six cores among them). Seed 6 was put second
+because it met every clock in the run of `531ec7b` below. The time limit was set to 9,000 s so that the run would end
+within the working session. Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and Icarus 13.0.
+The RTL of `382f96b` is that of `875eed7`; the two differ only in the testbench fix
+given below.
+
+## Seeds
+
+| | Target | Seed 4 (committed) | Seed 6 | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 43.93 MHz, placed estimate, not routed | 48.35 MHz, placed estimate, not routed | 42.60 MHz, placed estimate, not routed | 39.95 MHz, placed estimate, not routed | 48.80 MHz, placed estimate, not routed | 46.74 MHz, placed estimate, not routed |
+| `clk_core2x` | 100 MHz | 73.71 MHz, placed estimate, not routed | 89.10 MHz, placed estimate, not routed | 95.38 MHz, placed estimate, not routed | 93.23 MHz, placed estimate, not routed | 74.49 MHz, placed estimate, not routed | 102.61 MHz, placed estimate, not routed |
+| `clk_tx` | 125 MHz | 154.68 MHz, placed estimate, not routed | 169.29 MHz, placed estimate, not routed | 159.69 MHz, placed estimate, not routed | 163.40 MHz, placed estimate, not routed | 157.78 MHz, placed estimate, not routed | 153.00 MHz, placed estimate, not routed |
+| `clk_rx0` | 125 MHz | 110.61 MHz, placed estimate, not routed | 114.98 MHz, placed estimate, not routed | 134.79 MHz, placed estimate, not routed | 124.19 MHz, placed estimate, not routed | 131.03 MHz, placed estimate, not routed | 138.77 MHz, placed estimate, not routed |
+| `clk_rx1` | 125 MHz | 125.20 MHz, placed estimate, not routed | 149.05 MHz, placed estimate, not routed | 152.28 MHz, placed estimate, not routed | 141.56 MHz, placed estimate, not routed | 144.47 MHz, placed estimate, not routed | 145.96 MHz, placed estimate, not routed |
+| `clk_rx2` | 125 MHz | 122.26 MHz, placed estimate, not routed | 136.48 MHz, placed estimate, not routed | 114.46 MHz, placed estimate, not routed | 128.98 MHz, placed estimate, not routed | 90.17 MHz, placed estimate, not routed | 126.66 MHz, placed estimate, not routed |
+| `clk_rx3` | 125 MHz | 109.75 MHz, placed estimate, not routed | 156.03 MHz, placed estimate, not routed | 131.35 MHz, placed estimate, not routed | 140.57 MHz, placed estimate, not routed | 101.02 MHz, placed estimate, not routed | 159.95 MHz, placed estimate, not routed |
+| `clk_sdram` | 100 MHz | 83.82 MHz, placed estimate, not routed | 77.21 MHz, placed estimate, not routed | 82.83 MHz, placed estimate, not routed | 87.20 MHz, placed estimate, not routed | 77.59 MHz, placed estimate, not routed | 78.67 MHz, placed estimate, not routed |
+| `clk_usb` | 60 MHz | 103.85 MHz, placed estimate, not routed | 95.56 MHz, placed estimate, not routed | 97.54 MHz, placed estimate, not routed | 104.62 MHz, placed estimate, not routed | 108.85 MHz, placed estimate, not routed | 106.38 MHz, placed estimate, not routed |
+| Hold, worst slack | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Hold failures | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Crossing groups | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Run time | | 9,000 s | 9,000 s | 7,304 s | 9,000 s | 7,304 s | 7,304 s |
+| Routed | | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate |
+| Seed verdict | | did not finish | did not finish | did not finish | did not finish | did not finish | did not finish |
+
+## Other items
+
+| Item | Result | Figures |
+|---|---|---|
+| checkout | passed | commit 382f96bb6334da74181c1255e6bcb6da39ee64ea, clean tree |
+| synth | passed | synth: 462.36 s elapsed, 2286376 KB |
+| pins | passed | check_pins: 140 port bits, 140 sites, 140 io types, 0 errors |
+| bitstream | FAILED | not packed (exit 1): Failed to open input file |
+| netlist-smoke | passed | 10 passed, 0 failed |
+| test-tb-full | FAILED | 44 passed, 1 failed, exit 2 |
+| test-tb-rate | passed | 13 passed, 0 failed |
+| coverage-tb | passed | 97.3% of RTL lines (2,920 of 3,001) against 90% |
+| four-state | passed | 5 passed, 0 failed |
+
+The summary's verdict was "release failed: bitstream, test-tb-full, committed seed 4 (did not finish), no other seed meets every clock with hold and crossings".
+
+The run failed. No seed finished routing within the 9,000 s limit: seeds 4 and 6 had
+2,933 and 2,219 overused arcs left after about 8,300 s of routing and were still
+converging, seed 2 13,230, and seeds 1, 3 and 5, which were further behind (34,316,
+35,787 and 42,155 overused arcs after about 6,500 s), were stopped at 05:14 to leave the
+machine to the others. In the run of `531ec7b` below, whose RTL differs from this one only in the
+power-up values of the SDRAM reset synchronizers and controller state (its netlist has
+115,822 cells against 115,806), seed 4 routed in 8,488 s and seed 6 in 7,443 s, each meeting
+every clock with hold and every crossing. Router1 needs 2 h 10 min to 2 h 30 min on
+this design with six seeds and the simulations side by side, so a release run needs a
+limit of about 10,000 s.
+
+The full-length testbench failed `capture_holding` (595 of 1,011 observations): the
+intake order that `382f96b` predicts for the ring was cleared only in the line-rate
+phase, so the capture holding phase compared its 594 records with a prediction that
+still held those of earlier phases. `875eed7` clears it in every capture phase, and
+`make test-tb-full` on the working tree of `875eed7` then passed (45 passed, 0 failed,
+1,063,103 results checked against the model, every latency 84, `capture_holding` 1,010
+observations). Every other item passed: the synthesis (48,844 LUT4, 6,299 CCU2C,
+661 TRELLIS_DPR16X4, 59,654 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D), the pin check, the
+netlist smoke test (10 passed), the line-rate run (13 passed: 12,524 frames at 5.9530
+Mpps in and out, 17,674 lookups checked, 12,524 capture records each in the ring slot
+that the intake order gives, 5,150 replay keys at exactly 2.50000 M keys/s), coverage
+97.3% (2,920 of 3,001 lines) and the four-state run in its long form (5 passed, every
+SDRAM pin sample known). No bitstream was packed, since the committed seed did not
+finish.
+
+## Not checked
+
+No routed, hold, crossing-delay or bitstream figure exists for the netlist of
+`382f96b`. The figures of `doc/io_timing.rst`, `doc/hold.rst`,
+`doc/clock_crossings.rst` and `doc/floorplan.rst` stay those of the release 1.0 run
+below.
+
+## Earlier runs of release 1.1
+
+Two earlier runs of `make release` on release 1.1 RTL, each on a clean clone with
+`build/` empty, led to the run above. Both used `RELEASE_SEEDS="4 1 2 3 5 6"` and
+`RELEASE_PNR_LIMIT=16200`.
+
+| Run | Commit | Seeds that passed | Verdict |
+|---|---|---|---|
+| 1 | `5fed39f` | not reached | stopped after the netlist smoke test failed |
+| 2 | `531ec7b` | 4 (committed), 6 | failed: `test-tb-rate`, `four-state` |
+
+Run 1 stopped 11 minutes into place and route. Its netlist smoke test failed before
+simulating (0 passed, 11 failed), because the wrapper read the net `rst_core_n`, which
+synthesis no longer keeps since the core reset goes out on a global buffer and its
+inversion folds into the flip-flops. `531ec7b` reads the core reset after its buffer.
+
+Run 2 placed and routed the netlist of `531ec7b` (115,822 cells). Seeds 4 and 6 met
+every clock with hold and every crossing, seed 1 missed `clk_core` on the third search of
+resolver 3, and seeds 2, 3 and 5 were stopped with 21,000 to 23,000 overused arcs after
+about 8,100 s, when it was clear that the run could not pass:
+
+| | Target | Seed 4 (committed) | Seed 6 | Seed 1 |
+|---|---|---|---|---|
+| `clk_core` | 50 MHz | 58.37 MHz | 53.32 MHz | 47.59 MHz, missed |
+| `clk_core2x` | 100 MHz | 113.91 MHz | 102.72 MHz | 109.84 MHz |
+| `clk_tx` | 125 MHz | 157.06 MHz | 166.53 MHz | 146.16 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 130.06 to 177.84 MHz | 153.44 to 172.38 MHz | 155.33 to 178.60 MHz |
+| `clk_sdram` | 100 MHz | 118.37 MHz | 125.45 MHz | 119.30 MHz |
+| `clk_usb` | 60 MHz | 123.20 MHz | 112.80 MHz | 139.41 MHz |
+| Hold | | 0 of 116,070 failed, worst 0.372 ns | the same | the same |
+| Crossing groups | | 379 of 379 (48 by rule) | the same | the same |
+| Run time | | 8,488 s | 7,443 s | 7,993 s |
+
+    seed 1: resolver 3 third_fine_table block DOA2 (71,82) -> ... -> res bit 62 (109,33) DI, 21.01 ns
+
+The placement of seed 4 of this run is `runs/release_r11_seed4.png`, coloured by unit.
+
+The bitstream packed (2,400,597 bytes), the netlist smoke test passed (10 passed), the
+full-length testbench passed (45 passed) and coverage was 97.3% (2,918 of 2,999 lines).
+Two full-length items failed:
+
+- `test-tb-rate`, 12 passed and 1 failed: `line_rate_capture` found 2 of 12,524 ring
+  slots out of the expected order. Slots 8536 to 8539 held the four results of two
+  neighbouring core cycles with port 1's result, one cycle later than the others, in
+  slot 8537. The intake serves the pipes in turn from the pipe after the last one
+  served (`doc/sdram.rst`, Capture), so a later result can take an earlier slot, but the
+  check grouped the slots by arrival cycle. `382f96b` gives the check a model of the
+  intake's four holding registers, which predicts every slot exactly. Every record
+  itself was right. The same run on the working tree of `382f96b` passed (13 passed,
+  12,531 observations of `line_rate_capture`), and the planted fault of the intake's
+  turn held at pipe 0 fails the check (400 of 631 observations at CI length).
+- `four-state`, 4 passed and 1 failed: 20,180 of 229,203 SDRAM pin samples were
+  unknown from 0.795 us. `warm`, which has no reset, took the unknown controller state at
+  the first `clk_sdram` edge, before the command reset had cleared it, and stayed
+  unknown, so the PRECHARGE ALL decision early in the power-up wait drove `CS_N`,
+  `RAS_N` and `WE_N` unknown. The CI form loads the wait past that point and did not
+  see it. `aa3b261` powers up the link and command reset synchronizers asserted and the
+  controller state in its reset value, after which the long form passes (5 passed).
+
+Both fixes change the RTL or the testbench of the release, so the run above was made
+on `382f96b`.
+
+## Release 1.0
+
 `make release` was run on a clean clone of `a132a2f`, the RTL, constraints and flow of
 release 1.0, with `build/` an empty folder. It started at 16:36 and its last item ended
 at 18:46 on the machine described in `runs/full_pnr.md`, with the last seed of the run of
@@ -10,7 +157,7 @@ Verilator 5.046 and Icarus 13.0. The summary's verdict was "release passed".
 
     git clone <repository> release && cd release && make release
 
-## Seeds
+### Seeds
 
 | | Target | Seed 4 (committed) | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|
@@ -59,7 +206,7 @@ instead of two. The largest delays against their bounds are
 4.21 ns of 20 ns for a handshake. The 11,632 `clk_core` and `clk_core2x` endpoints have
 no setup or hold failure, the worst setup slack being 2.05 ns in the 5 ns window.
 
-## Other items
+### Other items
 
 | Item | Result | Figures |
 |---|---|---|
@@ -83,14 +230,14 @@ with 17,674 lookups checked, read back 12,524 capture records at 5.9544 Mpps and
 5,150 keys in exactly 102,980 core cycles, the figures of `runs/tb_rate.md`. The
 four-state run is its long form (1,147 us).
 
-## Not checked
+### Not checked
 
 nextpnr does not check hold or the I/O timing. `make hold-routed` and the I/O budgets of
 `doc/io_timing.rst` stand in for them, and the budgets' routed figures are those of seed 4
 of this run (`make io-routed FLOW=build/release/seed4`, every margin positive). The
 placement of seed 4 is `runs/release_placement.png`, coloured by unit.
 
-## Earlier runs
+### Earlier runs
 
 Three earlier runs of `make release`, each on a clean clone with `build/` empty, led
 to the run above. Their summaries are given in short.
