@@ -177,8 +177,8 @@ routed limit of the kind, from the periods 20 ns (``clk_core``), 10 ns
 given under Routed check. The transmit and USB reset requests from ``clk_core``
 reach ``tx_sync`` and ``usb_sync`` through ``tx_request_sync`` and
 ``usb_request_sync``, each a level, so only the board reset and the PLL lock reach
-those two as reset synchronizers. The SDRAM controller's command side takes
-``rst_sdram_n`` through ``command_sync`` (see Reset assertion).
+those two as reset synchronizers. The SDRAM controller takes ``rst_sdram_n``
+only through ``command_sync`` (see Reset assertion).
 
 .. list-table:: Host bridge, register bus, clocks and resets
    :header-rows: 1
@@ -570,7 +570,7 @@ those two as reset synchronizers. The SDRAM controller's command side takes
      - domain reset
    * - ``hold[RESET_SDRAM]``
      - ``clk_sdram``
-     - ``sdram_sync``, to the CS_N pin register
+     - ``sdram_sync``, to ``command_sync``
      - the first stage of ``command_sync``
      - synchronizer
 
@@ -1036,8 +1036,8 @@ The reset assertion rule found two more paths, on the tree of ``44a4c38``, where
        ``done_phase``, ``key_reserved`` and ``key_written`` (388)
      - a command reset could corrupt the record of taken work and the keys FIFO
        pointer that it keeps so that nothing taken is lost
-     - ``rst_sdram_n`` passes ``command_sync`` before the command reset, and only
-       the CS_N pin register takes it at once (``sdram.rst``, Resets)
+     - ``rst_sdram_n`` passes ``command_sync`` before the command reset, and no
+       register takes it at once (``sdram.rst``, Resets)
 
 Not checked
 -----------

@@ -182,11 +182,11 @@ holds the reset asserted high in its flip-flops and gives out the inversion as i
 active-low output. The two inversions cancel when the design is flattened, so the
 synchronizer's last flip-flop drives the reset pins of its loads with no LUT between.
 The core and transmit resets go out on global buffers (DCCA) in the same polarity. In
-the SDRAM subsystem the copy of the core reset (``link_sync``) is synchronized
-asserted high, and the controller's command reset, which is that copy or a copy of
-``rst_sdram_n`` synchronized the same way (``command_sync``), goes out on a global
-buffer of its own. The CS_N pin register alone takes ``rst_sdram_n`` itself, through
-one LUT with the copy of the core reset.
+the SDRAM subsystem the copy of the core reset (``link_sync``) and a copy of
+``rst_sdram_n`` (``command_sync``) are synchronized asserted high and together make
+the controller's stop request. The command reset that follows once the controller is
+quiet is a ``clk_sdram`` flip-flop on a global buffer of its own, and a second
+flip-flop with the same input resets the SDRAM pin registers.
 
 ``make reset-check`` fails when a cell other than a flip-flop or a global buffer drives
 more than 20 asynchronous reset pins of the synthesized netlist, and lists each such

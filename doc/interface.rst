@@ -580,4 +580,4 @@ Where two requests can meet on one address or resource, the outcome is as follow
    * - Core reset and a running frame
      - The frame finishes, and ``MDIO_STATUS`` keeps its result.
    * - Host SDRAM access and capture or replay
-     - A host access takes effect after every record and result queued before it has been written. The controller serves, in order of priority, a queue write cut short by an sdram-domain reset, the rest of a replay key already begun, a host access that has waited 64 cycles, capture and result writes, a new replay key, and then the host. The registers are listed in ``sdram.rst``.
+     - A host access takes effect after every record and result queued before it has been written. The controller serves, in order of priority, the rest of a replay key already begun, a host access that has waited 64 cycles, capture and result writes, a new replay key, and then the host. The registers are listed in ``sdram.rst``.

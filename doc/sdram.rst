@@ -284,7 +284,7 @@ banks, gives eight refreshes and loads the mode register (burst of four,
 sequential, CAS latency 3, burst writes). The wait is 1% longer than the
 device's 100 us, so that it is still met with a fast oscillator. Every
 initialization after the first also closes the banks early in the wait (see
-Resets). ``SDR_STATUS.ready`` follows two core cycles after the controller is
+Banks left open). ``SDR_STATUS.ready`` follows two core cycles after the controller is
 ready.
 
 Every access is a slot of four ``clk_sdram`` cycles: ACTIVE, a cycle without a
@@ -300,12 +300,11 @@ close.
 
 The next slot is chosen one cycle ahead, in this order:
 
-1. a queue write cut short by an sdram reset (see Resets),
-2. the second and third burst of a key already begun,
-3. a host access that has waited 64 cycles,
-4. the oldest queued capture or replay result,
-5. a new key, when the key FIFO has room for all of it,
-6. a host access.
+1. the second and third burst of a key already begun,
+2. a host access that has waited 64 cycles,
+3. the oldest queued capture or replay result,
+4. a new key, when the key FIFO has room for all of it,
+5. a host access.
 
 .. list-table:: Timing figures, all assumed for a -7 part (IS42S32160 family) at 100 MHz
    :header-rows: 1
@@ -324,7 +323,7 @@ The next slot is chosen one cycle ahead, in this order:
      - 6 (read) and 7 (write) cycles to the start of auto precharge
    * - tRAS (max)
      - 100 us (120 us on some parts of the class)
-     - 7 cycles, and 52 cycles (0.52 us) across a reset from one ``RESET`` write (see Resets)
+     - 7 cycles, through every reset of any length (see Banks left open)
    * - tRC
      - 63 ns
      - 7 cycles
@@ -494,55 +493,39 @@ Resets
 ------
 
 The sdram side is reset with the core: a copy of the core reset, synchronized
-to ``clk_sdram`` on assertion as well as release, resets the controller, the
-far ends of the FIFOs and the pin registers, so the pins only change just after
-a ``clk_sdram`` edge.
+to ``clk_sdram`` on assertion as well as release (``link_sync``), resets the
+far ends of the FIFOs and the record of taken work. ``rst_sdram_n`` comes from
+the reset control, asserted at any time and released on a ``clk_sdram`` edge,
+and it passes a two-flop synchronizer of its own (``command_sync``). The
+controller, its command side and the pin registers take neither reset
+directly. Both synchronized resets form one stop request, and the controller
+ends its work before its command side is reset, so that no reset, however
+long, holds a bank open.
 
-``rst_sdram_n`` comes from the reset control, asserted at any time and
-released on a ``clk_sdram`` edge, and it must stay asserted over at least two
-``clk_sdram`` edges, which the 16-cycle hold of the reset control gives. Its
-assertion resets the ``CS_N`` pin register at once, so the command on the pins
-becomes INHIBIT in that instant and no command follows until the next
-initialization. Note that the assertion is not timed to the SDRAM clock.
-Because only ``CS_N`` moves, and only towards INHIBIT, the SDRAM takes either
-the command that the controller had already decided or INHIBIT, and either is
-legal.
+From the edge after the request is first seen, the controller starts no
+ACTIVE and no REFRESH and clears ``ready``. An ACTIVE or REFRESH decided in the
+cycle of the request still leaves. The slot in progress gives its READ or WRITE with
+auto precharge and its four beats, its bank precharges, and its read data
+reaches the key FIFO or the reply, or its write counts as sure. The controller
+then reports quiet, and ``command_reset``, a ``clk_sdram`` register, asserts at
+the next edge. It resets the command side and every pin register at once, so
+``CKE`` falls, ``CS_N``, ``RAS_N``, ``CAS_N`` and ``WE_N`` go high, ``DQM``
+goes high and the data pins are released, all just after a ``clk_sdram`` edge.
+A read slot begun in the cycle of the request is the longest case, with
+``command_reset`` 13 edges after the request, so ``CKE`` falls 15 or 16
+``clk_sdram`` edges after ``rst_sdram_n`` asserts. ``command_reset`` follows
+the request's release at the next edge, and the controller initializes again.
+A stop once begun always ends in a command reset and a whole initialization,
+even when the request is shorter than the slot. Both synchronizers and
+``command_reset`` power up asserted, so the pins are held in their reset state
+from configuration.
 
-The command side of the controller (the initialization state, the refresh
-counter, the slot in progress, the write beats, the write-sure flags and the
-read return) takes the reset through a two-flop synchronizer
-(``command_sync``), as it takes the copy of the core reset. It feeds the kept
-counts, the replay fetch and the write pointer of the key FIFO, which
-``rst_sdram_n`` does not reset, so its reset must begin just after a
-``clk_sdram`` edge. A reset that cleared it at another point of the cycle could
-reach some of those registers at one edge and the rest at the next, and
-skip, repeat or lose keys and records. Only the ``CS_N`` pin register, which
-drives nothing but its pad, takes ``rst_sdram_n`` itself.
-
-The synchronized reset asserts on the second or third ``clk_sdram`` edge after
-``CS_N`` is forced, and ``CKE`` falls, ``DQM`` goes high and the data pins are
-released at the edge after that. Commands decided in between are blocked at
-the pins and never counted. A read counts when its last beat enters the key
-FIFO or the reply, eight edges after its READ leaves the I/O register. A write
-counts as sure five edges after its WRITE leaves, one edge later than its
-beats alone need, so that the synchronized reset clears it first. A WRITE that
-is taken before ``CS_N`` is forced may have its last beats masked, and is not
-counted either. An ACTIVE whose READ or WRITE is blocked leaves its bank open
-(see Banks left open).
-
-The queues, the record of taken work and the register side are not reset by
-``rst_sdram_n``, so nothing taken is lost:
-
-* A popped capture or replay result waits in a two-entry buffer until its write
-  is sure, eight cycles after its ACTIVE. Writes still waiting when the reset
-  comes are made again before any other slot once the controller is ready, so
-  the same data may be written twice.
-* A host access leaves the command FIFO only when its reply is in the reply
-  FIFO (read) or its last beat is in the I/O register (write), so one cut by
-  the reset is made again and ``SDR_STATUS.busy`` stays set until then.
-* A replay key unit counts as fetched only when its burst is in the key FIFO.
-  Reads cut by the reset are dropped, and the fetch goes on from the first
-  unit not in the FIFO, so keys stay whole and in order.
+Nothing taken is cut, so the queues, the record of taken work and the register
+side, which ``rst_sdram_n`` does not reset, go on afterwards where they
+stopped. Every popped capture or replay result has been written, every fetched
+key unit is in the key FIFO, and a host access stays at the head of the command
+FIFO until its reply is in the reply FIFO (read) or its last beat is sure
+(write).
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -550,81 +533,46 @@ The queues, the record of taken work and the register side are not reset by
    * - Reset
      - Effect
    * - sdram (``RESET[2]``)
-     - At the assertion ``CS_N`` is forced as above, the command side is reset
-       two or three ``clk_sdram`` edges later, ``CKE`` falls at the edge after
-       that and ``SDR_STATUS.ready`` clears two core cycles later. When the
-       reset ends the controller initializes again, closing the banks first,
-       and the 101 us wait is covered by the refresh margin (every row is
-       refreshed within 57.3 ms, so a stop of up to 6.7 ms keeps the
+     - The controller stops as above and ``SDR_STATUS.ready`` clears two core
+       cycles after ``ready``. When the reset ends the controller initializes
+       again, and the 101 us wait is covered by the refresh margin (every row
+       is refreshed within 57.3 ms, so a stop of up to 6.7 ms keeps the
        contents). Records, results, keys and host commands already taken are
-       kept and go on afterwards, with the cut writes first. From four core
-       cycles after the assertion at the latest until the controller is ready
-       again, results are refused and counted in ``CAP_OVERFLOW`` or
-       ``RPL_LOST``, replay keys are held back and host commands and starts
-       are refused. The first core cycle after
-       the reset ends is no exception. The replay schedule keeps running, so
-       all but one of its dues in that time are dropped and set
+       kept and go on afterwards. From four core cycles after the assertion at
+       the latest until the controller is ready again, results are refused
+       and counted in ``CAP_OVERFLOW`` or ``RPL_LOST``, replay keys are held
+       back and host commands and starts are refused. The first core cycle
+       after the reset ends is no exception. The replay schedule keeps
+       running, so all but one of its dues in that time are dropped and set
        ``RPL_STATUS.rate missed``. Registers keep their values.
    * - core (``RESET[0]``)
      - Every register, counter and FIFO of the unit is cleared, a replay run or
-       host access in progress is dropped, and the controller is reset and
-       initializes again, closing the banks first. A write burst cut by this
-       reset is lost with the rest of the capture state. The first bus access after the reset sees the
-       reset values.
+       host access in progress is dropped, and the controller stops as above
+       and initializes again. The data of a slot that ends after the FIFOs are
+       reset is dropped with the rest of the capture state. The first bus
+       access after the reset sees the reset values.
    * - Board reset or PLL unlock
      - As a core reset.
 
 Banks left open
 ~~~~~~~~~~~~~~~
 
-The SDRAM stays powered through every reset of the unit, and a reset can take
-an ACTIVE and block its READ or WRITE with auto precharge. Every
-initialization but the first after configuration therefore gives a PRECHARGE
-ALL 10 cycles after ``CKE`` rises at the pin and then goes on with the wait.
-The controller counts ``CLOSE_WAIT``, one write slot of 9 cycles, so an access
-or refresh that the reset cut, and that the low ``CKE`` held in clock suspend
-or power-down, has ended by then. The ACTIVE was taken before the reset, so
-tRAS (min), tWR and tRP hold. The first initialization is told apart by a
-flip-flop (``warm``) that only the configuration clears and that is set once
-the controller runs. Both synchronizers of the command reset power up asserted and
-the initialization state powers up in its reset value, so ``warm`` never takes an
-unknown state before the first reset edge.
-
-The longest time from an ACTIVE to the PRECHARGE that closes its bank, in
-``clk_sdram`` cycles:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - sdram reset (``RESET[2]``)
-     - core reset (``RESET[0]``)
-   * - ACTIVE to the reset that blocks its READ or WRITE
-     - under 2
-     - 2
-   * - reset held at the unit, 16 core cycles of hold and the release edges,
-       one more if a synchronizer stage is metastable
-     - 35
-     - 37
-   * - command side released after ``rst_sdram_n``, two flip-flops and one
-       more if metastable
-     - 3
-     - 0
-   * - first cycle out of reset, ``CLOSE_WAIT`` and the two registers to the
-       pin
-     - 12
-     - 12
-   * - total
-     - under 52 (0.52 us)
-     - 51 (0.51 us)
-
-The figure grows one for one with the time that the reset is held. A reset
-held longer than 99.8 us keeps a bank that it cut open past the 100 us of
-tRAS (max), because the controller gives no command while it is in reset. That
-happens when ``RESET`` is written again before its hold ends, when the board
-reset is held on its pin and while the PLL is out of lock. A second reset
-within 12 cycles of the end of the first, before the PRECHARGE ALL, adds its
-own length.
+Because every slot ends before the command side is reset, every bank is
+closed by its own auto precharge, 6 (read) or 7 (write) cycles after its
+ACTIVE, whatever reset comes and however long it is held. The SDRAM stays
+powered through every reset of the unit, and a clock that stops in the middle
+of a slot, as it can while the PLL is out of lock, leaves that slot's bank
+open. Every initialization but the first after configuration therefore gives a
+PRECHARGE ALL 10 cycles after ``CKE`` rises at the pin and then goes on with
+the wait. The controller counts ``CLOSE_WAIT``, one write slot of 9 cycles, so
+an access or refresh that the stopped clock cut, and that the low ``CKE`` held
+in clock suspend or power-down, has ended by then. The first initialization is
+told apart by a flip-flop (``warm``) that only the configuration clears and
+that is set once the controller runs. The initialization state powers up in
+its reset value, so ``warm`` never takes an unknown state before the first
+edge. A bank left open by a stopped clock is closed 10 cycles after ``CKE``
+rises, so its ACTIVE to PRECHARGE time is the length of the outage plus about
+0.1 us, and tRAS (max) is met only for an outage shorter than 99.9 us.
 
 Clock crossings
 ---------------
@@ -703,62 +651,116 @@ n = 20,000 this bounds the mean rate to 2.5 M keys/s within 2.5 ppm.
 
 The sdram resets of the sweeps are asserted on a core edge, as the reset
 control asserts them, at distances from 5 cycles before to 4 cycles after the
-wrap of the refresh counter. Those under traffic come while a host access, two
-queue writes or a key fetch are under way. The queue writes in flight are
-counted when the command side takes the reset. In the current run the resets
-cut 5 queue writes, 4 host accesses and 1 key unit, and the 5 writes are made
-again. A monitor samples the pins 4 ns after each SDRAM clock edge, as the
-top-level SDRAM model does. From an sdram reset on it fails any command other
-than NOP, INHIBIT or one PRECHARGE ALL with ``CKE`` high until 100 us after
-``CKE`` is next seen high, and any initialization other than PRECHARGE ALL,
-eight refreshes and the mode word. In
-the first core cycle after each idle reset a port result, a replay result and an
-``SDR_CMD`` write arrive, and all three must be refused and the two results
-counted. Once ready, the first host access, record and replay result must reach
-the SDRAM.
+wrap of the refresh counter. Those under traffic come while a host access is
+under way, or just after a queue write or a key fetch has been given its
+ACTIVE. The work in flight at the edge at which the controller first sees
+``stop`` is counted, and all of it must be finished, with its writes sure and
+its reads in the key FIFO or the reply, when the controller reports ``quiet``.
+In the current run the stops found 3 queue writes, 4 host accesses and 3 key
+units in flight. The write bursts into the capture ring and the result region
+are counted at the pins, and each unit must be written once.
 
-.. list-table:: Unit test targets on the working tree of ``44a4c38``
+A monitor samples the pins 4 ns after each SDRAM clock edge, as the top-level
+SDRAM model does, and applies the restart rule after every reset, sdram, core
+or both. An ACTIVE or a REFRESH may still leave the pin register up to the
+edge after the one at which the controller first sees ``stop``. Every ACTIVE,
+including one given before the reset, must get its READ or WRITE with auto
+precharge exactly T_RCD edges later, and ``CKE`` must fall with no access
+owed, at most 14 ``clk_sdram`` edges after ``stop`` rises. From then on the
+monitor fails any command other than NOP, INHIBIT or one PRECHARGE ALL with
+``CKE`` high until 100 us after ``CKE`` is next seen high, and any
+initialization other than PRECHARGE ALL, eight refreshes and the mode word. In
+the current run ``CKE`` fell at most 13 edges after ``stop`` rose. The
+``pins_on_edges`` check fails any change of a command pin, ``CKE`` or ``DQM``
+between ``clk_sdram`` edges. The ``refuse_delay`` check measures, for every
+sdram reset alone, the time from the assertion to the first core edge at which
+results are refused, which must be at most four core cycles for a reset
+asserted on a core edge. It is 4.0 core cycles in the current run, for resets
+on a core edge and for those asserted between edges. In the first core cycle
+after each idle reset a port result, a replay result and an ``SDR_CMD`` write
+arrive, and all three must be refused and the two results counted. Once ready,
+the first host access, record and replay result must reach the SDRAM.
+
+.. list-table:: Unit test targets on the working tree of ``f39dd7d``
    :header-rows: 1
 
    * - Target
      - Result
    * - ``make test-sdram`` (``+keys=20000``)
-     - 46 of 46 checks, 19 sdram resets with 6 ``CS_N`` races at the model
+     - 49 of 49 checks, 20 resets, ``CKE`` low at most 13 edges after ``stop``
    * - ``make test-sdram-corners``, the four extreme delay combinations of the budget
      - 4 of 4
    * - ``make test-sdram-x``, a short four-state run in Icarus
      - 5 of 5
+   * - ``make test-sdram-open-bank``
+     - 30 of 30 with the device model, 36 of 36 with both models
    * - ``make test-sdram-plant``
-     - 9 of 9 planted faults caught
+     - 13 of 13 planted faults caught
    * - ``make test-sdram-pack``, every pin register in its I/O cell
      - 10 of 10
    * - ``make coverage-sdram``
-     - 466 of the 467 lines of ``rtl/sdram``, all but the unreachable default state
+     - 431 of the 432 lines of ``rtl/sdram``, all but the unreachable default state
    * - ``make test-sdram-wrap``, outside CI
-     - 12 of 12, and the planted short ring caught
+     - not run on this tree
    * - ``make test-sdram-top-model``, outside CI
-     - unit 47 of 47, planted fault 9 fails the top-level model
+     - unit 50 of 50, planted fault 9 fails the top-level model
 
 Both SDRAM models, the unit's and the top-level testbench's, also check tRAS
 (max). A bank whose ACTIVE is older than 100 us fails at the next clock edge
 whether or not commands come, and a bank closed by PRECHARGE, PRECHARGE ALL or
 an access with auto precharge is timed to the start of its precharge. ``make
 test-sdram-open-bank`` runs the bench with ``+open_bank`` under capture and
-replay, with both models, and asserts four sdram resets on the core edge after
-an ACTIVE reaches the pins, before its access. Two of them come 15.75 ns after
-the ACTIVE, which the device takes, and two come 5.75 ns after it, where the
-``CS_N`` race decides. Every bank must be closed within 100 us of its ACTIVE,
-and the records, keys and results are checked as in the other reset runs.
+replay at ``RPL_RATE`` 20, with both models. It asserts four sdram resets on
+the core edge after an ACTIVE reaches the pins, before its access, two of them
+15.75 ns and two 5.75 ns after the ACTIVE. It then holds resets that are
+asserted a few nanoseconds after the ``clk_sdram`` edge that puts an ACTIVE on
+the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted after the ACTIVE edge
+     - Hold
+   * - sdram reset
+     - 7.0 ns
+     - 150 us
+   * - sdram reset written again every 15 core cycles
+     - 6.8 ns
+     - 120 us
+   * - core reset, on a write slot
+     - 2.5 ns
+     - 150 us
+   * - board reset (core and sdram together), on a write slot
+     - 7.0 ns
+     - 150 us
+
+After each held reset every bank must have been closed within 100 us of its
+ACTIVE, in each model, and the restart rule must hold with one whole
+initialization. The core and board resets drop the run in progress, so each
+is followed by a run of its own. The records, keys and results of every run
+are checked as in the other reset runs, and each capture and result unit must
+be written once at the pins. In the current run the longest ACTIVE to
+precharge is 0.064 us in both models. On the RTL before the controller
+finished its slot on a reset, the device model found each held reset keeping
+a bank open for 120.45 to 150.17 us.
+
+The held core reset comes in a read slot, whose data returns into the key
+FIFO while that is in reset, and the held board reset in a write slot.
+
 Planted fault 10 forces a lone ACTIVE onto the pins of the idle unit, and the
 device model's ``open_bank`` check must fail, and planted fault 11 is the same
 seen by the top-level model.
 
 Planted faults 8 and 9 and the short ring are copies of unit files in
-``tests/cases/sdram``, each built in place of its original. Fault 8 is the reader
-that spaced keys from the key taken, fault 9 gives the ``CS_N`` pin the sdram
-reset through the two flip-flops of the command side, and the short ring wraps
-one record early. Fault
-8 must fail ``replay_rate`` and fault 9 the restart monitor.
+``tests/cases/sdram``, each built in place of its original. Fault 8 is the
+reader that spaced keys from the key taken, and fault 9 is the subsystem that
+resets the command side and the pins from the two synchronizers at once,
+with the ``CS_N`` pin reset through them, so a slot is cut by the reset. The
+short ring wraps one record early. Fault 8 must fail ``replay_rate`` and fault
+9 the restart monitor. Faults 12 and 13 run the copy of fault 9 with
+``+open_bank``, and a held reset must fail the device model's and the
+top-level model's tRAS (max) check.
 
 ``make test-sdram-wrap`` fills the whole 32 MB ring at the port rate, about
 4,100 records past the wrap, with a replay of all 524,288 keys of the key
@@ -775,7 +777,10 @@ The pin budget is checked in simulation only at its assumed figures. The
 models do not suspend a burst while ``CKE`` is low, so that an access cut by a
 reset has ended before the closing PRECHARGE ALL rests on the argument under
 Banks left open. The refresh interval is checked over the 353 ms of the wrap
-run, not over 64 ms. Whether a real device resolves a ``CS_N`` edge inside its
-setup and hold window to one side cannot be shown in simulation. The margin of
-the write-sure flag assumes that ``rst_sdram_n`` reaches ``command_sync`` less
-than a cycle after it reaches the ``CS_N`` pin, which no routed check bounds.
+run, not over 64 ms. The top-level model knows a reset only from the notice
+of its testbench, which may come up to 1 ns after the assertion. It accepts a
+new ACTIVE or REFRESH for 5 cycles after the notice and requires ``CKE`` low,
+with every bank closed, within 17 cycles, so an ACTIVE decided one edge late
+passes it when the reset comes within about a nanosecond after a ``clk_sdram``
+edge. The unit's monitor takes the edge from ``stop`` and has no such
+allowance. A clock stopped in mid-slot by a PLL out of lock is not simulated.

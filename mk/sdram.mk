@@ -108,9 +108,11 @@ test-sdram-top-model: $(SDRAM_BUILD)/top_model/Vfib_sdram_tb $(SDRAM_BUILD)/top_
 	echo "$${passed:-0} passed, $${failed:-0} failed"; \
 	test -z "$$failed"
 
-# Sdram resets between an ACTIVE and its access with auto precharge, under
-# capture and replay, seen by the unit's device model and by the top-level
-# testbench's model. Every bank must still be closed within tRAS (max).
+# Resets between an ACTIVE and its access with auto precharge, under capture
+# and replay, seen by the unit's device model and by the top-level testbench's
+# model: four short sdram resets, then the sdram, core and board resets held
+# 150 us and an sdram reset written again for 120 us. Every bank must still be
+# closed within tRAS (max).
 .PHONY: test-sdram-open-bank
 test: test-sdram-open-bank
 CI_TEST_TARGETS += test-sdram-open-bank
@@ -147,7 +149,9 @@ test-sdram-x: $(SDRAM_X)
 # spaced from the key taken (must fail replay_rate), 9 the sdram reset reaching
 # the command side through two flip-flops (must fail restart), 10 a lone
 # ACTIVE forced on the pins of an idle unit (must fail open_bank), 11 the same
-# seen by the top-level testbench's model (must fail its open_bank)
+# seen by the top-level testbench's model (must fail its open_bank), 12 the
+# copy of fault 9 under the held resets (must fail open_bank_held), 13 the
+# same seen by the top-level testbench's model
 $(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb: $(call sdram_planted,fib_replay_reader.sv,fib_replay_reader_spacing.sv) $(SDRAM_TB)
 	@mkdir -p $(@D)
 	$(SDRAM_SIM) --Mdir $(@D) $(filter %.sv,$^) > $(@D)/build.log 2>&1 || { cat $(@D)/build.log; exit 1; }
@@ -168,8 +172,9 @@ $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb: $(SDRAM_RTL) $(SDRAM_TB) mk/sdram.mk
 
 test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb \
                   $(SDRAM_BUILD)/plant_init/Vfib_sdram_tb $(SDRAM_X) $(SDRAM_BUILD)/plant_spacing/Vfib_sdram_tb \
-                  $(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb $(SDRAM_BUILD)/top_model/Vfib_sdram_tb
-	@for plant in 1 2 3 4 5 6 7 8 9 10 11; do \
+                  $(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb $(SDRAM_BUILD)/top_model/Vfib_sdram_tb \
+                  $(SDRAM_BUILD)/top_model_late_reset/Vfib_sdram_tb
+	@for plant in 1 2 3 4 5 6 7 8 9 10 11 12 13; do \
 	  want='^FAIL'; \
 	  case $$plant in \
 	    4) run="$(SDRAM_BUILD)/plant_refresh/Vfib_sdram_tb +keys=300";; \
@@ -180,6 +185,10 @@ test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/
 	    10) run="$(SDRAM_BUILD)/sim/Vfib_sdram_tb +keys=300 +open_bank +plant=10"; want='^FAIL  open_bank ';; \
 	    11) run="$(SDRAM_BUILD)/top_model/Vfib_sdram_tb +keys=300 +open_bank +plant=10"; \
 	        want='^FAIL  open_bank +top-level model';; \
+	    12) run="$(SDRAM_BUILD)/plant_late_reset/Vfib_sdram_tb +keys=300 +open_bank"; \
+	        want='^FAIL  open_bank_held +[a-z ]+ reset held [0-9]+ us: [0-9]+ banks open past 100 us';; \
+	    13) run="$(SDRAM_BUILD)/top_model_late_reset/Vfib_sdram_tb +keys=300 +open_bank"; \
+	        want='^FAIL  open_bank_held +[a-z ]+ reset held [0-9]+ us: top-level model';; \
 	    *) run="$(SDRAM_BUILD)/sim/Vfib_sdram_tb +keys=300 +plant=$$plant";; \
 	  esac; \
 	  if $$run > $(SDRAM_BUILD)/plant_$$plant.log 2>&1; then \

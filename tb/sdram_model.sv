@@ -102,13 +102,54 @@ module sdram_model (
     return {2'(bank), row_address, 9'(column)};
   endfunction
 
-  // the state after an sdram reset: the controller must initialise again
+  // After an sdram reset the controller ends the slot in progress and then
+  // drops CKE. An ACTIVE or REFRESH may still be sampled up to 5 cycles after
+  // the restart notice, the reset's two synchronizer edges, the edge at which
+  // the controller takes it and the pin register edge, each ACTIVE must get
+  // its READ or WRITE with auto precharge, and CKE must fall within 17 cycles
+  // of the notice with every bank closed. The notice may come up to 1 ns
+  // after the reset, so a command decided one edge too late is missed when
+  // the reset comes within about a nanosecond after a controller edge.
+  localparam realtime NEW_COMMAND_WINDOW = 5 * CYCLE;
+  localparam realtime WIND_DOWN_LIMIT    = 17 * CYCLE;
+
+  bit      winding = 1'b0;
+  bit      wind_down_late = 1'b0;
+  realtime notice;
+
   function automatic void restart();
+    if (!winding) begin
+      winding        = 1'b1;
+      wind_down_late = 1'b0;
+      notice         = $realtime;
+    end
+  endfunction
+
+  // the state once CKE is low: the controller must initialise again
+  function automatic void end_wind_down();
+    for (int b = 0; b < 4; b++)
+      if (open_row[b]) protocol_fail($sformatf("bank %0d open when CKE fell after a restart", b));
+    winding = 1'b0;
     mode_loaded = 1'b0;
     refreshes_before_mode = 0;
     precharged_all = 1'b0;
     clock_seen = 1'b0;
     cke_seen = 1'b0;
+  endfunction
+
+  function automatic void wind_down_command(bit [2:0] command);
+    case (command)
+      3'b011, 3'b001:
+        if ($realtime - notice >= NEW_COMMAND_WINDOW)
+          protocol_fail($sformatf("%s %0.1f ns after the restart notice", command == 3'b011 ? "ACTIVE" : "REFRESH",
+                                  $realtime - notice));
+      3'b101, 3'b100:
+        if (!sdram_addr[10]) protocol_fail("access without auto precharge after the restart notice");
+      3'b010, 3'b000:
+        if (mode_loaded || $realtime - notice >= NEW_COMMAND_WINDOW)
+          protocol_fail($sformatf("command %b (ras, cas, we) after the restart notice", command));
+      default: protocol_fail($sformatf("command %b (ras, cas, we) after the restart notice", command));
+    endcase
   endfunction
 
   function automatic void store(int bank, int column);
@@ -128,6 +169,11 @@ module sdram_model (
     bit [2:0]    command;
     logic [23:0] where;
     #(CLOCK_DELAY);
+    if (winding && !sdram_cke) end_wind_down();
+    if (winding && !wind_down_late && $realtime - notice > WIND_DOWN_LIMIT) begin
+      protocol_fail($sformatf("CKE still high %0.1f ns after the restart notice", $realtime - notice));
+      wind_down_late = 1'b1;
+    end
     if (!clock_seen) begin
       clock_seen = 1'b1;
       refreshed  = $realtime;
@@ -171,6 +217,7 @@ module sdram_model (
     if (sdram_cke && !sdram_cs_n) begin
       bank = int'(sdram_ba);
       if (command != 3'b111) commands++;
+      if (winding && command != 3'b111) wind_down_command(command);
       if (command != 3'b111 && mode_loaded && $realtime - mode_set < T_MRD) protocol_fail("tMRD violated");
       case (command)
         3'b011: begin

@@ -7,6 +7,8 @@ module fib_sdram_controller
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   rst_command_n,
+  input  logic                   stop,
+  output logic                   quiet,
   output logic                   ready,
 
   input  logic                   queue_empty,
@@ -48,8 +50,7 @@ module fib_sdram_controller
   typedef enum logic [1:0] {
     SOURCE_QUEUE,
     SOURCE_KEY,
-    SOURCE_HOST,
-    SOURCE_RETRY
+    SOURCE_HOST
   } source_t;
 
   typedef struct packed {
@@ -69,8 +70,8 @@ module fib_sdram_controller
   localparam int RETURN_STAGES = RETURN_DELAY + BURST - 1;
 
   // A restart waits this long after CKE rises before it closes the banks, so
-  // that an access or refresh cut by the reset, and held by CKE since, ends
-  // first. A whole write slot is the longest of them.
+  // that an access or refresh that a stopped clock cut, and held by CKE since,
+  // ends first. A whole write slot is the longest of them.
   localparam int CLOSE_WAIT = WRITE_RECOVERY;
 
   // burst writes, CAS latency, sequential bursts of four
@@ -82,6 +83,8 @@ module fib_sdram_controller
   logic [9:0]             refresh_count;
   logic [2:0]             refresh_owed;
   logic                   warm;
+  logic                   stopping;
+  logic                   idle;
 
   // slot in progress, activate at s and read or write at s + T_RCD
   logic [T_RCD-1:0]       rw_stage;
@@ -91,8 +94,6 @@ module fib_sdram_controller
   logic [1:0]             slot_bank;
   logic [6:0]             slot_column;
   logic [1:0]             slot_beat;
-  logic                   slot_entry;
-  logic [UNIT_BITS-1:0]   slot_unit;
   logic [3:0][3:0]        act_wait;
   logic [3:0]             write_wait;
 
@@ -113,33 +114,19 @@ module fib_sdram_controller
   logic [AGE_BITS-1:0]    host_age;
   logic                   host_old;
   logic                   host_busy;
-  logic [20:0]            fetch_total;
   logic [20:0]            fetch_left;
   logic [20:0]            fetch_issued;
-  logic [20:0]            fetch_done;
   logic [1:0]             fetch_phase;
-  logic [1:0]             done_phase;
   logic [COUNT_BITS-1:0]  key_reserved;
-  logic [COUNT_BITS-1:0]  key_written;
   logic [COUNT_BITS-1:0]  key_taken;
   logic [COUNT_BITS-1:0]  key_level;
   logic                   credit_ok;
 
-  // queue writes not yet sure to be in the sdram, oldest at pending_head
-  logic [1:0][STORED_BITS-1:0] pending_record;
-  logic [1:0][UNIT_BITS-1:0]   pending_unit;
-  logic                   pending_head;
-  logic [1:0]             pending_count;
-  logic                   pending_push;
-  logic                   retry_next;
-  logic [1:0]             retry_left;
   logic [2:0]             write_sure;
   logic                   write_sure_host;
   logic                   host_write_sure;
-  logic                   queue_write_sure;
 
   // candidates for the next slot, chosen a cycle ahead of the activate
-  logic                   pick_retry;
   logic                   pick_key;
   logic                   pick_host;
   logic                   pick_queue;
@@ -150,7 +137,6 @@ module fib_sdram_controller
   source_t                next_source;
   logic [UNIT_BITS-1:0]   next_unit;
   logic [RECORD_BITS-1:0] slot_data;
-  logic [RECORD_BITS-1:0] write_record;
   logic                   key_active;
   logic                   key_continue;
   logic                   key_start;
@@ -168,7 +154,6 @@ module fib_sdram_controller
   source_t                activated_source;
   logic                   key_issued;
   logic                   host_issued;
-  logic                   retry_issued;
   logic                   access;
   logic                   refresh;
   logic                   write_next;
@@ -186,19 +171,16 @@ module fib_sdram_controller
   assign queue_ready  = head_valid;
   assign bank_idle    = act_wait == '0;
 
-  // priority: queue writes cut by an sdram reset, a key already begun, a host
-  // access that has waited, capture and replay results, a new key, then the host
-  assign pick_retry = retry_left != '0;
-  assign pick_key   = !pick_retry && (key_continue || (!host_aged && !queue_ready && key_start));
-  assign pick_host  = !pick_retry && !key_continue && (host_aged || (!queue_ready && !key_start && host_ready));
-  assign pick_queue = !pick_retry && !key_continue && !host_aged && queue_ready;
+  // priority: a key already begun, a host access that has waited, capture
+  // and replay results, a new key, then the host
+  assign pick_key   = key_continue || (!host_aged && !queue_ready && key_start);
+  assign pick_host  = !key_continue && (host_aged || (!queue_ready && !key_start && host_ready));
+  assign pick_queue = !key_continue && !host_aged && queue_ready;
 
-  assign choice_valid  = pick_retry || pick_key || pick_host || pick_queue;
-  assign choice_write  = pick_retry || pick_queue || (pick_host && command.kind == REQUEST_WRITE);
-  assign choice_source = source_t'(pick_retry ? SOURCE_RETRY : pick_queue ? SOURCE_QUEUE
-                                   : pick_host ? SOURCE_HOST : SOURCE_KEY);
-  assign choice_unit   = ({UNIT_BITS{pick_retry}} & pending_unit[retry_next])
-                         | ({UNIT_BITS{pick_key}} & (KEY_BASE | UNIT_BITS'(fetch_issued)))
+  assign choice_valid  = pick_key || pick_host || pick_queue;
+  assign choice_write  = pick_queue || (pick_host && command.kind == REQUEST_WRITE);
+  assign choice_source = source_t'(pick_queue ? SOURCE_QUEUE : pick_host ? SOURCE_HOST : SOURCE_KEY);
+  assign choice_unit   = ({UNIT_BITS{pick_key}} & (KEY_BASE | UNIT_BITS'(fetch_issued)))
                          | ({UNIT_BITS{pick_host}} & command.address[WORD_BITS-1:2])
                          | ({UNIT_BITS{pick_queue}} & head_unit);
 
@@ -234,8 +216,8 @@ module fib_sdram_controller
   // The read or write of a slot is a plain delay of its activate, and the
   // next activate waits for slot_wait, which outlasts it.
   assign access    = rw_stage[T_RCD-1];
-  assign refresh   = state == RUN && refresh_owed != '0 && slot_wait == 2'd0 && bank_idle;
-  assign activate  = state == RUN && refresh_owed == '0 && slot_wait == 2'd0 && next_valid
+  assign refresh   = state == RUN && !stopping && refresh_owed != '0 && slot_wait == 2'd0 && bank_idle;
+  assign activate  = state == RUN && !stopping && refresh_owed == '0 && slot_wait == 2'd0 && next_valid
                     && act_wait[next_bank] == 4'd0 && (!next_write || write_wait == 4'd0);
 
   // the data pins are driven from the cycle before a write's first beat
@@ -296,7 +278,6 @@ module fib_sdram_controller
       slot_bank      <= '0;
       slot_column    <= '0;
       slot_beat      <= '0;
-      slot_entry     <= 1'b0;
       act_wait       <= '0;
       write_wait     <= '0;
       beat_index     <= '0;
@@ -327,8 +308,8 @@ module fib_sdram_controller
           dqm       <= slot_beat == 2'd0 ? 4'h0 : 4'hF;
           for (int beat = 0; beat < 4; beat++) beat_mask[beat] <= slot_beat == 2'(beat);
         end else begin
-          dq_out    <= write_record[127:96];
-          beat_data <= write_record[95:0];
+          dq_out    <= slot_data[127:96];
+          beat_data <= slot_data[95:0];
           dqm       <= 4'h0;
           beat_mask <= 4'hF;
         end
@@ -402,6 +383,8 @@ module fib_sdram_controller
         default: state <= HOLD;
       endcase
 
+      if (stop) ready <= 1'b0;
+
       // refresh interval
       if (state == RUN) begin
         if (refresh_count == 10'(REFRESH_INTERVAL - 1)) begin
@@ -429,7 +412,6 @@ module fib_sdram_controller
         slot_bank   <= next_bank;
         slot_column <= next_unit[8:2];
         slot_beat   <= command.address[1:0];
-        slot_entry  <= retry_next;
         act_wait[next_bank] <= next_write ? 4'(WRITE_RECOVERY - 1) : 4'(READ_RECOVERY - 1);
       end
 
@@ -451,6 +433,26 @@ module fib_sdram_controller
   always_ff @(posedge clk)
     if (state == RUN) warm <= 1'b1;
 
+  // A reset request starts no new command, and the command reset waits until
+  // the slot in progress has given its access with auto precharge, its bank
+  // has precharged and its data is counted. No bank is then open while the
+  // controller is held, however long the reset lasts. A stop once begun
+  // always ends in a command reset.
+  logic returning;
+
+  always_comb begin
+    returning = 1'b0;
+    for (int stage = 0; stage < RETURN_STAGES; stage++) returning |= return_pipe[stage].valid;
+  end
+
+  always_ff @(posedge clk or negedge rst_command_n)
+    if (!rst_command_n) stopping <= 1'b0;
+    else if (stop) stopping <= 1'b1;
+
+  assign idle  = state != RUN || (rw_stage == '0 && slot_wait == '0 && !beat_active && bank_idle
+                                  && !returning && write_sure == '0);
+  assign quiet = stopping && idle;
+
   // read return, beat b of a burst is on dq_in while its token is at stage
   // RETURN_DELAY - 1 + b
   always_ff @(posedge clk or negedge rst_command_n) begin
@@ -466,13 +468,7 @@ module fib_sdram_controller
     end
   end
 
-  // A write is sure to be in the sdram once its last beat is in the i/o
-  // register, because an sdram reset forces only CS_N and the data pins keep
-  // that beat for the edge that takes it. The write sure flag is cleared by
-  // the same reset, so a write cut short is never counted. It is counted a
-  // cycle later than needed, because the command side takes the reset through
-  // two flip-flops after CS_N is forced and must clear the flag of a WRITE
-  // that CS_N turned into INHIBIT.
+  // write counted three cycles after its last beat
   assign last_beat = beat_active && beat_index == 2'd3;
 
   always_ff @(posedge clk or negedge rst_command_n)
@@ -485,12 +481,10 @@ module fib_sdram_controller
     end
 
   assign host_write_sure  = write_sure[2] && write_sure_host;
-  assign queue_write_sure = write_sure[2] && !write_sure_host;
 
   // The bookkeeping of a slot is done a cycle after its activate, to keep
   // the activate's fan-out short. That is soon enough, because the choice for
-  // the next activate is made three cycles later. An sdram reset clears the
-  // flags, so a slot cut at its activate is not counted.
+  // the next activate is made three cycles later.
   always_ff @(posedge clk or negedge rst_command_n)
     if (!rst_command_n) begin
       activated        <= 1'b0;
@@ -502,47 +496,10 @@ module fib_sdram_controller
 
   assign key_issued   = activated && activated_source == SOURCE_KEY;
   assign host_issued  = activated && activated_source == SOURCE_HOST;
-  assign retry_issued = activated && activated_source == SOURCE_RETRY;
 
   // the queue record is copied as it is popped
   always_ff @(posedge clk)
     if (queue_read) slot_data <= queue_record;
-
-  always_ff @(posedge clk)
-    if (activate && next_source == SOURCE_QUEUE) slot_unit <= next_unit;
-
-  assign write_record = slot_source == SOURCE_RETRY ? {pending_record[slot_entry], 7'b0000000} : slot_data;
-
-  // Every popped record waits here until its write is sure. After an sdram
-  // reset the controller writes the waiting ones again before anything else,
-  // so a record cut short is not lost. At most two wait, because a write is
-  // sure eight cycles after its activate and slots are four cycles apart.
-  always_ff @(posedge clk)
-    if (pending_push) begin
-      pending_record[pending_head + pending_count[0]] <= slot_data[RECORD_BITS-1 -: STORED_BITS];
-      pending_unit[pending_head + pending_count[0]]   <= slot_unit;
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pending_push  <= 1'b0;
-      pending_head  <= 1'b0;
-      pending_count <= '0;
-      retry_next    <= 1'b0;
-      retry_left    <= '0;
-    end else begin
-      pending_push  <= queue_read;
-      pending_count <= pending_count + 2'(pending_push) - 2'(queue_write_sure);
-      if (queue_write_sure) pending_head <= !pending_head;
-
-      if (state != RUN) begin
-        retry_next <= pending_head;
-        retry_left <= pending_count;
-      end else if (retry_issued) begin
-        retry_next <= !retry_next;
-        retry_left <= retry_left - 1'b1;
-      end
-    end
 
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < BURST - 1; beat++)
@@ -556,8 +513,7 @@ module fib_sdram_controller
   assign key_write   = return_pipe[RETURN_STAGES-1].valid && !return_pipe[RETURN_STAGES-1].host;
   assign key_data    = {key_shift, dq_in};
 
-  // a host access cut by an sdram reset stays at the head of the command
-  // fifo and is made again
+  // a host access stays at the head of the command fifo until it is done
   always_ff @(posedge clk or negedge rst_command_n)
     if (!rst_command_n)
       host_busy <= 1'b0;
@@ -565,12 +521,6 @@ module fib_sdram_controller
       host_busy <= 1'b1;
     else if (command_read)
       host_busy <= 1'b0;
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (pending_push && pending_count == 2'd2 && !queue_write_sure)
-      $error("%m: a third queue write is waiting to be sure");
-`endif
 
   // host accesses wait for every queue entry written before them
   logic [COUNT_BITS-1:0] barrier_distance;
@@ -584,14 +534,10 @@ module fib_sdram_controller
       host_age     <= '0;
       host_old     <= 1'b0;
       key_active   <= 1'b0;
-      fetch_total  <= '0;
       fetch_left   <= '0;
       fetch_issued <= '0;
-      fetch_done   <= '0;
       fetch_phase  <= '0;
-      done_phase   <= '0;
       key_reserved <= '0;
-      key_written  <= '0;
       key_taken    <= '0;
       key_level    <= '0;
       credit_ok    <= 1'b0;
@@ -611,36 +557,18 @@ module fib_sdram_controller
         host_old <= host_age == AGE_BITS'(HOST_AGE - 1);
       end
 
-      // Replay fetch, three units a key, only into room already in the fifo.
-      // Reads cut by an sdram reset never reach the fifo, so while the
-      // controller is not running the fetch goes back to the units written.
+      // replay fetch, three units a key, only into room already in the fifo
       if (start) begin
-        fetch_total  <= {command.data[19:0], 1'b0} + 21'(command.data[19:0]);
         fetch_left   <= {command.data[19:0], 1'b0} + 21'(command.data[19:0]);
         key_active   <= command.data[19:0] != '0;
         fetch_issued <= '0;
-        fetch_done   <= '0;
         fetch_phase  <= '0;
-        done_phase   <= '0;
-      end else if (state != RUN) begin
-        fetch_left   <= fetch_total - fetch_done;
-        key_active   <= fetch_total != fetch_done;
-        fetch_issued <= fetch_done;
-        fetch_phase  <= done_phase;
-        key_reserved <= key_written;
-      end else begin
-        if (key_issued) begin
-          fetch_issued <= fetch_issued + 1'b1;
-          fetch_left   <= fetch_left - 1'b1;
-          key_active   <= fetch_left != 21'd1;
-          fetch_phase  <= fetch_phase == 2'd2 ? 2'd0 : fetch_phase + 1'b1;
-          key_reserved <= key_reserved + 1'b1;
-        end
-        if (key_write) begin
-          fetch_done  <= fetch_done + 1'b1;
-          done_phase  <= done_phase == 2'd2 ? 2'd0 : done_phase + 1'b1;
-          key_written <= key_written + 1'b1;
-        end
+      end else if (key_issued) begin
+        fetch_issued <= fetch_issued + 1'b1;
+        fetch_left   <= fetch_left - 1'b1;
+        key_active   <= fetch_left != 21'd1;
+        fetch_phase  <= fetch_phase == 2'd2 ? 2'd0 : fetch_phase + 1'b1;
+        key_reserved <= key_reserved + 1'b1;
       end
 
       // The level lags by two cycles. A late count of taken units only makes

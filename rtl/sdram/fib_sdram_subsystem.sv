@@ -43,25 +43,28 @@ module fib_sdram_subsystem
 
   // The sdram side is reset with the core, so that both ends of every
   // crossing restart together. Its copy of the core reset is synchronized on
-  // assertion as well as release, so the sdram pins change only just after a
-  // clk_sdram edge in a core reset. It reaches the far ends of the crossings
-  // no later than their pointers do.
-  // rst_sdram_n forces the CS_N pin to INHIBIT at once. The command side of
-  // the controller takes it through two clk_sdram flip-flops, as it takes the
-  // core reset, so that the kept counts and the key fifo that it drives step
-  // only on a clk_sdram edge. The fifos and the record of unfinished work are
-  // kept, so nothing taken is lost.
+  // assertion as well as release, and it reaches the far ends of the
+  // crossings no later than their pointers do.
+  // The core reset and rst_sdram_n reach the command side and the pins only
+  // as a stop request on clk_sdram. The controller ends the slot in progress,
+  // with its auto precharge, before it reports quiet and command_reset asserts,
+  // so a reset of any length never holds a bank open. The fifos and the kept
+  // counts are not reset by rst_sdram_n, so nothing taken is lost.
   // Both resets are carried asserted high, so that a flip-flop or a global
   // buffer drives the sdram side's reset pins and not a gate with hundreds of
-  // loads. Both synchronizers power up asserted, so the controller is
-  // held in reset from configuration until they release it.
+  // loads. Both synchronizers and command_reset power up asserted, so the
+  // controller and the pins are held in reset from configuration until they
+  // release it.
   logic link_reset;
   logic link_n;
   logic sdram_reset;
+  logic stop;
+  logic quiet;
   logic command_reset;
   logic buffered_command_reset;
   logic controller_command_n;
-  logic select_n;
+  (* keep *) logic pin_reset;
+  logic pin_n;
   logic ready;
   logic accepting;
 
@@ -79,9 +82,19 @@ module fib_sdram_subsystem
     .data_out (sdram_reset)
   );
 
-  assign link_n        = !link_reset;
-  assign command_reset = link_reset || sdram_reset;
-  assign select_n      = !link_reset && rst_sdram_n;
+  assign link_n = !link_reset;
+  assign stop   = link_reset || sdram_reset;
+
+  // a copy of command_reset for the pin registers, off the global buffer
+  initial command_reset = 1'b1;
+  initial pin_reset = 1'b1;
+
+  always_ff @(posedge clk_sdram) begin
+    command_reset <= (command_reset && stop) || quiet;
+    pin_reset     <= (pin_reset && stop) || quiet;
+  end
+
+  assign pin_n = !pin_reset;
 
   fib_global_buffer command_buffer (
     .in  (command_reset),
@@ -309,6 +322,8 @@ module fib_sdram_subsystem
     .clk           (clk_sdram),
     .rst_n         (link_n),
     .rst_command_n (controller_command_n),
+    .stop          (stop),
+    .quiet         (quiet),
     .ready         (ready),
     .queue_empty   (queue_empty),
     .queue_data    (queue_out),
@@ -334,49 +349,45 @@ module fib_sdram_subsystem
     .dq_in         (dq_in)
   );
 
-  // pins, every one registered in its i/o cell
+  // pins, every one registered in its i/o cell and reset with the command side
   fib_io_out #(.WIDTH(1), .RESET_VALUE(1'b0)) cke_pin (
     .clk   (clk_sdram),
-    .rst_n (link_n),
+    .rst_n (pin_n),
     .d     (cke),
     .pad   (sdram_cke)
   );
 
-  // An sdram reset turns the command on the pins into INHIBIT at once, not at
-  // a clock edge. The sdram then takes either that command, which the
-  // controller had already decided, or INHIBIT, since no other pin moves.
-  // This register drives only its pad.
   fib_io_out #(.WIDTH(1), .RESET_VALUE(1'b1)) select_pin (
     .clk   (clk_sdram),
-    .rst_n (select_n),
+    .rst_n (pin_n),
     .d     (cs_n),
     .pad   (sdram_cs_n)
   );
 
   fib_io_out #(.WIDTH(3), .RESET_VALUE(3'h7)) command_pins (
     .clk   (clk_sdram),
-    .rst_n (link_n),
+    .rst_n (pin_n),
     .d     ({ras_n, cas_n, we_n}),
     .pad   ({sdram_ras_n, sdram_cas_n, sdram_we_n})
   );
 
   fib_io_out #(.WIDTH(15), .RESET_VALUE(15'h0)) address_pins (
     .clk   (clk_sdram),
-    .rst_n (link_n),
+    .rst_n (pin_n),
     .d     ({ba, addr}),
     .pad   ({sdram_ba, sdram_addr})
   );
 
   fib_io_out #(.WIDTH(4), .RESET_VALUE(4'hF)) mask_pins (
     .clk   (clk_sdram),
-    .rst_n (link_n),
+    .rst_n (pin_n),
     .d     (dqm),
     .pad   (sdram_dqm)
   );
 
   fib_io_inout #(.WIDTH(32)) data_pins (
     .clk   (clk_sdram),
-    .rst_n (link_n),
+    .rst_n (pin_n),
     .pad   (sdram_dq),
     .d     (dq_out),
     .oe    (dq_oe),
@@ -410,11 +421,12 @@ module fib_sdram_subsystem
       $fatal(1, "%m: clk_sdram lags clk_core2x by %0.1f degrees, the pin budget needs %0d",
              ($realtime - core2x_edge) * 360.0 / core2x_period, CLOCK_PHASE);
 
+  // a slot that ends during a core reset writes into fifos held in reset
   always @(posedge clk_sdram)
-    if (key_write && key_full) $error("%m: key fifo full");
+    if (link_n && key_write && key_full) $error("%m: key fifo full");
 
   always @(posedge clk_sdram)
-    if (reply_write && reply_full) $error("%m: reply fifo full");
+    if (link_n && reply_write && reply_full) $error("%m: reply fifo full");
 `endif
 
 endmodule

@@ -310,6 +310,8 @@ module fib_sdram_subsystem
     .clk           (clk_sdram),
     .rst_n         (link_n),
     .rst_command_n (controller_command_n),
+    .stop          (1'b0),
+    .quiet         (),
     .ready         (ready),
     .queue_empty   (queue_empty),
     .queue_data    (queue_out),

@@ -30,6 +30,8 @@ module fib_sdram_tb
   logic clk_sdram   = 1'b0;
   logic rst_core_n  = 1'b0;
   logic rst_sdram_n = 1'b0;
+  realtime sdram_edge_time = 0.0;
+  realtime clk_core_edge_time = 0.0;
 
   initial forever begin
     #(SDRAM_PERIOD / 2) clk_core2x = 1'b1;
@@ -39,6 +41,7 @@ module fib_sdram_tb
   initial begin
     #(SDRAM_PERIOD / 2 + SDRAM_PERIOD * CLOCK_PHASE / 360.0);
     forever begin
+      sdram_edge_time = $realtime;
       clk_sdram = 1'b1;
       #(SDRAM_PERIOD / 2) clk_sdram = 1'b0;
       #(SDRAM_PERIOD / 2);
@@ -48,6 +51,7 @@ module fib_sdram_tb
   initial begin
     #(SDRAM_PERIOD / 2);
     forever begin
+      clk_core_edge_time = $realtime;
       clk_core = 1'b1;
       #(CORE_PERIOD / 2) clk_core = 1'b0;
       #(CORE_PERIOD / 2);
@@ -221,12 +225,27 @@ module fib_sdram_tb
     if (pad_drive && fpga_drive) contention++;
 
   // The restart rule at the pins, sampled 4 ns after each SDRAM clock edge
-  // as the top-level model does. From an sdram reset on, CKE high carries
-  // nothing but NOP, INHIBIT and one PRECHARGE ALL that closes the banks until
-  // a whole initialization, whose power-up wait counts from the first sample
-  // with CKE high.
+  // as the top-level model does. After a reset is asserted, an ACTIVE or a
+  // REFRESH may still leave the pin register up to the edge after the one at
+  // which stop is first seen high. Each such ACTIVE, and one given before the
+  // reset, must get its READ or WRITE with auto precharge exactly T_RCD edges
+  // later, and every bank must be closed when CKE falls, within CKE_FALL_LIMIT
+  // edges of the rise of stop. From then on CKE high carries nothing but NOP,
+  // INHIBIT and one PRECHARGE ALL that closes the banks until a whole
+  // initialization, whose power-up wait counts from the first sample with CKE
+  // high again.
+  localparam int CKE_FALL_LIMIT = 14;
+
+  typedef enum int {
+    RESTART_NONE,
+    RESTART_WIND_DOWN,
+    RESTART_HELD,
+    RESTART_INIT
+  } restart_stage_t;
+
+  restart_stage_t restart_stage = RESTART_NONE;
   bit      restart_open = 1'b0;
-  bit      restart_cke = 1'b0;
+  bit      restart_in_init = 1'b0;
   realtime restart_rise = 0.0;
   bit      restart_closed = 1'b0;
   bit      restart_precharged = 1'b0;
@@ -236,14 +255,57 @@ module fib_sdram_tb
   int      restart_errors = 0;
   string   restart_failures [$];
 
-  // a reset during an initialization begins no second one
+  // clk_sdram edges, the edge at which stop is first seen high in a wind-down,
+  // and the bank accesses still owed at the pins
+  longint  sdram_edge = 0;
+  longint  stop_seen_edge = -1;
+  longint  access_due [4] = '{default: -1};
+  int      late_activates = 0;
+  int      late_refreshes = 0;
+  int      stop_edge_commands = 0;
+  int      cke_fall_longest = 0;
+  int      wind_downs = 0;
+
+  always @(posedge clk_sdram) sdram_edge++;
+
+  // stop high in the second half of a cycle is taken at the next edge
+  always @(negedge clk_sdram)
+    if (restart_stage == RESTART_WIND_DOWN && stop_seen_edge < 0 && dut.controller.stop) stop_seen_edge = sdram_edge + 1;
+
+  // From an sdram reset alone to the first core edge that refuses results,
+  // in core cycles, for resets asserted on a core edge and for all of them.
+  // accepting low at a falling core edge refuses the results of the next.
+  bit      refuse_wait = 1'b0;
+  bit      refuse_core_edge = 1'b0;
+  realtime refuse_asserted;
+  real     refuse_on_edge = 0.0;
+  real     refuse_any = 0.0;
+
+  always @(negedge clk_core)
+    if (refuse_wait && !dut.accepting) begin
+      real cycles;
+      cycles = ($realtime + CORE_PERIOD / 2 - refuse_asserted) / CORE_PERIOD;
+      if (cycles > refuse_any) refuse_any = cycles;
+      if (refuse_core_edge && cycles > refuse_on_edge) refuse_on_edge = cycles;
+      refuse_wait = 1'b0;
+    end
+
+  // a reset during a wind-down or while held begins nothing new, and one
+  // during an initialization begins no second one
   function automatic void restart_begin();
+    if (!refuse_wait && rst_core_n && dut.accepting) begin
+      refuse_wait      = 1'b1;
+      refuse_asserted  = $realtime;
+      refuse_core_edge = clk_core_edge_time == $realtime;
+    end
     if (!restart_open) restarts_begun++;
-    restart_open       = 1'b1;
-    restart_cke        = 1'b0;
-    restart_closed     = 1'b0;
-    restart_precharged = 1'b0;
-    restart_refreshes  = 0;
+    restart_open = 1'b1;
+    if (restart_stage == RESTART_NONE || restart_stage == RESTART_INIT) begin
+      restart_in_init = restart_stage == RESTART_INIT;
+      restart_stage   = RESTART_WIND_DOWN;
+      stop_seen_edge  = -1;
+      wind_downs++;
+    end
   endfunction
 
   function automatic void restart_fail(string text);
@@ -257,41 +319,131 @@ module fib_sdram_tb
                      restart_failures[errors_before]);
   endfunction
 
+  function automatic void restart_init_command(logic [2:0] command);
+    if ($realtime - restart_rise < 100us) begin
+      if (command == 3'b010 && sdram_addr[10] && !restart_closed)
+        restart_closed = 1'b1;
+      else
+        restart_fail($sformatf("command %b %0.3f us after CKE was seen high, before the power-up wait", command,
+                               ($realtime - restart_rise) / 1000.0));
+    end else
+      case (command)
+        3'b010: if (sdram_addr[10]) restart_precharged = 1'b1;
+                else restart_fail("PRECHARGE of one bank in the initialization");
+        3'b001: if (restart_precharged) restart_refreshes++;
+                else restart_fail("REFRESH before PRECHARGE ALL in the initialization");
+        3'b000: begin
+          if (!restart_precharged || restart_refreshes != INIT_REFRESHES || sdram_ba != 2'b00
+              || sdram_addr != {6'b000000, 3'(CAS_LATENCY), 1'b0, 3'b010})
+            restart_fail($sformatf("LOAD MODE %h after %0d refreshes, precharged %b", sdram_addr, restart_refreshes,
+                                   restart_precharged));
+          restart_open  = 1'b0;
+          restart_stage = RESTART_NONE;
+          restarts_done++;
+        end
+        default: restart_fail($sformatf("command %b before the mode register load", command));
+      endcase
+  endfunction
+
+  function automatic void stop_edge_command(string name);
+    stop_edge_commands++;
+    $display("- %s decided at the clk_sdram edge that first saw stop, at the pins at %0.3f us", name,
+             $realtime / 1000.0);
+  endfunction
+
+  // a command of the wind-down, launched at pin edge launch
+  function automatic void restart_wind_down_command(logic [2:0] command, longint launch);
+    bit   in_window;
+    int   bank;
+    bank      = int'(sdram_ba);
+    in_window = stop_seen_edge < 0 || launch <= stop_seen_edge + 1;
+    case (command)
+      3'b011: begin
+        if (!in_window || restart_in_init)
+          restart_fail($sformatf("ACTIVE of bank %0d %0d edges after stop was seen", bank, launch - stop_seen_edge));
+        else begin
+          access_due[bank] = launch + T_RCD;
+          late_activates++;
+          if (launch == stop_seen_edge + 1) stop_edge_command("ACTIVE");
+        end
+      end
+      3'b101, 3'b100: begin
+        if (access_due[bank] != launch || !sdram_addr[10])
+          restart_fail($sformatf("%s of bank %0d, auto precharge %b, not T_RCD after an ACTIVE", command[0] ? "READ"
+                                 : "WRITE", bank, sdram_addr[10]));
+        access_due[bank] = -1;
+      end
+      3'b001: begin
+        if (!in_window)
+          restart_fail($sformatf("REFRESH %0d edges after stop was seen", launch - stop_seen_edge));
+        else if (!restart_in_init) begin
+          late_refreshes++;
+          if (launch == stop_seen_edge + 1) stop_edge_command("REFRESH");
+        end
+      end
+      default: begin
+        // an initialization cut by the reset goes on until stop is seen
+        if (restart_in_init && in_window) restart_init_command(command);
+        else restart_fail($sformatf("command %b in the wind-down", command));
+      end
+    endcase
+  endfunction
+
   always @(posedge sdram_clk) begin
     logic [2:0] command;
+    longint     launch;
     #4.0;
-    if (!sdram_cke) begin
-      restart_cke = 1'b0;
-    end else if (!restart_cke) begin
-      restart_cke  = 1'b1;
-      restart_rise = $realtime;
-    end
+    launch  = sdram_edge;
     command = {sdram_ras_n, sdram_cas_n, sdram_we_n};
-    if (restart_open && sdram_cke && !sdram_cs_n && command != 3'b111) begin
-      if ($realtime - restart_rise < 100us) begin
-        if (command == 3'b010 && sdram_addr[10] && !restart_closed)
-          restart_closed = 1'b1;
-        else
-          restart_fail($sformatf("command %b %0.3f us after CKE was seen high, before the power-up wait", command,
-                                 ($realtime - restart_rise) / 1000.0));
-      end else
-        case (command)
-          3'b010: if (sdram_addr[10]) restart_precharged = 1'b1;
-                  else restart_fail("PRECHARGE of one bank in the initialization");
-          3'b001: if (restart_precharged) restart_refreshes++;
-                  else restart_fail("REFRESH before PRECHARGE ALL in the initialization");
-          3'b000: begin
-            if (!restart_precharged || restart_refreshes != INIT_REFRESHES || sdram_ba != 2'b00
-                || sdram_addr != {6'b000000, 3'(CAS_LATENCY), 1'b0, 3'b010})
-              restart_fail($sformatf("LOAD MODE %h after %0d refreshes, precharged %b", sdram_addr, restart_refreshes,
-                                     restart_precharged));
-            restart_open = 1'b0;
-            restarts_done++;
-          end
-          default: restart_fail($sformatf("command %b before the mode register load", command));
-        endcase
+
+    // the slot given before the reset ends with the wind-down
+    if (restart_stage == RESTART_WIND_DOWN && !sdram_cke) begin
+      int stop_rise;
+      for (int bank = 0; bank < 4; bank++)
+        if (access_due[bank] >= 0) begin
+          restart_fail($sformatf("CKE fell with bank %0d waiting for its access", bank));
+          access_due[bank] = -1;
+        end
+      stop_rise = stop_seen_edge < 0 ? -1 : int'(launch - (stop_seen_edge - 1));
+      if (stop_rise > cke_fall_longest) cke_fall_longest = stop_rise;
+      if (stop_rise < 0)
+        restart_fail("CKE fell before the controller saw stop");
+      else if (stop_rise > CKE_FALL_LIMIT)
+        restart_fail($sformatf("CKE fell %0d edges after stop rose, %0d allowed", stop_rise, CKE_FALL_LIMIT));
+      restart_stage = RESTART_HELD;
     end
+    if (restart_stage == RESTART_HELD && sdram_cke) begin
+      restart_stage      = RESTART_INIT;
+      restart_rise       = $realtime;
+      restart_closed     = 1'b0;
+      restart_precharged = 1'b0;
+      restart_refreshes  = 0;
+    end
+
+    // accesses owed by ACTIVEs given before a reset
+    if (restart_stage != RESTART_WIND_DOWN && sdram_cke && !sdram_cs_n) begin
+      if (command == 3'b011) access_due[sdram_ba] = launch + T_RCD;
+      if (command inside {3'b101, 3'b100}) access_due[sdram_ba] = -1;
+    end
+
+    if (restart_open && sdram_cke && !sdram_cs_n && command != 3'b111)
+      case (restart_stage)
+        RESTART_WIND_DOWN: restart_wind_down_command(command, launch);
+        RESTART_INIT:      restart_init_command(command);
+        default:           restart_fail($sformatf("command %b while held", command));
+      endcase
   end
+
+  // Nothing on the pins may change between clk_sdram edges.
+  int      pin_races = 0;
+  string   pin_race_first = "";
+
+  always @(pin_command or sdram_cke or sdram_dqm)
+    if ($realtime != sdram_edge_time && $realtime > 0) begin
+      if (pin_races == 0) pin_race_first = $sformatf("pins changed %0.3f ns after a clk_sdram edge at %0.3f us",
+                                                     $realtime - sdram_edge_time, $realtime / 1000.0);
+      pin_races++;
+    end
 
   // checks
   int    passed = 0;
@@ -346,7 +498,7 @@ module fib_sdram_tb
     reg_write(REG_SDR_CMD, write ? 32'd2 : 32'd1);
     reg_read(REG_SDR_CMD, status);
     refused = status[2];
-    while (status[0]) reg_read(REG_SDR_CMD, status);
+    while (status[0] && int'(cycle_count) - start < 15000) reg_read(REG_SDR_CMD, status);
     cycles = int'(cycle_count) - start;
     value = '0;
     if (!write) reg_read(REG_SDR_RDATA, value);
@@ -682,9 +834,17 @@ module fib_sdram_tb
   task automatic pulse_core_reset();
     #($urandom_range(0, 9999) / 1000.0);
     rst_core_n = 1'b0;
+    restart_begin();
     wait_core(16);
     @(posedge clk_core);
     rst_core_n <= 1'b1;
+  endtask
+
+  // a run cut by a fault ends the wait, and the checks after it fail
+  task automatic wait_replay(int count);
+    realtime start;
+    start = $realtime;
+    while (replay_seen < count && $realtime - start < 5ms) wait_core(10);
   endtask
 
   // bandwidth over one window
@@ -970,7 +1130,7 @@ module fib_sdram_tb
             $sformatf("first access once ready reads %h", read_back));
     end
 
-    while (replay_seen < replay_keys_count) wait_core(10);
+    wait_replay(replay_keys_count);
     stop_ports();
     capture_on = 1'b0;
     reg_write(REG_CAP_CONTROL, 32'h0);
@@ -1013,31 +1173,81 @@ module fib_sdram_tb
     do @(posedge clk_sdram); while (dut.controller.refresh_count != 10'(target));
   endtask
 
-  // work in flight when a reset comes: queue writes not yet sure, a host
-  // access, key units fetched but not in the fifo
-  int cut_writes = 0;
-  int cut_host   = 0;
-  int cut_units  = 0;
-  int rewrites   = 0;
+  // Work in flight at each stop: queue writes and key units whose ACTIVE has
+  // been given but which are not yet sure or in the key fifo, and a host
+  // access taken. All of it must be finished by the time the controller
+  // reports quiet, so nothing is cut or made again.
+  longint queue_activates = 0;
+  longint queue_sure = 0;
+  longint key_activates = 0;
+  longint key_returns = 0;
+  int     flight_writes = 0;
+  int     flight_host = 0;
+  int     flight_units = 0;
+  int     unfinished = 0;
+  string  unfinished_first = "";
+  bit     stop_before = 1'b0;
+  bit     quiet_before = 1'b0;
 
-  always @(posedge clk_sdram) if (dut.controller.retry_issued) rewrites++;
+  always @(negedge clk_sdram) begin
+    if (dut.controller.activated && int'(dut.controller.activated_source) == 0) queue_activates++;
+    if (dut.controller.activated && int'(dut.controller.activated_source) == 1) key_activates++;
+    if (dut.controller.write_sure[2] && !dut.controller.write_sure_host) queue_sure++;
+    if (dut.controller.key_write) key_returns++;
 
-  // the queue writes in flight are counted when the command side takes the
-  // reset, a few clk_sdram cycles after the pins
+    if (dut.controller.stop && !stop_before && dut.controller.state == 3'd4) begin
+      flight_writes += int'(queue_activates - queue_sure);
+      flight_units  += int'(key_activates - key_returns);
+      if (!dut.link_reset)
+        flight_host += int'(dut.controller.host_busy
+                            || (dut.controller.activated && int'(dut.controller.activated_source) == 2));
+    end
+    if (dut.controller.quiet && !quiet_before
+        && (queue_activates != queue_sure || key_activates != key_returns
+            || (!dut.link_reset && dut.controller.host_busy && !dut.controller.command_read))) begin
+      if (unfinished == 0)
+        unfinished_first = $sformatf("%0d queue writes, %0d key units and %0b host access unfinished at %0.3f us",
+                                     queue_activates - queue_sure, key_activates - key_returns,
+                                     dut.controller.host_busy, $realtime / 1000.0);
+      unfinished++;
+    end
+    if (dut.command_reset) begin
+      queue_sure  = queue_activates;
+      key_returns = key_activates;
+    end
+    stop_before  = dut.controller.stop;
+    quiet_before = dut.controller.quiet;
+  end
+
+  // Write bursts into the capture ring and the result region, counted at the
+  // pins, so that a record written twice shows.
+  logic [12:0] pin_row [4];
+  int          unit_writes [longint];
+  int          twice_written = 0;
+
+  always @(posedge sdram_clk) begin
+    #4.0;
+    if (sdram_cke && !sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n) pin_row[sdram_ba] = sdram_addr;
+    if (sdram_cke && !sdram_cs_n && sdram_ras_n && !sdram_cas_n && !sdram_we_n) begin
+      longint unit;
+      unit = longint'({pin_row[sdram_ba], sdram_addr[8:2], sdram_ba});
+      if (unit < longint'(KEY_BASE) || unit >= longint'(RESULT_BASE)) begin
+        if (unit_writes.exists(unit)) twice_written++;
+        else unit_writes[unit] = 1;
+      end
+    end
+  end
+
+  function automatic void count_writes_from_now();
+    unit_writes.delete();
+    twice_written = 0;
+  endfunction
+
+  // sdram resets asserted on a core edge, as the reset control asserts them
   task automatic assert_sdram_reset_on_core_edge();
     @(posedge clk_core);
-    cut_host   += int'(dut.controller.host_busy);
-    cut_units  += int'(dut.controller.fetch_issued - dut.controller.fetch_done);
     rst_sdram_n = 1'b0;
     restart_begin();
-    fork
-      begin
-        @(posedge dut.command_reset);
-        #1;
-        cut_writes += int'(dut.controller.pending_count) + int'(dut.controller.pending_push)
-                      + int'(dut.controller.queue_read);
-      end
-    join_none
   endtask
 
   // one result into the unit in the core cycle after the next core edge
@@ -1158,10 +1368,10 @@ module fib_sdram_tb
     begun_before  = restarts_begun;
     done_before   = restarts_done;
     errors_before = restart_errors;
-    cut_writes    = 0;
-    cut_host      = 0;
-    cut_units     = 0;
-    rewrites      = 0;
+    flight_writes = 0;
+    flight_host   = 0;
+    flight_units  = 0;
+    unfinished    = 0;
     load_keys(replay_keys_count);
     mark_results(replay_keys_count);
     expected_record.delete();
@@ -1173,6 +1383,7 @@ module fib_sdram_tb
 
     reg_write(REG_CAP_CONTROL, 32'h3);
     capture_on = 1'b1;
+    count_writes_from_now();
     start_ports();
     reg_write(REG_RPL_RATE, 32'd20);
     reg_write(REG_RPL_COUNT, 32'(replay_keys_count));
@@ -1189,7 +1400,7 @@ module fib_sdram_tb
       word = 24'hDFF400 + 24'(index);
       data = $urandom;
 
-      // a write cut by the reset, or a read of a word written before
+      // a write under way at the reset, or a read of a word written before
       if (index % 2 == 0) begin
         reg_write(REG_SDR_ADDR, 32'(word));
         reg_write(REG_SDR_WDATA, data);
@@ -1198,8 +1409,10 @@ module fib_sdram_tb
         host_access(1'b1, word, data, read_back, cycles, refused);
         reg_write(REG_SDR_ADDR, 32'(word));
       end
-      // the reset comes while the access is in its slot, or while it waits
-      // and a record write or a key fetch is under way
+      // The reset comes while the access is in its slot, or while it waits
+      // and a record write or a key fetch has just been given its ACTIVE, so
+      // that stop finds the write before its last beat or the read before its
+      // data is in the key fifo.
       wait_refresh_distance(index * 2 - 4);
       reg_write(REG_SDR_CMD, index % 2 == 0 ? 32'd2 : 32'd1);
       begin
@@ -1207,8 +1420,7 @@ module fib_sdram_tb
         start = $realtime;
         while ($realtime - start < 5us
                && (index % 4 < 2 ? !dut.controller.host_busy
-                   : index % 4 == 2 ? dut.controller.pending_count != 2'd2
-                   : dut.controller.fetch_issued == dut.controller.fetch_done))
+                   : !(dut.controller.rw_stage[0] && int'(dut.controller.slot_source) == (index % 4 == 2 ? 0 : 1))))
           @(posedge clk_sdram);
       end
       assert_sdram_reset_on_core_edge();
@@ -1219,7 +1431,11 @@ module fib_sdram_tb
       // the access taken before the reset completes, and the word is read
       // back once the controller is ready
       status = 32'h1;
-      while (status[0]) reg_read(REG_SDR_CMD, status);
+      begin
+        realtime start;
+        start = $realtime;
+        while (status[0] && $realtime - start < 300us) reg_read(REG_SDR_CMD, status);
+      end
       wait_ready(150us);
       if (index % 2 == 0) begin
         host_access(1'b0, word, '0, read_back, cycles, refused);
@@ -1231,7 +1447,7 @@ module fib_sdram_tb
       wait_core(200 + 37 * index);
     end
 
-    while (replay_seen < replay_keys_count) wait_core(10);
+    wait_replay(replay_keys_count);
     stop_ports();
     capture_on = 1'b0;
     reg_write(REG_CAP_CONTROL, 32'h0);
@@ -1251,9 +1467,10 @@ module fib_sdram_tb
                                           : restart_summary(errors_before));
     check("reset_traffic", host_errors == 0,
           $sformatf("%0d host accesses taken just before a reset, %0d wrong after it", RESETS_TRAFFIC, host_errors));
-    check("reset_traffic", cut_writes != 0 && cut_host != 0 && cut_units != 0 && rewrites == cut_writes,
-          $sformatf("in flight at the resets: %0d queue writes (%0d written again), %0d host accesses, %0d key units",
-                    cut_writes, rewrites, cut_host, cut_units));
+    check("reset_traffic", flight_writes != 0 && flight_host != 0 && flight_units != 0 && unfinished == 0,
+          unfinished != 0 ? $sformatf("%0d stops with work unfinished at quiet, first: %s", unfinished, unfinished_first)
+                          : $sformatf("in flight at the stops: %0d queue writes, %0d host accesses, %0d key units, all finished before the command reset",
+                                      flight_writes, flight_host, flight_units));
     check("reset_traffic", count + overflow == 32'(offered_capture),
           $sformatf("%0d records offered, %0d written and %0d refused", offered_capture, count, overflow));
     wrong = check_ring(int'(count), message);
@@ -1263,6 +1480,9 @@ module fib_sdram_tb
                            && replay_seen == replay_keys_count,
           wrong != 0 ? message : replay_key_errors != 0 ? replay_key_error
                    : $sformatf("%0d keys in order, %0d results written, %0d counted lost", replay_seen, written, lost));
+    check("reset_traffic", twice_written == 0 && unit_writes.size() == int'(count) + written,
+          $sformatf("%0d capture and result units written at the pins for %0d records and %0d results, %0d written twice",
+                    unit_writes.size(), count, written, twice_written));
   endtask
 
   // keys due faster than the sdram can fetch them raise rate missed
@@ -1462,6 +1682,8 @@ module fib_sdram_tb
   function automatic string open_bank_text(int errors, realtime longest, string first);
     if (errors == 0)
       return $sformatf("every bank closed within 100 us of its ACTIVE, longest %0.3f us", longest / 1000.0);
+    if (longest > 100us && first == "")
+      return $sformatf("%0d banks open past 100 us, longest ACTIVE to precharge %0.3f us", errors, longest / 1000.0);
     if (longest > 100us)
       return $sformatf("%0d banks open past 100 us, longest ACTIVE to precharge %0.3f us, first: %s", errors,
                        longest / 1000.0, first);
@@ -1492,17 +1714,159 @@ module fib_sdram_tb
     #(110us);
   endtask
 
-  task automatic open_bank_phase();
-    logic [31:0] count;
+  // capture and a replay run under way, and their records, keys and results
+  // checked once drained
+  task automatic open_bank_traffic(int count);
+    load_keys(count);
+    mark_results(count);
+    expected_record.delete();
+    offered_capture = 0;
+    offered_replay  = 0;
+    replay_seen     = 0;
+    replay_last     = -1;
+    replay_key_errors = 0;
+    count_writes_from_now();
+
+    reg_write(REG_CAP_CONTROL, 32'h3);
+    capture_on = 1'b1;
+    start_ports();
+    reg_write(REG_RPL_RATE, 32'd20);
+    reg_write(REG_RPL_COUNT, 32'(count));
+    reg_write(REG_RPL_CONTROL, 32'h1);
+    wait_core(300);
+  endtask
+
+  task automatic open_bank_drain(string name, int count);
+    logic [31:0] records;
     logic [31:0] overflow;
     logic [31:0] lost;
     int          written;
     int          wrong;
+    string       message;
+
+    wait_replay(count);
+    stop_ports();
+    capture_on = 1'b0;
+    reg_write(REG_CAP_CONTROL, 32'h0);
+    begin
+      logic [31:0] ignored;
+      int          cycles;
+      bit          refused;
+      host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
+    end
+    wait_core(100);
+
+    reg_read(REG_CAP_COUNT, records);
+    reg_read(REG_CAP_OVERFLOW, overflow);
+    reg_read(REG_RPL_LOST, lost);
+    check(name, records + overflow == 32'(offered_capture),
+          $sformatf("%0d records offered, %0d written and %0d refused", offered_capture, records, overflow));
+    wrong = check_ring(int'(records), message);
+    check(name, wrong == 0, message);
+    check_results(count, written, wrong, message);
+    check(name, wrong == 0 && written + int'(lost) == count && replay_key_errors == 0,
+          wrong != 0 ? message : $sformatf("%0d keys in order, %0d results written, %0d counted lost", replay_seen,
+                                           written, lost));
+    check(name, twice_written == 0 && unit_writes.size() == int'(records) + written,
+          $sformatf("%0d capture and result units written at the pins for %0d records and %0d results, %0d written twice",
+                    unit_writes.size(), records, written, twice_written));
+  endtask
+
+  // Long resets, each asserted offset ns after the clk_sdram edge that puts
+  // an ACTIVE on the pins: the sdram reset, the core reset, both together as
+  // the board reset gives them, and an sdram reset written again every 15
+  // core cycles, before its hold ends.
+  typedef enum int {
+    HELD_SDRAM,
+    HELD_CORE,
+    HELD_BOARD,
+    HELD_RENEWED
+  } held_reset_t;
+
+  function automatic string held_name(held_reset_t kind);
+    case (kind)
+      HELD_SDRAM: return "sdram";
+      HELD_CORE:  return "core";
+      HELD_BOARD: return "board";
+      default:    return "renewed sdram";
+    endcase
+  endfunction
+
+  task automatic held_reset(held_reset_t kind, realtime hold, realtime offset, int slot_kind);
+    realtime pin_edge;
+    realtime asserted;
+    int      bank;
+    int      ras_errors_before;
+    realtime longest_before;
+    string   text;
+    ras_errors_before   = device.ras_max_errors;
+    longest_before      = device.open_longest;
+    device.open_longest = 0;
+`ifdef TOP_LEVEL_MODEL
+    begin
+      int      observer_errors_before;
+      realtime observer_longest_before;
+      observer_errors_before = observer.ras_max_errors;
+      observer_longest_before = observer.open_longest;
+      observer.open_longest   = 0;
+`endif
+    do begin
+      @(posedge clk_sdram);
+      #1.0;
+    end while (!(!sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n)
+             || (slot_kind >= 0 && dut.controller.slot_write != slot_kind[0]));
+    pin_edge = $realtime - 1.0;
+    bank     = int'(sdram_ba);
+    #(offset - 1.0);
+    asserted = $realtime;
+    if (kind != HELD_SDRAM && kind != HELD_RENEWED) begin
+      rst_core_n = 1'b0;
+      traffic_on = 1'b0;
+      capture_on = 1'b0;
+    end
+    if (kind != HELD_CORE) rst_sdram_n = 1'b0;
+    restart_begin();
+    $display("- %s reset at %0.3f us, %0.2f ns after an ACTIVE of bank %0d left the pins, held %0.1f us",
+             held_name(kind), asserted / 1000.0, asserted - pin_edge, bank, hold / 1000.0);
+
+    if (kind == HELD_RENEWED) begin
+      while ($realtime - asserted < hold) begin
+        wait_core(15);
+        restart_begin();
+      end
+    end else begin
+      #(hold);
+    end
+
+    if (kind != HELD_SDRAM && kind != HELD_RENEWED) begin
+      @(posedge clk_core);
+      rst_core_n <= 1'b1;
+    end
+    if (kind != HELD_CORE) begin
+      @(posedge clk_sdram);
+      rst_sdram_n <= 1'b1;
+    end
+    wait_ready(150us);
+    wait_core(300);
+
+    text = $sformatf("%s reset held %0.0f us: ", held_name(kind), hold / 1000.0);
+    check("open_bank_held", device.ras_max_errors == ras_errors_before,
+          {text, open_bank_text(device.ras_max_errors - ras_errors_before, device.open_longest, "")});
+    if (longest_before > device.open_longest) device.open_longest = longest_before;
+`ifdef TOP_LEVEL_MODEL
+      check("open_bank_held", observer.ras_max_errors == observer_errors_before,
+            {text, "top-level model: ", open_bank_text(observer.ras_max_errors - observer_errors_before,
+                                                       observer.open_longest, "")});
+      if (observer_longest_before > observer.open_longest) observer.open_longest = observer_longest_before;
+    end
+`endif
+  endtask
+
+  task automatic open_bank_phase();
     int          taken = 0;
     int          begun_before;
     int          done_before;
     int          errors_before;
-    string       message;
     int          replay_keys_count = 600;
 
     begun_before  = restarts_begun;
@@ -1511,22 +1875,7 @@ module fib_sdram_tb
     if (plant == 10) begin
       open_bank_plant();
     end else begin
-      load_keys(replay_keys_count);
-      mark_results(replay_keys_count);
-      expected_record.delete();
-      offered_capture = 0;
-      offered_replay  = 0;
-      replay_seen     = 0;
-      replay_last     = -1;
-      replay_key_errors = 0;
-
-      reg_write(REG_CAP_CONTROL, 32'h3);
-      capture_on = 1'b1;
-      start_ports();
-      reg_write(REG_RPL_RATE, 32'd20);
-      reg_write(REG_RPL_COUNT, 32'(replay_keys_count));
-      reg_write(REG_RPL_CONTROL, 32'h1);
-      wait_core(300);
+      open_bank_traffic(replay_keys_count);
 
       for (int index = 0; index < RESETS_OPEN_BANK; index++) begin
         int      bank;
@@ -1547,35 +1896,39 @@ module fib_sdram_tb
         wait_ready(150us);
         wait_core(300 + 41 * index);
       end
-
-      while (replay_seen < replay_keys_count) wait_core(10);
-      stop_ports();
-      capture_on = 1'b0;
-      reg_write(REG_CAP_CONTROL, 32'h0);
-      begin
-        logic [31:0] ignored;
-        int          cycles;
-        bit          refused;
-        host_access(1'b0, 24'h0, '0, ignored, cycles, refused);
-      end
-      wait_core(100);
-
-      reg_read(REG_CAP_COUNT, count);
-      reg_read(REG_CAP_OVERFLOW, overflow);
-      reg_read(REG_RPL_LOST, lost);
       check("open_bank", taken != 0 && restart_errors == errors_before
                          && restarts_done - done_before == RESETS_OPEN_BANK,
             restart_errors == errors_before ? $sformatf("%0d resets between an ACTIVE and its access, %0d ACTIVEs taken by the device, %0d whole initializations after them",
                                                         RESETS_OPEN_BANK, taken, restarts_done - done_before)
                                             : restart_summary(errors_before));
-      check("open_bank", count + overflow == 32'(offered_capture),
-            $sformatf("%0d records offered, %0d written and %0d refused", offered_capture, count, overflow));
-      wrong = check_ring(int'(count), message);
-      check("open_bank", wrong == 0, message);
-      check_results(replay_keys_count, written, wrong, message);
-      check("open_bank", wrong == 0 && written + int'(lost) == replay_keys_count && replay_key_errors == 0,
-            wrong != 0 ? message : $sformatf("%0d keys in order, %0d results written, %0d counted lost", replay_seen,
-                                             written, lost));
+
+      // the sdram reset held 150 us, and written again for 120 us
+      errors_before = restart_errors;
+      done_before   = restarts_done;
+      held_reset(HELD_SDRAM, 150us, 7.0, -1);
+      held_reset(HELD_RENEWED, 120us, 6.8, -1);
+      check("open_bank_held", restart_errors == errors_before && restarts_done - done_before == 2,
+            restart_errors == errors_before ? $sformatf("sdram reset held 150 us and written again for 120 us, restart rule kept, %0d whole initializations after them",
+                                                        restarts_done - done_before)
+                                            : restart_summary(errors_before));
+      open_bank_drain("open_bank", replay_keys_count);
+
+      // the core and board resets drop the run, so each gets one of its own
+      for (int index = 0; index < 2; index++) begin
+        held_reset_t kind;
+        kind          = index == 0 ? HELD_CORE : HELD_BOARD;
+        errors_before = restart_errors;
+        done_before   = restarts_done;
+        open_bank_traffic(300);
+        // the core reset lands on a read slot, the board reset on a write slot
+        held_reset(kind, 150us, index == 0 ? 2.5 : 7.0, index);
+        check("open_bank_held", restart_errors == errors_before && restarts_done - done_before == 1,
+              restart_errors == errors_before ? $sformatf("%s reset held 150 us, restart rule kept, %0d whole initialization after it",
+                                                          held_name(kind), restarts_done - done_before)
+                                              : restart_summary(errors_before));
+        open_bank_traffic(300);
+        open_bank_drain("open_bank_held", 300);
+      end
     end
 
     check("open_bank", device.ras_max_errors == 0,
@@ -1695,9 +2048,16 @@ module fib_sdram_tb
                              : $sformatf("%0d violations, first: %s", device.errors, device.first_error));
     check("contention", contention == 0, $sformatf("%0d clock edges with both ends driving the data pins", contention));
     check("restart", restart_errors == 0 && restarts_done == restarts_begun,
-          restart_errors == 0 ? $sformatf("%0d sdram resets, each followed by only NOP, INHIBIT or a PRECHARGE ALL and a whole initialization (%0d CS_N races at the device)",
-                                          restarts_begun, device.select_races)
+          restart_errors == 0 ? $sformatf("%0d resets, %0d ACTIVEs and %0d REFRESHes after an assertion (%0d decided at the edge that first saw stop), each access given, CKE low at most %0d edges after stop rose, then only NOP, INHIBIT or a PRECHARGE ALL and a whole initialization (%0d CS_N races at the device)",
+                                          restarts_begun, late_activates, late_refreshes, stop_edge_commands,
+                                          cke_fall_longest, device.select_races)
                               : restart_summary(0));
+    check("refuse_delay", refuse_on_edge <= 4.0,
+          $sformatf("results refused from %0.2f core cycles after an sdram reset asserted on a core edge, %0.2f after any",
+                    refuse_on_edge, refuse_any));
+    check("pins_on_edges", pin_races == 0,
+          pin_races == 0 ? "every command, CKE and DQM change on a clk_sdram edge"
+                         : $sformatf("%0d changes between edges, first: %s", pin_races, pin_race_first));
 
 `ifdef TOP_LEVEL_MODEL
     check("top_level_model", observer.errors == 0,
