@@ -615,8 +615,8 @@ Clock crossings
    * - ``rst_sdram_n``
      - reset control
      - ``clk_sdram``
-     - released on a ``clk_sdram`` edge by the reset control, forces ``CS_N``
-       at once and reaches the command side through a two-flop synchronizer
+     - released on a ``clk_sdram`` edge by the reset control, two-flop
+       synchronizer into the stop request
 
 The routed delays of the crossings are in the out-of-context run record
 (``runs/ooc_sdram.md``).
@@ -628,10 +628,10 @@ Verification
 against an SDRAM model that checks every timing figure above,
 the initialization order, the refresh interval, the setup and hold of every
 sampled input and contention on the data pins, and that leaves read data
-valid only in its window less the FPGA's setup and hold. A lone rise of
-``CS_N`` inside the setup and hold window is counted as a race rather than
-failed, since the device takes either side of it (see Resets), and a write beat
-with every ``DQM`` bit high may find the data pins released. Once the device has
+valid only in its window less the FPGA's setup and hold. The model counts a lone
+rise of ``CS_N`` inside the setup and hold window as a race rather than a
+failure, and a write beat with every ``DQM`` bit high may find the data pins
+released. Once the device has
 been initialized, a PRECHARGE ALL in the power-up wait that follows a rise of
 ``CKE`` is taken as closing the banks. Pin delays are set per run. The bench boots the unit, checks the host window, runs capture at
 the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 20,000
@@ -681,7 +681,7 @@ after each idle reset a port result, a replay result and an ``SDR_CMD`` write
 arrive, and all three must be refused and the two results counted. Once ready,
 the first host access, record and replay result must reach the SDRAM.
 
-.. list-table:: Unit test targets on the working tree of ``f39dd7d``
+.. list-table:: Unit test targets at ``07d95c7``
    :header-rows: 1
 
    * - Target
@@ -728,7 +728,7 @@ the pins:
    * - sdram reset written again every 15 core cycles
      - 6.8 ns
      - 120 us
-   * - core reset, on a write slot
+   * - core reset, on a read slot
      - 2.5 ns
      - 150 us
    * - board reset (core and sdram together), on a write slot
@@ -775,8 +775,8 @@ out of context.
 
 The pin budget is checked in simulation only at its assumed figures. The
 models do not suspend a burst while ``CKE`` is low, so that an access cut by a
-reset has ended before the closing PRECHARGE ALL rests on the argument under
-Banks left open. The refresh interval is checked over the 353 ms of the wrap
+stopped clock has ended before the restart's PRECHARGE ALL rests on the
+argument under Banks left open. The refresh interval is checked over the 353 ms of the wrap
 run, not over 64 ms. The top-level model knows a reset only from the notice
 of its testbench, which may come up to 1 ns after the assertion. It accepts a
 new ACTIVE or REFRESH for 5 cycles after the notice and requires ``CKE`` low,

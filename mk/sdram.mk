@@ -208,7 +208,10 @@ test-sdram-plant: $(SDRAM_BUILD)/sim/Vfib_sdram_tb $(SDRAM_BUILD)/plant_refresh/
 # at 133 MHz and clk at 67 MHz. The i/o registers and the clock forwarding
 # need pads, so this run replaces the three i/o wrappers with fabric
 # flip-flops that keep their registers, and the data pins read back their
-# own output.
+# own output. nextpnr cannot route a DCCA out of context (router1 stops on an
+# assertion, router2 fails the arc from the global to a slice's LSR), so the
+# command reset's global buffer is a plain net here and its fan-out is timed
+# in general routing.
 SDRAM_OOC      := $(SDRAM_BUILD)/ooc
 SDRAM_OOC_SEED ?= 1
 SDRAM_OOC_SDC  ?= tests/unit/sdram/fib_sdram_ooc.sdc
@@ -233,6 +236,12 @@ module fib_io_inout #(parameter int WIDTH = 1) (
 endmodule
 endef
 
+define sdram_global_buffer_stand_in
+module fib_global_buffer (input logic in, output logic out);
+  assign out = in;
+endmodule
+endef
+
 define sdram_ddr_output_stand_in
 module fib_ddr_output #(parameter int WIDTH = 1) (
   input logic clk, input logic [WIDTH-1:0] data_rise, input logic [WIDTH-1:0] data_fall,
@@ -242,8 +251,9 @@ endmodule
 endef
 
 SDRAM_STAND_INS := $(SDRAM_BUILD)/stand_in/fib_io_out.sv $(SDRAM_BUILD)/stand_in/fib_io_inout.sv \
-                   $(SDRAM_BUILD)/stand_in/fib_ddr_output.sv
-SDRAM_OOC_RTL   := rtl/fpga/fib_ecp5_cells.sv $(filter-out rtl/fpga/fib_io_% rtl/fpga/fib_ddr_%,$(SDRAM_RTL)) \
+                   $(SDRAM_BUILD)/stand_in/fib_ddr_output.sv $(SDRAM_BUILD)/stand_in/fib_global_buffer.sv
+SDRAM_OOC_RTL   := rtl/fpga/fib_ecp5_cells.sv \
+                   $(filter-out rtl/fpga/fib_io_% rtl/fpga/fib_ddr_% rtl/fpga/fib_global_buffer.sv,$(SDRAM_RTL)) \
                    $(SDRAM_STAND_INS)
 
 $(SDRAM_BUILD)/stand_in:
@@ -257,6 +267,9 @@ $(SDRAM_BUILD)/stand_in/fib_io_inout.sv: mk/sdram.mk | $(SDRAM_BUILD)/stand_in
 
 $(SDRAM_BUILD)/stand_in/fib_ddr_output.sv: mk/sdram.mk | $(SDRAM_BUILD)/stand_in
 	$(file > $@,$(sdram_ddr_output_stand_in))
+
+$(SDRAM_BUILD)/stand_in/fib_global_buffer.sv: mk/sdram.mk | $(SDRAM_BUILD)/stand_in
+	$(file > $@,$(sdram_global_buffer_stand_in))
 
 $(SDRAM_OOC)/fib_sdram_subsystem.json: $(SDRAM_OOC_RTL) mk/sdram.mk
 	@mkdir -p $(@D)

@@ -129,8 +129,13 @@ Built and tested:
 - `FLUSH_DROPS` takes the restart of `RESULT_DROPS` after a core reset exactly once,
   the receive hold asserts on the receive clock and the SDRAM command side takes the
   sdram reset on its own clock, so no count that a reset keeps can be left half
-  stepped, and an SDRAM restart closes every bank within 0.52 us of its ACTIVE
-  (`doc/port.rst`, `doc/sdram.rst`). The structural crossing check follows every reset
+  stepped (`doc/port.rst`, `doc/sdram.rst`).
+- Every reset of the SDRAM side, of any length, reaches the controller as a stop
+  request on `clk_sdram`: the slot in progress gives its access with auto precharge and
+  its data before `CKE` falls, so no bank stays open through a reset. Held sdram, core
+  and board resets of 150 us keep no bank open longer than 0.064 us in both SDRAM
+  models, against 150.15 us on `f39dd7d` (`make test-sdram-open-bank`,
+  `doc/sdram.rst`, Resets). The structural crossing check follows every reset
   asserted from another clock or a pin to the registers it leaves running
   (`doc/clock_crossings.rst`, Reset assertion).
 - Every reset synchronizer drives its reset pins from a flip-flop, and a netlist check
@@ -171,8 +176,7 @@ figures are from the release run of `382f96b` and the full-length figures from
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
 trees that became this commit (each record says what was run), with the resolver's
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
-`72e6e38`, before the command side took the sdram reset through `command_sync` and
-before the restart's PRECHARGE ALL, which were not run out of context. The CI figures
+`07d95c7`, with the command reset's global buffer replaced by a plain net. The CI figures
 are from a clean clone of `9578146`. A CI run on a clean clone of `382f96b`, on six
 cores beside six nextpnr runs, gave 1,288 passed and 5 failed: `make test-mutate` lost
 two baseline builds to its 600 s build limit, and the three faults that needed them were
@@ -197,7 +201,8 @@ Met:
   (`clk_core2x` 163.35 and 167.06), resolver 82.84 and
   79.03 MHz (`clk_core2x` 245.22 and 238.27), manager 115.55 and 125.11 MHz, one port
   182.15 to 189.90 MHz on `clk_tx` and 172.24 to 184.06 MHz on its receive clock over
-  three seeds, SDRAM 137.46 MHz on the worst of four seeds (`runs/ooc_trie.md`,
+  three seeds, SDRAM 140.71 to 142.23 MHz on three of four seeds, 129.85 MHz on the
+  fourth (known issue 22) (`runs/ooc_trie.md`,
   `runs/ooc_resolver.md`, `runs/ooc_manager.md`, `runs/ooc_port.md`,
   `runs/ooc_sdram.md`). The hit counters' `clk_core2x` misses a third on 5 of 6 seeds,
   as in release 1.0 (known issue 10).
@@ -307,11 +312,12 @@ Each item stays here until it is fixed. Figures name their run record.
    the long form (it did in the release run of `531ec7b`, `runs/release.md`). Neither form resets another domain
    alone or loses a receive clock, and neither checks the pins during the other resets
    (`scripts/xstate/README.md`).
-9. **SDRAM reset on a core edge.** An sdram-domain reset drives `CS_N` high at once, so
-    it can change inside the SDRAM's setup and hold window. The design relies on the
-    device taking either the command already on the pins or INHIBIT, and redoes any
-    write cut by the reset, which simulation cannot show (`doc/sdram.rst`, Resets).
-    Commands decided in the last two cycles before a core reset still reach the pins.
+9. **SDRAM stop waits for the slot.** A reset of the SDRAM side reaches the pins only
+    once the slot in progress has ended, at most 13 `clk_sdram` edges after the
+    synchronized request, so `CKE` falls 15 or 16 edges (up to 0.16 us) after
+    `rst_sdram_n` asserts. Results are refused from 4.00 core cycles after an sdram reset,
+    exactly the bound of `doc/sdram.rst` with no margin (`make test-sdram`,
+    `refuse_delay`).
 10. **Hit counter reads can wait without bound.** The bus is never held, but while both
     pipes of a pair forward a result in every cycle and none is for the slot read, the
     read waits for a free edge and `HIT_STATUS` shows it in progress (4,815 cycles was
@@ -389,11 +395,16 @@ Each item stays here until it is fixed. Figures name their run record.
     being written before it is read after the reset, which no check proves, and the
     four-state run does not reset a domain alone (known issue 8). The polarity of the
     logic on a reset net is not evaluated (`doc/clock_crossings.rst`, Not checked).
-21. **SDRAM restart limits.** A restart closes a bank cut by one `RESET` write within
-    0.52 us, but a reset held longer than 99.8 us (`RESET` written again before its hold
-    ends, the board reset held, the PLL out of lock) keeps such a bank open past the
-    100 us of tRAS (max), because the controller gives no command while in reset. The
-    command side takes `rst_sdram_n` through `command_sync` a cycle or two after the CS_N
-    pin register, and the design assumes the reset reaches `command_sync` less than about
-    a cycle after the pin register, which no routed check bounds (`doc/sdram.rst`,
-    Resets).
+21. **SDRAM bank after a stopped clock.** Every reset lets the slot in progress end
+    before the controller stops, so no reset of any length holds a bank open (`make
+    test-sdram-open-bank`: sdram, core and board resets held 150 us, longest ACTIVE to
+    precharge 0.064 us). A PLL that loses lock may stop `clk_sdram` inside a slot, and
+    that bank is closed only by the restart's PRECHARGE ALL 10 cycles after `CKE`
+    rises, which meets tRAS (max) for an outage shorter than 99.9 us. A clock stopped
+    inside a slot is not simulated (`doc/sdram.rst`, Banks left open).
+22. **SDRAM out-of-context margin on one seed.** With the controller's stop, `make
+    ooc-sdram` gives `clk_sdram` 142.23, 140.71 and 142.19 MHz on seeds 1 to 3 but
+    129.85 MHz on seed 4, short of the third of margin (133.33 MHz) by 0.20 ns on a
+    path through the `stopping` term of `activate` into the slot choice. The
+    out-of-context run also times the command reset in general routing, because nextpnr
+    cannot route its DCCA out of context (`runs/ooc_sdram.md`).

@@ -171,3 +171,39 @@ Every seed keeps a third of margin over 100 MHz on `clk_sdram` (137.46 MHz at wo
 carry chain of the `CAP_OVERFLOW` count in `fib_sdram_registers.sv`. The worst `clk_sdram` path is
 still the queue's block RAM output into the slot register (7.28 ns on seed 4, no logic). The new reader takes one flip-flop more and three logic
 cells fewer than the old one.
+
+## Stop before the command reset
+
+The controller now ends the slot in progress before a reset reaches its command side and
+the pins (`doc/sdram.rst`, Resets), so the re-write of cut queue writes and the replay
+fetch rewind are gone, and `activate` and `refresh` take one more term (`stopping`).
+`make ooc-sdram` had not routed since the command reset went onto a DCCA: out of context
+router1 stops on an assertion (`it->second.pip != PipId()`, `router1.cc:445`) and router2
+fails the arc from the global to a slice's LSR, on `f39dd7d` as on the new RTL. The run
+now puts a plain net in place of `fib_global_buffer`, so the command reset's fan-out of
+275 LSR pins is timed in general routing, which the full design does not do. Tree of
+`07d95c7` with that change, `make ooc-sdram SDRAM_OOC_SEED=1` to `=4`, targets `clk` 66.67
+and `clk_sdram` 133.33 MHz:
+
+| Seed | `clk_sdram` | `clk` | Controller alone |
+|---|---|---|---|
+| 1 | 142.23 MHz | 86.54 MHz | 187.72 MHz |
+| 2 | 140.71 MHz | 90.51 MHz | 179.60 MHz |
+| 3 | 142.19 MHz | 87.60 MHz | 178.48 MHz |
+| 4 | 129.85 MHz | 87.82 MHz | 187.09 MHz |
+
+```
+ERROR: Max frequency for clock 'clk_sdram': 129.85 MHz (FAIL at 133.33 MHz)
+Info: Max frequency for clock       'clk': 87.82 MHz (PASS at 66.67 MHz)
+Info: Max frequency for clock 'clk': 187.09 MHz (PASS at 133.33 MHz)
+Info:           TRELLIS_FF:    2287/  83640     2%
+Info:         TRELLIS_COMB:    2476/  83640     2%
+```
+
+The unit is 336 flip-flops and 336 logic cells smaller (seed 1). Seed 4 misses the third
+of margin on `clk_sdram` by 0.20 ns. Its worst path (7.70 ns, 5.58 ns of it routing) runs
+from the initialization state through the `stopping` term and four LUTs of `activate` into
+the slot choice (`next_write` and the registered candidate), with the LUTs spread over 13
+columns. The other three seeds keep the margin. The controller alone gains about 10 MHz
+from the removed retry path. Not done: the `activate` term is not registered ahead, so the
+miss stays listed in the README.
