@@ -699,9 +699,9 @@ the first host access, record and replay result must reach the SDRAM.
    * - ``make test-sdram-pack``, every pin register in its I/O cell
      - 10 of 10
    * - ``make coverage-sdram``
-     - 431 of the 432 lines of ``rtl/sdram``, all but the unreachable default state
+     - 433 of the 434 lines of ``rtl/sdram``, all but the unreachable default state
    * - ``make test-sdram-wrap``, outside CI
-     - not run on this tree
+     - 14 of 14, and the planted short ring caught
    * - ``make test-sdram-top-model``, outside CI
      - unit 50 of 50, planted fault 9 fails the top-level model
 
