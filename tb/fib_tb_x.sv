@@ -576,27 +576,117 @@ module fib_tb_x;
     return pins;
   endfunction
 
-  // An sdram-domain reset drives CS_N high at once. CKE low, DQM high and
-  // the data pins released follow at the third clk_sdram edge, once the
-  // command side has the reset through its two flip-flops, and read beats
-  // that the device still drives then are no fault of the controller.
-  int    reset_samples = 0;
-  int    reset_failures = 0;
-  string reset_first = "";
-  int    reset_edges = 0;
+  // An sdram-domain reset reaches the controller only as a stop request,
+  // through two clk_sdram flip-flops. The slot in progress still gives its
+  // READ or WRITE and its beats, and command_reset then resets every pin
+  // register just after an edge. Edges are the rising clk_sdram edges after
+  // rst_sdram_n asserts, and both bounds allow one more edge for a
+  // metastable synchronizer stage:
+  //   every pin known, DQ released or driven whole, at every sample
+  //   ACTIVE or REFRESH at the pins up to edge 5 only, the one decided in
+  //   the cycle of the request, and later only the READ or WRITE of the
+  //   slot in progress
+  //   from edge 16, and from the edge where command_reset is high, CKE low,
+  //   CS_N, RAS_N, CAS_N and WE_N high, DQM F, DQ released and no bank
+  //   left open by an ACTIVE without its access with auto precharge
+  // Read beats that the device still drives are no fault of the controller.
+  localparam int LAST_START_EDGE = 5;
+  localparam int PIN_RESET_EDGE  = 16;
+
+  wire command_reset = dut.\capture.capture_replay .command_reset;
+
+  int      reset_samples = 0;
+  int      reset_failures = 0;
+  string   reset_first = "";
+  int      reset_edges = 0;
+  realtime reset_time = 0.0;
+  int      last_start_edge = -1;
+  int      last_select_edge = -1;
+  int      command_reset_edge = -1;
+  int      settled_edge = -1;
+  int      longest_reset = 0;
+
+  always @(negedge rst_sdram_n) begin
+    reset_time         = $realtime;
+    reset_edges        = 0;
+    last_start_edge    = -1;
+    last_select_edge   = -1;
+    command_reset_edge = -1;
+    settled_edge       = -1;
+  end
+
+  function automatic string command_name(logic [2:0] command);
+    case (command)
+      3'b011:  return "ACTIVE";
+      3'b001:  return "REFRESH";
+      3'b010:  return "PRECHARGE";
+      3'b000:  return "LOAD MODE";
+      3'b101:  return "READ";
+      3'b100:  return "WRITE";
+      3'b110:  return "BURST TERMINATE";
+      default: return "NOP";
+    endcase
+  endfunction
+
+  function automatic string edge_text(int edge_number);
+    if (edge_number < 0) return "none";
+    return $sformatf("%0d", edge_number);
+  endfunction
+
+  logic [3:0] open_banks = 4'h0;
+
+  function automatic void track_banks();
+    if (sdram_cs_n !== 1'b0) return;
+    case ({sdram_ras_n, sdram_cas_n, sdram_we_n})
+      3'b011: open_banks[sdram_ba] = 1'b1;
+      3'b101, 3'b100: if (sdram_addr[10] === 1'b1) open_banks[sdram_ba] = 1'b0;
+      3'b010: if (sdram_addr[10] === 1'b1) open_banks = 4'h0; else open_banks[sdram_ba] = 1'b0;
+      default: ;
+    endcase
+  endfunction
 
   function automatic void sample_sdram_reset(bit rising);
     string pins;
-    if (rising) reset_edges++;
+    bit    at_reset;
+
+    if (rising && $realtime - SAMPLE_DELAY > reset_time) reset_edges++;
+    if (reset_edges > longest_reset) longest_reset = reset_edges;
     reset_samples++;
     pins = "";
-    if (sdram_cs_n !== 1'b1)
-      pins = $sformatf("%s cs_n %b", pins, sdram_cs_n);
-    if (reset_edges > 2 && (sdram_cke !== 1'b0 || sdram_dqm !== 4'hF || (!dq_drive && !released(dq_pins))))
-      pins = $sformatf("%s cke %b dqm %b dq %h", pins, sdram_cke, sdram_dqm, dq_pins);
+
+    // known pins
+    if (unknown({sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr,
+                 sdram_dqm}, 1'b0) || (!dq_drive && !released(dq_pins) && unknown(dq_pins, 1'b0)))
+      pins = $sformatf("%s unknown: cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b addr %b dqm %b dq %h", pins,
+                       sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_addr, sdram_dqm,
+                       dq_pins);
+
+    // commands
+    if (rising) track_banks();
+    if (sdram_cs_n === 1'b0) begin
+      last_select_edge = reset_edges;
+      if (sdram_ras_n === 1'b0 && sdram_we_n === 1'b1) last_start_edge = reset_edges;
+      if (reset_edges > LAST_START_EDGE && !(sdram_ras_n === 1'b1 && sdram_cas_n === 1'b0))
+        pins = $sformatf("%s %s after edge %0d", pins, command_name({sdram_ras_n, sdram_cas_n, sdram_we_n}),
+                         LAST_START_EDGE);
+    end
+
+    // reset values
+    if (command_reset === 1'b1 && command_reset_edge < 0) command_reset_edge = reset_edges;
+    at_reset = sdram_cke === 1'b0 && sdram_cs_n === 1'b1 && sdram_ras_n === 1'b1 && sdram_cas_n === 1'b1
+               && sdram_we_n === 1'b1 && sdram_dqm === 4'hF && (dq_drive || released(dq_pins));
+    if (!at_reset) settled_edge = -1;
+    else if (settled_edge < 0) settled_edge = reset_edges;
+    if (!at_reset && (reset_edges >= PIN_RESET_EDGE || command_reset === 1'b1))
+      pins = $sformatf("%s not reset (command_reset %b): cke %b cs_n %b ras_n %b cas_n %b we_n %b dqm %b dq %h", pins,
+                       command_reset, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm,
+                       dq_pins);
+    if (open_banks != 4'h0 && (reset_edges >= PIN_RESET_EDGE || command_reset === 1'b1))
+      pins = $sformatf("%s banks %b left open", pins, open_banks);
+
     if (pins != "") begin
       if (reset_failures == 0)
-        reset_first = $sformatf("%0.3f us, %0d edges into the reset:%s", $realtime / 1000.0, reset_edges, pins);
+        reset_first = $sformatf("%0.3f us, edge %0d of the reset:%s", $realtime / 1000.0, reset_edges, pins);
       reset_failures++;
     end
   endfunction
@@ -628,14 +718,15 @@ module fib_tb_x;
       if (edges[group] == 1) begin
         if (!released_once[group]) release_time[group] = $realtime - SAMPLE_DELAY;
         released_once[group] = 1'b1;
-        if (group == SDRAM) reset_edges = 0;
       end
     end
     if (edges[group] < FIRST_EDGE) return;
 
     samples[group]++;
-    if (group == SDRAM && rising && sdram_cs_n === 1'b0)
-      commands++;
+    if (group == SDRAM && rising) begin
+      track_banks();
+      if (sdram_cs_n === 1'b0) commands++;
+    end
 
     pins = unknown_pins(group);
     if (pins != "") begin
@@ -881,9 +972,11 @@ module fib_tb_x;
     if (unknown(value, 1'b0)) problem($sformatf("replay result word reads %h", value));
     record($sformatf("replay: 2 keys, result word %h", value));
 
-    // sdram reset in the middle of traffic, and traffic after it
+    // sdram reset in the middle of traffic, and traffic after it. The reset
+    // is written 3.3 us into the frames, so that it asserts while their
+    // capture records are written and the controller has a slot to finish.
     frames_round(6);
-    #1500;
+    #3300;
     reg_write(REG_RESET, 32'h4);
     start = $realtime;
     wait (rst_sdram_n === 1'b0 || $realtime - start > 20000.0);
@@ -959,12 +1052,24 @@ module fib_tb_x;
       if (reset_samples == 0) begin
         failed++;
         detail = {detail, "\n     sdram reset: no sample taken during a reset of the sdram domain alone"};
-      end else if (reset_failures != 0) begin
-        failed++;
-        detail = {detail, $sformatf("\n     sdram reset: %0d of %0d samples not at their reset values, first %s",
-                                    reset_failures, reset_samples, reset_first)};
       end else begin
-        detail = {detail, $sformatf("\n     sdram reset: %0d samples at their reset values", reset_samples)};
+        if (longest_reset < PIN_RESET_EDGE) begin
+          failed++;
+          detail = {detail, $sformatf("\n     sdram reset: held for %0d edges, so the reset values from edge %0d",
+                                      longest_reset, PIN_RESET_EDGE), " were not checked"};
+        end else if (reset_failures != 0) begin
+          failed++;
+          detail = {detail, $sformatf("\n     sdram reset: %0d of %0d samples break the pin rule, first %s",
+                                      reset_failures, reset_samples, reset_first)};
+        end else begin
+          detail = {detail, $sformatf("\n     sdram reset: %0d samples over %0d edges keep the pin rule",
+                                      reset_samples, longest_reset)};
+        end
+        detail = {detail,
+                  $sformatf("\n     sdram reset: last ACTIVE or REFRESH at edge %s (bound %0d), CS_N last low at edge %s,",
+                            edge_text(last_start_edge), LAST_START_EDGE, edge_text(last_select_edge)),
+                  $sformatf(" command_reset from edge %s, reset values from edge %s (bound %0d)",
+                            edge_text(command_reset_edge), edge_text(settled_edge), PIN_RESET_EDGE)};
       end
       if (store_collisions != 0) problem($sformatf("%0d sdram words collided in the model's store", store_collisions));
       if (short_form && clean_cuts != 4) problem($sformatf("the clean-clock wait was cut %0d times, 4 expected", clean_cuts));

@@ -60,10 +60,10 @@ lock. The run then goes through these phases, all through the pins:
 4. Once every port runs (`PORT_STATUS[1]`), and in the long form once the
    commit is done, every port receives four frames, one to each egress port.
 5. The two keys are replayed, and a result word is read back.
-6. Every port receives six more frames, and 1.5 us into them `RESET[2]`
-   resets the sdram domain alone. Once the controller is ready again every
-   port receives two more frames, and `CAP_COUNT` and one capture record are
-   read.
+6. Every port receives six more frames, and 3.3 us into them, while their
+   capture records are written, `RESET[2]` resets the sdram domain alone.
+   Once the controller is ready again every port receives two more frames,
+   and `CAP_COUNT` and one capture record are read.
 
 Each phase checks what it reads, and a register read without a reply within
 200 us, a wait that runs out, or phases that do not end within their limit
@@ -102,10 +102,36 @@ both ddr stages before the reset ends.
 | sdram | `DQ[31:0]`, while the SDRAM model does not drive it | | x (z is a released bus) |
 | board | `LED[7:0]`, PHY resets, `MDC`, `MDIO` (a `tri1` net, so a released line reads one) | `clk_core`, `rst_core_n` | x or z |
 
-During the reset of the sdram domain alone, `CS#` must be high at every
-sample, and from the third `clk_sdram` edge of the reset `CKE` must be low,
-`DQM` high and `DQ` released, apart from read beats that the device still
-drives.
+During the reset of the sdram domain alone the pins are checked against the
+controller's stop. The sdram reset reaches the controller only through a
+two-flop synchronizer, so the stop request rises at the second `clk_sdram`
+edge after `rst_sdram_n` asserts, or at the third if the first stage goes
+metastable. Edges here are the rising `clk_sdram` edges counted from the
+assertion, and both bounds below include that extra edge. An ACTIVE or REFRESH
+decided in the cycle of the request passes the controller's command register
+and the pin register, so it is at the pins up to edge 4 (5) and never later. A
+read slot begun in that cycle takes longest to finish, and `command_reset`
+follows at most 13 edges after the request, which resets the pin registers
+just after edge 15 (16). The specification of the stop is in the Resets
+section of "Capture, replay and SDRAM controller".
+
+| Samples of the reset | Rule |
+|---|---|
+| every sample | every pin known, and `DQ` either released or driven on all 32 bits |
+| after edge 5 | `CS#` low only with a READ or WRITE, the access of the slot in progress |
+| from edge 16, and from the edge where `command_reset` is high | `CKE` low, `CS#`, `RAS#`, `CAS#` and `WE#` high, `DQM` F, `DQ` released, and every bank opened by an ACTIVE at the pins closed again by a READ or WRITE with auto precharge or by a PRECHARGE |
+
+`DQ` is not checked while the SDRAM model drives it, because read beats that
+the device still gives after the pins are reset are no fault of the
+controller. `command_reset` is probed in the netlist at
+`capture.capture_replay.command_reset`. A reset held for fewer than 16 edges
+fails the run, since the last rule would go unchecked. The verdict gives the
+edges seen in the reset: the last ACTIVE or REFRESH, the last `CS#` low, the
+first with `command_reset` high and the first from which the pins stay at
+their reset values. The run makes one sdram reset, which asserts as a capture
+write slot begins, so that its ACTIVE and WRITE reach the pins in the reset.
+It shows the pins at that one point of a slot only. The longest case, a read
+slot begun in the cycle of the request, is not reached.
 
 Icarus does not join the testbench's `sdram_dq` net to the inout port of the
 netlist, so the SDRAM model reads `dut.sdram_dq` and forces it while it
