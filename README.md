@@ -104,13 +104,16 @@ Open at the release:
 
 Release 1.1 adds the weighted choice over three steps and what the first board needs.
 Its RTL is in this commit, but no release run has passed with it, so release 1.0
-remains the last closed release. Three release runs were made on release 1.1 RTL
+remains the last closed release. Four release runs were made on release 1.1 RTL
 (`runs/release.md`). In the run of `531ec7b` the committed seed 4 and seed 6 met every
 clock with hold and every crossing, but the line-rate capture check and the long
 four-state run failed, on a check that assumed arrival order in the ring and on an SDRAM
 controller flag that could start unknown. Both are mended (`382f96b`, `aa3b261`). In the
 run of `382f96b` no seed finished routing within its 9,000 s limit, and the full-length
-testbench failed on a fault of the mended check, mended in `875eed7`.
+testbench failed on a fault of the mended check, mended in `875eed7`. The run of
+`07d95c7`, whose RTL is this commit's, stopped all six seeds at its 10,800 s limit with
+18,952 to 55,274 overused arcs left, and its full-length and four-state runs failed on
+the four-state rule for the SDRAM pins, which `88ce84e` brings to the controller's stop.
 
 Built and tested:
 
@@ -143,11 +146,14 @@ Built and tested:
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
 - On the RTL of this commit the netlist smoke test (10 passed), the line-rate run
-  (13 passed), coverage (97.3%, 2,920 of 3,001 lines) and the long four-state run
-  (5 passed) passed in the release run of `382f96b`, and `make test-tb-full` on the
-  working tree of `875eed7` passed (45 passed, 0 failed, 1,063,103 results equal to the
-  model, every latency 84).
-- CI on a clean clone of `9578146`: 1,285 passed, 0 failed, 933 s.
+  (13 passed) and coverage (97.3%, 2,887 of 2,966 lines) passed in the release run of
+  `07d95c7`, `make test-tb-full` on a clean clone of `710ee25` passed (45 passed, 0
+  failed, 1,063,103 lookups equal to the model, every latency 84) and `make four-state`
+  on the tree of `88ce84e` passed (5 passed, 0 failed).
+- CI on a clean clone of `710ee25`, beside the last hour of the release run (load
+  average up to 32): 1,293 passed, 5 failed, all in `make test-mutate`, whose port and
+  resolver baseline builds hit their 600 s limit, so two drawn faults were not judged.
+  `make test-mutate` alone on the same clone afterwards passed (33 passed, 0 failed).
 
 Open: no release run has passed on this RTL, and it has no routed figure (known
 issue 1).
@@ -170,18 +176,21 @@ Interface changes since release 1.0, for the driver:
 Each figure names the run record or make target that produced it, and the records give
 the commit and command. The routed, hold, crossing-delay and I/O figures of the
 documents are from the release run of `a132a2f` (`runs/release.md`), whose RTL is
-release 1.0, not this commit's. The netlist smoke, line-rate, coverage and four-state
-figures are from the release run of `382f96b` and the full-length figures from
-`make test-tb-full` on `875eed7`, all with this commit's RTL. The out-of-context
+release 1.0, not this commit's. The netlist smoke, line-rate and coverage figures are
+from the release run of `07d95c7`, the full-length figures from `make test-tb-full` on a
+clean clone of `710ee25` and the four-state figures from `make four-state` on the tree
+of `88ce84e`, all with this commit's RTL. The SDRAM unit figures are from `07d95c7`
+(`doc/sdram.rst`, `runs/sdram_open_bank.md`). The out-of-context
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
 trees that became this commit (each record says what was run), with the resolver's
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
-`07d95c7`, with the command reset's global buffer replaced by a plain net. The CI figures
-are from a clean clone of `9578146`. A CI run on a clean clone of `382f96b`, on six
-cores beside six nextpnr runs, gave 1,288 passed and 5 failed: `make test-mutate` lost
-two baseline builds to its 600 s build limit, and the three faults that needed them were
-not judged. Every other target passed, `make test-tb` among them (45 passed), which did
-not show the fault mended in `875eed7`.
+`07d95c7`, with the command reset's global buffer replaced by a plain net. A CI run on a clean
+clone of `710ee25` (`CI_JOBS=4 make ci`, empty `HOME`), beside the last hour of the
+release run, gave 1,293 passed and 5 failed in 2,825 s: `make test-mutate` lost the port
+and resolver baseline builds to its 600 s build limit, and the faults that needed them
+were not judged. `make test-mutate` alone on the same clone afterwards, with the machine
+free, passed (33 passed, 0 failed, 695 s). The last unloaded CI, on a clean clone of `9578146`, gave
+1,285 passed, 0 failed in 933 s.
 
 Met:
 
@@ -227,39 +236,41 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `9578146`: 1,285 passed, 0 failed, 933 s.
+- CI on a clean clone of `710ee25`: every target but `make test-mutate` passed beside the
+  release run (1,293 passed), and `make test-mutate` passed alone on the same clone (33
+  passed, 0 failed).
 
 Open:
 
-- Release 1.1 is not closed: no release run has passed on its RTL, a seed takes more
-  than two hours to route, and this commit's netlist has no routed figure (known
-  issue 1).
+- Release 1.1 is not closed: no release run has passed on its RTL, no seed of the run
+  of this commit's RTL finished routing in 10,800 s, and this commit's netlist has no
+  routed figure (known issue 1).
 - Area is over the estimates (known issue 2).
+- The SDRAM unit misses its out-of-context margin on one of four seeds (known issue 22).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
 1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 82% of the logic cells
-   (68,902 `TRELLIS_COMB` against 60,908 in release 1.0), and nextpnr took 7,443 to 8,488 s
-   on each seed that finished and more than 9,000 s on the others, with six seeds and
-   the simulations side by side, where release 1.0 routed in 55 minutes on a slower
-   machine. In the release run
-   of `531ec7b` the committed seed 4 (8,488 s, `clk_core` 58.37 MHz, `clk_rx0` 130.06
-   MHz) and seed 6 (7,443 s, `clk_core` 53.32 MHz, `clk_core2x` 102.72 MHz) met every
-   clock with hold and every crossing (379 groups), and seed 1 missed `clk_core` at
-   47.59 MHz on the third search of resolver 3 (a 21.01 ns path from a block 51 rows
-   from its register). Margins on the core clocks are thin on every seed. The release
-   run of `382f96b`, whose RTL is this commit's, stopped seeds 4 and 6 at its 9,000 s
-   limit with 2,933 and 2,219 overused arcs left, so this commit's netlist has no
-   routed, hold, crossing-delay or bitstream figure, and its documents still give those
-   of release 1.0. A release run needs a limit of about 10,000 s and about three hours
-   in all (`runs/release.md`). router2 stalls near 31,000 overused wires. The resolvers
-   take about 6,300 of the cells added since release 1.0, and the third search's entry
-   fields (171 bits to cycle 80) are still in distributed RAM.
-2. **Area is over the estimates.** The synthesized design takes 65,420 LUT4-equivalent
-   (48,860 LUT4, 6,297 carry cells and 661 distributed RAMs), 59,656 flip-flops, 204 block
-   RAMs and 16 multipliers (`make synth` in `.ci/run` on a clean clone of `9578146`), against the
+   (68,568 `TRELLIS_COMB` against 60,908 in release 1.0). In the release run of `531ec7b`
+   the committed seed 4 (8,488 s, `clk_core` 58.37 MHz, `clk_rx0` 130.06 MHz) and seed 6
+   (7,443 s, `clk_core` 53.32 MHz, `clk_core2x` 102.72 MHz) met every clock with hold and
+   every crossing (379 groups), and seed 1 missed `clk_core` at 47.59 MHz on the third
+   search of resolver 3 (a 21.01 ns path from a block 51 rows from its register). Margins
+   on the core clocks are thin on every seed. The run of `382f96b` stopped seeds 4 and 6
+   at its 9,000 s limit with 2,933 and 2,219 overused arcs left. The run of `07d95c7`,
+   whose RTL is this commit's, stopped all six seeds at its 10,800 s limit with 18,952
+   (seed 5) to 55,274 (seed 2) left and seed 4 at 41,444, converging far more slowly
+   than the earlier runs on a netlist of almost the same size, for a cause not found
+   (`runs/release.md`). This commit's netlist therefore has no routed, hold,
+   crossing-delay or bitstream figure, and its documents still give those of release
+   1.0. router2 stalls near 31,000 overused wires. The resolvers take about 6,300 of the
+   cells added since release 1.0, and the third search's entry fields (171 bits to cycle
+   80) are still in distributed RAM.
+2. **Area is over the estimates.** The synthesized design takes 65,009 LUT4-equivalent
+   (48,541 LUT4, 6,251 carry cells and 661 distributed RAMs), 59,286 flip-flops, 204 block
+   RAMs and 16 multipliers (the synthesis of the release run of `07d95c7`), against the
    requirements' 50,000 LUTs and 132 block RAMs and the plan's 53,000 LUTs. The trie
    pipes and the ports were the largest overruns in release 1.0 (`runs/ooc_trie.md`,
    `runs/ooc_port.md`), and the resolvers are now 4,480 cells each against the

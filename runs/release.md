@@ -1,5 +1,104 @@
 # Release run
 
+`make release` was run on a clean clone of `07d95c7`, the RTL, constraints and flow of
+release 1.1 with the SDRAM controller's stop, with `build/` an empty folder:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 6 1 2 3 5" RELEASE_PNR_LIMIT=10800
+
+It started at 08:07 and placed and routed the committed seed 4 and seeds 6, 1, 2, 3 and
+5 side by side from 08:25, with the options of `scripts/pnr/nextpnr.sh` and no
+allow-fail option, beside the netlist smoke test and the full-length runs. Other
+simulations shared the machine until 09:00 and a CI run from 10:44 to 11:31 (load
+average up to 32). Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and Icarus 13.0. Later
+commits up to the one that records this run change only the testbench, the documents
+and the out-of-context flow, so the RTL and the flow of this run are theirs.
+
+## Seeds
+
+| | Target | Seed 4 (committed) | Seed 6 | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 49.67 MHz, placed estimate, not routed | 40.39 MHz, placed estimate, not routed | 41.83 MHz, placed estimate, not routed | 43.52 MHz, placed estimate, not routed | 46.69 MHz, placed estimate, not routed | 40.95 MHz, placed estimate, not routed |
+| `clk_core2x` | 100 MHz | 102.75 MHz, placed estimate, not routed | 82.72 MHz, placed estimate, not routed | 85.74 MHz, placed estimate, not routed | 87.30 MHz, placed estimate, not routed | 96.42 MHz, placed estimate, not routed | 71.11 MHz, placed estimate, not routed |
+| `clk_tx` | 125 MHz | 163.27 MHz, placed estimate, not routed | 173.76 MHz, placed estimate, not routed | 159.95 MHz, placed estimate, not routed | 173.31 MHz, placed estimate, not routed | 125.28 MHz, placed estimate, not routed | 177.84 MHz, placed estimate, not routed |
+| `clk_rx0` | 125 MHz | 85.70 MHz, placed estimate, not routed | 98.84 MHz, placed estimate, not routed | 127.47 MHz, placed estimate, not routed | 128.87 MHz, placed estimate, not routed | 131.03 MHz, placed estimate, not routed | 120.25 MHz, placed estimate, not routed |
+| `clk_rx1` | 125 MHz | 126.33 MHz, placed estimate, not routed | 170.07 MHz, placed estimate, not routed | 141.56 MHz, placed estimate, not routed | 136.09 MHz, placed estimate, not routed | 145.96 MHz, placed estimate, not routed | 144.59 MHz, placed estimate, not routed |
+| `clk_rx2` | 125 MHz | 135.17 MHz, placed estimate, not routed | 133.89 MHz, placed estimate, not routed | 133.69 MHz, placed estimate, not routed | 143.43 MHz, placed estimate, not routed | 91.80 MHz, placed estimate, not routed | 135.17 MHz, placed estimate, not routed |
+| `clk_rx3` | 125 MHz | 93.69 MHz, placed estimate, not routed | 167.28 MHz, placed estimate, not routed | 159.69 MHz, placed estimate, not routed | 156.15 MHz, placed estimate, not routed | 161.66 MHz, placed estimate, not routed | 162.10 MHz, placed estimate, not routed |
+| `clk_sdram` | 100 MHz | 82.35 MHz, placed estimate, not routed | 80.46 MHz, placed estimate, not routed | 89.11 MHz, placed estimate, not routed | 80.46 MHz, placed estimate, not routed | 79.55 MHz, placed estimate, not routed | 77.80 MHz, placed estimate, not routed |
+| `clk_usb` | 60 MHz | 107.89 MHz, placed estimate, not routed | 100.21 MHz, placed estimate, not routed | 106.26 MHz, placed estimate, not routed | 93.51 MHz, placed estimate, not routed | 109.57 MHz, placed estimate, not routed | 107.01 MHz, placed estimate, not routed |
+| Hold, worst slack | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Hold failures | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Crossing groups | | not checked | not checked | not checked | not checked | not checked | not checked |
+| Run time | | 10,946 s | 10,946 s | 10,946 s | 10,946 s | 10,946 s | 10,946 s |
+| Routed | | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate |
+| Seed verdict | | did not finish | did not finish | did not finish | did not finish | did not finish | did not finish |
+
+Remaining overused arcs in router1 (the figure the router prints every 1,000 iterations),
+at about the given routing time:
+
+| Seed | 1,900 s | 4,400 s | 6,300 s | 8,900 s, last line before the limit |
+|---|---|---|---|---|
+| 4 | 119,334 | 65,950 | 52,819 | 41,444 |
+| 6 | 105,744 (2,415 s) | 58,741 | 47,388 | 36,026 |
+| 1 | 102,401 | 52,770 | 39,069 | 30,148 |
+| 2 | 143,778 (2,245 s) | 80,830 | 63,435 | 55,274 |
+| 3 | 127,530 (2,159 s) | 66,747 | 50,195 | 39,075 |
+| 5 | 85,797 (2,192 s) | 48,550 | 34,481 | 18,952 |
+
+## Other items
+
+| Item | Result | Figures |
+|---|---|---|
+| checkout | passed | commit 07d95c710d86a0adae45837cab5212d25b150801, clean tree |
+| synth | passed | synth: 1076.96 s elapsed, 2295064 KB |
+| pins | passed | check_pins: 140 port bits, 140 sites, 140 io types, 0 errors |
+| bitstream | FAILED | not packed (exit 1): Failed to open input file |
+| netlist-smoke | passed | 10 passed, 0 failed |
+| test-tb-full | FAILED | 44 passed, 1 failed, exit 2 |
+| test-tb-rate | passed | 13 passed, 0 failed |
+| coverage-tb | passed | 97.3% of RTL lines (2,887 of 2,966) against 90% |
+| four-state | FAILED | 4 passed, 1 failed, exit 2 |
+
+The summary's verdict was "release failed: bitstream, test-tb-full, four-state, committed
+seed 4 (did not finish), no other seed meets every clock with hold and crossings".
+
+The run failed. No seed finished routing within the 10,800 s limit, and the best, seed
+5, still had 18,952 overused arcs. The run of `531ec7b` below routed seeds 6 and 4 in
+7,443 and 8,488 s, and the run of `382f96b` had 2,219 and 2,933 arcs left on those seeds
+at about 8,300 s, so this run converged far more slowly on a netlist of almost the same
+size (115,087 cells against 115,806). The cause was not found. The machine was new to the
+run, the first hour shared it with other simulations and the last 47 minutes with a CI
+run, and the netlist differs from that of `382f96b` only in the SDRAM subsystem (336
+flip-flops and logic cells fewer out of context). No bitstream was packed, since the
+committed seed did not finish.
+
+`test-tb-full` and `four-state` failed on the four-state rule for the SDRAM pins during
+an sdram reset, which still required `CS_N` high from the assertion and `CKE` low from
+the third edge, the behaviour before the stop (`44 passed, 1 failed`, the failure being
+`four_state`, and `4 passed, 1 failed`). `88ce84e` changes only that rule and the
+point of the reset in the four-state stimulus (`scripts/xstate/README.md`). On clean
+clones after it, `make test-tb-full` passed (45 passed, 0 failed, 1,063,103 lookups with
+latency 84, `710ee25`) and `make four-state` passed (5 passed, 0 failed, `command_reset`
+from edge 11, reset values from edge 11 of the bound 16, on the tree of `88ce84e`).
+Every other item passed: the synthesis (48,541 LUT4, 6,251 CCU2C, 661 TRELLIS_DPR16X4,
+59,286 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D), the pin check, the netlist smoke test (10
+passed), the line-rate run (13 passed) and coverage 97.3% (2,887 of 2,966 lines).
+
+## Not checked
+
+No routed, hold, crossing-delay or bitstream figure exists for the netlist of
+`07d95c7`, and no placement picture, since nextpnr writes no netlist before it ends. The figures of `doc/io_timing.rst`, `doc/hold.rst`,
+`doc/clock_crossings.rst` and `doc/floorplan.rst` stay those of the release 1.0 run
+below.
+
+## Earlier runs of release 1.1
+
+Three earlier runs of `make release` on release 1.1 RTL, each on a clean clone with
+`build/` empty, led to the run above. The run of `382f96b` is given first. Runs 1 and 2
+used `RELEASE_SEEDS="4 1 2 3 5 6"` and `RELEASE_PNR_LIMIT=16200`.
+
+### Run of `382f96b`
+
 `make release` was run on a clean clone of `382f96b`, the RTL, constraints and flow of
 release 1.1, with `build/` an empty folder:
 
@@ -14,7 +113,7 @@ within the working session. Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and Icar
 The RTL of `382f96b` is that of `875eed7`; the two differ only in the testbench fix
 given below.
 
-## Seeds
+#### Seeds
 
 | | Target | Seed 4 (committed) | Seed 6 | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
 |---|---|---|---|---|---|---|---|
@@ -34,7 +133,7 @@ given below.
 | Routed | | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate |
 | Seed verdict | | did not finish | did not finish | did not finish | did not finish | did not finish | did not finish |
 
-## Other items
+#### Other items
 
 | Item | Result | Figures |
 |---|---|---|
@@ -76,18 +175,14 @@ that the intake order gives, 5,150 replay keys at exactly 2.50000 M keys/s), cov
 SDRAM pin sample known). No bitstream was packed, since the committed seed did not
 finish.
 
-## Not checked
+#### Not checked
 
 No routed, hold, crossing-delay or bitstream figure exists for the netlist of
 `382f96b`. The figures of `doc/io_timing.rst`, `doc/hold.rst`,
 `doc/clock_crossings.rst` and `doc/floorplan.rst` stay those of the release 1.0 run
 below.
 
-## Earlier runs of release 1.1
-
-Two earlier runs of `make release` on release 1.1 RTL, each on a clean clone with
-`build/` empty, led to the run above. Both used `RELEASE_SEEDS="4 1 2 3 5 6"` and
-`RELEASE_PNR_LIMIT=16200`.
+### Runs of `5fed39f` and `531ec7b`
 
 | Run | Commit | Seeds that passed | Verdict |
 |---|---|---|---|
