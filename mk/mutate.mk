@@ -8,12 +8,17 @@ MUTATE_SEED  ?= 1
 test: test-mutate
 CI_TEST_TARGETS += test-mutate
 
-# each unit bench is built on one core with the C++ unoptimized, which more
-# than halves its build time; the port bench runs long enough to keep -O1
-MUTATE_VERILATOR    := verilator --binary --timing -j 1 -Wno-fatal -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
-  -MAKEFLAGS OPT_GLOBAL=-O0
-MUTATE_VERILATOR_O1 := verilator --binary --timing -j 1 -Wno-fatal -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 \
-  -MAKEFLAGS OPT_GLOBAL=-O1
+# each unit bench is built with the C++ unoptimized, which more than halves
+# its build time; the port bench runs long enough to keep -O1. The resolver
+# bench gives 165 MB of C++ (the reference model's functions are inlined at
+# every call), 458 s of compile on one core, so each build compiles on
+# MUTATE_BUILD_JOBS cores to stay well inside the runner's 600 s a command
+# when the other tests share the machine
+MUTATE_BUILD_JOBS   ?= 4
+MUTATE_VERILATOR    := verilator --binary --timing -j $(MUTATE_BUILD_JOBS) -Wno-fatal -MAKEFLAGS OPT_FAST=-O0 \
+  -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+MUTATE_VERILATOR_O1 := verilator --binary --timing -j $(MUTATE_BUILD_JOBS) -Wno-fatal -MAKEFLAGS OPT_FAST=-O1 \
+  -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1
 
 define MUTATE_NEWLINE
 
