@@ -12,6 +12,12 @@ module fib_top
   input  logic        reset_n,
   output logic [7:0]  led,
 
+  // nextpnr routes at most eight DCCA nets that reach block RAM or logic pins
+  // over the global network, and gives them out from the smallest clock up,
+  // so with nine such clocks clk_core, the largest, was left to general
+  // routing. The USB clock, the smallest (233 clock pins, no block RAM), is
+  // kept off the global network instead (scripts/pnr/check_globals.py)
+  (* noglobal *)
   input  logic        usb_clkout,
   inout  wire  [7:0]  usb_data,
   input  logic        usb_rxf_n,

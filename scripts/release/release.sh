@@ -64,6 +64,11 @@ seed_run() {
     echo "release: seed $seed nextpnr ended $(date +%T), exit $(cat "$dir/pnr.status")"
   fi
 
+  # which clocks have a global network (the summary judges the same log)
+  if [ -e "$dir/pnr.log" ]; then
+    python3 scripts/pnr/check_globals.py "$dir/pnr.log" > "$dir/globals.log" 2>&1
+  fi
+
   if [ -e "$dir/routed.json" ]; then
     make --no-print-directory hold-routed HOLD_RUN="$dir" HOLD_OUT="$dir/hold" > "$dir/hold.log" 2>&1
     echo $? > "$dir/hold.status"

@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "pnr"))
+from check_globals import REQUIRED as GLOBAL_CLOCKS, read_globals  # noqa: E402
+
 CLOCKS = [("clk_core", 50.0), ("clk_core2x", 100.0), ("clk_tx", 125.0), ("clk_rx0", 125.0), ("clk_rx1", 125.0),
           ("clk_rx2", 125.0), ("clk_rx3", 125.0), ("clk_sdram", 100.0), ("clk_usb", 60.0)]
 ALIASES = {"rgmii_rxc[0]": "clk_rx0", "rgmii_rxc[1]": "clk_rx1", "rgmii_rxc[2]": "clk_rx2", "rgmii_rxc[3]": "clk_rx3",
@@ -119,6 +122,15 @@ def seed_figures(folder):
             missed.append(clock)
     if missed:
         seed["problems"].append("missed " + ", ".join(missed))
+
+    # a clock left to general routing, as scripts/pnr/check_globals.py finds it
+    routed_globals, _, problem = read_globals(log)
+    if problem:
+        seed["problems"].append("global clocks not checked: " + problem)
+    else:
+        off = [name for name, net in GLOBAL_CLOCKS if net not in routed_globals]
+        if off:
+            seed["problems"].append("off the global network: " + ", ".join(off))
 
     hold = read_json(os.path.join(folder, "hold", "hold.json"))
     hold_status = status(os.path.join(folder, "hold.status"))
