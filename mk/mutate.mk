@@ -12,8 +12,8 @@ CI_TEST_TARGETS += test-mutate
 # its build time; the port bench runs long enough to keep -O1. The resolver
 # bench gives 165 MB of C++ (the reference model's functions are inlined at
 # every call), 458 s of compile on one core, so each build compiles on
-# MUTATE_BUILD_JOBS cores to stay well inside the runner's 600 s a command
-# when the other tests share the machine
+# MUTATE_BUILD_JOBS cores. A build gets 1,200 s and a run 600 s: the port
+# build passed 600 s in CI beside place and route
 MUTATE_BUILD_JOBS   ?= 4
 MUTATE_VERILATOR    := verilator --binary --timing -j $(MUTATE_BUILD_JOBS) -Wno-fatal -MAKEFLAGS OPT_FAST=-O0 \
   -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
@@ -72,7 +72,7 @@ test-mutate: | $(MUTATE_BUILD)
 	@python3 scripts/mutate/self_test.py $(MUTATE_BUILD)/self > $(MUTATE_BUILD)/self_test.log 2>&1; \
 	cat $(MUTATE_BUILD)/self_test.log; \
 	python3 scripts/mutate/run.py --table $(MUTATE_TABLE) --checks $(MUTATE_BUILD)/checks.txt \
-	  --build $(MUTATE_BUILD) --jobs $(MUTATE_JOBS) --timeout 600 | tee $(MUTATE_BUILD)/run.log; \
+	  --build $(MUTATE_BUILD) --jobs $(MUTATE_JOBS) --timeout 600 --build-timeout 1200 | tee $(MUTATE_BUILD)/run.log; \
 	cat $(MUTATE_BUILD)/self_test.log $(MUTATE_BUILD)/run.log | awk \
 	  '/^(self-test|mutate): [0-9]+ passed, [0-9]+ failed$$/ {passed += $$2; failed += $$4; closing++} \
 	  END {if (closing != 2) failed++; printf "mutate: %d passed, %d failed\n", passed, failed; exit failed != 0}'

@@ -94,8 +94,8 @@ def judge(check, code, text, timeout):
     return None
 
 
-def run_check(check, folder, replacements, fixture, timeout):
-    """('pass' | 'fail' | 'build', detail, seconds)"""
+def run_check(check, folder, replacements, fixture, timeout, build_timeout=None):
+    """('pass' | 'fail' | 'build', detail, seconds); build commands get build_timeout"""
     start = time.time()
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
@@ -103,9 +103,11 @@ def run_check(check, folder, replacements, fixture, timeout):
     for command in check.build:
         command, _ = substitute(command.replace("{dir}", str(folder)).replace("{fixture}", str(fixture)),
                                 replacements)
-        code, text = shell(command, log, timeout)
+        limit = build_timeout or timeout
+        code, text = shell(command, log, limit)
         if code != 0:
-            return "build", f"{command.split()[0]} exit {code}, see {log}", time.time() - start
+            reason = f"time-out after {limit} s" if code is None else f"exit {code}"
+            return "build", f"{command.split()[0]} {reason}, see {log}", time.time() - start
     summary = ""
     for command in check.run:
         command, _ = substitute(command.replace("{dir}", str(folder)).replace("{fixture}", str(fixture)),
@@ -180,7 +182,8 @@ def main():
     parser.add_argument("--checks", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--timeout", type=int, default=600, help="seconds per command")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds per run command")
+    parser.add_argument("--build-timeout", type=int, default=1200, help="seconds per build command")
     parser.add_argument("--no-cache", action="store_true", help="run every baseline even if an identical run passed")
     parser.add_argument("--rows", nargs="*", help="only these row ids")
     parser.add_argument("--minimum", type=int, default=3, help="active rows the table must hold")
@@ -257,7 +260,7 @@ def main():
                 result, detail, _ = fixtures[check.name].result()
                 if result != "pass":
                     return "fixture", detail, 0.0
-            return run_check(check, folder, replacements, fixture, arguments.timeout)
+            return run_check(check, folder, replacements, fixture, arguments.timeout, arguments.build_timeout)
 
         # baselines, each reused while its commands, tools and files are unchanged
         tasks = []

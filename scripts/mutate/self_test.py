@@ -88,6 +88,18 @@ def main():
         print("  " + result.stdout.strip().replace("\n", "\n  "))
     results.append(good)
 
+    # a build past its own limit is a failure that names the limit, not a pass or a skip
+    result = python(ROOT / "scripts/mutate/run.py", "--table", CASES / "runner/table.tsv",
+                    "--checks", CASES / "runner/slow_build.txt", "--build", work / "slow_build", "--jobs", "1",
+                    "--no-cache", "--minimum", "0", "--timeout", "60", "--build-timeout", "1")
+    good = result.returncode != 0 and re.search(r"^FAIL baseline_sample: build sleep time-out after 1 s",
+                                                result.stdout, re.MULTILINE) is not None
+    print(f"{'pass' if good else 'FAIL'} runner_build_limit: exit {result.returncode}, "
+          f"{'the baseline build stops at its 1 s limit' if good else 'no time-out line for the build'}")
+    if not good:
+        print("  " + result.stdout.strip().replace("\n", "\n  "))
+    results.append(good)
+
     print(f"self-test: {results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1
 
