@@ -3,9 +3,11 @@ module fib_global_buffer (
   output logic out
 );
 
-  // A net with thousands of asynchronous reset pins reaches them on a global
-  // network through a DCCA, in place of a tree of general routing. The
-  // clock-gate enable of the DCCA is tied on, so the cell is a buffer.
+  // A DCCA with its clock-gate enable tied on, so the cell is a buffer.
+  // nextpnr gives a DCCA net that reaches logic pins, as a reset does, only
+  // one of the first eight global networks, and the eight clocks that reach
+  // block RAM take those first, so a reset put through this buffer is routed
+  // from the DCCA as an ordinary net (scripts/pnr/check_globals.py names it).
 `ifdef SYNTHESIS
 
   DCCA buffer (

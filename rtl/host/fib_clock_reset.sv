@@ -67,9 +67,9 @@ module fib_clock_reset
 
   // asserted at once, released on an edge of the domain's own clock
   // clk_core2x logic has no reset of its own and takes this one
-  // The core and transmit resets reach thousands of reset pins, so each goes
-  // out on a global network, active high into the buffer. The inversion after
-  // it folds into the flip-flops' reset polarity.
+  // The core and transmit resets reach thousands of reset pins. Each goes
+  // out through a global buffer, active high into the buffer, and the
+  // inversion after it folds into the flip-flops' reset polarity.
   logic core_sync_n;
   logic core_reset;
   logic tx_sync_n;
