@@ -5,7 +5,7 @@ Inputs of `make test-globals` for `scripts/pnr/check_globals.py`.
 | Case | Expected | Origin |
 |---|---|---|
 | `core_in_fabric.log` | exit 1, `clk_core` off the global network | the global promotion and routing lines of nextpnr's log for seed 4 of the netlist of `07d95c7` (the line after the section, `Info: Running router2...`, written as `Info: Routing..`) |
-| `good.log` | exit 0 | `core_in_fabric.log` with the USB clock not promoted and the eight clocks on globals 0 to 7 in the order nextpnr gives them |
+| `good.log` | exit 0 | the same lines of nextpnr's log for seed 4 of the netlist of `862a788`, with `noglobal` on the USB clock |
 | `no_section.log` | exit 2 | `good.log` without the routing lines |
 | `unread_line.log` | exit 2 | `good.log` with one line of the section written in another form |
 
