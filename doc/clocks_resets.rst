@@ -66,9 +66,30 @@ every second core edge without a divided clock.
 In the release run (``runs/release.md``) the committed seed 4 reaches ``clk_core``
 67.77 MHz, ``clk_core2x`` 115.53 MHz, ``clk_tx`` 163.03 MHz, ``clk_rx0`` to ``clk_rx3``
 146.71, 157.68, 179.89 and 141.24 MHz, ``clk_sdram`` 115.98 MHz and ``clk_usb``
-134.01 MHz. The nine clocks and the core and transmit resets reach their loads through
-global buffers (DCCA), 11 in all, and each domain's reset request is checked as a reset
-synchronizer by ``make cdc-routed`` (``clock_crossings.rst``).
+134.01 MHz. Each domain's reset request is checked as a reset synchronizer by ``make
+cdc-routed`` (``clock_crossings.rst``).
+
+Global networks
+---------------
+
+nextpnr gives a global network to a net driven by a DCCA, and a net that reaches
+block RAM or logic pins can only have one of the first eight of the 16. It gives them
+out one DCCA at a time: first those that it inserts itself, from the clock with the
+fewest clock pins up, then those of the netlist (``fpga_wrappers.rst``, Global
+buffer). Eight clocks reach block RAM, so with the USB clock among them nine nets
+competed for eight networks, and in the runs of ``07d95c7`` the largest, ``clk_core``
+(43,182 flip-flops), was routed through general routing as an ordinary net. The USB
+clock (207 flip-flops and 26 distributed-RAM write clocks, no block RAM) carries the
+``noglobal`` attribute in ``fib_top``, so that in the netlist of ``862a788`` the other
+eight have globals 0 to 7 (``clk_core`` on 7) and the USB clock is routed from its pin
+as an ordinary net. The DCCAs of the core, transmit and command resets find no free
+network that reaches logic pins and are routed from the DCCA as ordinary nets.
+
+Every release seed must show ``clk_core``, ``clk_core2x``, ``clk_tx``, ``clk_rx0`` to
+``clk_rx3`` and ``clk_sdram`` on global networks in its log
+(``scripts/pnr/check_globals.py``, judged by the release summary). ``make
+test-globals`` runs the check on four written logs and shows nextpnr's allocation on a
+nine-clock design with and without ``noglobal``.
 
 Crossings in the host unit
 --------------------------
