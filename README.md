@@ -25,7 +25,7 @@ Runs outside CI:
 
 | Command | What it does |
 |---|---|
-| `make release` | the release: synthesis, the committed seed and three others placed and routed side by side without any allow-fail option, hold and crossings of each seed, the bitstream, the netlist smoke test and the full-length testbench runs, with one summary table (`scripts/release/README.md`) |
+| `make release` | the release: synthesis, the committed seed and three others placed and routed side by side without any allow-fail option, the global networks, hold and crossings of each seed, the bitstream, the netlist smoke test and the full-length testbench runs, with one summary table (`scripts/release/README.md`) |
 | `make model` | Murphi models of the commit protocol and the member-state pipeline (rumur) |
 | `make pnr` | whole-design place and route with the committed seed and floorplan (`PNR_OPTIONS=--timing-allow-fail` only for a record of a run that misses timing; nextpnr writes its outputs either way and exits 1 when a clock misses) |
 | `make bitstream` | place, route and pack the bitstream |
@@ -104,16 +104,22 @@ Open at the release:
 
 Release 1.1 adds the weighted choice over three steps and what the first board needs.
 Its RTL is in this commit, but no release run has passed with it, so release 1.0
-remains the last closed release. Four release runs were made on release 1.1 RTL
+remains the last closed release. Six release runs were made on release 1.1 RTL
 (`runs/release.md`). In the run of `531ec7b` the committed seed 4 and seed 6 met every
 clock with hold and every crossing, but the line-rate capture check and the long
 four-state run failed, on a check that assumed arrival order in the ring and on an SDRAM
 controller flag that could start unknown. Both are mended (`382f96b`, `aa3b261`). In the
 run of `382f96b` no seed finished routing within its 9,000 s limit, and the full-length
 testbench failed on a fault of the mended check, mended in `875eed7`. The run of
-`07d95c7`, whose RTL is this commit's, stopped all six seeds at its 10,800 s limit with
-18,952 to 55,274 overused arcs left, and its full-length and four-state runs failed on
-the four-state rule for the SDRAM pins, which `88ce84e` brings to the controller's stop.
+`07d95c7` stopped all six seeds at its 10,800 s limit with 18,952 to 55,274 overused
+arcs left, and its full-length and four-state runs failed on the four-state rule for
+the SDRAM pins, which `88ce84e` brings to the controller's stop. A second run of
+`07d95c7` showed that nextpnr had left `clk_core` off the global networks; `862a788`
+keeps the USB clock off them instead, so that the eight other clocks have one each. The
+run of `862a788`, whose RTL is this commit's, stopped seeds 4 and 5 at its 9,000 s limit
+with 44,082 and 52,528 overused arcs left: router1 converges no faster with `clk_core`
+on its global, and this machine runs the tools about half as fast as the one on which
+`531ec7b` routed in 7,443 and 8,488 s.
 
 Built and tested:
 
@@ -145,15 +151,19 @@ Built and tested:
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
-- On the RTL of this commit the netlist smoke test (10 passed), the line-rate run
-  (13 passed) and coverage (97.3%, 2,887 of 2,966 lines) passed in the release run of
-  `07d95c7`, `make test-tb-full` on a clean clone of `710ee25` passed (45 passed, 0
-  failed, 1,063,103 lookups equal to the model, every latency 84) and `make four-state`
-  on the tree of `88ce84e` passed (5 passed, 0 failed).
-- CI on a clean clone of `710ee25`, beside the last hour of the release run (load
-  average up to 32): 1,293 passed, 5 failed, all in `make test-mutate`, whose port and
-  resolver baseline builds hit their 600 s limit, so two drawn faults were not judged.
-  `make test-mutate` alone on the same clone afterwards passed (33 passed, 0 failed).
+- Every clock but the USB clock has a global network (`clk_core` had none in the runs
+  of `07d95c7`), and the release summary fails a seed whose log shows otherwise (`make
+  test-globals`, `doc/clocks_resets.rst`, Global networks).
+- On the RTL of this commit the release run of `862a788` passed the netlist smoke test
+  (10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,103 lookups equal to the
+  model, every latency 84) and the line-rate run (13 passed: 12,524 capture records at
+  5.9544 Mpps, 5,150 replay keys at 2.50000 M keys/s) and coverage (97.3%, 2,887 of
+  2,966 lines). Its four-state run was stopped before it closed; `make four-state` on
+  the tree of `88ce84e`, with the same RTL but the USB clock's attribute, passed (5
+  passed, 0 failed).
+- CI on a clean clone of `bdd22a2` (every source of this commit; later commits change
+  documents and run records only), beside two place-and-route seeds: 1,306 passed, 0
+  failed in 2,272 s.
 
 Open: no release run has passed on this RTL, and it has no routed figure (known
 issue 1).
@@ -176,21 +186,18 @@ Interface changes since release 1.0, for the driver:
 Each figure names the run record or make target that produced it, and the records give
 the commit and command. The routed, hold, crossing-delay and I/O figures of the
 documents are from the release run of `a132a2f` (`runs/release.md`), whose RTL is
-release 1.0, not this commit's. The netlist smoke, line-rate and coverage figures are
-from the release run of `07d95c7`, the full-length figures from `make test-tb-full` on a
-clean clone of `710ee25` and the four-state figures from `make four-state` on the tree
-of `88ce84e`, all with this commit's RTL. The SDRAM unit figures are from `07d95c7`
+release 1.0, not this commit's. The netlist smoke, full-length, line-rate
+and coverage figures are from the release run of `862a788`, with this commit's RTL and
+flow, and the four-state figures from `make four-state` on the tree of `88ce84e`. The SDRAM unit figures are from `07d95c7`
 (`doc/sdram.rst`, `runs/sdram_open_bank.md`). The out-of-context
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
 trees that became this commit (each record says what was run), with the resolver's
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
-`07d95c7`, with the command reset's global buffer replaced by a plain net. A CI run on a clean
-clone of `710ee25` (`CI_JOBS=4 make ci`, empty `HOME`), beside the last hour of the
-release run, gave 1,293 passed and 5 failed in 2,825 s: `make test-mutate` lost the port
-and resolver baseline builds to its 600 s build limit, and the faults that needed them
-were not judged. `make test-mutate` alone on the same clone afterwards, with the machine
-free, passed (33 passed, 0 failed, 695 s). The last unloaded CI, on a clean clone of `9578146`, gave
-1,285 passed, 0 failed in 933 s.
+`07d95c7`, with the command reset's global buffer replaced by a plain net. `.ci/run`
+on a clean clone of `bdd22a2`, with an empty `HOME`, beside the release run, gave 1,306
+passed and 0 failed in 2,272 s. The CI of the landing of `302819e` failed after 1,676 s
+on the resolver's mutation build, which passed the runner's 600 s limit; mutation
+builds now compile on four cores and have 1,200 s.
 
 Met:
 
@@ -236,17 +243,17 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `710ee25`: every target but `make test-mutate` passed beside the
-  release run (1,293 passed), and `make test-mutate` passed alone on the same clone (33
-  passed, 0 failed).
+- CI on a clean clone of `bdd22a2`: 1,306 passed, 0 failed (known issue 15).
 
 Open:
 
 - Release 1.1 is not closed: no release run has passed on its RTL, no seed of the run
-  of this commit's RTL finished routing in 10,800 s, and this commit's netlist has no
+  of this commit's RTL finished routing in 9,000 s, and this commit's netlist has no
   routed figure (known issue 1).
 - Area is over the estimates (known issue 2).
 - The SDRAM unit misses its out-of-context margin on one of four seeds (known issue 22).
+- The USB clock is on general routing, and its I/O margins are not measured (known
+  issue 23).
 
 ## Known issues
 
@@ -259,13 +266,19 @@ Each item stays here until it is fixed. Figures name their run record.
    every crossing (379 groups), and seed 1 missed `clk_core` at 47.59 MHz on the third
    search of resolver 3 (a 21.01 ns path from a block 51 rows from its register). Margins
    on the core clocks are thin on every seed. The run of `382f96b` stopped seeds 4 and 6
-   at its 9,000 s limit with 2,933 and 2,219 overused arcs left. The run of `07d95c7`,
-   whose RTL is this commit's, stopped all six seeds at its 10,800 s limit with 18,952
-   (seed 5) to 55,274 (seed 2) left and seed 4 at 41,444, converging far more slowly
-   than the earlier runs on a netlist of almost the same size, for a cause not found
-   (`runs/release.md`). This commit's netlist therefore has no routed, hold,
-   crossing-delay or bitstream figure, and its documents still give those of release
-   1.0. router2 stalls near 31,000 overused wires. The resolvers take about 6,300 of the
+   at its 9,000 s limit with 2,933 and 2,219 overused arcs left. The first run of
+   `07d95c7` stopped all six seeds at its 10,800 s limit with 18,952 (seed 5) to 55,274 (seed 2)
+   left and seed 4 at 41,444. In both runs of `07d95c7` nextpnr had left `clk_core` off
+   the global networks (known issue 23). The run of `862a788`, whose RTL is this commit's and which
+   has `clk_core` on its global, stopped seeds 4 and 5 at its 9,000 s limit with 44,082
+   and 52,528 left, on the same course as before. This machine synthesizes the design
+   in 948 to 1,077 s against 462 s on the one of the run of `382f96b`, so if routing
+   slows alike the seeds that routed in 7,443 and 8,488 s there need 15,000 to
+   19,000 s here, and a release run with its synthesis, placement (900 to 1,500 s) and
+   checks needs most of six hours (`runs/release.md`). This commit's netlist therefore
+   has no routed, hold, crossing-delay or bitstream figure, and its documents still give
+   those of release 1.0. router2 stalls near 28,000 overused wires, also with six
+   threads (seed 4 of `862a788`). The resolvers take about 6,300 of the
    cells added since release 1.0, and the third search's entry fields (171 bits to cycle
    80) are still in distributed RAM.
 2. **Area is over the estimates.** The synthesized design takes 65,009 LUT4-equivalent
@@ -362,11 +375,16 @@ Each item stays here until it is fixed. Figures name their run record.
 14. **Planted faults.** The LPF rows of the fault table prove that the LPF is the
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
-15. **CI time.** The structural crossing check synthesizes the design again in its own
-    folder (589 s) beside the flow's synthesis and packing (638 s), and the top-level
-    testbench with its four-state run takes 728 s, so `.ci/run` on a clean clone of
-    `9578146` took 933 s (1,285 passed, 0 failed) on a machine that also ran four
-    place-and-route runs.
+15. **CI time.** `.ci/run` on a clean clone of `bdd22a2` took 2,272 s (1,306 passed,
+    0 failed), beside two place-and-route seeds and a six-thread router2 run: the
+    top-level testbench with its four-state run took 1,782 s, the flow's synthesis and
+    packing 1,682 s and the structural crossing check, which synthesizes the design
+    again, 1,330 s. This machine synthesizes the design in 948 to 1,077 s against 462 s
+    on the one of the run of `382f96b`. On a clean checkout of `302819e` with the
+    machine to itself, CI failed after 1,676 s because the resolver's mutation build
+    (504 s on one core) passed the runner's 600 s limit; builds now compile on four
+    cores with a limit of their own (1,200 s), and `make test-mutate` took 1,118 s in
+    the run of `bdd22a2`.
 16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
     nets that the testbench reads inside the design are gone, so it runs only the checks
     that read pins (host registers, table load, port egress frames and counters, hit

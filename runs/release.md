@@ -1,5 +1,106 @@
 # Release run
 
+`make release` was run on a clean clone of `862a788`, the RTL, constraints and flow of
+release 1.1 with the USB clock kept off the global networks, with `build/` an empty
+folder:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 5 1 6 3" RELEASE_PNR_LIMIT=9000
+
+It started at 14:21 and placed and routed the committed seed 4 and seeds 5, 1, 6 and 3
+side by side from 14:39, with the options of `scripts/pnr/nextpnr.sh` and no
+allow-fail option, beside the netlist smoke test and the full-length runs. A CI run
+shared the machine from 14:33 to 15:10 and from 15:52 to 16:30, and a router2
+run of seed 4 from 15:49 to 16:47. Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and
+Icarus 13.0. Later commits up to the one that records this run change only tests,
+documents, comments and the mutation runner, so the RTL and the flow of this run are
+theirs.
+
+Every seed's log shows the eight clocks other than the USB clock on global networks,
+`clk_core` on global 7, and the USB clock not promoted (the check of
+`scripts/pnr/check_globals.py`, whose case `tests/cases/pnr/globals/good.log` is the
+section of seed 4). The netlist is that of `07d95c7` but for the attribute (48,541
+LUT4, 6,251 CCU2C, 661 TRELLIS_DPR16X4, 59,286 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D;
+68,568 `TRELLIS_COMB`, 81% of the device).
+
+## Seeds
+
+Seeds 1, 6 and 3 were stopped at 15:49, 4,152 s into place and route, to leave the
+machine to seeds 4 and 5, since by then the routing of seed 4 followed the runs of
+`07d95c7` closely. Seeds 4 and 5 stopped at the 9,000 s limit.
+
+Remaining overused arcs in router1 at about the given routing time:
+
+| Seed | 2,400 s | 4,400 s | 6,300 s | Last line before the stop |
+|---|---|---|---|---|
+| 4 | 103,919 | 71,333 | 52,617 | 44,082 (7,103 s) |
+| 5 | 110,539 | 78,579 | 55,401 | 52,528 (6,747 s) |
+| 1 | | | | 99,868 (2,161 s) |
+| 6 | | | | 137,360 (1,741 s) |
+| 3 | | | | 123,899 (2,113 s) |
+
+Seed 4 had 117,315 overused arcs at 2,343 s in the second run of `07d95c7` below, with
+`clk_core` on general routing, and 103,919 at 2,407 s here. Putting `clk_core` on its
+global network therefore did not change how fast router1 converges. What did change is
+the machine. This one synthesizes the netlist in 948 to 1,077 s, against 462 s for the
+run of `382f96b` and 602 s for release 1.0, so it runs these tools about half as fast.
+If routing slows as synthesis does, the 7,443 and 8,488 s in which the run of `531ec7b`
+routed its seeds 6 and 4 become 15,000 to 19,000 s here, beyond every limit set so far.
+
+A router2 run of the same netlist and seed with six threads (the flow's options and
+`--router router2 --threads 6`, outside the release) had 107,464 overused wires after
+its first iteration, 30,829 after the sixth and 27,970 and 28,019 after the eighth and
+ninth, between 16:37 and 16:47, and was stopped there.
+
+| | Target | Seed 4 (committed) | Seed 5 | Seed 1 | Seed 6 | Seed 3 |
+|---|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 50.28 MHz, placed estimate, not routed | 44.27 MHz, placed estimate, not routed | 44.40 MHz, placed estimate, not routed | 47.82 MHz, placed estimate, not routed | 45.75 MHz, placed estimate, not routed |
+| `clk_core2x` | 100 MHz | 87.84 MHz, placed estimate, not routed | 96.69 MHz, placed estimate, not routed | 85.22 MHz, placed estimate, not routed | 89.33 MHz, placed estimate, not routed | 99.00 MHz, placed estimate, not routed |
+| `clk_tx` | 125 MHz | 147.95 MHz, placed estimate, not routed | 161.55 MHz, placed estimate, not routed | 156.03 MHz, placed estimate, not routed | 156.15 MHz, placed estimate, not routed | 156.15 MHz, placed estimate, not routed |
+| `clk_rx0` | 125 MHz | 102.45 MHz, placed estimate, not routed | 139.18 MHz, placed estimate, not routed | 129.82 MHz, placed estimate, not routed | 107.93 MHz, placed estimate, not routed | 141.14 MHz, placed estimate, not routed |
+| `clk_rx1` | 125 MHz | 118.32 MHz, placed estimate, not routed | 166.69 MHz, placed estimate, not routed | 132.26 MHz, placed estimate, not routed | 149.63 MHz, placed estimate, not routed | 153.94 MHz, placed estimate, not routed |
+| `clk_rx2` | 125 MHz | 120.03 MHz, placed estimate, not routed | 141.98 MHz, placed estimate, not routed | 115.26 MHz, placed estimate, not routed | 127.81 MHz, placed estimate, not routed | 116.35 MHz, placed estimate, not routed |
+| `clk_rx3` | 125 MHz | 152.42 MHz, placed estimate, not routed | 149.48 MHz, placed estimate, not routed | 177.84 MHz, placed estimate, not routed | 152.77 MHz, placed estimate, not routed | 177.78 MHz, placed estimate, not routed |
+| `clk_sdram` | 100 MHz | 80.93 MHz, placed estimate, not routed | 77.80 MHz, placed estimate, not routed | 86.13 MHz, placed estimate, not routed | 81.61 MHz, placed estimate, not routed | 76.05 MHz, placed estimate, not routed |
+| `clk_usb` | 60 MHz | 96.07 MHz, placed estimate, not routed | 85.60 MHz, placed estimate, not routed | 94.10 MHz, placed estimate, not routed | 86.66 MHz, placed estimate, not routed | 98.81 MHz, placed estimate, not routed |
+| Hold, worst slack | | not checked | not checked | not checked | not checked | not checked |
+| Hold failures | | not checked | not checked | not checked | not checked | not checked |
+| Crossing groups | | not checked | not checked | not checked | not checked | not checked |
+| Run time | | 9,000 s | 9,000 s | 4,152 s | 4,152 s | 4,152 s |
+| Routed | | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate |
+| Seed verdict | | did not finish | did not finish | did not finish | did not finish | did not finish |
+
+## Other items
+
+| Item | Result | Figures |
+|---|---|---|
+| checkout | passed | commit 862a7880ed62d62baf512361c15321e317741590, clean tree |
+| synth | passed | synth: 1072.43 s elapsed, 2285968 KB |
+| pins | passed | check_pins: 140 port bits, 140 sites, 140 io types, 0 errors |
+| bitstream | FAILED | not packed (exit 1): Failed to open input file |
+| netlist-smoke | passed | 10 passed, 0 failed |
+| test-tb-full | passed | 45 passed, 0 failed |
+| test-tb-rate | passed | 13 passed, 0 failed |
+| coverage-tb | passed | 97.3% of RTL lines (2,887 of 2,966) against 90% |
+| four-state | FAILED | not run |
+
+The run failed: neither seed 4 nor seed 5 finished routing within 9,000 s, so no
+bitstream was packed. The summary's verdict was "release failed: bitstream, four-state, committed seed 4 (did not finish), no other seed meets every clock with hold and crossings". The netlist smoke test, the full-length testbench (1,063,103 lookups equal to the model, every latency 84), the line-rate run (12,524 capture records at 5.9544 Mpps, each read back, and 5,150 replay keys at 2.50000 M keys/s) and coverage (97.3%, 2,887 of 2,966 lines) passed. The four-state run started at 17:35 and was stopped at 17:56, before it closed, to record the run within the working session; it has no result from this run (`not run` in the table). Its last result on the present SDRAM pin rule is 5 passed, 0 failed, on the tree of `88ce84e`.
+
+## Not checked
+
+No routed, hold, crossing-delay, I/O or bitstream figure exists for the netlist of
+`862a788` or `07d95c7`, and no placement picture, since nextpnr writes no netlist before
+it ends. The figures of `doc/io_timing.rst`, `doc/hold.rst`,
+`doc/clock_crossings.rst` and `doc/floorplan.rst` stay those of the release 1.0 run
+below. The four-state run was not completed in this run.
+
+## Earlier runs of release 1.1
+
+Five earlier runs of `make release` on release 1.1 RTL, each on a clean clone with
+`build/` empty, led to the run above, the latest first. The runs of `5fed39f` and
+`531ec7b` used `RELEASE_SEEDS="4 1 2 3 5 6"` and `RELEASE_PNR_LIMIT=16200`.
+
+### First run of `07d95c7`
 `make release` was run on a clean clone of `07d95c7`, the RTL, constraints and flow of
 release 1.1 with the SDRAM controller's stop, with `build/` an empty folder:
 
@@ -13,7 +114,7 @@ average up to 32). Yosys 0.69, nextpnr-0.11.1, Verilator 5.046 and Icarus 13.0. 
 commits up to the one that records this run change only the testbench, the documents
 and the out-of-context flow, so the RTL and the flow of this run are theirs.
 
-## Seeds
+#### Seeds
 
 | | Target | Seed 4 (committed) | Seed 6 | Seed 1 | Seed 2 | Seed 3 | Seed 5 |
 |---|---|---|---|---|---|---|---|
@@ -45,7 +146,7 @@ at about the given routing time:
 | 3 | 127,530 (2,159 s) | 66,747 | 50,195 | 39,075 |
 | 5 | 85,797 (2,192 s) | 48,550 | 34,481 | 18,952 |
 
-## Other items
+#### Other items
 
 | Item | Result | Figures |
 |---|---|---|
@@ -66,10 +167,13 @@ The run failed. No seed finished routing within the 10,800 s limit, and the best
 5, still had 18,952 overused arcs. The run of `531ec7b` below routed seeds 6 and 4 in
 7,443 and 8,488 s, and the run of `382f96b` had 2,219 and 2,933 arcs left on those seeds
 at about 8,300 s, so this run converged far more slowly on a netlist of almost the same
-size (115,087 cells against 115,806). The cause was not found. The machine was new to the
-run, the first hour shared it with other simulations and the last 47 minutes with a CI
-run, and the netlist differs from that of `382f96b` only in the SDRAM subsystem (336
-flip-flops and logic cells fewer out of context). No bitstream was packed, since the
+size (115,087 cells against 115,806). The machine was new to the run, the first hour
+shared it with other simulations and the last 47 minutes with a CI run, and the netlist
+differs from that of `382f96b` only in the SDRAM subsystem (336 flip-flops and logic
+cells fewer out of context). Two things were found afterwards: nextpnr had left
+`clk_core` off the global networks (second run below), and this machine synthesizes
+the same netlist in 948 to 1,077 s against 462 s on the one of the run of `382f96b`
+and 602 s on that of release 1.0, so it runs nextpnr about half as fast. No bitstream was packed, since the
 committed seed did not finish.
 
 `test-tb-full` and `four-state` failed on the four-state rule for the SDRAM pins during
@@ -84,18 +188,40 @@ Every other item passed: the synthesis (48,541 LUT4, 6,251 CCU2C, 661 TRELLIS_DP
 59,286 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D), the pin check, the netlist smoke test (10
 passed), the line-rate run (13 passed) and coverage 97.3% (2,887 of 2,966 lines).
 
-## Not checked
+#### Not checked
 
 No routed, hold, crossing-delay or bitstream figure exists for the netlist of
 `07d95c7`, and no placement picture, since nextpnr writes no netlist before it ends. The figures of `doc/io_timing.rst`, `doc/hold.rst`,
 `doc/clock_crossings.rst` and `doc/floorplan.rst` stay those of the release 1.0 run
 below.
 
-## Earlier runs of release 1.1
+### Second run of `07d95c7`
 
-Three earlier runs of `make release` on release 1.1 RTL, each on a clean clone with
-`build/` empty, led to the run above. The run of `382f96b` is given first. Runs 1 and 2
-used `RELEASE_SEEDS="4 1 2 3 5 6"` and `RELEASE_PNR_LIMIT=16200`.
+`make release RELEASE_SEEDS="4 5 1 6 3" RELEASE_PNR_LIMIT=14400` was run on a clean clone
+of `302819e`, whose RTL, constraints and flow are those of `07d95c7`, from 12:43, with
+the machine otherwise idle apart from `make test-mutate` from 12:52 to 13:04. Synthesis
+took 948 s. The five seeds placed in 919 to 1,037 s (nextpnr's SA refinement) and
+routed from about 13:17. The netlist smoke test passed (10 passed) and `make
+test-tb-full` passed (45 passed, 0 failed, 2,104,551 result observations, 1,063,103
+lookups at latency 84). The run was stopped at 14:19, during the line-rate run,
+once the log showed why routing was slow: nextpnr had put eight clocks on global
+networks and left `clk_core` to general routing (the section "Routing globals" of each
+seed's log names every clock but `clk_core`; `tests/cases/pnr/globals/core_in_fabric.log`).
+
+Remaining overused arcs in router1 when the run was stopped:
+
+| Seed | At about 2,400 s | At about 3,300 s |
+|---|---|---|
+| 4 | 117,315 (2,343 s) | 83,387 (3,200 s) |
+| 5 | 71,213 (2,520 s) | 56,882 (3,389 s) |
+| 1 | 89,441 (2,437 s) | 66,541 (3,302 s) |
+| 6 | 103,034 (2,507 s) | 71,994 (3,373 s) |
+| 3 | 103,269 (2,408 s) | 78,750 (3,271 s) |
+
+These are close to the first run of `07d95c7` at the same times (seed 4: 119,334 at
+1,900 s there), so the load that shared the machine in the first run was not the cause
+of its slow convergence.
+
 
 ### Run of `382f96b`
 

@@ -24,7 +24,9 @@ committed seed's call only in the seed and the folder. The recorded command is k
 The release passes only if all of the following hold:
 
 - the committed seed and at least one other seed are routed, meet every clock's target,
-  pass the hold check and have every crossing group within its bound or classified,
+  have every clock but the USB clock on a global network in their log
+  (`scripts/pnr/check_globals.py`, whose output is `seed<N>/globals.log`), pass the
+  hold check and have every crossing group within its bound or classified,
 - the checkout is clean, the synthesis and the pin check pass and the bitstream packs,
 - the netlist smoke test and every target of `RELEASE_TB_TARGETS` close with no failed
   check, and `coverage-tb` reports at least 90% of the RTL's lines.
