@@ -24,6 +24,16 @@ delay of the clock is taken, which can only lower the slack. The reference is
 the capture edge at or before the launch edge, worked out by
 ``windows`` in ``scripts/ooc/check_crossings.py``.
 
+nextpnr puts the routed delay of the clock net, from its driver to the
+launching register, into every arrival it reports. A clock driven by a global
+buffer (DCCA) has no routed delay on the global network, so the arrival holds
+none of its insertion and the launch insertion is added as above. A clock on
+general routing (the USB clock, see ``clocks_resets.rst``) already has the
+launching register's insertion in the arrival, so the check adds none and the
+slack is ``arrival_low - capture_insertion - hold_time - reference``. The check
+finds the driver of each clock net in the routed netlist and lists the clocks
+it takes as on general routing.
+
 .. list-table:: Hold reference
    :header-rows: 1
 
@@ -96,8 +106,8 @@ delay model.
 
 The check cannot run, and exits with status 2, when an input file is missing
 or unreadable, the report has no detailed net timings, an endpoint is not in
-the netlist, a clock or clock pin has no insertion delay, or a mixed-edge
-clock has no period.
+the netlist, a clock net is not in the netlist, a clock or clock pin has no
+insertion delay, or a mixed-edge clock has no period.
 
 Running
 -------
@@ -134,7 +144,10 @@ cover a passing design on both half-cycle pairs and a distributed-RAM write
 port, a short path and a late capture clock, a missing insertion delay, an
 unchecked I/O register with and without its type named, a named type with
 nothing unchecked, and a report without detailed net timings, an unknown
-endpoint, a missing period and a missing file.
+endpoint, a missing period and a missing file. Three more cover a clock on
+general routing (a short path that must fail at -0.968 ns, a slower one that
+passes), a design with a global and a general-routing clock, and a clock net
+that the netlist does not name.
 
 Results
 -------

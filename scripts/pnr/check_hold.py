@@ -57,6 +57,33 @@ def clock_pin(cell, port):
     return capture_clock_pin(cell, port)
 
 
+def driver_types(top):
+    """Type of the cell that drives each net bit of the routed netlist."""
+    types = {}
+    for cell in top["cells"].values():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell.get("connections", {}).get(port, []):
+                    types[bit] = cell["type"]
+    return types
+
+
+def clock_on_global(top, types, event):
+    """Whether a clock named in a report event reaches its registers through a global buffer.
+
+    nextpnr adds the routed delay of a clock net from its driver to the
+    launching register into every arrival it reports. A DCCA reaches its
+    registers through the global network, at no routed delay, so the arrival
+    holds none of the clock's insertion. A clock on general routing has the
+    launching register's full insertion in the arrival already.
+    """
+    raw = event.split()[1]
+    net = top.get("netnames", {}).get(raw)
+    if net is None or not net.get("bits"):
+        raise CheckError(f"clock net {raw} is not in the netlist")
+    return types.get(net["bits"][0]) == "DCCA"
+
+
 def report_periods(report, overrides):
     periods = {}
     for net, figures in report.get("fmax", {}).items():
@@ -94,7 +121,10 @@ def main():
         if "detailed_net_timings" not in report:
             raise CheckError("report has no detailed net timings (run nextpnr with --detailed-timing-report)")
         periods = report_periods(report, arguments.period)
-        cells = find_top(load_json(arguments.netlist, "netlist"))["cells"]
+        top = find_top(load_json(arguments.netlist, "netlist"))
+        cells = top["cells"]
+        types = driver_types(top)
+        on_global = {}
         sinks = {clock_name(net): delays for net, delays in load_json(arguments.clocks, "clock delays").items()}
         timing = Timing(load_json(arguments.cells, "cell timing database"))
 
@@ -140,8 +170,12 @@ def main():
                 pin = f"{endpoint['cell']}/{clock_pin(cell, endpoint['port'])}"
                 if pin not in delays:
                     raise CheckError(f"no clock insertion delay for {pin}")
+                if clock not in on_global:
+                    on_global[clock] = clock_on_global(top, types, net["event"])
                 driver_pin = f"{net['driver']}/CLK"
-                if driver.get("type") == "TRELLIS_FF":
+                if not on_global[clock]:
+                    launch_delay = 0.0
+                elif driver.get("type") == "TRELLIS_FF":
                     if driver_pin not in delays:
                         raise CheckError(f"no clock insertion delay for {driver_pin}")
                     launch_delay = delays[driver_pin]
@@ -170,6 +204,9 @@ def main():
         return 2
 
     total = sum(len(entry) for entry in clocks.values())
+    general = sorted(clock for clock, value in on_global.items() if not value)
+    if general:
+        print("on general routing, launch insertion taken from the arrival: " + ", ".join(general))
     failures = sum(1 for entry in clocks.values() for item in entry.values() if item[0] < 0)
     for clock in sorted(clocks):
         entry = clocks[clock]
