@@ -8,7 +8,7 @@ CI_TEST_TARGETS += test-cdc
 # clock names of the pins, and the pins without a clock
 CDC_CLOCKS := clk_core,clk_core2x,clk_tx,clk_sdram,clk_rx0,clk_rx1,clk_rx2,clk_rx3,clk_usb
 CDC_NAMES  := --alias 'rgmii_rxc[0]=clk_rx0' --alias 'rgmii_rxc[1]=clk_rx1' --alias 'rgmii_rxc[2]=clk_rx2' \
-  --alias 'rgmii_rxc[3]=clk_rx3' --alias usb_clkout=clk_usb
+  --alias 'rgmii_rxc[3]=clk_rx3' --alias usb_clkout=clk_usb --alias usb_clock=clk_usb
 
 # quasi-static crossings, each with its rule and reason. A waiver that names no
 # unsynchronized crossing fails the check

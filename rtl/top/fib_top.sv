@@ -12,12 +12,6 @@ module fib_top
   input  logic        reset_n,
   output logic [7:0]  led,
 
-  // nextpnr routes at most eight DCCA nets that reach block RAM or logic pins
-  // over the global network, and gives them out from the smallest clock up,
-  // so with nine such clocks clk_core, the largest, was left to general
-  // routing. The USB clock, the smallest (233 clock pins, no block RAM), is
-  // kept off the global network instead (scripts/pnr/check_globals.py)
-  (* noglobal *)
   input  logic        usb_clkout,
   inout  wire  [7:0]  usb_data,
   input  logic        usb_rxf_n,
@@ -87,10 +81,24 @@ module fib_top
   logic [TARGETS-1:1][31:0] target_rdata;
   logic [TARGETS-1:1]       target_hold;
 
+  // nextpnr gives globals 0 to 7, the only ones that reach block RAM, to its
+  // own DCCAs first, from the smallest clock up, and a clock that reaches only
+  // clock pins takes the lowest free global. The USB clock (no block RAM)
+  // therefore has a DCCA of its own in the netlist, which comes after the eight
+  // clocks that reach block RAM and takes global 8. Left to nextpnr it took
+  // global 0 and left clk_core to general routing, and on general routing its
+  // skew broke hold (scripts/pnr/check_globals.py)
+  logic usb_clock;
+
+  fib_global_buffer usb_clock_buffer (
+    .in  (usb_clkout),
+    .out (usb_clock)
+  );
+
   fib_host #(.PRESENT(PRESENT), .SDRAM_PHASE(fib_sdram_pkg::CLOCK_PHASE)) host (
     .clk_osc          (clk_osc),
     .reset_n          (reset_n),
-    .usb_clkout       (usb_clkout),
+    .usb_clkout       (usb_clock),
     .usb_data         (usb_data),
     .usb_rxf_n        (usb_rxf_n),
     .usb_txe_n        (usb_txe_n),

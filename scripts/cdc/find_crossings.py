@@ -174,6 +174,14 @@ class Design:
             name = self.pad[bit]
         elif bit in self.driver and self.cells[self.driver[bit][0]]["type"] == "EHXPLLL":
             name = self.top_name.get(bit) or f"{self.driver[bit][0]}.{self.driver[bit][1]}"
+        elif bit in self.driver and self.cells[self.driver[bit][0]]["type"] == "DCCA":
+            # a global buffer passes the clock of its input
+            inputs = self.cells[self.driver[bit][0]]["connections"].get("CLKI", [])
+            if not inputs or constant(inputs[0]):
+                raise CheckError(f"clock of {user} is a DCCA without an input")
+            name = self.clock_of_bit(inputs[0], user)
+            self.clock_cache[bit] = name
+            return name
         else:
             source = self.driver.get(bit, ("nothing",))[0]
             raise CheckError(f"clock of {user} is not a pll output or a clock pin (driven by {source})")

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Check from a nextpnr log that every clock but the USB clock runs on a global network.
+"""Check from a nextpnr log that every clock runs on a global network.
 
 nextpnr gives each DCCA net a global network in its own order, and a net that
 reaches block RAM or logic pins only one of the first eight. A clock left
 without one is routed through general routing as an ordinary net, which for
-clk_core (about 44,000 clock pins) fills the device's routing. The USB clock is
-kept off the global network by its noglobal attribute (rtl/top/fib_top.sv).
+clk_core (about 44,000 clock pins) fills the device's routing and for the USB
+clock breaks hold. The USB clock has its own DCCA in the netlist, so that it
+takes a global after the eight clocks that reach block RAM (rtl/top/fib_top.sv).
 
 Prints one line for each clock and closes with "globals: pass" or
 "globals: FAIL ..."; exit status 0, 1 on a clock off the network, 2 when the
@@ -25,6 +26,7 @@ REQUIRED = (
     ("clk_rx2", "$glbnet$rgmii_rxc[2]$TRELLIS_IO_IN"),
     ("clk_rx3", "$glbnet$rgmii_rxc[3]$TRELLIS_IO_IN"),
     ("clk_sdram", "$glbnet$clk_sdram"),
+    ("clk_usb", "usb_clock"),
 )
 
 ROUTED = re.compile(r"^Info:\s+routing clock net (\S+) using global (\d+)$")

@@ -11,7 +11,7 @@ from check_globals import REQUIRED as GLOBAL_CLOCKS, read_globals  # noqa: E402
 CLOCKS = [("clk_core", 50.0), ("clk_core2x", 100.0), ("clk_tx", 125.0), ("clk_rx0", 125.0), ("clk_rx1", 125.0),
           ("clk_rx2", 125.0), ("clk_rx3", 125.0), ("clk_sdram", 100.0), ("clk_usb", 60.0)]
 ALIASES = {"rgmii_rxc[0]": "clk_rx0", "rgmii_rxc[1]": "clk_rx1", "rgmii_rxc[2]": "clk_rx2", "rgmii_rxc[3]": "clk_rx3",
-           "usb_clkout": "clk_usb"}
+           "usb_clkout": "clk_usb", "usb_clock": "clk_usb"}
 COVERAGE_TARGET = 90.0
 TIME_LIMIT_STATUS = 124
 
