@@ -114,6 +114,13 @@ def seed_figures(folder):
     # an unfinished seed shows its estimates in the table, and only that it did not finish
     if not seed["routed"]:
         return seed
+
+    # nextpnr completes the route and then exits 1 on its own hold check
+    if exit_status != 0:
+        errors = [line[len("ERROR: "):].strip() for line in log.splitlines() if line.startswith("ERROR: ")]
+        first = f", first: {errors[0].rstrip(':')}" if errors else ""
+        state = "no exit status" if exit_status is None else f"exit {exit_status}"
+        seed["problems"].append(f"nextpnr {state}, {len(errors)} errors in its log{first}")
     missed = []
     for clock, target in CLOCKS:
         if clock not in seed["clocks"]:

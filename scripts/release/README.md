@@ -23,9 +23,9 @@ committed seed's call only in the seed and the folder. The recorded command is k
 
 The release passes only if all of the following hold:
 
-- the committed seed and at least one other seed are routed, meet every clock's target,
-  have every clock but the USB clock on a global network in their log
-  (`scripts/pnr/check_globals.py`, whose output is `seed<N>/globals.log`), pass the
+- the committed seed and at least one other seed are routed, end with nextpnr exit
+  status 0, meet every clock's target, have every clock on a global network in their
+  log (`scripts/pnr/check_globals.py`, whose output is `seed<N>/globals.log`), pass the
   hold check and have every crossing group within its bound or classified,
 - the checkout is clean, the synthesis and the pin check pass and the bitstream packs,
 - the netlist smoke test and every target of `RELEASE_TB_TARGETS` close with no failed
@@ -50,6 +50,11 @@ was seen on a small registered multiplier constrained to 400 MHz. The figures ar
 therefore taken from `pnr_report.json` when the seed routed. For a seed that did not
 finish, stopped at the time limit or failed in the router, they are taken from the last
 `Max frequency` lines of `pnr.log` and marked as the placed estimate.
+
+nextpnr also checks hold on the clocks it routes outside the global networks and, when
+one fails, completes the route, writes its outputs and exits with status 1 after
+`ERROR: Hold/min time violation` lines. A routed seed whose nextpnr exit status is not 0,
+or is missing, therefore fails, with the number of `ERROR:` lines and the first of them.
 
 ## Settings
 
