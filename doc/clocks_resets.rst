@@ -72,24 +72,25 @@ cdc-routed`` (``clock_crossings.rst``).
 Global networks
 ---------------
 
-nextpnr gives a global network to a net driven by a DCCA, and a net that reaches
-block RAM or logic pins can only have one of the first eight of the 16. It gives them
-out one DCCA at a time: first those that it inserts itself, from the clock with the
-fewest clock pins up, then those of the netlist (``fpga_wrappers.rst``, Global
-buffer). Eight clocks reach block RAM, so with the USB clock among them nine nets
-competed for eight networks, and in the runs of ``07d95c7`` the largest, ``clk_core``
-(43,182 flip-flops), was routed through general routing as an ordinary net. The USB
-clock (207 flip-flops and 26 distributed-RAM write clocks, no block RAM) carries the
-``noglobal`` attribute in ``fib_top``, so that in the netlist of ``862a788`` the other
-eight have globals 0 to 7 (``clk_core`` on 7) and the USB clock is routed from its pin
-as an ordinary net. The DCCAs of the core, transmit and command resets find no free
-network that reaches logic pins and are routed from the DCCA as ordinary nets.
+Every clock runs on a global network. nextpnr gives one to each net driven by a
+DCCA, and a net that reaches block RAM or logic pins can only have one of the first
+eight of the 16, while a net that reaches only clock pins takes the lowest free one. It
+gives them out one DCCA at a time: first those that it inserts itself, from the clock
+with the fewest clock pins up, then those of the netlist (``fpga_wrappers.rst``, Global
+buffer). The eight clocks that reach block RAM (``clk_core``, ``clk_core2x``,
+``clk_tx``, ``clk_rx0`` to ``clk_rx3`` and ``clk_sdram``) take globals 0 to 7 from
+nextpnr's own DCCAs, ``clk_core`` last. The USB clock (207 flip-flops, 26
+distributed-RAM write clocks and 13 I/O registers, no block RAM) has a DCCA of its own
+in ``fib_top`` and takes global 8. Left to nextpnr it would be promoted first, take
+global 0 and leave ``clk_core`` to general routing. General routing does not suit the
+USB clock either, because its skew breaks hold (up to 2.18 ns between two bridge
+registers in the release run of ``3720e7b``, ``runs/release.md``). The DCCAs of the core, transmit and command resets
+find none of the first eight free and are routed from the DCCA as ordinary nets.
 
-Every release seed must show ``clk_core``, ``clk_core2x``, ``clk_tx``, ``clk_rx0`` to
-``clk_rx3`` and ``clk_sdram`` on global networks in its log
+Every release seed must show all nine clocks on global networks in its log
 (``scripts/pnr/check_globals.py``, judged by the release summary). ``make
 test-globals`` runs the check on four written logs and shows nextpnr's allocation on a
-nine-clock design with and without ``noglobal``.
+nine-clock design.
 
 Crossings in the host unit
 --------------------------

@@ -265,23 +265,25 @@ Global buffer
 -------------
 
 ``fib_global_buffer`` is a DCCA with its enable tied on, and a wire in
-simulation. ``fib_clock_reset`` puts the synchronized core and transmit resets
-through one each, active high, and the SDRAM subsystem its command reset. The
+simulation. ``fib_top`` puts the USB clock through one (``usb_clock``),
+``fib_clock_reset`` the synchronized core and transmit resets, active high,
+and the SDRAM subsystem its command reset. The
 inversion back to ``rst_core_n`` and ``rst_tx_n`` after the buffer is absorbed
 by the flip-flops' reset polarity, so the DCCA output drives the reset pins
 directly (6,043 reset pins for the core reset and 4,216 for the transmit reset in the netlist of
 ``07d95c7``).
 
-nextpnr does not carry these nets on a global network. It gives a DCCA net
-that reaches block RAM or logic pins only one of the first eight of the 16
-global networks, and gives them out one DCCA at a time, the DCCAs it inserts
+nextpnr gives a DCCA net that reaches block RAM or logic pins only one of the
+first eight of the 16 global networks, and a net that reaches only clock pins
+the lowest free one. It gives them out one DCCA at a time, the DCCAs it inserts
 itself (from the smallest clock up) before those of the netlist. The eight
-clocks other than the USB clock reach block RAM and take all eight, so each
-reset is routed from its DCCA as an ordinary net, which
-``scripts/pnr/check_globals.py`` reports for every routed run. The USB clock
-carries the ``noglobal`` attribute, since with it nine clocks would compete for
-the eight networks and the largest, ``clk_core``, would be the one left to
-general routing (``make test-globals`` shows nextpnr doing so on a nine-clock
+clocks other than the USB clock reach block RAM and take all eight. Left to
+nextpnr, the USB clock (no block RAM) would come first and take global 0, and
+the largest clock, ``clk_core``, would be left to general routing. With its own
+DCCA in the netlist it comes after the eight and takes global 8. The resets
+reach logic pins and find none of the first eight free, so each is routed from
+its DCCA as an ordinary net, which ``scripts/pnr/check_globals.py`` reports for
+every routed run (``make test-globals`` shows the allocation on a nine-clock
 design).
 
 .. list-table:: fib_global_buffer

@@ -495,14 +495,8 @@ switch delay of 50 ps, because the Trellis database has no timing class for
 these switches. In run V all 46,275 ``clk_core`` sinks have 0.150 ns, and the release
 run gives the same figures.
 
-Since ``862a788`` the USB clock carries ``noglobal`` and reaches its registers,
-the USB pin registers among them, through general routing from its pin
-(``clocks_resets.rst``, Global networks). Its insertion delay is then a routed
-figure that differs from register to register, not the 0.25 ns of a global
-buffer. The USB figures above are those of release 1.0, with the USB clock on a
-global network; no run of the present RTL has routed, so ``make io-routed`` has
-not been run on it and the USB margins with the clock on general routing are
-not known.
+The USB clock has a DCCA of its own in the netlist and reaches it from its pin
+(``clocks_resets.rst``, Global networks), so its registers are timed the same way.
 ``clock_network`` therefore stays assumed. Taken at face value, 0.25 ns in its
 place would move the receive sampling edge 0.7 to 1.9 ns earlier, and the
 RGMII receive setup margin at 61 taps would be -1.23 ns (fast corner

@@ -437,13 +437,9 @@ Each item stays here until it is fixed. Figures name their run record.
     129.85 MHz on seed 4, short of the third of margin (133.33 MHz) by 0.20 ns on a
     path through the `stopping` term of `activate` into the slot choice. The
     out-of-context run also times the command reset in general routing, because nextpnr
-    cannot route its DCCA out of context (`runs/ooc_sdram.md`).23. **Clocks and resets on the global networks.** nextpnr gives a DCCA net that
-    reaches block RAM or logic pins only one of eight global networks, so the USB clock
-    carries `noglobal` to leave those eight to the other clocks, and in the runs of
-    `07d95c7` `clk_core` had been routed as an ordinary net (`doc/clocks_resets.rst`,
-    Global networks). The USB clock now reaches its registers, the USB pin registers
-    among them, through general routing; no run of this RTL has routed, so its
-    insertion delays and the USB I/O margins with them are not measured (`make
-    io-routed` not run; `doc/io_timing.rst`). The core, transmit and command resets go
-    through DCCAs that find no free network and are routed from the DCCA as ordinary
-    nets, 6,043, 4,216 and 275 reset pins.
+    cannot route its DCCA out of context (`runs/ooc_sdram.md`).
+23. **Resets on general routing.** The core, transmit and command resets go through
+    DCCAs that find none of the eight global networks that reach logic pins free, so
+    each is routed from its DCCA as an ordinary net (6,043, 4,216 and 275 reset pins).
+    nextpnr and the hold check time their release as ordinary paths from the
+    synchronizer's last flip-flop (`doc/clocks_resets.rst`, Global networks).

@@ -1,5 +1,69 @@
 # Release run
 
+## Run of 3720e7b
+
+`make release` was run on a clean clone of `3720e7b` (the RTL and flow of `862a788`,
+with the USB clock's `noglobal` attribute), with `build/` an empty folder, on a machine
+otherwise idle but for this run's own simulations:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 5 1" RELEASE_PNR_LIMIT=14400
+
+It started at 20:15. Synthesis took 421 s (1,072 s for the same netlist on the machine
+of the run of `862a788` below), and the three seeds were placed and routed side by side
+from 20:22. All three finished routing: seed 4 in 5,885 s, seed 1 in 6,711 s and
+seed 5 in 7,413 s, each meeting every clock.
+
+| | Target | Seed 4 (committed) | Seed 5 | Seed 1 |
+|---|---|---|---|---|
+| `clk_core` | 50 MHz | 59.70 MHz | 59.23 MHz | 57.92 MHz |
+| `clk_core2x` | 100 MHz | 110.57 MHz | 113.16 MHz | 103.94 MHz |
+| `clk_tx` | 125 MHz | 164.42 MHz | 156.52 MHz | 151.91 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 147.21, 161.79, 139.53, 162.71 MHz | 164.20, 171.23, 160.23, 159.49 MHz | 154.56, 168.07, 148.15, 179.02 MHz |
+| `clk_sdram` | 100 MHz | 113.48 MHz | 117.80 MHz | 106.81 MHz |
+| `clk_usb` | 60 MHz | 109.64 MHz | 115.78 MHz | 109.11 MHz |
+| nextpnr exit status | | 0 | 1, 10 hold violations | 1, 9 hold violations |
+| Hold check as run (`3720e7b`) | | 0 failures | 0 failures | 0 failures |
+| Hold check of `d1b9ed0` | | 0 failures, USB worst 0.185 ns | 17 failures, worst -0.201 ns | 9 failures, worst -0.218 ns |
+| Crossing groups | | 379 of 379 | 379 of 379 | 379 of 379 |
+
+The release summary of `3720e7b` reported the release as passed, and it was not.
+nextpnr exited with status 1 on seeds 5 and 1 after routing, with lines such as
+
+    ERROR: Hold/min time violation for clock 'posedge usb_clkout$TRELLIS_IO_IN':
+    Info:   clk-skew -2.18 -2.18 Net usb_clkout$TRELLIS_IO_IN (47,30) -> (45,43)
+
+With the USB clock on general routing its insertion delay differs from register to
+register, 0.743 to 3.919 ns on seed 1, and the capture register of a short path can see
+the edge up to 2.18 ns after the launching one. Two faults of the project's own checks
+let this through. The hold check added the launching register's insertion to nextpnr's
+arrival, which for a clock off the global networks already holds it, so it counted the
+skew twice and found no failure; `d1b9ed0` takes the launch insertion from the arrival
+for such a clock and then finds 9 failures on seed 1 and 17 on seed 5. The summary
+judged a seed routed by `Info: Routing complete` and ignored nextpnr's exit status;
+a routed seed now fails unless nextpnr exited with 0. With both mends the summary of
+this run reads
+
+    release failed: committed seed 4 (off the global network: clk_usb), no other seed meets every clock with hold and crossings
+
+Seed 4 met hold with 0.185 ns on the USB clock by placement alone. The cause is mended
+in `a84acd7`, which gives the USB clock a DCCA of its own so that it takes global 8
+after the eight clocks that reach block RAM (`doc/clocks_resets.rst`, Global networks).
+
+`make io-routed FLOW=build/release/seed4` in the run's clone gave USB insertion delays
+of 0.747 to 1.263 ns at the USB I/O registers and 1.081 ns at the bus enable register,
+and the bus enable arrived 4.042 to 5.442 ns after the USB clock's input buffer. With
+those figures in place of the assumed clock network every USB margin was positive
+(thinnest the input hold, 1.31 ns). These figures belong to the general-routing USB
+clock and were not kept.
+
+The other items passed: pins, the bitstream (2,400,597 bytes), the netlist smoke test
+(10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,103 lookups with latency
+84), the line-rate run (13 passed: 12,524 capture records at 5.9544 Mpps, 5,150 replay
+keys at 2.50000 M keys/s), coverage (97.3%, 2,887 of 2,966 lines) and the four-state
+run (5 passed, 0 failed).
+
+## Run of 862a788
+
 `make release` was run on a clean clone of `862a788`, the RTL, constraints and flow of
 release 1.1 with the USB clock kept off the global networks, with `build/` an empty
 folder:
@@ -22,7 +86,7 @@ section of seed 4). The netlist is that of `07d95c7` but for the attribute (48,5
 LUT4, 6,251 CCU2C, 661 TRELLIS_DPR16X4, 59,286 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D;
 68,568 `TRELLIS_COMB`, 81% of the device).
 
-## Seeds
+### Seeds
 
 Seeds 1, 6 and 3 were stopped at 15:49, 4,152 s into place and route, to leave the
 machine to seeds 4 and 5, since by then the routing of seed 4 followed the runs of
@@ -69,7 +133,7 @@ ninth, between 16:37 and 16:47, and was stopped there.
 | Routed | | not routed, stopped at the time limit, figures from the log, placed estimate | not routed, stopped at the time limit, figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate | not routed (nextpnr exit 143), figures from the log, placed estimate |
 | Seed verdict | | did not finish | did not finish | did not finish | did not finish | did not finish |
 
-## Other items
+### Other items
 
 | Item | Result | Figures |
 |---|---|---|
@@ -86,7 +150,7 @@ ninth, between 16:37 and 16:47, and was stopped there.
 The run failed: neither seed 4 nor seed 5 finished routing within 9,000 s, so no
 bitstream was packed. The summary's verdict was "release failed: bitstream, four-state, committed seed 4 (did not finish), no other seed meets every clock with hold and crossings". The netlist smoke test, the full-length testbench (1,063,103 lookups equal to the model, every latency 84), the line-rate run (12,524 capture records at 5.9544 Mpps, each read back, and 5,150 replay keys at 2.50000 M keys/s) and coverage (97.3%, 2,887 of 2,966 lines) passed. The four-state run started at 17:35 and was stopped at 17:56, before it closed, to record the run within the working session; it has no result from this run (`not run` in the table). Its last result on the present SDRAM pin rule is 5 passed, 0 failed, on the tree of `88ce84e`.
 
-## Not checked
+### Not checked
 
 No routed, hold, crossing-delay, I/O or bitstream figure exists for the netlist of
 `862a788` or `07d95c7`, and no placement picture, since nextpnr writes no netlist before
