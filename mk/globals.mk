@@ -16,24 +16,18 @@ test-globals:
 	  if [ $$got -eq $$want ]; then echo "pass $$name: exit $$got, $$(tail -1 $(GLOBALS_BUILD)/$$name.out)"; pass=$$((pass + 1)); \
 	  else echo "FAIL $$name: exit $$got, expected $$want: $$(tail -1 $(GLOBALS_BUILD)/$$name.out)"; fail=$$((fail + 1)); fi; \
 	done; \
-	for variant in plain noglobal; do \
-	  flag=$$( [ $$variant = noglobal ] && echo --noglobal ); \
-	  python3 $(GLOBALS_CASES)/nine_clocks.py --folder $(GLOBALS_BUILD) --name $$variant $$flag && \
-	  yosys -q -l $(GLOBALS_BUILD)/$$variant.synth.log -p "read_slang $(GLOBALS_BUILD)/$$variant.sv --top nine_clocks; \
+	for variant in plain buffered unbuffered; do \
+	  rm -f $(GLOBALS_BUILD)/$$variant.*; \
+	  python3 $(GLOBALS_CASES)/nine_clocks.py write --folder $(GLOBALS_BUILD) --variant $$variant && \
+	  yosys -q -l $(GLOBALS_BUILD)/$$variant.synth.log -p "read_slang -D SYNTHESIS $(GLOBALS_BUILD)/$$variant.sv \
+	    rtl/fpga/fib_global_buffer.sv rtl/fpga/fib_ecp5_cells.sv --top nine_clocks; \
 	    synth_ecp5 -top nine_clocks -json $(GLOBALS_BUILD)/$$variant.json" > /dev/null 2>&1 && \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(GLOBALS_BUILD)/$$variant.json \
 	    --lpf $(GLOBALS_BUILD)/$$variant.lpf --lpf-allow-unconstrained --seed 1 \
 	    --log $(GLOBALS_BUILD)/$$variant.pnr.log > /dev/null 2>&1; \
 	  if ! grep -q '^Info: Routing complete' $(GLOBALS_BUILD)/$$variant.pnr.log 2>/dev/null; then \
 	    echo "FAIL nine_clocks_$$variant: not routed, see $(GLOBALS_BUILD)/$$variant.pnr.log"; fail=$$((fail + 1)); continue; fi; \
-	  on=$$(grep -c 'routing clock net .* using global' $(GLOBALS_BUILD)/$$variant.pnr.log); \
-	  largest=$$(grep -c 'routing clock net \$$glbnet\$$c8\$$TRELLIS_IO_IN using global' $(GLOBALS_BUILD)/$$variant.pnr.log); \
-	  smallest=$$(grep -c 'routing clock net \$$glbnet\$$c0\$$TRELLIS_IO_IN using global' $(GLOBALS_BUILD)/$$variant.pnr.log); \
-	  if [ $$variant = plain ] && [ $$on -eq 8 ] && [ $$largest -eq 0 ]; then \
-	    echo "pass nine_clocks_plain: 8 clocks on globals, the largest (c8) left to general routing"; pass=$$((pass + 1)); \
-	  elif [ $$variant = noglobal ] && [ $$on -eq 8 ] && [ $$largest -eq 1 ] && [ $$smallest -eq 0 ]; then \
-	    echo "pass nine_clocks_noglobal: c1 to c8 on globals, c0 kept off by noglobal"; pass=$$((pass + 1)); \
-	  else \
-	    echo "FAIL nine_clocks_$$variant: $$on clocks on globals, c8 on a global: $$largest, c0: $$smallest"; fail=$$((fail + 1)); fi; \
+	  if python3 $(GLOBALS_CASES)/nine_clocks.py check --variant $$variant $(GLOBALS_BUILD)/$$variant.pnr.log; then \
+	    pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	done; \
 	echo "globals: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
