@@ -104,22 +104,19 @@ Open at the release:
 
 Release 1.1 adds the weighted choice over three steps and what the first board needs.
 Its RTL is in this commit, but no release run has passed with it, so release 1.0
-remains the last closed release. Six release runs were made on release 1.1 RTL
-(`runs/release.md`). In the run of `531ec7b` the committed seed 4 and seed 6 met every
-clock with hold and every crossing, but the line-rate capture check and the long
-four-state run failed, on a check that assumed arrival order in the ring and on an SDRAM
-controller flag that could start unknown. Both are mended (`382f96b`, `aa3b261`). In the
-run of `382f96b` no seed finished routing within its 9,000 s limit, and the full-length
-testbench failed on a fault of the mended check, mended in `875eed7`. The run of
-`07d95c7` stopped all six seeds at its 10,800 s limit with 18,952 to 55,274 overused
-arcs left, and its full-length and four-state runs failed on the four-state rule for
-the SDRAM pins, which `88ce84e` brings to the controller's stop. A second run of
-`07d95c7` showed that nextpnr had left `clk_core` off the global networks; `862a788`
-keeps the USB clock off them instead, so that the eight other clocks have one each. The
-run of `862a788`, whose RTL is this commit's, stopped seeds 4 and 5 at its 9,000 s limit
-with 44,082 and 52,528 overused arcs left: router1 converges no faster with `clk_core`
-on its global, and this machine runs the tools about half as fast as the one on which
-`531ec7b` routed in 7,443 and 8,488 s.
+remains the last closed release. Eight release runs were made on release 1.1 RTL
+(`runs/release.md`). The earlier ones failed on faults since mended, on routing that
+did not finish within the limit on a slower machine, and on `clk_core` left off the
+global networks. In the run of `3720e7b` all three seeds routed in 5,885 to 7,413 s and
+met every clock, but the USB clock, kept off the global networks by an attribute,
+reached its registers with up to 2.18 ns of skew, and nextpnr found hold violations on
+seeds 5 and 1 that the project's hold check and release summary let through. Both
+checks are mended, and the USB clock now has a DCCA of its own and takes global 8. In
+the run of `a84acd7`, whose RTL is this commit's, seed 5 routed in 5,450 s and met
+every clock and hold, but the receive reset requests of ports 1 and 2 took 8.59 and
+8.14 ns of their 8 ns crossing bound (known issue 1). The committed seed 4 stopped at
+the 8,400 s limit with S4LEFT overused arcs left, and seeds 1 and 6 were stopped at
+6,420 s with 29,917 and 30,161 left.
 
 Built and tested:
 
@@ -151,22 +148,26 @@ Built and tested:
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
-- Every clock but the USB clock has a global network (`clk_core` had none in the runs
-  of `07d95c7`), and the release summary fails a seed whose log shows otherwise (`make
+- Every clock has a global network: the eight that reach block RAM take globals 0 to 7
+  and the USB clock, through a DCCA of its own, global 8 (every seed of the run of
+  `a84acd7`). The release summary fails a seed whose log shows a clock off them (`make
   test-globals`, `doc/clocks_resets.rst`, Global networks).
-- On the RTL of this commit the release run of `862a788` passed the netlist smoke test
-  (10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,103 lookups equal to the
-  model, every latency 84) and the line-rate run (13 passed: 12,524 capture records at
-  5.9544 Mpps, 5,150 replay keys at 2.50000 M keys/s) and coverage (97.3%, 2,887 of
-  2,966 lines). Its four-state run was stopped before it closed; `make four-state` on
-  the tree of `88ce84e`, with the same RTL but the USB clock's attribute, passed (5
-  passed, 0 failed).
-- CI on a clean clone of `bdd22a2` (every source of this commit; later commits change
-  documents and run records only), beside two place-and-route seeds: 1,306 passed, 0
-  failed in 2,272 s.
+- The hold check takes the clock's routed delay from nextpnr's arrival for a clock on
+  general routing, and the release summary fails a routed seed whose nextpnr exit
+  status is not 0 (`doc/hold.rst`, `scripts/release/README.md`).
+- On the RTL of this commit the release run of `a84acd7` passed synthesis, the pin
+  check, the netlist smoke test (10 passed), `make test-tb-full` (45 passed, 0 failed,
+  1,063,103 lookups equal to the model, every latency 84), the line-rate run (13
+  passed: 12,524 capture records at 5.9544 Mpps, 5,150 replay keys at 2.50000 M
+  keys/s), coverage (97.3%, 2,887 of 2,966 lines) and the four-state run (5 passed, 0
+  failed). Seed 5 of that run routed, met every clock (`clk_core` 59.27 MHz) and
+  hold, with 375 of its 379 crossing groups within their bounds.
+- CI on a clean clone of `8dbd227` (every source of this commit; later commits change
+  documents and run records only), beside one place-and-route seed: 1,316 passed, 0
+  failed in 1,128 s.
 
-Open: no release run has passed on this RTL, and it has no routed figure (known
-issue 1).
+Open: no release run has passed on this RTL, the committed seed has no routed figure,
+and seed 5 misses two receive reset crossings (known issue 1).
 
 Interface changes since release 1.0, for the driver:
 
@@ -186,18 +187,16 @@ Interface changes since release 1.0, for the driver:
 Each figure names the run record or make target that produced it, and the records give
 the commit and command. The routed, hold, crossing-delay and I/O figures of the
 documents are from the release run of `a132a2f` (`runs/release.md`), whose RTL is
-release 1.0, not this commit's. The netlist smoke, full-length, line-rate
-and coverage figures are from the release run of `862a788`, with this commit's RTL and
-flow, and the four-state figures from `make four-state` on the tree of `88ce84e`. The SDRAM unit figures are from `07d95c7`
+release 1.0, not this commit's. The netlist smoke, full-length, line-rate, coverage
+and four-state figures are from the release run of `a84acd7`, with this commit's RTL
+and flow. The SDRAM unit figures are from `07d95c7`
 (`doc/sdram.rst`, `runs/sdram_open_bank.md`). The out-of-context
 figures of the resolver, manager, port, trie pipe and hit counters are from the working
 trees that became this commit (each record says what was run), with the resolver's
 five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
 `07d95c7`, with the command reset's global buffer replaced by a plain net. `.ci/run`
-on a clean clone of `bdd22a2`, with an empty `HOME`, beside the release run, gave 1,306
-passed and 0 failed in 2,272 s. The CI of the landing of `302819e` failed after 1,676 s
-on the resolver's mutation build, which passed the runner's 600 s limit; mutation
-builds now compile on four cores and have 1,200 s.
+on a clean clone of `8dbd227`, with an empty `HOME`, beside the last seed of the
+release run, gave 1,316 passed and 0 failed in 1,128 s.
 
 Met:
 
@@ -218,7 +217,7 @@ Met:
   79.03 MHz (`clk_core2x` 245.22 and 238.27), manager 115.55 and 125.11 MHz, one port
   182.15 to 189.90 MHz on `clk_tx` and 172.24 to 184.06 MHz on its receive clock over
   three seeds, SDRAM 140.71 to 142.23 MHz on three of four seeds, 129.85 MHz on the
-  fourth (known issue 22) (`runs/ooc_trie.md`,
+  fourth (known issue 21) (`runs/ooc_trie.md`,
   `runs/ooc_resolver.md`, `runs/ooc_manager.md`, `runs/ooc_port.md`,
   `runs/ooc_sdram.md`). The hit counters' `clk_core2x` misses a third on 5 of 6 seeds,
   as in release 1.0 (known issue 10).
@@ -243,44 +242,42 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `bdd22a2`: 1,306 passed, 0 failed (known issue 15).
+- CI on a clean clone of `8dbd227`: 1,316 passed, 0 failed in 1,128 s.
 
 Open:
 
-- Release 1.1 is not closed: no release run has passed on its RTL, no seed of the run
-  of this commit's RTL finished routing in 9,000 s, and this commit's netlist has no
-  routed figure (known issue 1).
+- Release 1.1 is not closed: no release run has passed on its RTL. In the run of this
+  commit's RTL the committed seed did not finish routing in 8,400 s, and seed 5, which
+  met every clock and hold, missed the crossing bound of two receive reset requests
+  (known issue 1).
 - Area is over the estimates (known issue 2).
-- The SDRAM unit misses its out-of-context margin on one of four seeds (known issue 22).
-- The USB clock is on general routing, and its I/O margins are not measured (known
-  issue 23).
+- The SDRAM unit misses its out-of-context margin on one of four seeds (known issue 21).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
 1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 82% of the logic cells
-   (68,568 `TRELLIS_COMB` against 60,908 in release 1.0). In the release run of `531ec7b`
-   the committed seed 4 (8,488 s, `clk_core` 58.37 MHz, `clk_rx0` 130.06 MHz) and seed 6
-   (7,443 s, `clk_core` 53.32 MHz, `clk_core2x` 102.72 MHz) met every clock with hold and
-   every crossing (379 groups), and seed 1 missed `clk_core` at 47.59 MHz on the third
-   search of resolver 3 (a 21.01 ns path from a block 51 rows from its register). Margins
-   on the core clocks are thin on every seed. The run of `382f96b` stopped seeds 4 and 6
-   at its 9,000 s limit with 2,933 and 2,219 overused arcs left. The first run of
-   `07d95c7` stopped all six seeds at its 10,800 s limit with 18,952 (seed 5) to 55,274 (seed 2)
-   left and seed 4 at 41,444. In both runs of `07d95c7` nextpnr had left `clk_core` off
-   the global networks (known issue 23). The run of `862a788`, whose RTL is this commit's and which
-   has `clk_core` on its global, stopped seeds 4 and 5 at its 9,000 s limit with 44,082
-   and 52,528 left, on the same course as before. This machine synthesizes the design
-   in 948 to 1,077 s against 462 s on the one of the run of `382f96b`, so if routing
-   slows alike the seeds that routed in 7,443 and 8,488 s there need 15,000 to
-   19,000 s here, and a release run with its synthesis, placement (900 to 1,500 s) and
-   checks needs most of six hours (`runs/release.md`). This commit's netlist therefore
-   has no routed, hold, crossing-delay or bitstream figure, and its documents still give
-   those of release 1.0. router2 stalls near 28,000 overused wires, also with six
-   threads (seed 4 of `862a788`). The resolvers take about 6,300 of the
-   cells added since release 1.0, and the third search's entry fields (171 bits to cycle
-   80) are still in distributed RAM.
+   (68,624 `TRELLIS_COMB` against 60,908 in release 1.0). In the release run of
+   `a84acd7`, whose RTL is this commit's, seed 5 routed in 5,450 s and met every clock
+   (`clk_core` 59.27 MHz, `clk_core2x` 107.76 MHz) and hold, but the reset requests of
+   receive ports 1 and 2 reached their synchronizers in 8.59 and 8.14 ns against the
+   8 ns bound of a reset synchronizer. The longest path runs from the board reset pin
+   through one LUT near it, shared by every domain's request, across the die to the
+   synchronizers of `fib_clock_reset`, which the placer puts near the host logic rather
+   than near their ports. The same bound failed on port 0 in run W, and the committed
+   seed of release 1.0 had 7.92 ns. Neither a register in front of the request nor a
+   placement rule for the synchronizers has been tried. The committed seed 4 stopped
+   at that run's 8,400 s limit with 11,368 overused arcs left, after routing to
+   completion in 5,885 s on the netlist of `3720e7b`, and seeds 1 and 6 were stopped
+   by hand at 6,420 s. In the run of `3720e7b` all three seeds routed in 5,885 to
+   7,413 s and met every clock, but with the USB clock on general routing nextpnr found
+   hold violations on seeds 5 and 1; the USB clock now has its own DCCA
+   (`runs/release.md`). This commit's netlist therefore has no routed figure of its
+   committed seed and no bitstream, and the documents still give the routed, hold,
+   crossing-delay and I/O figures of release 1.0. The resolvers take about 6,300 of the
+   cells added since release 1.0, and the third search's entry fields (171 bits to
+   cycle 80) are still in distributed RAM.
 2. **Area is over the estimates.** The synthesized design takes 65,009 LUT4-equivalent
    (48,541 LUT4, 6,251 carry cells and 661 distributed RAMs), 59,286 flip-flops, 204 block
    RAMs and 16 multipliers (the synthesis of the release run of `07d95c7`), against the
@@ -375,17 +372,7 @@ Each item stays here until it is fixed. Figures name their run record.
 14. **Planted faults.** The LPF rows of the fault table prove that the LPF is the
     generator's output, not that the pin plan itself is right, and the flow check runs
     the flow script against a recorder rather than nextpnr.
-15. **CI time.** `.ci/run` on a clean clone of `bdd22a2` took 2,272 s (1,306 passed,
-    0 failed), beside two place-and-route seeds and a six-thread router2 run: the
-    top-level testbench with its four-state run took 1,782 s, the flow's synthesis and
-    packing 1,682 s and the structural crossing check, which synthesizes the design
-    again, 1,330 s. This machine synthesizes the design in 948 to 1,077 s against 462 s
-    on the one of the run of `382f96b`. On a clean checkout of `302819e` with the
-    machine to itself, CI failed after 1,676 s because the resolver's mutation build
-    (504 s on one core) passed the runner's 600 s limit; builds now compile on four
-    cores with a limit of their own (1,200 s), and `make test-mutate` took 1,118 s in
-    the run of `bdd22a2`.
-16. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
+15. **Netlist smoke test is narrow.** It simulates the flow's own netlist, in which the
     nets that the testbench reads inside the design are gone, so it runs only the checks
     that read pins (host registers, table load, port egress frames and counters, hit
     counters, generator rate and latency monitor through registers). With `+pins_only`
@@ -393,16 +380,15 @@ Each item stays here until it is fixed. Figures name their run record.
     changes, and the generator rate is read to within 3.2% at 1,000 cycles. There is no
     key-by-key lookup or latency check, the cell models follow the wrappers' assumptions
     and the simulation has no delays (`scripts/netlist/README.md`).
-17. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of every run
+16. **Hold check gaps.** `make hold-routed` leaves 70 I/O-register endpoints of every run
     unchecked by name (`HOLD_UNCHECKED`): the pad inputs of the input registers, which
     nextpnr times as launched by the register's own clock and which the input budgets of
     `doc/io_timing.rst` cover, and the data pins of the RGMII transmit DDR registers, for
     which the Trellis database has no hold figure. No derate for on-chip variation is
     applied. The clock insertion delays are nextpnr's default switch delays into each
     global buffer, the same at every register of a clock, so clock skew within a clock is
-    not in the check (`doc/hold.rst`). The USB clock, on general routing since
-    `862a788` (known issue 23), has a routed delay at each register instead.
-18. **Testbench models.** The PHY models' random walk reaches its 100 ppm limit within
+    not in the check (`doc/hold.rst`).
+17. **Testbench models.** The PHY models' random walk reaches its 100 ppm limit within
     milliseconds, so in the line-rate phase all four receive clocks ran 100 ppm fast, and
     the PLL model rounds half periods to the picosecond, so the oscillator's offset never
     reaches the design's own clocks. The simulation samples with no setup or hold time
@@ -412,33 +398,33 @@ Each item stays here until it is fixed. Figures name their run record.
     misses an input change within its own delay, which RGMII data never makes. Reading the
     SDRAM back over the bridge takes about 0.9 us a word, which is most of the 21 minutes
     of `make test-tb-rate`. `FIB_SILENT_BLOCK` is defined in every testbench build.
-19. **New protocol paths without a model check.** The manager's read-modify-write of a
+18. **New protocol paths without a model check.** The manager's read-modify-write of a
     fine row for `MEMBER_PORT` and its one-deep bypass are covered by directed tests and
     the update storm, not by the Murphi models, and each `MEMBER_PORT` takes two update
     cycles. The 2R1W take-over registers are now shared between the wrappers of a bank
     and fan out over a longer path, which is not yet in a routed run. The shares "by the
     rule" in `runs/member_shares.md` treat `h1`, `h2`, `h3` and the ring hash as
     independent.
-20. **Reset rules rest on written-before-read.** The crossing check allows a reset
+19. **Reset rules rest on written-before-read.** The crossing check allows a reset
     asserted from another clock when it clears the whole domain, or comes from the board
     reset, and leaves only registers without reset. That rests on every such register
     being written before it is read after the reset, which no check proves, and the
     four-state run does not reset a domain alone (known issue 8). The polarity of the
     logic on a reset net is not evaluated (`doc/clock_crossings.rst`, Not checked).
-21. **SDRAM bank after a stopped clock.** Every reset lets the slot in progress end
+20. **SDRAM bank after a stopped clock.** Every reset lets the slot in progress end
     before the controller stops, so no reset of any length holds a bank open (`make
     test-sdram-open-bank`: sdram, core and board resets held 150 us, longest ACTIVE to
     precharge 0.064 us). A PLL that loses lock may stop `clk_sdram` inside a slot, and
     that bank is closed only by the restart's PRECHARGE ALL 10 cycles after `CKE`
     rises, which meets tRAS (max) for an outage shorter than 99.9 us. A clock stopped
     inside a slot is not simulated (`doc/sdram.rst`, Banks left open).
-22. **SDRAM out-of-context margin on one seed.** With the controller's stop, `make
+21. **SDRAM out-of-context margin on one seed.** With the controller's stop, `make
     ooc-sdram` gives `clk_sdram` 142.23, 140.71 and 142.19 MHz on seeds 1 to 3 but
     129.85 MHz on seed 4, short of the third of margin (133.33 MHz) by 0.20 ns on a
     path through the `stopping` term of `activate` into the slot choice. The
     out-of-context run also times the command reset in general routing, because nextpnr
     cannot route its DCCA out of context (`runs/ooc_sdram.md`).
-23. **Resets on general routing.** The core, transmit and command resets go through
+22. **Resets on general routing.** The core, transmit and command resets go through
     DCCAs that find none of the eight global networks that reach logic pins free, so
     each is routed from its DCCA as an ordinary net (6,043, 4,216 and 275 reset pins).
     nextpnr and the hold check time their release as ordinary paths from the

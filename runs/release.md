@@ -1,5 +1,60 @@
 # Release run
 
+## Run of a84acd7
+
+`make release` was run on a clean clone of `a84acd7`, in which the USB clock has a
+DCCA of its own, with `build/` an empty folder:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 5 1 6" RELEASE_PNR_LIMIT=8400
+
+It started at 22:31, synthesis took 529 s, and the four seeds were placed and routed
+side by side from 22:40 beside the simulations. Every seed's log shows the eight
+clocks that reach block RAM on globals 0 to 7 (`clk_core` on 7) and `usb_clock` on
+global 8. Seed 5 finished in 5,450 s with nextpnr exit status 0. Seeds 1 and 6 were
+stopped by hand at 6,420 s, with 29,917 and 30,161 overused arcs left, to leave the
+machine to seed 4 once seed 5 had finished and its crossing check had failed. Seed 4
+stopped at the 8,400 s limit with 11,368 overused arcs left after 7,563 s of routing.
+A CI run shared the machine from 00:28 to 00:47.
+
+| | Target | Seed 4 (committed) | Seed 5 | Seed 1 | Seed 6 |
+|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | not routed | 59.27 MHz | not routed | not routed |
+| `clk_core2x` | 100 MHz | | 107.76 MHz | | |
+| `clk_tx` | 125 MHz | | 161.81 MHz | | |
+| `clk_rx0` to `clk_rx3` | 125 MHz | | 162.47, 163.11, 170.59, 168.78 MHz | | |
+| `clk_sdram` | 100 MHz | | 121.80 MHz | | |
+| `clk_usb` | 60 MHz | | 131.06 MHz | | |
+| Hold | | | 0 failures of 115,266, worst 0.372 ns (`clk_tx`), USB 0.472 ns | | |
+| Crossing groups | | | 375 of 379, 4 over their bound | | |
+| Run time | | 8,400 s, stopped | 5,450 s | 6,420 s, stopped | 6,420 s, stopped |
+
+On seed 5 the reset requests of receive ports 1 and 2 reach their synchronizers in
+8.59 and 8.14 ns against the 8 ns bound of a reset synchronizer, in both the groups
+from the asynchronous request and from `clk_core`:
+
+    FAIL      async -> clk_rx1    reset synchronizer      2  host.clock_reset.rx_reset[1].rx_sync: at most 8.59 ns, bound 8.00 ns
+    FAIL      async -> clk_rx2    reset synchronizer      2  host.clock_reset.rx_reset[2].rx_sync: at most 8.14 ns, bound 8.00 ns
+
+The longest path starts at the board reset pin (X4/Y0), passes one LUT at X19/Y4 that
+feeds the requests of every domain, and then 5.18 ns of routing to the request LUT of
+port 1 at X53/Y39, beside the synchronizer at X53/Y48. The synchronizers of
+`fib_clock_reset` are placed near the host logic in the middle of the die, while the
+pin and the shared LUT sit at its top left. The same bound failed on port 0 in run W
+and was 7.92 ns on the committed seed of release 1.0 (`doc/clock_crossings.rst`).
+
+The release failed:
+
+    release failed: bitstream, committed seed 4 (did not finish), no other seed meets every clock with hold and crossings
+
+The other items passed: the checkout, synthesis (48,589 LUT4, 6,255 CCU2C, 661
+TRELLIS_DPR16X4, 59,286 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D), the pin check, the
+netlist smoke test (10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,103
+lookups with latency 84), the line-rate run (13 passed: 12,524 capture records at
+5.9544 Mpps, 5,150 replay keys at 2.50000 M keys/s), coverage (97.3%, 2,887 of 2,966
+lines) and the four-state run (5 passed, 0 failed). The bitstream was not packed
+because seed 4 did not route. The placement of seed 5 is
+`runs/release_a84acd7_seed5.png`, coloured by unit.
+
 ## Run of 3720e7b
 
 `make release` was run on a clean clone of `3720e7b` (the RTL and flow of `862a788`,
@@ -54,7 +109,7 @@ of 0.747 to 1.263 ns at the USB I/O registers and 1.081 ns at the bus enable reg
 and the bus enable arrived 4.042 to 5.442 ns after the USB clock's input buffer. With
 those figures in place of the assumed clock network every USB margin was positive
 (thinnest the input hold, 1.31 ns). These figures belong to the general-routing USB
-clock and were not kept.
+clock and were not kept. The placement of seed 4 is `runs/release_3720e7b_seed4.png`.
 
 The other items passed: pins, the bitstream (2,400,597 bytes), the netlist smoke test
 (10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,103 lookups with latency
