@@ -28,11 +28,14 @@ nextpnr puts the routed delay of the clock net, from its driver to the
 launching register, into every arrival it reports. A clock driven by a global
 buffer (DCCA) has no routed delay on the global network, so the arrival holds
 none of its insertion and the launch insertion is added as above. A clock on
-general routing (the USB clock, see ``clocks_resets.rst``) already has the
-launching register's insertion in the arrival, so the check adds none and the
-slack is ``arrival_low - capture_insertion - hold_time - reference``. The check
-finds the driver of each clock net in the routed netlist and lists the clocks
-it takes as on general routing.
+general routing already has the launching register's insertion in the arrival,
+so the check adds none and the slack is
+``arrival_low - capture_insertion - hold_time - reference``. The check finds the
+driver of each clock net in the routed netlist and lists the clocks it takes as
+on general routing. Every clock of the design is on a global network
+(``clocks_resets.rst``), but the USB clock was not in the release run of
+``3720e7b``, where this rule finds the 9 and 17 hold failures of seeds 1 and 5
+(``runs/release.md``).
 
 .. list-table:: Hold reference
    :header-rows: 1
@@ -185,4 +188,6 @@ falling ``clk_core2x`` edge by the 2R1W wrappers' write words, at 0.465 ns.
 
 The release run (``runs/release.md``, the netlist of ``a132a2f``) ran the check on each
 routed seed: 111,295 endpoints each, no failure and 70 unchecked, with a worst slack of
-0.237 ns on every seed.
+0.237 ns on every seed. On the netlist of ``a84acd7``, the only routed seed of its release run,
+seed 5, has 115,266 endpoints, no failure and 70 unchecked, with a worst slack of
+0.372 ns (``clk_tx``) and 0.472 ns on the USB clock.
