@@ -115,8 +115,8 @@ checks are mended, and the USB clock now has a DCCA of its own and takes global 
 the run of `a84acd7`, whose RTL is this commit's, seed 5 routed in 5,450 s and met
 every clock and hold, but the receive reset requests of ports 1 and 2 took 8.59 and
 8.14 ns of their 8 ns crossing bound (known issue 1). The committed seed 4 stopped at
-the 8,400 s limit with S4LEFT overused arcs left, and seeds 1 and 6 were stopped at
-6,420 s with 29,917 and 30,161 left.
+the 8,400 s limit with 11,368 overused arcs left after 7,563 s of routing, and seeds 1
+and 6 were stopped at 6,420 s with 29,917 and 30,161 left.
 
 Built and tested:
 
