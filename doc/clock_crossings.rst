@@ -565,7 +565,8 @@ only through ``command_sync`` (see Reset assertion).
      - board reset
    * - ``hold[RESET_RX + p]``, ``hold[RESET_CORE]``
      - ``clk_rx``
-     - ``rx_sync``, then ``rx_count_reset_sync`` and the receive reset flip-flop
+     - ``rx_request_sync`` on ``clk_core``, ``rx_sync``, then ``rx_count_reset_sync``
+       and the receive reset flip-flop
      - 225 and 790
      - domain reset
    * - ``hold[RESET_SDRAM]``

@@ -130,6 +130,10 @@ Crossings in the host unit
      - ``clk_core``
      - ``clk_usb``
      - two-flop synchronizer, then assertion and release in the domain
+   * - receive reset requests (board reset, PLL lock, ``RESET[4+p]``)
+     - ``clk_core`` and pins
+     - ``clk_rx[p]``
+     - reset synchronizer on ``clk_core``, then assertion and release in the domain
 
 Resets
 ------
@@ -139,7 +143,10 @@ The board reset pin and the PLL lock reach every domain. A write to ``RESET``
 cycles (320 ns), from a flop in ``clk_core`` that only the board reset clears, so a core
 reset cannot cut its own pulse short. The domain then leaves reset on the second edge
 of its own clock, which gives every domain at least 19 edges in reset (the USB domain at
-60 MHz). In the host testbench a core reset through ``RESET`` lasts 18 core cycles.
+60 MHz). A receive request is first registered by a reset synchronizer of its own on
+``clk_core``, because the board reset pin is too far from the receive synchronizers for
+one receive period, so a receive domain leaves reset two core edges later than the
+others. In the host testbench a core reset through ``RESET`` lasts 18 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +184,8 @@ of its own clock, which gives every domain at least 19 edges in reset (the USB d
      - read side of the command FIFO, write side of the reply FIFO
    * - ``rst_rx_n[p]``
      - ``clk_rx[p]``
-     - board reset, PLL unlocked, ``RESET[4+p]``
+     - board reset, PLL unlocked, ``RESET[4+p]``, each through two ``clk_core``
+       flip-flops that assert at once
      - receive side of port ``p``
 
 ``clk_core2x`` has no reset of its own. Its logic takes ``rst_core_n``, which changes

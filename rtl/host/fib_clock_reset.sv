@@ -141,10 +141,21 @@ module fib_clock_reset
   );
 
   // receive domains
+  // The request is registered on clk_core first, so each receive synchronizer
+  // is reached from a register of its own and not across the die from the
+  // board reset pin, whose path had no margin left in one receive period.
   for (genvar port = 0; port < 4; port++) begin : rx_reset
+    logic request_n;
+
+    fib_reset_sync rx_request_sync (
+      .clk      (clk_core),
+      .source_n (board_n && !hold[RESET_RX + port]),
+      .rst_n    (request_n)
+    );
+
     fib_reset_sync rx_sync (
       .clk      (clk_rx[port]),
-      .source_n (board_n && !hold[RESET_RX + port]),
+      .source_n (request_n),
       .rst_n    (rst_rx_n[port])
     );
   end
