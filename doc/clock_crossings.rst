@@ -571,7 +571,7 @@ only through ``command_sync`` (see Reset assertion).
      - domain reset
    * - ``hold[RESET_SDRAM]``
      - ``clk_sdram``
-     - ``sdram_sync``, to ``command_sync``
+     - ``sdram_request_sync`` on ``clk_core``, ``sdram_sync``, to ``command_sync``
      - the first stage of ``command_sync``
      - synchronizer
 

@@ -130,9 +130,10 @@ Crossings in the host unit
      - ``clk_core``
      - ``clk_usb``
      - two-flop synchronizer, then assertion and release in the domain
-   * - receive reset requests (board reset, PLL lock, ``RESET[4+p]``)
+   * - transmit, SDRAM and receive reset requests (board reset, PLL lock,
+       ``RESET[2]``, ``RESET[4+p]``)
      - ``clk_core`` and pins
-     - ``clk_rx[p]``
+     - ``clk_tx``, ``clk_sdram``, ``clk_rx[p]``
      - reset synchronizer on ``clk_core``, then assertion and release in the domain
 
 Resets
@@ -143,10 +144,11 @@ The board reset pin and the PLL lock reach every domain. A write to ``RESET``
 cycles (320 ns), from a flop in ``clk_core`` that only the board reset clears, so a core
 reset cannot cut its own pulse short. The domain then leaves reset on the second edge
 of its own clock, which gives every domain at least 19 edges in reset (the USB domain at
-60 MHz). A receive request is first registered by a reset synchronizer of its own on
-``clk_core``, because the board reset pin is too far from the receive synchronizers for
-one receive period, so a receive domain leaves reset two core edges later than the
-others. In the host testbench a core reset through ``RESET`` lasts 18 core cycles.
+60 MHz). The transmit, SDRAM and receive requests are first registered by a reset
+synchronizer of their own on ``clk_core``, because the board reset pin is too far from
+those domains' synchronizers for one period of their clocks. These domains therefore
+leave reset two core edges later than the core, and the pin reaches only ``clk_core``
+and ``clk_usb`` synchronizers. In the host testbench a core reset through ``RESET`` lasts 18 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -167,11 +169,13 @@ others. In the host testbench a core reset through ``RESET`` lasts 18 core cycle
        and the ``clk_core2x`` logic
    * - ``rst_tx_n``
      - ``clk_tx``
-     - board reset, PLL unlocked, ``RESET[1]`` through two ``clk_tx`` flip-flops
+     - board reset and PLL unlocked through two ``clk_core`` flip-flops that assert
+       at once, ``RESET[1]`` through two ``clk_tx`` flip-flops
      - transmit side of the ports
    * - ``rst_sdram_n``
      - ``clk_sdram``
-     - board reset, PLL unlocked, ``RESET[2]``
+     - board reset, PLL unlocked, ``RESET[2]``, through two ``clk_core`` flip-flops
+       that assert at once
      - SDRAM controller
    * - ``rst_usb_n``
      - ``clk_usb``

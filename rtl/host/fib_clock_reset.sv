@@ -36,6 +36,9 @@ module fib_clock_reset
   );
 
   // board reset and pll lock reach every domain
+  // The transmit, sdram and receive requests are registered on clk_core
+  // first, each by a synchronizer of its own, because the board reset pin is
+  // too far from their synchronizers for one period of those clocks.
   logic board_n;
 
   assign board_n = reset_n && pll_locked;
@@ -100,9 +103,17 @@ module fib_clock_reset
     .q     (tx_request)
   );
 
+  logic tx_board_n;
+
+  fib_reset_sync tx_board_sync (
+    .clk      (clk_core),
+    .source_n (board_n),
+    .rst_n    (tx_board_n)
+  );
+
   fib_reset_sync tx_sync (
     .clk      (clk_tx),
-    .source_n (board_n && !tx_request),
+    .source_n (tx_board_n && !tx_request),
     .rst_n    (tx_sync_n)
   );
 
@@ -113,9 +124,17 @@ module fib_clock_reset
 
   assign rst_tx_n = !tx_reset;
 
+  logic sdram_request_n;
+
+  fib_reset_sync sdram_request_sync (
+    .clk      (clk_core),
+    .source_n (board_n && !hold[RESET_SDRAM]),
+    .rst_n    (sdram_request_n)
+  );
+
   fib_reset_sync sdram_sync (
     .clk      (clk_sdram),
-    .source_n (board_n && !hold[RESET_SDRAM]),
+    .source_n (sdram_request_n),
     .rst_n    (rst_sdram_n)
   );
 
@@ -141,9 +160,6 @@ module fib_clock_reset
   );
 
   // receive domains
-  // The request is registered on clk_core first, so each receive synchronizer
-  // is reached from a register of its own and not across the die from the
-  // board reset pin, whose path had no margin left in one receive period.
   for (genvar port = 0; port < 4; port++) begin : rx_reset
     logic request_n;
 

@@ -16,6 +16,9 @@ module fib_reset_sync (
     reset = 1'b1;
   end
 
+  // keep stops yosys merging copies that take the same request, each of
+  // which is placed near the synchronizer that it feeds
+  (* keep *)
   always_ff @(posedge clk or negedge source_n)
     if (!source_n) begin
       first <= 1'b1;
