@@ -520,6 +520,15 @@ even when the request is shorter than the slot. Both synchronizers and
 ``command_reset`` power up asserted, so the pins are held in their reset state
 from configuration.
 
+A core reset can end before the slot in progress does, and the FIFO ends and
+the record of taken work are then out of reset while its data is still on the
+way. The controller therefore drops the read data and the write
+acknowledgement of every slot from the assertion of the copy of the core reset
+until the command reset has come (``discard``). No slot begins in that time, so
+only slots begun before the core reset lose their returns, and nothing of them
+reaches the key FIFO, the reply FIFO or a count that the reset has cleared. A
+reset of ``rst_sdram_n`` alone drops nothing.
+
 Nothing taken is cut, so the queues, the record of taken work and the register
 side, which ``rst_sdram_n`` does not reset, go on afterwards where they
 stopped. Every popped capture or replay result has been written, every fetched
@@ -548,9 +557,9 @@ FIFO until its reply is in the reply FIFO (read) or its last beat is sure
    * - core (``RESET[0]``)
      - Every register, counter and FIFO of the unit is cleared, a replay run or
        host access in progress is dropped, and the controller stops as above
-       and initializes again. The data of a slot that ends after the FIFOs are
-       reset is dropped with the rest of the capture state. The first bus
-       access after the reset sees the reset values.
+       and initializes again. The slot in progress still ends at the pins, but
+       its read data and write acknowledgement are dropped, however short the
+       reset. The first bus access after the reset sees the reset values.
    * - Board reset or PLL unlock
      - As a core reset.
 

@@ -84,6 +84,8 @@ module fib_sdram_controller
   logic [2:0]             refresh_owed;
   logic                   warm;
   logic                   stopping;
+  logic                   running;
+  logic                   discard;
   logic                   idle;
 
   // slot in progress, activate at s and read or write at s + T_RCD
@@ -216,8 +218,8 @@ module fib_sdram_controller
   // The read or write of a slot is a plain delay of its activate, and the
   // next activate waits for slot_wait, which outlasts it.
   assign access    = rw_stage[T_RCD-1];
-  assign refresh   = state == RUN && !stopping && refresh_owed != '0 && slot_wait == 2'd0 && bank_idle;
-  assign activate  = state == RUN && !stopping && refresh_owed == '0 && slot_wait == 2'd0 && next_valid
+  assign refresh   = running && refresh_owed != '0 && slot_wait == 2'd0 && bank_idle;
+  assign activate  = running && refresh_owed == '0 && slot_wait == 2'd0 && next_valid
                     && act_wait[next_bank] == 4'd0 && (!next_write || write_wait == 4'd0);
 
   // the data pins are driven from the cycle before a write's first beat
@@ -229,8 +231,8 @@ module fib_sdram_controller
   logic host_done;
   logic start;
 
-  assign host_done = host_write_sure
-                     || (return_pipe[RETURN_STAGES-1].valid && return_pipe[RETURN_STAGES-1].host);
+  assign host_done = !discard && (host_write_sure
+                                  || (return_pipe[RETURN_STAGES-1].valid && return_pipe[RETURN_STAGES-1].host));
   assign start     = !command_empty && !command_read && command.kind == REQUEST_START;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -449,6 +451,22 @@ module fib_sdram_controller
     if (!rst_command_n) stopping <= 1'b0;
     else if (stop) stopping <= 1'b1;
 
+  // Running and not stopping, formed a cycle ahead so that the stop adds no
+  // logic to the activate and the slot choice behind it. It follows
+  // state == RUN && !stopping exactly.
+  always_ff @(posedge clk or negedge rst_command_n)
+    if (!rst_command_n) running <= 1'b0;
+    else running <= !stop && !stopping && (state == RUN || (state == LOAD_MODE && wait_count == '0));
+
+  // A core reset shorter than the stop is over before the slot in progress
+  // ends, so its read data or write acknowledgement would reach fifos and
+  // counts that the reset has cleared. Everything a slot returns is dropped
+  // from the link reset until the command reset has come, because no slot
+  // begins in between.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) discard <= 1'b1;
+    else if (state == HOLD) discard <= 1'b0;
+
   assign idle  = state != RUN || (rw_stage == '0 && slot_wait == '0 && !beat_active && bank_idle
                                   && !returning && write_sure == '0);
   assign quiet = stopping && idle;
@@ -510,7 +528,7 @@ module fib_sdram_controller
         host_word <= dq_in;
   end
 
-  assign key_write   = return_pipe[RETURN_STAGES-1].valid && !return_pipe[RETURN_STAGES-1].host;
+  assign key_write   = return_pipe[RETURN_STAGES-1].valid && !return_pipe[RETURN_STAGES-1].host && !discard;
   assign key_data    = {key_shift, dq_in};
 
   // a host access stays at the head of the command fifo until it is done

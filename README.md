@@ -216,8 +216,7 @@ Met:
   (`clk_core2x` 163.35 and 167.06), resolver 82.84 and
   79.03 MHz (`clk_core2x` 245.22 and 238.27), manager 115.55 and 125.11 MHz, one port
   182.15 to 189.90 MHz on `clk_tx` and 172.24 to 184.06 MHz on its receive clock over
-  three seeds, SDRAM 140.71 to 142.23 MHz on three of four seeds, 129.85 MHz on the
-  fourth (known issue 21) (`runs/ooc_trie.md`,
+  three seeds, SDRAM 140.11 to 144.18 MHz on four seeds (`runs/ooc_trie.md`,
   `runs/ooc_resolver.md`, `runs/ooc_manager.md`, `runs/ooc_port.md`,
   `runs/ooc_sdram.md`). The hit counters' `clk_core2x` misses a third on 5 of 6 seeds,
   as in release 1.0 (known issue 10).
@@ -251,7 +250,6 @@ Open:
   met every clock and hold, missed the crossing bound of two receive reset requests
   (known issue 1).
 - Area is over the estimates (known issue 2).
-- The SDRAM unit misses its out-of-context margin on one of four seeds (known issue 21).
 
 ## Known issues
 
@@ -418,12 +416,11 @@ Each item stays here until it is fixed. Figures name their run record.
     that bank is closed only by the restart's PRECHARGE ALL 10 cycles after `CKE`
     rises, which meets tRAS (max) for an outage shorter than 99.9 us. A clock stopped
     inside a slot is not simulated (`doc/sdram.rst`, Banks left open).
-21. **SDRAM out-of-context margin on one seed.** With the controller's stop, `make
-    ooc-sdram` gives `clk_sdram` 142.23, 140.71 and 142.19 MHz on seeds 1 to 3 but
-    129.85 MHz on seed 4, short of the third of margin (133.33 MHz) by 0.20 ns on a
-    path through the `stopping` term of `activate` into the slot choice. The
-    out-of-context run also times the command reset in general routing, because nextpnr
-    cannot route its DCCA out of context (`runs/ooc_sdram.md`).
+21. **The SDRAM command reset is timed on general routing out of context.** nextpnr
+    cannot route the command reset's DCCA out of context, so `make ooc-sdram` times it
+    as an ordinary net (`runs/ooc_sdram.md`). With the `running` register in place of
+    the stop term the unit meets `clk_sdram` at 133.33 MHz on seeds 1 to 4 (140.11 MHz
+    at worst).
 22. **Resets on general routing.** The core, transmit and command resets go through
     DCCAs that find none of the eight global networks that reach logic pins free, so
     each is routed from its DCCA as an ordinary net (6,043, 4,216 and 275 reset pins).

@@ -21,23 +21,26 @@ Tools: Yosys 0.69 (`synth_ecp5`, default ABC9 mapping), nextpnr-0.11.1.
 
 ## Result
 
+Run 13 below, on the RTL with the controller's stop, its `running` register and the dropped
+returns of a stopped slot (`discard`), with the four seeds side by side:
+
 ```
-seed 1: 'clk': 104.73 MHz (PASS at 66.67 MHz)  'clk_sdram': 140.35 MHz (PASS at 133.33 MHz)
-seed 2: 'clk': 102.28 MHz (PASS at 66.67 MHz)  'clk_sdram': 145.26 MHz (PASS at 133.33 MHz)
-seed 3: 'clk': 102.57 MHz (PASS at 66.67 MHz)  'clk_sdram': 141.76 MHz (PASS at 133.33 MHz)
-seed 4: 'clk': 106.92 MHz (PASS at 66.67 MHz)  'clk_sdram': 148.21 MHz (PASS at 133.33 MHz)
-controller alone, seeds 1 to 4: 178.60, 176.18, 176.37, 173.88 MHz (PASS at 133.33 MHz)
+seed 1: 'clk': 86.70 MHz (PASS at 66.67 MHz)  'clk_sdram': 140.11 MHz (PASS at 133.33 MHz)
+seed 2: 'clk': 94.36 MHz (PASS at 66.67 MHz)  'clk_sdram': 143.99 MHz (PASS at 133.33 MHz)
+seed 3: 'clk': 87.09 MHz (PASS at 66.67 MHz)  'clk_sdram': 144.18 MHz (PASS at 133.33 MHz)
+seed 4: 'clk': 90.65 MHz (PASS at 66.67 MHz)  'clk_sdram': 142.51 MHz (PASS at 133.33 MHz)
+controller alone, seeds 1 to 4: 186.22, 181.46, 189.65, 180.38 MHz (PASS at 133.33 MHz)
 Info:              DP16KD:       8/    208     3%
-Info:          TRELLIS_FF:    2278/  83640     2%
-Info:        TRELLIS_COMB:    2503/  83640     2%
+Info:          TRELLIS_FF:    2289/  83640     2%
+Info:        TRELLIS_COMB:    2485/  83640     2%
 Info:        TRELLIS_RAMW:      26/  10455     0%
 ```
 
-Every seed meets both clocks with at least 0.38 ns to spare. On every seed the worst `clk_sdram`
-path is the queue's block RAM output, which `fib_async_fifo` reads without the block's output
-register (4.85 ns clock-to-out), routed straight into the slot register (6.75 to 7.12 ns, no
-logic). The worst `clk` path (9.35 to 9.78 ns, mostly carry chain) ends at the write data of the
-command FIFO.
+Every seed meets both clocks, `clk_sdram` with at least 0.36 ns to spare. The worst `clk_sdram`
+path of seed 1 is again the queue's block RAM output, which `fib_async_fifo` reads without the
+block's output register, routed straight into the slot register (5.05 ns clock-to-out, 2.09 ns
+routing, no logic). The worst `clk` path of seed 1 runs through the LUTs behind the ready
+synchronizer.
 
 ## Cause and fix
 
@@ -71,7 +74,9 @@ queue pop, the command FIFO pop and the replies now leave from flip-flops a cycl
 | 8 | command pop and replies from registers | 142.86 MHz | 131.30, 139.82, 134.10 | 104.14 MHz |
 | 9 | gray-to-binary as one parity per bit | 143.80 MHz | 133.60, 145.94, 135.78 | 103.75 MHz |
 | 10 | reset value for the write beat register, which Yosys had built with an asynchronous load | 117.72 MHz | 132.93, 126.50, 131.22 | 96.32 MHz |
-| 11 | read or write strobe as a register delay of the activate (final) | 140.35 MHz | 145.26, 141.76, 148.21 | 104.73 MHz |
+| 11 | read or write strobe as a register delay of the activate | 140.35 MHz | 145.26, 141.76, 148.21 | 104.73 MHz |
+| 12 | stop term in `activate` and `refresh` | 142.23 MHz | 140.71, 142.19, 129.85 (fails) | |
+| 13 | `running` register a cycle ahead, returns of a stopped slot dropped (final) | 140.11 MHz | 143.99, 144.18, 142.51 | 86.70 MHz |
 
 Run 10 failed on every seed. Its paths ran from the slot state through the decode of the
 read-or-write cycle into the data mask and the host completion, 8 levels with long routes, and
@@ -207,3 +212,14 @@ the slot choice (`next_write` and the registered candidate), with the LUTs sprea
 columns. The other three seeds keep the margin. The controller alone gains about 10 MHz
 from the removed retry path. Not done: the `activate` term is not registered ahead, so the
 miss stays listed in the README.
+
+Run 12 failed on seed 4. The controller's stop had added `!stopping` beside `state == RUN` in
+`activate` and `refresh`, and `activate` chooses the next slot in the same cycle. The worst path
+ran from the initialization state register through the stop term and four LUTs of `activate`
+into the slot choice (`next_write`), 7.70 ns with 5.58 ns of routing. Both terms are now one
+register, `running`, set a cycle ahead from the next state and the stop request, so it equals
+`state == RUN && !stopping` in every cycle and the stop's edges to `CKE` low are unchanged
+(`make test-sdram` logs the same restart figures before and after). Run 13 also carries the
+`discard` register, which holds the read data and write acknowledgement of a slot begun before
+a core reset out of the FIFOs. `clk` reaches 86.70 to 94.36 MHz against 102.28 to 106.92 MHz in
+run 11, still at least 20 MHz above its target. The cause of that loss was not looked into.
