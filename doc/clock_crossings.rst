@@ -355,6 +355,12 @@ only through ``command_sync`` (see Reset assertion).
      - level
      - ``capture.capture_replay.link_sync``
      - 10 ns
+   * - ``clk_sdram``
+     - ``clk_core``
+     - link reset seen (1)
+     - level
+     - ``capture.capture_replay.link_seen_sync``
+     - 20 ns
 
 .. list-table:: Ports, each row for ports 0 to 3
    :header-rows: 1

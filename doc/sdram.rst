@@ -492,9 +492,19 @@ Meeting points
 Resets
 ------
 
-The sdram side is reset with the core: a copy of the core reset, synchronized
-to ``clk_sdram`` on assertion as well as release (``link_sync``), resets the
-far ends of the FIFOs and the record of taken work. ``rst_sdram_n`` comes from
+The sdram side is reset with the core. The core reset sets
+``crossing_reset``, a ``clk`` register that holds in reset the core-side ends
+of the four FIFOs, the replay reader and the synchronizer of ``ready``. Its
+copy on ``clk_sdram`` (``link_sync``, two flip-flops) is the link reset, which
+resets the far ends of the FIFOs and the record of taken work.
+``crossing_reset`` clears only once the link reset has been seen asserted on
+``clk`` through a two-flop synchronizer that the core reset clears
+(``link_seen_sync``), so a copy left from an earlier reset is never taken.
+The core-side ends therefore leave reset while the far ends are still held,
+and both restart from empty FIFOs and zero counts, however short the core
+reset. Because the link reset follows ``crossing_reset`` and not the core
+reset itself, a core reset too short for ``clk_sdram`` to sample still
+resets the far ends. ``rst_sdram_n`` comes from
 the reset control, asserted at any time and released on a ``clk_sdram`` edge,
 and it passes a two-flop synchronizer of its own (``command_sync``). The
 controller, its command side and the pin registers take neither reset
@@ -617,10 +627,14 @@ Clock crossings
      - ``clk_sdram``
      - ``clk``
      - two-flop synchronizer
-   * - core reset
-     - reset control
+   * - core reset (``crossing_reset``)
+     - ``clk``
      - ``clk_sdram``
      - two-flop synchronizer
+   * - link reset
+     - ``clk_sdram``
+     - ``clk``
+     - two-flop synchronizer cleared by the core reset
    * - ``rst_sdram_n``
      - reset control
      - ``clk_sdram``
@@ -647,8 +661,10 @@ the full port rate with replay at ``RPL_RATE`` 20 and host accesses for 20,000
 keys (8 ms), resets the sdram domain twice (mid-traffic, then during the
 power-up wait), runs a replay too fast for the SDRAM to see ``rate missed``,
 stalls a replay for 75 cycles, resets the sdram domain ten times with the unit
-idle and eight times under traffic, and resets the core once in mid-traffic,
-and it checks every record, key and result.
+idle and eight times under traffic, resets the core once in mid-traffic and
+three times for 11 to 29 ns just after the ACTIVE of a host read or a key
+fetch, and it checks every record, key and result. After each short core
+reset the reply and key FIFOs must stay empty until the next command.
 
 The replay schedule is modelled in the bench apart from the reader, and
 ``replay_valid`` must equal what it gives in every core cycle of every run. The
@@ -690,13 +706,13 @@ after each idle reset a port result, a replay result and an ``SDR_CMD`` write
 arrive, and all three must be refused and the two results counted. Once ready,
 the first host access, record and replay result must reach the SDRAM.
 
-.. list-table:: Unit test targets at ``07d95c7``
+.. list-table:: Unit test targets at ``07d95c7``, ``make test-sdram`` on the tree with ``crossing_reset``
    :header-rows: 1
 
    * - Target
      - Result
    * - ``make test-sdram`` (``+keys=20000``)
-     - 49 of 49 checks, 20 resets, ``CKE`` low at most 13 edges after ``stop``
+     - 74 of 74 checks, 23 resets, ``CKE`` low at most 13 edges after ``stop``
    * - ``make test-sdram-corners``, the four extreme delay combinations of the budget
      - 4 of 4
    * - ``make test-sdram-x``, a short four-state run in Icarus

@@ -6,10 +6,7 @@ module fib_sdram_subsystem
   parameter int REFRESH_INTERVAL = REFRESH_CYCLES
 ) (
   input  logic          clk,
-  // the core reset is also sampled as data into the sdram side
-  // verilator lint_off SYNCASYNCNET
   input  logic          rst_n,
-  // verilator lint_on SYNCASYNCNET
   input  logic          clk_sdram,
   input  logic          rst_sdram_n,
   input  logic          clk_core2x,
@@ -42,9 +39,11 @@ module fib_sdram_subsystem
 );
 
   // The sdram side is reset with the core, so that both ends of every
-  // crossing restart together. Its copy of the core reset is synchronized on
-  // assertion as well as release, and it reaches the far ends of the
-  // crossings no later than their pointers do.
+  // crossing restart together. The core-side ends are held in reset
+  // (crossing_reset) from the core reset until a copy of the link reset taken
+  // after the core reset has been seen asserted, and the link reset is a
+  // synchronized copy of that hold. Neither end then leaves reset before the
+  // other has been reset, however short the core reset.
   // The core reset and rst_sdram_n reach the command side and the pins only
   // as a stop request on clk_sdram. The controller ends the slot in progress,
   // with its auto precharge, before it reports quiet and command_reset asserts,
@@ -55,6 +54,9 @@ module fib_sdram_subsystem
   // loads. Both synchronizers and command_reset power up asserted, so the
   // controller and the pins are held in reset from configuration until they
   // release it.
+  logic crossing_reset;
+  logic crossing_n;
+  logic link_seen;
   logic link_reset;
   logic link_n;
   logic sdram_reset;
@@ -68,10 +70,27 @@ module fib_sdram_subsystem
   logic ready;
   logic accepting;
 
+  // The synchronizer of the link reset is cleared by the core reset, so a
+  // copy left from an earlier reset is never taken for this one.
+  fib_synchronizer link_seen_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (link_reset),
+    .data_out (link_seen)
+  );
+
+  initial crossing_reset = 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) crossing_reset <= 1'b1;
+    else if (link_seen) crossing_reset <= 1'b0;
+
+  assign crossing_n = !crossing_reset;
+
   fib_synchronizer #(.POWER_UP_SET(1'b1)) link_sync (
     .clk      (clk_sdram),
     .rst_n    (1'b1),
-    .data_in  (!rst_n),
+    .data_in  (crossing_reset),
     .data_out (link_reset)
   );
 
@@ -105,7 +124,7 @@ module fib_sdram_subsystem
 
   fib_synchronizer ready_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (crossing_n),
     .data_in  (ready),
     .data_out (accepting)
   );
@@ -162,7 +181,7 @@ module fib_sdram_subsystem
 
   fib_replay_reader reader (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (crossing_n),
     .accepting    (accepting),
     .start        (replay_start),
     .key_total    (replay_total),
@@ -235,7 +254,7 @@ module fib_sdram_subsystem
     .BLOCK_RAM (1'b1)
   ) queue (
     .wr_clk   (clk),
-    .wr_rst_n (rst_n),
+    .wr_rst_n (crossing_n),
     .wr_en    (queue_write),
     .wr_data  (queue_in),
     .wr_full  (queue_full),
@@ -251,7 +270,7 @@ module fib_sdram_subsystem
     .DEPTH (4)
   ) commands (
     .wr_clk   (clk),
-    .wr_rst_n (rst_n),
+    .wr_rst_n (crossing_n),
     .wr_en    (command_write),
     .wr_data  (command_in),
     .wr_full  (command_full),
@@ -272,7 +291,7 @@ module fib_sdram_subsystem
     .wr_data  (reply_in),
     .wr_full  (reply_full),
     .rd_clk   (clk),
-    .rd_rst_n (rst_n),
+    .rd_rst_n (crossing_n),
     .rd_en    (reply_read),
     .rd_data  (reply_out),
     .rd_empty (reply_empty)
@@ -289,7 +308,7 @@ module fib_sdram_subsystem
     .wr_data  (key_in),
     .wr_full  (key_full),
     .rd_clk   (clk),
-    .rd_rst_n (rst_n),
+    .rd_rst_n (crossing_n),
     .rd_en    (key_read),
     .rd_data  (key_out),
     .rd_empty (key_empty)
@@ -423,10 +442,10 @@ module fib_sdram_subsystem
 
   // a slot that ends during a core reset writes into fifos held in reset
   always @(posedge clk_sdram)
-    if (link_n && key_write && key_full) $error("%m: key fifo full");
+    if (!link_reset && key_write && key_full) $error("%m: key fifo full");
 
   always @(posedge clk_sdram)
-    if (link_n && reply_write && reply_full) $error("%m: reply fifo full");
+    if (!link_reset && reply_write && reply_full) $error("%m: reply fifo full");
 `endif
 
 endmodule

@@ -21,24 +21,25 @@ Tools: Yosys 0.69 (`synth_ecp5`, default ABC9 mapping), nextpnr-0.11.1.
 
 ## Result
 
-Run 13 below, on the RTL with the controller's stop, its `running` register and the dropped
-returns of a stopped slot (`discard`), with the four seeds side by side:
+Run 14 below, on the RTL with the controller's stop, its `running` register, the dropped
+returns of a stopped slot (`discard`) and the core-side ends held until the link reset has been
+seen (`crossing_reset`), with the four seeds side by side:
 
 ```
-seed 1: 'clk': 86.70 MHz (PASS at 66.67 MHz)  'clk_sdram': 140.11 MHz (PASS at 133.33 MHz)
-seed 2: 'clk': 94.36 MHz (PASS at 66.67 MHz)  'clk_sdram': 143.99 MHz (PASS at 133.33 MHz)
-seed 3: 'clk': 87.09 MHz (PASS at 66.67 MHz)  'clk_sdram': 144.18 MHz (PASS at 133.33 MHz)
-seed 4: 'clk': 90.65 MHz (PASS at 66.67 MHz)  'clk_sdram': 142.51 MHz (PASS at 133.33 MHz)
+seed 1: 'clk': 84.57 MHz (PASS at 66.67 MHz)  'clk_sdram': 142.51 MHz (PASS at 133.33 MHz)
+seed 2: 'clk': 85.04 MHz (PASS at 66.67 MHz)  'clk_sdram': 143.33 MHz (PASS at 133.33 MHz)
+seed 3: 'clk': 91.81 MHz (PASS at 66.67 MHz)  'clk_sdram': 150.76 MHz (PASS at 133.33 MHz)
+seed 4: 'clk': 92.28 MHz (PASS at 66.67 MHz)  'clk_sdram': 140.73 MHz (PASS at 133.33 MHz)
 controller alone, seeds 1 to 4: 186.22, 181.46, 189.65, 180.38 MHz (PASS at 133.33 MHz)
 Info:              DP16KD:       8/    208     3%
-Info:          TRELLIS_FF:    2289/  83640     2%
-Info:        TRELLIS_COMB:    2485/  83640     2%
+Info:          TRELLIS_FF:    2292/  83640     2%
+Info:        TRELLIS_COMB:    2486/  83640     2%
 Info:        TRELLIS_RAMW:      26/  10455     0%
 ```
 
-Every seed meets both clocks, `clk_sdram` with at least 0.36 ns to spare. The worst `clk_sdram`
+Every seed meets both clocks, `clk_sdram` with at least 0.39 ns to spare. The worst `clk_sdram`
 path of seed 1 is again the queue's block RAM output, which `fib_async_fifo` reads without the
-block's output register, routed straight into the slot register (5.05 ns clock-to-out, 2.09 ns
+block's output register, routed straight into the slot register (5.05 ns clock-to-out, 1.97 ns
 routing, no logic). The worst `clk` path of seed 1 runs through the LUTs behind the ready
 synchronizer.
 
@@ -76,7 +77,8 @@ queue pop, the command FIFO pop and the replies now leave from flip-flops a cycl
 | 10 | reset value for the write beat register, which Yosys had built with an asynchronous load | 117.72 MHz | 132.93, 126.50, 131.22 | 96.32 MHz |
 | 11 | read or write strobe as a register delay of the activate | 140.35 MHz | 145.26, 141.76, 148.21 | 104.73 MHz |
 | 12 | stop term in `activate` and `refresh` | 142.23 MHz | 140.71, 142.19, 129.85 (fails) | |
-| 13 | `running` register a cycle ahead, returns of a stopped slot dropped (final) | 140.11 MHz | 143.99, 144.18, 142.51 | 86.70 MHz |
+| 13 | `running` register a cycle ahead, returns of a stopped slot dropped | 140.11 MHz | 143.99, 144.18, 142.51 | 86.70 MHz |
+| 14 | core-side ends held until the link reset is seen (`crossing_reset`, final) | 142.51 MHz | 143.33, 150.76, 140.73 | 84.57 MHz |
 
 Run 10 failed on every seed. Its paths ran from the slot state through the decode of the
 read-or-write cycle into the data mask and the host completion, 8 levels with long routes, and
@@ -223,3 +225,6 @@ register, `running`, set a cycle ahead from the next state and the stop request,
 `discard` register, which holds the read data and write acknowledgement of a slot begun before
 a core reset out of the FIFOs. `clk` reaches 86.70 to 94.36 MHz against 102.28 to 106.92 MHz in
 run 11, still at least 20 MHz above its target. The cause of that loss was not looked into.
+Run 14 adds `crossing_reset`, a `clk` register that holds the core-side ends of the FIFOs, the
+replay reader and the ready synchronizer from the core reset until the link reset has been seen,
+and it meets both clocks on every seed (`clk` 84.57 to 92.28 MHz).
