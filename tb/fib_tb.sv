@@ -3451,6 +3451,7 @@ module fib_tb #(
 
   `include "fib_tb_bringup.svh"
   `include "fib_tb_lookup.svh"
+  `include "fib_tb_reset_pulse.svh"
 
   initial begin
     void'($value$plusargs("frames=%d", frames_per_port));
@@ -3565,6 +3566,14 @@ module fib_tb #(
     if (present[UNIT_CORE] && wanted("reset_pin")) begin
       next_phase("reset_pin");
       reset_core_phase("reset_pin", 1'b1);
+    end
+    if (present[UNIT_CAPTURE] && present[UNIT_CORE] && wanted("reset_pulse_fetch")) begin
+      next_phase("reset_pulse_fetch");
+      reset_pulse_fetch_phase();
+    end
+    if (present[UNIT_CAPTURE] && present[UNIT_CORE] && wanted("reset_pulse_read")) begin
+      next_phase("reset_pulse_read");
+      reset_pulse_read_phase();
     end
     bringup_phases();
     finish_run();

@@ -1993,6 +1993,137 @@ module fib_sdram_tb
           $sformatf("%0d records after the reset, %s", count, message));
   endtask
 
+  // Core resets of a few nanoseconds, asserted offset ns after the clk_sdram
+  // edge that puts an ACTIVE of a key fetch or a host read on the pins and
+  // released at the first core edge width ns later. The slot goes on after
+  // the link reset has ended, and nothing of it may reach the cleared unit.
+  bit fifo_watch = 1'b0;
+  int stale_replies = 0;
+  int stale_keys = 0;
+
+  always @(posedge clk_core)
+    if (fifo_watch && rst_core_n) begin
+      if (!dut.reply_empty) stale_replies++;
+      if (!dut.key_empty) stale_keys++;
+    end
+
+  task automatic short_core_reset(string name, bit host_read, realtime offset, realtime width);
+    logic [23:0] word;
+    logic [23:0] cut_word;
+    logic [31:0] value;
+    logic [31:0] done;
+    logic [31:0] lost;
+    realtime     pin_edge;
+    realtime     start;
+    int          wrong;
+    int          cycles;
+    bit          refused;
+    bit          found;
+
+    cut_word = 24'h7FF012;
+    if (host_read) begin
+      for (int index = 0; index < 16; index++) device.backdoor_write(cut_word + 24'(index), 32'h5EED_0000 + 32'(index));
+      reg_write(REG_SDR_ADDR, 32'(cut_word));
+      reg_write(REG_SDR_CMD, 32'd1);
+    end else begin
+      // a run left hung by an earlier pulse is ended by a long core reset
+      reg_read(REG_RPL_STATUS, value);
+      if (value[0]) begin
+        $display("- a run still active before the pulse, ended by a core reset of 16 cycles");
+        pulse_core_reset();
+        wait_ready(150us);
+      end
+      load_keys(2000);
+      replay_seen = 0;
+      replay_last = -1;
+      replay_key_errors = 0;
+      reg_write(REG_RPL_RATE, 32'd20);
+      reg_write(REG_RPL_COUNT, 32'd2000);
+      reg_write(REG_RPL_CONTROL, 32'h1);
+      start = $realtime;
+      while (replay_seen < 12 && $realtime - start < 200us) wait_core(1);
+    end
+
+    start = $realtime;
+    found = 1'b0;
+    while (!found && $realtime - start < 20us) begin
+      @(posedge clk_sdram);
+      pin_edge = $realtime;
+      #0.2;
+      found = sdram_cke && !sdram_cs_n && !sdram_ras_n && sdram_cas_n && sdram_we_n
+              && (host_read ? sdram_addr == cut_word[23:11] : sdram_addr >= KEY_BASE[21:9] && sdram_addr < RESULT_BASE[21:9]);
+    end
+    if (!found) begin
+      check(name, 1'b0, $sformatf("no ACTIVE of a %s within 20 us", host_read ? "host read" : "key fetch"));
+      return;
+    end
+    #(pin_edge + offset - $realtime);
+    rst_core_n = 1'b0;
+    traffic_on = 1'b0;
+    capture_on = 1'b0;
+    restart_begin();
+    stale_replies = 0;
+    stale_keys    = 0;
+    fifo_watch    = 1'b1;
+    #(width);
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    $display("- core reset %0.1f ns after the ACTIVE of a %s at %0.3f us, released %0.1f ns later", offset,
+             host_read ? "host read" : "key fetch", pin_edge / 1000.0, $realtime - pin_edge - offset);
+    wait_ready(150us);
+    fifo_watch = 1'b0;
+    reg_read(REG_RPL_STATUS, value);
+    check(name, value == 32'h0 && dut.accepting, $sformatf("RPL_STATUS %h after the reset, accepting %b", value,
+                                                           dut.accepting));
+
+    // nothing of the cut slot reaches the cleared fifos before the next command
+    check(name, stale_replies == 0 && stale_keys == 0,
+          $sformatf("reply fifo not empty in %0d and key fifo in %0d core cycles between the reset and the next command",
+                    stale_replies, stale_keys));
+
+    // host reads return their own words, none that of the read that was cut
+    wrong = 0;
+    for (int step = 0; step < 4; step++) begin
+      word = cut_word + 24'(2 * step + 1);
+      host_access(1'b0, word, '0, value, cycles, refused);
+      if (refused || value != device.backdoor_read(word)) wrong++;
+      if (refused || value != device.backdoor_read(word))
+        $display("- read %0d of word %h returned %h, the word holds %h, refused %b", step, word, value,
+                 device.backdoor_read(word), refused);
+    end
+    check(name, wrong == 0, $sformatf("4 host reads after the reset, %0d wrong or refused", wrong));
+
+    // a run from key 0 with capture beside it
+    open_bank_traffic(300);
+    start = $realtime;
+    while (replay_seen < 300 && $realtime - start < 300 * 20 * CORE_PERIOD + 200us) wait_core(10);
+    wait_core(LATENCY + 20);
+    reg_read(REG_RPL_DONE, done);
+    reg_read(REG_RPL_STATUS, value);
+    reg_read(REG_RPL_LOST, lost);
+    check(name, replay_seen == 300 && done == 32'd300 && value[1:0] == 2'b00 && lost == 0,
+          $sformatf("%0d of 300 keys taken, RPL_DONE %0d, RPL_STATUS %h, RPL_LOST %0d", replay_seen, done, value, lost));
+    if (replay_seen == 300) open_bank_drain(name, 300);
+    else stop_ports();
+  endtask
+
+  task automatic short_reset_phase();
+    int errors_before;
+    int done_before;
+    int begun_before;
+    errors_before = restart_errors;
+    done_before   = restarts_done;
+    begun_before  = restarts_begun;
+    short_core_reset("short_reset_read", 1'b1, 4.5, 9.7);
+    short_core_reset("short_reset_fetch", 1'b0, 2.0, 6.8);
+    short_core_reset("short_reset_fetch", 1'b0, 7.0, 19.2);
+    check("short_reset", restart_errors == errors_before && restarts_begun - begun_before >= 3
+                         && restarts_done - done_before == restarts_begun - begun_before,
+          restart_errors == errors_before ? $sformatf("%0d core resets, restart rule kept, %0d whole initializations after them",
+                                                      restarts_begun - begun_before, restarts_done - done_before)
+                                          : restart_summary(errors_before));
+  endtask
+
   initial begin
     void'($value$plusargs("keys=%d", keys));
     void'($value$plusargs("plant=%d", plant));
@@ -2034,6 +2165,7 @@ module fib_sdram_tb
       reset_refresh_phase();
       reset_traffic_phase();
       reset_core_phase();
+      short_reset_phase();
     end
 
     check("replay_schedule", schedule_errors == 0 && schedule_cycles != 0,

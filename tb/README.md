@@ -205,6 +205,35 @@ or second core cycle after it, and a run in which no read waits fails the
 check. The board reset clears the bridge, so there the first request only has
 to come after the release.
 
+### Short board reset pulses
+
+The `reset_pulse_fetch` and `reset_pulse_read` phases follow the board reset
+phase. Each pulse takes the board reset pin low a set time after the
+`clk_sdram` edge that put an ACTIVE on the SDRAM pins, which the testbench
+finds on the command pins just after the edge, and for a set width. The slot
+of that ACTIVE then finishes after the copy of the core reset on `clk_sdram`
+has ended.
+
+| Phase | ACTIVE | Delay and width (ns) |
+|---|---|---|
+| `reset_pulse_fetch` | a key row, in a run of 2,000 keys at `RPL_RATE` 20 with 12 to 22 keys taken and no host access | 2.0 and 6.8, 4.5 and 12.4, 7.0 and 19.2 |
+| `reset_pulse_read` | the row of a host read through `SDR_CMD`, with the unit otherwise idle | 2.5 and 7.4, 6.0 and 16.3 |
+
+Each pulse must assert the core reset once. `RPL_STATUS`, `RPL_DONE` and
+`SDR_ADDR` must then read zero, and the testbench waits for
+`SDR_STATUS.ready` and the end of the table clear. After a pulse of
+`reset_pulse_read`, eight host reads of words next to the one that was cut
+must each return their own word. A run still active before a pulse, which
+only a fault leaves, is ended by a board reset of 2 us. Then a run of 300 keys from key 0 at
+`RPL_RATE` 20 must end within its 120 us plus 200 us, with `RPL_DONE` 300,
+`RPL_LOST` zero, every key in order and on the grid, every result equal to the
+model and every result unit equal to its result. The units are marked before
+the run, and the first and the last are also read through `SDR_RDATA`. The
+lookups after the last pulse of each phase run on the image reloaded, the
+others on the cleared tables. The keys and the words read are written straight
+into the SDRAM model, and the result units are read from it, because the
+24,000 host writes of the keys alone would take about 10 ms.
+
 ## Board bring-up
 
 The bring-up phases run last, in the order `bus_hold`, `rx_delay`,
@@ -322,7 +351,7 @@ stand-in cells for development; every check of such a run fails.
 
 | Target | Run | In CI |
 |---|---|---|
-| `make test-tb` | CI length (40 frames per port in the traffic phase, 20,000 generator cycles, 100 us of line rate, about 16 ms simulated) and the four-state run | yes |
+| `make test-tb` | CI length (40 frames per port in the traffic phase, 20,000 generator cycles, 100 us of line rate, about 29 ms simulated) and the four-state run | yes |
 | `make test-tb-full` | 400 frames per port in the traffic phase, 200,000 generator cycles, 100 us of line rate | no |
 | `make test-tb-rate` | the line-rate phase alone after the table load, 2,100 us (`TB_RATE_US`), summarized over the checks it observes | no |
 | `make test-tb-planted` | the faults of `plants.txt` (or of the list named by `TB_PLANTS`) planted one at a time, each must fail its check | no |
