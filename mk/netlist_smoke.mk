@@ -29,7 +29,7 @@ $(NETLIST_SMOKE)/fib_top_netlist.v: $(NETLIST_SMOKE)/netlist.stamp
 	@rm -f $@ $(@D)/netlist.txt
 	NETLIST_JSON=$(NETLIST_JSON) NETLIST_DIR=$(@D) yosys -q -l $(@D)/netlist.log -c scripts/netlist/netlist.tcl
 	@python3 scripts/netlist/check_netlist.py --json $(NETLIST_JSON) --stat $(NETLIST_STAT) --verilog $@ \
-	  --net clk_core --net host.clock_reset.core_reset > $(@D)/netlist.txt || { grep FAIL $(@D)/netlist.txt; rm -f $@; exit 1; }
+	  --net clk_core --net clk_sdram --net host.clock_reset.core_reset > $(@D)/netlist.txt || { grep FAIL $(@D)/netlist.txt; rm -f $@; exit 1; }
 
 # Verilator writes about 300 MB of C++ for the netlist. The files are compiled
 # one by one rather than joined per job, and at -O1 (-O0 for the code that

@@ -47,12 +47,15 @@ module fib_top
     if (!(CORE_PRESENT && PORTS_PRESENT && TEST_PRESENT && CAPTURE_PRESENT))
       $fatal(1, "the synthesized netlist holds every unit, so every unit must be present");
 
-  // the core clock and reset are driven nets of the netlist. The core reset
-  // is taken after its global buffer, where it is active high
+  // the core and sdram clocks and the core reset are driven nets of the
+  // netlist. The core reset is taken after its global buffer, where it is
+  // active high
   logic          clk_core;
+  logic          clk_sdram;
   logic          rst_core_n;
 
   assign clk_core   = netlist.clk_core;
+  assign clk_sdram  = netlist.clk_sdram;
   assign rst_core_n = !netlist.\host.clock_reset.core_reset ;
 
   // The other names that the testbench reads inside the design have no
