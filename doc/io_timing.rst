@@ -81,12 +81,12 @@ are in nanoseconds.
      - database
    * - bus enable of ``usb_data``, ``clk_usb`` edge at its register to the
        tristate input of the earliest pin
-     - 2.408
-     - 2.553
+     - 2.322
+     - 2.467
      - release seed 4, ``usb.enable_arrival.early`` (see Routed figures)
    * - the same, latest pin
-     - 3.530
-     - 3.675
+     - 3.364
+     - 3.509
      - release seed 4, ``usb.enable_arrival.late``
    * - primary clock network, from the clock input buffer or PLL output to an I/O register (A)
      - 1.0
@@ -161,16 +161,16 @@ launched at edge n and captured at edge n+1. ``SIWU#`` is held high.
      - 6.66
    * - first write byte, bus enable to the FT232H's setup
      - fabric edge n, FT232H edge n+2
-     - 16.31
-     - 14.14
+     - 16.48
+     - 14.31
    * - bridge releases the bus before the FT232H drives it
      - release at edge n, ``OE#`` low at edge n+1
-     - 13.16
-     - 12.73
+     - 13.33
+     - 12.90
    * - FT232H releases the bus before the bridge drives it
      - ``OE#`` high at edge n, drive at edge n+1
-     - 9.10
-     - 9.14
+     - 9.01
+     - 9.06
 
 The clock reaches the input registers 2.0 to 3.9 ns after ``CLKOUT`` leaves
 the FT232H, through the board, the input buffer and the clock network, while
@@ -182,8 +182,9 @@ The setup margin covers the delay even at 50 ps a tap.
 
 The bus enable of the data pins comes from a fabric register, because nextpnr
 cannot pack the tristate register into the IOLOGIC (``fib_io_inout``). In seed 4
-of the release run (``runs/release.md``) one flip-flop reaches the
-eight tristate inputs through two route-through LUTs, and its arrival is taken from the
+of the release run of ``a132a2f`` one flip-flop reached the eight tristate inputs
+through two route-through LUTs, and in seed 4 of the release run of ``d0c4994``
+(``runs/release.md``) one flip-flop reaches them as well. Its arrival is taken from the
 run. It holds the eight ``release_pad`` bits of the data pins, which Yosys merges into
 one and names after the logic in front of it
 (``host.bridge.usb_port.state_LUT4_A_Z_TRELLIS_FF_DI``). Enabled in the
@@ -443,7 +444,7 @@ delays. The figures go to ``routed_figures.json`` in
 ``build/io/routed/<run>``, and ``scripts/io/check_budgets.py`` then checks the
 budget against them.
 
-.. list-table:: Routed figures of seed 4 of the release run (times in ns)
+.. list-table:: Routed figures of seed 4 of the release run of ``d0c4994`` (times in ns)
    :header-rows: 1
 
    * - Figure
@@ -477,10 +478,10 @@ budget against them.
      -
      - observed
    * - bus enable at the tristate inputs
-     - fast 2.408 to 3.530, slow 2.553 to 3.675
+     - fast 2.322 to 3.364, slow 2.467 to 3.509
      -
      -
-     - fast 3.788 to 5.725, slow 3.933 to 5.870
+     - fast 4.825 to 9.130, slow 4.970 to 9.275
      - USB budget
 
 ``usb_siwu_n`` is tied high and has no register. The clock pin of the SDRAM is
@@ -505,7 +506,9 @@ RGMII receive setup margin at 61 taps would be -1.23 ns (fast corner
 nextpnr times the input registers from INDD, which it takes as launched by
 the register's own clock (see ``hold.rst``), and does not model the delay taps,
 so the 0.600 ns is not a pad delay. The SDRAM bus enable is only recorded,
-because no budget covers the SDRAM bus turnaround.
+because no budget covers the SDRAM bus turnaround. On seed 4 of the release run of
+``d0c4994`` it reaches its latest pin 9.275 ns after its ``clk_sdram`` edge, most of
+the 10 ns period.
 
 Routed figures are kept to the picosecond. Every one of them in
 ``budgets.json``, used in a margin or only observed, is compared with the run,
@@ -520,9 +523,11 @@ LUTs.
 The figures were first extracted from run V with ``make io-routed FLOW=<run V>`` on
 the working tree of ``72e6e38`` (USB enable arrivals of 1.880 to 3.738 ns, SDRAM
 enable arrivals of 3.931 to 5.321 ns), then from seed 4 of the release run of ``b8cfc0c``
-(USB 2.487 to 3.940 ns, SDRAM 4.105 to 6.026 ns), and last from seed 4 of the release
-run of ``a132a2f`` with ``make io-routed FLOW=build/release/seed4`` in that run's
-clone. On run W the same target
+(USB 2.487 to 3.940 ns, SDRAM 4.105 to 6.026 ns), then from seed 4 of the release
+run of ``a132a2f`` (USB 2.408 to 3.675 ns, SDRAM 3.788 to 5.870 ns), and last from
+seed 4 of the release run of ``d0c4994`` with ``make io-routed
+IO_RUN=build/release/seed4`` in that run's clone (USB 2.322 to 3.509 ns, SDRAM 4.825
+to 9.275 ns). On run W the same target
 gives USB enable arrivals of 1.777 to 3.745 ns and SDRAM enable arrivals of 3.651 to
 5.887 ns, and fails on those four figures with every margin positive. For a new run the
 values of the ``MISMATCH`` lines replace those of ``budgets.json`` and of this
