@@ -928,14 +928,18 @@ gets that bound.
 Figures
 ~~~~~~~
 
-In the release run (``runs/release.md``, the netlist of ``a132a2f``), every one of the
-330 groups of each of the four seeds is within its bound and the lock's synchronizer is
-classified by the rule of the PLL lock, and the 11,632 ``clk_core`` and ``clk_core2x``
-endpoints of each seed have no setup or hold failure. On seed 4, the committed seed,
-the largest reset-synchronizer delay is 7.92 ns of 8 ns (the receive reset request of
-port 0, from the reset pin), the largest gray-pointer delay 3.00 ns of 8 ns, the largest
-FIFO storage delay 6.23 ns of 10 ns and the largest handshake delay 4.21 ns of 20 ns.
-The same reset request takes 7.61, 7.01 and 7.86 ns on seeds 1, 2 and 3.
+In the release run of ``d0c4994`` (``runs/release.md``), every one of the 381 groups of
+each of the four seeds is within its bound or classified by rule (48 groups, the lock's
+synchronizer by the rule of the PLL lock), and the 8,646 ``clk_core`` and
+``clk_core2x`` endpoints of each seed have no setup or hold failure. On seed 4, the
+committed seed, the largest reset-synchronizer delay against its bound is 6.47 ns of
+16.67 ns (the USB reset, from the reset pin), the largest gray-pointer delay 3.09 ns of
+8 ns (skew 2.97 ns of 8 ns), the largest FIFO storage delay 13.24 ns of 20 ns (host
+commands, ``clk_usb`` to ``clk_core``) and the largest handshake delay 6.70 ns of 20 ns.
+The receive reset requests reach their synchronizers from their ``clk_core`` registers
+in 0.99 to 1.55 ns of 8 ns, the transmit request in 2.63 ns and the SDRAM request in
+1.25 ns of 10 ns. The board reset pin reaches its ``clk_core`` synchronizers in at most
+9.97 ns of 20 ns (the SDRAM request on seed 1).
 
 The routed figures below are from run V of ``runs/full_pnr.md`` (the netlist of
 commit 2b3bf5c with the committed floorplan and seed), checked again with the

@@ -63,11 +63,11 @@ clocks. The upd_phase signal is a clock enable on ``clk_core`` that toggles ever
 cycle and is 0 in the first cycle after the core reset, so the update manager runs on
 every second core edge without a divided clock.
 
-In the release run (``runs/release.md``) the committed seed 4 reaches ``clk_core``
-67.77 MHz, ``clk_core2x`` 115.53 MHz, ``clk_tx`` 163.03 MHz, ``clk_rx0`` to ``clk_rx3``
-146.71, 157.68, 179.89 and 141.24 MHz, ``clk_sdram`` 115.98 MHz and ``clk_usb``
-134.01 MHz. Each domain's reset request is checked as a reset synchronizer by ``make
-cdc-routed`` (``clock_crossings.rst``).
+In the release run of ``d0c4994`` (``runs/release.md``) the committed seed 4 reaches
+``clk_core`` 59.14 MHz, ``clk_core2x`` 111.76 MHz, ``clk_tx`` 152.70 MHz, ``clk_rx0`` to
+``clk_rx3`` 153.54, 182.42, 158.60 and 176.34 MHz, ``clk_sdram`` 106.13 MHz and
+``clk_usb`` 143.91 MHz. Each domain's reset request is checked as a reset synchronizer by
+``make cdc-routed`` (``clock_crossings.rst``).
 
 Global networks
 ---------------

@@ -73,8 +73,9 @@ Placement
 ---------
 
 The table gives where the placer put each unit, from the routed netlist of seed 4, the
-committed seed, of the release run in ``runs/release.md`` (``scripts/pnr/unit_regions.py``).
-Columns run from 0 at the left to 126, rows from 0 at the top to 95.
+committed seed, of the release run of ``d0c4994`` in ``runs/release.md``
+(``scripts/pnr/unit_regions.py``). Columns run from 0 at the left to 126, rows from 0 at
+the top to 95.
 
 .. list-table::
    :header-rows: 1
@@ -85,113 +86,112 @@ Columns run from 0 at the left to 126, rows from 0 at the top to 95.
      - X, 5% to 95%
      - Y, 5% to 95%
    * - trie pipe 0
-     - 11,465
-     - 66, 12
-     - 10 to 118
-     - 2 to 42
+     - 10,075
+     - 69, 11
+     - 11 to 120
+     - 2 to 28
    * - trie pipe 1
-     - 11,517
-     - 65, 18
-     - 5 to 118
-     - 4 to 42
+     - 10,070
+     - 66, 13
+     - 5 to 120
+     - 3 to 23
    * - trie pipe 2
-     - 12,864
-     - 67, 74
-     - 9 to 121
-     - 35 to 93
+     - 10,288
+     - 71, 79
+     - 11 to 121
+     - 56 to 93
    * - trie pipe 3
-     - 11,945
-     - 67, 74
-     - 8 to 121
-     - 44 to 92
+     - 11,283
+     - 67, 73
+     - 11 to 121
+     - 26 to 90
    * - node bank 0
-     - 6,105
-     - 71, 16
-     - 7 to 122
-     - 6 to 25
+     - 4,923
+     - 74, 13
+     - 9 to 122
+     - 4 to 24
    * - node bank 1
-     - 5,827
-     - 73, 74
-     - 7 to 123
-     - 63 to 88
+     - 4,733
+     - 75, 79
+     - 10 to 122
+     - 66 to 91
    * - resolver 0
-     - 4,671
-     - 89, 34
-     - 55 to 105
-     - 24 to 50
+     - 6,753
+     - 80, 37
+     - 61 to 104
+     - 26 to 56
    * - resolver 1
-     - 4,581
-     - 111, 38
-     - 66 to 123
-     - 25 to 53
+     - 6,672
+     - 75, 26
+     - 54 to 105
+     - 14 to 45
    * - resolver 2
-     - 4,919
-     - 98, 59
-     - 58 to 116
-     - 31 to 81
+     - 6,850
+     - 110, 47
+     - 77 to 123
+     - 30 to 65
    * - resolver 3
-     - 4,576
-     - 86, 67
-     - 63 to 102
-     - 57 to 80
+     - 6,790
+     - 96, 60
+     - 73 to 117
+     - 48 to 72
    * - pair tables 0
-     - 1,890
-     - 78, 42
-     - 34 to 112
-     - 25 to 56
+     - 1,583
+     - 72, 47
+     - 43 to 107
+     - 24 to 68
    * - pair tables 1
-     - 1,757
-     - 73, 67
-     - 34 to 107
-     - 44 to 83
+     - 1,541
+     - 87, 61
+     - 42 to 120
+     - 39 to 80
    * - manager
-     - 3,820
-     - 69, 41
-     - 50 to 108
-     - 29 to 47
+     - 4,383
+     - 67, 56
+     - 43 to 112
+     - 43 to 81
    * - port 0
-     - 4,949
-     - 11, 68
-     - 2 to 19
-     - 18 to 92
+     - 6,323
+     - 10, 71
+     - 2 to 18
+     - 43 to 92
    * - port 1
-     - 5,629
-     - 28, 71
-     - 15 to 43
-     - 28 to 93
+     - 6,655
+     - 28, 73
+     - 16 to 38
+     - 50 to 92
    * - port 2
-     - 4,946
-     - 27, 36
-     - 15 to 40
-     - 16 to 53
+     - 6,355
+     - 27, 34
+     - 16 to 39
+     - 14 to 51
    * - port 3
-     - 4,996
-     - 15, 33
-     - 2 to 39
-     - 3 to 54
+     - 6,223
+     - 16, 30
+     - 2 to 41
+     - 15 to 49
    * - capture, replay, sdram
-     - 5,155
-     - 77, 61
-     - 46 to 121
-     - 49 to 80
+     - 4,375
+     - 74, 66
+     - 47 to 119
+     - 52 to 84
    * - test unit
-     - 6,340
-     - 55, 53
-     - 31 to 96
-     - 38 to 67
+     - 1,802
+     - 83, 42
+     - 50 to 104
+     - 33 to 47
    * - host
-     - 1,785
-     - 63, 28
-     - 35 to 73
-     - 7 to 36
+     - 7,440
+     - 53, 56
+     - 41 to 71
+     - 26 to 77
 
 Each pipe lies in a band around its bank's row, pipes 0 and 1 in the upper part of
 the die and pipes 2 and 3 in the lower part. The resolvers, the pair tables and the
 manager fill the middle between the two bands, toward the right. Ports 2 and 3 lie at
-the left above row 57 and ports 1 and 0 mostly below it, each between its pins and its
+the left above row 52 and ports 1 and 0 below row 42, each between its pins and its
 blocks, and the capture unit lies right of the middle, toward the SDRAM. Port 0 spans
-rows 18 to 92 and port 3 rows 3 to 54, because their pins are about 30 rows from their
-blocks. A unit's cells are those whose names
+rows 43 to 92 and port 3 rows 15 to 49. A unit's cells are those whose names
 begin with its instance path, so the host count includes cells that the packer named
 after the host's reset and bus nets.
 
@@ -200,6 +200,6 @@ banks alone gave ports spanning up to 73 rows, and three clocks missed. With the
 V and W), routing took 2,673 s in place of 6,783 s, and only ``clk_tx`` missed, on a
 path inside port 0's egress queue. With the transmit side registered, its counters
 moved off the frame-end logic and the port FIFOs' blocks written on the rising edge, the
-release run meets ``clk_tx`` with 23% of margin or more, and its thinnest margins are
-single port cells that the placer put far from their paths (``runs/full_pnr.md``,
-``runs/release.md``).
+release run of ``a132a2f`` met ``clk_tx`` with 23% of margin or more and that of
+``d0c4994`` with 22% or more. In the run of ``a132a2f`` the thinnest margins were single
+port cells that the placer put far from their paths (``runs/full_pnr.md``, ``runs/release.md``).

@@ -186,8 +186,7 @@ with ``make hold-routed`` on copies of their products, on the working tree of
 The worst endpoints of all three are block RAM data inputs (DIB) loaded on the
 falling ``clk_core2x`` edge by the 2R1W wrappers' write words, at 0.465 ns.
 
-The release run (``runs/release.md``, the netlist of ``a132a2f``) ran the check on each
-routed seed: 111,295 endpoints each, no failure and 70 unchecked, with a worst slack of
-0.237 ns on every seed. On the netlist of ``a84acd7``, the only routed seed of its release run,
-seed 5, has 115,266 endpoints, no failure and 70 unchecked, with a worst slack of
-0.372 ns (``clk_tx``) and 0.472 ns on the USB clock.
+The release run of ``d0c4994`` (``runs/release.md``) ran the check on each routed seed:
+115,290 endpoints on the nine clocks, no failure and 70 unchecked. The worst slack is
+0.372 ns (``clk_tx``) on seeds 4, 1 and 6, where every other clock has at least
+0.400 ns, and 0.237 ns (``clk_rx2``) on seed 5.

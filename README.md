@@ -97,26 +97,26 @@ Open at the release:
 
 - Some margins are thin: `clk_rx1` reaches 126.37 MHz (1.1%) on seed 3, and on the
   committed seed the receive reset request of port 0 takes 7.92 ns of its 8 ns crossing
-  bound (known issue 1).
+  bound (in release 1.1 each receive request passes a `clk_core` register first).
 - Area is over the estimates (known issue 2).
 
 ## Release 1.1 (not yet closed)
 
 Release 1.1 adds the weighted choice over three steps and what the first board needs.
-Its RTL is in this commit, but no release run has passed with it, so release 1.0
-remains the last closed release. Eight release runs were made on release 1.1 RTL
-(`runs/release.md`). The earlier ones failed on faults since mended, on routing that
-did not finish within the limit on a slower machine, and on `clk_core` left off the
-global networks. In the run of `3720e7b` all three seeds routed in 5,885 to 7,413 s and
-met every clock, but the USB clock, kept off the global networks by an attribute,
-reached its registers with up to 2.18 ns of skew, and nextpnr found hold violations on
-seeds 5 and 1 that the project's hold check and release summary let through. Both
-checks are mended, and the USB clock now has a DCCA of its own and takes global 8. In
-the run of `a84acd7`, whose RTL is this commit's, seed 5 routed in 5,450 s and met
-every clock and hold, but the receive reset requests of ports 1 and 2 took 8.59 and
-8.14 ns of their 8 ns crossing bound (known issue 1). The committed seed 4 stopped at
-the 8,400 s limit with 11,368 overused arcs left after 7,563 s of routing, and seeds 1
-and 6 were stopped at 6,420 s with 29,917 and 30,161 left.
+`make release` passed on a clean clone of `d0c4994` (`runs/release.md`): the committed
+seed 4 and seeds 5, 1 and 6 meet every clock with hold and every crossing, with all
+nine clocks on global networks, and the bitstream, the netlist smoke test, the
+full-length, line-rate, coverage and four-state runs pass. The RTL of this commit adds
+one mend after that run, in the SDRAM unit (`crossing_reset` in
+`fib_sdram_subsystem.sv`, `493a4e8`), found by the short-reset unit check that came with
+it. That RTL has not been laid out, so `d0c4994` is the last layout that passed and
+release 1.1 is not closed on this commit (known issue 1). Every release run of release 1.1 RTL is recorded in
+`runs/release.md`. The run of `a84acd7` failed on the receive reset requests, which
+took up to 8.59 ns of their 8 ns crossing bound on their way from the board reset pin,
+and each request of a domain faster than `clk_core` is now registered on `clk_core` by
+a reset synchronizer of its own. The run of `a761c39`, with this commit's RTL, was
+stopped by hand after about 1,300 s of routing with 86,000 to 150,000 arcs left,
+because its committed seed could not have finished in the time left for this commit.
 
 Built and tested:
 
@@ -144,30 +144,48 @@ Built and tested:
   `doc/sdram.rst`, Resets). The structural crossing check follows every reset
   asserted from another clock or a pin to the registers it leaves running
   (`doc/clock_crossings.rst`, Reset assertion).
+- A board reset of a few nanoseconds right after the ACTIVE of a replay key fetch or a
+  host read leaves the SDRAM unit able to replay and serve host reads. The returns of a
+  slot begun before a core reset are dropped (`discard`), and the core-side ends of the
+  unit's FIFOs stay in reset until the link reset has been seen (`crossing_reset`), so
+  both ends restart together however short the reset. The top-level phases
+  `reset_pulse_fetch` and `reset_pulse_read` and the unit checks `short_reset_fetch` and
+  `short_reset_read` cover it. On the RTL of `78d4455` `reset_pulse_fetch` fails on all
+  three pulses, and with `discard` alone `short_reset_read` still fails. The SDRAM unit
+  closes out of context at 140.73 to 150.76 MHz on `clk_sdram` on seeds 1 to 4
+  (`runs/ooc_sdram.md`).
+- The transmit, SDRAM and receive reset requests pass a reset synchronizer of their own
+  on `clk_core` before their domain's synchronizer, so the board reset pin reaches only
+  `clk_core` and `clk_usb` synchronizers. In the release run of `d0c4994` the receive
+  requests reach their synchronizers in 0.77 to 2.55 ns of 8 ns, against 8.59 ns from
+  the pin in the run of `a84acd7` (`doc/clocks_resets.rst`, Resets).
 - Every reset synchronizer drives its reset pins from a flip-flop, and a netlist check
   fails on any LUT with more than 20 reset loads. The cuts in the trie walk and the 2R1W
   wrappers save about 10,100 flip-flops, so the design has 56,377 against release 1.0's
   63,058 with the new logic included (`runs/full_pnr.md`, `runs/ooc_trie.md`).
 - Every clock has a global network: the eight that reach block RAM take globals 0 to 7
-  and the USB clock, through a DCCA of its own, global 8 (every seed of the run of
-  `a84acd7`). The release summary fails a seed whose log shows a clock off them (`make
-  test-globals`, `doc/clocks_resets.rst`, Global networks).
+  and the USB clock, through a DCCA of its own, global 8 (every seed of the runs of
+  `a84acd7` and `d0c4994`). The release summary fails a seed whose log shows a clock
+  off them (`make test-globals`, `doc/clocks_resets.rst`, Global networks).
 - The hold check takes the clock's routed delay from nextpnr's arrival for a clock on
   general routing, and the release summary fails a routed seed whose nextpnr exit
   status is not 0 (`doc/hold.rst`, `scripts/release/README.md`).
-- On the RTL of this commit the release run of `a84acd7` passed synthesis, the pin
-  check, the netlist smoke test (10 passed), `make test-tb-full` (45 passed, 0 failed,
-  1,063,103 lookups equal to the model, every latency 84), the line-rate run (13
-  passed: 12,524 capture records at 5.9544 Mpps, 5,150 replay keys at 2.50000 M
-  keys/s), coverage (97.3%, 2,887 of 2,966 lines) and the four-state run (5 passed, 0
-  failed). Seed 5 of that run routed, met every clock (`clk_core` 59.27 MHz) and
-  hold, with 375 of its 379 crossing groups within their bounds.
-- CI on a clean clone of `8dbd227` (every source of this commit; later commits change
-  documents and run records only), beside one place-and-route seed: 1,316 passed, 0
-  failed in 1,128 s.
+- The release run of `d0c4994` passed: seeds 4 (committed), 5, 1 and 6 meet every clock
+  (seed 4: `clk_core` 59.14, `clk_core2x` 111.76, `clk_tx` 152.70, receive clocks 153.54
+  to 182.42, `clk_sdram` 106.13 and `clk_usb` 143.91 MHz), hold (115,290 endpoints, no
+  failure, worst 0.372 ns on seed 4 and 0.237 ns on seed 5) and all 381 crossing
+  groups. The bitstream packs (2,400,597 bytes), the netlist smoke test passes (10
+  passed), `make test-tb-full` passes (45 passed, 0 failed, 1,063,220 lookups with
+  latency 84), the line-rate run passes (13 passed: 12,520 capture records at 5.9544
+  Mpps, 5,150 replay keys at 2.50000 M keys/s), coverage is 97.3% (2,893 of 2,972
+  lines) and the four-state run passes (5 passed, 0 failed).
+- CI on a clean clone of `a761c39` (every source of this commit but the I/O budget's
+  four routed figures and its routed figures file, with which `make test-io` passes 47
+  checks), beside the last seed of a release run: 1,343 passed, 0 failed in 966 s.
 
-Open: no release run has passed on this RTL, the committed seed has no routed figure,
-and seed 5 misses two receive reset crossings (known issue 1).
+Open: the SDRAM mend of `493a4e8` has not been laid out, so no release run has passed
+on this commit's RTL and the bitstream of this commit's RTL has not been built (known
+issue 1).
 
 Interface changes since release 1.0, for the driver:
 
@@ -185,18 +203,19 @@ Interface changes since release 1.0, for the driver:
 ## Status
 
 Each figure names the run record or make target that produced it, and the records give
-the commit and command. The routed, hold, crossing-delay and I/O figures of the
-documents are from the release run of `a132a2f` (`runs/release.md`), whose RTL is
-release 1.0, not this commit's. The netlist smoke, full-length, line-rate, coverage
-and four-state figures are from the release run of `a84acd7`, with this commit's RTL
-and flow. The SDRAM unit figures are from `07d95c7`
-(`doc/sdram.rst`, `runs/sdram_open_bank.md`). The out-of-context
-figures of the resolver, manager, port, trie pipe and hit counters are from the working
-trees that became this commit (each record says what was run), with the resolver's
-five-word delay lines run on seed 1 only. The SDRAM out-of-context figures are from
-`07d95c7`, with the command reset's global buffer replaced by a plain net. `.ci/run`
-on a clean clone of `8dbd227`, with an empty `HOME`, beside the last seed of the
-release run, gave 1,316 passed and 0 failed in 1,128 s.
+the commit and command. The routed, hold, crossing-delay, floorplan and I/O figures of
+the documents, and the netlist smoke, full-length, line-rate, coverage and four-state
+figures, are from the release run of `d0c4994` (`runs/release.md`). Its RTL differs from
+this commit's only by the `crossing_reset` mend of `fib_sdram_subsystem.sv`
+(`493a4e8`). The SDRAM unit figures are from `07d95c7` (`doc/sdram.rst`,
+`runs/sdram_open_bank.md`), but for `make test-sdram`, which is from this commit's
+RTL. The out-of-context figures of the resolver, manager, port, trie pipe and hit
+counters are from the working trees that became this commit (each record says what was
+run), with the resolver's five-word delay lines run on seed 1 only. The SDRAM
+out-of-context figures are from this commit's RTL, with the command reset's global
+buffer replaced by a plain net. `.ci/run` on a clean clone of `a761c39`, with an empty
+`HOME`, beside the last seed of the release run of `d0c4994`, gave 1,343 passed and 0
+failed in 966 s.
 
 Met:
 
@@ -241,41 +260,37 @@ Met:
 - Every port has its site and I/O standard (`make pin-check`), and each external
   interface has a timing budget with its assumed figures marked, the USB bus enable
   taken from a routed run (`doc/io_timing.rst`, `make io-routed`).
-- CI on a clean clone of `8dbd227`: 1,316 passed, 0 failed in 1,128 s.
+- CI on a clean clone of `a761c39`: 1,343 passed, 0 failed in 966 s.
+- The release run of `d0c4994` passed, with every seed meeting every clock, hold and
+  crossing (`runs/release.md`).
 
 Open:
 
-- Release 1.1 is not closed: no release run has passed on its RTL. In the run of this
-  commit's RTL the committed seed did not finish routing in 8,400 s, and seed 5, which
-  met every clock and hold, missed the crossing bound of two receive reset requests
-  (known issue 1).
+- Release 1.1 is not closed on this commit: its RTL adds the SDRAM `crossing_reset`
+  mend to `d0c4994`, the last layout that passed, and has not been laid out (known
+  issue 1).
 - Area is over the estimates (known issue 2).
 
 ## Known issues
 
 Each item stays here until it is fixed. Figures name their run record.
 
-1. **Release 1.1 is not closed.** The RTL of release 1.1 fills 82% of the logic cells
-   (68,624 `TRELLIS_COMB` against 60,908 in release 1.0). In the release run of
-   `a84acd7`, whose RTL is this commit's, seed 5 routed in 5,450 s and met every clock
-   (`clk_core` 59.27 MHz, `clk_core2x` 107.76 MHz) and hold, but the reset requests of
-   receive ports 1 and 2 reached their synchronizers in 8.59 and 8.14 ns against the
-   8 ns bound of a reset synchronizer. The longest path runs from the board reset pin
-   through one LUT near it, shared by every domain's request, across the die to the
-   synchronizers of `fib_clock_reset`, which the placer puts near the host logic rather
-   than near their ports. The same bound failed on port 0 in run W, and the committed
-   seed of release 1.0 had 7.92 ns. Neither a register in front of the request nor a
-   placement rule for the synchronizers has been tried. The committed seed 4 stopped
-   at that run's 8,400 s limit with 11,368 overused arcs left, after routing to
-   completion in 5,885 s on the netlist of `3720e7b`, and seeds 1 and 6 were stopped
-   by hand at 6,420 s. In the run of `3720e7b` all three seeds routed in 5,885 to
-   7,413 s and met every clock, but with the USB clock on general routing nextpnr found
-   hold violations on seeds 5 and 1; the USB clock now has its own DCCA
-   (`runs/release.md`). This commit's netlist therefore has no routed figure of its
-   committed seed and no bitstream, and the documents still give the routed, hold,
-   crossing-delay and I/O figures of release 1.0. The resolvers take about 6,300 of the
-   cells added since release 1.0, and the third search's entry fields (171 bits to
-   cycle 80) are still in distributed RAM.
+1. **Release 1.1 is not closed on this commit.** `make release` passed on `d0c4994`,
+   whose RTL lacks one SDRAM mend of this commit: the core-side ends of the SDRAM
+   unit's FIFOs held in reset until the link reset has been seen (`crossing_reset`,
+   `493a4e8`). Without it a core reset of about one core cycle can leave the reply and
+   key FIFOs out of step, which the unit check `short_reset_read` shows on `d0c4994`.
+   This commit's RTL has no routed figure and no bitstream. Its release run (`a761c39`)
+   was stopped by hand after about 1,300 s of routing, with its committed seed 4 at
+   150,000 arcs left against 91,600 for the same seed of `d0c4994` at that point, which
+   then needed 8,030 s in all. The design fills 82% of the logic cells (68,727
+   `TRELLIS_COMB` on seed 4 of `d0c4994`), and a seed takes 6,542 to 9,252 s to place
+   and route on a machine of 15 cores running four seeds side by side
+   (`runs/release.md`). The
+   thinnest margins of that run are `clk_core2x` at 100.64 MHz (0.6%) on seed 1 and
+   `clk_core` at 51.92 MHz (3.8%) on seed 6. The resolvers take about 6,300 of the cells
+   added since release 1.0, and the third search's entry fields (171 bits to cycle 80)
+   are still in distributed RAM.
 2. **Area is over the estimates.** The synthesized design takes 65,009 LUT4-equivalent
    (48,541 LUT4, 6,251 carry cells and 661 distributed RAMs), 59,286 flip-flops, 204 block
    RAMs and 16 multipliers (the synthesis of the release run of `07d95c7`), against the
@@ -313,7 +328,9 @@ Each item stays here until it is fixed. Figures name their run record.
    The tap count is therefore set per port by `RX_DELAY`, and a board finds it with the
    sweep of `doc/interface.rst`, whose 0 to 127 taps the I/O budget states against the
    window. MDIO's figures are from clause 22 and assumed board delays. The thinnest margins are 0.10 ns (RGMII
-   transmit) and 0.12 ns (RGMII receive).
+   transmit) and 0.12 ns (RGMII receive). No budget covers the SDRAM bus turnaround,
+   and on seed 4 of the release run of `d0c4994` the SDRAM bus enable reaches its
+   latest pin 9.275 ns after its `clk_sdram` edge, most of the 10 ns period.
 7. **Model differences.** The reference model applies the ECC injection words when a
    command is applied, the RTL when it is staged, so they differ if the injection
    registers change while node writes wait in a commit window. The model does not

@@ -1,5 +1,78 @@
 # Release run
 
+## Run of a761c39
+
+`make release RELEASE_SEEDS="4 5 1 6" RELEASE_PNR_LIMIT=8700` was started at 02:35 on a
+clean clone of `a761c39`, whose RTL adds `crossing_reset` to the SDRAM unit, beside the
+run of `d0c4994` below. Synthesis and the netlist smoke test (10 passed) passed, and the
+four seeds were placed and routed side by side from 02:43. At 03:17, after about 1,300 s
+of routing, the run was stopped by hand with 149,972 (seed 4), 88,317 (seed 5), 113,577
+(seed 1) and 85,924 (seed 6) arcs left. Seed 4 was far behind the same seed of the run
+of `d0c4994`, which had 91,603 arcs left at the same point and needed 8,030 s in all, so
+the run could not finish in the time available, and it was stopped to leave the machine
+to CI and to seed 5 of `d0c4994`.
+An earlier start of the same run on `2ea9956` stopped at its netlist smoke test, because
+the testbench's short-reset phases read `clk_sdram`, which the netlist wrapper did not
+give (`a761c39` adds it).
+
+## Run of d0c4994
+
+`make release` was run on a clean clone of `d0c4994`, with `build/` an empty folder:
+
+    git clone <repository> release && cd release && make release RELEASE_SEEDS="4 5 1 6" RELEASE_PNR_LIMIT=12000
+
+Its RTL registers the transmit, SDRAM and receive reset requests on `clk_core` before
+their synchronizers (`b9f79c4`, `1b6c112`), drops the returns of an SDRAM slot begun
+before a core reset and takes the controller's stop term off the activate path
+(`d0c4994`). It started at 00:42 on a machine of 15 cores. Synthesis took 533 s, and the
+four seeds were placed and routed side by side from 00:51 beside the simulations. A
+second release run shared the machine from 02:24 to 03:17 and a CI run from 03:10.
+Every seed routed, seed 1 first in 6,542 s and seed 5 last in 9,252 s.
+
+| | Target | Seed 4 (committed) | Seed 5 | Seed 1 | Seed 6 |
+|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 59.14 MHz | 55.15 MHz | 62.37 MHz | 51.92 MHz |
+| `clk_core2x` | 100 MHz | 111.76 MHz | 117.70 MHz | 100.64 MHz | 112.21 MHz |
+| `clk_tx` | 125 MHz | 152.70 MHz | 169.87 MHz | 164.91 MHz | 173.01 MHz |
+| `clk_rx0` to `clk_rx3` | 125 MHz | 153.54, 182.42, 158.60, 176.34 MHz | 150.74, 163.67, 147.17, 176.93 MHz | 144.20, 165.10, 159.24, 164.80 MHz | 135.59, 174.52, 158.15, 140.31 MHz |
+| `clk_sdram` | 100 MHz | 106.13 MHz | 106.72 MHz | 119.42 MHz | 117.10 MHz |
+| `clk_usb` | 60 MHz | 143.91 MHz | 124.38 MHz | 123.15 MHz | 127.23 MHz |
+| Hold, 115,290 endpoints | | 0 failures, worst 0.372 ns (`clk_tx`) | 0 failures, worst 0.237 ns (`clk_rx2`) | 0 failures, worst 0.372 ns | 0 failures, worst 0.372 ns |
+| Crossing groups | | 381 of 381 | 381 of 381 | 381 of 381 | 381 of 381 |
+| Run time | | 8,030 s | 9,252 s | 6,542 s | 8,346 s |
+
+Every routed seed has all nine clocks on global networks and nextpnr exit status 0.
+The receive reset requests, which failed on seed 5 of the run of `a84acd7` below, reach
+their synchronizers from their `clk_core` registers in 0.99 to 1.55 ns of 8 ns on
+seed 4, and the board reset pin reaches the new `clk_core` synchronizers in at most
+9.97 ns of 20 ns (the SDRAM request on seed 1):
+
+    ok        async -> clk_core   reset synchronizer      2  host.clock_reset.rx_reset[0].rx_request_sync: at most 7.62 ns, bound 20.00 ns
+    ok     clk_core -> clk_rx0    reset synchronizer      2  host.clock_reset.rx_reset[0].rx_sync: delay 0.99 ns, bound 8.00 ns
+    ok     clk_core -> clk_tx     reset synchronizer      2  host.clock_reset.tx_sync: at most 2.63 ns, bound 8.00 ns
+    ok     clk_core -> clk_sdram  reset synchronizer      2  host.clock_reset.sdram_sync: delay 1.25 ns, bound 10.00 ns
+
+The other items passed: the checkout, synthesis (48,662 LUT4, 6,266 CCU2C, 661
+TRELLIS_DPR16X4, 59,300 TRELLIS_FF, 204 DP16KD, 16 MULT18X18D; 68,727 `TRELLIS_COMB`
+placed, 82%), the pin check, the bitstream (2,400,597 bytes), the netlist smoke test
+(10 passed), `make test-tb-full` (45 passed, 0 failed, 1,063,220 lookups with latency
+84, 800,060 generator keys in 200,015 core cycles), the line-rate run (13 passed: 12,520
+capture records at 5.9544 Mpps, 5,150 replay keys at 2.50000 M keys/s), coverage (97.3%,
+2,893 of 2,972 lines) and the four-state run (5 passed, 0 failed). The placement of
+seed 4 is `runs/release_d0c4994_seed4.png`.
+
+The summary's verdict, after every seed passed (`crossing groups` counts 48 classified
+by rule, the PLL lock among them):
+
+    | bitstream | passed | packed, 2,400,597 bytes |
+    | netlist-smoke | passed | 10 passed, 0 failed |
+    release passed
+
+The RTL of this run is not the last one. The unit check `short_reset_read`, written
+while the run was routing, showed that a core reset of about one core cycle still left
+the SDRAM unit's reply FIFO out of step with `discard` alone, and `493a4e8` mends it
+with `crossing_reset`. That RTL has not been laid out.
+
 ## Run of a84acd7
 
 `make release` was run on a clean clone of `a84acd7`, in which the USB clock has a
