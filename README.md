@@ -235,7 +235,7 @@ Met:
   (`clk_core2x` 163.35 and 167.06), resolver 82.84 and
   79.03 MHz (`clk_core2x` 245.22 and 238.27), manager 115.55 and 125.11 MHz, one port
   182.15 to 189.90 MHz on `clk_tx` and 172.24 to 184.06 MHz on its receive clock over
-  three seeds, SDRAM 140.11 to 144.18 MHz on four seeds (`runs/ooc_trie.md`,
+  three seeds, SDRAM 140.73 to 150.76 MHz on four seeds (`runs/ooc_trie.md`,
   `runs/ooc_resolver.md`, `runs/ooc_manager.md`, `runs/ooc_port.md`,
   `runs/ooc_sdram.md`). The hit counters' `clk_core2x` misses a third on 5 of 6 seeds,
   as in release 1.0 (known issue 10).
@@ -436,10 +436,18 @@ Each item stays here until it is fixed. Figures name their run record.
 21. **The SDRAM command reset is timed on general routing out of context.** nextpnr
     cannot route the command reset's DCCA out of context, so `make ooc-sdram` times it
     as an ordinary net (`runs/ooc_sdram.md`). With the `running` register in place of
-    the stop term the unit meets `clk_sdram` at 133.33 MHz on seeds 1 to 4 (140.11 MHz
+    the stop term the unit meets `clk_sdram` at 133.33 MHz on seeds 1 to 4 (140.73 MHz
     at worst).
 22. **Resets on general routing.** The core, transmit and command resets go through
     DCCAs that find none of the eight global networks that reach logic pins free, so
     each is routed from its DCCA as an ordinary net (6,043, 4,216 and 275 reset pins).
     nextpnr and the hold check time their release as ordinary paths from the
     synchronizer's last flip-flop (`doc/clocks_resets.rst`, Global networks).
+23. **Gaps in the short-reset tests.** The top-level phase `reset_pulse_read` passes on
+    the RTL of `78d4455` too, because the register side drains a stale reply before the
+    controller is ready again, so only the unit check `short_reset_read` shows that
+    fault. The unit checks read the FIFOs' empty flags inside the unit by name
+    (`reply_empty`, `key_empty`). The planted copy
+    `tests/cases/sdram/fib_sdram_subsystem_late_reset.sv` keeps the link reset wiring of
+    before `crossing_reset` (its planted faults are still caught), and the SDRAM unit's
+    line coverage in `doc/sdram.rst` was not run again after `crossing_reset`.
