@@ -722,13 +722,15 @@ the first host access, record and replay result must reach the SDRAM.
    * - ``make test-sdram-plant``
      - 13 of 13 planted faults caught
    * - ``make test-sdram-pack``, every pin register in its I/O cell
-     - 10 of 10
+     - 10 of 10 (on the tree with ``crossing_reset``)
    * - ``make coverage-sdram``
-     - 433 of the 434 lines of ``rtl/sdram``, all but the unreachable default state
+     - 447 of the 448 lines of ``rtl/sdram``, all but the unreachable default state
+       (on the tree with ``crossing_reset``)
    * - ``make test-sdram-wrap``, outside CI
-     - 14 of 14, and the planted short ring caught
+     - 14 of 14, and the planted short ring caught (on the tree with ``crossing_reset``)
    * - ``make test-sdram-top-model``, outside CI
-     - unit 50 of 50, planted fault 9 fails the top-level model
+     - unit 75 of 75, planted fault 9 fails the top-level model (on the tree with
+       ``crossing_reset``)
 
 Both SDRAM models, the unit's and the top-level testbench's, also check tRAS
 (max). A bank whose ACTIVE is older than 100 us fails at the next clock edge

@@ -449,5 +449,4 @@ Each item stays here until it is fixed. Figures name their run record.
     fault. The unit checks read the FIFOs' empty flags inside the unit by name
     (`reply_empty`, `key_empty`). The planted copy
     `tests/cases/sdram/fib_sdram_subsystem_late_reset.sv` keeps the link reset wiring of
-    before `crossing_reset` (its planted faults are still caught), and the SDRAM unit's
-    line coverage in `doc/sdram.rst` was not run again after `crossing_reset`.
+    before `crossing_reset` (its planted faults are still caught).
