@@ -208,8 +208,9 @@ the documents, and the netlist smoke, full-length, line-rate, coverage and four-
 figures, are from the release run of `d0c4994` (`runs/release.md`). Its RTL differs from
 this commit's only by the `crossing_reset` mend of `fib_sdram_subsystem.sv`
 (`493a4e8`). The SDRAM unit figures are from `07d95c7` (`doc/sdram.rst`,
-`runs/sdram_open_bank.md`), but for `make test-sdram`, which is from this commit's
-RTL. The out-of-context figures of the resolver, manager, port, trie pipe and hit
+`runs/sdram_open_bank.md`), but for `make test-sdram`, `coverage-sdram`,
+`test-sdram-top-model`, `test-sdram-wrap` and `test-sdram-pack`, which are from this
+commit's RTL. The out-of-context figures of the resolver, manager, port, trie pipe and hit
 counters are from the working trees that became this commit (each record says what was
 run), with the resolver's five-word delay lines run on seed 1 only. The SDRAM
 out-of-context figures are from this commit's RTL, with the command reset's global
