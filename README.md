@@ -110,8 +110,8 @@ full-length, line-rate, coverage and four-state runs pass. The RTL of this commi
 one mend after that run, in the SDRAM unit (`crossing_reset` in
 `fib_sdram_subsystem.sv`, `493a4e8`), found by the short-reset unit check that came with
 it. That RTL has not been laid out, so `d0c4994` is the last layout that passed and
-release 1.1 is not closed on this commit (known issue 1). Every release run of release 1.1 RTL is recorded in
-`runs/release.md`. The run of `a84acd7` failed on the receive reset requests, which
+release 1.1 is not closed on this commit (known issue 1). Every release run of release
+1.1 RTL is recorded in `runs/release.md`. The run of `a84acd7` failed on the receive reset requests, which
 took up to 8.59 ns of their 8 ns crossing bound on their way from the board reset pin,
 and each request of a domain faster than `clk_core` is now registered on `clk_core` by
 a reset synchronizer of its own. The run of `a761c39`, with this commit's RTL, was
