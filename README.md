@@ -114,9 +114,11 @@ release 1.1 is not closed on this commit (known issue 1). Every release run of r
 1.1 RTL is recorded in `runs/release.md`. The run of `a84acd7` failed on the receive reset requests, which
 took up to 8.59 ns of their 8 ns crossing bound on their way from the board reset pin,
 and each request of a domain faster than `clk_core` is now registered on `clk_core` by
-a reset synchronizer of its own. The run of `a761c39`, with this commit's RTL, was
-stopped by hand after about 1,300 s of routing with 86,000 to 150,000 arcs left,
-because its committed seed could not have finished in the time left for this commit.
+a reset synchronizer of its own. Two runs were made on this commit's RTL. The run of
+`a761c39` was stopped by hand after about 1,300 s of routing, and in the run of
+`9e3f09f` no seed finished routing within its 6,300 s limit (21,297 to 36,698 arcs left,
+the committed seed 35,560), while its netlist smoke test, full-length (47 passed),
+line-rate (13 passed), coverage (97.3%) and four-state (5 passed) runs passed.
 
 Built and tested:
 
@@ -281,10 +283,11 @@ Each item stays here until it is fixed. Figures name their run record.
    unit's FIFOs held in reset until the link reset has been seen (`crossing_reset`,
    `493a4e8`). Without it a core reset of about one core cycle can leave the reply and
    key FIFOs out of step, which the unit check `short_reset_read` shows on `d0c4994`.
-   This commit's RTL has no routed figure and no bitstream. Its release run (`a761c39`)
-   was stopped by hand after about 1,300 s of routing, with its committed seed 4 at
-   150,000 arcs left against 91,600 for the same seed of `d0c4994` at that point, which
-   then needed 8,030 s in all. The design fills 82% of the logic cells (68,727
+   This commit's RTL has no routed figure and no bitstream. In its release run of
+   `9e3f09f` every seed stopped at the 6,300 s limit with 21,297 to 36,698 arcs left,
+   the committed seed 4 with 35,560, against 25,479 for seed 4 of `d0c4994` at the same
+   point, which then needed 8,030 s in all. Its next release run needs a limit of about
+   12,000 s. The design fills 82% of the logic cells (68,727
    `TRELLIS_COMB` on seed 4 of `d0c4994`), and a seed takes 6,542 to 9,252 s to place
    and route on a machine of 15 cores running four seeds side by side
    (`runs/release.md`). The

@@ -1,5 +1,36 @@
 # Release run
 
+## Run of 9e3f09f
+
+`make release RELEASE_SEEDS="4 5 1 6" RELEASE_PNR_LIMIT=6300` was started at 03:29 on a
+clean clone of `9e3f09f`, whose RTL is that of `a761c39` and of this record's commit
+(the run of `d0c4994` below plus `crossing_reset`). The limit was what the time left for
+this record allowed. Its netlist is the same as that of the run of `a761c39` (sha256
+`d6207b60...`), so its seed 4 repeats that run's placement. The machine ran nothing
+else but the run's own simulations.
+
+Synthesis, the pin check, the netlist smoke test (10 passed), `make test-tb-full` (47
+passed, 0 failed, 1,064,515 lookups with latency 84, `reset_pulse_fetch` and
+`reset_pulse_read` among them), the line-rate run (13 passed: 12,520 capture records at
+5.9544 Mpps, 5,150 replay keys at 2.50000 M keys/s), coverage (97.3%, 2,897 of 2,976
+lines) and the four-state run (5 passed, 0 failed) passed.
+
+No seed routed. Every seed stopped at the 6,300 s limit at 05:21, after about 5,680 s of
+routing:
+
+| Seed | Arcs left at the limit | Same seed of `d0c4994` after 5,270 s of routing |
+|---|---|---|
+| 4 (committed) | 35,560 | 25,479 |
+| 5 | 22,132 | 24,601 |
+| 1 | 36,698 | 11,292 |
+| 6 | 21,297 | 23,290 |
+
+    release failed: bitstream, committed seed 4 (did not finish), no other seed meets every clock with hold and crossings
+
+Seed 4 was the furthest behind from the start, as in the run of `a761c39`, and seeds 5
+and 6 ran close to the same seeds of `d0c4994`, which needed 9,252 and 8,346 s in all.
+This RTL therefore has no routed figure, and the release has not passed on it.
+
 ## Run of a761c39
 
 `make release RELEASE_SEEDS="4 5 1 6" RELEASE_PNR_LIMIT=8700` was started at 02:35 on a
