@@ -285,8 +285,8 @@ Each item stays here until it is fixed. Figures name their run record.
    key FIFOs out of step, which the unit check `short_reset_read` shows on `d0c4994`.
    This commit's RTL has no routed figure and no bitstream. In its release run of
    `9e3f09f` every seed stopped at the 6,300 s limit with 21,297 to 36,698 arcs left,
-   the committed seed 4 with 35,560, against 25,479 for seed 4 of `d0c4994` at the same
-   point, which then needed 8,030 s in all. Its next release run needs a limit of about
+   the committed seed 4 with 35,560 after about 5,680 s of routing, where seed 4 of
+   `d0c4994` had 25,479 left after 5,270 s and needed 8,030 s in all. Its next release run needs a limit of about
    12,000 s. The design fills 82% of the logic cells (68,727
    `TRELLIS_COMB` on seed 4 of `d0c4994`), and a seed takes 6,542 to 9,252 s to place
    and route on a machine of 15 cores running four seeds side by side
